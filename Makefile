@@ -1,0 +1,29 @@
+# Maladra-RPU build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+# Thread count, fixed so that runs repeat exactly
+THREADS ?= 8
+
+BUILD := build
+
+include $(sort $(wildcard mk/*.mk))
+
+.PHONY: help ci lock-check bench-signoff early-signoff
+
+help:
+	@echo "make ci              checks that run on every landing"
+	@echo "make bench-quick     the testbench alone, with the project's Verilator build"
+	@echo "make model           protocol models (needs rumur, not in CI)"
+	@echo "make synth-slice floorplan-slice place-slice"
+	@echo "make synth-top abstract-slice floorplan-top place-top"
+
+# Landing checks, in one script that counts passes and failures
+ci:
+	bash scripts/ci.sh
+
+# Sign-off of sources and bench, each level in its own folder
+bench-signoff:
+	signoff run signoff/rpu_slice.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/rpu_slice.function -j $(THREADS)
+	signoff run signoff/rpu_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/rpu_top.function -j $(THREADS)

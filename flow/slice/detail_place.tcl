@@ -1,0 +1,27 @@
+# rpu_slice repair and detailed placement
+
+source $::env(FLOW_DIR)/load.tcl
+load_stage 3_1_global_place.odb
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+estimate_parasitics -placement
+
+# Slew, capacitance and fanout repair
+repair_design
+
+# Let the legalizer use the partly blocked bands and regions, which it would otherwise treat as full
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] < 100} {
+    $blockage setSoft
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Setup repair on the legal placement; hold waits for the clock tree
+repair_timing -setup -skip_last_gasp -max_utilization 60
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build_dir/3_2_detail_place.odb

@@ -1,0 +1,128 @@
+# rpu_slice flow targets, and synthesis of the top with the slice as a black box
+
+FLOW_HOME ?= /opt/orfs/flow
+SLICE_PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SLICE_THREADS := 6
+
+SLICE_BUILD := build/slice
+SLICE_RESULTS := $(SLICE_BUILD)/results/asap7/rpu_slice/base
+SLICE_NETLIST := $(SLICE_RESULTS)/1_2_yosys.v
+SLICE_SDC := constraints/rpu_slice.func.sdc
+TOP_BUILD := build/top
+TOP_NETLIST := $(TOP_BUILD)/results/asap7/rpu_top/base/1_2_yosys.v
+
+# DFFHQx4 has no scan twin. The platform sets this list itself, so it is given on the command line.
+ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Synthesis in ORFS for one level: $(1) config name, $(2) build folder
+orfs_synth = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/orfs/$(1).mk WORK_HOME=$(CURDIR)/build/$(2) \
+  NUM_CORES=$(SLICE_THREADS) DONT_USE_CELLS='$(ORFS_DONT_USE)'
+
+# One stage of the slice's own flow: $(1) script name, $(2) extra settings, $(3) log suffix
+slice_stage = mkdir -p $(SLICE_BUILD)/logs && \
+  FLOW_DIR=$(CURDIR)/flow/slice BUILD_DIR=$(CURDIR)/$(SLICE_BUILD) PLATFORM_DIR=$(SLICE_PLATFORM_DIR) \
+  SDC_FILE=$(CURDIR)/$(SLICE_SDC) SYNTH_NETLIST=$(CURDIR)/$(SLICE_NETLIST) $(2) \
+  openroad -exit -no_init -no_splash -threads $(SLICE_THREADS) -log $(SLICE_BUILD)/logs/$(1)$(if $(3),_$(3)).log flow/slice/$(1).tcl
+
+# Rewrite a stage's input hash only when the content of its inputs changes, so that dates alone start nothing
+content_hash = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } > $@.new && \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+
+SLICE_RTL = $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv))
+TOP_RTL = $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv))
+SLICE_SETUP = flow/slice/load.tcl flow/slice/settings.tcl $(SLICE_SDC)
+
+.PHONY: FORCE synth-slice floorplan-slice place-slice synth-top ci-slice check-floorplan check-floorplan-bad
+FORCE:
+
+# Synthesis
+$(SLICE_BUILD)/hash/synth: $(SLICE_RTL) flow/orfs/rpu_slice.mk $(SLICE_SDC) FORCE
+	@$(call content_hash,$(SLICE_RTL) flow/orfs/rpu_slice.mk $(SLICE_SDC),$(ORFS_DONT_USE))
+
+$(SLICE_NETLIST): $(SLICE_BUILD)/hash/synth
+	$(call orfs_synth,rpu_slice,slice) clean_synth
+	$(call orfs_synth,rpu_slice,slice) synth
+	grep -E "Number of cells|Chip area" $(SLICE_BUILD)/reports/asap7/rpu_slice/base/synth_stat.txt | tail -3
+
+synth-slice: $(SLICE_NETLIST)
+
+$(TOP_BUILD)/hash/synth: $(TOP_RTL) flow/orfs/rpu_top.mk constraints/rpu_top.func.sdc FORCE
+	@$(call content_hash,$(TOP_RTL) flow/orfs/rpu_top.mk constraints/rpu_top.func.sdc,$(ORFS_DONT_USE))
+
+$(TOP_NETLIST): $(TOP_BUILD)/hash/synth
+	$(call orfs_synth,rpu_top,top) clean_synth
+	$(call orfs_synth,rpu_top,top) $(CURDIR)/$(TOP_NETLIST)
+	grep -E "Number of cells|Chip area" $(TOP_BUILD)/reports/asap7/rpu_top/base/synth_stat.txt | tail -3
+
+synth-top: $(TOP_NETLIST)
+
+# Floorplan: outline, macros, regions and pins; scan flops; taps and grid
+$(SLICE_BUILD)/hash/floorplan: $(SLICE_NETLIST) flow/slice/floorplan.tcl $(SLICE_SETUP) FORCE
+	@$(call content_hash,$(SLICE_NETLIST) flow/slice/floorplan.tcl $(SLICE_SETUP))
+
+$(SLICE_BUILD)/2_1_floorplan.odb: $(SLICE_BUILD)/hash/floorplan
+	$(call slice_stage,floorplan)
+
+$(SLICE_BUILD)/hash/scan_swap: $(SLICE_BUILD)/2_1_floorplan.odb $(SLICE_BUILD)/hash/floorplan flow/slice/scan_swap.tcl $(SLICE_SETUP) FORCE
+	@$(call content_hash,$(SLICE_BUILD)/hash/floorplan flow/slice/scan_swap.tcl $(SLICE_SETUP))
+
+$(SLICE_BUILD)/2_2_scan.odb: $(SLICE_BUILD)/hash/scan_swap
+	$(call slice_stage,scan_swap)
+
+$(SLICE_BUILD)/hash/pdn: $(SLICE_BUILD)/2_2_scan.odb $(SLICE_BUILD)/hash/scan_swap flow/slice/pdn.tcl $(SLICE_SETUP) FORCE
+	@$(call content_hash,$(SLICE_BUILD)/hash/scan_swap flow/slice/pdn.tcl $(SLICE_SETUP))
+
+$(SLICE_BUILD)/2_3_pdn.odb: $(SLICE_BUILD)/hash/pdn
+	$(call slice_stage,pdn)
+
+floorplan-slice: $(SLICE_BUILD)/2_3_pdn.odb
+
+# Placement
+$(SLICE_BUILD)/hash/global_place: $(SLICE_BUILD)/2_3_pdn.odb $(SLICE_BUILD)/hash/pdn flow/slice/global_place.tcl $(SLICE_SETUP) FORCE
+	@$(call content_hash,$(SLICE_BUILD)/hash/pdn flow/slice/global_place.tcl $(SLICE_SETUP))
+
+$(SLICE_BUILD)/3_1_global_place.odb: $(SLICE_BUILD)/hash/global_place
+	$(call slice_stage,global_place)
+
+$(SLICE_BUILD)/hash/detail_place: $(SLICE_BUILD)/3_1_global_place.odb $(SLICE_BUILD)/hash/global_place flow/slice/detail_place.tcl $(SLICE_SETUP) FORCE
+	@$(call content_hash,$(SLICE_BUILD)/hash/global_place flow/slice/detail_place.tcl $(SLICE_SETUP))
+
+$(SLICE_BUILD)/3_2_detail_place.odb: $(SLICE_BUILD)/hash/detail_place
+	$(call slice_stage,detail_place)
+
+$(SLICE_BUILD)/reports/3_2_detail_place.summary.txt: $(SLICE_BUILD)/3_2_detail_place.odb flow/slice/report.tcl
+	$(call slice_stage,report,REPORT_STAGE=3_2_detail_place)
+
+runs/rpu_slice_placed.png: $(SLICE_BUILD)/3_2_detail_place.odb flow/slice/image.tcl
+	$(call slice_stage,image,REPORT_STAGE=3_2_detail_place IMAGE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen)
+
+place-slice: $(SLICE_BUILD)/reports/3_2_detail_place.summary.txt runs/rpu_slice_placed.png
+	@cat $<
+
+# Floorplan and scan targets on a placed database
+check-floorplan: $(SLICE_BUILD)/3_2_detail_place.odb
+	FLOW_DIR=$(CURDIR)/flow/slice PLATFORM_DIR=$(SLICE_PLATFORM_DIR) CHECK_DESIGN=$(CURDIR)/$< \
+	  openroad -exit -no_init -no_splash -threads $(SLICE_THREADS) scripts/check_floorplan.tcl
+
+# The check must reject the generated bad floorplan, for each of its faults
+BAD_FLOORPLAN_FAULTS := "not 11" "inside its halo" "is turned" "on M4" "on M7" "plain flop" "over 450"
+tests/cases/bad_floorplan/bad_floorplan.def: tests/cases/bad_floorplan/generate.tcl
+	PLATFORM_DIR=$(SLICE_PLATFORM_DIR) openroad -exit -no_init -no_splash $<
+
+check-floorplan-bad: tests/cases/bad_floorplan/bad_floorplan.def
+	mkdir -p build/tests
+	if FLOW_DIR=$(CURDIR)/flow/slice PLATFORM_DIR=$(SLICE_PLATFORM_DIR) CHECK_DESIGN=$(CURDIR)/$< \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > build/tests/bad_floorplan.log 2>&1; then \
+	  cat build/tests/bad_floorplan.log; echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	grep FAIL build/tests/bad_floorplan.log
+	for fault in $(BAD_FLOORPLAN_FAULTS); do \
+	  grep -q "FAIL.*$$fault" build/tests/bad_floorplan.log || { echo "fault not found: $$fault"; exit 1; }; done
+	@echo "check_floorplan rejected the bad floorplan for each of its faults"
+
+# CI: synthesis, floorplan and global placement, then the stage checks and the floorplan check
+ci-slice: $(SLICE_BUILD)/3_1_global_place.odb
+	$(call slice_stage,ci_check,REPORT_STAGE=3_1_global_place CHECK_MODE=func,func)
+	$(call slice_stage,ci_check,REPORT_STAGE=3_1_global_place CHECK_MODE=shift SDC_FILE=$(CURDIR)/constraints/rpu_slice.shift.sdc,shift)
+	FLOW_DIR=$(CURDIR)/flow/slice PLATFORM_DIR=$(SLICE_PLATFORM_DIR) CHECK_DESIGN=$(CURDIR)/$< \
+	  openroad -exit -no_init -no_splash -threads $(SLICE_THREADS) scripts/check_floorplan.tcl

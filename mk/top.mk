@@ -1,0 +1,84 @@
+# rpu_top flow targets after synthesis, and the slice abstract that they read
+
+FLOW_HOME ?= /opt/orfs/flow
+TOP_BUILD ?= build/top
+TOP_NETLIST ?= $(TOP_BUILD)/results/asap7/rpu_top/base/1_2_yosys.v
+TOP_THREADS := 4
+TOP_SDC := constraints/rpu_top.func.sdc
+TOP_SETUP := flow/top/setup.tcl $(TOP_SDC)
+TOP_ABSTRACT := $(TOP_BUILD)/abstract
+TOP_IMAGE := runs/rpu_top_placed.png
+
+# The abstract comes from the placed slice; give SLICE_ABSTRACT_SOURCE another stage's database for an early one
+SLICE_ABSTRACT_SOURCE ?= build/slice/3_2_detail_place.odb
+SLICE_ABSTRACT_SDC := constraints/rpu_slice.func.sdc
+SLICE_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+                    $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+SLICE_VIEWS := $(TOP_ABSTRACT)/rpu_slice.lef $(TOP_ABSTRACT)/rpu_slice_slow.lib \
+               $(TOP_ABSTRACT)/rpu_slice_typical.lib $(TOP_ABSTRACT)/rpu_slice_fast.lib
+
+# Rewrite a stage's input hash only when the content of its inputs changes, so that dates alone start nothing
+top_hash = mkdir -p $(@D) && sha256sum $(1) > $@.new && \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+
+# One openroad session of the top's flow: $(1) script name, $(2) more variables, $(3) log name, $(4) more options
+top_session = mkdir -p $(TOP_BUILD)/logs && \
+  FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(abspath flow/top) TOP_BUILD=$(abspath $(TOP_BUILD)) \
+  TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
+  SLICE_LEF=$(abspath $(TOP_ABSTRACT)/rpu_slice.lef) SLICE_LIB=$(abspath $(TOP_ABSTRACT)/rpu_slice_slow.lib) $(2) \
+  openroad -exit -no_init -no_splash -threads $(TOP_THREADS) $(4) -log $(TOP_BUILD)/logs/$(or $(3),$(1)).log \
+  flow/top/$(1).tcl
+
+.PHONY: FORCE abstract-slice floorplan-top place-top ci-top-early
+FORCE:
+
+# Slice abstract, one session for each corner
+$(TOP_BUILD)/hash/abstract: $(SLICE_ABSTRACT_SOURCE) flow/top/slice_abstract.tcl $(SLICE_ABSTRACT_SDC) FORCE
+	@$(call top_hash,$(SLICE_ABSTRACT_SOURCE) flow/top/slice_abstract.tcl $(SLICE_ABSTRACT_SDC) $(SLICE_MACRO_LIBS))
+
+$(SLICE_VIEWS) &: $(TOP_BUILD)/hash/abstract
+	for corner in slow typical fast; do \
+	  $(call top_session,slice_abstract,ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(abspath $(TOP_ABSTRACT)) \
+	    SLICE_ODB=$(abspath $(SLICE_ABSTRACT_SOURCE)) SLICE_SDC=$(abspath $(SLICE_ABSTRACT_SDC)) \
+	    SLICE_MACRO_LIBS='$(SLICE_MACRO_LIBS)',slice_abstract_$$corner) || exit 1; \
+	done
+
+abstract-slice: $(SLICE_VIEWS)
+
+# Floorplan: die, slices, spine rows, blockages and pins; then taps and grid
+$(TOP_BUILD)/hash/floorplan: $(TOP_NETLIST) $(SLICE_VIEWS) flow/top/floorplan.tcl $(TOP_SETUP) FORCE
+	@$(call top_hash,$(TOP_NETLIST) $(SLICE_VIEWS) flow/top/floorplan.tcl $(TOP_SETUP))
+
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/hash/floorplan
+	$(call top_session,floorplan)
+
+$(TOP_BUILD)/hash/grid: $(TOP_BUILD)/2_1_floorplan.odb $(TOP_BUILD)/hash/floorplan flow/top/grid.tcl FORCE
+	@$(call top_hash,$(TOP_BUILD)/hash/floorplan flow/top/grid.tcl)
+
+$(TOP_BUILD)/2_2_grid.odb: $(TOP_BUILD)/hash/grid
+	$(call top_session,grid)
+
+floorplan-top: $(TOP_BUILD)/2_2_grid.odb
+
+# Placement, its timing at the slow corner, and the layout picture
+$(TOP_BUILD)/hash/place: $(TOP_BUILD)/2_2_grid.odb $(TOP_BUILD)/hash/grid flow/top/place.tcl FORCE
+	@$(call top_hash,$(TOP_BUILD)/hash/grid flow/top/place.tcl)
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/hash/place
+	$(call top_session,place)
+
+$(TOP_BUILD)/hash/report: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/hash/place flow/top/report_place.tcl FORCE
+	@$(call top_hash,$(TOP_BUILD)/hash/place flow/top/report_place.tcl)
+
+$(TOP_BUILD)/reports/place_timing.rpt: $(TOP_BUILD)/hash/report
+	$(call top_session,report_place)
+
+$(TOP_IMAGE): $(TOP_BUILD)/hash/report flow/top/image.tcl
+	$(call top_session,image,TOP_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen,,-gui)
+
+place-top: $(TOP_BUILD)/reports/place_timing.rpt $(TOP_IMAGE)
+	@head -4 $<
+
+# Constraints of the top on its synthesized netlist
+ci-top-early: $(TOP_NETLIST) $(SLICE_VIEWS)
+	signoff run signoff/rpu_top.toml --early $(TOP_NETLIST) --out build/signoff/ci/rpu_top.early -j $(TOP_THREADS)

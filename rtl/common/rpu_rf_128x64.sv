@@ -1,0 +1,25 @@
+// Two-port 128x64 register file wrapper
+module rpu_rf_128x64 (
+  input  logic        clk,
+  input  logic        read_en,
+  input  logic [6:0]  read_addr,
+  output logic [63:0] read_data,
+  input  logic        write_en,
+  input  logic [6:0]  write_addr,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask
+);
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (read_en),
+    .raddr_in  (read_addr),
+    .rdata_out (read_data),
+    .wclk      (clk),
+    .wen_in    (write_en),
+    .waddr_in  (write_addr),
+    .wdata_in  (write_data),
+    .wmask_in  (write_mask)
+  );
+
+endmodule

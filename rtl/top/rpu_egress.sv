@@ -1,0 +1,256 @@
+// Event egress, column merges and east-end merge
+module rpu_egress
+  import rpu_pkg::*;
+#(
+  parameter int SLICE_BUFFER_DEPTH = 3,
+  parameter int EAST_DEPTH = 3,
+  parameter int REJECT_DEPTH = 5
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         port_rst_n,
+  input  logic [3:0]                   column_rst_n,
+  input  logic                         scan_en,
+
+  input  logic [SLICES-1:0]            slice_valid,
+  input  logic [SLICES-1:0][EVENT_W-1:0] slice_data,
+  output logic [SLICES-1:0]            slice_credit,
+
+  input  logic                         reject_valid,
+  input  logic [F_REASON_HI:0]         reject_data,
+  output logic                         reject_credit,
+
+  output logic                         evt_valid,
+  output logic [EVENT_W-1:0]           evt_data,
+  input  logic                         evt_credit,
+
+  output logic                         event_sent,
+  output logic                         reject_sent
+);
+
+  localparam int SOURCES = 5;
+  localparam int REJECT_SOURCE = 4;
+  localparam int SEQUENCE_W = F_SEQ_HI - F_SEQ_LO + 1;
+
+  logic                            unit_enable;
+  logic                            unit_clk;
+  logic                            merge_clk;
+  logic                            output_clk;
+
+  logic [3:0]                      column_valid;
+  logic [3:0][EVENT_W-1:0]         column_data;
+  logic [3:0]                      east_credit;
+
+  logic [SOURCES-1:0]              source_valid;
+  logic [SOURCES-1:0][EVENT_W-1:0] source_data;
+  logic [SOURCES-1:0]              empty;
+  logic [SOURCES-1:0]              candidate_valid;
+  logic [SOURCES-1:0][EVENT_W-1:0] candidate_data;
+  logic [SOURCES-1:0]              masked;
+  logic [SOURCES-1:0]              grant;
+  logic [SOURCES-1:0]              depart;
+  logic [SOURCES-1:0]              priority_mask;
+  logic [SOURCES-1:0]              returned;
+  logic                            pick;
+  logic [EVENT_W-1:0]              selected;
+
+  logic                            merge_valid;
+  logic [EVENT_W-1:0]              merge_data;
+  logic [SEQUENCE_W-1:0]           sequence_count;
+  logic                            credit_in;
+  logic [7:0]                      credit_count;
+  logic [7:0]                      credit_count_next;
+  logic                            credit_ok;
+
+  // Column merges
+  for (genvar column = 0; column < 4; column++) begin : g_column
+    rpu_column_merge #(
+      .COLUMN             (column),
+      .SLICE_BUFFER_DEPTH (SLICE_BUFFER_DEPTH),
+      .EAST_CREDITS       (EAST_DEPTH)
+    ) u_column_merge (
+      .clk          (clk),
+      .rst_n        (column_rst_n[column]),
+      .scan_en      (scan_en),
+      .south_valid  (slice_valid[column]),
+      .south_data   (slice_data[column]),
+      .south_credit (slice_credit[column]),
+      .north_valid  (slice_valid[column + 4]),
+      .north_data   (slice_data[column + 4]),
+      .north_credit (slice_credit[column + 4]),
+      .column_valid (column_valid[column]),
+      .column_data  (column_data[column]),
+      .east_credit  (east_credit[column])
+    );
+  end
+
+  // East-end gates
+  assign unit_enable = (|source_valid)
+                     | ~(&empty)
+                     | merge_valid
+                     | evt_valid
+                     | evt_credit
+                     | credit_in
+                     | (|returned);
+
+  rpu_clock_gate u_unit_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gclk        (unit_clk)
+  );
+
+  rpu_clock_gate u_merge_gate (
+    .clk         (unit_clk),
+    .rst_n       (rst_n),
+    .enable      (|candidate_valid),
+    .test_enable (scan_en),
+    .gclk        (merge_clk)
+  );
+
+  rpu_clock_gate u_output_gate (
+    .clk         (unit_clk),
+    .rst_n       (rst_n),
+    .enable      (merge_valid),
+    .test_enable (scan_en),
+    .gclk        (output_clk)
+  );
+
+  // Five inputs, the four columns and the rejects
+  assign source_valid = {reject_valid, column_valid};
+
+  for (genvar column = 0; column < 4; column++) begin : g_source
+    assign source_data[column] = column_data[column];
+  end
+
+  assign source_data[REJECT_SOURCE] = {EV_REJECTED, {SEQUENCE_W{1'b0}}, reject_data};
+
+  // Input buffer of each source, bypassed when empty
+  for (genvar source = 0; source < SOURCES; source++) begin : g_buffer
+    localparam int DEPTH = (source == REJECT_SOURCE) ? REJECT_DEPTH : EAST_DEPTH;
+    localparam int WIDTH = (source == REJECT_SOURCE) ? (F_REASON_HI + 1) : EVENT_W;
+
+    logic             push;
+    logic             pop;
+    logic [WIDTH-1:0] head;
+    logic             unused_full;
+    logic [$clog2(DEPTH + 1)-1:0] unused_count;
+
+    assign pop = depart[source] & ~empty[source];
+    assign push = source_valid[source] & ~(depart[source] & empty[source]);
+
+    rpu_fifo #(
+      .WIDTH (WIDTH),
+      .DEPTH (DEPTH)
+    ) u_buffer (
+      .clk       (unit_clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .push      (push),
+      .push_data (source_data[source][WIDTH-1:0]),
+      .pop       (pop),
+      .pop_data  (head),
+      .empty     (empty[source]),
+      .full      (unused_full),
+      .count     (unused_count)
+    );
+
+    if (source == REJECT_SOURCE) begin : g_reject
+      assign candidate_data[source] = empty[source] ? source_data[source] : {EV_REJECTED, {SEQUENCE_W{1'b0}}, head};
+    end else begin : g_column
+      assign candidate_data[source] = empty[source] ? source_data[source] : head;
+    end
+
+    assign candidate_valid[source] = ~empty[source] | source_valid[source];
+  end
+
+  // Round robin over the five inputs, starting after the last one served
+  assign masked = candidate_valid & priority_mask;
+
+  always_comb begin
+    grant = '0;
+    if (|masked) begin
+      for (int source = SOURCES - 1; source >= 0; source--) begin
+        if (masked[source]) begin
+          grant = SOURCES'(1) << source;
+        end
+      end
+    end else begin
+      for (int source = SOURCES - 1; source >= 0; source--) begin
+        if (candidate_valid[source]) begin
+          grant = SOURCES'(1) << source;
+        end
+      end
+    end
+  end
+
+  assign pick = credit_ok & (|candidate_valid);
+  assign depart = grant & {SOURCES{pick}};
+
+  always_comb begin
+    selected = '0;
+    for (int source = 0; source < SOURCES; source++) begin
+      selected = selected | (candidate_data[source] & {EVENT_W{grant[source]}});
+    end
+  end
+
+  // Merge register with the sequence stamp, and credit returns to the sources
+  always_ff @(posedge unit_clk) begin
+    if (!rst_n) begin
+      priority_mask <= '0;
+      sequence_count <= '0;
+      merge_valid <= 1'b0;
+      returned <= '0;
+    end else begin
+      if (pick) begin
+        priority_mask <= ~((grant << 1) - SOURCES'(1));
+        sequence_count <= sequence_count + 1'b1;
+      end
+      merge_valid <= pick;
+      returned <= depart;
+    end
+  end
+
+  always_ff @(posedge merge_clk) begin
+    merge_data <= {selected[F_OPCODE_HI:F_OPCODE_LO], sequence_count, selected[F_REASON_HI:0]};
+  end
+
+  assign east_credit = returned[3:0];
+  assign reject_credit = returned[REJECT_SOURCE];
+
+  // Event credits from matching
+  always_comb begin
+    credit_count_next = credit_count;
+    if (pick & ~credit_in) begin
+      credit_count_next = credit_count - 1'b1;
+    end else if (credit_in & ~pick) begin
+      credit_count_next = credit_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (!rst_n) begin
+      credit_in <= 1'b0;
+      credit_count <= '0;
+      credit_ok <= 1'b0;
+    end else begin
+      credit_in <= evt_credit;
+      credit_count <= credit_count_next;
+      credit_ok <= (credit_count_next != '0);
+    end
+  end
+
+  // Output register, with evt_valid low from the first edge of a core reset
+  always_ff @(posedge unit_clk) begin
+    evt_valid <= merge_valid & port_rst_n;
+    reject_sent <= merge_valid & port_rst_n & (merge_data[F_OPCODE_HI:F_OPCODE_LO] == EV_REJECTED);
+  end
+
+  always_ff @(posedge output_clk) begin
+    evt_data <= merge_data;
+  end
+
+  assign event_sent = evt_valid;
+
+endmodule

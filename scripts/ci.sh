@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Landing checks with a pass and fail count
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads="${THREADS:-8}"
+passed=0
+failed=0
+failures=()
+
+# Run one step and count it
+step() {
+  local name="$1"
+  shift
+  local log="build/ci/${name}.log"
+  echo "ci: ${name} started at $(date +%H:%M:%S)"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: ${name} passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: ${name} FAILED, last lines of ${log}:"
+    tail -n 40 "$log"
+  fi
+}
+
+mkdir -p build/ci
+
+# Sources, bench and mutants of each level
+step slice-function signoff run signoff/rpu_slice.toml --only lock,design,bench,mutants \
+  --out build/signoff/ci/rpu_slice.function -j "$threads"
+step top-function signoff run signoff/rpu_top.toml --only lock,design,bench,mutants \
+  --out build/signoff/ci/rpu_top.function -j "$threads"
+
+# Slice through global placement, then its constraints on that database
+step slice-flow make ci-slice THREADS="$threads"
+step slice-early signoff run signoff/rpu_slice.toml --early build/slice/3_place_gp.odb \
+  --out build/signoff/ci/rpu_slice.early -j "$threads"
+step slice-floorplan-check make check-floorplan-slice
+
+# Top synthesis with the slice as a black box, then its constraints
+step top-synth make synth-top THREADS="$threads"
+step top-early signoff run signoff/rpu_top.toml --early build/top/synth/rpu_top.synth.v \
+  --out build/signoff/ci/rpu_top.early -j "$threads"
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,39 @@
+# Maladra-RPU slice sign-off configuration
+include = "signoff/rpu_slice.limits.toml"
+design = "designs/rpu_slice.json"
+
+[files]
+synth = "build/slice/synth/1_synth.v"
+odb = "build/slice/final.odb"
+gds = "build/slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rpu_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rpu_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_tick_size"]
+reason = "the frozen repricing rule does not read the tick size, which a later rule change uses"
+
+[power]
+workload = "test=workload"

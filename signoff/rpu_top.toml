@@ -1,0 +1,40 @@
+# Maladra-RPU top sign-off configuration
+include = "signoff/rpu_top.limits.toml"
+design = "designs/rpu_top.json"
+
+[files]
+synth = "build/top/synth/rpu_top.synth.v"
+odb = "build/top/final.odb"
+gds = "build/top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rpu_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rpu_top.shift.sdc"]
+
+[[macro]]
+name = "rpu_slice"
+lef = "build/slice/abstract/rpu_slice.lef"
+gds = "build/slice/final.gds"
+lib = { slow = "build/slice/abstract/rpu_slice_slow.lib", typical = "build/slice/abstract/rpu_slice_typical.lib", fast = "build/slice/abstract/rpu_slice_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+[power]
+workload = "test=workload"

@@ -1,0 +1,2263 @@
+// Reprice subsystem testbench
+module rpu_tb;
+
+  import rpu_ref_model::*;
+  import rpu_scoreboard::*;
+  import rpu_stimulus::*;
+
+  // Design ports
+  logic clk = 1'b0;
+  logic axi_aclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic axi_aresetn = 1'b0;
+  logic [1:0] copy_id = 2'd0;
+  logic ord_valid = 1'b0;
+  logic ord_ready;
+  logic [127:0] ord_data = '0;
+  logic bq_valid = 1'b0;
+  logic [63:0] bq_data = '0;
+  logic evt_valid;
+  logic [127:0] evt_data;
+  logic evt_credit = 1'b0;
+  logic axi_awvalid = 1'b0;
+  logic axi_awready;
+  logic [7:0] axi_awaddr = '0;
+  logic axi_wvalid = 1'b0;
+  logic axi_wready;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0] axi_wstrb = '0;
+  logic axi_bvalid;
+  logic axi_bready = 1'b0;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid = 1'b0;
+  logic axi_arready;
+  logic [7:0] axi_araddr = '0;
+  logic axi_rvalid;
+  logic axi_rready = 1'b0;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+
+  rpu_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .axi_aclk    (axi_aclk),
+    .axi_aresetn (axi_aresetn),
+    .copy_id     (copy_id),
+    .ord_valid   (ord_valid),
+    .ord_ready   (ord_ready),
+    .ord_data    (ord_data),
+    .bq_valid    (bq_valid),
+    .bq_data     (bq_data),
+    .evt_valid   (evt_valid),
+    .evt_data    (evt_data),
+    .evt_credit  (evt_credit),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bresp   (axi_bresp),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .scan_en     (1'b0),
+    .scan_in     ('0),
+    .scan_out    ()
+  );
+
+  // Run state
+  real period_ns = 1.25;
+  string test_name = "";
+  scoreboard sb;
+  longint cycle = 0;
+  int error_limit = 8;
+  longint watchdog_cycles = 20000;
+  stimulus stim;
+
+  // Port policy
+  int update_holds = 0;
+  int credits_held = 0;
+  int credit_target = 0;
+  int credit_grants = 0;
+  longint entry_closed_from = -1;
+  longint orders_taken = 0;
+  longint last_update_edge = -1;
+  bit reset_seen = 1'b0;
+  bit reset_seen_before = 1'b0;
+  bit stop_traffic = 1'b0;
+  int update_backlog[SLICES];
+  bit update_burst = 1'b0;
+
+  // Clocks: axi_aclk rises on every other rising edge of clk
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      axi_aclk = ~axi_aclk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+
+
+
+  // Short names for the stimulus
+  function automatic int unsigned random_word();
+    return stim.random_word();
+  endfunction
+
+  function automatic int random_below(int limit);
+    return stim.random_below(limit);
+  endfunction
+
+  function automatic logic [127:0] random_wide();
+    return stim.random_wide();
+  endfunction
+
+  function automatic logic [12:0] listing_for(int slice, int symbol);
+    return stim.listing_for(slice, symbol);
+  endfunction
+
+  function automatic logic [31:0] fresh_id();
+    return stim.fresh_id();
+  endfunction
+
+  function automatic logic [127:0] new_word(int slice, int symbol, bit side, int price, int quantity,
+                                           logic [31:0] id);
+    return stim.new_word(slice, symbol, side, price, quantity, id);
+  endfunction
+
+  function automatic logic [127:0] cancel_word(logic [11:0] handle, logic [12:0] listing, bit side,
+                                              logic [31:0] id);
+    return stim.cancel_word(handle, listing, side, id);
+  endfunction
+
+  function automatic logic [127:0] cancel_of(logic [127:0] repriced);
+    return stim.cancel_of(repriced);
+  endfunction
+
+  function automatic int send(logic [127:0] word, longint at = 0);
+    return stim.send(word, at);
+  endfunction
+
+  function automatic void send_update(logic [63:0] word, longint at = 0);
+    stim.send_update(word, at);
+  endfunction
+
+  function automatic void band(int slice, int symbol, int low, int high, longint at = 0);
+    stim.band(slice, symbol, low, high, at);
+  endfunction
+
+  function automatic void quote(int slice, int symbol, int bid, int ask, longint at = 0);
+    stim.quote(slice, symbol, bid, ask, at);
+  endfunction
+
+  function automatic book_t book_of(int slice, int symbol);
+    return stim.book_of(slice, symbol);
+  endfunction
+
+  function automatic bit answered(int tag);
+    return stim.answered(tag);
+  endfunction
+
+  function automatic logic [127:0] answer_of(int tag);
+    return stim.answer_of(tag);
+  endfunction
+
+  function automatic logic [127:0] random_order(int slice_mask, int symbols, int passive_pct, int repriced_pct);
+    return stim.random_order(slice_mask, symbols, passive_pct, repriced_pct);
+  endfunction
+
+  function automatic void random_update(int slice_mask, int symbols);
+    stim.random_update(slice_mask, symbols);
+  endfunction
+
+  function automatic longint moved_after(int slice, int symbol, bit side, int price, longint after);
+    return stim.moved_after(slice, symbol, side, price, after);
+  endfunction
+
+  function automatic bit was_released(logic [31:0] id);
+    return stim.was_released(id);
+  endfunction
+
+  task automatic end_run();
+    if (sb.errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+      return;
+    end
+    $display("BENCH FAIL: %0d errors in run %s", sb.errors, test_name);
+    $error("run %s failed", test_name);
+    $finish;
+  endtask
+
+  // Sample the ports and drive the next cycle at every rising edge
+  always @(posedge clk) begin
+    bit reset_now;
+    order_item_t item;
+    reset_now = rst_n;
+
+    // Check the ports in and right after core reset
+    if (!reset_seen) begin
+      if (evt_valid)
+        sb.fail(cycle, "evt_valid high in a cycle that started in core reset");
+      if (ord_ready)
+        sb.fail(cycle, "ord_ready high in a cycle that started in core reset");
+    end else if (!reset_seen_before && !ord_ready) begin
+      sb.fail(cycle, "ord_ready low in the first cycle after core reset");
+    end
+
+    // Count event credits
+    if (evt_credit)
+      credits_held++;
+    if (evt_valid) begin
+      credits_held--;
+      if (credits_held < 0) begin
+        sb.fail(cycle, "event sent without a credit");
+        credits_held = 0;
+      end
+      sb.event_seen(evt_data, cycle);
+    end
+    if (credits_held > 255)
+      sb.fail(cycle, "bench fault: more than 255 credits granted");
+
+    // Take an order
+    if (ord_valid && ord_ready) begin
+      item = stim.order_fifo.pop_front();
+      if (entry_closed_from >= 0 && cycle >= entry_closed_from)
+        sb.fail(cycle, "order taken while order entry is disabled");
+      sb.order_taken(item.tag, item.word, cycle);
+      orders_taken++;
+    end
+
+    // Take an update; updates offered in core reset are dropped
+    if (bq_valid && reset_now) begin
+      if (!reset_seen)
+        sb.fail(cycle, "bench fault: update offered at the first edge after core reset");
+      sb.update_taken(bq_data, cycle);
+      last_update_edge = cycle;
+    end
+
+    if (!reset_now) begin
+      sb.core_reset();
+      credits_held = 0;
+    end
+    reset_seen_before = reset_seen;
+    reset_seen = reset_now;
+
+    // Offer the next order, and keep an offered order until it is taken
+    if (!(ord_valid && !ord_ready)) begin
+      if (stim.order_fifo.size() != 0 && stim.order_fifo[0].at <= cycle + 1) begin
+        ord_valid <= 1'b1;
+        ord_data <= stim.order_fifo[0].word;
+      end else begin
+        ord_valid <= 1'b0;
+        ord_data <= random_wide();
+      end
+    end
+
+    // Offer the next update, keeping each slice's update FIFO well short of full unless a burst is wanted
+    if (cycle % 3 == 0)
+      foreach (update_backlog[slice])
+        if (update_backlog[slice] > 0)
+          update_backlog[slice]--;
+    if (update_holds == 0 && stim.update_fifo.size() != 0 && stim.update_fifo[0].at <= cycle + 1
+        && (update_burst || update_backlog[stim.update_fifo[0].word[50:48]] < 8)) begin
+      bq_valid <= 1'b1;
+      bq_data <= stim.update_fifo[0].word;
+      update_backlog[stim.update_fifo[0].word[50:48]]++;
+      void'(stim.update_fifo.pop_front());
+    end else begin
+      bq_valid <= 1'b0;
+      bq_data <= {random_word(), random_word()};
+    end
+
+    // Return event credits
+    if (reset_now && credit_grants > 0) begin
+      evt_credit <= 1'b1;
+      credit_grants--;
+    end else begin
+      evt_credit <= reset_now && credits_held < credit_target;
+    end
+
+    if (sb.errors >= error_limit)
+      end_run();
+    cycle <= cycle + 1;
+  end
+
+  // AXI port rules: outputs low in AXI reset, readys low in core reset, responses held
+  bit axi_reset_seen = 1'b0;
+  bit core_reset_at_axi = 1'b0;
+  logic bvalid_before = 1'b0;
+  logic bready_before = 1'b0;
+  logic [1:0] bresp_before = 2'd0;
+  logic rvalid_before = 1'b0;
+  logic rready_before = 1'b0;
+  logic [31:0] rdata_before = '0;
+  logic [1:0] rresp_before = 2'd0;
+
+  // Handshakes and outputs as sampled at the last AXI edge; tasks read these between edges
+  bit axi_seen_aw = 1'b0;
+  bit axi_seen_w = 1'b0;
+  bit axi_seen_ar = 1'b0;
+  bit axi_seen_b = 1'b0;
+  bit axi_seen_r = 1'b0;
+  logic [1:0] axi_seen_bresp = 2'd0;
+  logic [1:0] axi_seen_rresp = 2'd0;
+  logic [31:0] axi_seen_rdata = '0;
+
+  always @(posedge axi_aclk) begin
+    axi_seen_aw = axi_awvalid && axi_awready;
+    axi_seen_w = axi_wvalid && axi_wready;
+    axi_seen_ar = axi_arvalid && axi_arready;
+    axi_seen_b = axi_bvalid && axi_bready;
+    axi_seen_r = axi_rvalid && axi_rready;
+    axi_seen_bresp = axi_bresp;
+    axi_seen_rresp = axi_rresp;
+    axi_seen_rdata = axi_rdata;
+    if (!axi_reset_seen) begin
+      if (axi_awready || axi_wready || axi_bvalid || axi_arready || axi_rvalid || axi_bresp != 0
+          || axi_rresp != 0 || axi_rdata != 0)
+        sb.fail(cycle, "AXI output high in a cycle that started in AXI reset");
+    end else begin
+      if (!core_reset_at_axi && (axi_awready || axi_wready || axi_arready))
+        sb.fail(cycle, "AXI ready high in a cycle that started in core reset");
+      if (bvalid_before && !bready_before && (!axi_bvalid || axi_bresp != bresp_before))
+        sb.fail(cycle, "write response dropped or changed before it was taken");
+      if (rvalid_before && !rready_before && (!axi_rvalid || axi_rdata != rdata_before || axi_rresp != rresp_before))
+        sb.fail(cycle, "read response dropped or changed before it was taken");
+      if (axi_bvalid && axi_bresp != 2'd0 && axi_bresp != 2'd2)
+        sb.fail(cycle, $sformatf("write response code %0d", axi_bresp));
+      if (axi_rvalid && axi_rresp != 2'd0 && axi_rresp != 2'd2)
+        sb.fail(cycle, $sformatf("read response code %0d", axi_rresp));
+    end
+    axi_reset_seen = axi_aresetn;
+    core_reset_at_axi = rst_n;
+    bvalid_before = axi_bvalid;
+    bready_before = axi_bready;
+    bresp_before = axi_bresp;
+    rvalid_before = axi_rvalid;
+    rready_before = axi_rready;
+    rdata_before = axi_rdata;
+    rresp_before = axi_rresp;
+  end
+
+  // Watchdog
+  initial begin
+    #1;
+    while (cycle < watchdog_cycles)
+      @(posedge clk);
+    sb.fail(cycle, $sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+    end_run();
+  end
+
+  // Wait for falling edges; stimulus is queued between edges
+  task automatic step(int count = 1);
+    repeat (count)
+      @(negedge clk);
+  endtask
+
+
+
+
+
+
+
+
+
+
+
+
+  // Wait for the answer of one order
+  task automatic wait_answer(int tag, int limit = 3000);
+    longint start;
+    start = cycle;
+    while (!answered(tag)) begin
+      if (cycle - start > limit) begin
+        sb.fail(cycle, $sformatf("order %0d not answered within %0d cycles", tag, limit));
+        return;
+      end
+      step();
+    end
+  endtask
+
+
+  // Check that an order got the event that the scenario was built for
+  task automatic expect_answer(int tag, logic [3:0] kind, int price = -1);
+    logic [127:0] word;
+    wait_answer(tag);
+    word = answer_of(tag);
+    if (word_type(word) != kind || (price >= 0 && word_price(word) != price))
+      sb.fail(cycle, $sformatf("scenario expected %s at %0d (-1 for any price), seen %s", type_name(kind), price,
+                               describe(word)));
+  endtask
+
+  // Wait until every queued update has been offered
+  task automatic wait_updates();
+    while (stim.update_fifo.size() != 0)
+      step();
+    step(2);
+  endtask
+
+  // Let the queued stimulus go out, while the design is still busy with it
+  task automatic drain_stimulus();
+    while (stim.order_fifo.size() != 0 || stim.update_fifo.size() != 0)
+      step();
+  endtask
+
+  // Wait until every queued order is taken and answered
+  task automatic wait_orders(int limit = 5000);
+    longint start;
+    start = cycle;
+    while (stim.order_fifo.size() != 0 || sb.outstanding() != 0) begin
+      if (cycle - start > limit) begin
+        sb.fail(cycle, $sformatf("%0d orders queued and %0d waiting for events after %0d cycles", stim.order_fifo.size(),
+                                 sb.outstanding(), limit));
+        return;
+      end
+      step();
+    end
+  endtask
+
+
+
+  // Wait for a MOVED, and give its delay from an edge
+  task automatic wait_moved(int slice, int symbol, bit side, int price, longint after, int limit,
+                            output longint delay);
+    longint found;
+    found = -1;
+    while (found < 0 && cycle - after <= limit + 20) begin
+      step();
+      found = moved_after(slice, symbol, side, price, after);
+    end
+    delay = (found < 0) ? -1 : found - after;
+    if (found < 0 || found - after > limit)
+      sb.fail(cycle, $sformatf("MOVED listing %0d side %0d price %0d not seen within %0d cycles of edge %0d",
+                               listing_for(slice, symbol), side, price, limit, after));
+  endtask
+
+  // Let the next AXI edge pass; AXI inputs change and handshakes are read between edges
+  task automatic axi_edge();
+    @(posedge axi_aclk);
+    @(negedge clk);
+  endtask
+
+  // AXI write with each half offered after its own delay, and the response taken after a delay
+  task automatic axi_write_body(logic [7:0] address, logic [31:0] data, logic [3:0] strobe, output logic [1:0] response,
+                                input int address_delay, input int data_delay, input int response_delay);
+    bit address_done;
+    bit data_done;
+    int waited;
+    address_done = 0;
+    data_done = 0;
+    response = 2'd3;
+    for (int position = 0; !(address_done && data_done); position++) begin
+      if (position == address_delay) begin
+        axi_awvalid = 1'b1;
+        axi_awaddr = address;
+      end
+      if (position == data_delay) begin
+        axi_wvalid = 1'b1;
+        axi_wdata = data;
+        axi_wstrb = strobe;
+      end
+      axi_edge();
+      if (axi_seen_aw && axi_awvalid) begin
+        address_done = 1;
+        axi_awvalid = 1'b0;
+      end
+      if (axi_seen_w && axi_wvalid) begin
+        data_done = 1;
+        axi_wvalid = 1'b0;
+      end
+      if (position > 200) begin
+        sb.fail(cycle, $sformatf("AXI write to 0x%02h not taken", address));
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        return;
+      end
+    end
+    repeat (response_delay)
+      axi_edge();
+    axi_bready = 1'b1;
+    waited = 0;
+    do begin
+      axi_edge();
+      if (++waited > 200) begin
+        sb.fail(cycle, $sformatf("AXI write to 0x%02h got no response", address));
+        break;
+      end
+    end while (!axi_seen_b);
+    response = axi_seen_bresp;
+    axi_bready = 1'b0;
+  endtask
+
+  task automatic axi_read_body(logic [7:0] address, output logic [31:0] data, output logic [1:0] response,
+                               input int response_delay);
+    int waited;
+    waited = 0;
+    data = '0;
+    response = 2'd3;
+    axi_arvalid = 1'b1;
+    axi_araddr = address;
+    do begin
+      axi_edge();
+      if (++waited > 200) begin
+        sb.fail(cycle, $sformatf("AXI read of 0x%02h not taken", address));
+        axi_arvalid = 1'b0;
+        return;
+      end
+    end while (!axi_seen_ar);
+    axi_arvalid = 1'b0;
+    repeat (response_delay)
+      axi_edge();
+    axi_rready = 1'b1;
+    waited = 0;
+    do begin
+      axi_edge();
+      if (++waited > 200) begin
+        sb.fail(cycle, $sformatf("AXI read of 0x%02h got no response", address));
+        break;
+      end
+    end while (!axi_seen_r);
+    data = axi_seen_rdata;
+    response = axi_seen_rresp;
+    axi_rready = 1'b0;
+  endtask
+
+  // Offer a write and wait until both halves are taken
+  task automatic axi_offer_write(logic [7:0] address, logic [31:0] data);
+    axi_awvalid = 1'b1;
+    axi_awaddr = address;
+    axi_wvalid = 1'b1;
+    axi_wdata = data;
+    axi_wstrb = 4'hF;
+    finish_write_offer();
+  endtask
+
+  task automatic finish_write_offer();
+    for (int waited = 0; waited < 100 && (axi_awvalid || axi_wvalid); waited++) begin
+      axi_edge();
+      if (axi_seen_aw)
+        axi_awvalid = 1'b0;
+      if (axi_seen_w)
+        axi_wvalid = 1'b0;
+    end
+    if (axi_awvalid || axi_wvalid)
+      sb.fail(cycle, "AXI write not taken");
+  endtask
+
+  // Take a write response
+  task automatic axi_take_response(output logic [1:0] response);
+    axi_bready = 1'b1;
+    axi_edge();
+    for (int waited = 0; waited < 100 && !axi_seen_b; waited++)
+      axi_edge();
+    if (!axi_seen_b)
+      sb.fail(cycle, "AXI write got no response");
+    response = axi_seen_b ? axi_seen_bresp : 2'd3;
+    axi_bready = 1'b0;
+  endtask
+
+  // Offer a read that must be taken at the next AXI edge, and take its data
+  task automatic axi_read_at_once(logic [7:0] address, output logic [31:0] data, input string what);
+    axi_arvalid = 1'b1;
+    axi_araddr = address;
+    axi_edge();
+    if (!axi_seen_ar)
+      sb.fail(cycle, $sformatf("read offered in the first AXI cycle after %s not taken", what));
+    for (int waited = 0; waited < 100 && !axi_seen_ar; waited++)
+      axi_edge();
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b1;
+    axi_edge();
+    for (int waited = 0; waited < 100 && !axi_seen_r; waited++)
+      axi_edge();
+    data = axi_seen_rdata;
+    if (!axi_seen_r || axi_seen_rresp != 2'd0)
+      sb.fail(cycle, $sformatf("read after %s not answered OKAY", what));
+    axi_rready = 1'b0;
+  endtask
+
+  // One process carries out every AXI access, so that the access code exists once
+  int axi_request = 0;
+  bit axi_request_done = 1'b0;
+  bit axi_in_use = 1'b0;
+  logic [7:0] axi_request_address;
+  logic [31:0] axi_request_data;
+  logic [3:0] axi_request_strobe;
+  int axi_request_delays[3];
+  logic [31:0] axi_reply_data;
+  logic [1:0] axi_reply;
+
+  initial begin
+    forever begin
+      while (axi_request == 0)
+        @(negedge clk);
+      if (axi_request == 1)
+        axi_write_body(axi_request_address, axi_request_data, axi_request_strobe, axi_reply, axi_request_delays[0],
+                       axi_request_delays[1], axi_request_delays[2]);
+      else
+        axi_read_body(axi_request_address, axi_reply_data, axi_reply, axi_request_delays[2]);
+      axi_request = 0;
+      axi_request_done = 1'b1;
+    end
+  end
+
+  task automatic axi_access(int kind, logic [7:0] address, logic [31:0] data, logic [3:0] strobe, int address_delay,
+                            int data_delay, int response_delay);
+    while (axi_in_use)
+      @(negedge clk);
+    axi_in_use = 1'b1;
+    axi_request_address = address;
+    axi_request_data = data;
+    axi_request_strobe = strobe;
+    axi_request_delays[0] = address_delay;
+    axi_request_delays[1] = data_delay;
+    axi_request_delays[2] = response_delay;
+    axi_request_done = 1'b0;
+    axi_request = kind;
+    while (!axi_request_done)
+      @(negedge clk);
+    axi_in_use = 1'b0;
+  endtask
+
+  task automatic axi_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe, output logic [1:0] response,
+                           input int address_delay = 0, input int data_delay = 0, input int response_delay = 0);
+    axi_access(1, address, data, strobe, address_delay, data_delay, response_delay);
+    response = axi_reply;
+  endtask
+
+  task automatic axi_read(logic [7:0] address, output logic [31:0] data, output logic [1:0] response,
+                          input int response_delay = 0);
+    axi_access(2, address, '0, '0, 0, 0, response_delay);
+    data = axi_reply_data;
+    response = axi_reply;
+  endtask
+
+  // Write a register, check its response and follow it in the model
+  task automatic write_register(logic [7:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF,
+                                int address_delay = 0, int data_delay = 0, int response_delay = 0);
+    logic [1:0] expected;
+    logic [1:0] response;
+    expected = sb.write_response(address);
+    if ({address[7:2], 2'b00} == REG_CTRL && strobe[0] && data[0])
+      entry_closed_from = -1;
+    update_holds++;
+    axi_write(address, data, strobe, response, address_delay, data_delay, response_delay);
+    sb.check_write(cycle, address, data, strobe, response, expected);
+    step(4);
+    update_holds--;
+    entry_closed_from = sb.model.control[0] ? -1 : cycle;
+  endtask
+
+  // Read a register; configuration registers are always checked, the rest when asked
+  task automatic read_register(logic [7:0] address, output logic [31:0] data, input bit check_value = 0,
+                               input int response_delay = 0);
+    logic [1:0] response;
+    axi_read(address, data, response, response_delay);
+    sb.check_read(cycle, address, data, response, check_value);
+  endtask
+
+  // Compare status and counters with the model at quiescence
+  task automatic check_counters();
+    logic [31:0] data;
+    read_register(REG_STATUS, data, 1);
+    read_register(REG_ORDERS, data, 1);
+    read_register(REG_EVENTS, data, 1);
+    read_register(REG_REJECTS, data, 1);
+    read_register(REG_UPDATES, data, 1);
+    read_register(REG_RESTING, data, 1);
+    read_register(REG_DROPS, data, 0);
+    if (data < sb.drops_min || data > sb.drops_max)
+      sb.fail(cycle, $sformatf("DROPS reads %0d, expected %0d to %0d", data, sb.drops_min, sb.drops_max));
+    read_register(REG_CTRL, data, 1);
+    read_register(REG_TICK_SIZE, data, 1);
+  endtask
+
+  // Wait until no order, update, sweep, release or MOVED is left, then check the end state
+  task automatic settle_body(string label);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    wait_updates();
+    wait_orders();
+
+    // STATUS does not cover updates still waiting in a slice
+    while (cycle < last_update_edge + 64)
+      step();
+    status = 32'h2;
+    while (status[1]) begin
+      read_register(REG_STATUS, status);
+      if (cycle - start > 40000) begin
+        sb.fail(cycle, "STATUS still shows a sweep, release or MOVED pending");
+        break;
+      end
+      if (status[1])
+        step(32);
+    end
+    step(64);
+    sb.check_quiet(cycle);
+    check_counters();
+    $display("cycle %0d: %s settled, %0d resting, %0d events so far", cycle, label, sb.model.resting(),
+             sb.model.events);
+  endtask
+
+  // One process settles the design, so that the settling code exists once
+  bit settle_requested = 1'b0;
+  string settle_label;
+
+  initial begin
+    forever begin
+      while (!settle_requested)
+        @(negedge clk);
+      settle_body(settle_label);
+      settle_requested = 1'b0;
+    end
+  end
+
+  task automatic settle(string label);
+    settle_label = label;
+    settle_requested = 1'b1;
+    while (settle_requested)
+      @(negedge clk);
+  endtask
+
+  // Hold or release core reset, and align changes to AXI edges when asked
+  task automatic align_axi();
+    @(negedge clk);
+    if (cycle % 2 != 0)
+      @(negedge clk);
+  endtask
+
+  task automatic core_reset(int cycles);
+    align_axi();
+    rst_n = 1'b0;
+    step(cycles);
+    rst_n = 1'b1;
+  endtask
+
+  // Start a run with both resets, and grant event credits
+  task automatic start_run(logic [1:0] copy, int credits = 32);
+    copy_id = copy;
+    stim.copy = copy;
+    sb.model.copy = copy;
+    foreach (sb.model.slices[slice])
+      sb.model.slices[slice].copy = copy;
+    rst_n = 1'b0;
+    axi_aresetn = 1'b0;
+    step(8);
+    align_axi();
+    rst_n = 1'b1;
+    axi_aresetn = 1'b1;
+    credit_target = credits;
+    step(4);
+    $display("cycle %0d: run %s started, copy %0d", cycle, test_name, copy);
+  endtask
+
+  // Give every listed symbol a band and a quote around a centre price
+  task automatic setup_books(int slice_mask, int symbols, int centre);
+    for (int symbol = 0; symbol < symbols; symbol++)
+      for (int slice = 0; slice < SLICES; slice++)
+        if (slice_mask[slice]) begin
+          band(slice, symbol, centre - 500, centre + 500);
+          quote(slice, symbol, centre - 10, centre + 10);
+        end
+    wait_updates();
+  endtask
+
+
+
+
+  // Offer one order in every cycle, and an update every so many cycles
+  task automatic traffic(int cycles, int slice_mask, int symbols, int update_interval, int passive_pct,
+                         int repriced_pct);
+    for (int count = 0; count < cycles && !stop_traffic; count++) begin
+      while (stim.order_fifo.size() < 3)
+        void'(send(random_order(slice_mask, symbols, passive_pct, repriced_pct)));
+      if (update_interval > 0 && count % update_interval == 0)
+        random_update(slice_mask, symbols);
+      step();
+    end
+  endtask
+
+  // Drain a queue by cancels and level moves, so that a broken list or queue state shows in the events
+  task automatic probe(int slice, int symbol);
+    int slots[$];
+    int keep;
+    book_t book;
+    slice_model state;
+    state = sb.model.slices[slice];
+    wait_orders();
+    for (int side = 0; side < 2; side++) begin
+      slots.delete();
+      for (int slot = 0; slot < SLOTS; slot++)
+        if (state.held[slot] && symbol_of(state.slot_listing[slot]) == symbol && state.slot_side[slot] == side)
+          slots.push_back(slot);
+      keep = (slots.size() != 0) ? slots[0] : -1;
+      for (int position = slots.size() - 1; position >= 1; position--)
+        void'(send(cancel_word({slice[2:0], slots[position][8:0]}, state.slot_listing[slots[position]], side,
+                               state.slot_id[slots[position]])));
+    end
+    wait_orders();
+    book = book_of(slice, symbol);
+    quote(slice, symbol, (book.bid > 3) ? book.bid - 3 : 0, book.ask - 3);
+    settle($sformatf("probe of slice %0d symbol %0d with one order a side", slice, symbol));
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (state.held[slot] && symbol_of(state.slot_listing[slot]) == symbol)
+        void'(send(cancel_word({slice[2:0], slot[8:0]}, state.slot_listing[slot], state.slot_side[slot],
+                               state.slot_id[slot])));
+    wait_orders();
+    book = book_of(slice, symbol);
+    quote(slice, symbol, (book.bid > 3) ? book.bid - 3 : 0, book.ask - 3);
+    band(slice, symbol, (book.low > 2) ? book.low - 2 : 0, book.high - 2);
+    book = book_of(slice, symbol);
+    void'(send(new_word(slice, symbol, 0, first_illegal(book, 0) + 5, 77, fresh_id())));
+    void'(send(new_word(slice, symbol, 1, first_illegal(book, 1) - 5, 78, fresh_id())));
+    settle($sformatf("probe of slice %0d symbol %0d emptied and refilled", slice, symbol));
+  endtask
+
+  // Measure one order's latency without contention
+  task automatic measure(int tag, logic [3:0] kind, inout int worst, input bit from_slice);
+    longint latency;
+    expect_answer(tag, kind);
+    latency = sb.records[tag].answered - sb.records[tag].taken;
+    $display("cycle %0d: %s latency %0d cycles", cycle, type_name(kind), latency);
+    if (from_slice && latency != 13)
+      sb.fail(cycle, $sformatf("%s latency %0d cycles, the specification gives 13", type_name(kind), latency));
+    if (!from_slice && latency > 15)
+      sb.fail(cycle, $sformatf("top REJECTED latency %0d cycles, above 15", latency));
+    if (from_slice && latency > worst)
+      worst = latency;
+    step(6);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------------------------
+
+  // Sustained load: one order per cycle into all slices, then into one slice, then with updates
+  task automatic run_workload();
+    longint window_start;
+    longint taken_start;
+    longint taken_end;
+    longint window;
+    longint load_start;
+    real rate;
+    start_run(2'd1, 64);
+    setup_books(8'hFF, 16, 10000);
+    $display("cycle %0d: prefill", cycle);
+    traffic(600, 8'hFF, 16, 0, 20, 60);
+    settle("prefill");
+
+    // Measured window with no update, release or announcement waiting
+    void'(send(random_order(8'hFF, 16, 35, 35)));
+    step();
+    window_start = cycle;
+    load_start = cycle;
+    taken_start = orders_taken;
+    $display("cycle %0d: window into all slices", cycle);
+    traffic(1000, 8'hFF, 16, 0, 35, 35);
+    $display("cycle %0d: window into slice 4", cycle);
+    traffic(1000, 8'h10, 8, 0, 35, 35);
+    taken_end = orders_taken;
+    window = cycle - window_start;
+    rate = 100.0 * real'(taken_end - taken_start) / real'(window);
+    $display("cycle %0d: %0d orders taken in %0d cycles", cycle, taken_end - taken_start, window);
+    $display("FIGURE order_rate_pct %0.2f", rate);
+
+    // Full load with band and quote changes, sweeps, releases and MOVED
+    $display("cycle %0d: load with updates", cycle);
+    traffic(1500, 8'hFF, 16, 6, 35, 40);
+    $display("FIGURE workload_start_ns %0.1f", real'(load_start) * period_ns);
+    $display("FIGURE workload_end_ns %0.1f", real'(cycle) * period_ns);
+    settle("workload");
+  endtask
+
+  // Idle latency of every slice and kind of order
+  task automatic run_latency();
+    int worst;
+    int tag;
+    logic [31:0] id;
+    logic [127:0] repriced;
+    worst = 0;
+    start_run(2'd2);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      band(slice, 5, 100, 200);
+      quote(slice, 5, 140, 150);
+    end
+    wait_updates();
+    step(20);
+    for (int slice = SLICES - 1; slice >= 0; slice--) begin
+      $display("cycle %0d: latency of slice %0d", cycle, slice);
+      tag = send(new_word(slice, 5, 0, 120, 10, fresh_id()));
+      measure(tag, EV_ACCEPTED, worst, 1);
+      id = fresh_id();
+      tag = send(new_word(slice, 5, 0, 160, 20, id));
+      measure(tag, EV_REPRICED, worst, 1);
+      repriced = answer_of(tag);
+      tag = send(new_word(slice, 5, 1, 130, 30, fresh_id()));
+      measure(tag, EV_REPRICED, worst, 1);
+      tag = send(cancel_of(repriced));
+      measure(tag, EV_CANCELLED, worst, 1);
+      tag = send(cancel_of(repriced));
+      measure(tag, EV_REJECTED, worst, 1);
+      tag = send(new_word(slice, 5, 0, 0, 40, fresh_id()));
+      measure(tag, EV_REJECTED, worst, 0);
+    end
+    $display("FIGURE idle_latency_cycles %0d", worst);
+    settle("latency");
+  endtask
+
+  // Full slice, band change, update at the pins to MOVED at the pins
+  task automatic run_rescan();
+    int slice;
+    int target;
+    int tag;
+    int released;
+    longint update_edge;
+    longint delay;
+    logic [31:0] status;
+    slice = 3;
+    target = 10;
+    start_run(2'd0);
+    for (int symbol = 10; symbol < 42; symbol++) begin
+      band(slice, symbol, 1000, 2000);
+      quote(slice, symbol, 1400, 1500);
+    end
+    wait_updates();
+
+    // Fill all 512 slots
+    $display("cycle %0d: fill slice %0d", cycle, slice);
+    for (int count = 0; count < 128; count++)
+      void'(send(new_word(slice, target, 0, 1600 + count, 100 + count, fresh_id())));
+    for (int count = 0; count < 64; count++)
+      void'(send(new_word(slice, target, 1, 1300 + count, 300 + count, fresh_id())));
+    for (int count = 0; count < 320; count++)
+      void'(send(new_word(slice, 11 + count % 31, count % 2, (count % 2 == 0) ? 1500 + count % 97 : 1400 - count % 97,
+                          500 + count, fresh_id())));
+    wait_orders();
+    tag = send(new_word(slice, target, 0, 1700, 1, fresh_id()));
+    expect_answer(tag, EV_REJECTED);
+    tag = send(new_word(slice, 12, 0, 1450, 2, fresh_id()));
+    expect_answer(tag, EV_ACCEPTED);
+    settle("full slice");
+    if (sb.model.slices[slice].held_count != SLOTS)
+      sb.fail(cycle, "scenario fault: the slice is not full");
+
+    // Sweep of a full slice that releases nothing; FIGURE rescan_cycles counts from the QUOTE taken at the
+    // north pins to its MOVED on the east pins, so it holds the 512-slot sweep and the announcement
+    quote(slice, target, 1400, 1550);
+    wait_updates();
+    update_edge = last_update_edge;
+    read_register(REG_STATUS, status);
+    if (!status[1])
+      sb.fail(cycle, "STATUS bit 1 clear during a sweep");
+    wait_moved(slice, target, 0, 1550, update_edge, 2000, delay);
+    $display("FIGURE rescan_cycles %0d", delay);
+
+    // Sweep that releases 50 buys
+    quote(slice, target, 1400, 1650);
+    wait_updates();
+    update_edge = last_update_edge;
+    wait_moved(slice, target, 0, 1650, update_edge, 2000, delay);
+    released = 0;
+    foreach (sb.released_log[position])
+      if (sb.released_log[position].at > update_edge)
+        released++;
+    $display("cycle %0d: sweep with %0d releases took %0d cycles to its MOVED", cycle, released, delay);
+    if (released != 50)
+      sb.fail(cycle, $sformatf("scenario expected 50 releases, seen %0d", released));
+
+    // Sell side sweep, releasing 33
+    quote(slice, target, 1330, 1650);
+    wait_updates();
+    update_edge = last_update_edge;
+    wait_moved(slice, target, 1, 1330, update_edge, 2000, delay);
+    settle("rescan");
+  endtask
+
+  // Back-to-back appends, unlinks and updates on one queue and symbol
+  task automatic run_appends();
+    int tags[$];
+    int tag;
+    int free_slot;
+    int other;
+    logic [127:0] word;
+    logic [31:0] id;
+    slice_model state;
+    start_run(2'd1);
+
+    // Repriced, passive, passive, repriced on one queue, one per cycle
+    $display("cycle %0d: interleaved appends", cycle);
+    band(0, 1, 500, 600);
+    quote(0, 1, 540, 550);
+    wait_updates();
+    tags.delete();
+    tags.push_back(send(new_word(0, 1, 0, 560, 11, fresh_id())));
+    tags.push_back(send(new_word(0, 1, 0, 520, 12, fresh_id())));
+    tags.push_back(send(new_word(0, 1, 0, 530, 13, fresh_id())));
+    tags.push_back(send(new_word(0, 1, 0, 570, 14, fresh_id())));
+    tags.push_back(send(new_word(0, 1, 0, 555, 15, fresh_id())));
+    tags.push_back(send(new_word(0, 1, 1, 545, 16, fresh_id())));
+    tags.push_back(send(new_word(0, 1, 1, 530, 17, fresh_id())));
+    tags.push_back(send(new_word(0, 1, 0, 600, 18, fresh_id())));
+    tags.push_back(send(new_word(0, 1, 0, 551, 19, fresh_id())));
+    tags.push_back(send(new_word(0, 1, 0, 549, 20, fresh_id())));
+    wait_orders();
+    expect_answer(tags[0], EV_REPRICED, 550);
+    expect_answer(tags[1], EV_ACCEPTED);
+    expect_answer(tags[3], EV_REPRICED, 550);
+    expect_answer(tags[6], EV_REPRICED, 540);
+    probe(0, 1);
+
+    // Back-to-back updates of one symbol, and an update meeting an order
+    $display("cycle %0d: back-to-back updates", cycle);
+    quote(1, 2, 300, 310, cycle + 2);
+    band(1, 2, 250, 305, cycle + 3);
+    tag = send(new_word(1, 2, 0, 320, 21, fresh_id()), cycle + 4);
+    wait_orders();
+    expect_answer(tag, EV_REPRICED, 305);
+    band(1, 2, 200, 400);
+    quote(1, 2, 330, 340);
+    quote(1, 2, 335, 345);
+    band(1, 2, 100, 338);
+    tags.delete();
+    for (int count = 0; count < 4; count++)
+      tags.push_back(send(new_word(1, 2, 0, 340 + count, 22 + count, fresh_id())));
+    wait_orders();
+    tag = send(new_word(1, 2, 0, 339, 26, fresh_id()));
+    expect_answer(tag, EV_REPRICED, 338);
+    step(2);
+    quote(1, 3, 100, 120, cycle + 3);
+    tag = send(new_word(1, 3, 0, 125, 27, fresh_id()), cycle + 3);
+    wait_orders();
+    if (sb.records[tag].taken != last_update_edge)
+      $display("cycle %0d: note, the order and the update were taken at %0d and %0d", cycle, sb.records[tag].taken,
+               last_update_edge);
+    expect_answer(tag, EV_REPRICED, 120);
+    step(2);
+    tag = send(new_word(1, 3, 0, 130, 28, fresh_id()), cycle + 3);
+    quote(1, 3, 100, 140, cycle + 4);
+    wait_orders();
+    probe(1, 2);
+    probe(1, 3);
+
+    // Cancel of the tail, head and middle, each followed by an append to the same queue
+    $display("cycle %0d: cancel then append", cycle);
+    band(2, 3, 500, 600);
+    quote(2, 3, 540, 550);
+    wait_updates();
+    tags.delete();
+    for (int count = 0; count < 3; count++)
+      tags.push_back(send(new_word(2, 3, 0, 560 + count, 30 + count, fresh_id())));
+    wait_orders();
+    for (int victim = 2; victim >= 0; victim--) begin
+      tag = send(cancel_of(answer_of(tags[victim])));
+      tags[victim] = send(new_word(2, 3, 0, 565 + victim, 40 + victim, fresh_id()));
+      wait_orders();
+      expect_answer(tag, EV_CANCELLED);
+      expect_answer(tags[victim], EV_REPRICED, 550);
+    end
+    probe(2, 3);
+
+    // Adjacent cancels, three of them in one link word
+    $display("cycle %0d: adjacent cancels", cycle);
+    band(3, 4, 500, 600);
+    quote(3, 4, 540, 550);
+    wait_updates();
+    tags.delete();
+    for (int count = 0; count < 8; count++)
+      tags.push_back(send(new_word(3, 4, 0, 551 + count, 50 + count, fresh_id())));
+    wait_orders();
+    void'(send(cancel_of(answer_of(tags[1]))));
+    void'(send(cancel_of(answer_of(tags[2]))));
+    void'(send(cancel_of(answer_of(tags[3]))));
+    wait_orders();
+    void'(send(cancel_of(answer_of(tags[5]))));
+    void'(send(cancel_of(answer_of(tags[6]))));
+    void'(send(cancel_of(answer_of(tags[4]))));
+    wait_orders();
+    probe(3, 4);
+
+    // Three back-to-back appends and unlinks in one link word
+    $display("cycle %0d: appends in one link word", cycle);
+    band(4, 5, 500, 600);
+    quote(4, 5, 540, 550);
+    wait_updates();
+    tags.delete();
+    for (int count = 0; count < 5; count++)
+      tags.push_back(send(new_word(4, 5, 0, 551 + count, 60 + count, fresh_id())));
+    wait_orders();
+    void'(send(cancel_of(answer_of(tags[1]))));
+    void'(send(cancel_of(answer_of(tags[2]))));
+    wait_orders();
+    for (int count = 0; count < 3; count++)
+      tags.push_back(send(new_word(4, 5, 0, 560 + count, 65 + count, fresh_id())));
+    wait_orders();
+    void'(send(cancel_of(answer_of(tags[0]))));
+    void'(send(cancel_of(answer_of(tags[5]))));
+    void'(send(cancel_of(answer_of(tags[6]))));
+    wait_orders();
+    probe(4, 5);
+
+    // Record write of a NEW meeting the record read of a CANCEL, for every gap
+    $display("cycle %0d: record writes meeting cancels", cycle);
+    band(5, 6, 500, 600);
+    quote(5, 6, 540, 550);
+    band(5, 7, 500, 600);
+    quote(5, 7, 540, 550);
+    wait_updates();
+    for (int count = 0; count < 20; count++)
+      void'(send(new_word(5, 6, count % 2, (count % 2 == 0) ? 560 : 530, 80 + count, fresh_id())));
+    wait_orders();
+    state = sb.model.slices[5];
+    for (int gap = 1; gap <= 6; gap++) begin
+      for (int same_slot = 0; same_slot < 2; same_slot++) begin
+        wait_orders();
+        free_slot = state.lowest_free();
+        other = -1;
+        for (int slot = SLOTS - 1; slot >= 0; slot--)
+          if (state.held[slot] && slot % 2 == free_slot % 2 && slot != free_slot && other < 0)
+            other = slot;
+        id = fresh_id();
+        tag = send(new_word(5, 6, 0, 570, 1000 + gap, id));
+        for (int filler = 1; filler < gap; filler++)
+          void'(send(new_word(5, 7, 0, 520, 2000 + filler, fresh_id())));
+        if (same_slot == 1)
+          void'(send(cancel_word({3'd5, free_slot[8:0]}, listing_for(5, 6), 0, id)));
+        else
+          void'(send(cancel_word({3'd5, other[8:0]}, state.slot_listing[other], state.slot_side[other],
+                                 state.slot_id[other])));
+        wait_orders();
+        expect_answer(tag, EV_REPRICED, 550);
+        if (word_handle(answer_of(tag)) != {3'd5, free_slot[8:0]})
+          sb.fail(cycle, $sformatf("scenario expected slot %0d", free_slot));
+        if (same_slot == 0)
+          void'(send(cancel_of(answer_of(tag))));
+      end
+    end
+    wait_orders();
+    probe(5, 6);
+
+    // Random interleaving on two queues of one slice
+    $display("cycle %0d: random interleaving", cycle);
+    setup_books(8'h40, 2, 3000);
+    traffic(300, 8'h40, 2, 0, 40, 40);
+    probe(6, 0);
+    probe(6, 1);
+    settle("appends");
+  endtask
+
+  // Full slice with free slots in one link word or one record macro only
+  task automatic run_fullslice();
+    int slice;
+    int tag;
+    int tags[$];
+    int free_slots[$];
+    logic [127:0] word;
+    logic [127:0] old_answer;
+    slice_model state;
+    slice = 5;
+    start_run(2'd3);
+    state = sb.model.slices[slice];
+    for (int symbol = 0; symbol < 8; symbol++) begin
+      band(slice, symbol, 10000, 20000);
+      quote(slice, symbol, 14000, 15000);
+    end
+    wait_updates();
+    $display("cycle %0d: fill slice %0d", cycle, slice);
+    for (int count = 0; count < SLOTS; count++)
+      void'(send(new_word(slice, count % 8, count % 3 == 0, (count % 3 == 0) ? 14000 - count % 200 : 15000 + count % 300,
+                          count + 1, fresh_id())));
+    wait_orders();
+    tag = send(new_word(slice, 1, 0, 15500, 1, fresh_id()));
+    expect_answer(tag, EV_REJECTED);
+    tag = send(new_word(slice, 1, 1, 13000, 1, fresh_id()));
+    expect_answer(tag, EV_REJECTED);
+    tag = send(new_word(slice, 1, 0, 14500, 1, fresh_id()));
+    expect_answer(tag, EV_ACCEPTED);
+    settle("full slice");
+
+    // Free slots in link word 50 only, then three appends to one queue and a reject
+    $display("cycle %0d: free slots in one link word", cycle);
+    for (int slot = 200; slot < 204; slot++)
+      void'(send(cancel_word({slice[2:0], slot[8:0]}, state.slot_listing[slot], state.slot_side[slot],
+                             state.slot_id[slot])));
+    wait_orders();
+    tags.delete();
+    for (int count = 0; count < 5; count++)
+      tags.push_back(send(new_word(slice, 2, 0, 15100 + count, 7000 + count, fresh_id())));
+    wait_orders();
+    for (int count = 0; count < 4; count++)
+      if (word_handle(answer_of(tags[count])) != {slice[2:0], 9'(200 + count)})
+        sb.fail(cycle, $sformatf("scenario expected slot %0d: %s", 200 + count, describe(answer_of(tags[count]))));
+    expect_answer(tags[4], EV_REJECTED);
+
+    // Free slots in record macro 1 only, appends meeting cancels of that macro
+    $display("cycle %0d: free slots in one record macro", cycle);
+    for (int slot = 301; slot < 309; slot += 2)
+      void'(send(cancel_word({slice[2:0], slot[8:0]}, state.slot_listing[slot], state.slot_side[slot],
+                             state.slot_id[slot])));
+    wait_orders();
+    for (int count = 0; count < 4; count++) begin
+      void'(send(new_word(slice, 3, 0, 15200 + count, 8000 + count, fresh_id())));
+      void'(send(cancel_word({slice[2:0], 9'(311 + 2 * count)}, state.slot_listing[311 + 2 * count],
+                             state.slot_side[311 + 2 * count], state.slot_id[311 + 2 * count])));
+    end
+    for (int count = 0; count < 5; count++)
+      void'(send(new_word(slice, 3, 1, 13900 - count, 8100 + count, fresh_id())));
+    wait_orders();
+    if (state.held_count != SLOTS)
+      sb.fail(cycle, $sformatf("scenario expected a full slice, %0d held", state.held_count));
+
+    // A NEW after the CANCEL that freed the last slot takes that slot
+    $display("cycle %0d: reuse of the last free slot", cycle);
+    word = cancel_word({slice[2:0], 9'd100}, state.slot_listing[100], state.slot_side[100], state.slot_id[100]);
+    void'(send(word));
+    tag = send(new_word(slice, 4, 0, 15300, 9000, fresh_id()));
+    wait_orders();
+    if (word_handle(answer_of(tag)) != {slice[2:0], 9'd100})
+      sb.fail(cycle, $sformatf("scenario expected slot 100: %s", describe(answer_of(tag))));
+    old_answer = answer_of(tag);
+    tags.delete();
+    tags.push_back(send(word));
+    tags.push_back(send(new_word(slice, 4, 0, 15300, 9001, fresh_id())));
+    wait_orders();
+    expect_answer(tags[0], EV_REJECTED);
+    expect_answer(tags[1], EV_REJECTED);
+    tag = send(cancel_of(old_answer));
+    expect_answer(tag, EV_CANCELLED);
+    tag = send(new_word(slice, 4, 0, 15300, 9002, fresh_id()));
+    expect_answer(tag, EV_REPRICED);
+
+    // Band change over the full slice releasing some buys of symbol 0
+    $display("cycle %0d: sweep of the full slice", cycle);
+    quote(slice, 0, 14000, 15100);
+    quote(slice, 1, 13950, 15000);
+    settle("fullslice");
+  endtask
+
+  // Cancels crossing releases, changes during a sweep, wrong side or listing, and the announcement cases
+  task automatic run_crossing();
+    int tags[$];
+    int tag;
+    int cancelled;
+    int rejected;
+    longint update_edge;
+    longint delay;
+    logic [127:0] buy;
+    logic [127:0] word;
+    logic [127:0] old_answers[$];
+    start_run(2'd1);
+
+    // Cancels sent while their orders are being released
+    $display("cycle %0d: cancels crossing releases", cycle);
+    band(2, 20, 100, 1000);
+    quote(2, 20, 400, 500);
+    wait_updates();
+    tags.delete();
+    for (int count = 0; count < 40; count++)
+      tags.push_back(send(new_word(2, 20, 0, 510 + count, 100 + count, fresh_id())));
+    wait_orders();
+    quote(2, 20, 400, 530);
+    wait_updates();
+    update_edge = last_update_edge;
+    while (cycle < update_edge + 110)
+      step();
+    old_answers.delete();
+    for (int count = 0; count < 40; count++) begin
+      old_answers.push_back(answer_of(tags[count]));
+      tags[count] = send(cancel_of(answer_of(tags[count])));
+      step(3);
+    end
+    wait_orders();
+    cancelled = 0;
+    rejected = 0;
+    for (int count = 0; count < 20; count++)
+      if (word_type(answer_of(tags[count])) == EV_CANCELLED)
+        cancelled++;
+      else
+        rejected++;
+    $display("cycle %0d: of 20 orders being released, %0d cancelled first and %0d released first", cycle, cancelled,
+             rejected);
+
+    // Late cancels against slots that new orders now hold
+    for (int count = 0; count < 10; count++)
+      void'(send(new_word(2, 20, 0, 600 + count, 200 + count, fresh_id())));
+    wait_orders();
+    tags.delete();
+    for (int count = 0; count < 20; count++)
+      tags.push_back(send(cancel_of(old_answers[count])));
+    wait_orders();
+    for (int count = 0; count < 20; count++)
+      expect_answer(tags[count], EV_REJECTED);
+    settle("cancels crossing releases");
+
+    // Band changes during a sweep
+    $display("cycle %0d: changes during a sweep", cycle);
+    band(4, 30, 100, 5000);
+    quote(4, 30, 800, 900);
+    wait_updates();
+    for (int count = 0; count < 60; count++)
+      void'(send(new_word(4, 30, 0, 1000 + count, 300 + count, fresh_id())));
+    wait_orders();
+    quote(4, 30, 800, 1010);
+    step(40);
+    quote(4, 30, 800, 1030);
+    step(40);
+    quote(4, 30, 800, 960);
+    step(30);
+    quote(4, 30, 800, 1045);
+    settle("changes during a sweep");
+    for (int count = 0; count < 45; count++)
+      if (sb.model.slices[4].held[count])
+        sb.fail(cycle, $sformatf("scenario expected slot %0d released", count));
+
+    // Cancel with the right handle and order id but another side or listing
+    $display("cycle %0d: cancels with a wrong side or listing", cycle);
+    band(6, 40, 100, 1000);
+    quote(6, 40, 400, 500);
+    band(6, 41, 100, 1000);
+    quote(6, 41, 400, 500);
+    wait_updates();
+    tag = send(new_word(6, 40, 0, 600, 401, fresh_id()));
+    void'(send(new_word(6, 40, 1, 300, 402, fresh_id())));
+    void'(send(new_word(6, 40, 1, 350, 403, fresh_id())));
+    wait_orders();
+    buy = answer_of(tag);
+    tags.delete();
+    tags.push_back(send(cancel_word(word_handle(buy), word_listing(buy), 1, word_id(buy))));
+    tags.push_back(send(cancel_word(word_handle(buy), listing_for(6, 41), 0, word_id(buy))));
+    tags.push_back(send(cancel_word({3'd5, word_handle(buy)[8:0]}, listing_for(5, 40), 0, word_id(buy))));
+    wait_orders();
+    foreach (tags[position])
+      expect_answer(tags[position], EV_REJECTED);
+    quote(6, 40, 390, 490);
+    step(200);
+    tags.delete();
+    for (int slot = 1; slot < 3; slot++)
+      if (sb.model.slices[6].held[slot] && sb.model.slices[6].slot_side[slot] == 1) begin
+        tags.push_back(send(cancel_word({3'd6, slot[8:0]}, listing_for(6, 40), 1, sb.model.slices[6].slot_id[slot])));
+        break;
+      end
+    tags.push_back(send(new_word(6, 40, 0, 700, 404, fresh_id())));
+    tags.push_back(send(cancel_of(buy)));
+    wait_orders();
+    expect_answer(tags[0], EV_CANCELLED);
+    expect_answer(tags[1], EV_REPRICED);
+    expect_answer(tags[2], EV_CANCELLED);
+    quote(6, 40, 380, 480);
+    settle("wrong side or listing");
+    probe(6, 40);
+
+    // A MOVED back toward the resting orders goes at once while the symbol's sweep waits (case 6)
+    $display("cycle %0d: MOVED while a sweep waits", cycle);
+    for (int symbol = 50; symbol < 61; symbol++) begin
+      band(7, symbol, 1000, 5000);
+      quote(7, symbol, 1900, 2000);
+    end
+    wait_updates();
+    for (int symbol = 50; symbol < 58; symbol++)
+      for (int count = 0; count < 5; count++)
+        void'(send(new_word(7, symbol, 0, 2100 + count, 500 + count, fresh_id())));
+    for (int count = 0; count < 3; count++)
+      void'(send(new_word(7, 60, 0, 3000 + count, 600 + count, fresh_id())));
+    wait_orders();
+    for (int symbol = 50; symbol < 58; symbol++)
+      quote(7, symbol, 1900, 2010);
+    quote(7, 60, 1900, 2030);
+    wait_updates();
+    step(10);
+    quote(7, 60, 1900, 1980);
+    wait_updates();
+    update_edge = last_update_edge;
+    wait_moved(7, 60, 0, 1980, update_edge, 64, delay);
+    $display("cycle %0d: MOVED back toward the orders after %0d cycles", cycle, delay);
+    if (moved_after(7, 60, 0, 2030, 0) >= 0)
+      sb.fail(cycle, "scenario saw MOVED 2030 although the ask fell back first");
+
+    // MOVED after an order joined at another level (case 1)
+    $display("cycle %0d: MOVED after an order joined elsewhere", cycle);
+    for (int symbol = 71; symbol < 79; symbol++) begin
+      band(0, symbol, 1000, 5000);
+      quote(0, symbol, 1900, 2000);
+    end
+    band(0, 70, 50, 200);
+    quote(0, 70, 90, 100);
+    wait_updates();
+    for (int symbol = 71; symbol < 79; symbol++)
+      for (int count = 0; count < 3; count++)
+        void'(send(new_word(0, symbol, 0, 2100 + count, 700 + count, fresh_id())));
+    tag = send(new_word(0, 70, 0, 110, 800, fresh_id()));
+    wait_orders();
+    expect_answer(tag, EV_REPRICED, 100);
+    for (int symbol = 71; symbol < 79; symbol++)
+      quote(0, symbol, 1900, 2010);
+    quote(0, 70, 90, 105);
+    wait_updates();
+    tag = send(new_word(0, 70, 0, 110, 801, fresh_id()));
+    expect_answer(tag, EV_REPRICED, 105);
+    quote(0, 70, 90, 100);
+    wait_updates();
+    update_edge = last_update_edge;
+    settle("crossing");
+    if (moved_after(0, 70, 0, 100, update_edge) < 0)
+      sb.fail(cycle, "scenario expected MOVED 100 after the order joined at 105");
+  endtask
+
+  // Update bursts with event credits withheld, then an overflowing burst
+  task automatic run_credits();
+    int slice;
+    logic [31:0] data;
+    logic [31:0] updates_before;
+    start_run(2'd2, 0);
+    slice = 2;
+    for (int symbol = 0; symbol < 16; symbol++) begin
+      band(slice, symbol, 1000, 3000);
+      quote(slice, symbol, 1900, 2000);
+    end
+    wait_updates();
+    $display("cycle %0d: orders with event credits withheld", cycle);
+    for (int count = 0; count < 48; count++)
+      void'(send(new_word(slice, count % 16, 0, 2041 + 20 * (count / 16), 100 + count, fresh_id())));
+    step(150);
+    $display("cycle %0d: %0d orders taken, %0d still offered", cycle, orders_taken, stim.order_fifo.size());
+
+    // Bursts of 16 that must all be kept
+    update_burst = 1'b1;
+    for (int burst = 0; burst < 3; burst++) begin
+      for (int symbol = 0; symbol < 16; symbol++)
+        if (burst == 2)
+          band(slice, symbol, 1000, 2065);
+        else
+          quote(slice, symbol, 1900, 2050 + 20 * burst);
+      wait_updates();
+      step(60);
+    end
+    update_burst = 1'b0;
+    read_register(REG_DROPS, data);
+    if (data != 0)
+      sb.fail(cycle, $sformatf("DROPS %0d after bursts of 16 with event credits withheld", data));
+    read_register(REG_UPDATES, data, 1);
+    $display("cycle %0d: credits returned", cycle);
+    credit_target = 32;
+    settle("bursts with credits withheld");
+
+    // Burst of 40 into one slice, of which at least 4 and at most 24 are dropped
+    $display("cycle %0d: overflowing burst", cycle);
+    update_burst = 1'b1;
+    for (int symbol = 100; symbol < 140; symbol++)
+      quote(6, symbol, 500, 600);
+    wait_updates();
+    update_burst = 1'b0;
+    step(100);
+    read_register(REG_DROPS, data);
+    $display("cycle %0d: %0d of 40 updates dropped", cycle, data);
+    if (data < 4 || data > 24)
+      sb.fail(cycle, $sformatf("DROPS %0d after 40 updates back to back into one slice, expected 4 to 24", data));
+    sb.drops_min = data;
+    sb.drops_max = data;
+    for (int symbol = 100; symbol < 140; symbol++) begin
+      band(6, symbol, 400, 700, cycle + 6 * (symbol - 100));
+      quote(6, symbol, 550, 560, cycle + 6 * (symbol - 100) + 3);
+    end
+    wait_updates();
+    for (int symbol = 100; symbol < 140; symbol++)
+      void'(send(new_word(6, symbol, symbol % 2, (symbol % 2 == 0) ? 570 : 540, symbol, fresh_id())));
+    settle("credits");
+  endtask
+
+  // Each reset alone in mid-traffic, and both, with accesses in the first cycle after
+  task automatic run_resets();
+    int tag;
+    int second;
+    longint release_edge;
+    logic [31:0] data;
+    logic [31:0] expected_control;
+    logic [1:0] response;
+    bit taken;
+    start_run(2'd1, 48);
+    write_register(REG_CTRL, 32'h2);
+    write_register(REG_TICK_SIZE, 32'h000777);
+    write_register(REG_CTRL, 32'h3);
+
+    // Core reset alone in mid-traffic, slice 6 idle with resting orders and stale book entries
+    $display("cycle %0d: core reset alone in mid-traffic", cycle);
+    setup_books(8'hFF, 8, 5000);
+    band(6, 9, 100, 450);
+    quote(6, 10, 100, 200);
+    for (int count = 0; count < 10; count++)
+      void'(send(new_word(6, count % 8, 0, 5100 + count, 10 + count, fresh_id())));
+    wait_orders();
+    traffic(300, 8'hBF, 8, 5, 30, 50);
+    quote(0, 0, 4990, 5040);
+    drain_stimulus();
+    credit_target = 0;
+    align_axi();
+    rst_n = 1'b0;
+    step(1);
+    quote(6, 11, 40, 50);
+    tag = send(new_word(6, 9, 0, 750, 900, fresh_id()));
+    step(5);
+    release_edge = cycle;
+    rst_n = 1'b1;
+    quote(6, 9, 300, 700, release_edge + 1);
+    credit_grants = 1;
+    second = send(new_word(6, 9, 0, 600, 901, fresh_id()));
+    void'(send(new_word(6, 10, 0, 500, 902, fresh_id())));
+    void'(send(new_word(6, 11, 0, 100, 903, fresh_id())));
+    fork
+      read_register(REG_TICK_SIZE, data);
+    join_none
+    step(40);
+    if (!sb.records.exists(tag) || sb.records[tag].taken != release_edge + 1)
+      sb.fail(cycle, "order offered through core reset not taken in the first cycle after it");
+    expect_answer(tag, EV_REPRICED, 700);
+    if (word_handle(answer_of(tag)) != {3'd6, 9'd0})
+      sb.fail(cycle, $sformatf("first order after core reset did not take slot 0: %s", describe(answer_of(tag))));
+    if (answered(second))
+      sb.fail(cycle, "second event sent with only one credit granted after core reset");
+    credit_target = 32;
+    expect_answer(second, EV_ACCEPTED);
+    wait_orders();
+    band(6, 10, 50, 1000);
+    wait_updates();
+    tag = send(new_word(6, 10, 0, 500, 904, fresh_id()));
+    expect_answer(tag, EV_ACCEPTED);
+    read_register(REG_CTRL, data);
+    settle("core reset alone");
+
+    // Core reset with a write response waiting (case 5)
+    $display("cycle %0d: core reset with a write response waiting", cycle);
+    fork
+      begin
+        logic [1:0] kept;
+        axi_write(REG_CTRL, 32'h3, 4'hF, kept, 0, 0, 20);
+        if (kept != 2'd0)
+          sb.fail(cycle, $sformatf("write response kept through core reset is %0d", kept));
+      end
+      begin
+        while (!axi_bvalid)
+          step();
+        core_reset(8);
+      end
+    join
+    step(4);
+
+    // Write taken at the edge at which core reset begins, and one offered during it (case 5)
+    $display("cycle %0d: core reset meeting AXI writes", cycle);
+    expected_control = 32'h2;
+    align_axi();
+    axi_awvalid = 1'b1;
+    axi_awaddr = REG_CTRL;
+    axi_wvalid = 1'b1;
+    axi_wdata = 32'h1;
+    axi_wstrb = 4'hF;
+    rst_n = 1'b0;
+    fork
+      begin
+        step(24);
+        rst_n = 1'b1;
+      end
+      begin
+        axi_edge();
+        taken = axi_seen_aw && axi_seen_w;
+        if (axi_seen_aw)
+          axi_awvalid = 1'b0;
+        if (axi_seen_w)
+          axi_wvalid = 1'b0;
+        if (taken) begin
+          axi_take_response(response);
+          if (response != 2'd2)
+            sb.fail(cycle, $sformatf("write taken as core reset began answered %0d, not SLVERR", response));
+          if (!rst_n)
+            $display("cycle %0d: offering a write during core reset", cycle);
+          else
+            $display("cycle %0d: note, core reset ended before the second write was offered", cycle);
+          axi_awvalid = 1'b1;
+          axi_awaddr = REG_CTRL;
+          axi_wvalid = 1'b1;
+          axi_wdata = 32'h2;
+        end else begin
+          $display("cycle %0d: note, the write offered at the reset edge waits through the reset", cycle);
+          expected_control = 32'h1;
+        end
+      end
+    join
+    finish_write_offer();
+    axi_take_response(response);
+    if (response != 2'd0)
+      sb.fail(cycle, "write offered during core reset and taken after it was not answered OKAY");
+    step(4);
+    sb.model.control = expected_control[1:0];
+    read_register(REG_CTRL, data);
+    write_register(REG_CTRL, 32'h0);
+    write_register(REG_TICK_SIZE, 32'h0ABCDE);
+    write_register(REG_CTRL, 32'h1);
+
+    // AXI reset alone in mid-traffic, updates disabled, a read abandoned and one in the first cycle after
+    $display("cycle %0d: AXI reset alone in mid-traffic", cycle);
+    setup_books(8'hFF, 8, 5000);
+    stop_traffic = 0;
+    fork
+      traffic(400, 8'hFF, 8, 4, 30, 50);
+    join_none
+    step(100);
+    axi_arvalid = 1'b1;
+    axi_araddr = REG_ORDERS;
+    for (int waited = 0; waited < 100 && axi_arvalid; waited++) begin
+      axi_edge();
+      if (axi_seen_ar)
+        axi_arvalid = 1'b0;
+    end
+    align_axi();
+    axi_aresetn = 1'b0;
+    step(2);
+    axi_awvalid = 1'b1;
+    axi_awaddr = REG_CTRL;
+    axi_wvalid = 1'b1;
+    axi_wdata = 32'h3;
+    step(6);
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_aresetn = 1'b1;
+    axi_edge();
+    axi_read_at_once(REG_CTRL, data, "AXI reset");
+    if (data != 32'h1)
+      sb.fail(cycle, $sformatf("CTRL reads 0x%08h after AXI reset, expected 0x1", data));
+    step(2);
+    read_register(REG_TICK_SIZE, data);
+    read_register(REG_COPY, data);
+    read_register(REG_ORDERS, data);
+    if (data == 0)
+      sb.fail(cycle, "ORDERS cleared by AXI reset");
+
+    // AXI reset with a write whose data was taken: either value may stand
+    update_holds++;
+    axi_offer_write(REG_CTRL, 32'h3);
+    align_axi();
+    axi_aresetn = 1'b0;
+    step(8);
+    axi_aresetn = 1'b1;
+    step(8);
+    axi_read(REG_CTRL, data, response);
+    if (data != 32'h1 && data != 32'h3)
+      sb.fail(cycle, $sformatf("CTRL reads 0x%08h after a write cut by AXI reset", data));
+    sb.model.control = data[1:0];
+    step(4);
+    update_holds--;
+    stop_traffic = 1;
+    step(4);
+    stop_traffic = 0;
+    write_register(REG_CTRL, 32'h3);
+    settle("AXI reset alone");
+
+    // Both resets in mid-traffic, and every port in the first cycle after
+    $display("cycle %0d: both resets in mid-traffic", cycle);
+    setup_books(8'hFF, 8, 5000);
+    traffic(200, 8'hFF, 8, 5, 30, 50);
+    drain_stimulus();
+    credit_target = 0;
+    align_axi();
+    rst_n = 1'b0;
+    axi_aresetn = 1'b0;
+    step(3);
+    band(3, 3, 100, 900);
+    step(5);
+    release_edge = cycle;
+    rst_n = 1'b1;
+    axi_aresetn = 1'b1;
+    tag = send(new_word(3, 3, 0, 950, 1000, fresh_id()), release_edge + 1);
+    quote(3, 4, 100, 300, release_edge + 1);
+    second = send(new_word(3, 4, 0, 350, 1001, fresh_id()));
+    credit_grants = 1;
+    axi_edge();
+    axi_read_at_once(REG_TICK_SIZE, data, "both resets");
+    if (data != 32'h1)
+      sb.fail(cycle, $sformatf("TICK_SIZE reads 0x%08h after both resets", data));
+    step(30);
+    if (!sb.records.exists(tag) || sb.records[tag].taken != release_edge + 1)
+      sb.fail(cycle, "order offered in the first cycle after both resets not taken at once");
+    expect_answer(tag, EV_ACCEPTED);
+    if (answered(second))
+      sb.fail(cycle, "second event sent with only one credit granted after both resets");
+    credit_target = 32;
+    expect_answer(second, EV_REPRICED, 300);
+    settle("resets");
+  endtask
+
+  // Every register, strobes, SLVERR, a write and a read in one cycle, TICK_SIZE rules
+  task automatic run_axi();
+    logic [31:0] data;
+    logic [1:0] write_reply;
+    logic [1:0] read_reply;
+    int tag;
+    logic [127:0] rested;
+    start_run(2'd3);
+
+    // Reset values
+    $display("cycle %0d: reset values", cycle);
+    check_counters();
+    read_register(REG_COPY, data);
+
+    // Unmapped and read-only offsets
+    $display("cycle %0d: SLVERR cases", cycle);
+    read_register(8'h28, data);
+    read_register(8'h2C, data);
+    read_register(8'h40, data);
+    read_register(8'hFC, data);
+    write_register(8'h28, 32'hFFFFFFFF);
+    write_register(8'hFC, 32'hFFFFFFFF);
+    for (int offset = 8; offset <= 8'h24; offset += 4)
+      write_register(8'(offset), 32'hFFFFFFFF);
+    write_register(REG_STATUS, 32'h0, 4'h0);
+    check_counters();
+
+    // Low address bits ignored, strobes on CTRL
+    $display("cycle %0d: strobes and address bits", cycle);
+    read_register(8'h05, data);
+    read_register(8'h0E, data);
+    write_register(8'h01, 32'hFFFFFFFC, 4'h1);
+    read_register(REG_CTRL, data);
+    write_register(REG_CTRL, 32'h00000303, 4'h2);
+    read_register(8'h03, data);
+    write_register(REG_CTRL, 32'h2, 4'h1);
+    read_register(REG_CTRL, data);
+
+    // Order entry disabled: nothing is taken
+    tag = send(new_word(0, 0, 0, 100, 1, fresh_id()));
+    step(30);
+    if (sb.records.exists(tag))
+      sb.fail(cycle, "order taken while CTRL bit 0 is clear");
+
+    // TICK_SIZE with entry disabled and nothing resting, byte by byte
+    $display("cycle %0d: TICK_SIZE", cycle);
+    write_register(REG_TICK_SIZE, 32'h00123456);
+    read_register(REG_TICK_SIZE, data);
+    write_register(REG_TICK_SIZE, 32'h00AB0000, 4'h4);
+    read_register(REG_TICK_SIZE, data);
+    write_register(REG_TICK_SIZE, 32'hFF0000CD, 4'h9);
+    read_register(REG_TICK_SIZE, data);
+    write_register(REG_TICK_SIZE, 32'h00000000, 4'h0);
+    read_register(REG_TICK_SIZE, data);
+
+    // Resting order: TICK_SIZE refused with entry enabled and with it disabled
+    quote(0, 0, 50, 90);
+    wait_updates();
+    write_register(REG_CTRL, 32'h3);
+    expect_answer(tag, EV_REPRICED, 90);
+    rested = answer_of(tag);
+    settle("one order resting");
+    write_register(REG_TICK_SIZE, 32'h00000005);
+    write_register(REG_CTRL, 32'h2);
+    write_register(REG_TICK_SIZE, 32'h00000005);
+    read_register(REG_TICK_SIZE, data);
+    write_register(REG_CTRL, 32'h3);
+    tag = send(cancel_of(rested));
+    expect_answer(tag, EV_CANCELLED);
+    settle("order cancelled");
+    write_register(REG_TICK_SIZE, 32'h00000006);
+    write_register(REG_CTRL, 32'h2);
+    write_register(REG_TICK_SIZE, 32'h00000007);
+    read_register(REG_TICK_SIZE, data);
+    write_register(REG_CTRL, 32'h3);
+
+    // Updates dropped while CTRL bit 1 is clear
+    $display("cycle %0d: update entry disabled", cycle);
+    write_register(REG_CTRL, 32'h1);
+    quote(1, 1, 50, 60);
+    band(1, 2, 100, 110);
+    wait_updates();
+    tag = send(new_word(1, 1, 0, 70, 2, fresh_id()));
+    expect_answer(tag, EV_ACCEPTED);
+    tag = send(new_word(1, 2, 0, 120, 3, fresh_id()));
+    expect_answer(tag, EV_ACCEPTED);
+    write_register(REG_CTRL, 32'h3);
+    quote(1, 1, 50, 60);
+    wait_updates();
+    tag = send(new_word(1, 1, 0, 70, 4, fresh_id()));
+    expect_answer(tag, EV_REPRICED, 60);
+    settle("update entry");
+    tag = send(cancel_of(answer_of(tag)));
+    expect_answer(tag, EV_CANCELLED);
+    settle("nothing resting");
+
+    // Write and read of one register in one cycle: the write goes first
+    $display("cycle %0d: write and read in one cycle", cycle);
+    for (int round = 0; round < 4; round++) begin
+      logic [31:0] value;
+      logic [31:0] expected;
+      logic [1:0] expected_reply;
+      logic [7:0] address;
+      address = (round < 2) ? REG_CTRL : REG_TICK_SIZE;
+      value = (round == 0) ? 32'h2 : (round == 1) ? 32'h3 : (round == 2) ? 32'h00654321 : 32'h00000009;
+      if (round == 2)
+        write_register(REG_CTRL, 32'h2);
+      expected_reply = sb.write_response(address);
+      void'(sb.model.register_value(address, expected));
+      if (expected_reply == 2'd0)
+        expected = value & ((address == REG_CTRL) ? 32'h3 : 32'hFFFFFF);
+      update_holds++;
+      axi_awvalid = 1'b1;
+      axi_awaddr = address;
+      axi_wvalid = 1'b1;
+      axi_wdata = value;
+      axi_wstrb = 4'hF;
+      axi_arvalid = 1'b1;
+      axi_araddr = address;
+      axi_bready = 1'b1;
+      axi_rready = 1'b1;
+      write_reply = 2'd3;
+      read_reply = 2'd3;
+      for (int waited = 0; waited < 100 && (write_reply == 2'd3 || read_reply == 2'd3); waited++) begin
+        axi_edge();
+        if (axi_seen_aw)
+          axi_awvalid = 1'b0;
+        if (axi_seen_w)
+          axi_wvalid = 1'b0;
+        if (axi_seen_ar)
+          axi_arvalid = 1'b0;
+        if (axi_seen_b) begin
+          write_reply = axi_seen_bresp;
+          axi_bready = 1'b0;
+        end
+        if (axi_seen_r) begin
+          read_reply = axi_seen_rresp;
+          data = axi_seen_rdata;
+          axi_rready = 1'b0;
+        end
+      end
+      if (write_reply != expected_reply || read_reply != 2'd0 || data != expected)
+        sb.fail(cycle, $sformatf("write 0x%08h and read of 0x%02h in one cycle: responses %0d %0d, read 0x%08h, expected %0d %0d 0x%08h",
+                                 value, address, write_reply, read_reply, data, expected_reply, 0, expected));
+      if (write_reply == 2'd0)
+        sb.apply_write(address, value, 4'hF);
+      step(4);
+      update_holds--;
+      if (round == 3)
+        write_register(REG_CTRL, 32'h3);
+    end
+    entry_closed_from = -1;
+
+    // Address before data, data before address, responses held back
+    $display("cycle %0d: split and held transfers", cycle);
+    write_register(REG_CTRL, 32'h3, 4'hF, 0, 3, 0);
+    write_register(REG_CTRL, 32'h3, 4'hF, 3, 0, 5);
+    read_register(REG_TICK_SIZE, data, 0, 5);
+
+    // STATUS bit 0 with an order resting, and the counters after traffic
+    $display("cycle %0d: counters", cycle);
+    setup_books(8'hFF, 4, 2000);
+    traffic(200, 8'hFF, 4, 7, 30, 50);
+    settle("axi");
+  endtask
+
+  // Each malformed kind, outside this copy, and ignored updates
+  task automatic run_malformed();
+    logic [127:0] word;
+    int tags[$];
+    start_run(2'd2);
+    setup_books(8'h0F, 4, 1000);
+
+    // Updates that must be ignored
+    $display("cycle %0d: ignored updates", cycle);
+    send_update(make_update(2'd0, listing_for(4, 1), 24'd100, 24'd200));
+    send_update(make_update(2'd3, listing_for(4, 2), 24'd100, 24'd200));
+    send_update(make_update(KIND_QUOTE, {2'd0, 8'd3, 3'd4}, 24'd100, 24'd200));
+    send_update(make_update(KIND_QUOTE, {2'd3, 8'd4, 3'd4}, 24'd100, 24'd200));
+    send_update(make_update(KIND_QUOTE, listing_for(4, 5), 24'd100, 24'd200) | 64'h2000_0000_0000_0000);
+    wait_updates();
+    for (int symbol = 1; symbol < 6; symbol++)
+      tags.push_back(send(new_word(4, symbol, 0, 250, symbol, fresh_id())));
+    wait_orders();
+    for (int position = 0; position < 4; position++)
+      expect_answer(tags[position], EV_ACCEPTED);
+    expect_answer(tags[4], EV_REPRICED, 200);
+
+    // Malformed and outside orders between valid ones
+    $display("cycle %0d: malformed and outside orders", cycle);
+    for (int opcode = 0; opcode < 16; opcode++) begin
+      word = new_word(opcode % 4, 0, 0, 990, 5, fresh_id());
+      word[127:124] = opcode[3:0];
+      if (opcode == 2)
+        word[105:103] = word[83:81];
+      void'(send(word));
+      void'(send(new_word(opcode % 4, 1, opcode % 2, 1000 + opcode, 6, fresh_id())));
+    end
+    void'(send(new_word(1, 0, 0, 0, 7, fresh_id())));
+    void'(send(new_word(1, 0, 1, 24'hFFFFFF, 8, fresh_id())));
+    void'(send(new_word(1, 0, 0, 1, 9, fresh_id())));
+    void'(send(new_word(1, 0, 1, 24'hFFFFFE, 10, fresh_id())));
+    for (int other = 0; other < 4; other++) begin
+      word = new_word(2, 0, 0, 995, 11, fresh_id());
+      word[93:92] = other[1:0];
+      void'(send(word));
+      word = cancel_word({3'd2, 9'd0}, listing_for(2, 0), 0, 32'h1);
+      word[93:92] = other[1:0];
+      void'(send(word));
+      word = cancel_word({3'd3, 9'd0}, listing_for(2, 0), 0, 32'h1);
+      word[93:92] = other[1:0];
+      void'(send(word));
+      word = new_word(2, 0, 0, 0, 12, fresh_id());
+      word[93:92] = other[1:0];
+      void'(send(word));
+      word = new_word(2, 0, 0, 995, 13, fresh_id());
+      word[93:92] = other[1:0];
+      word[127:124] = 4'd7;
+      void'(send(word));
+    end
+    for (int count = 0; count < 60; count++)
+      void'(send(random_wide()));
+    wait_orders();
+    traffic(300, 8'h0F, 4, 0, 30, 40);
+    for (int count = 0; count < 40; count++) begin
+      void'(send(random_wide()));
+      void'(send(random_order(8'h0F, 4, 30, 40)));
+    end
+    settle("malformed");
+  endtask
+
+  // Orders at the band edge and at the ask, on both sides, and values that must not wrap
+  task automatic run_edges();
+    int tags[$];
+    longint update_edge;
+    longint delay;
+    start_run(2'd0);
+
+    // Buy side: the band sets the level, then the ask sets it
+    $display("cycle %0d: buys at the band edge and at the ask", cycle);
+    band(0, 1, 0, 95);
+    quote(0, 1, 50, 105);
+    band(0, 2, 0, 110);
+    quote(0, 2, 50, 98);
+    band(0, 3, 0, 100);
+    quote(0, 3, 50, 100);
+    wait_updates();
+    tags.delete();
+    tags.push_back(send(new_word(0, 1, 0, 95, 1, fresh_id())));
+    tags.push_back(send(new_word(0, 1, 0, 96, 2, fresh_id())));
+    tags.push_back(send(new_word(0, 1, 0, 100, 3, fresh_id())));
+    tags.push_back(send(new_word(0, 2, 0, 100, 4, fresh_id())));
+    tags.push_back(send(new_word(0, 2, 0, 98, 5, fresh_id())));
+    tags.push_back(send(new_word(0, 2, 0, 97, 6, fresh_id())));
+    tags.push_back(send(new_word(0, 3, 0, 100, 7, fresh_id())));
+    tags.push_back(send(new_word(0, 3, 0, 101, 8, fresh_id())));
+    tags.push_back(send(new_word(0, 3, 0, 99, 9, fresh_id())));
+    wait_orders();
+    expect_answer(tags[0], EV_ACCEPTED);
+    expect_answer(tags[1], EV_REPRICED, 95);
+    expect_answer(tags[2], EV_REPRICED, 95);
+    expect_answer(tags[3], EV_REPRICED, 98);
+    expect_answer(tags[4], EV_REPRICED, 98);
+    expect_answer(tags[5], EV_ACCEPTED);
+    expect_answer(tags[6], EV_REPRICED, 100);
+    expect_answer(tags[7], EV_REPRICED, 100);
+    expect_answer(tags[8], EV_ACCEPTED);
+    band(0, 1, 0, 100);
+    quote(0, 2, 50, 100);
+    quote(0, 3, 50, 105);
+    settle("buys at the edges");
+    if (!was_released(word_id(answer_of(tags[1]))) || !was_released(word_id(answer_of(tags[2]))))
+      sb.fail(cycle, "scenario expected both buys released when U rose to 100");
+    if (was_released(word_id(answer_of(tags[3]))) || !was_released(word_id(answer_of(tags[4]))))
+      sb.fail(cycle, "scenario expected the buy at 98 released and the buy at 100 kept when A rose to 100");
+    if (!was_released(word_id(answer_of(tags[6]))) || was_released(word_id(answer_of(tags[7]))))
+      sb.fail(cycle, "scenario expected the buy at 100 released and the buy at 101 kept for A = U = 100 then A = 105");
+
+    // Sell side mirror
+    $display("cycle %0d: sells at the band edge and at the bid", cycle);
+    band(1, 1, 105, 500);
+    quote(1, 1, 95, 300);
+    band(1, 2, 90, 500);
+    quote(1, 2, 102, 300);
+    band(1, 3, 100, 500);
+    quote(1, 3, 100, 300);
+    wait_updates();
+    tags.delete();
+    tags.push_back(send(new_word(1, 1, 1, 105, 11, fresh_id())));
+    tags.push_back(send(new_word(1, 1, 1, 104, 12, fresh_id())));
+    tags.push_back(send(new_word(1, 1, 1, 100, 13, fresh_id())));
+    tags.push_back(send(new_word(1, 2, 1, 100, 14, fresh_id())));
+    tags.push_back(send(new_word(1, 2, 1, 102, 15, fresh_id())));
+    tags.push_back(send(new_word(1, 2, 1, 103, 16, fresh_id())));
+    tags.push_back(send(new_word(1, 3, 1, 100, 17, fresh_id())));
+    tags.push_back(send(new_word(1, 3, 1, 99, 18, fresh_id())));
+    tags.push_back(send(new_word(1, 3, 1, 101, 19, fresh_id())));
+    wait_orders();
+    expect_answer(tags[0], EV_ACCEPTED);
+    expect_answer(tags[1], EV_REPRICED, 105);
+    expect_answer(tags[2], EV_REPRICED, 105);
+    expect_answer(tags[3], EV_REPRICED, 102);
+    expect_answer(tags[4], EV_REPRICED, 102);
+    expect_answer(tags[5], EV_ACCEPTED);
+    expect_answer(tags[6], EV_REPRICED, 100);
+    expect_answer(tags[7], EV_REPRICED, 100);
+    expect_answer(tags[8], EV_ACCEPTED);
+    band(1, 1, 100, 500);
+    quote(1, 2, 100, 300);
+    quote(1, 3, 95, 300);
+    settle("sells at the edges");
+    if (!was_released(word_id(answer_of(tags[1]))) || !was_released(word_id(answer_of(tags[2]))))
+      sb.fail(cycle, "scenario expected both sells released when L fell to 100");
+    if (was_released(word_id(answer_of(tags[3]))) || !was_released(word_id(answer_of(tags[4]))))
+      sb.fail(cycle, "scenario expected the sell at 102 released and the sell at 100 kept when B fell to 100");
+    if (!was_released(word_id(answer_of(tags[6]))) || was_released(word_id(answer_of(tags[7]))))
+      sb.fail(cycle, "scenario expected the sell at 100 released and the sell at 99 kept for B = L = 100 then B = 95");
+
+    // L = 0 and U = 0xFFFFFF must not wrap
+    $display("cycle %0d: band limits that must not wrap", cycle);
+    band(2, 1, 0, 1000);
+    quote(2, 1, 5, 900);
+    band(2, 2, 0, 24'hFFFFFF);
+    quote(2, 2, 0, 200);
+    wait_updates();
+    tags.delete();
+    tags.push_back(send(new_word(2, 1, 1, 5, 21, fresh_id())));
+    tags.push_back(send(new_word(2, 1, 1, 3, 22, fresh_id())));
+    tags.push_back(send(new_word(2, 2, 0, 300, 23, fresh_id())));
+    tags.push_back(send(new_word(2, 2, 0, 24'hFFFFFE, 24, fresh_id())));
+    wait_orders();
+    expect_answer(tags[0], EV_REPRICED, 5);
+    expect_answer(tags[1], EV_REPRICED, 5);
+    expect_answer(tags[2], EV_REPRICED, 200);
+    expect_answer(tags[3], EV_REPRICED, 200);
+    quote(2, 1, 0, 900);
+    quote(2, 2, 0, 24'hFFFFFF);
+    settle("limits that must not wrap");
+    for (int position = 0; position < 4; position++)
+      if (!was_released(word_id(answer_of(tags[position]))))
+        sb.fail(cycle, $sformatf("scenario expected order %0d released", position));
+    tags.delete();
+    tags.push_back(send(new_word(2, 2, 0, 24'hFFFFFE, 25, fresh_id())));
+    tags.push_back(send(new_word(2, 1, 1, 1, 26, fresh_id())));
+    wait_orders();
+    expect_answer(tags[0], EV_ACCEPTED);
+    expect_answer(tags[1], EV_ACCEPTED);
+
+    // Quote without a band, then a band: away at once, toward after the sweep
+    $display("cycle %0d: default band and levels moving both ways", cycle);
+    quote(3, 1, 100, 200);
+    wait_updates();
+    tags.delete();
+    tags.push_back(send(new_word(3, 1, 0, 24'hFFFFFE, 31, fresh_id())));
+    tags.push_back(send(new_word(3, 1, 1, 1, 32, fresh_id())));
+    wait_orders();
+    expect_answer(tags[0], EV_REPRICED, 200);
+    expect_answer(tags[1], EV_REPRICED, 100);
+    band(3, 1, 0, 150);
+    wait_updates();
+    update_edge = last_update_edge;
+    wait_moved(3, 1, 0, 150, update_edge, 64, delay);
+    band(3, 1, 0, 24'hFFFFFE);
+    settle("default band");
+
+    // Level up with the first illegal price unchanged: no sweep, so MOVED goes at once
+    $display("cycle %0d: more aggressive level without a sweep", cycle);
+    band(4, 1, 0, 99);
+    quote(4, 1, 50, 100);
+    wait_updates();
+    tags.delete();
+    tags.push_back(send(new_word(4, 1, 0, 100, 41, fresh_id())));
+    wait_orders();
+    expect_answer(tags[0], EV_REPRICED, 99);
+    band(4, 1, 0, 100);
+    wait_updates();
+    update_edge = last_update_edge;
+    wait_moved(4, 1, 0, 100, update_edge, 64, delay);
+    settle("edges");
+  endtask
+
+  // Quote ticks on empty symbols beside a band change of a loaded one
+  task automatic run_quotes();
+    int slice;
+    longint update_edge;
+    longint delay;
+    int tags[$];
+    slice = 4;
+    start_run(2'd0);
+
+    // Buys rest at the band edge 950, half of them legal once U rises
+    band(slice, 200, 500, 950);
+    quote(slice, 200, 900, 1000);
+    wait_updates();
+    for (int count = 0; count < 10; count++) begin
+      void'(send(new_word(slice, 200, 0, 951 + count, count + 1, fresh_id())));
+      void'(send(new_word(slice, 200, 0, 1100 + count, count + 21, fresh_id())));
+      void'(send(new_word(slice, 200, 1, 800 - count, count + 41, fresh_id())));
+    end
+    wait_orders();
+
+    // Rising quote ticks on 100 empty symbols, one update every four cycles
+    $display("cycle %0d: quote ticks on empty symbols", cycle);
+    for (int round = 0; round < 2; round++)
+      for (int count = 0; count < 100; count++)
+        quote(slice, count, 1000 + count + 5 * round, 1010 + 2 * count + 5 * round, cycle + 4 * (100 * round + count));
+    step(500);
+    band(slice, 200, 500, 1050);
+    wait_updates();
+    update_edge = last_update_edge;
+    wait_moved(slice, 200, 0, 1000, update_edge, 400, delay);
+    $display("cycle %0d: band change of the loaded symbol announced after %0d cycles", cycle, delay);
+    settle("ticks beside a band change");
+
+    // Quote without a band and band without a quote on fresh symbols
+    $display("cycle %0d: missing halves", cycle);
+    quote(slice, 150, 300, 400);
+    band(slice, 151, 300, 400);
+    wait_updates();
+    tags.push_back(send(new_word(slice, 150, 0, 24'hFFFFFE, 1, fresh_id())));
+    tags.push_back(send(new_word(slice, 150, 1, 300, 2, fresh_id())));
+    tags.push_back(send(new_word(slice, 151, 0, 401, 3, fresh_id())));
+    tags.push_back(send(new_word(slice, 151, 1, 299, 4, fresh_id())));
+    tags.push_back(send(new_word(slice, 151, 0, 400, 5, fresh_id())));
+    wait_orders();
+    expect_answer(tags[0], EV_REPRICED, 400);
+    expect_answer(tags[1], EV_REPRICED, 300);
+    expect_answer(tags[2], EV_REPRICED, 400);
+    expect_answer(tags[3], EV_REPRICED, 300);
+    expect_answer(tags[4], EV_ACCEPTED);
+
+    // Ticks on loaded and empty symbols of every slice
+    setup_books(8'hFF, 6, 4000);
+    traffic(300, 8'hFF, 6, 2, 30, 50);
+    settle("quotes");
+  endtask
+
+  // Read the run's arguments and build the checker
+  bit setup_done = 1'b0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("error_limit=%d", error_limit));
+    sb = new(2'd0);
+    stim = new(sb);
+    case (test_name)
+      "workload", "appends", "crossing", "resets": watchdog_cycles = 12000;
+      "rescan", "fullslice", "credits": watchdog_cycles = 8000;
+      default: watchdog_cycles = 6000;
+    endcase
+    setup_done = 1'b1;
+    case (test_name)
+      "workload", "latency", "rescan", "appends", "fullslice", "crossing", "credits", "resets", "axi", "malformed", "edges", "quotes":
+        ;
+      default: begin
+        sb.fail(0, $sformatf("unknown run '%s'", test_name));
+        end_run();
+      end
+    endcase
+  end
+
+  task automatic finish_test();
+    $display("cycle %0d: run %s done", cycle, test_name);
+    end_run();
+  endtask
+
+  // Each run is its own process, which keeps the simulator's code for each one small
+  initial begin
+    wait (setup_done);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "latency") begin
+      run_latency();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "rescan") begin
+      run_rescan();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "appends") begin
+      run_appends();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "fullslice") begin
+      run_fullslice();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "crossing") begin
+      run_crossing();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "credits") begin
+      run_credits();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "resets") begin
+      run_resets();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "axi") begin
+      run_axi();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "malformed") begin
+      run_malformed();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "edges") begin
+      run_edges();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "quotes") begin
+      run_quotes();
+      finish_test();
+    end
+  end
+
+endmodule
