@@ -46,6 +46,7 @@
       "rtl/top/rpu_top.sv",
       "tb/rpu_ref_model.sv",
       "tb/rpu_scoreboard.sv",
+      "tb/rpu_stimulus.sv",
       "tb/rpu_tb.sv"
     ],
     "inc": [],
@@ -65,7 +66,8 @@
       "+test=malformed",
       "+test=edges",
       "+test=quotes"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/rpu_ref_model.sv",

@@ -58,6 +58,7 @@
     "files": [
       "tb/rpu_ref_model.sv",
       "tb/rpu_scoreboard.sv",
+      "tb/rpu_stimulus.sv",
       "tb/rpu_tb.sv"
     ],
     "inc": [],
@@ -76,7 +77,8 @@
       "+test=malformed",
       "+test=edges",
       "+test=quotes"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/rpu_ref_model.sv",

@@ -3,21 +3,21 @@ Slice budgets
 
 The eight slices are one hardened block, so one set of port budgets, one
 outline and one set of supply landings must serve every place where the block
-stands. This document derives them. The figures come from the first synthesis
+stands. The figures come from the synthesis
 of the full slice and from its placed database, and are marked *estimate*
 where they rest on typical-only macro views or on planned figures.
 
 Port budgets
 ------------
 
-Every input of the slice is registered at the slice boundary, and every
-output is driven by a register. A port path is therefore split into two
-register-to-pin halves. The slice owns the half from its pin to its first
-register (inputs) or from its last register to its pin (outputs). The top owns
-the half between the pin and the column stage register in the spine. Budgets
-are written as input and output delays against ``core_clk`` and count from
-the mean clock arrival at the slice's registers, as the sign-off rules
-require.
+Every output of the slice is driven by a register, and every input reaches
+its first register in the slice's S0 stage. A port path is therefore split
+into two halves between registers. The slice owns the half from its pin to
+its first register (inputs) or from its last register to its pin (outputs).
+The top owns the half between the pin and the column stage register in the
+spine. Budgets are written as input and output delays against ``core_clk``
+and count from the mean clock arrival at the slice's registers, as the
+sign-off rules require.
 
 One set holds in all eight contexts, for these reasons:
 
@@ -49,10 +49,12 @@ slice: setup uncertainty                40          40
 slice: its own half, available          510         460
 ======================================  ==========  ==========
 
-The slice's own halves are short, because an input goes through at most one
-buffer to its register and an output register drives its pin through at most
-one buffer, so the slice keeps most of its share as margin for the trees of
-both levels. The minimum delays are 0 ps at both ends. An input may then
+The slice's inputs reach their first register through the bypasses of the
+order and update FIFOs and the S0 choice, and the reset through its buffer
+tree, so the slice uses most of its 510 ps. In the placed slice the worst
+input path (``rst_n`` to the announce map, seven cells) keeps 5.7 ps. Every
+output comes from a register through at most five cells and keeps at least
+195 ps. The minimum delays are 0 ps at both ends. An input may then
 change at the mean clock arrival at the slice's registers, and the slice must
 meet its 8 ps hold uncertainty behind that edge with its own input path. An
 output changes no earlier than 8 ps after the mean arrival, which every
@@ -62,17 +64,17 @@ register's clock to output meets. The top keeps its spine registers within
 In scan shift mode every clock runs at 10 ns. The budgets are then 5,000 ps
 at every port, for both directions, and 0 ps minimum.
 
-=================================  =========  =========  =========  =========
-ports                              input      input      output     output
-                                   max (ps)   min (ps)   max (ps)   min (ps)
-=================================  =========  =========  =========  =========
-``ord_*``, ``bq_*``, ``evt_credit``  700        0
-``cfg_tick_size``, ``rst_n``         700        0
-``scan_in`` (functional mode)        700        0
-``ord_credit``, ``evt_*``                                  750        0
-``stat_*``, ``scan_out``                                   750        0
-every port in shift mode             5,000      0          5,000      0
-=================================  =========  =========  =========  =========
+=====================================  =========  =========  =========  =========
+ports                                  input      input      output     output
+                                       max (ps)   min (ps)   max (ps)   min (ps)
+=====================================  =========  =========  =========  =========
+``ord_*``, ``bq_*``, ``evt_credit``    700        0
+``cfg_tick_size``, ``rst_n``           700        0
+``scan_in`` (functional mode)          700        0
+``ord_credit``, ``evt_*``                                    750        0
+``stat_*``, ``scan_out``                                     750        0
+every port in shift mode               5,000      0          5,000      0
+=====================================  =========  =========  =========  =========
 
 Drivers and loads are those of the top's own ports: a ``BUFx4_ASAP7_75t_R``
 drives every data input, and each output carries 10 fF. The clock port has no
@@ -92,32 +94,34 @@ item                                                           area (um2)
 3 x ``fakeram_256x128``, 16.72 x 84.0 um                       4,213
 8 x ``fakeregfile_128x64``, 8.36 x 33.6 um                     2,247
 macros                                                         6,461
-standard cells at the first synthesis, 62,998 cells            7,680
-``SDFHx1`` in place of ``DFFHQNx1`` for 9,235 flops            673
-taps and end caps                                              TAPS
-placement repair, measured                                     REPAIR
-clock tree, 1.5% (*estimate*)                                  TREE
-hold buffers, about 2,500 at flops and 1,300 at macro inputs   HOLD
+standard cells at synthesis, 50,768 cells                      6,399
+``SDFHx1`` in place of ``DFFHQNx1`` for 9,031 flops            658
+taps and end caps, 3,783 cells of 0.108 x 0.27 um              110
+placement repair, measured                                     72
+clock tree, 1.5% (*estimate*)                                  107
+hold buffers, about 2,400 at flops and 1,300 at macro inputs   270
 (*estimate*)
-repair after the tree, 2% (*estimate*)                         LATE
-routed total                                                   TOTAL
-core needed at 53%                                             NEEDED
+repair after the tree, 2% (*estimate*)                         143
+routed total                                                   14,221
+core needed at 53%                                             26,832
 =============================================================  ============
 
-The core is 197.856 by 157.68 um (31,198 um2), inside a die of 198.72 by
-162.0 um. The width is a multiple of 0.432 um, so that the slice's edges lie
-on both the site grid and the M5 track grid. The height holds 584 rows of
-0.27 um and is a multiple of 2.16 um, so that the macros sit on the M4 track
-grid. The die keeps 0.432 um beside the core at the sides and 2.16 um above
-and below it, for the pins and the end caps.
+The core is 182.736 by 149.04 um (27,235 um2), inside a die of 183.6 by
+153.36 um. With the growth above the routed slice comes to 52.2%, and to
+53.9% if the standard cells grow by 15% from the scan netlist, as they did on
+other ASAP7 blocks of this size. The width is a multiple of 0.432 um, so
+that the slice's edges lie on both the site grid and the M5 track grid. The
+height holds 552 rows of 0.27 um and is a multiple of 2.16 um, so that the
+macros sit on the M4 track grid. The die keeps 0.432 um beside the core at the
+sides and 2.16 um above and below it, for the pins and the end caps.
 
-Placement may reach 49% of the core. The four points up to 53% are kept for
-the clock tree, the hold buffers and the repair after the tree.
+Placement may reach 51% of the core, and reached 50.3%. The points up to 53%
+are kept for the clock tree, the hold buffers and the repair after the tree.
 
 The macro row along the outer edge holds two record banks and eight register
-files (100.3 um of macros) with five channels of about 19.7 um between them,
-each with the hold bands of the macros that face it. The symbol table stands
-against the pin edge, 39.8 um above that row.
+files (100.3 um of macros) with five channels of 16.5 um between them, each
+with the hold bands of the macros that face it. The symbol table stands
+against the pin edge, 31.2 um above that row.
 
 Supply landings
 ---------------
@@ -132,12 +136,12 @@ will have.
 =========  ===============================================  ===========
 net        landing columns, x from the slice's left edge    count
 =========  ===============================================  ===========
-VDD        2.5 + 10.436 k um, k = 0 to 18                   19
-VSS        7.718 + 10.436 k um, k = 0 to 18                 19
+VDD        2.5 + 9.68 k um, k = 0 to 18                     19
+VSS        7.34 + 9.68 k um, k = 0 to 18                    19
 =========  ===============================================  ===========
 
-The slice pitch within a row is 198.72 + 10.0 = 208.72 um, which is exactly
-20 landing pitches, so one uniform M9 grid at 10.436 um per net lands on every
+The slice pitch within a row is 183.6 + 10.0 = 193.6 um, which is exactly
+20 landing pitches, so one uniform M9 grid at 9.68 um per net lands on every
 slice. Mirroring the north row about the x axis keeps every x position, so
 the same columns serve both rows. The channel of 10.0 um stays within the
 12 um limit.

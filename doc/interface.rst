@@ -437,13 +437,16 @@ scan_en             in     1       scan shift enable
 scan_in             in     M       one input for each of the slice's chains
 scan_out            out    M       one output for each of the slice's chains
 ord_valid           in     1       order word valid; the top holds a credit for it
-ord_data            in     128     order word as at the top port
+ord_data            in     107     bit 106 set for CANCEL and clear for NEW,
+                                   and bits 105:0 of the order word
 ord_credit          out    1       one order has left the slice's order FIFO
 bq_valid            in     1       update word valid
-bq_data             in     64      update word as at the top port
+bq_data             in     62      bit 61 set for QUOTE and clear for BAND,
+                                   and bits 60:0 of the update word
 evt_valid           out    1       event word valid; one credit is spent
-evt_data            out    128     event word, with the sequence field zero,
-                                   and handle bits 11:9 zero in REPRICED,
+evt_data            out    111     the low three bits of the type in bits
+                                   110:108, and bits 107:0 of the event word
+                                   with handle bits 11:9 zero in REPRICED,
                                    RELEASED and CANCELLED
 evt_credit          in     1       one credit returned by the column stage
 cfg_tick_size       in     24      TICK_SIZE, not read by the frozen rule
@@ -452,7 +455,10 @@ stat_busy           out    1       a sweep, release or MOVED is pending
 stat_update_drop    out    1       one update was dropped at the update FIFO
 ==================  =====  ======  ================================================
 
-After reset the slice holds no event credit, and the column stage grants its
-buffer depth by ``evt_credit`` pulses. The top holds as many order credits for
-a slice as its order FIFO has entries. The top adds the slice number as handle
-bits 11:9 of REPRICED, RELEASED and CANCELLED events.
+The top builds the order and update words only for what passes the checks in
+Validation at the top, so the slice takes every word that it is given. After
+reset the slice holds no event credit, and the column stage grants its buffer
+depth by ``evt_credit`` pulses. The top holds as many order credits for a slice
+as its order FIFO has entries. The top adds the slice number as handle bits
+11:9 of REPRICED, RELEASED and CANCELLED events, and at the east port it
+restores the 4-bit type with a zero top bit and inserts the sequence field.

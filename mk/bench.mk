@@ -15,6 +15,7 @@ BENCH_TB := tb/rpu_ref_model.sv tb/rpu_scoreboard.sv tb/rpu_stimulus.sv tb/rpu_t
 
 $(BENCH_DIR)/Vrpu_tb: $(BENCH_RTL) $(BENCH_TB)
 	@mkdir -p $(BENCH_DIR)
+	@echo "bench: building with Verilator, log in $(BENCH_DIR)/build.log"
 	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --top-module rpu_tb -Mdir $(BENCH_DIR)/obj -o ../Vrpu_tb $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -30 $(BENCH_DIR)/build.log; exit 1)

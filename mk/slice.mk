@@ -94,8 +94,10 @@ $(SLICE_BUILD)/3_2_detail_place.odb: $(SLICE_BUILD)/hash/detail_place
 $(SLICE_BUILD)/reports/3_2_detail_place.summary.txt: $(SLICE_BUILD)/3_2_detail_place.odb flow/slice/report.tcl
 	$(call slice_stage,report,REPORT_STAGE=3_2_detail_place)
 
+# Layout picture, reduced to a few colours to keep it small
 runs/rpu_slice_placed.png: $(SLICE_BUILD)/3_2_detail_place.odb flow/slice/image.tcl
-	$(call slice_stage,image,REPORT_STAGE=3_2_detail_place IMAGE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen)
+	$(call slice_stage,image,REPORT_STAGE=3_2_detail_place IMAGE=$(CURDIR)/$(SLICE_BUILD)/reports/placed.png QT_QPA_PLATFORM=offscreen)
+	convert $(SLICE_BUILD)/reports/placed.png -colors 8 $@
 
 place-slice: $(SLICE_BUILD)/reports/3_2_detail_place.summary.txt runs/rpu_slice_placed.png
 	@cat $<

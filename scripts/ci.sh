@@ -33,16 +33,14 @@ step slice-function signoff run signoff/rpu_slice.toml --only lock,design,bench,
 step top-function signoff run signoff/rpu_top.toml --only lock,design,bench,mutants \
   --out build/signoff/ci/rpu_top.function -j "$threads"
 
-# Slice through global placement, then its constraints on that database
-step slice-flow make ci-slice THREADS="$threads"
-step slice-early signoff run signoff/rpu_slice.toml --early build/slice/3_place_gp.odb \
+# Slice through global placement with its own checks, then its constraints on that database
+step slice-flow make ci-slice
+step slice-early signoff run signoff/rpu_slice.toml --early build/slice/3_1_global_place.odb \
   --out build/signoff/ci/rpu_slice.early -j "$threads"
-step slice-floorplan-check make check-floorplan-slice
+step floorplan-check-fails-on-bad-input make check-floorplan-bad
 
 # Top synthesis with the slice as a black box, then its constraints
-step top-synth make synth-top THREADS="$threads"
-step top-early signoff run signoff/rpu_top.toml --early build/top/synth/rpu_top.synth.v \
-  --out build/signoff/ci/rpu_top.early -j "$threads"
+step top-early make ci-top-early SLICE_ABSTRACT_SOURCE=build/slice/3_1_global_place.odb
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "${passed} passed, ${failed} failed"

@@ -3,7 +3,7 @@ include = "signoff/rpu_slice.limits.toml"
 design = "designs/rpu_slice.json"
 
 [files]
-synth = "build/slice/synth/1_synth.v"
+synth = "build/slice/results/asap7/rpu_slice/base/1_2_yosys.v"
 odb = "build/slice/final.odb"
 gds = "build/slice/final.gds"
 

@@ -3,7 +3,7 @@ include = "signoff/rpu_top.limits.toml"
 design = "designs/rpu_top.json"
 
 [files]
-synth = "build/top/synth/rpu_top.synth.v"
+synth = "build/top/results/asap7/rpu_top/base/1_2_yosys.v"
 odb = "build/top/final.odb"
 gds = "build/top/final.gds"
 
@@ -17,9 +17,9 @@ sdc = ["constraints/rpu_top.shift.sdc"]
 
 [[macro]]
 name = "rpu_slice"
-lef = "build/slice/abstract/rpu_slice.lef"
+lef = "build/top/abstract/rpu_slice.lef"
 gds = "build/slice/final.gds"
-lib = { slow = "build/slice/abstract/rpu_slice_slow.lib", typical = "build/slice/abstract/rpu_slice_typical.lib", fast = "build/slice/abstract/rpu_slice_fast.lib" }
+lib = { slow = "build/top/abstract/rpu_slice_slow.lib", typical = "build/top/abstract/rpu_slice_typical.lib", fast = "build/top/abstract/rpu_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -51,81 +51,66 @@ package rpu_ref_model;
 
   // Order and event word fields
   function automatic logic [3:0] word_type(logic [127:0] word);
-    /*verilator no_inline_task*/
     return word[127:124];
   endfunction
 
   function automatic logic [15:0] word_sequence(logic [127:0] word);
-    /*verilator no_inline_task*/
     return word[123:108];
   endfunction
 
   function automatic logic [1:0] word_reason(logic [127:0] word);
-    /*verilator no_inline_task*/
     return word[107:106];
   endfunction
 
   function automatic logic [11:0] word_handle(logic [127:0] word);
-    /*verilator no_inline_task*/
     return word[105:94];
   endfunction
 
   function automatic logic [12:0] word_listing(logic [127:0] word);
-    /*verilator no_inline_task*/
     return word[93:81];
   endfunction
 
   function automatic logic word_side(logic [127:0] word);
-    /*verilator no_inline_task*/
     return word[80];
   endfunction
 
   function automatic logic [23:0] word_price(logic [127:0] word);
-    /*verilator no_inline_task*/
     return word[79:56];
   endfunction
 
   function automatic logic [23:0] word_quantity(logic [127:0] word);
-    /*verilator no_inline_task*/
     return word[55:32];
   endfunction
 
   function automatic logic [31:0] word_id(logic [127:0] word);
-    /*verilator no_inline_task*/
     return word[31:0];
   endfunction
 
   function automatic int symbol_of(logic [12:0] listing);
-    /*verilator no_inline_task*/
     return listing[10:3];
   endfunction
 
   function automatic logic [127:0] make_word(logic [3:0] kind, logic [1:0] reason, logic [11:0] handle,
                                              logic [12:0] listing, logic side, logic [23:0] price,
                                              logic [23:0] quantity, logic [31:0] id);
-    /*verilator no_inline_task*/
     return {kind, 16'h0000, reason, handle, listing, side, price, quantity, id};
   endfunction
 
   // Update word fields
   function automatic logic [1:0] update_kind(logic [63:0] word);
-    /*verilator no_inline_task*/
     return word[63:62];
   endfunction
 
   function automatic logic [12:0] update_listing(logic [63:0] word);
-    /*verilator no_inline_task*/
     return word[60:48];
   endfunction
 
   function automatic logic [63:0] make_update(logic [1:0] kind, logic [12:0] listing, logic [23:0] first,
                                               logic [23:0] second);
-    /*verilator no_inline_task*/
     return {kind, 1'b0, listing, first, second};
   endfunction
 
   function automatic string type_name(logic [3:0] kind);
-    /*verilator no_inline_task*/
     case (kind)
       EV_ACCEPTED: return "ACCEPTED";
       EV_REPRICED: return "REPRICED";
@@ -138,16 +123,25 @@ package rpu_ref_model;
   endfunction
 
   function automatic string describe(logic [127:0] word);
-    /*verilator no_inline_task*/
     return $sformatf("%s seq %0d reason %0d handle 0x%03h listing %0d side %0d price %0d qty %0d id 0x%08h",
                      type_name(word_type(word)), word_sequence(word), word_reason(word), word_handle(word),
                      word_listing(word), word_side(word), word_price(word), word_quantity(word),
                      word_id(word));
   endfunction
 
+  function automatic string describe_order(logic [127:0] word);
+    string opcode;
+    case (word_type(word))
+      OP_NEW: opcode = "NEW";
+      OP_CANCEL: opcode = "CANCEL";
+      default: opcode = $sformatf("opcode%0d", word_type(word));
+    endcase
+    return $sformatf("%s handle 0x%03h listing %0d side %0d price %0d qty %0d id 0x%08h", opcode, word_handle(word),
+                     word_listing(word), word_side(word), word_price(word), word_quantity(word), word_id(word));
+  endfunction
+
   // Repricing rule, on integers so that U + 1 and L - 1 do not wrap
   function automatic book_t default_book();
-    /*verilator no_inline_task*/
     book_t book;
     book.low = BAND_LOW_DEFAULT;
     book.high = BAND_HIGH_DEFAULT;
@@ -157,28 +151,24 @@ package rpu_ref_model;
   endfunction
 
   function automatic bit must_reprice(book_t book, bit side, int price);
-    /*verilator no_inline_task*/
     if (side == 0)
       return (price >= book.ask) || (price > book.high);
     return (price <= book.bid) || (price < book.low);
   endfunction
 
   function automatic int level(book_t book, bit side);
-    /*verilator no_inline_task*/
     if (side == 0)
       return (book.ask < book.high) ? book.ask : book.high;
     return (book.bid > book.low) ? book.bid : book.low;
   endfunction
 
   function automatic int first_illegal(book_t book, bit side);
-    /*verilator no_inline_task*/
     if (side == 0)
       return (book.ask < book.high + 1) ? book.ask : book.high + 1;
     return (book.bid > book.low - 1) ? book.bid : book.low - 1;
   endfunction
 
   function automatic bit is_legal(book_t book, bit side, int limit);
-    /*verilator no_inline_task*/
     if (side == 0)
       return limit < first_illegal(book, side);
     return limit > first_illegal(book, side);
@@ -186,7 +176,6 @@ package rpu_ref_model;
 
   // True when a price is more aggressive than another for its side
   function automatic bit more_aggressive(bit side, int price, int than);
-    /*verilator no_inline_task*/
     if (side == 0)
       return price > than;
     return price < than;
@@ -202,6 +191,7 @@ package rpu_ref_model;
     logic [12:0] slot_listing[SLOTS];
     bit slot_side[SLOTS];
     int slot_limit[SLOTS];
+    int slot_rest[SLOTS];
     logic [23:0] slot_quantity[SLOTS];
     logic [31:0] slot_id[SLOTS];
     int held_count;
@@ -210,7 +200,7 @@ package rpu_ref_model;
     int queue_size[QUEUES];
     int sent_level[QUEUES];
     bit joined_elsewhere[QUEUES];
-    longint sent_time[QUEUES];
+    longint filled_time[QUEUES];
 
     // Band and quote of each symbol after k updates, and the edge at which update k was taken
     book_t history[SYMBOLS][$];
@@ -231,7 +221,7 @@ package rpu_ref_model;
         queue_size[queue_index] = 0;
         sent_level[queue_index] = 0;
         joined_elsewhere[queue_index] = 0;
-        sent_time[queue_index] = 0;
+        filled_time[queue_index] = 0;
       end
       foreach (history[symbol]) begin
         history[symbol].delete();
@@ -329,7 +319,7 @@ package rpu_ref_model;
       return {EV_REJECTED, 16'h0, RJ_UNKNOWN, order[105:0]};
     endfunction
 
-    // Place a REPRICED order in its slot and queue_index
+    // Place a REPRICED order in its slot and queue
     function void rest(logic [127:0] order, logic [127:0] event_word, longint edge_index);
       int slot;
       int queue_index;
@@ -342,12 +332,13 @@ package rpu_ref_model;
       slot_listing[slot] = word_listing(event_word);
       slot_side[slot] = word_side(event_word);
       slot_limit[slot] = word_price(order);
+      slot_rest[slot] = price;
       slot_quantity[slot] = word_quantity(event_word);
       slot_id[slot] = word_id(event_word);
       if (queue_size[queue_index] == 0) begin
         sent_level[queue_index] = price;
         joined_elsewhere[queue_index] = 0;
-        sent_time[queue_index] = edge_index;
+        filled_time[queue_index] = edge_index;
       end else if (price != sent_level[queue_index]) begin
         joined_elsewhere[queue_index] = 1;
       end
@@ -361,7 +352,27 @@ package rpu_ref_model;
       queue_size[queue_of(symbol_of(slot_listing[slot]), slot_side[slot])]--;
     endfunction
 
-    // Find the worst limit among the resting orders of a queue_index
+    // Find the least aggressive price at which an order of a queue rests
+    function int floor_price(int symbol, bit side);
+      int floor;
+      floor = (side == 0) ? 32'h7FFFFFFF : -1;
+      for (int slot = 0; slot < SLOTS; slot++)
+        if (held[slot] && symbol_of(slot_listing[slot]) == symbol && slot_side[slot] == side)
+          if ((side == 0 && slot_rest[slot] < floor) || (side == 1 && slot_rest[slot] > floor))
+            floor = slot_rest[slot];
+      return floor;
+    endfunction
+
+    // Give every resting order of a queue the level of its MOVED
+    function void move_queue(int symbol, bit side, int price);
+      for (int slot = 0; slot < SLOTS; slot++)
+        if (held[slot] && symbol_of(slot_listing[slot]) == symbol && slot_side[slot] == side)
+          slot_rest[slot] = price;
+      sent_level[queue_of(symbol, side)] = price;
+      joined_elsewhere[queue_of(symbol, side)] = 0;
+    endfunction
+
+    // Find the tightest limit among the resting orders of a queue
     function int tightest_limit(int symbol, bit side);
       int tightest;
       tightest = (side == 0) ? 32'h7FFFFFFF : -1;
@@ -378,6 +389,8 @@ package rpu_ref_model;
   class rpu_model;
     logic [1:0] copy;
     logic [1:0] control;
+    longint entry_closed_first;
+    longint entry_closed_last;
     logic [23:0] tick_size;
     logic [31:0] orders;
     logic [31:0] events;
@@ -395,6 +408,8 @@ package rpu_ref_model;
 
     function void reset();
       control = 2'b11;
+      entry_closed_first = -1;
+      entry_closed_last = -1;
       tick_size = 24'd1;
       orders = 0;
       events = 0;
@@ -403,6 +418,32 @@ package rpu_ref_model;
       next_sequence = 0;
       foreach (slices[index])
         slices[index].reset();
+    endfunction
+
+    // Change CTRL by a write taken at one edge and answered at another, between which it took effect
+    function void set_control(logic [1:0] value, longint taken, longint answered);
+      if (control[0] && !value[0]) begin
+        entry_closed_first = taken;
+        entry_closed_last = answered;
+      end
+      if (value[0]) begin
+        entry_closed_first = -1;
+        entry_closed_last = -1;
+      end
+      control = value;
+    endfunction
+
+    // Give the response to a TICK_SIZE write, which needs order entry closed for 31 cycles and no order
+    // resting. The bench sees only when each write was taken and answered, so 3 marks a write whose
+    // outcome those edges leave open.
+    function logic [1:0] tick_size_response(longint taken, longint answered);
+      if (control[0] || resting() != 0)
+        return 2'd2;
+      if (taken - entry_closed_last >= 32)
+        return 2'd0;
+      if (answered - entry_closed_first <= 30)
+        return 2'd2;
+      return 2'd3;
     endfunction
 
     // Give the top's REJECTED reason for an order, or -1 when it goes to its slice

@@ -39,16 +39,16 @@ package rpu_scoreboard;
     event_entry_t moved_log[$];
     event_entry_t released_log[$];
     int errors;
-    longint last_event_at;
     int drops_min;
     int drops_max;
+    bit trace;
 
     function new(logic [1:0] copy);
       model = new(copy);
       errors = 0;
-      last_event_at = 0;
       drops_min = 0;
       drops_max = 0;
+      trace = 0;
     endfunction
 
     function void fail(longint at, string text);
@@ -87,6 +87,8 @@ package rpu_scoreboard;
       entry.taken = edge_index;
       records[tag] = '{word, edge_index, -1, 128'd0, 1'b0};
       model.orders++;
+      if (trace)
+        $display("cycle %0d: order %s", edge_index, describe_order(word));
       if (model.top_reason(word) >= 0)
         top_waiting.push_back(entry);
       else
@@ -94,18 +96,22 @@ package rpu_scoreboard;
     endfunction
 
     function void update_taken(logic [63:0] word, longint edge_index);
+      if (trace)
+        $display("cycle %0d: update kind %0d listing %0d %0d %0d", edge_index, update_kind(word),
+                 update_listing(word), word[47:24], word[23:0]);
       if (!model.update_passes(word))
         return;
       model.updates++;
       model.slices[update_listing(word)[2:0]].add_update(word, edge_index);
     endfunction
 
-    // Check one event sampled at an edge; it was on the port in the cycle before it
+    // Check one event sampled at an edge, which was on the port in the cycle before it
     function void event_seen(logic [127:0] word, longint edge_index);
       longint at;
       logic [3:0] kind;
       at = edge_index - 1;
-      last_event_at = at;
+      if (trace)
+        $display("cycle %0d: event %s", at, describe(word));
       model.events++;
       if (word_sequence(word) != model.next_sequence)
         fail(at, $sformatf("sequence %0d, expected %0d: %s", word_sequence(word), model.next_sequence,
@@ -133,7 +139,7 @@ package rpu_scoreboard;
       endcase
     endfunction
 
-    // Match a REJECTED made at the top; such events may come in any order
+    // Match a REJECTED made at the top, in any order
     function void match_top(logic [127:0] word, longint at);
       logic [127:0] expected;
       foreach (top_waiting[position]) begin
@@ -208,7 +214,13 @@ package rpu_scoreboard;
         state.rest(entry.word, expected, at);
     endfunction
 
-    // Check a MOVED against the queue_index, the band and quote, and the resting limits
+    // Tell whether update count of a symbol moved a side's first illegal price toward its resting orders
+    function bit starts_sweep(slice_model state, int symbol, bit side, int count);
+      return more_aggressive(side, first_illegal(state.book_at(symbol, count), side),
+                             first_illegal(state.book_at(symbol, count - 1), side));
+    endfunction
+
+    // Check a MOVED against the queue, the band and quote, and the prices at which its orders rest
     function void check_moved(int slice, logic [127:0] word, longint at);
       slice_model state;
       int symbol;
@@ -219,6 +231,8 @@ package rpu_scoreboard;
       int high;
       int found;
       int tightest;
+      int floor;
+      longint sweep_edge;
       state = model.slices[slice];
       symbol = symbol_of(word_listing(word));
       side = word_side(word);
@@ -231,7 +245,7 @@ package rpu_scoreboard;
         return;
       end
       if (state.queue_size[queue_index] == 0) begin
-        fail(at, $sformatf("MOVED for an empty queue_index: %s", describe(word)));
+        fail(at, $sformatf("MOVED for an empty queue: %s", describe(word)));
         return;
       end
       if (price == state.sent_level[queue_index] && !state.joined_elsewhere[queue_index])
@@ -246,39 +260,50 @@ package rpu_scoreboard;
         if (level(state.book_at(symbol, count), side) == price)
           found = count;
       if (found < 0) begin
-        fail(at, $sformatf("MOVED price is no level of the queue_index since the last event (level now %0d): %s",
+        fail(at, $sformatf("MOVED price is no level of the queue since the last event (level now %0d): %s",
                            level(state.book_at(symbol, high), side), describe(word)));
         found = low;
       end
 
-      // Check every resting order of the queue_index against the new price
+      // Check every resting order of the queue against the new price
       tightest = state.tightest_limit(symbol, side);
       if (more_aggressive(side, price, tightest))
         fail(at, $sformatf("MOVED price is beyond the limit %0d of a resting order: %s", tightest,
                            describe(word)));
 
-      // Check that a more aggressive level waited for the sweep that an update started
-      if (more_aggressive(side, price, state.sent_level[queue_index]))
-        for (int count = found; count >= 1; count--) begin
-          book_t earlier;
-          book_t later;
-          if (state.taken_at[symbol][count - 1] <= state.sent_time[queue_index])
+      // A level beyond the floor waits for every sweep that the updates up to it started, and for the
+      // releases that the sweep found. Updates after the first one that gives the level may not have
+      // reached the slice when it decided, and updates before the queue filled found it empty.
+      floor = state.floor_price(symbol, side);
+      if (more_aggressive(side, price, floor)) begin
+        sweep_edge = -1;
+        for (int count = found; count >= 1 && sweep_edge < 0; count--) begin
+          if (state.taken_at[symbol][count - 1] <= state.filled_time[queue_index])
             break;
-          earlier = state.book_at(symbol, count - 1);
-          later = state.book_at(symbol, count);
-          if (more_aggressive(side, first_illegal(later, side), first_illegal(earlier, side))) begin
-            if (at - state.taken_at[symbol][count - 1] < SWEEP_CYCLES)
-              fail(at, $sformatf("MOVED to a more aggressive level %0d cycles after the update taken at %0d, before its sweep could end: %s",
-                                 at - state.taken_at[symbol][count - 1], state.taken_at[symbol][count - 1],
-                                 describe(word)));
-            break;
-          end
+          if (starts_sweep(state, symbol, side, count))
+            sweep_edge = state.taken_at[symbol][count - 1];
         end
+        if (sweep_edge >= 0 && at - sweep_edge < SWEEP_CYCLES)
+          fail(at, $sformatf("MOVED beyond the floor %0d only %0d cycles after the update taken at %0d, before its sweep could end: %s",
+                             floor, at - sweep_edge, sweep_edge, describe(word)));
+        if (sweep_edge >= 0)
+          for (int slot = 0; slot < SLOTS; slot++)
+            if (state.held[slot] && symbol_of(state.slot_listing[slot]) == symbol && state.slot_side[slot] == side
+                && legal_throughout(state, symbol, side, state.slot_limit[slot], found, high))
+              fail(at, $sformatf("MOVED beyond the floor %0d before the release of slot %0d, limit %0d: %s", floor,
+                                 slot, state.slot_limit[slot], describe(word)));
+      end
 
       state.applied[symbol] = found;
-      state.sent_level[queue_index] = price;
-      state.joined_elsewhere[queue_index] = 0;
-      state.sent_time[queue_index] = at;
+      state.move_queue(symbol, side, price);
+    endfunction
+
+    // Tell whether a limit is legal against every band and quote from one update count to another
+    function bit legal_throughout(slice_model state, int symbol, bit side, int limit, int first, int last);
+      for (int count = first; count <= last; count++)
+        if (!is_legal(state.book_at(symbol, count), side, limit))
+          return 0;
+      return 1;
     endfunction
 
     // Check that a RELEASED frees a resting order whose limit was legal at some moment
@@ -326,10 +351,10 @@ package rpu_scoreboard;
       foreach (waiting[slice])
         if (waiting[slice].size() != 0)
           fail(at, $sformatf("slice %0d: %0d orders never answered, the oldest taken at %0d: %s", slice,
-                             waiting[slice].size(), waiting[slice][0].taken, describe(waiting[slice][0].word)));
+                             waiting[slice].size(), waiting[slice][0].taken, describe_order(waiting[slice][0].word)));
       if (top_waiting.size() != 0)
         fail(at, $sformatf("%0d orders rejected at the top never answered, the oldest: %s", top_waiting.size(),
-                           describe(top_waiting[0].word)));
+                           describe_order(top_waiting[0].word)));
       foreach (model.slices[slice]) begin
         state = model.slices[slice];
         for (int symbol_index = 0; symbol_index < SYMBOLS; symbol_index++) begin
@@ -352,23 +377,28 @@ package rpu_scoreboard;
           if (is_legal(state.final_book(symbol), state.slot_side[slot], state.slot_limit[slot]))
             fail(at, $sformatf("slice %0d slot %0d id 0x%08h limit %0d is legal but still rests", slice, slot,
                                state.slot_id[slot], state.slot_limit[slot]));
+          if (state.slot_rest[slot] != level(state.final_book(symbol), state.slot_side[slot]))
+            fail(at, $sformatf("slice %0d slot %0d id 0x%08h rests at %0d, not at its queue's level %0d", slice,
+                               slot, state.slot_id[slot], state.slot_rest[slot],
+                               level(state.final_book(symbol), state.slot_side[slot])));
         end
       end
     endfunction
 
-    // Expected write response of the register block
-    function logic [1:0] write_response(logic [7:0] address);
+    // Expected response of a write taken at one edge and answered at another
+    function logic [1:0] write_response(logic [7:0] address, longint taken, longint answered);
       case ({address[7:2], 2'b00})
         REG_CTRL: return 2'd0;
-        REG_TICK_SIZE: return (model.control[0] == 1'b0 && model.resting() == 0) ? 2'd0 : 2'd2;
+        REG_TICK_SIZE: return model.tick_size_response(taken, answered);
         default: return 2'd2;
       endcase
     endfunction
 
     // Follow a write that the register block carried out
-    function void apply_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe);
+    function void apply_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe, longint taken,
+                              longint answered);
       if ({address[7:2], 2'b00} == REG_CTRL && strobe[0])
-        model.control = data[1:0];
+        model.set_control(data[1:0], taken, answered);
       if ({address[7:2], 2'b00} == REG_TICK_SIZE)
         for (int lane = 0; lane < 3; lane++)
           if (strobe[lane])
@@ -376,15 +406,22 @@ package rpu_scoreboard;
     endfunction
 
     function void check_write(longint at, logic [7:0] address, logic [31:0] data, logic [3:0] strobe,
-                              logic [1:0] response, logic [1:0] expected);
+                              logic [1:0] response, longint taken, longint answered);
+      logic [1:0] expected;
+      expected = write_response(address, taken, answered);
+      if (expected == 2'd3) begin
+        fail(at, $sformatf("scenario fault: TICK_SIZE write taken at %0d and answered at %0d, too close to 31 cycles after CTRL bit 0 was cleared between %0d and %0d",
+                           taken, answered, model.entry_closed_first, model.entry_closed_last));
+        return;
+      end
       if (response != expected)
-        fail(at, $sformatf("write 0x%08h strobe %b to 0x%02h: response %0d, expected %0d", data, strobe, address,
-                           response, expected));
+        fail(at, $sformatf("write 0x%08h strobe %b to 0x%02h taken at %0d: response %0d, expected %0d", data, strobe,
+                           address, taken, response, expected));
       if (response == 2'd0)
-        apply_write(address, data, strobe);
+        apply_write(address, data, strobe, taken, answered);
     endfunction
 
-    // Check a read; configuration registers always, status and counters when asked
+    // Check a read, the configuration always and status and counters when asked
     function void check_read(longint at, logic [7:0] address, logic [31:0] data, logic [1:0] response,
                              bit check_value);
       logic [31:0] expected;

@@ -130,7 +130,7 @@ package rpu_stimulus;
       return slice;
     endfunction
 
-    // Make one order of a random mix: passive NEW, repriced NEW, or CANCEL of a resting order
+    // Make one order of a random mix of passive NEW, repriced NEW and CANCEL of a resting order
     function logic [127:0] random_order(int slice_mask, int symbols, int passive_pct, int repriced_pct);
       int slice;
       int symbol;

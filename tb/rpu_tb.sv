@@ -93,10 +93,11 @@ module rpu_tb;
   bit reset_seen = 1'b0;
   bit reset_seen_before = 1'b0;
   bit stop_traffic = 1'b0;
-  int update_backlog[SLICES];
+  bit judging = 1'b0;
+  int update_backlog[SLICES] = '{default: 0};
   bit update_burst = 1'b0;
 
-  // Clocks: axi_aclk rises on every other rising edge of clk
+  // Clocks, with axi_aclk rising on every other rising edge of clk
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
@@ -107,9 +108,6 @@ module rpu_tb;
       clk = 1'b0;
     end
   end
-
-
-
 
   // Short names for the stimulus
   function automatic int unsigned random_word();
@@ -202,7 +200,16 @@ module rpu_tb;
   endtask
 
   // Sample the ports and drive the next cycle at every rising edge
+  // Nothing is judged before the first reset has acted
   always @(posedge clk) begin
+    if (judging)
+      port_edge();
+    else
+      reset_seen = rst_n;
+    cycle <= cycle + 1;
+  end
+
+  task automatic port_edge();
     bit reset_now;
     order_item_t item;
     reset_now = rst_n;
@@ -240,7 +247,7 @@ module rpu_tb;
       orders_taken++;
     end
 
-    // Take an update; updates offered in core reset are dropped
+    // Take an update, except in core reset, which drops it
     if (bq_valid && reset_now) begin
       if (!reset_seen)
         sb.fail(cycle, "bench fault: update offered at the first edge after core reset");
@@ -292,10 +299,9 @@ module rpu_tb;
 
     if (sb.errors >= error_limit)
       end_run();
-    cycle <= cycle + 1;
-  end
+  endtask
 
-  // AXI port rules: outputs low in AXI reset, readys low in core reset, responses held
+  // Check AXI outputs in AXI reset, readys in core reset, and responses until taken
   bit axi_reset_seen = 1'b0;
   bit core_reset_at_axi = 1'b0;
   logic bvalid_before = 1'b0;
@@ -305,8 +311,10 @@ module rpu_tb;
   logic rready_before = 1'b0;
   logic [31:0] rdata_before = '0;
   logic [1:0] rresp_before = 2'd0;
+  bit write_address_held = 1'b0;
+  bit write_data_held = 1'b0;
 
-  // Handshakes and outputs as sampled at the last AXI edge; tasks read these between edges
+  // Handshakes and outputs sampled at the last AXI edge, which tasks read between edges
   bit axi_seen_aw = 1'b0;
   bit axi_seen_w = 1'b0;
   bit axi_seen_ar = 1'b0;
@@ -317,6 +325,13 @@ module rpu_tb;
   logic [31:0] axi_seen_rdata = '0;
 
   always @(posedge axi_aclk) begin
+    if (judging)
+      axi_port_edge();
+    axi_reset_seen = axi_aresetn;
+    core_reset_at_axi = rst_n;
+  end
+
+  task automatic axi_port_edge();
     axi_seen_aw = axi_awvalid && axi_awready;
     axi_seen_w = axi_wvalid && axi_wready;
     axi_seen_ar = axi_arvalid && axi_arready;
@@ -336,13 +351,23 @@ module rpu_tb;
         sb.fail(cycle, "write response dropped or changed before it was taken");
       if (rvalid_before && !rready_before && (!axi_rvalid || axi_rdata != rdata_before || axi_rresp != rresp_before))
         sb.fail(cycle, "read response dropped or changed before it was taken");
+      if (write_address_held && axi_awready)
+        sb.fail(cycle, "axi_awready high while a write address is held");
+      if (write_data_held && axi_wready)
+        sb.fail(cycle, "axi_wready high while write data is held");
       if (axi_bvalid && axi_bresp != 2'd0 && axi_bresp != 2'd2)
         sb.fail(cycle, $sformatf("write response code %0d", axi_bresp));
       if (axi_rvalid && axi_rresp != 2'd0 && axi_rresp != 2'd2)
         sb.fail(cycle, $sformatf("read response code %0d", axi_rresp));
     end
-    axi_reset_seen = axi_aresetn;
-    core_reset_at_axi = rst_n;
+    if (!axi_reset_seen || axi_bvalid && axi_bready) begin
+      write_address_held = 1'b0;
+      write_data_held = 1'b0;
+    end
+    if (axi_awvalid && axi_awready)
+      write_address_held = 1'b1;
+    if (axi_wvalid && axi_wready)
+      write_data_held = 1'b1;
     bvalid_before = axi_bvalid;
     bready_before = axi_bready;
     bresp_before = axi_bresp;
@@ -350,7 +375,7 @@ module rpu_tb;
     rready_before = axi_rready;
     rdata_before = axi_rdata;
     rresp_before = axi_rresp;
-  end
+  endtask
 
   // Watchdog
   initial begin
@@ -361,22 +386,11 @@ module rpu_tb;
     end_run();
   end
 
-  // Wait for falling edges; stimulus is queued between edges
+  // Wait for falling edges, where stimulus is queued between edges
   task automatic step(int count = 1);
     repeat (count)
       @(negedge clk);
   endtask
-
-
-
-
-
-
-
-
-
-
-
 
   // Wait for the answer of one order
   task automatic wait_answer(int tag, int limit = 3000);
@@ -390,7 +404,6 @@ module rpu_tb;
       step();
     end
   endtask
-
 
   // Check that an order got the event that the scenario was built for
   task automatic expect_answer(int tag, logic [3:0] kind, int price = -1);
@@ -429,7 +442,17 @@ module rpu_tb;
     end
   endtask
 
-
+  // Count the RELEASED events of a symbol after an edge
+  function automatic int released_after(int slice, int symbol, longint after);
+    int count;
+    count = 0;
+    foreach (sb.released_log[position])
+      if (sb.released_log[position].at > after
+          && symbol_of(word_listing(sb.released_log[position].word)) == symbol
+          && word_handle(sb.released_log[position].word)[11:9] == slice)
+        count++;
+    return count;
+  endfunction
 
   // Wait for a MOVED, and give its delay from an edge
   task automatic wait_moved(int slice, int symbol, bit side, int price, longint after, int limit,
@@ -446,11 +469,15 @@ module rpu_tb;
                                listing_for(slice, symbol), side, price, limit, after));
   endtask
 
-  // Let the next AXI edge pass; AXI inputs change and handshakes are read between edges
+  // Pass the next AXI edge and stop between edges
   task automatic axi_edge();
     @(posedge axi_aclk);
     @(negedge clk);
   endtask
+
+  // Edges at which the last write was taken and answered
+  longint axi_write_taken = -1;
+  longint axi_write_answered = -1;
 
   // AXI write with each half offered after its own delay, and the response taken after a delay
   task automatic axi_write_body(logic [7:0] address, logic [31:0] data, logic [3:0] strobe, output logic [1:0] response,
@@ -480,6 +507,7 @@ module rpu_tb;
         data_done = 1;
         axi_wvalid = 1'b0;
       end
+      axi_write_taken = cycle - 1;
       if (position > 200) begin
         sb.fail(cycle, $sformatf("AXI write to 0x%02h not taken", address));
         axi_awvalid = 1'b0;
@@ -498,6 +526,7 @@ module rpu_tb;
         break;
       end
     end while (!axi_seen_b);
+    axi_write_answered = cycle - 1;
     response = axi_seen_bresp;
     axi_bready = 1'b0;
   endtask
@@ -553,6 +582,7 @@ module rpu_tb;
       if (axi_seen_w)
         axi_wvalid = 1'b0;
     end
+    axi_write_taken = cycle - 1;
     if (axi_awvalid || axi_wvalid)
       sb.fail(cycle, "AXI write not taken");
   endtask
@@ -565,6 +595,7 @@ module rpu_tb;
       axi_edge();
     if (!axi_seen_b)
       sb.fail(cycle, "AXI write got no response");
+    axi_write_answered = cycle - 1;
     response = axi_seen_b ? axi_seen_bresp : 2'd3;
     axi_bready = 1'b0;
   endtask
@@ -648,20 +679,25 @@ module rpu_tb;
   // Write a register, check its response and follow it in the model
   task automatic write_register(logic [7:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF,
                                 int address_delay = 0, int data_delay = 0, int response_delay = 0);
-    logic [1:0] expected;
     logic [1:0] response;
-    expected = sb.write_response(address);
     if ({address[7:2], 2'b00} == REG_CTRL && strobe[0] && data[0])
       entry_closed_from = -1;
     update_holds++;
     axi_write(address, data, strobe, response, address_delay, data_delay, response_delay);
-    sb.check_write(cycle, address, data, strobe, response, expected);
+    sb.check_write(cycle, address, data, strobe, response, axi_write_taken, axi_write_answered);
     step(4);
     update_holds--;
     entry_closed_from = sb.model.control[0] ? -1 : cycle;
   endtask
 
-  // Read a register; configuration registers are always checked, the rest when asked
+  // Clear CTRL bit 0 and wait until a TICK_SIZE write may be carried out
+  task automatic close_entry(logic [31:0] control);
+    write_register(REG_CTRL, control);
+    while (cycle - 1 < axi_write_answered + 34)
+      step();
+  endtask
+
+  // Read a register and check it
   task automatic read_register(logic [7:0] address, output logic [31:0] data, input bit check_value = 0,
                                input int response_delay = 0);
     logic [1:0] response;
@@ -758,6 +794,7 @@ module rpu_tb;
     axi_aresetn = 1'b0;
     step(8);
     align_axi();
+    judging = 1'b1;
     rst_n = 1'b1;
     axi_aresetn = 1'b1;
     credit_target = credits;
@@ -776,9 +813,6 @@ module rpu_tb;
     wait_updates();
   endtask
 
-
-
-
   // Offer one order in every cycle, and an update every so many cycles
   task automatic traffic(int cycles, int slice_mask, int symbols, int update_interval, int passive_pct,
                          int repriced_pct);
@@ -791,10 +825,29 @@ module rpu_tb;
     end
   endtask
 
+  // Run traffic beside the caller, counting the traffic processes still running. The count replaces
+  // wait fork, for which Verilator emits C++ that does not compile once it splits the model's functions.
+  int background_running = 0;
+
+  task automatic background_traffic(int cycles, int slice_mask, int symbols, int update_interval, int passive_pct,
+                                    int repriced_pct);
+    background_running++;
+    fork
+      begin
+        traffic(cycles, slice_mask, symbols, update_interval, passive_pct, repriced_pct);
+        background_running--;
+      end
+    join_none
+  endtask
+
+  task automatic wait_background();
+    while (background_running != 0)
+      step();
+  endtask
+
   // Drain a queue by cancels and level moves, so that a broken list or queue state shows in the events
   task automatic probe(int slice, int symbol);
     int slots[$];
-    int keep;
     book_t book;
     slice_model state;
     state = sb.model.slices[slice];
@@ -804,7 +857,6 @@ module rpu_tb;
       for (int slot = 0; slot < SLOTS; slot++)
         if (state.held[slot] && symbol_of(state.slot_listing[slot]) == symbol && state.slot_side[slot] == side)
           slots.push_back(slot);
-      keep = (slots.size() != 0) ? slots[0] : -1;
       for (int position = slots.size() - 1; position >= 1; position--)
         void'(send(cancel_word({slice[2:0], slots[position][8:0]}, state.slot_listing[slots[position]], side,
                                state.slot_id[slots[position]])));
@@ -827,32 +879,32 @@ module rpu_tb;
     settle($sformatf("probe of slice %0d symbol %0d emptied and refilled", slice, symbol));
   endtask
 
-  // Measure one order's latency without contention
+  // Measure one order's latency without contention, in edges from the edge that takes the order to the edge
+  // at which matching samples its event
   task automatic measure(int tag, logic [3:0] kind, inout int worst, input bit from_slice);
     longint latency;
     expect_answer(tag, kind);
-    latency = sb.records[tag].answered - sb.records[tag].taken;
-    $display("cycle %0d: %s latency %0d cycles", cycle, type_name(kind), latency);
+    latency = sb.records[tag].answered + 1 - sb.records[tag].taken;
+    $display("cycle %0d: %s latency %0d edges", cycle, type_name(kind), latency);
     if (from_slice && latency != 13)
-      sb.fail(cycle, $sformatf("%s latency %0d cycles, the specification gives 13", type_name(kind), latency));
-    if (!from_slice && latency > 15)
-      sb.fail(cycle, $sformatf("top REJECTED latency %0d cycles, above 15", latency));
-    if (from_slice && latency > worst)
+      sb.fail(cycle, $sformatf("%s from a slice sampled %0d edges after its order was taken, expected 13",
+                               type_name(kind), latency));
+    if (!from_slice && latency >= 13)
+      sb.fail(cycle, $sformatf("top REJECTED sampled %0d edges after its order was taken, expected fewer than 13",
+                               latency));
+    if (latency > worst)
       worst = latency;
     step(6);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
-  // Runs
-  // ---------------------------------------------------------------------------------------------
-
-  // Sustained load: one order per cycle into all slices, then into one slice, then with updates
+  // One order per cycle into all slices, then into one slice, then with updates
   task automatic run_workload();
     longint window_start;
     longint taken_start;
     longint taken_end;
     longint window;
     longint load_start;
+    longint load_edge;
     real rate;
     start_run(2'd1, 64);
     setup_books(8'hFF, 16, 10000);
@@ -876,9 +928,29 @@ module rpu_tb;
     $display("cycle %0d: %0d orders taken in %0d cycles", cycle, taken_end - taken_start, window);
     $display("FIGURE order_rate_pct %0.2f", rate);
 
+    // Releases and their MOVED drain while every cycle offers an order to the same slice
+    $display("cycle %0d: releases under a full order load", cycle);
+    for (int count = 0; count < 10; count++)
+      void'(send(new_word(4, 12, 0, first_illegal(book_of(4, 12), 0) + count, 50 + count, fresh_id())));
+    wait_orders();
+    // Only NEW orders, since every CANCEL would also lengthen the sweep by a cycle
+    background_traffic(400, 8'h10, 8, 0, 60, 40);
+    step(50);
+    quote(4, 12, book_of(4, 12).bid, first_illegal(book_of(4, 12), 0) + 5);
+    wait_updates();
+    load_edge = last_update_edge;
+    while (released_after(4, 12, load_edge) < 5 && cycle < load_edge + 128 + 17 * 6 + 60)
+      step();
+    $display("cycle %0d: %0d releases %0d cycles after the update under load", cycle,
+             released_after(4, 12, load_edge), cycle - load_edge);
+    if (released_after(4, 12, load_edge) < 5)
+      sb.fail(cycle, "releases starved under a full order load");
+    wait_background();
+    settle("releases under load");
+
     // Full load with band and quote changes, sweeps, releases and MOVED
     $display("cycle %0d: load with updates", cycle);
-    traffic(1500, 8'hFF, 16, 6, 35, 40);
+    traffic(3000, 8'hFF, 16, 6, 35, 40);
     $display("FIGURE workload_start_ns %0.1f", real'(load_start) * period_ns);
     $display("FIGURE workload_end_ns %0.1f", real'(cycle) * period_ns);
     settle("workload");
@@ -916,6 +988,8 @@ module rpu_tb;
       measure(tag, EV_REJECTED, worst, 0);
     end
     $display("FIGURE idle_latency_cycles %0d", worst);
+    if (worst > 15)
+      sb.fail(cycle, $sformatf("idle latency %0d edges, above the limit of 15", worst));
     settle("latency");
   endtask
 
@@ -955,11 +1029,13 @@ module rpu_tb;
     if (sb.model.slices[slice].held_count != SLOTS)
       sb.fail(cycle, "scenario fault: the slice is not full");
 
-    // Sweep of a full slice that releases nothing; FIGURE rescan_cycles counts from the QUOTE taken at the
-    // north pins to its MOVED on the east pins, so it holds the 512-slot sweep and the announcement
+    // Sweep a full slice and release nothing. FIGURE rescan_cycles counts from the QUOTE taken at the north
+    // pins to its MOVED on the east pins, so it holds the sweep of all 512 slots and the announcement.
     quote(slice, target, 1400, 1550);
     wait_updates();
     update_edge = last_update_edge;
+    while (cycle < update_edge + 40)
+      step();
     read_register(REG_STATUS, status);
     if (!status[1])
       sb.fail(cycle, "STATUS bit 1 clear during a sweep");
@@ -993,7 +1069,6 @@ module rpu_tb;
     int tag;
     int free_slot;
     int other;
-    logic [127:0] word;
     logic [31:0] id;
     slice_model state;
     start_run(2'd1);
@@ -1024,10 +1099,10 @@ module rpu_tb;
     // Back-to-back updates of one symbol, and an update meeting an order
     $display("cycle %0d: back-to-back updates", cycle);
     quote(1, 2, 300, 310, cycle + 2);
-    band(1, 2, 250, 305, cycle + 3);
+    band(1, 2, 250, 400, cycle + 3);
     tag = send(new_word(1, 2, 0, 320, 21, fresh_id()), cycle + 4);
     wait_orders();
-    expect_answer(tag, EV_REPRICED, 305);
+    expect_answer(tag, EV_REPRICED, 310);
     band(1, 2, 200, 400);
     quote(1, 2, 330, 340);
     quote(1, 2, 335, 345);
@@ -1150,10 +1225,10 @@ module rpu_tb;
     wait_orders();
     probe(5, 6);
 
-    // Random interleaving on two queues of one slice
+    // Random orders and updates on two symbols of one slice
     $display("cycle %0d: random interleaving", cycle);
     setup_books(8'h40, 2, 3000);
-    traffic(300, 8'h40, 2, 0, 40, 40);
+    traffic(400, 8'h40, 2, 4, 40, 40);
     probe(6, 0);
     probe(6, 1);
     settle("appends");
@@ -1252,20 +1327,25 @@ module rpu_tb;
   task automatic run_crossing();
     int tags[$];
     int tag;
+    int established;
     int cancelled;
     int rejected;
     longint update_edge;
     longint delay;
     logic [127:0] buy;
-    logic [127:0] word;
     logic [127:0] old_answers[$];
     start_run(2'd1);
 
-    // Cancels sent while their orders are being released
+    // Cancel orders while they are being released. The orders sit in high slots so that the sweep reaches
+    // them late, and the cancels leave when the first release is seen.
     $display("cycle %0d: cancels crossing releases", cycle);
     band(2, 20, 100, 1000);
     quote(2, 20, 400, 500);
+    band(2, 21, 100, 1000);
+    quote(2, 21, 400, 500);
     wait_updates();
+    for (int count = 0; count < 400; count++)
+      void'(send(new_word(2, 21, 0, 600, 1 + count, fresh_id())));
     tags.delete();
     for (int count = 0; count < 40; count++)
       tags.push_back(send(new_word(2, 20, 0, 510 + count, 100 + count, fresh_id())));
@@ -1273,14 +1353,18 @@ module rpu_tb;
     quote(2, 20, 400, 530);
     wait_updates();
     update_edge = last_update_edge;
-    while (cycle < update_edge + 110)
+    while (sb.released_log.size() == 0 || sb.released_log[sb.released_log.size() - 1].at <= update_edge) begin
       step();
-    old_answers.delete();
-    for (int count = 0; count < 40; count++) begin
-      old_answers.push_back(answer_of(tags[count]));
-      tags[count] = send(cancel_of(answer_of(tags[count])));
-      step(3);
+      if (cycle > update_edge + 1000) begin
+        sb.fail(cycle, "scenario expected releases after the ask rose");
+        break;
+      end
     end
+    old_answers.delete();
+    for (int count = 0; count < 40; count++)
+      old_answers.push_back(answer_of(tags[count]));
+    for (int count = 39; count >= 0; count--)
+      tags[count] = send(cancel_of(old_answers[count]));
     wait_orders();
     cancelled = 0;
     rejected = 0;
@@ -1361,7 +1445,7 @@ module rpu_tb;
     settle("wrong side or listing");
     probe(6, 40);
 
-    // A MOVED back toward the resting orders goes at once while the symbol's sweep waits (case 6)
+    // Send a MOVED back toward the resting orders at once while the symbol's sweep waits
     $display("cycle %0d: MOVED while a sweep waits", cycle);
     for (int symbol = 50; symbol < 61; symbol++) begin
       band(7, symbol, 1000, 5000);
@@ -1387,7 +1471,32 @@ module rpu_tb;
     if (moved_after(7, 60, 0, 2030, 0) >= 0)
       sb.fail(cycle, "scenario saw MOVED 2030 although the ask fell back first");
 
-    // MOVED after an order joined at another level (case 1)
+    // An order joins below the level last sent, then the level rises but stays at or below the level last
+    // sent. A MOVED sent at once would pass the new order's limit before its release. The order load keeps
+    // the first announcement waiting, and several gaps between the updates are tried.
+    $display("cycle %0d: MOVED over an order that joined below the level last sent", cycle);
+    setup_books(8'h08, 4, 3000);
+    established = 0;
+    for (int gap = 3; gap <= 11; gap += 2) begin
+      band(3, 90 + gap, 0, 5000);
+      quote(3, 90 + gap, 900, 1000);
+      wait_updates();
+      tag = send(new_word(3, 90 + gap, 0, 1100, 900, fresh_id()));
+      expect_answer(tag, EV_REPRICED, 1000);
+      background_traffic(150, 8'h08, 4, 0, 60, 40);
+      step(40);
+      quote(3, 90 + gap, 900, 950, cycle + 1);
+      tag = send(new_word(3, 90 + gap, 0, 960, 901, fresh_id()), cycle + 2);
+      quote(3, 90 + gap, 900, 980, cycle + 2 + gap);
+      wait_background();
+      wait_answer(tag);
+      if (word_type(answer_of(tag)) == EV_REPRICED && word_price(answer_of(tag)) == 950)
+        established++;
+      settle($sformatf("order joined below the level last sent, gap %0d", gap));
+    end
+    $display("cycle %0d: an order joined below the level last sent in %0d of 5 tries", cycle, established);
+
+    // MOVED after an order joined at another level, the level having returned
     $display("cycle %0d: MOVED after an order joined elsewhere", cycle);
     for (int symbol = 71; symbol < 79; symbol++) begin
       band(0, symbol, 1000, 5000);
@@ -1420,7 +1529,6 @@ module rpu_tb;
   task automatic run_credits();
     int slice;
     logic [31:0] data;
-    logic [31:0] updates_before;
     start_run(2'd2, 0);
     slice = 2;
     for (int symbol = 0; symbol < 16; symbol++) begin
@@ -1473,8 +1581,10 @@ module rpu_tb;
       quote(6, symbol, 550, 560, cycle + 6 * (symbol - 100) + 3);
     end
     wait_updates();
+    credit_target = 255;
     for (int symbol = 100; symbol < 140; symbol++)
       void'(send(new_word(6, symbol, symbol % 2, (symbol % 2 == 0) ? 570 : 540, symbol, fresh_id())));
+    traffic(300, 8'hFF, 16, 0, 40, 40);
     settle("credits");
   endtask
 
@@ -1488,7 +1598,7 @@ module rpu_tb;
     logic [1:0] response;
     bit taken;
     start_run(2'd1, 48);
-    write_register(REG_CTRL, 32'h2);
+    close_entry(32'h2);
     write_register(REG_TICK_SIZE, 32'h000777);
     write_register(REG_CTRL, 32'h3);
 
@@ -1538,7 +1648,7 @@ module rpu_tb;
     read_register(REG_CTRL, data);
     settle("core reset alone");
 
-    // Core reset with a write response waiting (case 5)
+    // Core reset with a write response waiting
     $display("cycle %0d: core reset with a write response waiting", cycle);
     fork
       begin
@@ -1555,7 +1665,7 @@ module rpu_tb;
     join
     step(4);
 
-    // Write taken at the edge at which core reset begins, and one offered during it (case 5)
+    // Write taken at the edge at which core reset begins, and one offered during it
     $display("cycle %0d: core reset meeting AXI writes", cycle);
     expected_control = 32'h2;
     align_axi();
@@ -1600,9 +1710,9 @@ module rpu_tb;
     if (response != 2'd0)
       sb.fail(cycle, "write offered during core reset and taken after it was not answered OKAY");
     step(4);
-    sb.model.control = expected_control[1:0];
+    sb.model.set_control(expected_control[1:0], axi_write_taken, axi_write_answered);
     read_register(REG_CTRL, data);
-    write_register(REG_CTRL, 32'h0);
+    close_entry(32'h0);
     write_register(REG_TICK_SIZE, 32'h0ABCDE);
     write_register(REG_CTRL, 32'h1);
 
@@ -1610,9 +1720,7 @@ module rpu_tb;
     $display("cycle %0d: AXI reset alone in mid-traffic", cycle);
     setup_books(8'hFF, 8, 5000);
     stop_traffic = 0;
-    fork
-      traffic(400, 8'hFF, 8, 4, 30, 50);
-    join_none
+    background_traffic(400, 8'hFF, 8, 4, 30, 50);
     step(100);
     axi_arvalid = 1'b1;
     axi_araddr = REG_ORDERS;
@@ -1643,7 +1751,7 @@ module rpu_tb;
     if (data == 0)
       sb.fail(cycle, "ORDERS cleared by AXI reset");
 
-    // AXI reset with a write whose data was taken: either value may stand
+    // Cut by AXI reset a write whose data was taken, after which either value may stand
     update_holds++;
     axi_offer_write(REG_CTRL, 32'h3);
     align_axi();
@@ -1654,11 +1762,11 @@ module rpu_tb;
     axi_read(REG_CTRL, data, response);
     if (data != 32'h1 && data != 32'h3)
       sb.fail(cycle, $sformatf("CTRL reads 0x%08h after a write cut by AXI reset", data));
-    sb.model.control = data[1:0];
+    sb.model.set_control(data[1:0], cycle, cycle);
     step(4);
     update_holds--;
     stop_traffic = 1;
-    step(4);
+    wait_background();
     stop_traffic = 0;
     write_register(REG_CTRL, 32'h3);
     settle("AXI reset alone");
@@ -1735,7 +1843,7 @@ module rpu_tb;
     write_register(REG_CTRL, 32'h2, 4'h1);
     read_register(REG_CTRL, data);
 
-    // Order entry disabled: nothing is taken
+    // Take no order while entry is disabled
     tag = send(new_word(0, 0, 0, 100, 1, fresh_id()));
     step(30);
     if (sb.records.exists(tag))
@@ -1752,7 +1860,7 @@ module rpu_tb;
     write_register(REG_TICK_SIZE, 32'h00000000, 4'h0);
     read_register(REG_TICK_SIZE, data);
 
-    // Resting order: TICK_SIZE refused with entry enabled and with it disabled
+    // Refuse TICK_SIZE while an order rests, with entry enabled or disabled
     quote(0, 0, 50, 90);
     wait_updates();
     write_register(REG_CTRL, 32'h3);
@@ -1793,7 +1901,7 @@ module rpu_tb;
     expect_answer(tag, EV_CANCELLED);
     settle("nothing resting");
 
-    // Write and read of one register in one cycle: the write goes first
+    // Write and read one register in one cycle, where the write goes first
     $display("cycle %0d: write and read in one cycle", cycle);
     for (int round = 0; round < 4; round++) begin
       logic [31:0] value;
@@ -1839,7 +1947,8 @@ module rpu_tb;
         end
       end
       if (write_reply != expected_reply || read_reply != 2'd0 || data != expected)
-        sb.fail(cycle, $sformatf("write 0x%08h and read of 0x%02h in one cycle: responses %0d %0d, read 0x%08h, expected %0d %0d 0x%08h",
+        sb.fail(cycle, $sformatf({"write 0x%08h and read of 0x%02h in one cycle: responses %0d %0d, read 0x%08h, ",
+                                  "expected %0d %0d 0x%08h"},
                                  value, address, write_reply, read_reply, data, expected_reply, 0, expected));
       if (write_reply == 2'd0)
         sb.apply_write(address, value, 4'hF);
@@ -1935,7 +2044,7 @@ module rpu_tb;
     longint delay;
     start_run(2'd0);
 
-    // Buy side: the band sets the level, then the ask sets it
+    // Buys with the level set by the band, then by the ask
     $display("cycle %0d: buys at the band edge and at the ask", cycle);
     band(0, 1, 0, 95);
     quote(0, 1, 50, 105);
@@ -2045,7 +2154,7 @@ module rpu_tb;
     expect_answer(tags[0], EV_ACCEPTED);
     expect_answer(tags[1], EV_ACCEPTED);
 
-    // Quote without a band, then a band: away at once, toward after the sweep
+    // Quote without a band, then bands moving the level away and back
     $display("cycle %0d: default band and levels moving both ways", cycle);
     quote(3, 1, 100, 200);
     wait_updates();
@@ -2059,10 +2168,11 @@ module rpu_tb;
     wait_updates();
     update_edge = last_update_edge;
     wait_moved(3, 1, 0, 150, update_edge, 64, delay);
+    $display("cycle %0d: level moved away, MOVED after %0d cycles", cycle, delay);
     band(3, 1, 0, 24'hFFFFFE);
     settle("default band");
 
-    // Level up with the first illegal price unchanged: no sweep, so MOVED goes at once
+    // Raise the level without moving the first illegal price, which needs no sweep
     $display("cycle %0d: more aggressive level without a sweep", cycle);
     band(4, 1, 0, 99);
     quote(4, 1, 50, 100);
@@ -2075,6 +2185,7 @@ module rpu_tb;
     wait_updates();
     update_edge = last_update_edge;
     wait_moved(4, 1, 0, 100, update_edge, 64, delay);
+    $display("cycle %0d: level raised without a sweep, MOVED after %0d cycles", cycle, delay);
     settle("edges");
   endtask
 
@@ -2142,6 +2253,7 @@ module rpu_tb;
     void'($value$plusargs("error_limit=%d", error_limit));
     sb = new(2'd0);
     stim = new(sb);
+    sb.trace = $test$plusargs("trace");
     case (test_name)
       "workload", "appends", "crossing", "resets": watchdog_cycles = 12000;
       "rescan", "fullslice", "credits": watchdog_cycles = 8000;
@@ -2149,7 +2261,8 @@ module rpu_tb;
     endcase
     setup_done = 1'b1;
     case (test_name)
-      "workload", "latency", "rescan", "appends", "fullslice", "crossing", "credits", "resets", "axi", "malformed", "edges", "quotes":
+      "workload", "latency", "rescan", "appends", "fullslice", "crossing", "credits", "resets", "axi", "malformed",
+      "edges", "quotes":
         ;
       default: begin
         sb.fail(0, $sformatf("unknown run '%s'", test_name));

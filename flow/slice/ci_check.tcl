@@ -26,6 +26,19 @@ foreach entry $unmatched {
   lappend failures "constraint matches nothing: $entry"
 }
 
+# OpenSTA passes no clock edge through a gate whose test enable is held at 1, so in shift mode every register
+# behind a gate would look unclocked. Hold the scan flops' own enables instead, which leaves the gates open.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend scan_enables [get_pins [$inst getName]/SE]
+    }
+  }
+  set_case_analysis 1 $scan_enables
+}
+
 # Every endpoint constrained. In shift mode scan_en holds every scan flop on SI, so their D pins have no check.
 set listing $report_dir/unconstrained_$mode.txt
 check_setup -verbose -unconstrained_endpoints > $listing

@@ -24,4 +24,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Put the repair's new cells on the supplies
+global_connect
+
 write_db $build_dir/3_2_detail_place.odb

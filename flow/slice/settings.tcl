@@ -1,15 +1,15 @@
 # rpu_slice flow settings
 
 # Outline, derived in the budgets document
-set slice_width 198.72
-set slice_height 162.0
+set slice_width 183.6
+set slice_height 153.36
 set core_margin_x 0.432
 set core_margin_y 2.16
 set site_name asap7sc7p5t
 
 # Utilization: the routed target, and the most that placement may reach before tree, repair and hold buffers
 set routed_utilization_pct 53.0
-set placed_utilization_max_pct 49.0
+set placed_utilization_max_pct 51.0
 
 # Macros
 set macro_halo_x 1.08
@@ -51,10 +51,10 @@ set m6_strap_pitch 5.4
 set m6_strap_offset 0.513
 
 # Landing columns of the top's stacked vias on the M6 straps, from the slice's left edge
-set landing_pitch 10.436
+set landing_pitch 9.68
 set landing_width 1.6
 set landing_offset_vdd 2.5
-set landing_offset_vss 7.718
+set landing_offset_vss 7.34
 
 # Routing layers
 set min_routing_layer M2
@@ -62,7 +62,7 @@ set max_routing_layer M6
 set top_supply_layer M6
 
 # Placement
-set placement_density 0.62
+set placement_density 0.5
 set tap_distance 25
 
 # Scan

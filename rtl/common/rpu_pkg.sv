@@ -12,6 +12,11 @@ package rpu_pkg;
   localparam int SYMBOL_W = 8;
   localparam int SLICES = 8;
 
+  // Slice port words
+  localparam int SLICE_ORDER_W = 107;
+  localparam int SLICE_UPDATE_W = 62;
+  localparam int SLICE_EVENT_W = 111;
+
   // Slice sizes shared with the top
   localparam int SCAN_LANES = 4;
   localparam int ORDER_FIFO_DEPTH = 8;

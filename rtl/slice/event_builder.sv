@@ -24,13 +24,13 @@ module event_builder #(
   input  logic [12:0]  s3_listing,
 
   output logic         evt_valid,
-  output logic [127:0] evt_data,
+  output logic [110:0] evt_data,
   input  logic         evt_credit
 );
 
   import rpu_pkg::*;
 
-  localparam int EVENT_WORD_W = 112;
+  localparam int EVENT_WORD_W = SLICE_EVENT_W;
   localparam int PLACE_W = $clog2(EVENT_FIFO_DEPTH + 1);
 
   logic               unit_clk;
@@ -92,7 +92,7 @@ module event_builder #(
     endcase
   end
 
-  assign s3_event = {s3_event_type, s3_event_reason, body};
+  assign s3_event = {s3_event_type[2:0], s3_event_reason, body};
 
   // Event FIFO, bypassed into the output register when empty
   assign load = (credits != '0) & (~fifo_empty | s3_event_valid);
@@ -160,9 +160,7 @@ module event_builder #(
     .scan_en (scan_en),
     .load    (load),
     .d       (load_event),
-    .q       ({evt_data[F_OPCODE_HI:F_OPCODE_LO], evt_data[F_REASON_HI:F_REASON_LO], evt_data[105:0]})
+    .q       (evt_data)
   );
-
-  assign evt_data[F_SEQ_HI:F_SEQ_LO] = '0;
 
 endmodule

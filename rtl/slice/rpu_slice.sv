@@ -1,25 +1,25 @@
 // Reprice slice: 256 symbols, 512 resting orders
 module rpu_slice (
-  input  logic                             clk,
-  input  logic                             rst_n,
-  input  logic                             scan_en,
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               scan_en,
   // Chains are stitched after synthesis
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [rpu_pkg::SLICE_CHAINS-1:0] scan_in,
+  input  logic [rpu_pkg::SLICE_CHAINS-1:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [rpu_pkg::SLICE_CHAINS-1:0] scan_out,
-  input  logic                             ord_valid,
-  input  logic [127:0]                     ord_data,
-  output logic                             ord_credit,
-  input  logic                             bq_valid,
-  input  logic [63:0]                      bq_data,
-  output logic                             evt_valid,
-  output logic [127:0]                     evt_data,
-  input  logic                             evt_credit,
-  input  logic [23:0]                      cfg_tick_size,
-  output logic [9:0]                       stat_resting,
-  output logic                             stat_busy,
-  output logic                             stat_update_drop
+  output logic [rpu_pkg::SLICE_CHAINS-1:0]   scan_out,
+  input  logic                               ord_valid,
+  input  logic [rpu_pkg::SLICE_ORDER_W-1:0]  ord_data,
+  output logic                               ord_credit,
+  input  logic                               bq_valid,
+  input  logic [rpu_pkg::SLICE_UPDATE_W-1:0] bq_data,
+  output logic                               evt_valid,
+  output logic [rpu_pkg::SLICE_EVENT_W-1:0]  evt_data,
+  input  logic                               evt_credit,
+  input  logic [23:0]                        cfg_tick_size,
+  output logic [9:0]                         stat_resting,
+  output logic                               stat_busy,
+  output logic                               stat_update_drop
 );
 
   // Pipeline stages

@@ -8,13 +8,10 @@ module slice_ingress #(
   input  logic         scan_en,
 
   input  logic         ord_valid,
-  // Sequence and reason of an order, and the reserved update bit, are ignored
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [127:0] ord_data,
+  input  logic [106:0] ord_data,
   output logic         ord_credit,
   input  logic         bq_valid,
-  input  logic [63:0]  bq_data,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [61:0]  bq_data,
   output logic         stat_update_drop,
 
   input  logic         scan_offer_valid,
@@ -42,8 +39,8 @@ module slice_ingress #(
 
   import rpu_pkg::*;
 
-  localparam int ORDER_WORD_W = 107;
-  localparam int UPDATE_WORD_W = 62;
+  localparam int ORDER_WORD_W = SLICE_ORDER_W;
+  localparam int UPDATE_WORD_W = SLICE_UPDATE_W;
   localparam int ORDER_POINTER_W = $clog2(ORDER_FIFO_DEPTH);
   localparam int UPDATE_POINTER_W = $clog2(UPDATE_FIFO_DEPTH);
   localparam int WAIT_LIMIT = 16;
@@ -52,7 +49,6 @@ module slice_ingress #(
   logic                        unit_enable;
   logic                        s0_valid;
 
-  logic [ORDER_WORD_W-1:0]     order_port_word;
   logic [ORDER_POINTER_W-1:0]  order_write_pointer;
   logic [ORDER_POINTER_W-1:0]  order_read_pointer;
   logic [ORDER_POINTER_W:0]    order_count;
@@ -63,8 +59,6 @@ module slice_ingress #(
   logic                        order_head_valid;
   logic [ORDER_WORD_W-1:0]     order_head;
 
-  logic                        update_accept;
-  logic [UPDATE_WORD_W-1:0]    update_port_word;
   logic [UPDATE_POINTER_W-1:0] update_write_pointer;
   logic [UPDATE_POINTER_W-1:0] update_read_pointer;
   logic [UPDATE_POINTER_W:0]   update_count;
@@ -107,7 +101,6 @@ module slice_ingress #(
   // Order FIFO, bypassed when empty. Every arriving order is written at the write pointer, and the
   // pointer moves only when the order stays, so that the entry clocks do not wait for the S0 choice.
   // The top's credits keep the FIFO from overflowing.
-  assign order_port_word = {ord_data[F_OPCODE_HI:F_OPCODE_LO] == OP_NEW, ord_data[105:0]};
   assign order_fifo_empty = (order_count == '0);
   assign order_keep = ord_valid & ~(order_fifo_empty & take_order);
   assign order_pop = take_order & ~order_fifo_empty;
@@ -120,7 +113,7 @@ module slice_ingress #(
       .rst_n   (rst_n),
       .scan_en (scan_en),
       .load    (ord_valid & (order_write_pointer == ORDER_POINTER_W'(index))),
-      .d       (order_port_word),
+      .d       (ord_data),
       .q       (order_entry[index])
     );
   end
@@ -146,19 +139,15 @@ module slice_ingress #(
   end
 
   assign order_head_valid = ~order_fifo_empty | ord_valid;
-  assign order_head = order_fifo_empty ? order_port_word : order_entry[order_read_pointer];
+  assign order_head = order_fifo_empty ? ord_data : order_entry[order_read_pointer];
 
-  // Update FIFO, bypassed when empty; kinds other than BAND and QUOTE are ignored, and an update
-  // that finds 16 waiting is dropped
-  assign update_accept = bq_valid & (bq_data[U_KIND_HI] ^ bq_data[U_KIND_LO]);
-  assign update_port_word = {bq_data[U_KIND_HI:U_KIND_LO] == KIND_QUOTE, bq_data[U_LISTING_HI:U_LISTING_LO],
-                             bq_data[U_FIRST_HI:U_FIRST_LO], bq_data[U_SECOND_HI:U_SECOND_LO]};
+  // Update FIFO, bypassed when empty; an update that finds 16 waiting is dropped
   assign update_fifo_empty = (update_count == '0);
   assign update_fifo_full = (update_count == (UPDATE_POINTER_W + 1)'(UPDATE_FIFO_DEPTH));
-  assign update_write = update_accept & ~update_fifo_full;
+  assign update_write = bq_valid & ~update_fifo_full;
   assign update_keep = update_write & ~(update_fifo_empty & take_update);
   assign update_pop = take_update & ~update_fifo_empty;
-  assign update_drop = update_accept & update_fifo_full;
+  assign update_drop = bq_valid & update_fifo_full;
 
   for (genvar index = 0; index < UPDATE_FIFO_DEPTH; index++) begin : g_update_entry
     slice_gated_register #(
@@ -168,7 +157,7 @@ module slice_ingress #(
       .rst_n   (rst_n),
       .scan_en (scan_en),
       .load    (update_write & (update_write_pointer == UPDATE_POINTER_W'(index))),
-      .d       (update_port_word),
+      .d       (bq_data),
       .q       (update_entry[index])
     );
   end
@@ -193,14 +182,14 @@ module slice_ingress #(
     end
   end
 
-  assign update_head_valid = ~update_fifo_empty | update_accept;
-  assign update_head = update_fifo_empty ? update_port_word : update_entry[update_read_pointer];
+  assign update_head_valid = ~update_fifo_empty | bq_valid;
+  assign update_head = update_fifo_empty ? bq_data : update_entry[update_read_pointer];
 
   // Choose the operation for S0
   assign symtab_free = ~symtab_write_next;
   assign scan_urgent = (wait_count == 5'(WAIT_LIMIT));
   assign update_ready = update_head_valid & symtab_free;
-  assign order_ready = order_head_valid & event_place_free & (~order_head[ORDER_WORD_W-1] | symtab_free);
+  assign order_ready = order_head_valid & event_place_free & (order_head[ORDER_WORD_W-1] | symtab_free);
   assign scan_ready = scan_offer_valid & symtab_free & (scan_offer_sweep | event_place_free);
 
   assign take_update = update_ready;
@@ -230,10 +219,10 @@ module slice_ingress #(
   always_comb begin
     next_data = '0;
     if (select_update) begin
-      next_data[F_LISTING_HI:F_LISTING_LO] = update_head[60:48];
-      next_data[F_SIDE] = update_head[61];
-      next_data[F_PRICE_HI:F_PRICE_LO] = update_head[47:24];
-      next_data[F_QTY_HI:F_QTY_LO] = update_head[23:0];
+      next_data[F_LISTING_HI:F_LISTING_LO] = update_head[U_LISTING_HI:U_LISTING_LO];
+      next_data[F_SIDE] = update_head[UPDATE_WORD_W-1];
+      next_data[F_PRICE_HI:F_PRICE_LO] = update_head[U_FIRST_HI:U_FIRST_LO];
+      next_data[F_QTY_HI:F_QTY_LO] = update_head[U_SECOND_HI:U_SECOND_LO];
     end else if (select_order) begin
       next_data = order_head[105:0];
     end else begin
@@ -267,8 +256,8 @@ module slice_ingress #(
       stat_update_drop <= 1'b0;
     end else begin
       s0_update <= take_update;
-      s0_new <= take_order & order_head[ORDER_WORD_W-1];
-      s0_cancel <= take_order & ~order_head[ORDER_WORD_W-1];
+      s0_new <= take_order & ~order_head[ORDER_WORD_W-1];
+      s0_cancel <= take_order & order_head[ORDER_WORD_W-1];
       s0_release <= take_scan & scan_offer_release;
       s0_announce <= take_scan & scan_offer_announce;
       s0_sweep <= take_scan & scan_offer_sweep;

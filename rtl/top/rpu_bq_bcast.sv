@@ -2,39 +2,42 @@
 module rpu_bq_bcast
   import rpu_pkg::*;
 (
-  input  logic                        clk,
-  input  logic                        rst_n,
-  input  logic [3:0]                  column_rst_n,
-  input  logic                        scan_en,
-  input  logic [1:0]                  copy_id,
-  input  logic                        cfg_update_enable,
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic [3:0]                     column_rst_n,
+  input  logic                           scan_en,
+  input  logic [1:0]                     copy_id,
+  input  logic                           cfg_update_enable,
 
-  input  logic                        bq_valid,
-  input  logic [UPDATE_W-1:0]         bq_data,
+  input  logic                           bq_valid,
+  input  logic [UPDATE_W-1:0]            bq_data,
 
-  output logic [3:0][UPDATE_W-1:0]    column_data,
-  output logic [SLICES-1:0]           slice_valid,
+  output logic [3:0][SLICE_UPDATE_W-1:0] column_data,
+  output logic [SLICES-1:0]              slice_valid,
 
-  output logic                        update_sent
+  output logic                           update_sent
 );
 
-  logic                      unit_enable;
-  logic                      unit_clk;
-  logic                      port_clk;
-  logic                      decode_clk;
+  logic                           unit_enable;
+  logic                           unit_clk;
+  logic                           port_clk;
+  logic                           decode_clk;
 
-  logic                      port_valid;
-  logic [UPDATE_W-1:0]       port_data;
-  logic [1:0]                copy_q;
-  logic [1:0]                kind;
-  logic                      kind_ok;
-  logic                      in_copy;
-  logic                      deliver;
-  logic [SLICES-1:0]         deliver_select;
-  logic [SLICES-1:0]         decode_valid;
-  logic [UPDATE_W-1:0]       decode_data;
-  logic [1:0][3:0]           half_valid;
-  logic [1:0][UPDATE_W-1:0]  half_data;
+  logic                           port_valid;
+  // The reserved update bit is ignored
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [UPDATE_W-1:0]            port_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]                     copy_q;
+  logic [1:0]                     kind;
+  logic                           kind_ok;
+  logic                           in_copy;
+  logic                           deliver;
+  logic [SLICES-1:0]              deliver_select;
+  logic [SLICES-1:0]              decode_valid;
+  logic [SLICE_UPDATE_W-1:0]      decode_data;
+  logic [1:0][3:0]                half_valid;
+  logic [1:0][SLICE_UPDATE_W-1:0] half_data;
 
   // Unit gate and register-group gates
   assign unit_enable = bq_valid
@@ -97,8 +100,9 @@ module rpu_bq_bcast
     end
   end
 
+  // Replace the kind and the reserved bit with a QUOTE flag
   always_ff @(posedge decode_clk) begin
-    decode_data <= port_data;
+    decode_data <= {kind == KIND_QUOTE, port_data[U_LISTING_HI:0]};
   end
 
   // Half stages, west half for columns 0 and 1, east half for columns 2 and 3
@@ -106,7 +110,7 @@ module rpu_bq_bcast
     logic       load;
     logic       data_clk;
     logic [3:0] select;
-    logic [UPDATE_W-1:0] data;
+    logic [SLICE_UPDATE_W-1:0] data;
 
     assign select = {decode_valid[2 * half + 5],
                      decode_valid[2 * half + 4],
@@ -147,7 +151,7 @@ module rpu_bq_bcast
     logic       data_clk;
     logic [1:0] valid;
     logic [1:0] select;
-    logic [UPDATE_W-1:0] data;
+    logic [SLICE_UPDATE_W-1:0] data;
 
     assign select = {half_valid[HALF][LANE + 2], half_valid[HALF][LANE]};
     assign load = |select;

@@ -6,44 +6,44 @@ module rpu_column_merge
   parameter int SLICE_BUFFER_DEPTH = 3,
   parameter int EAST_CREDITS = 3
 ) (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               scan_en,
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
 
-  input  logic               south_valid,
-  input  logic [EVENT_W-1:0] south_data,
-  output logic               south_credit,
-  input  logic               north_valid,
-  input  logic [EVENT_W-1:0] north_data,
-  output logic               north_credit,
+  input  logic                     south_valid,
+  input  logic [SLICE_EVENT_W-1:0] south_data,
+  output logic                     south_credit,
+  input  logic                     north_valid,
+  input  logic [SLICE_EVENT_W-1:0] north_data,
+  output logic                     north_credit,
 
-  output logic               column_valid,
-  output logic [EVENT_W-1:0] column_data,
-  input  logic               east_credit
+  output logic                     column_valid,
+  output logic [SLICE_EVENT_W-1:0] column_data,
+  input  logic                     east_credit
 );
 
   localparam int OWED_W = $clog2(SLICE_BUFFER_DEPTH + 1);
   localparam int EAST_W = $clog2(EAST_CREDITS + 1);
 
-  logic                      unit_enable;
-  logic                      unit_clk;
-  logic                      data_clk;
+  logic                          unit_enable;
+  logic                          unit_clk;
+  logic                          data_clk;
 
-  logic [1:0]                slice_valid;
-  logic [1:0][EVENT_W-1:0]   slice_data;
-  logic [1:0]                empty;
-  logic [1:0]                owing;
-  logic [1:0]                credit_pulse;
-  logic [1:0]                candidate_valid;
-  logic [1:0][EVENT_W-1:0]   candidate_data;
-  logic [1:0]                grant;
-  logic [1:0]                depart;
-  logic                      pick;
-  logic                      last_north;
+  logic [1:0]                    slice_valid;
+  logic [1:0][SLICE_EVENT_W-1:0] slice_data;
+  logic [1:0]                    empty;
+  logic [1:0]                    owing;
+  logic [1:0]                    credit_pulse;
+  logic [1:0]                    candidate_valid;
+  logic [1:0][SLICE_EVENT_W-1:0] candidate_data;
+  logic [1:0]                    grant;
+  logic [1:0]                    depart;
+  logic                          pick;
+  logic                          last_north;
 
-  logic [EAST_W-1:0]         east_count;
-  logic [EAST_W-1:0]         east_count_next;
-  logic                      east_ok;
+  logic [EAST_W-1:0]             east_count;
+  logic [EAST_W-1:0]             east_count_next;
+  logic                          east_ok;
 
   assign slice_valid = {north_valid, south_valid};
   assign slice_data = {north_data, south_data};
@@ -76,20 +76,20 @@ module rpu_column_merge
   for (genvar side = 0; side < 2; side++) begin : g_side
     localparam logic [2:0] SLICE_NUMBER = 3'(COLUMN + 4 * side);
 
-    logic [3:0]          kind;
-    logic                carries_handle;
-    logic [EVENT_W-1:0]  stamped;
-    logic [EVENT_W-1:0]  head;
-    logic                push;
-    logic                pop;
-    logic [OWED_W-1:0]   owed;
-    logic                send_credit;
-    logic                unused_full;
+    logic [2:0]               kind;
+    logic                     carries_handle;
+    logic [SLICE_EVENT_W-1:0] stamped;
+    logic [SLICE_EVENT_W-1:0] head;
+    logic                     push;
+    logic                     pop;
+    logic [OWED_W-1:0]        owed;
+    logic                     send_credit;
+    logic                     unused_full;
     logic [$clog2(SLICE_BUFFER_DEPTH + 1)-1:0] unused_count;
 
     // Put the slice number into the handle
-    assign kind = slice_data[side][F_OPCODE_HI:F_OPCODE_LO];
-    assign carries_handle = (kind == EV_REPRICED) | (kind == EV_RELEASED) | (kind == EV_CANCELLED);
+    assign kind = slice_data[side][SLICE_EVENT_W-1 -: 3];
+    assign carries_handle = (kind == EV_REPRICED[2:0]) | (kind == EV_RELEASED[2:0]) | (kind == EV_CANCELLED[2:0]);
 
     always_comb begin
       stamped = slice_data[side];
@@ -103,7 +103,7 @@ module rpu_column_merge
     assign push = slice_valid[side] & ~(depart[side] & empty[side]);
 
     rpu_fifo #(
-      .WIDTH (EVENT_W),
+      .WIDTH (SLICE_EVENT_W),
       .DEPTH (SLICE_BUFFER_DEPTH)
     ) u_buffer (
       .clk       (unit_clk),

@@ -2,33 +2,33 @@
 module rpu_distribute
   import rpu_pkg::*;
 (
-  input  logic                         clk,
-  input  logic                         rst_n,
-  input  logic [3:0]                   column_rst_n,
-  input  logic                         scan_en,
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic [3:0]                    column_rst_n,
+  input  logic                          scan_en,
 
-  input  logic [ORDER_W-1:0]           issue_data,
-  input  logic [SLICES-1:0]            issue_valid,
-  input  logic                         issue_reject,
+  input  logic [SLICE_ORDER_W-1:0]      issue_data,
+  input  logic [SLICES-1:0]             issue_valid,
+  input  logic                          issue_reject,
 
-  output logic [3:0][ORDER_W-1:0]      column_data,
-  output logic [SLICES-1:0]            slice_valid,
+  output logic [3:0][SLICE_ORDER_W-1:0] column_data,
+  output logic [SLICES-1:0]             slice_valid,
 
-  output logic                         reject_valid,
-  output logic [F_REASON_HI:0]         reject_data,
+  output logic                          reject_valid,
+  output logic [SLICE_ORDER_W-1:0]      reject_data,
 
-  input  logic [SLICES-1:0]            slice_credit,
-  input  logic                         egress_reject_credit,
-  output logic [SLICES-1:0]            order_credit,
-  output logic                         reject_credit
+  input  logic [SLICES-1:0]             slice_credit,
+  input  logic                          egress_reject_credit,
+  output logic [SLICES-1:0]             order_credit,
+  output logic                          reject_credit
 );
 
-  logic                 mid_enable;
-  logic                 mid_load;
-  logic                 mid_clk;
-  logic                 mid_data_clk;
-  logic [SLICES-1:0]    mid_valid;
-  logic [ORDER_W-1:0]   mid_data;
+  logic                     mid_enable;
+  logic                     mid_load;
+  logic                     mid_clk;
+  logic                     mid_data_clk;
+  logic [SLICES-1:0]        mid_valid;
+  logic [SLICE_ORDER_W-1:0] mid_data;
 
   // Mid-die stage gates
   assign mid_load = (|issue_valid) | issue_reject;
@@ -75,7 +75,7 @@ module rpu_distribute
     mid_data <= issue_data;
   end
 
-  assign reject_data = mid_data[F_REASON_HI:0];
+  assign reject_data = mid_data;
 
   // Column stages, each holding the word for its south and north slice
   for (genvar column = 0; column < 4; column++) begin : g_column
@@ -84,7 +84,7 @@ module rpu_distribute
     logic       column_clk;
     logic       data_clk;
     logic [1:0] valid;
-    logic [ORDER_W-1:0] data;
+    logic [SLICE_ORDER_W-1:0] data;
 
     assign load = mid_valid[column] | mid_valid[column + 4];
     assign enable = load | (|valid);

@@ -6,61 +6,64 @@ module rpu_egress
   parameter int EAST_DEPTH = 3,
   parameter int REJECT_DEPTH = 5
 ) (
-  input  logic                         clk,
-  input  logic                         rst_n,
-  input  logic                         port_rst_n,
-  input  logic [3:0]                   column_rst_n,
-  input  logic                         scan_en,
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 port_rst_n,
+  input  logic [3:0]                           column_rst_n,
+  input  logic                                 scan_en,
 
-  input  logic [SLICES-1:0]            slice_valid,
-  input  logic [SLICES-1:0][EVENT_W-1:0] slice_data,
-  output logic [SLICES-1:0]            slice_credit,
+  input  logic [SLICES-1:0]                    slice_valid,
+  input  logic [SLICES-1:0][SLICE_EVENT_W-1:0] slice_data,
+  output logic [SLICES-1:0]                    slice_credit,
 
-  input  logic                         reject_valid,
-  input  logic [F_REASON_HI:0]         reject_data,
-  output logic                         reject_credit,
+  input  logic                                 reject_valid,
+  input  logic [SLICE_ORDER_W-1:0]             reject_data,
+  output logic                                 reject_credit,
 
-  output logic                         evt_valid,
-  output logic [EVENT_W-1:0]           evt_data,
-  input  logic                         evt_credit,
+  output logic                                 evt_valid,
+  output logic [EVENT_W-1:0]                   evt_data,
+  input  logic                                 evt_credit,
 
-  output logic                         event_sent,
-  output logic                         reject_sent
+  output logic                                 event_sent,
+  output logic                                 reject_sent
 );
 
   localparam int SOURCES = 5;
   localparam int REJECT_SOURCE = 4;
   localparam int SEQUENCE_W = F_SEQ_HI - F_SEQ_LO + 1;
+  localparam int TYPE_LO = F_REASON_HI + 1;
+  localparam logic [2:0] REJECTED = EV_REJECTED[2:0];
 
-  logic                            unit_enable;
-  logic                            unit_clk;
-  logic                            merge_clk;
-  logic                            output_clk;
+  logic                                  unit_enable;
+  logic                                  unit_clk;
+  logic                                  merge_clk;
+  logic                                  output_clk;
 
-  logic [3:0]                      column_valid;
-  logic [3:0][EVENT_W-1:0]         column_data;
-  logic [3:0]                      east_credit;
+  logic [3:0]                            column_valid;
+  logic [3:0][SLICE_EVENT_W-1:0]         column_data;
+  logic [3:0]                            east_credit;
 
-  logic [SOURCES-1:0]              source_valid;
-  logic [SOURCES-1:0][EVENT_W-1:0] source_data;
-  logic [SOURCES-1:0]              empty;
-  logic [SOURCES-1:0]              candidate_valid;
-  logic [SOURCES-1:0][EVENT_W-1:0] candidate_data;
-  logic [SOURCES-1:0]              masked;
-  logic [SOURCES-1:0]              grant;
-  logic [SOURCES-1:0]              depart;
-  logic [SOURCES-1:0]              priority_mask;
-  logic [SOURCES-1:0]              returned;
-  logic                            pick;
-  logic [EVENT_W-1:0]              selected;
+  logic [SOURCES-1:0]                    source_valid;
+  logic [SOURCES-1:0][SLICE_EVENT_W-1:0] source_data;
+  logic [SOURCES-1:0]                    empty;
+  logic [SOURCES-1:0]                    candidate_valid;
+  logic [SOURCES-1:0][SLICE_EVENT_W-1:0] candidate_data;
+  logic [SOURCES-1:0]                    masked;
+  logic [SOURCES-1:0]                    grant;
+  logic [SOURCES-1:0]                    depart;
+  logic [SOURCES-1:0]                    priority_mask;
+  logic [SOURCES-1:0]                    returned;
+  logic                                  pick;
+  logic [SLICE_EVENT_W-1:0]              selected;
 
-  logic                            merge_valid;
-  logic [EVENT_W-1:0]              merge_data;
-  logic [SEQUENCE_W-1:0]           sequence_count;
-  logic                            credit_in;
-  logic [7:0]                      credit_count;
-  logic [7:0]                      credit_count_next;
-  logic                            credit_ok;
+  logic                                  merge_valid;
+  logic [SLICE_EVENT_W-1:0]              merge_data;
+  logic [SEQUENCE_W-1:0]                 merge_sequence;
+  logic [SEQUENCE_W-1:0]                 sequence_count;
+  logic                                  credit_in;
+  logic [7:0]                            credit_count;
+  logic [7:0]                            credit_count_next;
+  logic                                  credit_ok;
 
   // Column merges
   for (genvar column = 0; column < 4; column++) begin : g_column
@@ -124,12 +127,18 @@ module rpu_egress
     assign source_data[column] = column_data[column];
   end
 
-  assign source_data[REJECT_SOURCE] = {EV_REJECTED, {SEQUENCE_W{1'b0}}, reject_data};
+  // Turn a rejected order into its event. The flag bit of the order word tells the two reasons apart.
+  function automatic logic [SLICE_EVENT_W-1:0] reject_event(logic [SLICE_ORDER_W-1:0] word);
+    reject_event = {REJECTED, 2'b00, word[F_HANDLE_HI:0]};
+    reject_event[F_REASON_HI:F_REASON_LO] = word[SLICE_ORDER_W-1] ? RJ_OUTSIDE : RJ_MALFORMED;
+  endfunction
+
+  assign source_data[REJECT_SOURCE] = reject_event(reject_data);
 
   // Input buffer of each source, bypassed when empty
   for (genvar source = 0; source < SOURCES; source++) begin : g_buffer
     localparam int DEPTH = (source == REJECT_SOURCE) ? REJECT_DEPTH : EAST_DEPTH;
-    localparam int WIDTH = (source == REJECT_SOURCE) ? (F_REASON_HI + 1) : EVENT_W;
+    localparam int WIDTH = (source == REJECT_SOURCE) ? SLICE_ORDER_W : SLICE_EVENT_W;
 
     logic             push;
     logic             pop;
@@ -157,7 +166,7 @@ module rpu_egress
     );
 
     if (source == REJECT_SOURCE) begin : g_reject
-      assign candidate_data[source] = empty[source] ? source_data[source] : {EV_REJECTED, {SEQUENCE_W{1'b0}}, head};
+      assign candidate_data[source] = empty[source] ? source_data[source] : reject_event(head);
     end else begin : g_column
       assign candidate_data[source] = empty[source] ? source_data[source] : head;
     end
@@ -191,7 +200,7 @@ module rpu_egress
   always_comb begin
     selected = '0;
     for (int source = 0; source < SOURCES; source++) begin
-      selected = selected | (candidate_data[source] & {EVENT_W{grant[source]}});
+      selected = selected | (candidate_data[source] & {SLICE_EVENT_W{grant[source]}});
     end
   end
 
@@ -213,7 +222,8 @@ module rpu_egress
   end
 
   always_ff @(posedge merge_clk) begin
-    merge_data <= {selected[F_OPCODE_HI:F_OPCODE_LO], sequence_count, selected[F_REASON_HI:0]};
+    merge_data <= selected;
+    merge_sequence <= sequence_count;
   end
 
   assign east_credit = returned[3:0];
@@ -244,12 +254,16 @@ module rpu_egress
   // Output register, with evt_valid low from the first edge of a core reset
   always_ff @(posedge unit_clk) begin
     evt_valid <= merge_valid & port_rst_n;
-    reject_sent <= merge_valid & port_rst_n & (merge_data[F_OPCODE_HI:F_OPCODE_LO] == EV_REJECTED);
+    reject_sent <= merge_valid & port_rst_n & (merge_data[SLICE_EVENT_W-1:TYPE_LO] == REJECTED);
   end
 
+  // Widen the type code and insert the sequence field. Type codes stop at 6, so the top type bit is
+  // tied low rather than registered.
   always_ff @(posedge output_clk) begin
-    evt_data <= merge_data;
+    evt_data[F_OPCODE_HI-1:0] <= {merge_data[SLICE_EVENT_W-1:TYPE_LO], merge_sequence, merge_data[F_REASON_HI:0]};
   end
+
+  assign evt_data[F_OPCODE_HI] = 1'b0;
 
   assign event_sent = evt_valid;
 

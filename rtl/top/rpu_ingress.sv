@@ -5,70 +5,72 @@ module rpu_ingress
   parameter int ORDER_CREDITS = 10,
   parameter int REJECT_CREDITS = 5
 ) (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               port_rst_n,
-  input  logic               scan_en,
-  input  logic [1:0]         copy_id,
-  input  logic               cfg_order_enable,
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     port_rst_n,
+  input  logic                     scan_en,
+  input  logic [1:0]               copy_id,
+  input  logic                     cfg_order_enable,
 
-  input  logic               ord_valid,
-  output logic               ord_ready,
-  input  logic [ORDER_W-1:0] ord_data,
+  input  logic                     ord_valid,
+  output logic                     ord_ready,
+  input  logic [ORDER_W-1:0]       ord_data,
 
-  output logic [ORDER_W-1:0] issue_data,
-  output logic [SLICES-1:0]  issue_valid,
-  output logic               issue_reject,
+  output logic [SLICE_ORDER_W-1:0] issue_data,
+  output logic [SLICES-1:0]        issue_valid,
+  output logic                     issue_reject,
 
-  input  logic [SLICES-1:0]  order_credit,
-  input  logic               reject_credit,
+  input  logic [SLICES-1:0]        order_credit,
+  input  logic                     reject_credit,
 
-  output logic               order_taken
+  output logic                     order_taken
 );
 
   localparam int CREDIT_W = $clog2(ORDER_CREDITS + 1);
   localparam int REJECT_W = $clog2(REJECT_CREDITS + 1);
 
-  logic                 unit_enable;
-  logic                 unit_clk;
-  logic                 port_clk;
-  logic                 skid_clk;
-  logic                 issue_clk;
+  logic                     unit_enable;
+  logic                     unit_clk;
+  logic                     port_clk;
+  logic                     skid_clk;
+  logic                     issue_clk;
 
-  logic                 ready_q;
-  logic                 take;
-  logic                 port_valid;
-  logic [ORDER_W-1:0]   port_data;
-  logic                 skid_valid;
-  logic [ORDER_W-1:0]   skid_data;
-  logic                 advance;
-  logic                 port_free;
-  logic                 port_load;
-  logic                 skid_load;
-  logic                 skid_valid_next;
+  logic                     ready_q;
+  logic                     take;
+  logic                     port_valid;
+  // Sequence and reason of an order are ignored
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [ORDER_W-1:0]       port_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                     skid_valid;
+  logic [ORDER_W-1:0]       skid_data;
+  logic                     advance;
+  logic                     port_free;
+  logic                     port_load;
+  logic                     skid_load;
+  logic                     skid_valid_next;
 
-  logic [1:0]           copy_q;
-  logic [3:0]           opcode;
-  logic                 is_new;
-  logic                 is_cancel;
-  logic [PRICE_W-1:0]   price;
-  logic                 price_reserved;
-  logic                 handle_mismatch;
-  logic                 malformed;
-  logic                 outside;
-  logic                 reject;
-  logic [1:0]           reason;
-  logic [2:0]           slice;
-  logic [SLICES-1:0]    slice_select;
-  logic [SLICES-1:0]    credit_ok;
-  logic                 reject_ok;
-  logic                 can_issue;
-  logic                 issue_order;
-  logic                 issue_rejected;
-  logic [ORDER_W-1:0]   issue_word;
+  logic [1:0]               copy_q;
+  logic [3:0]               opcode;
+  logic                     is_new;
+  logic                     is_cancel;
+  logic [PRICE_W-1:0]       price;
+  logic                     price_reserved;
+  logic                     handle_mismatch;
+  logic                     malformed;
+  logic                     outside;
+  logic                     reject;
+  logic [2:0]               slice;
+  logic [SLICES-1:0]        slice_select;
+  logic [SLICES-1:0]        credit_ok;
+  logic                     reject_ok;
+  logic                     can_issue;
+  logic                     issue_order;
+  logic                     issue_rejected;
+  logic [SLICE_ORDER_W-1:0] issue_word;
 
-  logic [REJECT_W-1:0]  reject_count;
-  logic [REJECT_W-1:0]  reject_count_next;
+  logic [REJECT_W-1:0]      reject_count;
+  logic [REJECT_W-1:0]      reject_count_next;
 
   // Clock gates
   assign unit_enable = ord_valid
@@ -165,7 +167,6 @@ module rpu_ingress
                    | (is_cancel & handle_mismatch);
   assign outside = (port_data[F_LISTING_HI -: 2] != copy_q);
   assign reject = malformed | outside;
-  assign reason = malformed ? RJ_MALFORMED : RJ_OUTSIDE;
 
   // Choose the slice and check its credit
   assign slice = port_data[F_LISTING_LO +: 3];
@@ -175,15 +176,9 @@ module rpu_ingress
   assign issue_order = advance & ~reject;
   assign issue_rejected = advance & reject;
 
-  // Turn a rejected order into its event
-  always_comb begin
-    issue_word = port_data;
-    if (reject) begin
-      issue_word[F_OPCODE_HI:F_OPCODE_LO] = EV_REJECTED;
-      issue_word[F_SEQ_HI:F_SEQ_LO] = '0;
-      issue_word[F_REASON_HI:F_REASON_LO] = reason;
-    end
-  end
+  // Build the slice order word. A rejected order carries its reason in the top bit instead (set for
+  // outside this copy, clear for malformed), because the top gives no other reason.
+  assign issue_word = {reject ? ~malformed : is_cancel, port_data[F_HANDLE_HI:0]};
 
   // Issue register
   always_ff @(posedge unit_clk) begin

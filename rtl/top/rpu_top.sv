@@ -48,39 +48,39 @@ module rpu_top
   localparam int REJECT_DEPTH = 5;
   localparam int TOP_SCAN_LO = SLICES * SLICE_CHAINS;
 
-  logic                           centre_rst_n;
-  logic [3:0]                     column_rst_n;
+  logic                                 centre_rst_n;
+  logic [3:0]                           column_rst_n;
 
-  logic                           cfg_order_enable;
-  logic                           cfg_update_enable;
-  logic [PRICE_W-1:0]             cfg_tick_size;
+  logic                                 cfg_order_enable;
+  logic                                 cfg_update_enable;
+  logic [PRICE_W-1:0]                   cfg_tick_size;
 
-  logic [ORDER_W-1:0]             issue_data;
-  logic [SLICES-1:0]              issue_valid;
-  logic                           issue_reject;
-  logic [SLICES-1:0]              order_credit;
-  logic                           reject_credit;
-  logic                           egress_reject_credit;
-  logic                           reject_valid;
-  logic [F_REASON_HI:0]           reject_data;
+  logic [SLICE_ORDER_W-1:0]             issue_data;
+  logic [SLICES-1:0]                    issue_valid;
+  logic                                 issue_reject;
+  logic [SLICES-1:0]                    order_credit;
+  logic                                 reject_credit;
+  logic                                 egress_reject_credit;
+  logic                                 reject_valid;
+  logic [SLICE_ORDER_W-1:0]             reject_data;
 
-  logic [3:0][ORDER_W-1:0]        column_ord_data;
-  logic [SLICES-1:0]              slice_ord_valid;
-  logic [SLICES-1:0]              slice_ord_credit;
-  logic [3:0][UPDATE_W-1:0]       column_bq_data;
-  logic [SLICES-1:0]              slice_bq_valid;
-  logic [SLICES-1:0]              slice_evt_valid;
-  logic [SLICES-1:0][EVENT_W-1:0] slice_evt_data;
-  logic [SLICES-1:0]              slice_evt_credit;
-  logic [SLICES-1:0][9:0]         stat_resting;
-  logic [SLICES-1:0]              stat_busy;
-  logic [SLICES-1:0]              stat_update_drop;
+  logic [3:0][SLICE_ORDER_W-1:0]        column_ord_data;
+  logic [SLICES-1:0]                    slice_ord_valid;
+  logic [SLICES-1:0]                    slice_ord_credit;
+  logic [3:0][SLICE_UPDATE_W-1:0]       column_bq_data;
+  logic [SLICES-1:0]                    slice_bq_valid;
+  logic [SLICES-1:0]                    slice_evt_valid;
+  logic [SLICES-1:0][SLICE_EVENT_W-1:0] slice_evt_data;
+  logic [SLICES-1:0]                    slice_evt_credit;
+  logic [SLICES-1:0][9:0]               stat_resting;
+  logic [SLICES-1:0]                    stat_busy;
+  logic [SLICES-1:0]                    stat_update_drop;
 
-  logic                           order_taken;
-  logic                           update_sent;
-  logic                           event_sent;
-  logic                           reject_sent;
-  logic [TOP_CHAINS-1:0]          unused_scan_in;
+  logic                                 order_taken;
+  logic                                 update_sent;
+  logic                                 event_sent;
+  logic                                 reject_sent;
+  logic [TOP_CHAINS-1:0]                unused_scan_in;
 
   rpu_reset_tree u_reset_tree (
     .clk          (clk),
