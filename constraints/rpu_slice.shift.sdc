@@ -23,6 +23,11 @@ set data_inputs [get_ports {rst_n scan_in[*] ord_valid ord_data[*] bq_valid bq_d
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
 set_load 10 [all_outputs]
 
+# Clock driver. The slice's timing views are written without it, because a view counts it into every arc.
+if {![info exists ::env(SLICE_TIMING_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
+
 # Budgets count from the mean clock arrival at the slice's registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]

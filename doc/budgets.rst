@@ -77,8 +77,10 @@ every port in shift mode               5,000      0          5,000      0
 =====================================  =========  =========  =========  =========
 
 Drivers and loads are those of the top's own ports: a ``BUFx4_ASAP7_75t_R``
-drives every data input, and each output carries 10 fF. The clock port has no
-driving cell, because the slice's timing views are written from this SDC.
+drives every input, the clock included, and each output carries 10 fF. The
+session that writes the slice's timing views sets ``SLICE_TIMING_VIEWS`` in its
+environment, which leaves the clock port without a driver, because a view
+would count that driver into every arc.
 
 Outline
 -------

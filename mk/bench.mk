@@ -13,10 +13,12 @@ BENCH_RTL := rtl/common/rpu_pkg.sv \
   $(wildcard models/*.v)
 BENCH_TB := tb/rpu_ref_model.sv tb/rpu_scoreboard.sv tb/rpu_stimulus.sv tb/rpu_tb.sv
 
+# Build with the options of the sign-off bench, whose function splitting breaks some constructs
 $(BENCH_DIR)/Vrpu_tb: $(BENCH_RTL) $(BENCH_TB)
 	@mkdir -p $(BENCH_DIR)
 	@echo "bench: building with Verilator, log in $(BENCH_DIR)/build.log"
 	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
 	  --top-module rpu_tb -Mdir $(BENCH_DIR)/obj -o ../Vrpu_tb $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -30 $(BENCH_DIR)/build.log; exit 1)
 
@@ -27,7 +29,7 @@ bench-quick: $(BENCH_DIR)/Vrpu_tb
 	begin=$$(date +%s.%N); \
 	for run in $(BENCH_RUNS); do \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_DIR)/Vrpu_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  $(BENCH_DIR)/Vrpu_tb +verilator+seed+1 +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$run.log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $(BENCH_DIR)/$$run.log; then \

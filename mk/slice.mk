@@ -37,23 +37,24 @@ SLICE_SETUP = flow/slice/load.tcl flow/slice/settings.tcl $(SLICE_SDC)
 FORCE:
 
 # Synthesis
-$(SLICE_BUILD)/hash/synth: $(SLICE_RTL) flow/orfs/rpu_slice.mk $(SLICE_SDC) FORCE
-	@$(call content_hash,$(SLICE_RTL) flow/orfs/rpu_slice.mk $(SLICE_SDC),$(ORFS_DONT_USE))
+# The netlist takes only its clock period from the SDC, and the config fixes that, so an SDC change starts at the floorplan
+$(SLICE_BUILD)/hash/synth: $(SLICE_RTL) flow/orfs/rpu_slice.mk FORCE
+	@$(call content_hash,$(SLICE_RTL) flow/orfs/rpu_slice.mk,$(ORFS_DONT_USE))
 
 $(SLICE_NETLIST): $(SLICE_BUILD)/hash/synth
 	$(call orfs_synth,rpu_slice,slice) clean_synth
 	$(call orfs_synth,rpu_slice,slice) synth
-	grep -E "Number of cells|Chip area" $(SLICE_BUILD)/reports/asap7/rpu_slice/base/synth_stat.txt | tail -3
+	grep -E " cells$$|Chip area" $(SLICE_BUILD)/reports/asap7/rpu_slice/base/synth_stat.txt | tail -3
 
 synth-slice: $(SLICE_NETLIST)
 
-$(TOP_BUILD)/hash/synth: $(TOP_RTL) flow/orfs/rpu_top.mk constraints/rpu_top.func.sdc FORCE
-	@$(call content_hash,$(TOP_RTL) flow/orfs/rpu_top.mk constraints/rpu_top.func.sdc,$(ORFS_DONT_USE))
+$(TOP_BUILD)/hash/synth: $(TOP_RTL) flow/orfs/rpu_top.mk FORCE
+	@$(call content_hash,$(TOP_RTL) flow/orfs/rpu_top.mk,$(ORFS_DONT_USE))
 
 $(TOP_NETLIST): $(TOP_BUILD)/hash/synth
 	$(call orfs_synth,rpu_top,top) clean_synth
 	$(call orfs_synth,rpu_top,top) $(CURDIR)/$(TOP_NETLIST)
-	grep -E "Number of cells|Chip area" $(TOP_BUILD)/reports/asap7/rpu_top/base/synth_stat.txt | tail -3
+	grep -E " cells$$|Chip area" $(TOP_BUILD)/reports/asap7/rpu_top/base/synth_stat.txt | tail -3
 
 synth-top: $(TOP_NETLIST)
 
@@ -122,9 +123,9 @@ check-floorplan-bad: tests/cases/bad_floorplan/bad_floorplan.def
 	  grep -q "FAIL.*$$fault" build/tests/bad_floorplan.log || { echo "fault not found: $$fault"; exit 1; }; done
 	@echo "check_floorplan rejected the bad floorplan for each of its faults"
 
-# CI: synthesis, floorplan and global placement, then the stage checks and the floorplan check
+# CI: synthesis, floorplan and global placement, then the stage checks, and the floorplan check on the legalized copy
 ci-slice: $(SLICE_BUILD)/3_1_global_place.odb
 	$(call slice_stage,ci_check,REPORT_STAGE=3_1_global_place CHECK_MODE=func,func)
 	$(call slice_stage,ci_check,REPORT_STAGE=3_1_global_place CHECK_MODE=shift SDC_FILE=$(CURDIR)/constraints/rpu_slice.shift.sdc,shift)
-	FLOW_DIR=$(CURDIR)/flow/slice PLATFORM_DIR=$(SLICE_PLATFORM_DIR) CHECK_DESIGN=$(CURDIR)/$< \
+	FLOW_DIR=$(CURDIR)/flow/slice PLATFORM_DIR=$(SLICE_PLATFORM_DIR) CHECK_DESIGN=$(CURDIR)/$(SLICE_BUILD)/3_1_legalized.odb \
 	  openroad -exit -no_init -no_splash -threads $(SLICE_THREADS) scripts/check_floorplan.tcl

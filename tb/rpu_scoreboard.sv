@@ -284,8 +284,9 @@ package rpu_scoreboard;
             sweep_edge = state.taken_at[symbol][count - 1];
         end
         if (sweep_edge >= 0 && at - sweep_edge < SWEEP_CYCLES)
-          fail(at, $sformatf("MOVED beyond the floor %0d only %0d cycles after the update taken at %0d, before its sweep could end: %s",
-                             floor, at - sweep_edge, sweep_edge, describe(word)));
+          fail(at, {$sformatf("MOVED beyond the floor %0d only %0d cycles after the update taken at %0d, ", floor,
+                              at - sweep_edge, sweep_edge),
+                    $sformatf("before its sweep could end: %s", describe(word))});
         if (sweep_edge >= 0)
           for (int slot = 0; slot < SLOTS; slot++)
             if (state.held[slot] && symbol_of(state.slot_listing[slot]) == symbol && state.slot_side[slot] == side
@@ -364,10 +365,10 @@ package rpu_scoreboard;
             queue_index = state.queue_of(symbol_index, side);
             if (state.queue_size[queue_index] != 0
                 && (state.sent_level[queue_index] != level(book, side) || state.joined_elsewhere[queue_index]))
-              fail(at, $sformatf("slice %0d listing %0d side %0d: %0d orders rest, last sent %0d, joined elsewhere %0d, level %0d",
-                                 slice, state.listing_of(symbol_index), side, state.queue_size[queue_index],
-                                 state.sent_level[queue_index], state.joined_elsewhere[queue_index],
-                                 level(book, side)));
+              fail(at, {$sformatf("slice %0d listing %0d side %0d: %0d orders rest, ", slice,
+                                  state.listing_of(symbol_index), side, state.queue_size[queue_index]),
+                        $sformatf("last sent %0d, joined elsewhere %0d, level %0d", state.sent_level[queue_index],
+                                  state.joined_elsewhere[queue_index], level(book, side))});
           end
         end
         for (int slot = 0; slot < SLOTS; slot++) begin
@@ -410,8 +411,9 @@ package rpu_scoreboard;
       logic [1:0] expected;
       expected = write_response(address, taken, answered);
       if (expected == 2'd3) begin
-        fail(at, $sformatf("scenario fault: TICK_SIZE write taken at %0d and answered at %0d, too close to 31 cycles after CTRL bit 0 was cleared between %0d and %0d",
-                           taken, answered, model.entry_closed_first, model.entry_closed_last));
+        fail(at, {$sformatf("scenario fault: TICK_SIZE write taken at %0d and answered at %0d, ", taken, answered),
+                  $sformatf("too near 31 cycles after CTRL bit 0 was cleared between %0d and %0d",
+                            model.entry_closed_first, model.entry_closed_last)});
         return;
       end
       if (response != expected)

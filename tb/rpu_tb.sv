@@ -1665,14 +1665,15 @@ module rpu_tb;
     join
     step(4);
 
-    // Write taken at the edge at which core reset begins, and one offered during it
+    // Write taken at the first AXI edge of a core reset, and one offered during it. The second write has no
+    // strobe, so CTRL keeps its reset value unless the first write takes effect.
     $display("cycle %0d: core reset meeting AXI writes", cycle);
-    expected_control = 32'h2;
+    expected_control = 32'h3;
     align_axi();
     axi_awvalid = 1'b1;
     axi_awaddr = REG_CTRL;
     axi_wvalid = 1'b1;
-    axi_wdata = 32'h1;
+    axi_wdata = 32'h0;
     axi_wstrb = 4'hF;
     rst_n = 1'b0;
     fork
@@ -1698,10 +1699,11 @@ module rpu_tb;
           axi_awvalid = 1'b1;
           axi_awaddr = REG_CTRL;
           axi_wvalid = 1'b1;
-          axi_wdata = 32'h2;
+          axi_wdata = 32'h0;
+          axi_wstrb = 4'h0;
         end else begin
-          $display("cycle %0d: note, the write offered at the reset edge waits through the reset", cycle);
-          expected_control = 32'h1;
+          $display("cycle %0d: note, the write offered at the first AXI edge of core reset waits through it", cycle);
+          expected_control = 32'h0;
         end
       end
     join
@@ -1841,16 +1843,22 @@ module rpu_tb;
     write_register(REG_CTRL, 32'h00000303, 4'h2);
     read_register(8'h03, data);
     write_register(REG_CTRL, 32'h2, 4'h1);
-    read_register(REG_CTRL, data);
 
-    // Take no order while entry is disabled
+    // Take no order while entry is disabled, and refuse TICK_SIZE until it has been for 31 cycles
+    $display("cycle %0d: TICK_SIZE", cycle);
     tag = send(new_word(0, 0, 0, 100, 1, fresh_id()));
-    step(30);
+    write_register(REG_TICK_SIZE, 32'h00123456);
+    while (cycle - 1 < sb.model.entry_closed_first + 22)
+      step();
+    write_register(REG_TICK_SIZE, 32'h00654321);
+    read_register(REG_CTRL, data);
+    read_register(REG_TICK_SIZE, data);
+    while (cycle - 1 < sb.model.entry_closed_last + 34)
+      step();
     if (sb.records.exists(tag))
       sb.fail(cycle, "order taken while CTRL bit 0 is clear");
 
     // TICK_SIZE with entry disabled and nothing resting, byte by byte
-    $display("cycle %0d: TICK_SIZE", cycle);
     write_register(REG_TICK_SIZE, 32'h00123456);
     read_register(REG_TICK_SIZE, data);
     write_register(REG_TICK_SIZE, 32'h00AB0000, 4'h4);
@@ -1868,7 +1876,7 @@ module rpu_tb;
     rested = answer_of(tag);
     settle("one order resting");
     write_register(REG_TICK_SIZE, 32'h00000005);
-    write_register(REG_CTRL, 32'h2);
+    close_entry(32'h2);
     write_register(REG_TICK_SIZE, 32'h00000005);
     read_register(REG_TICK_SIZE, data);
     write_register(REG_CTRL, 32'h3);
@@ -1876,7 +1884,7 @@ module rpu_tb;
     expect_answer(tag, EV_CANCELLED);
     settle("order cancelled");
     write_register(REG_TICK_SIZE, 32'h00000006);
-    write_register(REG_CTRL, 32'h2);
+    close_entry(32'h2);
     write_register(REG_TICK_SIZE, 32'h00000007);
     read_register(REG_TICK_SIZE, data);
     write_register(REG_CTRL, 32'h3);
@@ -1905,17 +1913,17 @@ module rpu_tb;
     $display("cycle %0d: write and read in one cycle", cycle);
     for (int round = 0; round < 4; round++) begin
       logic [31:0] value;
+      logic [31:0] previous;
       logic [31:0] expected;
       logic [1:0] expected_reply;
       logic [7:0] address;
+      longint taken;
+      longint answered;
       address = (round < 2) ? REG_CTRL : REG_TICK_SIZE;
       value = (round == 0) ? 32'h2 : (round == 1) ? 32'h3 : (round == 2) ? 32'h00654321 : 32'h00000009;
       if (round == 2)
-        write_register(REG_CTRL, 32'h2);
-      expected_reply = sb.write_response(address);
-      void'(sb.model.register_value(address, expected));
-      if (expected_reply == 2'd0)
-        expected = value & ((address == REG_CTRL) ? 32'h3 : 32'hFFFFFF);
+        close_entry(32'h2);
+      void'(sb.model.register_value(address, previous));
       update_holds++;
       axi_awvalid = 1'b1;
       axi_awaddr = address;
@@ -1928,16 +1936,21 @@ module rpu_tb;
       axi_rready = 1'b1;
       write_reply = 2'd3;
       read_reply = 2'd3;
+      taken = -1;
+      answered = -1;
       for (int waited = 0; waited < 100 && (write_reply == 2'd3 || read_reply == 2'd3); waited++) begin
         axi_edge();
         if (axi_seen_aw)
           axi_awvalid = 1'b0;
         if (axi_seen_w)
           axi_wvalid = 1'b0;
+        if (!axi_awvalid && !axi_wvalid && taken < 0)
+          taken = cycle - 1;
         if (axi_seen_ar)
           axi_arvalid = 1'b0;
         if (axi_seen_b) begin
           write_reply = axi_seen_bresp;
+          answered = cycle - 1;
           axi_bready = 1'b0;
         end
         if (axi_seen_r) begin
@@ -1946,12 +1959,16 @@ module rpu_tb;
           axi_rready = 1'b0;
         end
       end
+      expected_reply = sb.write_response(address, taken, answered);
+      expected = previous;
+      if (expected_reply == 2'd0)
+        expected = value & ((address == REG_CTRL) ? 32'h3 : 32'hFFFFFF);
       if (write_reply != expected_reply || read_reply != 2'd0 || data != expected)
-        sb.fail(cycle, $sformatf({"write 0x%08h and read of 0x%02h in one cycle: responses %0d %0d, read 0x%08h, ",
-                                  "expected %0d %0d 0x%08h"},
-                                 value, address, write_reply, read_reply, data, expected_reply, 0, expected));
+        sb.fail(cycle, {$sformatf("write 0x%08h and read of 0x%02h in one cycle: responses %0d %0d, read 0x%08h, ",
+                                  value, address, write_reply, read_reply, data),
+                        $sformatf("expected %0d 0 0x%08h", expected_reply, expected)});
       if (write_reply == 2'd0)
-        sb.apply_write(address, value, 4'hF);
+        sb.apply_write(address, value, 4'hF, taken, answered);
       step(4);
       update_holds--;
       if (round == 3)

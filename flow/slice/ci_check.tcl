@@ -39,21 +39,26 @@ if {$mode eq "shift"} {
   set_case_analysis 1 $scan_enables
 }
 
-# Every endpoint constrained. In shift mode scan_en holds every scan flop on SI, so their D pins have no check.
+# Every endpoint constrained. In shift mode scan_en holds every scan flop on SI, so their D pins have no check,
+# and it holds the gates' test enables, which the line above left free.
 set listing $report_dir/unconstrained_$mode.txt
 check_setup -verbose -unconstrained_endpoints > $listing
-set scan_flop_data {}
+set held_pins [dict create]
 if {$mode eq "shift"} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-      lappend scan_flop_data "[$inst getName]/D"
+    set master_name [[$inst getMaster] getName]
+    set inst_name [string map {\\ {}} [$inst getName]]
+    if {[string match SDF* $master_name]} {
+      dict set held_pins "$inst_name/D" 1
+    } elseif {[string match ICG* $master_name]} {
+      dict set held_pins "$inst_name/SE" 1
     }
   }
 }
 set unconstrained 0
 set file [open $listing]
 foreach line [split [read $file] "\n"] {
-  if {![regexp {^\s+(\S+)$} $line -> name] || $name in $scan_flop_data} continue
+  if {![regexp {^\s+(\S+)$} $line -> name] || [dict exists $held_pins [string map {\\ {}} $name]]} continue
   if {$unconstrained < 20} {
     puts "  unconstrained endpoint $name"
   }
@@ -126,6 +131,9 @@ if {$mode eq "func"} {
       lappend failures "$net_name grid: $message"
     }
   }
+
+  # Keep the legal copy for the floorplan check
+  write_db $build_dir/3_1_legalized.odb
 }
 
 # Verdict

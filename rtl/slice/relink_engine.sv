@@ -53,27 +53,27 @@ module relink_engine #(
   output logic [93:0]  s3_record,
   output logic [9:0]   stat_resting,
 
-  output logic         link_read_en [4],
-  output logic [6:0]   link_read_addr [4],
-  input  logic [63:0]  link_read_data [4],
-  output logic         link_write_en [4],
-  output logic [6:0]   link_write_addr [4],
-  output logic [63:0]  link_write_data [4],
-  output logic [63:0]  link_write_mask [4],
+  output logic [3:0]         link_read_en,
+  output logic [3:0][6:0]    link_read_addr,
+  input  logic [3:0][63:0]   link_read_data,
+  output logic [3:0]         link_write_en,
+  output logic [3:0][6:0]    link_write_addr,
+  output logic [3:0][63:0]   link_write_data,
+  output logic [3:0][63:0]   link_write_mask,
 
-  output logic         queue_read_en [4],
-  output logic [6:0]   queue_read_addr [4],
-  input  logic [63:0]  queue_read_data [4],
-  output logic         queue_write_en [4],
-  output logic [6:0]   queue_write_addr [4],
-  output logic [63:0]  queue_write_data [4],
-  output logic [63:0]  queue_write_mask [4],
+  output logic [3:0]         queue_read_en,
+  output logic [3:0][6:0]    queue_read_addr,
+  input  logic [3:0][63:0]   queue_read_data,
+  output logic [3:0]         queue_write_en,
+  output logic [3:0][6:0]    queue_write_addr,
+  output logic [3:0][63:0]   queue_write_data,
+  output logic [3:0][63:0]   queue_write_mask,
 
-  output logic         record_ce [2],
-  output logic         record_we [2],
-  output logic [7:0]   record_addr [2],
-  output logic [127:0] record_wdata [2],
-  input  logic [127:0] record_rdata [2]
+  output logic [1:0]         record_ce,
+  output logic [1:0]         record_we,
+  output logic [1:0][7:0]    record_addr,
+  output logic [1:0][127:0]  record_wdata,
+  input  logic [1:0][127:0]  record_rdata
 );
 
   import rpu_pkg::*;
@@ -100,9 +100,9 @@ module relink_engine #(
   logic [3:0]          s0_queue_banks;
   logic [3:0]          s0_link_banks;
   logic [1:0]          s0_record_reads;
-  logic [3:0]          sa_queue_banks;
-  logic [3:0]          sa_link_banks;
-  logic [1:0]          sa_record_reads;
+  logic [3:0]         sa_queue_banks;
+  logic [3:0]         sa_link_banks;
+  logic [1:0]         sa_record_reads;
 
   // S1 raw words
   logic [DESC_W-1:0]   s1_desc_raw [4];
@@ -162,9 +162,9 @@ module relink_engine #(
   logic                         queue_push;
   logic                         queue_pop;
   logic [RECORD_QUEUE_DEPTH-1:0] queue_entry_valid;
-  logic [QUEUE_ENTRY_W-1:0]     queue_entry [RECORD_QUEUE_DEPTH];
+  logic [RECORD_QUEUE_DEPTH-1:0][QUEUE_ENTRY_W-1:0] queue_entry;
   logic                         record_write_valid;
-  logic [8:0]                   record_write_slot;
+  logic [8:0]         record_write_slot;
   logic [RECORD_W-1:0]          record_write_value;
   logic                         record_write_done;
 

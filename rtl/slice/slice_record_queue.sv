@@ -10,13 +10,13 @@ module slice_record_queue #(
   input  logic [WIDTH-1:0] push_entry,
   input  logic             pop,
   output logic [DEPTH-1:0] entry_valid,
-  output logic [WIDTH-1:0] entry [DEPTH]
+  output logic [DEPTH-1:0][WIDTH-1:0] entry
 );
 
   logic [DEPTH-1:0] shifted_valid;
   logic [DEPTH-1:0] next_valid;
   logic [DEPTH-1:0] load;
-  logic [WIDTH-1:0] next_entry [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] next_entry;
 
   // Shift on a pop, then place a push after the last entry kept
   always_comb begin
