@@ -676,17 +676,20 @@ module relink_engine #(
   // Repeat the field in every lane and let the mask pick the lane
   always_comb begin
     link_write_data[0] = {28'd0, {4{s3_next_value}}};
-    link_write_mask[0] = '0;
-    link_write_mask[0][9*s3_next_slot[1:0] +: 9] = '1;
-
     link_write_data[1] = {24'd0, {4{s3_prev_side, s3_prev_value}}};
+    link_write_mask[0] = '0;
     link_write_mask[1] = '0;
-    link_write_mask[1][10*s3_prev_slot[1:0] +: 10] = {s3_prev_side_write, 9'h1FF};
+
+    // Decode the lane into constant part-selects. Yosys writes a part-select assigned at a
+    // variable offset as a read at a negative offset, which Verilator returns as zero.
+    for (int lane = 0; lane < 4; lane++) begin
+      link_write_mask[0][9*lane +: 9] = {9{s3_next_slot[1:0] == 2'(lane)}};
+      link_write_mask[1][10*lane +: 10] = {s3_prev_side_write, 9'h1FF} & {10{s3_prev_slot[1:0] == 2'(lane)}};
+    end
 
     for (int bank = 2; bank < 4; bank++) begin
       link_write_data[bank] = {2{s3_entry_value}};
-      link_write_mask[bank] = '0;
-      link_write_mask[bank][32*s3_slot[0] +: 32] = '1;
+      link_write_mask[bank] = {{32{s3_slot[0]}}, {32{~s3_slot[0]}}};
     end
   end
 
