@@ -31,10 +31,10 @@ One set holds in all eight contexts, for these reasons:
   west and east ends sit behind the column stage registers, outside the
   slice's port paths.
 
-The worst context is the slice pin farthest from its column stage. The pins
-span about 150 um centred on the slice, so the farthest pin lies about 75 um
-along the spine from the column centre, plus half of the 50 um spine: about
-100 um of wire.
+The worst context is the slice pin farthest from its column stage. The 368
+signal pins span about 135 um centred on the slice, so the farthest pin lies
+about 68 um along the spine from the column centre, plus half of the 50 um
+spine: about 95 um of wire, taken as 100 um below.
 
 ======================================  ==========  ==========
 share of the 1,250 ps cycle (ps)        inputs      outputs
@@ -51,10 +51,10 @@ slice: its own half, available          510         460
 
 The slice's inputs reach their first register through the bypasses of the
 order and update FIFOs and the S0 choice, and the reset through its buffer
-tree, so the slice uses most of its 510 ps. In the placed slice the worst
-input path (``rst_n`` to the announce map, seven cells) keeps 5.7 ps. Every
-output comes from a register through at most five cells and keeps at least
-195 ps. The minimum delays are 0 ps at both ends. An input may then
+tree, so the slice uses most of its 510 ps. In the placed slice the order and
+update inputs keep at least 13 ps, and ``rst_n``, which reaches every flop
+through a buffer tree of its own, misses by up to 8 ps. Every output comes
+from a register through at most five cells and keeps at least 195 ps. The minimum delays are 0 ps at both ends. An input may then
 change at the mean clock arrival at the slice's registers, and the slice must
 meet its 8 ps hold uncertainty behind that edge with its own input path. An
 output changes no earlier than 8 ps after the mean arrival, which every
@@ -96,28 +96,29 @@ item                                                           area (um2)
 3 x ``fakeram_256x128``, 16.72 x 84.0 um                       4,213
 8 x ``fakeregfile_128x64``, 8.36 x 33.6 um                     2,247
 macros                                                         6,461
-standard cells at synthesis, 50,768 cells                      6,399
+standard cells at synthesis, 51,197 cells                      6,441
 ``SDFHx1`` in place of ``DFFHQNx1`` for 9,031 flops            658
 taps and end caps, 3,783 cells of 0.108 x 0.27 um              110
-placement repair, measured                                     72
-clock tree, 1.5% (*estimate*)                                  107
+placement repair, measured                                     124
+clock tree, 1.5% (*estimate*)                                  108
 hold buffers, about 2,400 at flops and 1,300 at macro inputs   270
 (*estimate*)
-repair after the tree, 2% (*estimate*)                         143
-routed total                                                   14,221
-core needed at 53%                                             26,832
+repair after the tree, 2% (*estimate*)                         144
+routed total                                                   14,316
+core needed at 53%                                             27,011
 =============================================================  ============
 
 The core is 182.736 by 149.04 um (27,235 um2), inside a die of 183.6 by
-153.36 um. With the growth above the routed slice comes to 52.2%, and to
-53.9% if the standard cells grow by 15% from the scan netlist, as they did on
-other ASAP7 blocks of this size. The width is a multiple of 0.432 um, so
+153.36 um. With the growth above the routed slice comes to 52.6%, and to
+54.1% if the standard cells grow by 15% from the scan netlist, as they did on
+other ASAP7 blocks of this size. The outline is derived again from the
+measured growth once the clock tree and hold repair have run. The width is a multiple of 0.432 um, so
 that the slice's edges lie on both the site grid and the M5 track grid. The
 height holds 552 rows of 0.27 um and is a multiple of 2.16 um, so that the
 macros sit on the M4 track grid. The die keeps 0.432 um beside the core at the
 sides and 2.16 um above and below it, for the pins and the end caps.
 
-Placement may reach 51% of the core, and reached 50.3%. The points up to 53%
+Placement may reach 51% of the core, and reached 50.6%. The points up to 53%
 are kept for the clock tree, the hold buffers and the repair after the tree.
 
 The macro row along the outer edge holds two record banks and eight register

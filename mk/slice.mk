@@ -65,8 +65,8 @@ $(SLICE_BUILD)/hash/floorplan: $(SLICE_NETLIST) flow/slice/floorplan.tcl $(SLICE
 $(SLICE_BUILD)/2_1_floorplan.odb: $(SLICE_BUILD)/hash/floorplan
 	$(call slice_stage,floorplan)
 
-$(SLICE_BUILD)/hash/scan_swap: $(SLICE_BUILD)/2_1_floorplan.odb $(SLICE_BUILD)/hash/floorplan flow/slice/scan_swap.tcl $(SLICE_SETUP) FORCE
-	@$(call content_hash,$(SLICE_BUILD)/hash/floorplan flow/slice/scan_swap.tcl $(SLICE_SETUP))
+$(SLICE_BUILD)/hash/scan_swap: $(SLICE_BUILD)/2_1_floorplan.odb $(SLICE_BUILD)/hash/floorplan flow/slice/scan_swap.tcl flow/common/scan_flops.tcl $(SLICE_SETUP) FORCE
+	@$(call content_hash,$(SLICE_BUILD)/hash/floorplan flow/slice/scan_swap.tcl flow/common/scan_flops.tcl $(SLICE_SETUP))
 
 $(SLICE_BUILD)/2_2_scan.odb: $(SLICE_BUILD)/hash/scan_swap
 	$(call slice_stage,scan_swap)

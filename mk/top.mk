@@ -38,7 +38,7 @@ $(TOP_BUILD)/hash/abstract: $(SLICE_ABSTRACT_SOURCE) flow/top/slice_abstract.tcl
 
 $(SLICE_VIEWS) &: $(TOP_BUILD)/hash/abstract
 	for corner in slow typical fast; do \
-	  $(call top_session,slice_abstract,ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(abspath $(TOP_ABSTRACT)) \
+	  $(call top_session,slice_abstract,SLICE_TIMING_VIEWS=1 ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(abspath $(TOP_ABSTRACT)) \
 	    SLICE_ODB=$(abspath $(SLICE_ABSTRACT_SOURCE)) SLICE_SDC=$(abspath $(SLICE_ABSTRACT_SDC)) \
 	    SLICE_MACRO_LIBS='$(SLICE_MACRO_LIBS)',slice_abstract_$$corner) || exit 1; \
 	done
@@ -61,8 +61,8 @@ $(TOP_BUILD)/2_2_grid.odb: $(TOP_BUILD)/hash/grid
 floorplan-top: $(TOP_BUILD)/2_2_grid.odb
 
 # Placement, its timing at the slow corner, and the layout picture
-$(TOP_BUILD)/hash/place: $(TOP_BUILD)/2_2_grid.odb $(TOP_BUILD)/hash/grid flow/top/place.tcl FORCE
-	@$(call top_hash,$(TOP_BUILD)/hash/grid flow/top/place.tcl)
+$(TOP_BUILD)/hash/place: $(TOP_BUILD)/2_2_grid.odb $(TOP_BUILD)/hash/grid flow/top/place.tcl flow/common/scan_flops.tcl FORCE
+	@$(call top_hash,$(TOP_BUILD)/hash/grid flow/top/place.tcl flow/common/scan_flops.tcl)
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/hash/place
 	$(call top_session,place)

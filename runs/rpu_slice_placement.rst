@@ -33,6 +33,7 @@ run  RTL, cells         outline (um)    WNS (ps)  TNS (ps)  hold BC   util
 ===  =================  ==============  ========  ========  ========  ======
 1    62,035             198.72 x 162.0  -12.5     -278      -1.8      47.7%
 2    50,768             183.6 x 153.36  +5.7      0         -4.2      50.3%
+3    51,197             183.6 x 153.36  -8.0      -172      -3.8      50.6%
 ===  =================  ==============  ========  ========  ========  ======
 
 Run 1 failed only on paths that start at input ports. The worst went from
@@ -48,7 +49,9 @@ choice into the candidate map, 14 cells after the pin::
 Register-to-register paths kept at least 127 ps. That input path is gone
 from the RTL of run 2, in which every path meets. The tightest are
 ``rst_n`` into the announce map (seven cells, +5.7 ps) and the price check's
-S1 to S2 merge (22 cells, +27 ps), which the clock tree will reach first.
+S1 to S2 merge (22 cells, +27 ps), which the clock tree will reach first. In
+run 3 every failing path starts at ``rst_n``, which drives all 9,031 flops
+through its own buffer tree without a register in the slice.
 
 Global placement took 538 s with timing-driven placement, most of it in the
 placer's own repair of the 5,600 buffers that synthesis had put in. Removing

@@ -37,3 +37,20 @@ reason = "the frozen repricing rule does not read the tick size, which a later r
 
 [power]
 workload = "test=workload"
+
+# Port budgets of the slice, derived in the slice budgets document
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0

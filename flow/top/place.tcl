@@ -3,6 +3,11 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_stage $::env(TOP_BUILD)/2_2_grid.odb
 
+# Scan flops in place of plain flops, before placement sizes anything
+source $::env(FLOW_DIR)/../common/scan_flops.tcl
+set block [ord::get_db_block]
+swap_to_scan_flops $block [[$block findBTerm scan_en] getNet]
+
 # Cells kept out of repair, as in synthesis
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 

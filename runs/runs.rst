@@ -1,0 +1,82 @@
+Runs
+====
+
+Each row is one run of a level's flow, numbered in the order they were made.
+Timing is at the slow corner (WC libraries, 5% OCV, 40 ps setup uncertainty)
+with ideal clocks and placement parasitics. Hold is the worst of the BC and WC
+corners, before any hold repair. Overflow and DRC are empty until the level is
+routed. Area is standard-cell area without taps. The records beside this table
+give the cause and the fix of each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 12 14 9 10 9 9 8 15
+
+   * - run
+     - level
+     - RTL commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - S1
+     - slice
+     - aa260fb
+     - detailed placement
+     - -12.5
+     - -278
+     - -1.8
+     -
+     -
+     - 8,435
+   * - S2
+     - slice
+     - aa260fb+
+     - detailed placement
+     - +5.7
+     - 0
+     - -4.2
+     -
+     -
+     - 7,240
+   * - S3
+     - slice
+     - e9097d4
+     - detailed placement
+     - -8.0
+     - -172
+     - -3.8
+     -
+     -
+     - 7,334
+   * - T1
+     - top
+     - aa260fb+
+     - detailed placement
+     - +116.1
+     - 0
+     - +8.8
+     - 0 (global route)
+     -
+     - 3,990
+   * - T2
+     - top
+     - e9097d4
+     - detailed placement
+     - +75.5
+     - 0
+     - +8.9
+     -
+     -
+     - 3,890
+
+A commit with ``+`` means the working tree of that commit with RTL changes
+that were committed shortly after. Run T1 also went through global routing as
+a check of the spine's congestion. Runs T1 and T2 were placed without scan
+flops in the top, which the records explain.
+
+Records: ``rpu_slice_placement.rst`` (S1 to S3) and ``rpu_top_placement.rst``
+(T1 and later).
