@@ -72,11 +72,21 @@ give the cause and the fix of each run that decided something.
      -
      -
      - 3,890
+   * - T3
+     - top
+     - db0261b
+     - detailed placement
+     - +125.1
+     - 0
+     - +13.8
+     -
+     -
+     - 4,460
 
 A commit with ``+`` means the working tree of that commit with RTL changes
 that were committed shortly after. Run T1 also went through global routing as
 a check of the spine's congestion. Runs T1 and T2 were placed without scan
-flops in the top, which the records explain.
+flops in the top, and T3 with them, as the top's record explains.
 
 Records: ``rpu_slice_placement.rst`` (S1 to S3) and ``rpu_top_placement.rst``
-(T1 and later).
+(T1 to T3).

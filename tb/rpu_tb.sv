@@ -73,6 +73,10 @@ module rpu_tb;
     .scan_out    ()
   );
 
+  // Update at the pins to MOVED at the pins for a sweep that releases nothing, in an otherwise idle slice:
+  // 128 cycles of reads and the path through both ports, about 160 cycles in all
+  localparam int SWEEP_BOUND = 200;
+
   // Run state
   real period_ns = 1.25;
   string test_name = "";
@@ -927,6 +931,8 @@ module rpu_tb;
     rate = 100.0 * real'(taken_end - taken_start) / real'(window);
     $display("cycle %0d: %0d orders taken in %0d cycles", cycle, taken_end - taken_start, window);
     $display("FIGURE order_rate_pct %0.2f", rate);
+    if (rate < 99.0)
+      sb.fail(cycle, $sformatf("%0.2f%% of cycles took an order in a window that must sustain one per cycle", rate));
 
     // Releases and their MOVED drain while every cycle offers an order to the same slice
     $display("cycle %0d: releases under a full order load", cycle);
@@ -1072,6 +1078,87 @@ module rpu_tb;
     logic [31:0] id;
     slice_model state;
     start_run(2'd1);
+
+    // Four record writes held back by four cancels that read the same record macro, in every slice. Odd
+    // slots 1 to 7 are freed first, so that the four NEW orders all write the odd macro.
+    $display("cycle %0d: record writes held back by cancels", cycle);
+    for (int each = 0; each < SLICES; each++) begin
+      band(each, 210, 500, 600);
+      quote(each, 210, 540, 550);
+    end
+    wait_updates();
+    for (int each = 0; each < SLICES; each++) begin
+      tags.delete();
+      for (int count = 0; count < 16; count++)
+        tags.push_back(send(new_word(each, 210, 0, 560 + count, 3000 + count, fresh_id())));
+      wait_orders();
+      for (int count = 1; count < 8; count += 2)
+        void'(send(cancel_of(answer_of(tags[count]))));
+      wait_orders();
+      for (int count = 0; count < 4; count++)
+        tags.push_back(send(new_word(each, 210, 0, 580 + count, 3100 + count, fresh_id())));
+      for (int count = 9; count < 16; count += 2)
+        void'(send(cancel_of(answer_of(tags[count]))));
+      wait_orders();
+      for (int count = 0; count < 4; count++)
+        if (word_handle(answer_of(tags[16 + count])) != {3'(each), 9'(2 * count + 1)})
+          sb.fail(cycle, $sformatf("scenario expected slot %0d: %s", 2 * count + 1, describe(answer_of(tags[16 + count]))));
+      for (int count = 19; count >= 0; count--)
+        if (count >= 16 || count % 2 == 0)
+          void'(send(cancel_of(answer_of(tags[count]))));
+      wait_orders();
+    end
+
+    // Append to a queue that was emptied while its old tail slot now heads another queue, then cancel that
+    // head. The other queue must stay linked, and both must be empty once their orders are cancelled.
+    $display("cycle %0d: append to an emptied queue, then a cancel of its old tail", cycle);
+    for (int each = 0; each < SLICES; each++) begin
+      band(each, 211, 500, 600);
+      quote(each, 211, 540, 550);
+    end
+    wait_updates();
+    for (int each = 0; each < SLICES; each++) begin
+      tags.delete();
+      tag = send(new_word(each, 210, 0, 560, 3200, fresh_id()));
+      wait_orders();
+      void'(send(cancel_of(answer_of(tag))));
+      wait_orders();
+      tags.push_back(send(new_word(each, 211, 0, 560, 3201, fresh_id())));
+      tags.push_back(send(new_word(each, 211, 0, 561, 3202, fresh_id())));
+      wait_orders();
+      tags.push_back(send(new_word(each, 210, 0, 562, 3203, fresh_id())));
+      wait_orders();
+      if (word_handle(answer_of(tags[0])) != word_handle(answer_of(tag)))
+        sb.fail(cycle, $sformatf("scenario expected the old tail's slot: %s", describe(answer_of(tags[0]))));
+      foreach (tags[position]) begin
+        tag = send(cancel_of(answer_of(tags[position])));
+        wait_orders();
+        expect_answer(tag, EV_CANCELLED);
+      end
+      quote(each, 210, 540, 545);
+      quote(each, 211, 540, 545);
+    end
+    settle("appends to emptied queues");
+
+    // Appends to one queue with one and with two passive orders between, one per cycle, in every slice
+    $display("cycle %0d: appends with passive orders between, every slice", cycle);
+    for (int each = 0; each < SLICES; each++) begin
+      band(each, 212, 500, 600);
+      quote(each, 212, 540, 550);
+    end
+    wait_updates();
+    for (int each = 0; each < SLICES; each++) begin
+      void'(send(new_word(each, 212, 0, 560, 3300, fresh_id())));
+      void'(send(new_word(each, 212, 0, 520, 3301, fresh_id())));
+      void'(send(new_word(each, 212, 0, 561, 3302, fresh_id())));
+      void'(send(new_word(each, 212, 0, 521, 3303, fresh_id())));
+      void'(send(new_word(each, 212, 0, 522, 3304, fresh_id())));
+      void'(send(new_word(each, 212, 0, 562, 3305, fresh_id())));
+      void'(send(new_word(each, 212, 1, 530, 3306, fresh_id())));
+      void'(send(new_word(each, 212, 0, 563, 3307, fresh_id())));
+    end
+    for (int each = 0; each < SLICES; each++)
+      probe(each, 212);
 
     // Repriced, passive, passive, repriced on one queue, one per cycle
     $display("cycle %0d: interleaved appends", cycle);
@@ -1528,6 +1615,7 @@ module rpu_tb;
   // Update bursts with event credits withheld, then an overflowing burst
   task automatic run_credits();
     int slice;
+    int dropped;
     logic [31:0] data;
     start_run(2'd2, 0);
     slice = 2;
@@ -1562,28 +1650,37 @@ module rpu_tb;
     credit_target = 32;
     settle("bursts with credits withheld");
 
-    // Burst of 40 into one slice, of which at least 4 and at most 24 are dropped
-    $display("cycle %0d: overflowing burst", cycle);
-    update_burst = 1'b1;
-    for (int symbol = 100; symbol < 140; symbol++)
-      quote(6, symbol, 500, 600);
-    wait_updates();
-    update_burst = 1'b0;
-    step(100);
-    read_register(REG_DROPS, data);
-    $display("cycle %0d: %0d of 40 updates dropped", cycle, data);
-    if (data < 4 || data > 24)
-      sb.fail(cycle, $sformatf("DROPS %0d after 40 updates back to back into one slice, expected 4 to 24", data));
-    sb.drops_min = data;
-    sb.drops_max = data;
-    for (int symbol = 100; symbol < 140; symbol++) begin
-      band(6, symbol, 400, 700, cycle + 6 * (symbol - 100));
-      quote(6, symbol, 550, 560, cycle + 6 * (symbol - 100) + 3);
+    // Burst of 40 into each slice in turn, of which at least 4 and at most 24 are dropped
+    $display("cycle %0d: overflowing bursts", cycle);
+    dropped = 0;
+    for (int each = 0; each < SLICES; each++) begin
+      update_burst = 1'b1;
+      for (int symbol = 100; symbol < 140; symbol++)
+        quote(each, symbol, 500, 600);
+      wait_updates();
+      update_burst = 1'b0;
+      step(100);
+      read_register(REG_DROPS, data);
+      $display("cycle %0d: %0d of 40 updates into slice %0d dropped", cycle, data - dropped, each);
+      if (data - dropped < 4 || data - dropped > 24)
+        sb.fail(cycle, $sformatf("DROPS rose by %0d after 40 updates back to back into slice %0d, expected 4 to 24",
+                                 data - dropped, each));
+      dropped = data;
     end
+    sb.drops_min = dropped;
+    sb.drops_max = dropped;
+
+    // Rewrite the books that the bursts left uncertain, then use them
+    for (int symbol = 100; symbol < 140; symbol++)
+      for (int each = 0; each < SLICES; each++) begin
+        band(each, symbol, 400, 700, cycle + 6 * (symbol - 100));
+        quote(each, symbol, 550, 560, cycle + 6 * (symbol - 100) + 3);
+      end
     wait_updates();
     credit_target = 255;
     for (int symbol = 100; symbol < 140; symbol++)
-      void'(send(new_word(6, symbol, symbol % 2, (symbol % 2 == 0) ? 570 : 540, symbol, fresh_id())));
+      for (int each = 0; each < SLICES; each++)
+        void'(send(new_word(each, symbol, symbol % 2, (symbol % 2 == 0) ? 570 : 540, symbol, fresh_id())));
     traffic(300, 8'hFF, 16, 0, 40, 40);
     settle("credits");
   endtask
@@ -1597,6 +1694,7 @@ module rpu_tb;
     logic [31:0] expected_control;
     logic [1:0] response;
     bit taken;
+    int idle_slices[2] = '{6, 0};
     start_run(2'd1, 48);
     close_entry(32'h2);
     write_register(REG_TICK_SIZE, 32'h000777);
@@ -1605,13 +1703,15 @@ module rpu_tb;
     // Core reset alone in mid-traffic, slice 6 idle with resting orders and stale book entries
     $display("cycle %0d: core reset alone in mid-traffic", cycle);
     setup_books(8'hFF, 8, 5000);
-    band(6, 9, 100, 450);
-    quote(6, 10, 100, 200);
-    for (int count = 0; count < 10; count++)
-      void'(send(new_word(6, count % 8, 0, 5100 + count, 10 + count, fresh_id())));
+    foreach (idle_slices[position]) begin
+      band(idle_slices[position], 9, 100, 450);
+      quote(idle_slices[position], 10, 100, 200);
+      for (int count = 0; count < 10; count++)
+        void'(send(new_word(idle_slices[position], count % 8, 0, 5100 + count, 10 + count, fresh_id())));
+    end
     wait_orders();
-    traffic(300, 8'hBF, 8, 5, 30, 50);
-    quote(0, 0, 4990, 5040);
+    traffic(300, 8'hBE, 8, 5, 30, 50);
+    quote(1, 0, 4990, 5040);
     drain_stimulus();
     credit_target = 0;
     align_axi();
@@ -1641,6 +1741,17 @@ module rpu_tb;
     credit_target = 32;
     expect_answer(second, EV_ACCEPTED);
     wait_orders();
+
+    // Slice 0 was idle through the reset as well, and must have lost its band, quote and slots
+    quote(0, 9, 300, 700);
+    wait_updates();
+    tag = send(new_word(0, 9, 0, 750, 905, fresh_id()));
+    expect_answer(tag, EV_REPRICED, 700);
+    if (word_handle(answer_of(tag)) != {3'd0, 9'd0})
+      sb.fail(cycle, $sformatf("first order into slice 0 after core reset did not take slot 0: %s",
+                               describe(answer_of(tag))));
+    tag = send(new_word(0, 10, 0, 500, 906, fresh_id()));
+    expect_answer(tag, EV_ACCEPTED);
     band(6, 10, 50, 1000);
     wait_updates();
     tag = send(new_word(6, 10, 0, 500, 904, fresh_id()));
@@ -1713,6 +1824,28 @@ module rpu_tb;
       sb.fail(cycle, "write offered during core reset and taken after it was not answered OKAY");
     step(4);
     sb.model.set_control(expected_control[1:0], axi_write_taken, axi_write_answered);
+    read_register(REG_CTRL, data);
+
+    // Read taken at the first AXI edge of a core reset, answered SLVERR
+    $display("cycle %0d: core reset meeting an AXI read", cycle);
+    align_axi();
+    axi_arvalid = 1'b1;
+    axi_araddr = REG_TICK_SIZE;
+    rst_n = 1'b0;
+    axi_edge();
+    taken = axi_seen_ar;
+    axi_arvalid = 1'b0;
+    if (!taken)
+      sb.fail(cycle, "read offered as core reset began not taken at the first AXI edge");
+    axi_rready = 1'b1;
+    for (int waited = 0; waited < 20 && taken && !axi_seen_r; waited++)
+      axi_edge();
+    axi_rready = 1'b0;
+    if (taken && (!axi_seen_r || axi_seen_rresp != 2'd2))
+      sb.fail(cycle, "read taken as core reset began not answered SLVERR");
+    step(8);
+    rst_n = 1'b1;
+    step(4);
     read_register(REG_CTRL, data);
     close_entry(32'h0);
     write_register(REG_TICK_SIZE, 32'h0ABCDE);
@@ -2203,6 +2336,54 @@ module rpu_tb;
     update_edge = last_update_edge;
     wait_moved(4, 1, 0, 100, update_edge, 64, delay);
     $display("cycle %0d: level raised without a sweep, MOVED after %0d cycles", cycle, delay);
+    settle("level raised without a sweep");
+
+    // An update that needs a sweep follows one that moved the level away, at every gap, so that it meets the
+    // announcement of the first in the pipeline. The MOVED must still wait for the buy at 1050 to be released.
+    $display("cycle %0d: sweep update meeting an announcement", cycle);
+    for (int gap = 1; gap <= 8; gap++)
+      for (int round = 0; round < 2; round++) begin
+        int each;
+        int symbol;
+        each = (round == 0) ? 0 : gap % SLICES;
+        symbol = 128 + 8 * gap + round;
+        quote(each, symbol, 900, 1000);
+        wait_updates();
+        void'(send(new_word(each, symbol, 0, 1050, 50 + gap, fresh_id())));
+        void'(send(new_word(each, symbol, 0, 1100, 60 + gap, fresh_id())));
+        wait_orders();
+        quote(each, symbol, 900, 990, cycle + 2);
+        quote(each, symbol, 900, 1060, cycle + 2 + gap);
+        wait_updates();
+        step(40);
+      end
+    settle("sweep updates meeting announcements");
+
+    // A sweep follows another at once, so a second symbol's MOVED comes one sweep after its update
+    $display("cycle %0d: sweep right after a sweep", cycle);
+    for (int each = 0; each < SLICES; each++) begin
+      quote(each, 40, 900, 1000);
+      quote(each, 41, 900, 1000);
+    end
+    wait_updates();
+    for (int each = 0; each < SLICES; each++) begin
+      void'(send(new_word(each, 40, 0, 1100, 70, fresh_id())));
+      void'(send(new_word(each, 41, 0, 1100, 71, fresh_id())));
+    end
+    settle("two queues per slice");
+    for (int each = 0; each < SLICES; each++)
+      quote(each, 40, 900, 1010);
+    wait_updates();
+    update_edge = last_update_edge;
+    for (int each = 0; each < SLICES; each++)
+      wait_moved(each, 40, 0, 1010, update_edge - SLICES, 400, delay);
+    update_edge = cycle;
+    for (int each = 0; each < SLICES; each++)
+      quote(each, 41, 900, 1010);
+    for (int each = 0; each < SLICES; each++) begin
+      wait_moved(each, 41, 0, 1010, update_edge, SWEEP_BOUND + SLICES, delay);
+      $display("cycle %0d: slice %0d announced the second sweep %0d cycles after its update", cycle, each, delay);
+    end
     settle("edges");
   endtask
 
@@ -2260,6 +2441,44 @@ module rpu_tb;
     setup_books(8'hFF, 6, 4000);
     traffic(300, 8'hFF, 6, 2, 30, 50);
     settle("quotes");
+
+    // One buy and one sell on every queue of every slice, which fills every slot, then a quote on every
+    // symbol that moves both levels away from the orders and gives two MOVED at once. A core reset empties
+    // the slices first.
+    $display("cycle %0d: every queue of every slice", cycle);
+    core_reset(8);
+    step(4);
+    for (int symbol = 0; symbol < 256; symbol++)
+      for (int each = 0; each < SLICES; each++)
+        quote(each, symbol, 1000, 2000);
+    wait_updates();
+    for (int symbol = 0; symbol < 256; symbol++)
+      for (int each = 0; each < SLICES; each++) begin
+        void'(send(new_word(each, symbol, 0, 2500, symbol + 1, fresh_id())));
+        void'(send(new_word(each, symbol, 1, 500, symbol + 1, fresh_id())));
+      end
+    wait_orders(6000);
+    update_edge = cycle;
+    for (int symbol = 0; symbol < 256; symbol++)
+      for (int each = 0; each < SLICES; each++)
+        quote(each, symbol, 1001, 1999);
+    wait_updates();
+
+    // Wait for the last symbol's MOVED, since many events still wait for the east port when STATUS clears
+    for (int each = 0; each < SLICES; each++) begin
+      wait_moved(each, 255, 0, 1999, update_edge, 6000, delay);
+      wait_moved(each, 255, 1, 1001, update_edge, 6000, delay);
+    end
+    settle("every queue of every slice");
+    if (sb.model.resting() != SLICES * SLOTS)
+      sb.fail(cycle, $sformatf("scenario expected every slot held, %0d held", sb.model.resting()));
+
+    // Release one buy from a different part of each full slice
+    for (int each = 0; each < SLICES; each++)
+      quote(each, (180 + 37 * each) % 256, 1001, 2600);
+    settle("one release from each full slice");
+    if (sb.model.resting() != SLICES * SLOTS - SLICES)
+      sb.fail(cycle, $sformatf("scenario expected one release in each slice, %0d held", sb.model.resting()));
   endtask
 
   // Read the run's arguments and build the checker
@@ -2272,8 +2491,10 @@ module rpu_tb;
     stim = new(sb);
     sb.trace = $test$plusargs("trace");
     case (test_name)
-      "workload", "appends", "crossing", "resets": watchdog_cycles = 12000;
-      "rescan", "fullslice", "credits": watchdog_cycles = 8000;
+      "quotes": watchdog_cycles = 20000;
+      "appends": watchdog_cycles = 20000;
+      "workload", "crossing", "resets", "credits", "edges": watchdog_cycles = 12000;
+      "rescan", "fullslice": watchdog_cycles = 8000;
       default: watchdog_cycles = 6000;
     endcase
     setup_done = 1'b1;
