@@ -72,8 +72,8 @@ exist yet.
        512 cycles on the one event port, and under one order per cycle the
        scan never drains.
      - MOVED is one event per queue, since all repriced orders of a symbol
-       and side share the level. The sweep only marks candidates, 128 cycles
-       plus bank stalls with four slots per cycle. The drain rate is stated
+       and side share the level. The sweep only marks candidates, 512 /
+       ``SCAN_LANES`` cycles plus bank stalls. The drain rate is stated
        in the interface specification.
      - ``test=rescan``, ``test=workload``
    * - R7
@@ -139,8 +139,9 @@ exist yet.
    * - R15
      - M
      - Two scan lanes would make a sweep 256 cycles.
-     - None needed, because the requirements accept 2 to 4 lanes. The slice
-       reads four slots per cycle, and a sweep takes 128 cycles plus stalls.
+     - None needed, because the requirements accept 2 to 4 lanes. Two lanes
+       came nearer to the planned cell count at synthesis, so a sweep takes
+       256 cycles plus stalls, and the rescan figure is reported as measured.
      - ``test=rescan``
    * - R16
      - M

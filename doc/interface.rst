@@ -206,7 +206,7 @@ no order having joined at another level gives no MOVED. The level sent to a
 queue that was empty is the REPRICED price of the order that joined it.
 
 A slice sweeps one symbol at a time and takes the symbols that wait for a
-sweep in round-robin order. A sweep reads four slots per cycle and takes 128
+sweep in round-robin order. A sweep reads two slots per cycle and takes 256
 cycles when no CANCEL or RELEASE needs the link tables; each such operation
 delays it by one cycle. A change during a sweep of the same symbol starts
 another sweep of it later.

@@ -135,10 +135,14 @@ sets the announce bit of each non-empty queue whose level it changes.
 
 The scan takes pending symbols round-robin, one at a time. Its SWEEP operation
 clears the pending bit and brings the first illegal prices. The scan then reads
-link word 0 to 127 of ``u_link_1`` to ``u_link_3``, one word per cycle, skipping
-a cycle whenever S0 reads the link tables. For each of the four slots of a word
-that is held, belongs to the symbol and whose limit is legal against the
-sweep's first illegal price of its side, it sets the slot's candidate bit.
+link word 0 to 127, ``SCAN_LANES`` slots per cycle, skipping a cycle whenever S0
+reads the link tables. With four lanes it reads ``u_link_1`` to ``u_link_3`` at
+one word per cycle. With two, the value set in the package, it reads
+``u_link_1`` with ``u_link_2`` for lanes 0 and 1 of a word and then
+``u_link_1`` with ``u_link_3`` for lanes 2 and 3, so a sweep takes 256 cycles.
+For each slot read that is held, belongs to the symbol and whose limit is legal
+against the sweep's first illegal price of its side, it sets the slot's
+candidate bit.
 Candidates become RELEASE operations, each re-tested against the live tables at
 S2. The release pick moves upward through the candidate map once per sweep, so
 a candidate that has been taken is never offered again, and the map is cleared

@@ -4,7 +4,7 @@ package rpu_scoreboard;
   import rpu_ref_model::*;
 
   // Fewest cycles from a sweep's update to the end of the sweep
-  localparam int SWEEP_CYCLES = 128;
+  localparam int SWEEP_CYCLES = 256;
 
   typedef struct {
     int tag;

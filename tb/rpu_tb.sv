@@ -74,8 +74,8 @@ module rpu_tb;
   );
 
   // Update at the pins to MOVED at the pins for a sweep that releases nothing, in an otherwise idle slice:
-  // 128 cycles of reads and the path through both ports, about 160 cycles in all
-  localparam int SWEEP_BOUND = 200;
+  // 256 cycles of reads and the path through both ports, about 290 cycles in all
+  localparam int SWEEP_BOUND = 330;
 
   // Run state
   real period_ns = 1.25;
@@ -945,7 +945,7 @@ module rpu_tb;
     quote(4, 12, book_of(4, 12).bid, first_illegal(book_of(4, 12), 0) + 5);
     wait_updates();
     load_edge = last_update_edge;
-    while (released_after(4, 12, load_edge) < 5 && cycle < load_edge + 128 + 17 * 6 + 60)
+    while (released_after(4, 12, load_edge) < 5 && cycle < load_edge + 256 + 17 * 6 + 60)
       step();
     $display("cycle %0d: %0d releases %0d cycles after the update under load", cycle,
              released_after(4, 12, load_edge), cycle - load_edge);

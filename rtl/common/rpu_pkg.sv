@@ -18,7 +18,7 @@ package rpu_pkg;
   localparam int SLICE_EVENT_W = 111;
 
   // Slice sizes shared with the top
-  localparam int SCAN_LANES = 4;
+  localparam int SCAN_LANES = 2;
   localparam int ORDER_FIFO_DEPTH = 8;
 
   // Scan chains
