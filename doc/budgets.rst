@@ -96,21 +96,21 @@ item                                                           area (um2)
 3 x ``fakeram_256x128``, 16.72 x 84.0 um                       4,213
 8 x ``fakeregfile_128x64``, 8.36 x 33.6 um                     2,247
 macros                                                         6,461
-standard cells at synthesis, 51,197 cells                      6,441
-``SDFHx1`` in place of ``DFFHQNx1`` for 9,031 flops            658
+standard cells at synthesis, 50,853 cells                      6,402
+``SDFHx1`` in place of ``DFFHQNx1`` for 9,034 flops            659
 taps and end caps, 3,783 cells of 0.108 x 0.27 um              110
 placement repair, measured                                     124
 clock tree, 1.5% (*estimate*)                                  108
 hold buffers, about 2,400 at flops and 1,300 at macro inputs   270
 (*estimate*)
 repair after the tree, 2% (*estimate*)                         144
-routed total                                                   14,316
-core needed at 53%                                             27,011
+routed total                                                   14,278
+core needed at 53%                                             26,940
 =============================================================  ============
 
 The core is 182.736 by 149.04 um (27,235 um2), inside a die of 183.6 by
-153.36 um. With the growth above the routed slice comes to 52.6%, and to
-54.1% if the standard cells grow by 15% from the scan netlist, as they did on
+153.36 um. With the growth above the routed slice comes to 52.4%, and to
+54.0% if the standard cells grow by 15% from the scan netlist, as they did on
 other ASAP7 blocks of this size. The outline is derived again from the
 measured growth once the clock tree and hold repair have run. The width is a multiple of 0.432 um, so
 that the slice's edges lie on both the site grid and the M5 track grid. The
@@ -118,7 +118,7 @@ height holds 552 rows of 0.27 um and is a multiple of 2.16 um, so that the
 macros sit on the M4 track grid. The die keeps 0.432 um beside the core at the
 sides and 2.16 um above and below it, for the pins and the end caps.
 
-Placement may reach 51% of the core, and reached 50.6%. The points up to 53%
+Placement may reach 51% of the core, and reached 50.4%. The points up to 53%
 are kept for the clock tree, the hold buffers and the repair after the tree.
 
 The macro row along the outer edge holds two record banks and eight register

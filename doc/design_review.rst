@@ -2,9 +2,10 @@ Design review
 =============
 
 The plan was reviewed before design work by working concrete cases through
-it, and a second review worked six more cases through the revised plan. Each
-row gives the failing case, its severity (S serious, M minor), the fix now in
-the design or the reason for none, and the run that covers it. Bench runs are
+it, and a second review worked six more cases through the revised plan. The
+order protocol model found one more case, listed as P1. Each row gives the
+failing case, its severity (S serious, M minor), the fix now in the design or
+the reason for none, and the run that covers it. Bench runs are
 named by their ``test`` plusarg, and "open" marks a test or run that does not
 exist yet.
 
@@ -72,9 +73,10 @@ exist yet.
        512 cycles on the one event port, and under one order per cycle the
        scan never drains.
      - MOVED is one event per queue, since all repriced orders of a symbol
-       and side share the level. The sweep only marks candidates, 512 /
-       ``SCAN_LANES`` cycles plus bank stalls. The drain rate is stated
-       in the interface specification.
+       and side share the level. The sweep only marks candidates, two slots
+       a cycle, in 256 cycles plus one for each CANCEL or RELEASE that needs
+       the link tables. The drain rate is stated in the interface
+       specification.
      - ``test=rescan``, ``test=workload``
    * - R7
      - S
@@ -90,7 +92,7 @@ exist yet.
        and orders are priced against random L and U.
      - Band valid and quote valid per symbol in flops, with defaults for the
        missing pair.
-     - ``test=resets``, ``test=edges``
+     - ``test=resets``, ``test=quotes``
    * - R9
      - S
      - An AXI reset alone returned the listing base to 0 under a running
@@ -111,8 +113,9 @@ exist yet.
      - M
      - A TICK_SIZE write under resting orders changes levels without an
        update, so one queue holds two prices.
-     - TICK_SIZE is written only while order entry is disabled and no order
-       rests, and SLVERR is returned otherwise.
+     - A TICK_SIZE write is carried out only when CTRL bit 0 has been clear
+       for at least 31 cycles and RESTING is 0. Any other TICK_SIZE write is
+       answered with SLVERR.
      - ``test=axi``
    * - R12
      - M
@@ -140,8 +143,10 @@ exist yet.
      - M
      - Two scan lanes would make a sweep 256 cycles.
      - None needed, because the requirements accept 2 to 4 lanes. Two lanes
-       came nearer to the planned cell count at synthesis, so a sweep takes
-       256 cycles plus stalls, and the rescan figure is reported as measured.
+       came nearer to the planned cell count at synthesis (50,853 cells
+       against 51,197 with four), so a sweep takes 256 cycles plus stalls.
+       The full-slice rescan measures 287 cycles from the update at the pins
+       to MOVED at the pins.
      - ``test=rescan``
    * - R16
      - M
@@ -153,7 +158,7 @@ exist yet.
      - An order credit loop of 7 to 9 cycles against 8 credits holds one
        slice below one order per cycle.
      - The order FIFO depth, and so the credit count, is the credit round
-       trip plus two.
+       trip of 6 cycles plus two, so each slice has 8 entries.
      - ``test=workload``
    * - R18
      - M
@@ -165,13 +170,14 @@ exist yet.
      - M
      - About 370 south pins do not fit the 10 um centre channel.
      - They are spread under the two middle slices and run over the south
-       row on M7.
+       row on M7. With 194 scan chains the south edge now carries about 490
+       pins.
      - open (floorplan check of the top's pin sides)
    * - R20
      - M
      - Hold buffers on about 1,300 macro inputs add about 380 um2 beyond an
        outline sized for 53% at placement.
-     - The outline is set for 53% after routing, with placement held to 49%.
+     - The outline is set for 53% after routing, with placement held to 51%.
      - open (utilization of the routed slice)
    * - R21
      - M
@@ -236,8 +242,20 @@ exist yet.
      - S
      - The ask rises and the symbol waits behind 255 pending sweeps. Ten
        cycles later the ask falls back below the announced level, but the
-       MOVED waits for the sweep, so the buys cross the ask for about 41 us.
+       MOVED waits for the sweep, so the buys cross the ask for about 82 us.
      - Only a MOVED to a more aggressive level waits for the sweep and its
        releases. Every other MOVED is sent at once, since it cannot pass any
        resting order's limit.
      - ``test=crossing``
+   * - P1
+     - S
+     - A buy joins a queue below the level last sent, and the level rises
+       back to the sent value before the lower level is announced. Compared
+       with the level last sent, the new level is no more aggressive, so
+       MOVED goes out at once and moves the new buy above its limit before
+       the sweep releases it.
+     - The slice compares a new level with the queue's floor price, the
+       least aggressive price at which any of its orders rests. This MOVED
+       is more aggressive than the floor and waits for the sweep and its
+       releases.
+     - ``test=crossing``, and the order protocol model

@@ -5,7 +5,7 @@ Maladra-RPU is delivered as one hardened block, ``rpu_top``, in ASAP7. It
 contains eight instances of the hardened slice ``rpu_slice`` and the top's
 own logic in the spine between them. The block runs at 800 MHz on ``clk`` and
 400 MHz on ``axi_aclk``. You place four copies of it on the chip, each owning
-2,048 listings. The die is 844.88 by 394.0 um, as the Maladra-RPU plan
+2,048 listings. The die is 784.4 by 376.72 um, as the Maladra-RPU plan
 derives in section Sizes and margins. What is seen at the ports and registers
 is specified in the Maladra-RPU interface.
 
@@ -109,13 +109,12 @@ port                    dir     use
 ``scan_out[N-1:0]``     out     one output for each chain
 ======================  ======  ===========================================
 
-``N`` is 185, with 21 chains in each slice and 17 in the top, as derived
-from the flop counts of the first synthesis in the Maladra-RPU plan, section
-Sizes and margins. The chains of slice ``k`` take bits ``21 k`` to
-``21 k + 20``, and the top's own chains take bits 168 to 184. Every chain is at
-most 450 flops long (the limit is 500), uses mux-D scan flops and lies in one
-clock domain. Shift both clocks at 10 ns (100 MHz) with their rising edges
-aligned.
+``N`` is 194, with 22 chains in each slice and 18 in the top, as the
+Maladra-RPU plan gives in section Sizes and margins. The chains of slice ``k``
+take bits ``22 k`` to ``22 k + 21``, and the top's own chains take bits 176 to
+193. Every chain is at most 450 flops long (the limit is 500), uses mux-D scan
+flops and lies in one clock domain. Shift both clocks at 10 ns (100 MHz) with
+their rising edges aligned.
 
 Power
 -----
@@ -153,6 +152,9 @@ cross the block below the bump layer.
 Not yet delivered
 -----------------
 
-The design is not signed off yet. The hand-off views above are not all
-built, and the measured figures, with what is still open, are in the table
-of targets against results in the README.
+The design is not signed off. Both levels are placed at 1.25 ns, and the
+views above are not all built yet. The clock trees, routing, GDS, static IR
+drop, idle power, flat timing and the full sign-off have not been run. The
+scan chains are not stitched yet, and ``scan_out`` is driven low until they
+are. The measured figures, with what is still open, are in the table of
+targets against results in the README.

@@ -180,7 +180,7 @@ IR drop) is an estimate.
 Floorplan
 ---------
 
-The die is about 845 by 394 um. It was planned at about 670 by 330 um for
+The die is about 784 by 377 um. It was planned at about 670 by 330 um for
 slices of 26,000 cells and grew with the synthesized slice, as derived under
 Sizes and margins. The slices stand in two rows of four, the north row
 mirrored about the x axis, so that the pin edge of every slice faces a
@@ -243,6 +243,10 @@ Every chain of every slice and of the top is brought to its own top-level
 ``scan_in`` and ``scan_out`` bit. ``scan_en`` is high for the whole shift. The
 chain counts are derived under Sizes and margins.
 
+The chains are not stitched yet. Until they are, the scan input of every scan
+flop is tied to the flop's own QN, so that each QN already carries the load
+of its chain.
+
 Power grid
 ----------
 
@@ -250,7 +254,7 @@ Power grid
 level      layers                          notes
 =========  ==============================  ==========================================
 slice      M1 and M2 rails, M5 and M6      supply pins only on the M6 straps where the
-           straps at 5.4 um                top lands, in columns at 10.436 um
+           straps at 5.4 um                top lands, in columns at 9.68 um
 top        M1, M2 and M5 in the spine,     M9 straps over every landing column, joined
            M8 straps along the spine,      to the slice's M6 straps by stacked vias
            M9 straps across the die
@@ -281,63 +285,76 @@ Slice outline
 ~~~~~~~~~~~~~
 
 The outline must hold the 11 macros and the routed standard cells at 53%
-utilization, macros included. Its area is therefore (M + g S) / 0.53, where M
-is the macro area, S the standard-cell area of the scan netlist and g the
-growth from the scan netlist to the routed design.
+utilization, macros included. The routed area is taken as the placed
+standard cells with their taps, plus the growth that the clock tree, the hold
+buffers and the repair after the tree will add. The placed cells are the
+50,853 cells of synthesis (6,402 um2 of standard cells), with 9,034 flops
+swapped from ``DFFHQNx1`` to ``SDFHx1`` (659 um2) and the buffers and sizing
+of placement repair.
 
 ===========================================================  ============
 item                                                         area (um2)
 ===========================================================  ============
 3 x ``fakeram_256x128``, 16.72 x 84.0 um                     4,213
 8 x ``fakeregfile_128x64``, 8.36 x 33.6 um                   2,247
-macros, M                                                    6,461
-standard cells at synthesis, 62,035 cells                    7,558
-``SDFHx1`` in place of ``DFFHQNx1`` for 9,235 flops          673
-scan netlist, S                                              8,232
-routed, with g = 1.15 (*estimate*)                           9,466
-core needed at 53%                                           30,051
-core chosen, 197.856 x 157.68 um                             31,198
+macros                                                       6,461
+placed, 49,392 cells with 2,778 buffers and 127 clock gates  7,259
+taps and end caps, 3,783 cells of 0.108 x 0.27 um            110
+growth after placement (*estimate*)                          522
+routed total                                                 14,352
+core needed at 53%                                           27,079
+core chosen, 182.736 x 149.04 um                             27,235
 ===========================================================  ============
 
-The chosen core is 4% above the figure needed and sits in a slice of 198.72 by
-162.0 um. At 53% it leaves 10,074 um2 for routed standard cells, 1.22 times
-the scan netlist. Placement may reach 49% of the core, and the four points up
-to 53% are kept for the clock tree, hold buffers and the repair after the
-tree. The growth items, as they are measured, and the alignment of the
-outline to the site and track grids are given in Slice budgets, section
-Outline. The planned 26,000 cells would have fitted 155.52 by 125.28 um, but
-the synthesized slice has 2.4 times as many cells.
+The growth after placement is estimated item by item in Slice budgets,
+section Outline, which also gives the alignment of the outline to the site
+and track grids. The chosen core is 0.6% above the figure needed and sits in
+a slice of 183.6 by 153.36 um. At 53% it leaves 7,974 um2 for routed
+standard cells and taps, 1.08 times the placed cells with their taps. With
+the growth above, the routed slice comes to 52.7%. Placement may reach 51%
+of the core, and reached 50.4%, macros included and taps not counted. The
+points up to 53% are kept for the clock tree, the hold buffers and the repair
+after the tree. The planned 26,000 cells would have fitted 155.52 by
+125.28 um, but the synthesized slice has about twice as many cells.
 
-The pin edge holds 396 signal pins at a pitch of 0.336 um with 16 scan chains,
-and 406 with the 21 chains derived below. With the M5 strap columns skipped,
-406 pins take about 148 um of the 198.72 um edge.
+The pin edge holds 368 signal pins at a pitch of 0.336 um, 44 of them for
+the 22 scan chains in and out. With the M5 strap columns skipped, they take
+about 135 um of the 183.6 um edge.
 
 Die and spine
 ~~~~~~~~~~~~~
 
-The landing columns of the top's M9 straps repeat every 10.436 um on each
-slice. The slice pitch is made a whole number of landing pitches, so that one
-M9 grid lands on every slice. Twenty pitches (208.72 um) give a channel of
-208.72 - 198.72 = 10.0 um, within the limit of 12 um.
+The landing columns of the top's M9 straps repeat every 9.68 um for each
+net, 19 of them on each slice. The slice pitch is made a whole number of
+landing pitches, so that one M9 grid lands on every slice. Twenty pitches
+(193.6 um) give a channel of 193.6 - 183.6 = 10.0 um, within the limit of
+12 um.
 
 =======================  ==========================================  ==========
 dimension                sum                                         um
 =======================  ==========================================  ==========
-width of the rows        4 x 198.72 + 3 x 10.0                       824.88
-die width                rows + 2 x 10.0 at the west and east edges  844.88
-height of the rows       2 x 162.0 + 50 (spine)                      374.0
-die height               rows + 2 x 10.0 at the north and south      394.0
+width of the rows        4 x 183.6 + 3 x 10.0                        764.4
+die width                rows + 2 x 10.0 at the west and east edges  784.4
+height of the rows       2 x 153.36 + 50 (spine)                     356.72
+die height               rows + 2 x 10.0 at the north and south      376.72
 =======================  ==========================================  ==========
 
 The 10 um at each edge keeps the slices clear of the pins and of the grid's
-edge straps. The die is 2.14 to 1. The spine is set by its wiring. Its busiest
-cross-section, between columns 2 and 3, carries about 650 horizontal wires:
-three 129-bit column event buses, the 130-bit order bus to columns 2 and 3,
-the 64-bit update half-bus, the tick size and the status wires. The 46 um of
-spine rows between the slices' pin clearances give about 960 tracks on M4 (48
-nm pitch) and 720 on M6 (64 nm pitch), so the buses fill about 40% of them
-(*estimate*). The top's own cells, 26,299 with 3,990 um2 after placement, fill
-about 10% of the 38,500 um2 of spine rows.
+edge straps. The die is 2.08 to 1. The spine is set by its wiring. Its
+busiest cross-section, between columns 2 and 3, carries about 670 horizontal
+wires. They are made up of these buses:
+
+- the event buses of columns 0 to 2, 113 wires each (the 111-bit slice event
+  word, its valid and its credit)
+- the reject bus to the east end, 109 wires
+- the 107-bit order bus of column 3, with its valids and credits
+- the 62-bit update bus of column 3, with its valids
+- the tick size, and the status and reset wires of column 3.
+
+The 46 um of spine rows between the slices' pin clearances give about 960
+tracks on M4 (48 nm pitch) and 720 on M6 (64 nm pitch), so the buses fill
+about 40% of them (*estimate*). The top's own cells, 26,175 with 4,459 um2
+after placement, fill about 12% of the 35,800 um2 of spine rows.
 
 Credit loops and FIFO depths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -357,7 +374,7 @@ edge 6.
 loop                                 cycles   depth        set in RTL
                                               needed
 ===================================  =======  ===========  ============
-order credits, ingress to slice      6        8            10
+order credits, ingress to slice      6        8            8
 slice event credits, slice to        3        3            3
 column merge
 column credits, column to east end   3        3            3
@@ -400,17 +417,19 @@ figures).
 Scan chains
 ~~~~~~~~~~~
 
-Each level has ``ceil(flops / 450)`` chains. The package constants
-``SLICE_CHAINS`` and ``TOP_CHAINS`` hold the counts, and the top has
-``N = 8 x SLICE_CHAINS + TOP_CHAINS`` scan inputs and as many scan outputs.
+The package constants ``SLICE_CHAINS`` and ``TOP_CHAINS`` fix the chain
+counts, and the top has ``N = 8 x SLICE_CHAINS + TOP_CHAINS`` scan inputs and
+as many scan outputs.
 
-=======  ======  ======
-level    flops   chains
-=======  ======  ======
-slice    9,235   21
-top      7,496   17
-=======  ======  ======
+=======  ======  ======  ==================
+level    flops   chains  flops in a chain
+=======  ======  ======  ==================
+slice    9,034   22      up to 411
+top      7,277   18      up to 405
+=======  ======  ======  ==================
 
-The flop counts are those of the synthesized netlists, so the top has
-N = 8 x 21 + 17 = 185 scan inputs and as many outputs. A chain of the slice
-then holds up to 440 flops and a chain of the top up to 441.
+The flop counts are those of the synthesized netlists. The top has
+N = 8 x 22 + 18 = 194 scan inputs and as many outputs. The chains of slice
+``k`` take bits ``22 k`` to ``22 k + 21``, and the top's own chains take bits
+176 to 193. The counts keep every chain within 450 flops while the slice has
+at most 9,900 flops and the top at most 8,100.

@@ -59,7 +59,21 @@ run     WNS (ps)  TNS (ps)  hold (ps)  cells     scan flops
 T1      +116.1    0         +8.8       26,398    no
 T2      +75.5     0         +8.9       26,004    no
 T3      +125.1    0         +13.8      26,150    yes
+T4      +67.8     0         +13.3      26,175    yes
 ======  ========  ========  =========  ========  ============
+
+T4 (commit 1ffa08c, ``make place-top``) placed the top again around the
+two-lane slice's abstract, with 26,175 cells of its own (4,459 um2, SLVT
+3.0%)::
+
+    setup WNS 67.8 ps, TNS 0.0 ps
+    hold WNS 13.3 ps, TNS 0.0 ps
+    u_regs.u_axi_slave.axi_rdata[18]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 2436.33 2368.54   67.79 (MET)
+    u_egress.reject_sent$_DFF_P_/D (SDFHx1_ASAP7_75t_L)              1186.65 1086.12  100.54 (MET)
+
+The worst path moved from the AXI read-data gate to the AXI read data
+registers, which are fed from the core-domain register block across the
+spine centre. It keeps 68 ps.
 
 Not run or not checked: the clock trees, hold repair, routing, the drop of
 the top's grid from bump sources, and the DRC of the stacked landing vias. The

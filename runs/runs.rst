@@ -52,6 +52,16 @@ give the cause and the fix of each run that decided something.
      -
      -
      - 7,334
+   * - S4
+     - slice
+     - 1ffa08c
+     - detailed placement
+     - +4.0
+     - 0
+     - -4.1
+     -
+     -
+     - 7,259
    * - T1
      - top
      - aa260fb+
@@ -82,11 +92,21 @@ give the cause and the fix of each run that decided something.
      -
      -
      - 4,460
+   * - T4
+     - top
+     - 1ffa08c
+     - detailed placement
+     - +67.8
+     - 0
+     - +13.3
+     -
+     -
+     - 4,459
 
 A commit with ``+`` means the working tree of that commit with RTL changes
 that were committed shortly after. Run T1 also went through global routing as
 a check of the spine's congestion. Runs T1 and T2 were placed without scan
 flops in the top, and T3 with them, as the top's record explains.
 
-Records: ``rpu_slice_placement.rst`` (S1 to S3) and ``rpu_top_placement.rst``
-(T1 to T3).
+Records: ``rpu_slice_placement.rst`` (S1 to S4) and ``rpu_top_placement.rst``
+(T1 to T4).

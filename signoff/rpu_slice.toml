@@ -37,6 +37,8 @@ reason = "the frozen repricing rule does not read the tick size, which a later r
 
 [power]
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 # Port budgets of the slice, derived in the slice budgets document
 [[timing.port]]

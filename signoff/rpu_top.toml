@@ -38,3 +38,5 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
 [power]
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -18,29 +18,30 @@ come from the runs named in the table, on the commit named in its heading.
 
 ## Targets and results
 
-The figures come from commit db0261b (flow runs S3 and T3 in `runs/runs.rst`)
-and from the bench under `signoff run --only bench` on the same RTL. Timing is
+The figures come from commit 1ffa08c (flow runs S4 and T4 in `runs/runs.rst`)
+and from `signoff run --only bench,mutants,coverage` on the same RTL. Timing is
 at the slow corner with 5% OCV and 40 ps setup uncertainty, after placement,
 with ideal clocks.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 1.25 ns (800 MHz) at SS, 0.63 V, 100 C | both levels placed at 1.25 ns | S3, T3 |
-| placed setup slack, slice | no worse than -62 ps at this stage | -8.0 ps (TNS -172 ps) | S3 |
-| placed setup slack, top | no worse than -62 ps at this stage | +125.1 ps | T3 |
-| hold before repair, ideal clocks | repaired after the clock tree | slice -3.8 ps, top +13.8 ps | S3, T3 |
+| core clock | 1.25 ns (800 MHz) at SS, 0.63 V, 100 C | both levels placed at 1.25 ns | S4, T4 |
+| placed setup slack, slice | no worse than -62 ps at this stage | +4.0 ps (TNS 0) | S4 |
+| placed setup slack, top | no worse than -62 ps at this stage | +67.8 ps (TNS 0) | T4 |
+| hold before repair, ideal clocks | repaired after the clock tree | slice -4.1 ps, top +13.3 ps | S4, T4 |
 | orders per cycle | 100% | 100% | bench run `workload` |
 | order in to event out, idle | at most 15 cycles | 13 cycles | bench run `latency` |
-| full-slice rescan | recorded | 159 cycles, update to MOVED | bench run `rescan` |
-| slice cells | planned 26,000 | 51,197 after synthesis (cause in `runs/rpu_slice_placement.rst`) | S3 |
-| top's own cells | planned 17,000 | 23,598 after synthesis, 26,150 placed | T3 |
-| SLVT share | at most 28% of cells per level | slice 8.2%, top 3.0% | S3, T3 |
-| slice utilization | 53% after routing | 50.6% placed, macros included | S3 |
-| slice outline | about 156 x 126 um planned | 183.6 x 153.36 um | S3 |
-| die | about 2:1, about 670 x 330 um planned | 784.4 x 376.7 um (2.08:1) | T3 |
-| channels between slices | at most 12 um | 10 um | T3 |
-| mutants caught, slice | 26 of 30 and 14 of 20 | 26 of 30 and 15 of 20 | `signoff run --only bench,mutants` |
-| scan chains | at most 500 flops | not stitched yet (22 chains per slice and 18 in the top planned, at most 450 flops each) | - |
+| full-slice rescan | recorded | 287 cycles, update to MOVED, with two scan lanes | bench run `rescan` |
+| slice cells | planned 26,000 | 50,853 after synthesis, 49,392 placed (cause in `runs/rpu_slice_placement.rst`) | S4 |
+| top's own cells | planned 17,000 | 23,598 after synthesis, 26,175 placed | T4 |
+| SLVT share | at most 28% of cells per level | slice 7.3%, top 3.0% | S4, T4 |
+| slice utilization | 53% after routing | 50.4% placed, macros included | S4 |
+| slice outline | about 156 x 126 um planned | 183.6 x 153.36 um | S4 |
+| die | about 2:1, about 670 x 330 um planned | 784.4 x 376.7 um (2.08:1) | T4 |
+| channels between slices | at most 12 um | 10 um | T4 |
+| mutants caught | 26 of 30 and 14 of 20 | slice 28 of 30 and 17 of 20, top 26 of 30 and 19 of 20 | `signoff run --only bench,mutants` |
+| coverage | 90% of lines and branches, from RTL freeze | 100% of lines and branches at both levels | `signoff run --only coverage` |
+| scan chains | at most 500 flops | not stitched yet; 22 chains per slice and 18 in the top (194 scan ports), about 411 flops each | - |
 | static IR drop | 1.0% slice, 2.0% top | not run | - |
 | idle standard-cell power | at most 15% of full load | not run | - |
 | sign-off | SIGNOFF PASS at every level | not run | - |
@@ -55,7 +56,7 @@ Closed:
   pass (`make model`). The order model found the floor-price rule for MOVED.
 - The full-size RTL of both levels, 88 macros in all, and a self-checking
   testbench of 12 runs with a reference model, which pass under `signoff`'s
-  bench check.
+  bench check, with mutants at both levels above their bars.
 - Constraints by mode for both levels, synthesis in ORFS, and the project's own
   floorplan, grid, scan swap and placement for both levels.
 
@@ -63,9 +64,9 @@ Open:
 
 - Clock trees, routing, GDS and the full sign-off of both levels, with the
   scan chains stitched, flat timing, IR drop, SLVT share and idle power.
-- The top's mutants and the coverage of both levels are being brought up to
-  their bars.
-- The slice's worst placed paths start at the unregistered `rst_n` (-8 ps).
+- A few mutants survive at each level; `tb/README.rst` gives the reason for
+  each one that the ports cannot show.
+- The slice's worst placed paths start at the unregistered `rst_n` (+4 ps).
 - The slice is about twice its planned size, so the die is larger than planned.
 - The locked limits give twice the planned cell counts; this is listed in
   `signoff/pending`.
