@@ -163,6 +163,8 @@ module relink_engine #(
   logic                         queue_pop;
   logic [RECORD_QUEUE_DEPTH-1:0] queue_entry_valid;
   logic [RECORD_QUEUE_DEPTH-1:0][QUEUE_ENTRY_W-1:0] queue_entry;
+  logic [RECORD_QUEUE_DEPTH-1:0][8:0] queue_entry_slot;
+  logic [RECORD_QUEUE_DEPTH-1:0][RECORD_W-1:0] queue_entry_record;
   logic                         record_write_valid;
   logic [8:0]         record_write_slot;
   logic [RECORD_W-1:0]          record_write_value;
@@ -456,6 +458,12 @@ module relink_engine #(
     end
   end
 
+  // Split each write queue entry into its slot and its record
+  for (genvar index = 0; index < RECORD_QUEUE_DEPTH; index++) begin : g_queue_fields
+    assign queue_entry_slot[index] = queue_entry[index][QUEUE_ENTRY_W-1:RECORD_W];
+    assign queue_entry_record[index] = queue_entry[index][RECORD_W-1:0];
+  end
+
   // Records also come from the write queue, oldest entry first
   always_comb begin
     s1_record = s1_record_raw[s1_slot[0]];
@@ -463,8 +471,8 @@ module relink_engine #(
       s1_record = w1_record_value;
     end
     for (int index = 0; index < RECORD_QUEUE_DEPTH; index++) begin
-      if (queue_entry_valid[index] && (queue_entry[index][QUEUE_ENTRY_W-1:RECORD_W] == s1_slot)) begin
-        s1_record = queue_entry[index][RECORD_W-1:0];
+      if (queue_entry_valid[index] && (queue_entry_slot[index] == s1_slot)) begin
+        s1_record = queue_entry_record[index];
       end
     end
     if (s3_append && (s3_slot == s1_slot)) begin

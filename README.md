@@ -14,7 +14,7 @@ orders whenever the band or quote changes.
 
 **Status: not signed off.** Both levels are placed at 1.25 ns. Clock trees,
 routing, GDS and the full sign-off run are the next pass. The figures below
-come from the runs named in the table, on the commit named in its heading.
+come from the runs named in the table, on the commit named above it.
 
 ## Targets and results
 
@@ -64,6 +64,7 @@ Open:
 
 - Clock trees, routing, GDS and the full sign-off of both levels, with the
   scan chains stitched, flat timing, IR drop, SLVT share and idle power.
+- RTL freeze is not declared yet.
 - A few mutants survive at each level; `tb/README.rst` gives the reason for
   each one that the ports cannot show.
 - The slice's worst placed paths start at the unregistered `rst_n` (+4 ps).
