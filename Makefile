@@ -16,6 +16,7 @@ help:
 	@echo "make ci              checks that run on every landing"
 	@echo "make bench-quick     the testbench alone, with the project's Verilator build"
 	@echo "make model           protocol models (needs rumur, not in CI)"
+	@echo "make xcheck          four-state Icarus run: no control output unknown after reset"
 	@echo "make synth-slice floorplan-slice place-slice"
 	@echo "make synth-top abstract-slice floorplan-top place-top"
 

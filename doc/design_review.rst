@@ -25,7 +25,7 @@ exist yet.
        map, pending bits or credit counters below them.
      - Every gate's enable is forced on while its domain's reset is asserted.
        Resets are held for at least four ``clk`` cycles.
-     - ``test=resets``, and a four-state run after reset (open)
+     - ``test=resets``, and the four-state Icarus run after reset (``make xcheck``)
    * - R2
      - S
      - A read at S0 misses the writes of the four operations ahead of it. A

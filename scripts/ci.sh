@@ -33,6 +33,10 @@ step slice-function signoff run signoff/rpu_slice.toml --only lock,design,bench,
 step top-function signoff run signoff/rpu_top.toml --only lock,design,bench,mutants \
   --out build/signoff/ci/rpu_top.function -j "$threads"
 
+# Four-state run of the whole RTL after reset, and its failure on an unknown input
+step xcheck make xcheck
+step xcheck-fails-on-bad-input make xcheck-bad
+
 # Slice through global placement with its own checks, then its constraints on that database
 step slice-flow make ci-slice
 step slice-early signoff run signoff/rpu_slice.toml --early build/slice/3_1_global_place.odb \

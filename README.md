@@ -54,6 +54,8 @@ Closed:
   the slice budgets, the integration notes and the design review table.
 - Two Murphi models, of the order protocol and of the slice pipeline, which
   pass (`make model`). The order model found the floor-price rule for MOVED.
+- A four-state Icarus run of the whole RTL, in which no control output is
+  unknown after reset (`make xcheck`, 392 cycles).
 - The full-size RTL of both levels, 88 macros in all, and a self-checking
   testbench of 12 runs with a reference model, which pass under `signoff`'s
   bench check, with mutants at both levels above their bars.
@@ -83,9 +85,10 @@ also needs the Debian package `rumur`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the landing checks (it runs `make ci`); this is the test command |
-| `make ci` | sign-off of sources, bench and mutants at both levels, the slice through global placement with its own checks, and the constraints of both levels (`signoff run --early`) |
+| `make ci` | sign-off of sources, bench and mutants at both levels, the four-state reset check, the slice through global placement with its own checks, and the constraints of both levels (`signoff run --early`) |
 | `make bench-quick` | the testbench alone, built with Verilator into `build/bench/` |
 | `make model` | the two Murphi protocol models (not in CI) |
+| `make xcheck` | a four-state Icarus run of the whole RTL, in which no control output may be unknown after reset (in CI, with `make xcheck-bad`, which shows it failing on an unknown input) |
 | `make synth-slice place-slice` | synthesis in ORFS, then the project's floorplan, grid, scan swap and placement of the slice |
 | `make synth-top abstract-slice place-top` | the top with the slice as a hardened block |
 
