@@ -33,7 +33,7 @@ SLICE_RTL = $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv))
 TOP_RTL = $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv))
 SLICE_SETUP = flow/slice/load.tcl flow/slice/settings.tcl $(SLICE_SDC)
 
-.PHONY: FORCE synth-slice floorplan-slice place-slice synth-top ci-slice check-floorplan check-floorplan-bad
+.PHONY: FORCE synth-slice floorplan-slice place-slice cts-slice groute-slice synth-top ci-slice check-floorplan check-floorplan-bad
 FORCE:
 
 # Synthesis
@@ -94,6 +94,25 @@ $(SLICE_BUILD)/3_2_detail_place.odb: $(SLICE_BUILD)/hash/detail_place
 
 $(SLICE_BUILD)/reports/3_2_detail_place.summary.txt: $(SLICE_BUILD)/3_2_detail_place.odb flow/slice/report.tcl
 	$(call slice_stage,report,REPORT_STAGE=3_2_detail_place)
+
+# Clock tree with hold repair, then global routing
+$(SLICE_BUILD)/hash/cts: $(SLICE_BUILD)/3_2_detail_place.odb $(SLICE_BUILD)/hash/detail_place flow/slice/cts.tcl $(SLICE_SETUP) FORCE
+	@$(call content_hash,$(SLICE_BUILD)/hash/detail_place flow/slice/cts.tcl $(SLICE_SETUP))
+
+$(SLICE_BUILD)/4_cts.odb: $(SLICE_BUILD)/hash/cts
+	$(call slice_stage,cts)
+
+cts-slice: $(SLICE_BUILD)/4_cts.odb
+	@cat $(SLICE_BUILD)/reports/4_cts.summary.txt
+
+$(SLICE_BUILD)/hash/global_route: $(SLICE_BUILD)/4_cts.odb $(SLICE_BUILD)/hash/cts flow/slice/global_route.tcl $(SLICE_SETUP) FORCE
+	@$(call content_hash,$(SLICE_BUILD)/hash/cts flow/slice/global_route.tcl $(SLICE_SETUP))
+
+$(SLICE_BUILD)/5_1_global_route.odb: $(SLICE_BUILD)/hash/global_route
+	$(call slice_stage,global_route)
+
+groute-slice: $(SLICE_BUILD)/5_1_global_route.odb
+	@cat $(SLICE_BUILD)/reports/5_1_global_route.summary.txt
 
 # Layout picture, reduced to a few colours to keep it small
 runs/rpu_slice_placed.png: $(SLICE_BUILD)/3_2_detail_place.odb flow/slice/image.tcl

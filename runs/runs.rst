@@ -62,6 +62,26 @@ give the cause and the fix of each run that decided something.
      -
      -
      - 7,259
+   * - S5
+     - slice
+     - ee37af3
+     - clock tree, stopped in hold repair
+     - -174.6
+     - -733
+     - -172.5
+     -
+     -
+     -
+   * - S6
+     - slice
+     - ee37af3
+     - global route (S5 without hold repair)
+     - -248.4
+     - -14,316
+     - -123.6
+     - 0
+     -
+     - 7,634
    * - T1
      - top
      - aa260fb+
@@ -108,5 +128,11 @@ that were committed shortly after. Run T1 also went through global routing as
 a check of the spine's congestion. Runs T1 and T2 were placed without scan
 flops in the top, and T3 with them, as the top's record explains.
 
-Records: ``rpu_slice_placement.rst`` (S1 to S4) and ``rpu_top_placement.rst``
-(T1 to T4).
+Run S5 is timed with the propagated clock tree and the port budgets read
+again from it, and its hold figure is the one before hold repair, which was
+stopped. It saved no database, so its area was not measured. Run S6 is a
+scratch copy of S5 without hold repair, routed globally as a check of
+congestion, with global-route parasitics.
+
+Records: ``rpu_slice_placement.rst`` (S1 to S4), ``rpu_slice_cts.rst``
+(S5 and S6) and ``rpu_top_placement.rst`` (T1 to T4).

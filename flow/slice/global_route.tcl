@@ -1,0 +1,44 @@
+# rpu_slice global routing
+
+# The tree is built, so the SDC propagates the clock and counts port budgets from it
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/load.tcl
+load_stage 4_cts.odb
+set_wire_rc -clock -layer M5
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-M6
+
+# Keep more of M2 and M3 free, where the pin access of the dense rows competes with the rails
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M6 0.2
+
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_global_route.congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+write_db $build_dir/5_1_global_route.odb
+
+# Reports
+set stage 5_1_global_route
+set block [ord::get_db_block]
+report_clock_skew -setup -corner WC -digits 1 > $report_dir/$stage.skew.rpt
+report_clock_skew -hold -corner BC -digits 1 >> $report_dir/$stage.skew.rpt
+report_checks -path_delay max -corner WC -group_path_count 30 -endpoint_path_count 1 \
+  -fields {fanout cap slew input_pins} -digits 1 > $report_dir/$stage.setup.rpt
+report_checks -path_delay min -corner BC -group_path_count 10 -fields {fanout cap slew} -digits 1 \
+  > $report_dir/$stage.hold_bc.rpt
+report_checks -path_delay min -corner WC -group_path_count 10 -fields {fanout cap slew} -digits 1 \
+  > $report_dir/$stage.hold_wc.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/$stage.electrical.rpt
+
+set summary [open $report_dir/$stage.summary.txt w]
+foreach line [list \
+  [format "stage %s" $stage] \
+  [format "insertion delay %.1f ps at WC, %.1f ps at BC" [mean_clock_arrival core_clk WC] [mean_clock_arrival core_clk BC]] \
+  [format "setup WNS %.1f ps, TNS %.1f ps at WC" [sta::worst_slack -max -corner WC] [sta::total_negative_slack -max -corner WC]] \
+  [format "hold WNS %.1f ps at BC, %.1f ps at WC" [sta::worst_slack -min -corner BC] [sta::worst_slack -min -corner WC]]] {
+  puts $line
+  puts $summary $line
+}
+close $summary
+

@@ -70,6 +70,12 @@ Open:
 - A few mutants survive at each level; `tb/README.rst` gives the reason for
   each one that the ports cannot show.
 - The slice's worst placed paths start at the unregistered `rst_n` (+4 ps).
+- The slice's first clock tree (`runs/rpu_slice_cts.rst`) did not reach a
+  saved database: after the tree, setup fails by 171 ps at the unit clock
+  gates' enables and hold by 168 ps at the macros, whose branches are mostly
+  wire. The record gives the fixes planned for the next pass (a gate in front
+  of each macro, `rst_n` registered in the slice, a shallower tree, a
+  buffered `scan_en`).
 - The slice is about twice its planned size, so the die is larger than planned.
 - The locked limits give twice the planned cell counts; this is listed in
   `signoff/pending`.
