@@ -52,8 +52,8 @@ slice: its own half, available          510         460
 The slice's inputs reach their first register through the bypasses of the
 order and update FIFOs and the S0 choice, and the reset through its buffer
 tree, so the slice uses most of its 510 ps. In the placed slice the order and
-update inputs keep at least 13 ps, and ``rst_n``, which reaches every flop
-through a buffer tree of its own, misses by up to 8 ps. Every output comes
+update inputs keep at least 13 ps. The slice registers ``rst_n`` at once,
+so its buffer tree to every flop has a cycle of its own. Every output comes
 from a register through at most five cells and keeps at least 195 ps. The minimum delays are 0 ps at both ends. An input may then
 change at the mean clock arrival at the slice's registers, and the slice must
 meet its 8 ps hold uncertainty behind that edge with its own input path. An

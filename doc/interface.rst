@@ -432,7 +432,8 @@ it, and makes events without the slice number or the sequence field.
 port                dir    width   use
 ==================  =====  ======  ================================================
 clk                 in     1       core clock
-rst_n               in     1       core reset, as at the top, delayed by the top
+rst_n               in     1       core reset, one stage after the top's pin;
+                                   the slice registers it once more
 scan_en             in     1       scan shift enable
 scan_in             in     M       one input for each of the slice's chains
 scan_out            out    M       one output for each of the slice's chains

@@ -50,8 +50,10 @@ Both resets are synchronous to their own clock, because no ASAP7 scan flop
 has an asynchronous reset, and each is held low for at least four ``clk``
 cycles. The port registers take ``rst_n`` at the pin, so that the ports refuse
 transfers from the first edge of a reset. The spine logic takes it through one
-register at the centre, and the column stages and the slices through one more
-register at each column tap. What each reset does alone, and which ports
+register at the centre, and the column stages through one more register at
+each column tap. The slices take it through one register in the top and one
+inside the slice, so that they leave reset in the same cycle as their column
+stages, and the slice's clock gate enables start at a register. What each reset does alone, and which ports
 refuse transfers during it, is given in the Maladra-RPU interface, section
 Resets.
 

@@ -109,6 +109,15 @@ module rpu_slice (
   logic [3:0][63:0]   queue_write_data;
   logic [3:0][63:0]   queue_write_mask;
 
+  // Core reset, registered
+  // The port comes from one top stage, and this register puts the slice's logic out of reset with the column
+  // stages. The unit clock gates' enables then start at a register rather than at the port.
+  logic         core_rst_n;
+
+  always_ff @(posedge clk) begin
+    core_rst_n <= rst_n;
+  end
+
   assign s1_valid = s1_update | s1_new | s1_cancel | s1_release | s1_announce | s1_sweep;
   assign s2_valid = s2_update | s2_new | s2_cancel | s2_release | s2_announce | s2_sweep;
 
@@ -119,7 +128,7 @@ module rpu_slice (
     .ORDER_FIFO_DEPTH (rpu_pkg::ORDER_FIFO_DEPTH)
   ) u_ingress (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (core_rst_n),
     .scan_en             (scan_en),
     .ord_valid           (ord_valid),
     .ord_data            (ord_data),
@@ -151,7 +160,7 @@ module rpu_slice (
   // Stages after S0
   slice_op_pipeline u_pipeline (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .s0_update    (s0_update),
     .s0_new       (s0_new),
@@ -191,7 +200,7 @@ module rpu_slice (
   // Symbol table and repricing rule
   price_check u_price_check (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (core_rst_n),
     .scan_en              (scan_en),
     .s0_update            (s0_update),
     .s0_new               (s0_new),
@@ -240,7 +249,7 @@ module rpu_slice (
     .SCAN_LANES (rpu_pkg::SCAN_LANES)
   ) u_relink (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .s0_new             (s0_new),
     .s0_cancel          (s0_cancel),
@@ -308,7 +317,7 @@ module rpu_slice (
     .SCAN_LANES (rpu_pkg::SCAN_LANES)
   ) u_relocation (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (core_rst_n),
     .scan_en              (scan_en),
     .s0_release           (s0_release),
     .sa_release           (sa_release),
@@ -355,7 +364,7 @@ module rpu_slice (
   // Events out
   event_builder u_event_builder (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .event_reserve    (event_reserve),
     .event_place_free (event_place_free),

@@ -50,6 +50,7 @@ module rpu_top
 
   logic                                 centre_rst_n;
   logic [3:0]                           column_rst_n;
+  logic [3:0]                           slice_rst_n;
 
   logic                                 cfg_order_enable;
   logic                                 cfg_update_enable;
@@ -86,7 +87,8 @@ module rpu_top
     .clk          (clk),
     .rst_n        (rst_n),
     .centre_rst_n (centre_rst_n),
-    .column_rst_n (column_rst_n)
+    .column_rst_n (column_rst_n),
+    .slice_rst_n  (slice_rst_n)
   );
 
   rpu_ingress #(
@@ -205,7 +207,7 @@ module rpu_top
   // Slices 0 to 3 in the south row and 4 to 7 in the north row, west to east
   rpu_slice u_slice_0 (
     .clk              (clk),
-    .rst_n            (column_rst_n[0]),
+    .rst_n            (slice_rst_n[0]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[0 * SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out         (scan_out[0 * SLICE_CHAINS +: SLICE_CHAINS]),
@@ -225,7 +227,7 @@ module rpu_top
 
   rpu_slice u_slice_1 (
     .clk              (clk),
-    .rst_n            (column_rst_n[1]),
+    .rst_n            (slice_rst_n[1]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[1 * SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out         (scan_out[1 * SLICE_CHAINS +: SLICE_CHAINS]),
@@ -245,7 +247,7 @@ module rpu_top
 
   rpu_slice u_slice_2 (
     .clk              (clk),
-    .rst_n            (column_rst_n[2]),
+    .rst_n            (slice_rst_n[2]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[2 * SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out         (scan_out[2 * SLICE_CHAINS +: SLICE_CHAINS]),
@@ -265,7 +267,7 @@ module rpu_top
 
   rpu_slice u_slice_3 (
     .clk              (clk),
-    .rst_n            (column_rst_n[3]),
+    .rst_n            (slice_rst_n[3]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[3 * SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out         (scan_out[3 * SLICE_CHAINS +: SLICE_CHAINS]),
@@ -285,7 +287,7 @@ module rpu_top
 
   rpu_slice u_slice_4 (
     .clk              (clk),
-    .rst_n            (column_rst_n[0]),
+    .rst_n            (slice_rst_n[0]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[4 * SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out         (scan_out[4 * SLICE_CHAINS +: SLICE_CHAINS]),
@@ -305,7 +307,7 @@ module rpu_top
 
   rpu_slice u_slice_5 (
     .clk              (clk),
-    .rst_n            (column_rst_n[1]),
+    .rst_n            (slice_rst_n[1]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[5 * SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out         (scan_out[5 * SLICE_CHAINS +: SLICE_CHAINS]),
@@ -325,7 +327,7 @@ module rpu_top
 
   rpu_slice u_slice_6 (
     .clk              (clk),
-    .rst_n            (column_rst_n[2]),
+    .rst_n            (slice_rst_n[2]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[6 * SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out         (scan_out[6 * SLICE_CHAINS +: SLICE_CHAINS]),
@@ -345,7 +347,7 @@ module rpu_top
 
   rpu_slice u_slice_7 (
     .clk              (clk),
-    .rst_n            (column_rst_n[3]),
+    .rst_n            (slice_rst_n[3]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[7 * SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out         (scan_out[7 * SLICE_CHAINS +: SLICE_CHAINS]),
