@@ -28,9 +28,9 @@ step() {
 mkdir -p build/ci
 
 # Sources, bench and mutants of each level
-step slice-function signoff run signoff/rpu_slice.toml --only lock,design,bench,mutants \
+step slice-function signoff run signoff/rpu_slice.toml --only lock,design,bench,mutants,coverage \
   --out build/signoff/ci/rpu_slice.function -j "$threads"
-step top-function signoff run signoff/rpu_top.toml --only lock,design,bench,mutants \
+step top-function signoff run signoff/rpu_top.toml --only lock,design,bench,mutants,coverage \
   --out build/signoff/ci/rpu_top.function -j "$threads"
 
 # Four-state run of the whole RTL after reset, and its failure on an unknown input

@@ -4,8 +4,8 @@ design = "designs/rpu_slice.json"
 
 [files]
 synth = "build/slice/results/asap7/rpu_slice/base/1_2_yosys.v"
-odb = "build/slice/final.odb"
-gds = "build/slice/final.gds"
+odb = "build/slice/6_final.odb"
+gds = "build/slice/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -39,6 +39,9 @@ reason = "the frozen repricing rule does not read the tick size, which a later r
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+# SRAM power of the specification, in place of the models' zero
+macro_mw.fakeram_256x128 = 2.0
+macro_mw.fakeregfile_128x64 = 1.0
 
 # Port budgets of the slice, derived in the slice budgets document
 [[timing.port]]
