@@ -3,7 +3,7 @@
 BENCH_DIR := build/bench
 BENCH_THREADS := 4
 BENCH_PERIOD_NS := 1.25
-BENCH_RUNS := workload latency rescan appends fullslice crossing credits resets axi malformed edges quotes
+BENCH_RUNS := workload idle latency rescan appends fullslice crossing credits resets axi malformed edges quotes
 
 # The package comes first, the rest of the RTL in any order
 BENCH_RTL := rtl/common/rpu_pkg.sv \

@@ -122,6 +122,26 @@ give the cause and the fix of each run that decided something.
      -
      -
      - 4,459
+   * - S7
+     - slice
+     - 98eff68
+     - detailed placement
+     - +7.4
+     - 0
+     - -4.1
+     -
+     -
+     - 7,233
+   * - T5
+     - top
+     - 98eff68
+     - detailed placement
+     - +5.7
+     - 0
+     - +14.0
+     -
+     -
+     - 4,423
 
 A commit with ``+`` means the working tree of that commit with RTL changes
 that were committed shortly after. Run T1 also went through global routing as
@@ -135,4 +155,6 @@ scratch copy of S5 without hold repair, routed globally as a check of
 congestion, with global-route parasitics.
 
 Records: ``rpu_slice_placement.rst`` (S1 to S4), ``rpu_slice_cts.rst``
-(S5 and S6) and ``rpu_top_placement.rst`` (T1 to T4).
+(S5 and S6) and ``rpu_top_placement.rst`` (T1 to T4). Runs S7 and T5
+placed both levels again after the slice began to register its own reset
+(commit 98eff68); they are the inputs of the clock-tree runs.

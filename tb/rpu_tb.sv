@@ -77,6 +77,9 @@ module rpu_tb;
   // 256 cycles of reads and the path through both ports, about 290 cycles in all
   localparam int SWEEP_BOUND = 330;
 
+  // Length of the idle run's quiet window
+  localparam int IDLE_CYCLES = 4000;
+
   // Run state
   real period_ns = 1.25;
   string test_name = "";
@@ -960,6 +963,49 @@ module rpu_tb;
     $display("FIGURE workload_start_ns %0.1f", real'(load_start) * period_ns);
     $display("FIGURE workload_end_ns %0.1f", real'(cycle) * period_ns);
     settle("workload");
+  endtask
+
+  // Configured, with orders resting, then links idle: no order, update, event or credit. The power activity at idle
+  task automatic run_idle();
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    longint events_before;
+    longint taken_before;
+    longint idle_start;
+    start_run(2'd1, 64);
+    close_entry(32'h2);
+    write_register(REG_TICK_SIZE, 32'h000005);
+    write_register(REG_CTRL, 32'h3);
+    setup_books(8'hFF, 16, 10000);
+    traffic(600, 8'hFF, 16, 0, 20, 60);
+    settle("configuration");
+    read_register(REG_STATUS, status_before, 1);
+    step(8);
+
+    // Quiet window, with ord_ready held and nothing sent
+    events_before = sb.model.events;
+    taken_before = orders_taken;
+    idle_start = cycle;
+    $display("cycle %0d: links idle for %0d cycles, %0d resting", cycle, IDLE_CYCLES, sb.model.resting());
+    while (cycle < idle_start + IDLE_CYCLES) begin
+      if (evt_valid)
+        sb.fail(cycle, "event sent with the links idle");
+      if (!ord_ready)
+        sb.fail(cycle, "ord_ready low with the links idle");
+      if (ord_valid || bq_valid || evt_credit)
+        sb.fail(cycle, "scenario fault: a link is busy in the idle window");
+      step();
+    end
+    $display("FIGURE idle_start_ns %0.1f", real'(idle_start) * period_ns);
+    $display("FIGURE idle_end_ns %0.1f", real'(cycle) * period_ns);
+
+    // Same status and counters after the window
+    read_register(REG_STATUS, status_after, 1);
+    if (status_after != status_before)
+      sb.fail(cycle, $sformatf("STATUS changed from 0x%0h to 0x%0h with the links idle", status_before, status_after));
+    if (sb.model.events != events_before || orders_taken != taken_before)
+      sb.fail(cycle, "events or orders counted in the idle window");
+    settle("idle");
   endtask
 
   // Idle latency of every slice and kind of order
@@ -2494,13 +2540,13 @@ module rpu_tb;
       "quotes": watchdog_cycles = 20000;
       "appends": watchdog_cycles = 20000;
       "workload", "crossing", "resets", "credits", "edges": watchdog_cycles = 12000;
-      "rescan", "fullslice": watchdog_cycles = 8000;
+      "rescan", "fullslice", "idle": watchdog_cycles = 8000;
       default: watchdog_cycles = 6000;
     endcase
     setup_done = 1'b1;
     case (test_name)
-      "workload", "latency", "rescan", "appends", "fullslice", "crossing", "credits", "resets", "axi", "malformed",
-      "edges", "quotes":
+      "workload", "idle", "latency", "rescan", "appends", "fullslice", "crossing", "credits", "resets", "axi",
+      "malformed", "edges", "quotes":
         ;
       default: begin
         sb.fail(0, $sformatf("unknown run '%s'", test_name));
@@ -2519,6 +2565,14 @@ module rpu_tb;
     wait (setup_done);
     if (test_name == "workload") begin
       run_workload();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "idle") begin
+      run_idle();
       finish_test();
     end
   end

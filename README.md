@@ -12,14 +12,19 @@ orders whenever the band or quote changes.
 
 ![Placed top level](runs/rpu_top_placed.png)
 
-**Status: not signed off.** Both levels are placed at 1.25 ns. Clock trees,
-routing, GDS and the full sign-off run are the next pass. The figures below
-come from the runs named in the table, on the commit named above it.
+**Status: not signed off.** Both levels are placed at 1.25 ns, on the RTL of
+commit 98eff68, in which the slice registers its own reset. Clock trees,
+routing, GDS and the full sign-off run are still open. The table's figures come
+from the runs that it names, on the commits named below it.
 
 ## Targets and results
 
-The figures come from commit 1ffa08c (flow runs S4 and T4 in `runs/runs.rst`)
-and from `signoff run --only bench,mutants,coverage` on the same RTL. Timing is
+The placement and function figures come from commit 1ffa08c (flow runs S4 and
+T4 in `runs/runs.rst`) and from `signoff run --only bench,mutants,coverage` on
+the same RTL. Runs S7 and T5 placed the RTL of commit 98eff68 again (slice
+setup +7.4 ps, hold -4.1 ps at BC, 48,940 cells, 50.3%; top setup +5.7 ps,
+hold +14.0 ps, 25,703 own cells), and `signoff run --only
+lock,design,bench,mutants,coverage` passed at both levels on that RTL. Timing is
 at the slow corner with 5% OCV and 40 ps setup uncertainty, after placement,
 with ideal clocks.
 
@@ -43,7 +48,7 @@ with ideal clocks.
 | coverage | 90% of lines and branches, from RTL freeze | 100% of lines and branches at both levels | `signoff run --only coverage` |
 | scan chains | at most 500 flops | not stitched yet; 22 chains per slice and 18 in the top (194 scan ports), about 411 flops each | - |
 | static IR drop | 1.0% slice, 2.0% top | not run | - |
-| idle standard-cell power | at most 15% of full load | not run | - |
+| idle standard-cell power | at most 15% of full load | 5.2% (1.09 of 20.97 mW, TT), on placed netlists without clock trees or parasitics, so not yet the routed figure | `make idle-power` on S7 and T5 netlists |
 | sign-off | SIGNOFF PASS at every level | not run | - |
 
 ## What is closed and what is open
@@ -64,12 +69,20 @@ Closed:
 
 Open:
 
+- The slice's scan chains are stitched by location in a development run
+  (22 chains of 410 or 411 flops, one domain), but the stitch stage is not yet
+  part of `make`, and neither is the top's. The scan shift simulation, the flat
+  timing script, the SLVT script and the routed-layout figures script are not
+  landed yet.
+- The idle-power script (`make idle-power`) runs, but its failure test
+  (`make idle-power-bad`) does not pass: the script stops on the bad input
+  without the expected message.
+
 - Clock trees, routing, GDS and the full sign-off of both levels, with the
   scan chains stitched, flat timing, IR drop, SLVT share and idle power.
 - RTL freeze is not declared yet.
 - A few mutants survive at each level; `tb/README.rst` gives the reason for
   each one that the ports cannot show.
-- The slice's worst placed paths start at the unregistered `rst_n` (+4 ps).
 - The slice's first clock tree (`runs/rpu_slice_cts.rst`) did not reach a
   saved database: after the tree, setup fails by 171 ps at the unit clock
   gates' enables and hold by 168 ps at the macros, whose branches are mostly
@@ -95,6 +108,7 @@ also needs the Debian package `rumur`.
 | `make bench-quick` | the testbench alone, built with Verilator into `build/bench/` |
 | `make model` | the two Murphi protocol models (not in CI) |
 | `make xcheck` | a four-state Icarus run of the whole RTL, in which no control output may be unknown after reset (in CI, with `make xcheck-bad`, which shows it failing on an unknown input) |
+| `make idle-power` | idle standard-cell power against full load at the TT corner, from a gate-level run of the bench's `idle` and `workload` windows (netlists and parasitics given as `POWER_*` variables, see `scripts/idle_power.sh`) |
 | `make synth-slice place-slice` | synthesis in ORFS, then the project's floorplan, grid, scan swap and placement of the slice |
 | `make synth-top abstract-slice place-top` | the top with the slice as a hardened block |
 
