@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Idle power helpers: corner, Liberty, cell models, activity window and the report."""
+"""Idle power helpers"""
 import argparse
 import glob
 import os
@@ -99,7 +99,7 @@ def command_libs(arguments):
             files.extend(hits)
     modules = defined_modules(arguments.netlists)
     for cell in sorted(cells - modules):
-        if KIT_CELL.search(cell) or cell in arguments.skip:
+        if KIT_CELL.search(cell):
             continue
         path = os.path.join(library, f"{cell}.lib")
         if not os.path.isfile(path):
@@ -298,7 +298,6 @@ def main():
     libs = commands.add_parser("libs")
     libs.add_argument("corner")
     libs.add_argument("netlists", nargs="+")
-    libs.add_argument("--skip", nargs="*", default=[])
 
     models = commands.add_parser("models")
     models.add_argument("out")

@@ -74,9 +74,12 @@ Open:
   part of `make`, and neither is the top's. The scan shift simulation, the flat
   timing script, the SLVT script and the routed-layout figures script are not
   landed yet.
-- The idle-power script (`make idle-power`) runs, but its failure test
-  (`make idle-power-bad`) does not pass: the script stops on the bad input
-  without the expected message.
+- The idle-power script (`make idle-power`) reads the routed netlists by
+  default, which don't exist yet, so its figure comes from the placed netlists
+  given as `POWER_TOP_NETLIST` and `POWER_SLICE_NETLIST`. Its failure test
+  (`make idle-power-bad`) passes with those variables set, since the script
+  rejects an activity file that reaches no pin. The gate-level build takes
+  about 28 minutes and 16 GB.
 
 - Clock trees, routing, GDS and the full sign-off of both levels, with the
   scan chains stitched, flat timing, IR drop, SLVT share and idle power.
