@@ -82,3 +82,19 @@ place-top: $(TOP_BUILD)/reports/place_timing.rpt $(TOP_IMAGE)
 # Constraints of the top on its synthesized netlist
 ci-top-early: $(TOP_NETLIST) $(SLICE_VIEWS)
 	signoff run signoff/rpu_top.toml --early $(TOP_NETLIST) --out build/signoff/ci/rpu_top.early -j $(TOP_THREADS)
+
+# Back end: clock trees and repair, global and detailed routing, fill, GDS
+TOP_BACKEND_SETUP := flow/top/corners.tcl $(TOP_SDC)
+TOP_BACKEND_VARIABLES := SLICE_FAST_LIB=$(abspath $(TOP_ABSTRACT)/rpu_slice_fast.lib)
+top_stage = $(call top_session,$(1),$(TOP_BACKEND_VARIABLES) $(2),$(3))
+
+.PHONY: cts-top route-top final-top gds-top
+
+$(TOP_BUILD)/hash/cts: $(TOP_BUILD)/3_3_scan_stitch.odb $(TOP_BUILD)/hash/scan_stitch $(SLICE_VIEWS) flow/top/cts.tcl $(TOP_BACKEND_SETUP) FORCE
+	@$(call top_hash,$(TOP_BUILD)/hash/scan_stitch $(SLICE_VIEWS) flow/top/cts.tcl $(TOP_BACKEND_SETUP))
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/hash/cts
+	$(call top_stage,cts)
+
+cts-top: $(TOP_BUILD)/4_cts.odb
+	@cat $(TOP_BUILD)/reports/4_cts.summary.txt

@@ -1,7 +1,7 @@
 # rpu_slice clock tree and repair
 
 source $::env(FLOW_DIR)/load.tcl
-load_stage 3_2_detail_place.odb
+load_stage 3_3_scan_stitch.odb
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-M6
 
@@ -27,33 +27,31 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins taken off the clock: [llength [concat {*}[dict values $macro_clock_pins]]]"
 
-# Buffered tree, BUFx12 throughout
+# The core reset register is the only ungated one. On the trunk it would be clocked about 130 ps ahead of the
+# registers that it resets, and every one of them would need hold buffers, so it is hung with the macros.
+set reset_register [$block findInst {core_rst_n$_DFF_P_}]
+if {$reset_register eq "NULL"} {
+  error "no core reset register"
+}
+set reset_clock [$reset_register findITerm CLK]
+$reset_clock disconnect
+
+
+# Buffered tree, BUFx12 throughout. The builder balances the six unit branches, whose depth below the gates
+# differs, with delay buffers on the trunk. Without that (-no_insertion_delay) the units' registers arrived
+# 150 ps apart at BC, and over 10,000 endpoints failed hold.
 set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
-# Collect the ungated part of the tree: nets from the clock port through buffers, up to the clock gates
-set ungated_nets {}
-set pending [list [$block findNet clk]]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  lappend ungated_nets $net
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [$master getName]]} {
-      continue
-    }
-    foreach output [[$iterm getInst] getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend pending [$output getNet]
-      }
-    }
-  }
+# Clock arrival of a pin's rising edge at one corner, in ps
+proc clock_arrival {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  return [expr {[dict get [::clock_arrival::at_vertex $vertex rise 1] core_clk $corner] * 1e12}]
 }
 
-# Hang each macro on the nearest of the latest ungated nets. The nets near the root arrive too early for a short
-# delay chain to make up.
+# Collect the ungated part of the tree: nets from the clock port through buffers, up to the clock gates
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -62,85 +60,117 @@ proc net_driver {net} {
   }
   return NULL
 }
-estimate_parasitics -placement
-set register_mean [mean_clock_arrival core_clk WC]
-set arrivals {}
-foreach net $ungated_nets {
-  set driver [net_driver $net]
-  if {$driver ne "NULL"} {
-    dict set arrivals $net [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+set ungated_drivers {}
+set pending [list [$block findNet clk]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || ![string match BUF* [$master getName]]} {
+      continue
+    }
+    lappend ungated_drivers [$iterm getInst]
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
   }
 }
-set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-set candidates {}
-dict for {net arrival} $arrivals {
-  if {$arrival >= $latest - 30} {
-    lappend candidates $net [[net_driver $net] getInst]
+puts "ungated tree buffers: [llength $ungated_drivers]"
+
+# Target each macro at the mean arrival of the registers that launch into it, so that its input hold checks need
+# only the macro's own hold time
+sta::worst_slack_cmd max
+set targets {}
+dict for {inst iterms} $macro_clock_pins {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+      lappend inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
   }
+  set launch_pins [get_fanin -to $inputs -flat -startpoints_only]
+  set sum 0.0
+  set count 0
+  foreach pin $launch_pins {
+    if {[get_property $pin is_register_clock]} {
+      set sum [expr {$sum + [clock_arrival $pin WC]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no launching registers found for [$inst getName]"
+  }
+  dict set targets $inst [expr {$sum / $count}]
+  puts [format "%s: %d launching registers, mean arrival %.1f ps at WC" [$inst getName] $count [dict get $targets $inst]]
 }
-puts [format "register mean %.1f ps at WC, latest ungated net %.1f ps, %d of %d nets within 30 ps of it" \
-  $register_mean $latest [expr {[llength $candidates] / 2}] [llength $ungated_nets]]
+
+# The reset register launches into every register, so it is clocked at their mean
+dict set macro_clock_pins $reset_register [list $reset_clock]
+dict set targets $reset_register [mean_clock_arrival core_clk WC]
+
+# Hang each macro on the nearest ungated buffer through a BUFx12 of its own beside that buffer, which drives the
+# long branch to the macro's clock pins on the clock layers
+set dbu [$block getDbUnitsPerMicron]
 dict for {inst iterms} $macro_clock_pins {
   lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
-  set best_net NULL
+  set best NULL
   set best_distance inf
-  foreach {net driver} $candidates {
+  foreach driver $ungated_drivers {
     lassign [$driver getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
-      set best_net $net
+      set best $driver
       set best_distance $distance
     }
   }
+  set tap_net [[$best findITerm Y] getNet]
   foreach iterm $iterms {
-    connect_pin [$best_net getName] [$inst getName]/[[$iterm getMTerm] getName]
+    connect_pin [$tap_net getName] [$inst getName]/[[$iterm getMTerm] getName]
   }
-  puts "[$inst getName] on [$best_net getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
-}
-estimate_parasitics -placement
-
-# Give each macro its own driver beside the shared one, so that the shared net carries no long branch
-dict for {inst iterms} $macro_clock_pins {
-  set shared_driver [[net_driver [[lindex $iterms 0] getNet]] getInst]
+  estimate_parasitics -placement
   set pins [lmap iterm $iterms {get_pins [$inst getName]/[[$iterm getMTerm] getName]}]
   insert_buffer -buffer_cell $clock_buffer -load_pins $pins -buffer_name macro_clock_root -net_name macro_clock
-  lassign [$shared_driver getLocation] x y
-  [[net_driver [[lindex $iterms 0] getNet]] getInst] setLocation $x $y
+  set root_net [[lindex $iterms 0] getNet]
+  $root_net setSigType CLOCK
+  lassign [$best getLocation] x y
+  [[net_driver $root_net] getInst] setLocation $x $y
+  puts [format "%s on %s, %.1f um from it" [$inst getName] [$tap_net getName] [expr {$best_distance / double($dbu)}]]
 }
 
-# Delay each macro's clock to the registers' mean arrival at WC, with buffers for about 30 ps of the gap in each
-# round. A macro clocked early takes its lead from every setup path into it.
+# Delay each clock to its target with one buffer at its pins in each round. Cells, unlike the branch's wire,
+# scale with the corner as the registers' tree does.
 set delay_buffer BUFx2_ASAP7_75t_R
-set dbu [$block getDbUnitsPerMicron]
-for {set round 1} {$round <= 8} {incr round} {
+for {set round 1} {$round <= 16} {incr round} {
   estimate_parasitics -placement
-  set register_mean [mean_clock_arrival core_clk WC]
+  sta::worst_slack_cmd max
   set added 0
   dict for {inst iterms} $macro_clock_pins {
-    set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-    set gap [expr {$register_mean - [get_property [lindex $pins 0] arrival_max_rise]}]
-    if {$gap < 10} {
+    set pins [lmap iterm $iterms {get_pins [$inst getName]/[[$iterm getMTerm] getName]}]
+    set gap [expr {[dict get $targets $inst] - [clock_arrival [lindex $pins 0] WC]}]
+    if {$gap < 12} {
       continue
     }
     lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
-    for {set stage 0} {$stage < max(1, int($gap / 30))} {incr stage} {
-      insert_buffer -buffer_cell $delay_buffer -load_pins $pins -buffer_name macro_clock_delay -net_name macro_clock
-      foreach driver [[[lindex $iterms 0] getNet] getITerms] {
-        if {[$driver isOutputSignal]} {
-          [$driver getInst] setLocation [expr {$pin_x - $dbu}] $pin_y
-        }
-      }
-      incr added
-    }
+    insert_buffer -buffer_cell $delay_buffer -load_pins $pins -buffer_name macro_clock_delay -net_name macro_clock
+    set net [[lindex $iterms 0] getNet]
+    $net setSigType CLOCK
+    [[net_driver $net] getInst] setLocation [expr {$pin_x - 2 * $dbu}] $pin_y
+    incr added
   }
-  puts [format "round %d: register mean %.1f ps, %d delay buffers added" $round $register_mean $added]
+  puts "round $round: $added delay buffers added"
   if {$added == 0} {
     break
   }
 }
+estimate_parasitics -placement
+sta::worst_slack_cmd max
 dict for {inst iterms} $macro_clock_pins {
   set pin [get_pins [$inst getName]/[[[lindex $iterms 0] getMTerm] getName]]
-  puts [format "%s clock arrival %.1f ps at WC" [$inst getName] [get_property $pin arrival_max_rise]]
+  puts [format "%s clock %.1f ps at WC (target %.1f), %.1f ps at BC" [$inst getName] [clock_arrival $pin WC] \
+    [dict get $targets $inst] [clock_arrival $pin BC]]
 }
 
 # Port budgets now count from the built tree

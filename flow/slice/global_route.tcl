@@ -3,6 +3,7 @@
 # The tree is built, so the SDC propagates the clock and counts port budgets from it
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/summary.tcl
 load_stage 4_cts.odb
 set_wire_rc -clock -layer M5
 
@@ -13,14 +14,36 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-M6 0.2
 
+# Route; global_route stops with an error while any overflow remains
+pin_access
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_global_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Keep the paths as routing left them
+set stage 5_1_global_route
+report_checks -path_delay max -corner WC -group_path_count 10 -fields {fanout cap slew} -digits 1 \
+  > $report_dir/$stage.setup_before_repair.rpt
+set before_repair [format "before repair: setup WNS %.1f ps, TNS %.1f ps at WC, hold WNS %.1f ps at BC" \
+  [sta::worst_slack -max -corner WC] [sta::total_negative_slack -max -corner WC] [sta::worst_slack -min -corner BC]]
+puts $before_repair
+
+# Repair with the routed wires, then route the changed nets again
+set block [ord::get_db_block]
+repair_design
+repair_timing -setup -skip_last_gasp -repair_tns 0 -max_passes 100 -max_utilization 55
+set cells_before_hold [llength [$block getInsts]]
+repair_timing -hold -hold_margin 20 -max_utilization 55
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/$stage.congestion_repair.rpt
+estimate_parasitics -global_routing
+check_placement -verbose
+global_connect
 
 write_db $build_dir/5_1_global_route.odb
 
 # Reports
-set stage 5_1_global_route
-set block [ord::get_db_block]
 report_clock_skew -setup -corner WC -digits 1 > $report_dir/$stage.skew.rpt
 report_clock_skew -hold -corner BC -digits 1 >> $report_dir/$stage.skew.rpt
 report_checks -path_delay max -corner WC -group_path_count 30 -endpoint_path_count 1 \
@@ -31,14 +54,11 @@ report_checks -path_delay min -corner WC -group_path_count 10 -fields {fanout ca
   > $report_dir/$stage.hold_wc.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/$stage.electrical.rpt
 
-set summary [open $report_dir/$stage.summary.txt w]
-foreach line [list \
-  [format "stage %s" $stage] \
+write_summary $stage [list \
   [format "insertion delay %.1f ps at WC, %.1f ps at BC" [mean_clock_arrival core_clk WC] [mean_clock_arrival core_clk BC]] \
+  $before_repair \
   [format "setup WNS %.1f ps, TNS %.1f ps at WC" [sta::worst_slack -max -corner WC] [sta::total_negative_slack -max -corner WC]] \
-  [format "hold WNS %.1f ps at BC, %.1f ps at WC" [sta::worst_slack -min -corner BC] [sta::worst_slack -min -corner WC]]] {
-  puts $line
-  puts $summary $line
-}
-close $summary
-
+  [format "hold WNS %.1f ps at BC, %.1f ps at WC" [sta::worst_slack -min -corner BC] [sta::worst_slack -min -corner WC]] \
+  "hold repair added $hold_buffers cells" \
+  "overflow 0 (global_route stops on any)" \
+  [cell_summary]]

@@ -69,6 +69,13 @@ Closed:
 
 Open:
 
+- The back-end scripts (scan stitch stages, slice clock tree, global and
+  detailed route, final stage, GDS streaming, top clock tree) and the flat
+  timing, SLVT and layout-figure scripts are committed as they stand, not yet
+  run end to end from `make`. A development run of the slice's clock tree on
+  the stitched S7 database gave 458.9 ps insertion at WC, setup -45.0 ps
+  (TNS -1,638 ps) at WC, hold -81.7 ps at BC after repair with 9,483 added
+  cells, so the tree needs work before routing.
 - The slice's scan chains are stitched by location in a development run
   (22 chains of 410 or 411 flops, one domain), but the stitch stage is not yet
   part of `make`, and neither is the top's. The scan shift simulation, the flat
