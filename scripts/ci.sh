@@ -4,26 +4,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads="${THREADS:-8}"
-passed=0
-failed=0
-failures=()
-
-# Run one step and count it
-step() {
-  local name="$1"
-  shift
-  local log="build/ci/${name}.log"
-  echo "ci: ${name} started at $(date +%H:%M:%S)"
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "ci: ${name} passed"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "ci: ${name} FAILED, last lines of ${log}:"
-    tail -n 40 "$log"
-  fi
-}
+step_prefix=ci
+step_log_dir=build/ci
+source scripts/steps.sh
 
 mkdir -p build/ci
 
@@ -46,6 +29,4 @@ step floorplan-check-fails-on-bad-input make check-floorplan-bad
 # Top synthesis with the slice as a black box, then its constraints
 step top-early make ci-top-early SLICE_ABSTRACT_SOURCE=build/slice/3_1_global_place.odb
 
-echo "ci: failed steps: ${failures[*]:-none}"
-echo "${passed} passed, ${failed} failed"
-[ "$failed" -eq 0 ]
+step_summary

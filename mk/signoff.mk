@@ -1,0 +1,6 @@
+# Full sign-off of both levels, outside CI
+
+.PHONY: signoff
+
+signoff:
+	bash scripts/signoff.sh
