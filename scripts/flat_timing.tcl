@@ -58,7 +58,7 @@ proc write_summary {} {
   set lines {}
   lappend lines "Flat timing of rpu_top with its eight rpu_slice instances, slack in ps"
   if {$estimated} {
-    lappend lines "Parasitics estimated from placement: a development run, not the flat timing of the design"
+    lappend lines "Parasitics estimated from placement, clocks ideal: a development run, not the flat timing of the design"
   }
   lappend lines ""
   lappend lines [format "%-6s %-5s %9s %12s %9s %12s %11s %11s %s" mode corner setup_wns setup_tns hold_wns hold_tns \
@@ -132,8 +132,19 @@ set process [dict get {slow SS fast FF} $corner]
 set sdc constraints/rpu_top.$mode.sdc
 set top_netlist $top_dir/layout/final.v
 set slice_netlist $slice_dir/layout/final.v
-set top_spef $top_dir/parasitics/$corner.spef
-set slice_spef $slice_dir/parasitics/$corner.spef
+
+# Sign-off names the ASAP7 corners SS and FF, or WC and BC
+proc parasitics_file {dir names} {
+  foreach name $names {
+    if {[file exists $dir/parasitics/$name.spef]} {
+      return $dir/parasitics/$name.spef
+    }
+  }
+  stop "no parasitics in $dir/parasitics ([join [lmap name $names { string cat $name.spef }] { or }])"
+}
+set spef_names [dict get {slow {SS WC} fast {FF BC}} $corner]
+set top_spef [parasitics_file $top_dir $spef_names]
+set slice_spef [parasitics_file $slice_dir $spef_names]
 set lib_dir $platform/lib/NLDM
 set libraries {}
 foreach flavour {RVT LVT SLVT} {
@@ -155,7 +166,7 @@ set result_file $out_dir/${mode}_$corner.result
 file delete -force $result_file
 note "mode $mode, corner $corner ($process), $threads threads"
 if {$estimated} {
-  note "note: development run on estimated parasitics from $top_dir and $slice_dir; its figures are not the design's flat timing"
+  note "note: development run on parasitics estimated from placement ($top_dir, $slice_dir) with ideal clocks; its figures are not the design's flat timing"
 }
 sta::set_thread_count $threads
 set started [clock seconds]
@@ -164,7 +175,8 @@ proc elapsed {} {
 }
 
 # Kit and macro views of this corner alone
-# The macros have one typical view, which the SDC derates by 10% at both corners.
+# The macros have one typical view, which the SDC derates by 10% at both corners. Warning 1212 is the
+# kit's own (timing groups from output ports) and is silenced as in the platform's scripts.
 suppress_msg 1212
 foreach library $libraries {
   read_liberty $library
@@ -196,7 +208,7 @@ if {$spef_warnings} {
   puts $spef_text
   fail "$spef_warnings warnings while reading the parasitics"
 }
-note "read parasitics of the top and of $slice_count slices ([elapsed])"
+note "read parasitics $top_spef, and $slice_spef for each of the $slice_count slices ([elapsed])"
 
 set report [open $report_file w]
 puts $report "Flat timing, mode $mode, corner $corner\n"
@@ -265,14 +277,17 @@ if {[llength $missing]} {
 # Constraints of the top's mode
 # The top's SDC names only top ports and library cells, so it reads flat as it stands. Its budgets count
 # from the register nearest the mean clock arrival, which flat is taken over the slices' registers too.
-set ::clock_tree_built 1
+# A development run on placed databases has no clock tree, so its clocks stay ideal, as in placement.
+set ::clock_tree_built [expr {!$estimated}]
 set sdc_text [captured {read_sdc $sdc}]
 set sdc_warnings [regexp -all -line {^(Warning|Error)} $sdc_text]
 if {$sdc_warnings} {
   puts $sdc_text
   fail "$sdc_warnings warnings while reading $sdc flat"
 }
-set_propagated_clock [all_clocks]
+if {!$estimated} {
+  set_propagated_clock [all_clocks]
+}
 set references {}
 if {[array exists ::clock_arrival::chosen]} {
   foreach key [lsort [array names ::clock_arrival::chosen]] {
@@ -281,6 +296,32 @@ if {[array exists ::clock_arrival::chosen]} {
   }
 }
 note "read $sdc, port budgets from [expr {[llength $references] ? [join $references {; }] : {ideal clocks}}] ([elapsed])"
+
+# Free clock gate enables that are held at 1
+# OpenSTA passes no clock edge through an ICG whose SE or ENA is held at 1, so every register behind it
+# would go untimed, in shift mode all gated registers. Such a pin is disconnected, which lets the clock
+# through and times the gate's other enable as a gating check. The freed pins are left out of check_setup.
+set freed {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+  foreach name {SE ENA} {
+    set pin [sta::find_pin [get_full_name $cell]/$name]
+    if {$pin ne "NULL" && [sta::pin_sim_logic_value $pin] eq "1"} {
+      disconnect_pin [get_nets -of_objects $pin] $pin
+      lappend freed [get_full_name $pin]
+    }
+  }
+}
+
+# Apply the ports' cases again, because constants found before the change are otherwise kept
+foreach port [all_inputs] {
+  set value [sta::pin_case_logic_value [sta::find_pin [get_full_name $port]]]
+  if {$value in {0 1}} {
+    set_case_analysis $value $port
+  }
+}
+set freed_count [llength $freed]
+set freed [lsort $freed]
+note "$freed_count clock gate enables held at 1 disconnected ([elapsed])"
 
 # Worst slack and total negative slack
 set setup_wns [ps [sta::worst_slack_cmd max]]
@@ -346,16 +387,32 @@ note "path groups reported to $report_file ([elapsed])"
 # Constraint coverage
 set text [captured {check_setup -verbose}]
 puts $report "==== check_setup\n\n$text"
-set issues {}
+set findings {}
 foreach line [split $text \n] {
   if {[string trim $line] eq ""} {
     continue
   }
   if {[regexp {^Warning: (.*)$} $line -> message]} {
-    lappend issues $message
-  } elseif {![regexp {^ +\S} $line]} {
+    lappend findings $message {}
+  } elseif {[llength $findings] && [regexp {^ +(\S+)$} $line -> name]} {
+    lset findings end [concat [lindex $findings end] [list $name]]
+  } else {
     stop "unparsed line from check_setup: $line"
   }
+}
+set issues {}
+foreach {message names} $findings {
+  if {[regexp {unconstrained endpoints?\.$} $message]} {
+    set names [lmap name $names {
+      if {[lsearch -sorted -exact $freed $name] >= 0} continue
+      set name
+    }]
+    if {![llength $names]} {
+      continue
+    }
+    set message "[llength $names] unconstrained endpoints besides the freed clock gate enables, such as [lindex $names 0]"
+  }
+  lappend issues $message
 }
 note "check_setup: [expr {[llength $issues] ? [join $issues {; }] : {clean}}]"
 if {[llength $issues]} {

@@ -45,9 +45,9 @@ file mkdir $out_dir/layout $out_dir/parasitics
 write_verilog -remove_cells $physical $out_dir/layout/final.v
 puts "flat_timing_inputs: wrote $out_dir/layout/final.v without [llength $physical] physical-only masters"
 
-# Estimated parasitics, one set for both corners
+# Estimated parasitics, one set for both corners, named as sign-off names its corners
 # The platform's wire figures hold for every corner, so the fast copy equals the slow one.
 source $platform/setRC.tcl
-estimate_parasitics -placement -spef_file $out_dir/parasitics/slow.spef
-file copy -force $out_dir/parasitics/slow.spef $out_dir/parasitics/fast.spef
-puts "flat_timing_inputs: wrote estimated parasitics to $out_dir/parasitics"
+estimate_parasitics -placement -spef_file $out_dir/parasitics/SS.spef
+file copy -force $out_dir/parasitics/SS.spef $out_dir/parasitics/FF.spef
+puts "flat_timing_inputs: wrote estimated parasitics to $out_dir/parasitics/SS.spef and FF.spef"
