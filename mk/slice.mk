@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 SLICE_PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SLICE_THREADS := 6
 
-SLICE_BUILD := build/slice
+SLICE_BUILD ?= build/slice
 SLICE_RESULTS := $(SLICE_BUILD)/results/asap7/rpu_slice/base
 SLICE_NETLIST := $(SLICE_RESULTS)/1_2_yosys.v
 SLICE_SDC := constraints/rpu_slice.func.sdc
@@ -33,7 +33,7 @@ SLICE_RTL = $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv))
 TOP_RTL = $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv))
 SLICE_SETUP = flow/slice/load.tcl flow/slice/settings.tcl $(SLICE_SDC)
 
-.PHONY: FORCE synth-slice floorplan-slice place-slice cts-slice groute-slice synth-top ci-slice check-floorplan check-floorplan-bad
+.PHONY: FORCE synth-slice floorplan-slice place-slice stitch-slice cts-slice groute-slice route-slice final-slice gds-slice synth-top ci-slice check-floorplan check-floorplan-bad
 FORCE:
 
 # Synthesis
@@ -95,9 +95,22 @@ $(SLICE_BUILD)/3_2_detail_place.odb: $(SLICE_BUILD)/hash/detail_place
 $(SLICE_BUILD)/reports/3_2_detail_place.summary.txt: $(SLICE_BUILD)/3_2_detail_place.odb flow/slice/report.tcl
 	$(call slice_stage,report,REPORT_STAGE=3_2_detail_place)
 
-# Clock tree with hold repair, then global routing
-$(SLICE_BUILD)/hash/cts: $(SLICE_BUILD)/3_2_detail_place.odb $(SLICE_BUILD)/hash/detail_place flow/slice/cts.tcl $(SLICE_SETUP) FORCE
-	@$(call content_hash,$(SLICE_BUILD)/hash/detail_place flow/slice/cts.tcl $(SLICE_SETUP))
+# Setup of the stages that write a summary
+SLICE_ROUTE_SETUP = $(SLICE_SETUP) flow/slice/summary.tcl
+
+# Scan chains stitched by location on the placed database
+$(SLICE_BUILD)/hash/scan_stitch: $(SLICE_BUILD)/3_2_detail_place.odb $(SLICE_BUILD)/hash/detail_place flow/slice/scan_stitch.tcl flow/common/scan_stitch.tcl $(SLICE_SETUP) FORCE
+	@$(call content_hash,$(SLICE_BUILD)/hash/detail_place flow/slice/scan_stitch.tcl flow/common/scan_stitch.tcl $(SLICE_SETUP))
+
+$(SLICE_BUILD)/3_3_scan_stitch.odb: $(SLICE_BUILD)/hash/scan_stitch
+	$(call slice_stage,scan_stitch)
+
+stitch-slice: $(SLICE_BUILD)/3_3_scan_stitch.odb
+	@column -t $(SLICE_BUILD)/reports/3_3_scan_stitch.chains.tsv
+
+# Clock tree with setup and hold repair, from the database with its scan chains stitched
+$(SLICE_BUILD)/hash/cts: $(SLICE_BUILD)/3_3_scan_stitch.odb $(SLICE_BUILD)/hash/scan_stitch flow/slice/cts.tcl $(SLICE_ROUTE_SETUP) FORCE
+	@$(call content_hash,$(SLICE_BUILD)/hash/scan_stitch flow/slice/cts.tcl $(SLICE_ROUTE_SETUP))
 
 $(SLICE_BUILD)/4_cts.odb: $(SLICE_BUILD)/hash/cts
 	$(call slice_stage,cts)
@@ -105,14 +118,58 @@ $(SLICE_BUILD)/4_cts.odb: $(SLICE_BUILD)/hash/cts
 cts-slice: $(SLICE_BUILD)/4_cts.odb
 	@cat $(SLICE_BUILD)/reports/4_cts.summary.txt
 
-$(SLICE_BUILD)/hash/global_route: $(SLICE_BUILD)/4_cts.odb $(SLICE_BUILD)/hash/cts flow/slice/global_route.tcl $(SLICE_SETUP) FORCE
-	@$(call content_hash,$(SLICE_BUILD)/hash/cts flow/slice/global_route.tcl $(SLICE_SETUP))
+# Global routing with repair, then detailed routing with the rows filled
+$(SLICE_BUILD)/hash/global_route: $(SLICE_BUILD)/4_cts.odb $(SLICE_BUILD)/hash/cts flow/slice/global_route.tcl $(SLICE_ROUTE_SETUP) FORCE
+	@$(call content_hash,$(SLICE_BUILD)/hash/cts flow/slice/global_route.tcl $(SLICE_ROUTE_SETUP))
 
 $(SLICE_BUILD)/5_1_global_route.odb: $(SLICE_BUILD)/hash/global_route
 	$(call slice_stage,global_route)
 
 groute-slice: $(SLICE_BUILD)/5_1_global_route.odb
 	@cat $(SLICE_BUILD)/reports/5_1_global_route.summary.txt
+
+$(SLICE_BUILD)/hash/detail_route: $(SLICE_BUILD)/5_1_global_route.odb $(SLICE_BUILD)/hash/global_route flow/slice/detail_route.tcl $(SLICE_ROUTE_SETUP) FORCE
+	@$(call content_hash,$(SLICE_BUILD)/hash/global_route flow/slice/detail_route.tcl $(SLICE_ROUTE_SETUP))
+
+$(SLICE_BUILD)/5_2_detail_route.odb: $(SLICE_BUILD)/hash/detail_route
+	$(call slice_stage,detail_route)
+
+route-slice: $(SLICE_BUILD)/5_2_detail_route.odb
+	@cat $(SLICE_BUILD)/reports/5_2_detail_route.summary.txt
+
+# Final database, DEF, netlist and extracted timing
+$(SLICE_BUILD)/hash/final: $(SLICE_BUILD)/5_2_detail_route.odb $(SLICE_BUILD)/hash/detail_route flow/slice/final.tcl $(SLICE_ROUTE_SETUP) FORCE
+	@$(call content_hash,$(SLICE_BUILD)/hash/detail_route flow/slice/final.tcl $(SLICE_ROUTE_SETUP))
+
+$(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.v &: $(SLICE_BUILD)/hash/final
+	$(call slice_stage,final)
+
+final-slice: $(SLICE_BUILD)/6_final.odb
+	@cat $(SLICE_BUILD)/reports/6_final.summary.txt
+
+# GDS by KLayout, with the cells kept as instances. The macros have no layout in the platform and stay black boxes.
+PYTHON_EXE ?= python3
+SLICE_LEFS := $(SLICE_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,$(SLICE_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(SLICE_PLATFORM_DIR)/lef/fakeram_256x128.lef $(SLICE_PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SLICE_CELL_GDS := $(foreach flavour,L R SL,$(SLICE_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(SLICE_BUILD)/hash/gds: $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/hash/final flow/common/stream_gds.py FORCE
+	@$(call content_hash,$(SLICE_BUILD)/hash/final flow/common/stream_gds.py)
+
+$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/hash/gds
+	$(PYTHON_EXE) flow/common/stream_gds.py --def $(SLICE_BUILD)/6_final.def --top rpu_slice \
+	  --lyt $(SLICE_PLATFORM_DIR)/KLayout/asap7.lyt --lef $(SLICE_LEFS) --gds $(SLICE_CELL_GDS) \
+	  --allow-empty 'fake.*' --out $@ 2>&1 | tee $(SLICE_BUILD)/logs/gds.log; exit $${PIPESTATUS[0]}
+
+gds-slice: $(SLICE_BUILD)/6_final.gds
+
+# Routed layout picture
+$(SLICE_BUILD)/reports/routed.png: $(SLICE_BUILD)/6_final.odb flow/slice/image_routed.tcl
+	$(call slice_stage,image_routed,REPORT_STAGE=6_final IMAGE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen)
+
+runs/rpu_slice_routed.png: $(SLICE_BUILD)/reports/routed.png
+	convert $< -colors 16 $@
 
 # Layout picture, reduced to a few colours to keep it small
 runs/rpu_slice_placed.png: $(SLICE_BUILD)/3_2_detail_place.odb flow/slice/image.tcl

@@ -3,8 +3,10 @@ Runs
 
 Each row is one run of a level's flow, numbered in the order they were made.
 Timing is at the slow corner (WC libraries, 5% OCV, 40 ps setup uncertainty)
-with ideal clocks and placement parasitics. Hold is the worst of the BC and WC
-corners, before any hold repair. Overflow and DRC are empty until the level is
+with ideal clocks and placement parasitics, up to the clock-tree runs. Hold is
+the worst of the BC and WC corners, before any hold repair. A run that reached
+sign-off gives sign-off's own figures instead: the worst setup and hold slack
+of every mode and corner, with extracted parasitics and propagated clocks. Overflow and DRC are empty until the level is
 routed. Area is standard-cell area without taps. The records beside this table
 give the cause and the fix of each run that decided something.
 
@@ -132,6 +134,16 @@ give the cause and the fix of each run that decided something.
      -
      -
      - 7,233
+   * - S8
+     - slice
+     - 98eff68
+     - GDS and full sign-off
+     - -10.9
+     - -16
+     - -3.5
+     - 0
+     - 0
+     - 8,169
    * - T5
      - top
      - 98eff68
@@ -158,3 +170,7 @@ Records: ``rpu_slice_placement.rst`` (S1 to S4), ``rpu_slice_cts.rst``
 (S5 and S6) and ``rpu_top_placement.rst`` (T1 to T4). Runs S7 and T5
 placed both levels again after the slice began to register its own reset
 (commit 98eff68); they are the inputs of the clock-tree runs.
+
+Run S8 took the slice to GDS and through the full sign-off run; its record is
+``rpu_slice_route.rst``, and ``signoff.csv`` holds the figures that sign-off
+recorded from it.

@@ -22,11 +22,15 @@ for path in [args.def_file, args.lyt] + args.lef + args.gds:
         sys.exit(f"stream_gds: missing {path}")
 
 # Write a run-time copy of the technology beside the output. KLayout resolves its LEF paths from the DEF's
-# folder, and a DEF read from another folder loses its vias with only a warning.
-def_dir = os.path.dirname(os.path.abspath(args.def_file))
+# folder, and a DEF read from another folder loses its vias with only a warning. The folder is taken with its
+# links resolved, as KLayout takes it: build/ is a link.
+def_dir = os.path.dirname(os.path.realpath(args.def_file))
+for lef in args.lef:
+    if not os.path.isfile(os.path.join(def_dir, os.path.relpath(os.path.realpath(lef), def_dir))):
+        sys.exit(f"stream_gds: {lef} is not found from {def_dir}")
 with open(args.lyt) as handle:
     technology_text = handle.read()
-lef_entries = "".join(f"<lef-files>{os.path.relpath(os.path.abspath(lef), def_dir)}</lef-files>" for lef in args.lef)
+lef_entries = "".join(f"<lef-files>{os.path.relpath(os.path.realpath(lef), def_dir)}</lef-files>" for lef in args.lef)
 technology_text, count = re.subn(r"<lef-files>.*?</lef-files>", lef_entries, technology_text, count=1, flags=re.S)
 if count != 1:
     sys.exit(f"stream_gds: no <lef-files> entry in {args.lyt}")

@@ -1,6 +1,7 @@
 # rpu_slice clock tree and repair
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/summary.tcl
 load_stage 3_3_scan_stitch.odb
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-M6
@@ -36,6 +37,16 @@ if {$reset_register eq "NULL"} {
 set reset_clock [$reset_register findITerm CLK]
 $reset_clock disconnect
 
+# Upsize the gates on the trunk. An ICGx1 there drove the long wire to its root buffer with 150 ps of slew, and
+# the gate and that buffer took 145 ps of the tree's 460 at WC.
+set trunk_gate ICGx4_ASAP7_75t_L
+foreach iterm [[$block findNet clk] getITerms] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    replace_cell [$inst getName] $trunk_gate
+    puts "[$inst getName] is now $trunk_gate"
+  }
+}
 
 # Buffered tree, BUFx12 throughout. The builder balances the six unit branches, whose depth below the gates
 # differs, with delay buffers on the trunk. Without that (-no_insertion_delay) the units' registers arrived
@@ -111,9 +122,11 @@ dict for {inst iterms} $macro_clock_pins {
 dict set macro_clock_pins $reset_register [list $reset_clock]
 dict set targets $reset_register [mean_clock_arrival core_clk WC]
 
-# Hang each macro on the nearest ungated buffer through a BUFx12 of its own beside that buffer, which drives the
-# long branch to the macro's clock pins on the clock layers
+# Hang each macro on the nearest ungated buffer through two BUFx12 of its own, one beside that buffer and one at
+# the macro. One buffer driving both the branch and the macro's pins gave 420 ps of slew and 185 ps of wire delay
+# at 120 um, which scales with the corner far less than the registers' tree does.
 set dbu [$block getDbUnitsPerMicron]
+set leaf_buffers {}
 dict for {inst iterms} $macro_clock_pins {
   lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
   set best NULL
@@ -137,10 +150,16 @@ dict for {inst iterms} $macro_clock_pins {
   $root_net setSigType CLOCK
   lassign [$best getLocation] x y
   [[net_driver $root_net] getInst] setLocation $x $y
+  insert_buffer -buffer_cell $clock_buffer -load_pins $pins -buffer_name macro_clock_leaf -net_name macro_clock
+  set leaf_net [[lindex $iterms 0] getNet]
+  $leaf_net setSigType CLOCK
+  set leaf [[net_driver $leaf_net] getInst]
+  $leaf setLocation [expr {round($pin_x - 2 * $dbu)}] $pin_y
+  dict set leaf_buffers $inst $leaf
   puts [format "%s on %s, %.1f um from it" [$inst getName] [$tap_net getName] [expr {$best_distance / double($dbu)}]]
 }
 
-# Delay each clock to its target with one buffer at its pins in each round. Cells, unlike the branch's wire,
+# Delay each clock to its target with one buffer ahead of its leaf buffer in each round. Cells, unlike the branch's wire,
 # scale with the corner as the registers' tree does.
 set delay_buffer BUFx2_ASAP7_75t_R
 for {set round 1} {$round <= 16} {incr round} {
@@ -153,11 +172,13 @@ for {set round 1} {$round <= 16} {incr round} {
     if {$gap < 12} {
       continue
     }
-    lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
-    insert_buffer -buffer_cell $delay_buffer -load_pins $pins -buffer_name macro_clock_delay -net_name macro_clock
-    set net [[lindex $iterms 0] getNet]
+    set leaf [dict get $leaf_buffers $inst]
+    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [$leaf getName]/A] -buffer_name macro_clock_delay \
+      -net_name macro_clock
+    set net [[$leaf findITerm A] getNet]
     $net setSigType CLOCK
-    [[net_driver $net] getInst] setLocation [expr {$pin_x - 2 * $dbu}] $pin_y
+    lassign [$leaf getLocation] x y
+    [[net_driver $net] getInst] setLocation [expr {$x - $dbu}] $y
     incr added
   }
   puts "round $round: $added delay buffers added"
@@ -191,8 +212,13 @@ report_checks -path_delay min -corner BC -group_path_count 5 -fields {fanout cap
 # Setup on the worst paths only, then hold with margin for the flat timing at the top. The clock gates' enables
 # lose the tree's depth below each gate, which repair cannot win back, and a full setup repair did not converge.
 repair_timing -setup -skip_last_gasp -repair_tns 0 -max_passes 100 -max_utilization 55
+
+# Hold with a margin for the flat timing at the top, which reads hold inside a slice 4 to 6 ps worse. Every
+# scan link is a hold path with about 15 ps of slack between flops on one leaf, so a margin of 20 ps buffered
+# nearly every link. The HB delay cells, barred with the other fractional drives, are freed for this repair.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set cells_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin 20 -max_utilization 55
+repair_timing -hold -hold_margin 10 -max_utilization 55
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
 
 detailed_placement
@@ -222,23 +248,9 @@ set clock_slew 0.0
 foreach pin [get_pins -hierarchical */CLK] {
   set clock_slew [expr {max($clock_slew, [get_property $pin slew_max])}]
 }
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  }
-}
-set summary [open $report_dir/$stage.summary.txt w]
-foreach line [list \
-  [format "stage %s" $stage] \
-  [format "insertion delay %.1f ps at WC, %.1f ps at BC" [mean_clock_arrival core_clk WC] [mean_clock_arrival core_clk BC]] \
+write_summary $stage [concat [clock_summary] [list \
   [format "setup WNS %.1f ps, TNS %.1f ps at WC" [sta::worst_slack -max -corner WC] [sta::total_negative_slack -max -corner WC]] \
   [format "hold WNS %.1f ps at BC, %.1f ps at WC" [sta::worst_slack -min -corner BC] [sta::worst_slack -min -corner WC]] \
-  [format "clock pin slew at most %.1f ps" $clock_slew] \
-  [format "hold repair added %d cells" $hold_buffers] \
-  [format "cell area %.1f um2" $cell_area]] {
-  puts $line
-  puts $summary $line
-}
-close $summary
+  [format "clock pin slew at most %.1f ps at WC" $clock_slew] \
+  "hold repair added $hold_buffers cells" \
+  [cell_summary]]]

@@ -25,8 +25,7 @@ check_placement -verbose
 global_connect
 
 # Route on M2 to M6 only, so that M7 and above stay clear for the top
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $report_dir/$stage.drc.rpt -output_maze $report_dir/$stage.maze.log \
+detailed_route -output_drc $report_dir/$stage.drc.rpt \
   -drc_report_iter_step 5 -droute_end_iter 64 -verbose 1
 
 # The platform has no antenna rules, so the check must find nothing and there is nothing to repair

@@ -32,8 +32,7 @@ report_checks -path_delay min -corner WC -group_path_count 10 -fields {fanout ca
   > $report_dir/$stage.hold_wc.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/$stage.electrical.rpt
 
-write_summary $stage [list \
-  [format "insertion delay %.1f ps at WC, %.1f ps at BC" [mean_clock_arrival core_clk WC] [mean_clock_arrival core_clk BC]] \
+write_summary $stage [concat [clock_summary] [list \
   [format "setup WNS %.1f ps, TNS %.1f ps at WC" [sta::worst_slack -max -corner WC] [sta::total_negative_slack -max -corner WC]] \
   [format "hold WNS %.1f ps at BC, %.1f ps at WC" [sta::worst_slack -min -corner BC] [sta::worst_slack -min -corner WC]] \
-  [cell_summary]]
+  [cell_summary]]]

@@ -31,8 +31,9 @@ puts $before_repair
 set block [ord::get_db_block]
 repair_design
 repair_timing -setup -skip_last_gasp -repair_tns 0 -max_passes 100 -max_utilization 55
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set cells_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin 20 -max_utilization 55
+repair_timing -hold -hold_margin 10 -max_utilization 55
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
 global_route -start_incremental
 detailed_placement
@@ -54,11 +55,10 @@ report_checks -path_delay min -corner WC -group_path_count 10 -fields {fanout ca
   > $report_dir/$stage.hold_wc.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/$stage.electrical.rpt
 
-write_summary $stage [list \
-  [format "insertion delay %.1f ps at WC, %.1f ps at BC" [mean_clock_arrival core_clk WC] [mean_clock_arrival core_clk BC]] \
+write_summary $stage [concat [clock_summary] [list \
   $before_repair \
   [format "setup WNS %.1f ps, TNS %.1f ps at WC" [sta::worst_slack -max -corner WC] [sta::total_negative_slack -max -corner WC]] \
   [format "hold WNS %.1f ps at BC, %.1f ps at WC" [sta::worst_slack -min -corner BC] [sta::worst_slack -min -corner WC]] \
   "hold repair added $hold_buffers cells" \
   "overflow 0 (global_route stops on any)" \
-  [cell_summary]]
+  [cell_summary]]]

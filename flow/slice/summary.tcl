@@ -45,3 +45,22 @@ proc write_summary {stage lines} {
   }
   close $summary
 }
+
+# Mean clock arrival at the registers and their spread, at each corner; clock gates and macros are left out
+proc clock_summary {} {
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    dict for {corner time} $corners {
+      dict lappend arrivals $corner [expr {$time * 1e12}]
+    }
+  }
+  set lines {}
+  foreach corner {WC BC} {
+    set times [dict get $arrivals $corner]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    lappend lines [format "insertion delay %.1f ps at %s, registers from %.1f to %.1f ps (skew %.1f ps)" \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $corner $low $high [expr {$high - $low}]]
+  }
+  return $lines
+}
