@@ -33,13 +33,16 @@ top_session = mkdir -p $(TOP_BUILD)/logs && \
 FORCE:
 
 # Slice abstract, one session for each corner
+# A routed source is timed with the parasitics extracted beside it
+SLICE_ABSTRACT_SPEF = $(wildcard $(SLICE_ABSTRACT_SOURCE:.odb=.spef))
+
 $(TOP_BUILD)/hash/abstract: $(SLICE_ABSTRACT_SOURCE) flow/top/slice_abstract.tcl $(SLICE_ABSTRACT_SDC) FORCE
-	@$(call top_hash,$(SLICE_ABSTRACT_SOURCE) flow/top/slice_abstract.tcl $(SLICE_ABSTRACT_SDC) $(SLICE_MACRO_LIBS))
+	@$(call top_hash,$(SLICE_ABSTRACT_SOURCE) $(SLICE_ABSTRACT_SPEF) flow/top/slice_abstract.tcl $(SLICE_ABSTRACT_SDC) $(SLICE_MACRO_LIBS))
 
 $(SLICE_VIEWS) &: $(TOP_BUILD)/hash/abstract
 	for corner in slow typical fast; do \
 	  $(call top_session,slice_abstract,SLICE_TIMING_VIEWS=1 ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(abspath $(TOP_ABSTRACT)) \
-	    SLICE_ODB=$(abspath $(SLICE_ABSTRACT_SOURCE)) SLICE_SDC=$(abspath $(SLICE_ABSTRACT_SDC)) \
+	    SLICE_ODB=$(abspath $(SLICE_ABSTRACT_SOURCE)) SLICE_SPEF=$(abspath $(SLICE_ABSTRACT_SPEF)) SLICE_SDC=$(abspath $(SLICE_ABSTRACT_SDC)) \
 	    SLICE_MACRO_LIBS='$(SLICE_MACRO_LIBS)',slice_abstract_$$corner) || exit 1; \
 	done
 
@@ -83,12 +86,22 @@ place-top: $(TOP_BUILD)/reports/place_timing.rpt $(TOP_IMAGE)
 ci-top-early: $(TOP_NETLIST) $(SLICE_VIEWS)
 	signoff run signoff/rpu_top.toml --early $(TOP_NETLIST) --out build/signoff/ci/rpu_top.early -j $(TOP_THREADS)
 
-# Back end: clock trees and repair, global and detailed routing, fill, GDS
+# Back end: scan chains, clock trees and repair, global and detailed routing, fill, GDS
 TOP_BACKEND_SETUP := flow/top/corners.tcl $(TOP_SDC)
 TOP_BACKEND_VARIABLES := SLICE_FAST_LIB=$(abspath $(TOP_ABSTRACT)/rpu_slice_fast.lib)
 top_stage = $(call top_session,$(1),$(TOP_BACKEND_VARIABLES) $(2),$(3))
 
-.PHONY: cts-top route-top final-top gds-top
+.PHONY: stitch-top cts-top route-top final-top gds-top
+
+# Scan chains of the top's own flops, stitched by location
+$(TOP_BUILD)/hash/scan_stitch: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/hash/place flow/top/scan_stitch.tcl flow/common/scan_stitch.tcl FORCE
+	@$(call top_hash,$(TOP_BUILD)/hash/place flow/top/scan_stitch.tcl flow/common/scan_stitch.tcl)
+
+$(TOP_BUILD)/3_3_scan_stitch.odb: $(TOP_BUILD)/hash/scan_stitch
+	$(call top_session,scan_stitch)
+
+stitch-top: $(TOP_BUILD)/3_3_scan_stitch.odb
+	@cat $(TOP_BUILD)/reports/3_3_scan_stitch.summary.txt
 
 $(TOP_BUILD)/hash/cts: $(TOP_BUILD)/3_3_scan_stitch.odb $(TOP_BUILD)/hash/scan_stitch $(SLICE_VIEWS) flow/top/cts.tcl $(TOP_BACKEND_SETUP) FORCE
 	@$(call top_hash,$(TOP_BUILD)/hash/scan_stitch $(SLICE_VIEWS) flow/top/cts.tcl $(TOP_BACKEND_SETUP))
@@ -98,3 +111,63 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/hash/cts
 
 cts-top: $(TOP_BUILD)/4_cts.odb
 	@cat $(TOP_BUILD)/reports/4_cts.summary.txt
+
+# Global routing with repair, then detailed routing with the spine rows filled
+$(TOP_BUILD)/hash/global_route: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/hash/cts flow/top/global_route.tcl $(TOP_BACKEND_SETUP) FORCE
+	@$(call top_hash,$(TOP_BUILD)/hash/cts flow/top/global_route.tcl $(TOP_BACKEND_SETUP))
+
+$(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/hash/global_route
+	$(call top_stage,global_route)
+
+$(TOP_BUILD)/hash/detail_route: $(TOP_BUILD)/5_1_global_route.odb $(TOP_BUILD)/hash/global_route flow/top/detail_route.tcl $(TOP_BACKEND_SETUP) FORCE
+	@$(call top_hash,$(TOP_BUILD)/hash/global_route flow/top/detail_route.tcl $(TOP_BACKEND_SETUP))
+
+$(TOP_BUILD)/5_2_detail_route.odb: $(TOP_BUILD)/hash/detail_route
+	$(call top_stage,detail_route)
+
+route-top: $(TOP_BUILD)/5_2_detail_route.odb
+	@cat $(TOP_BUILD)/reports/5_1_global_route.summary.txt $(TOP_BUILD)/reports/5_2_detail_route.summary.txt
+
+# Final database, DEF, netlist and extracted timing
+$(TOP_BUILD)/hash/final: $(TOP_BUILD)/5_2_detail_route.odb $(TOP_BUILD)/hash/detail_route flow/top/final.tcl $(TOP_BACKEND_SETUP) FORCE
+	@$(call top_hash,$(TOP_BUILD)/hash/detail_route flow/top/final.tcl $(TOP_BACKEND_SETUP))
+
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/hash/final
+	$(call top_stage,final)
+
+final-top: $(TOP_BUILD)/6_final.odb
+	@cat $(TOP_BUILD)/reports/6_final.summary.txt
+
+# GDS by KLayout, each slice filled from the slice's own GDS
+TOP_PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+TOP_SLICE_GDS ?= build/slice/6_final.gds
+TOP_LEFS := $(TOP_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,$(TOP_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(TOP_ABSTRACT)/rpu_slice.lef
+TOP_CELL_GDS := $(foreach flavour,L R SL,$(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(TOP_BUILD)/hash/gds: $(TOP_BUILD)/6_final.def $(TOP_SLICE_GDS) $(TOP_BUILD)/hash/final flow/common/stream_gds.py FORCE
+	@$(call top_hash,$(TOP_BUILD)/hash/final $(TOP_SLICE_GDS) flow/common/stream_gds.py)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/hash/gds
+	mkdir -p $(TOP_BUILD)/logs
+	set -o pipefail; python3 flow/common/stream_gds.py --def $(TOP_BUILD)/6_final.def --top rpu_top \
+	  --lyt $(TOP_PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TOP_LEFS) --gds $(TOP_CELL_GDS) $(TOP_SLICE_GDS) \
+	  --allow-empty 'fake.*' --out $@ 2>&1 | tee $(TOP_BUILD)/logs/gds.log
+
+gds-top: $(TOP_BUILD)/6_final.gds
+
+# Routed layout picture, reduced to a few colours to keep it small
+$(TOP_BUILD)/reports/routed.png: $(TOP_BUILD)/6_final.odb flow/top/image_routed.tcl
+	$(call top_session,image_routed,TOP_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen,,-gui)
+
+runs/rpu_top_routed.png: $(TOP_BUILD)/reports/routed.png
+	convert $< -colors 16 $@
+
+# Supply bumps as sign-off's power sources, from the grid; signoff/rpu_top.toml carries a copy under [power]
+.PHONY: bumps-top
+$(TOP_BUILD)/reports/bumps.toml: $(TOP_BUILD)/2_2_grid.odb flow/top/bumps.tcl
+	$(call top_session,bumps,BUMPS_FILE=$(abspath $@))
+
+bumps-top: $(TOP_BUILD)/reports/bumps.toml
+	@head -3 $<

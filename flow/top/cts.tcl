@@ -115,7 +115,7 @@ for {set column 0} {$column < 4} {incr column} {
   foreach slice [list $column [expr {$column + 4}]] {
     set pin [[$block findInst u_slice_$slice] findITerm clk]
     lassign [$pin getAvgXY] found pin_x pin_y
-    [add_buffer slice_clock_$slice $slice_buffer $tap $x $pin_y] connect $pin
+    $pin connect [add_buffer slice_clock_$slice $slice_buffer $tap $x $pin_y]
   }
   set spine_root [add_buffer spine_clock_$column $clock_buffer $tap $x [expr {$spine_middle + $row_height}]]
 }
@@ -142,6 +142,15 @@ foreach iterm $axi_sinks {
   $iterm connect $axi_root
 }
 
+# Clock gates at four times the drive of synthesis's ICGx1
+# An ICGx1 that heads a unit's subtree spread over 140 um gave 540 ps of slew and 240 ps of delay at its output.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^ICGx\d+_ASAP7_75t_(\w+)$} $master -> flavour] && $master ne "ICGx4_ASAP7_75t_$flavour"} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_$flavour]
+  }
+}
+
 # Trees below the spine roots, the AXI root and every clock gate
 # With -clk_nets the tree builder keeps the trunk as placed and builds only the listed nets. A gated net gets a
 # tree only when it is listed, so every clock gate's output is listed.
@@ -161,71 +170,232 @@ puts "cts: trees for [llength $tree_nets] nets"
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
   -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# Nearest clock gate or root above a clock net
+proc clock_node {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] || [regexp {^(clone_\d+_)?(spine_clock_\d|axi_clock_root)_buffer$} [$inst getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Give a clock input to each gate or buffer that the tree builder cloned without one
+# The builder clones a gate whose loads lie far apart, and the clone of a gate below another cloned gate lost its
+# clock input. The clone hangs on the output of the clone of that gate above, which stands beside it, or else
+# takes the clock of the cell that it copies.
+foreach inst [$block getInsts] {
+  if {![regexp {^clone_(\d+)_(.+)$} [$inst getName] -> number original]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    set clock_pin [$inst findITerm A]
+  }
+  if {[$clock_pin getNet] ne "NULL"} continue
+  set source_net [[[$block findInst $original] findITerm [[$clock_pin getMTerm] getName]] getNet]
+  set above [$block findInst clone_${number}_[clock_node $source_net]]
+  if {$above ne "NULL" && [string match ICG* [[$above getMaster] getName]]} {
+    set source_net [[$above findITerm GCLK] getNet]
+  }
+  $clock_pin connect $source_net
+  puts "cts: [$inst getName] takes its clock from [$source_net getName]"
+}
 estimate_parasitics -placement
 
-# Balance each column's spine registers to its slices' registers at WC
-# A slice's registers are clocked at its clock pin's arrival plus the slice's own insertion delay, which the
-# abstract gives. The earlier side of each column gets delay buffers at its branch until the two means agree,
-# for half the gap in each round, so that the loop settles without overshoot.
+# Clock tree nodes at which delay can be added: the spine and AXI roots, every clock gate, every leaf net and
+# every slice. A leaf net's registers belong to it, a leaf and a gate to the nearest gate or root above.
+set parents {}
+set registers {}
+set leaf_pins {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    dict set parents [$inst getName] [clock_node [[$inst findITerm CLK] getNet]]
+  } elseif {[regexp {^(clone_\d+_)?(spine_clock_\d|axi_clock_root)_buffer$} [$inst getName]]} {
+    dict set parents [$inst getName] ""
+  } elseif {[regexp {^(SDF|DFF)} $master]} {
+    set clock_pin [$inst findITerm CLK]
+    set leaf "leaf [[$clock_pin getNet] getName]"
+    dict set parents $leaf [clock_node [$clock_pin getNet]]
+    dict lappend leaf_pins $leaf $clock_pin
+    dict lappend registers $leaf [get_pins [$inst getName]/CLK]
+  }
+}
+for {set slice 0} {$slice < 8} {incr slice} {
+  dict set parents u_slice_$slice ""
+}
+
+# Root of a node, by its parents
+proc node_root {node} {
+  global parents
+  while {[dict get $parents $node] ne ""} {
+    set node [dict get $parents $node]
+  }
+  return $node
+}
+
+# Mean late arrival at WC of a node's own registers; for a slice, its clock pin's arrival plus its insertion delay
 set insertion [slice_insertion $::env(SLICE_LIB) max]
+proc node_arrival {node} {
+  global registers insertion
+  if {[string match u_slice_* $node]} {
+    return [expr {[get_property [get_pins $node/clk] arrival_max_rise] + $insertion}]
+  }
+  return [mean_arrival [dict get $registers $node] max]
+}
+
+# Registers of a node, with about 9,000 for each slice
+proc node_weight {node} {
+  global registers
+  if {[string match u_slice_* $node]} {
+    return 9000
+  }
+  return [llength [dict get $registers $node]]
+}
+
+# Put delay buffers ahead of a node, beside it
+set delay_count 0
+proc delay_node {node count} {
+  global block delay_count leaf_pins
+  for {set stage 0} {$stage < $count} {incr stage} {
+    if {[string match "leaf *" $node]} {
+      set pins [dict get $leaf_pins $node]
+      set driver [[lindex $pins 0] getInst]
+    } elseif {[string match u_slice_* $node]} {
+      set driver [$block findInst slice_clock_[string range $node 8 end]_buffer]
+      set pins [list [$driver findITerm A]]
+    } elseif {[string match *_buffer $node]} {
+      set driver [$block findInst $node]
+      set pins [net_loads [[$driver findITerm Y] getNet]]
+    } else {
+      set driver [$block findInst $node]
+      set pins [list [$driver findITerm CLK]]
+    }
+    lassign [$driver getLocation] x y
+    delay_pins $pins clock_delay_$delay_count $x $y
+    incr delay_count
+  }
+}
+
+# Bring every group of registers to a target arrival by delay buffers, for half of each gap in a round.
+# A node is delayed by the smallest gap below it, and a node whose ancestor moves in this round waits for the
+# next, so that no group overshoots.
 set delay_step 20.0
-set spine_registers {}
-for {set column 0} {$column < 4} {incr column} {
-  lappend spine_registers [registers_below [$block findNet spine_clock_$column]]
+proc balance_groups {nodes label {target ""}} {
+  global parents delay_step
+  for {set round 1} {$round <= 20} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [dict create]
+    foreach node $nodes {
+      dict set arrivals $node [node_arrival $node]
+    }
+    # Take the target in the first round, below the latest 1% of the registers, and keep it, since the new
+    # buffers load the tree above them a little. A few registers placed far from their group arrive up to 80 ps
+    # after all others, and would otherwise set the target for the whole tree. Each slice counts as its registers.
+    if {$target eq ""} {
+      set total 0
+      foreach node $nodes {
+        incr total [node_weight $node]
+      }
+      set later 0
+      foreach {node arrival} [lsort -real -decreasing -stride 2 -index 1 $arrivals] {
+        incr later [node_weight $node]
+        if {$later > 0.01 * $total} {
+          set target $arrival
+          break
+        }
+      }
+    }
+    set goal $target
+    set gaps {}
+    dict for {node arrival} $arrivals {
+      for {set above $node} {$above ne ""} {set above [dict get $parents $above]} {
+        set gap [expr {$goal - $arrival}]
+        if {![dict exists $gaps $above] || $gap < [dict get $gaps $above]} {
+          dict set gaps $above $gap
+        }
+      }
+    }
+    set moved {}
+    set added 0
+    foreach node [lsort -command {apply {{a b} {
+      global parents
+      set depth_a 0
+      for {set n $a} {[dict get $parents $n] ne ""} {set n [dict get $parents $n]} {incr depth_a}
+      set depth_b 0
+      for {set n $b} {[dict get $parents $n] ne ""} {set n [dict get $parents $n]} {incr depth_b}
+      expr {$depth_a - $depth_b}
+    }}} [dict keys $gaps]] {
+      set waiting 0
+      for {set above [dict get $parents $node]} {$above ne ""} {set above [dict get $parents $above]} {
+        if {[dict exists $moved $above]} {
+          set waiting 1
+        }
+      }
+      set gap [dict get $gaps $node]
+      if {$waiting || $gap < $delay_step / 2} continue
+      set count [expr {max(1, int($gap / $delay_step / 2))}]
+      delay_node $node $count
+      dict set moved $node 1
+      incr added $count
+    }
+    set sorted [lsort -real -stride 2 -index 1 $arrivals]
+    puts [format "cts: %s round %d, target %.1f ps, groups from %.1f ps (%s) to %.1f ps (%s), %d delay buffers" \
+      $label $round $goal [lindex $sorted 1] [lindex $sorted 0] [lindex $sorted end] [lindex $sorted end-1] $added]
+    if {$added == 0} {
+      break
+    }
+  }
+}
+
+# Balance every core_clk group, spine and slices alike, at WC
+set core_nodes {}
+set axi_nodes {}
+dict for {node parent} $parents {
+  if {[string match "leaf *" $node] && $parent eq ""} {
+    error "the registers of [string range $node 5 end] are below no clock root"
+  }
+}
+dict for {node pins} $registers {
+  if {[string match *axi_clock_root_buffer [node_root $node]]} {
+    lappend axi_nodes $node
+  } else {
+    lappend core_nodes $node
+  }
+}
+for {set slice 0} {$slice < 8} {incr slice} {
+  lappend core_nodes u_slice_$slice
 }
 foreach name {clock_trunk clock_centre clock_west_repeater clock_west column_clock_0 spine_clock_0 slice_clock_0} {
   puts [format "cts: %s buffer output at %.1f ps at WC" $name [get_property [get_pins ${name}_buffer/Y] arrival_max_rise]]
 }
-for {set round 1} {$round <= 20} {incr round} {
-  estimate_parasitics -placement
-  set added 0
-  for {set column 0} {$column < 4} {incr column} {
-    set slice [expr {[mean_arrival [get_pins "u_slice_$column/clk u_slice_[expr {$column + 4}]/clk"] max] + $insertion}]
-    set spine [mean_arrival [lindex $spine_registers $column] max]
-    set gap [expr {$slice - $spine}]
-    set count [expr {abs($gap) < $delay_step / 2 ? 0 : max(1, int(abs($gap) / $delay_step / 2))}]
-    set x [lindex $column_x $column]
-    for {set stage 0} {$stage < $count} {incr stage} {
-      if {$gap > 0} {
-        delay_pins [net_loads [$block findNet spine_clock_$column]] spine_delay_${column}_${round}_$stage $x $spine_middle
-      } else {
-        set driver_inputs [list [[$block findInst slice_clock_${column}_buffer] findITerm A] \
-          [[$block findInst slice_clock_[expr {$column + 4}]_buffer] findITerm A]]
-        delay_pins $driver_inputs slice_delay_${column}_${round}_$stage $x $spine_middle
-      }
-      incr added
-    }
-    puts [format "cts: round %d column %d slice registers %.1f ps, spine registers %.1f ps, %d delay buffers" \
-      $round $column $slice $spine $count]
-  }
-  if {$added == 0} {
-    break
-  }
-}
+balance_groups $core_nodes core_clk
 
 # Balance the AXI registers to the core registers of the register block at WC
 # Both clocks have their rising edges together at the pins, so the transfers between them need no hold padding
 # once the two trees end together.
-set block_registers [get_pins [lsearch -all -inline -glob [lmap pin [concat {*}$spine_registers] {get_full_name $pin}] u_regs.*]]
-set axi_registers [registers_below $axi_root]
-for {set round 1} {$round <= 20} {incr round} {
-  estimate_parasitics -placement
-  set core [mean_arrival $block_registers max]
-  set axi [mean_arrival $axi_registers max]
-  set gap [expr {$core - $axi}]
-  set count [expr {$gap < $delay_step / 2 ? 0 : max(1, int($gap / $delay_step / 2))}]
-  puts [format "cts: round %d register block core_clk %.1f ps, axi_clk %.1f ps, %d delay buffers" $round $core $axi \
-    [expr {max($count, 0)}]]
-  if {$count <= 0} {
-    break
-  }
-  for {set stage 0} {$stage < $count} {incr stage} {
-    delay_pins [net_loads $axi_root] axi_delay_${round}_$stage [port_x axi_aclk] [lindex $row_bottoms 0]
+set block_registers {}
+dict for {node pins} $registers {
+  foreach pin $pins {
+    if {[string match u_regs.* [get_full_name $pin]] && $node in $core_nodes} {
+      lappend block_registers $pin
+    }
   }
 }
-if {$gap < -$delay_step} {
-  puts [format "cts: axi_clk reaches the register block %.1f ps after core_clk" [expr {-$gap}]]
-}
+estimate_parasitics -placement
+set block_arrival [mean_arrival $block_registers max]
+puts [format "cts: %d core_clk registers of the register block at %.1f ps at WC" [llength $block_registers] $block_arrival]
+balance_groups $axi_nodes axi_clk $block_arrival
 
 # Port budgets now count from the built tree
 set ::clock_tree_built 1
@@ -247,10 +417,16 @@ foreach line [slack_summary] {
   puts "cts: before repair, $line"
 }
 
-# Setup, then hold with margin for the flat timing across both levels
+# Slew and load of the enables and data that the tree and the gates' new sizes moved, scan_en included, which
+# the functional SDC holds at 0
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Setup, then hold with margin for the flat timing across both levels and for the final slice views
 repair_timing -setup -skip_last_gasp -repair_tns 0 -max_passes 50
 set cells_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 10 -max_buffer_percent 50
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
 
 detailed_placement

@@ -33,8 +33,73 @@ global_connect
 check_scan_enable $block
 report_scan_chains $block $chain_domains $max_chain_length $report_dir/3_3_scan_stitch.chains.tsv
 
+# Check that each slice chain runs from its own scan ports, through buffers alone
+proc buffered_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend sinks [$bterm getName]
+      }
+    }
+  }
+  return $sinks
+}
+set chains_per_slice 22
+set slice_chains 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_slice_(\d+)$} [$inst getName] -> slice]} continue
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> chain]} continue
+    set port [expr {$slice * $chains_per_slice + $chain}]
+    set sinks [buffered_sinks [[$block findBTerm "scan_in\[$port\]"] getNet]]
+    if {$sinks ne [list "[$inst getName]/scan_in\[$chain\]"]} {
+      error "scan_in\[$port\] reaches $sinks, not [$inst getName]/scan_in\[$chain\]"
+    }
+    set sinks [buffered_sinks [[$inst findITerm "scan_out\[$chain\]"] getNet]]
+    if {$sinks ne [list "scan_out\[$port\]"]} {
+      error "[$inst getName]/scan_out\[$chain\] reaches $sinks, not scan_out\[$port\]"
+    }
+    incr slice_chains
+  }
+}
+if {$slice_chains != 8 * $chains_per_slice} {
+  error "found $slice_chains slice chains, expected [expr {8 * $chains_per_slice}]"
+}
+puts "every one of $slice_chains slice chains runs from its own scan_in port to its own scan_out port"
+
 write_db $::env(TOP_BUILD)/3_3_scan_stitch.odb
 
-# Slew, capacitance and fanout after the repair
+# Slew, capacitance and fanout after the repair, and the stage's figures in functional mode
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/3_3_scan_stitch.electrical.rpt
+set lengths {}
+set chain_report [open $report_dir/3_3_scan_stitch.chains.tsv]
+gets $chain_report
+while {[gets $chain_report line] >= 0} {
+  lassign [split $line \t] chain domain flops
+  dict lappend lengths $domain $flops
+}
+close $chain_report
+set summary [open $report_dir/3_3_scan_stitch.summary.txt w]
+puts $summary "stage 3_3_scan_stitch"
+dict for {domain counts} $lengths {
+  puts $summary [format "%s: %d chains of %d to %d flops" $domain [llength $counts] \
+    [tcl::mathfunc::min {*}$counts] [tcl::mathfunc::max {*}$counts]]
+}
+puts $summary "slice chains brought to the top's scan ports: $slice_chains"
+puts $summary [format "setup WNS %.1f ps, TNS %.1f ps at the slow corner, ideal clocks" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max]]
+close $summary

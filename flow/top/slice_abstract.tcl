@@ -23,24 +23,34 @@ foreach lib $::env(SLICE_MACRO_LIBS) {
   read_liberty $lib
 }
 
-# Slice database and its functional constraints
+# The flow numbers its databases by stage, and the tree is built in stage 4
+if {![regexp {^([0-9])_} [file tail $::env(SLICE_ODB)] -> stage]} {
+  error "abstract: [file tail $::env(SLICE_ODB)] does not start with its stage number"
+}
+
+# Slice database and its functional constraints, with the clock propagated once the tree is built
 # The slice's SDC sets no driving cell on clk. A driving cell there would be counted into
 # every arc of the view.
 read_db $::env(SLICE_ODB)
+set ::clock_tree_built [expr {$stage >= 4}]
 read_sdc $::env(SLICE_SDC)
 source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Wire parasitics from placement, where the cells are placed
+# Wire parasitics: extracted when the routed slice has them, else from placement
 set unplaced 0
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {
     incr unplaced
   }
 }
-if {$unplaced == 0} {
+if {[info exists ::env(SLICE_SPEF)] && $::env(SLICE_SPEF) ne ""} {
+  read_spef $::env(SLICE_SPEF)
+  puts "abstract: parasitics from $::env(SLICE_SPEF)"
+} elseif {$unplaced == 0} {
   estimate_parasitics -placement
 } else {
   puts "abstract: $unplaced cells are not placed, so the view leaves out wire parasitics"
@@ -93,10 +103,6 @@ write_timing_model -library_name rpu_slice_$corner -cell_name rpu_slice $lib_fil
 # write_timing_model gives the unbuffered clock network's delay, over a nanosecond, as the slice's
 # insertion delay, and the top would then shift every slice arc by it. Until both trees are built
 # the top times with ideal clocks, so the slice's registers get the same ideal latency as its own.
-# The flow numbers its databases by stage, and the tree is built in stage 4.
-if {![regexp {^([0-9])_} [file tail $::env(SLICE_ODB)] -> stage]} {
-  error "abstract: [file tail $::env(SLICE_ODB)] does not start with its stage number"
-}
 if {$stage < 4} {
   set channel [open $lib_file]
   set text [read $channel]
@@ -113,8 +119,80 @@ if {$stage < 4} {
 }
 puts "abstract: wrote $lib_file"
 
+# Rectangles of one box less a list of holes, in horizontal bands
+proc cut_holes {outer holes} {
+  lassign $outer left bottom right top
+  set edges [list $bottom $top]
+  foreach hole $holes {
+    lassign $hole x0 y0 x1 y1
+    lappend edges [expr {max($bottom, min($top, $y0))}] [expr {max($bottom, min($top, $y1))}]
+  }
+  set edges [lsort -integer -unique $edges]
+  set rects {}
+  foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+    set spans {}
+    foreach hole $holes {
+      lassign $hole x0 y0 x1 y1
+      if {$y0 <= $low && $y1 >= $high && $x1 > $left && $x0 < $right} {
+        lappend spans [list [expr {max($left, $x0)}] [expr {min($right, $x1)}]]
+      }
+    }
+    set x $left
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span x0 x1
+      if {$x0 > $x} {
+        lappend rects [list $x $low $x0 $high]
+      }
+      set x [expr {max($x, $x1)}]
+    }
+    if {$x < $right} {
+      lappend rects [list $x $low $right $high]
+    }
+  }
+  return $rects
+}
+
 # Outline, once
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/rpu_slice.lef
-  puts "abstract: wrote $out_dir/rpu_slice.lef"
+  set lef_file $out_dir/rpu_slice.lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+
+  # Cut the pins out of the obstructions
+  # The bloated obstruction covers each occupied layer whole, the pins on it too, and the top's router
+  # finds no access to a pin inside an obstruction. Each pin is cut out with the layer's spacing around it.
+  set pin_boxes {}
+  foreach term [$block getBTerms] {
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        set layer [$box getTechLayer]
+        set space [$layer getSpacing]
+        dict lappend pin_boxes [$layer getName] [list [expr {[$box xMin] - $space}] [expr {[$box yMin] - $space}] \
+          [expr {[$box xMax] + $space}] [expr {[$box yMax] + $space}]]
+      }
+    }
+  }
+
+  set channel [open $lef_file]
+  set text [read $channel]
+  close $channel
+  set cut_count 0
+  dict for {layer_name holes} $pin_boxes {
+    set pattern [format {(\n\s*LAYER %s ;\n)\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;\n} $layer_name]
+    set obs_start [string first "\n  OBS\n" $text]
+    if {$obs_start < 0 || ![regexp -start $obs_start -indices $pattern $text match]} {
+      continue
+    }
+    regexp -start $obs_start $pattern $text -> header x0 y0 x1 y1
+    set outer [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    set lines $header
+    foreach rect [cut_holes $outer $holes] {
+      append lines "     RECT  [join [lmap value $rect {format %.3f [expr {double($value) / $dbu}]}] { }] ;\n"
+    }
+    set text [string replace $text [lindex $match 0] [lindex $match 1] $lines]
+    incr cut_count [llength $holes]
+  }
+  set channel [open $lef_file w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "abstract: wrote $lef_file, $cut_count pin shapes cut out of the obstructions"
 }
