@@ -17,7 +17,7 @@ KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "a
 
 
 def fail(text):
-    print(f"power: FAIL, {text}", file=sys.stderr)
+    print(f"power: FAIL cannot run, {text}", file=sys.stderr)
     sys.exit(1)
 
 
@@ -106,6 +106,21 @@ def command_libs(arguments):
             fail(f"macro {cell} has no Liberty {path}")
         files.append(path)
     print(" ".join(files))
+
+
+def command_strip(arguments):
+    """Copy a netlist without its instances that connect nothing, and without blank lines."""
+    if not os.path.isfile(arguments.netlist):
+        fail(f"netlist {arguments.netlist} missing")
+    pinless = re.compile(r"\s*[A-Za-z_][\w$]*\s+(\\\S+\s+|[A-Za-z_][\w$]*\s*)\(\s*\)\s*;\s*")
+    dropped = 0
+    with open(arguments.netlist) as source, open(arguments.out, "w") as out:
+        for line in source:
+            if pinless.fullmatch(line):
+                dropped += 1
+            elif line.strip():
+                out.write(line)
+    print(f"power: {arguments.out} without {dropped} cells that have no pins")
 
 
 def command_models(arguments):
@@ -209,6 +224,80 @@ def command_annotation(arguments):
              f"see {arguments.folder}/unannotated.txt")
 
 
+def command_spef_design(arguments):
+    """Stop on parasitics of another design than the level's."""
+    with open(arguments.spef, errors="replace") as handle:
+        header = handle.read(4096)
+    match = re.search(r'^\*DESIGN\s+"([^"]*)"', header, re.M)
+    if not match:
+        fail(f"{arguments.spef} has no *DESIGN line")
+    if match[1] != arguments.design:
+        fail(f"{arguments.spef} is of design {match[1]}, not {arguments.design}")
+
+
+def unannotated_drivers(path):
+    """Driver pins that report_parasitic_annotation lists without parasitics, and its count of partial ones."""
+    if not os.path.isfile(path):
+        fail(f"{path} missing")
+    pins = []
+    counts = []
+    section = None
+    for line in open(path).read().splitlines():
+        if match := re.fullmatch(r"Found (\d+) (unannotated|partially unannotated) drivers\.", line.strip()):
+            section = match[2]
+            counts.append(int(match[1]))
+        elif section == "unannotated" and re.fullmatch(r" \S+", line):
+            pins.append(line.strip())
+        elif section is None and line.strip():
+            fail(f"{path}: line not understood: {line}")
+    if len(counts) != 2 or counts[0] != len(pins):
+        fail(f"{path} does not list the unannotated drivers as expected")
+    return pins, counts[1]
+
+
+def parasitics(folder):
+    """Annotated share of each part that a SPEF was read for: the top and each block instance."""
+    log = open(os.path.join(folder, "sta.log")).read()
+    files = dict(re.findall(r"^power: SPEF (top|block) ?(.*)$", log, re.M))
+    blocks = re.search(r"^power: BLOCKS(.*)$", log, re.M)
+    if set(files) != {"top", "block"} or not blocks:
+        fail(f"{folder}/sta.log does not name the parasitics and the block instances")
+    names = blocks[1].split()
+
+    def part(pin):
+        return next((name for name in names if pin.startswith(f"{name}/")), "top")
+
+    drivers = {}
+    for pin in unannotated_drivers(os.path.join(folder, "parasitics_before.txt"))[0]:
+        drivers[part(pin)] = drivers.get(part(pin), 0) + 1
+    missing = {}
+    unannotated, partial = unannotated_drivers(os.path.join(folder, "parasitics.txt"))
+    for pin in unannotated:
+        missing[part(pin)] = missing.get(part(pin), 0) + 1
+    shares = {}
+    for name in ["top"] + names:
+        if not files["top" if name == "top" else "block"].strip():
+            continue
+        if not drivers.get(name):
+            fail(f"{folder}: no drivers counted in {name}")
+        shares[name] = (100.0 * (drivers[name] - missing.get(name, 0)) / drivers[name], drivers[name])
+    return shares, partial
+
+
+def command_parasitics(arguments):
+    """Stop early on parasitics that reach too few drivers of a level."""
+    shares, partial = parasitics(arguments.folder)
+    low = []
+    for name, (share, count) in shares.items():
+        print(f"power: parasitics on {share:.2f}% of {count} drivers in {name}")
+        if share < arguments.min_annotated:
+            low.append(f"{name} {share:.1f}% of {count}")
+    print(f"power: {partial} drivers partly annotated, with loads outside their parasitics")
+    if low:
+        fail(f"parasitics annotate too few drivers, below {arguments.min_annotated:g}%: {', '.join(low)}; "
+             f"see {arguments.folder}/parasitics.txt")
+
+
 def window_power(folder, block):
     """Standard-cell power of one window, in mW, by level, and its annotated share."""
     log = open(os.path.join(folder, "sta.log")).read()
@@ -233,7 +322,8 @@ def window_power(folder, block):
             totals[index] += value * 1e3
     total = [sum(level[index] for level in levels.values()) for index in range(4)]
     macro_total = sum(values[3] for values in macros.values()) * 1e3
-    return {"total": total, "levels": levels, "annotated": annotated,
+    shares, partial = parasitics(folder)
+    return {"total": total, "levels": levels, "annotated": annotated, "parasitics": shares, "partial": partial,
             "origins": origins, "pins": pins, "macro_mw": macro_total, "macros": len(macros),
             "standard": len(standard), "spef": int(counts[4]), "physical": int(counts[3]), "blocks": len(prefixes)}
 
@@ -250,7 +340,14 @@ def command_report(arguments):
                           f"below {arguments.min_annotated:g}%")
         if window["total"][3] <= 0:
             faults.append(f"{name} power is {window['total'][3]:g} mW")
-    verdict = "PASS" if not faults and ratio <= arguments.limit else "FAIL"
+    for part, (share, count) in idle["parasitics"].items():
+        if share < arguments.min_parasitic:
+            faults.append(f"parasitics annotate {share:.1f}% of {count} drivers in {part}, "
+                          f"below {arguments.min_parasitic:g}%")
+    passed = not faults and ratio <= arguments.limit
+    verdict = "PASS" if passed else "FAIL"
+    if arguments.estimate:
+        verdict += f" AS AN ESTIMATE ONLY, {arguments.estimate}, not a sign-off figure"
 
     lines = ["Idle power against full load, standard cells only", ""]
     kit = [re.match(r"asap7sc7p5t_(\w+?)_(\w+?)_\w+?_nldm", os.path.basename(path)) for path in arguments.libs]
@@ -263,6 +360,8 @@ def command_report(arguments):
     lines.append(f"top netlist     {arguments.top_netlist}")
     lines.append(f"slice netlist   {arguments.slice_netlist}")
     lines.append(f"parasitics      {arguments.parasitics}")
+    if arguments.estimate:
+        lines.append(f"ESTIMATE        POWER_ALLOW_ESTIMATE=1: {arguments.estimate}")
     lines.append(f"idle window     {arguments.idle_window}")
     lines.append(f"full load       {arguments.load_window}")
     lines.append(f"left out        {idle['macros']} macros ({idle['macro_mw']:.3f} mW idle, {load['macro_mw']:.3f} mW "
@@ -278,6 +377,17 @@ def command_report(arguments):
     for name, window in (("idle", idle), ("full load", load)):
         origins = ", ".join(f"{origin} {count}" for origin, count in sorted(window["origins"].items()))
         lines.append(f"annotated       {name}: {window['annotated']:.2f}% of {window['pins']} pins ({origins})")
+    shares = idle["parasitics"]
+    blocks = [share for part, share in shares.items() if part != "top"]
+    extracted = []
+    if "top" in shares:
+        extracted.append(f"top {shares['top'][0]:.2f}% of {shares['top'][1]} drivers")
+    if blocks:
+        low, high = min(blocks)[0], max(blocks)[0]
+        span = f"{low:.2f}%" if f"{low:.2f}" == f"{high:.2f}" else f"{low:.2f}% to {high:.2f}%"
+        extracted.append(f"{arguments.block} {span} of {blocks[0][1]} drivers in each of {len(blocks)} instances")
+    lines.append(f"parasitics on   {', '.join(extracted) or 'no driver, none read'}; {idle['partial']} drivers partly, "
+                 f"with loads outside their parasitics")
     lines.append(f"ratio           {ratio:.2f}% of full load, limit {arguments.limit:g}%")
     lines += [f"fault           {fault}" for fault in faults]
     lines.append(f"IDLE POWER {verdict}")
@@ -285,7 +395,7 @@ def command_report(arguments):
     with open(arguments.out, "w") as handle:
         handle.write(text)
     print(text, end="")
-    sys.exit(0 if verdict == "PASS" else 1)
+    sys.exit(0 if passed else 1)
 
 
 def main():
@@ -315,6 +425,18 @@ def main():
     check.add_argument("folder")
     check.add_argument("min_annotated", type=float)
 
+    strip = commands.add_parser("strip")
+    strip.add_argument("netlist")
+    strip.add_argument("out")
+
+    spef = commands.add_parser("spef-design")
+    spef.add_argument("spef")
+    spef.add_argument("design")
+
+    loaded = commands.add_parser("parasitics")
+    loaded.add_argument("folder")
+    loaded.add_argument("min_annotated", type=float)
+
     report = commands.add_parser("report")
     for name in ("idle", "load", "out", "corner", "top_netlist", "slice_netlist", "parasitics", "idle_window",
                  "load_window", "block"):
@@ -322,12 +444,14 @@ def main():
     report.add_argument("--libs", nargs="+", required=True)
     report.add_argument("--limit", type=float, required=True)
     report.add_argument("--min-annotated", type=float, required=True)
+    report.add_argument("--min-parasitic", type=float, required=True)
+    report.add_argument("--estimate", default="")
 
     arguments = parser.parse_args()
     if arguments.command == "corner":
         print(power_corner(arguments.configs))
     else:
-        globals()[f"command_{arguments.command}"](arguments)
+        globals()[f"command_{arguments.command.replace('-', '_')}"](arguments)
 
 
 if __name__ == "__main__":

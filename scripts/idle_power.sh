@@ -3,14 +3,17 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-top_netlist="${POWER_TOP_NETLIST:-build/top/6_final.v}"
-slice_netlist="${POWER_SLICE_NETLIST:-build/slice/6_final.v}"
-top_spef="${POWER_TOP_SPEF-build/signoff/rpu_top/parasitics/TT.spef}"
-slice_spef="${POWER_SLICE_SPEF-build/signoff/rpu_slice/parasitics/TT.spef}"
+signoff_dir=build/signoff
+top_netlist="${POWER_TOP_NETLIST:-$signoff_dir/rpu_top/layout/final.v}"
+slice_netlist="${POWER_SLICE_NETLIST:-$signoff_dir/rpu_slice/layout/final.v}"
+top_spef="${POWER_TOP_SPEF:-}"
+slice_spef="${POWER_SLICE_SPEF:-}"
+allow_estimate="${POWER_ALLOW_ESTIMATE:-0}"
 power_dir="${POWER_DIR:-build/power}"
-threads="${POWER_THREADS:-4}"
+threads="${POWER_THREADS:-3}"
 limit_pct="${POWER_LIMIT_PCT:-15}"
 min_annotated_pct="${POWER_MIN_ANNOTATED_PCT:-90}"
+min_parasitic_pct="${POWER_MIN_PARASITIC_PCT:-95}"
 idle_activity="${POWER_IDLE_ACTIVITY:-}"
 load_activity="${POWER_LOAD_ACTIVITY:-}"
 period_ns=1.25
@@ -21,7 +24,7 @@ helper=scripts/idle_power.py
 begin=$(date +%s)
 
 fail() {
-  echo "idle-power: FAIL, $*" >&2
+  echo "idle-power: FAIL cannot run, $*" >&2
   exit 1
 }
 
@@ -34,30 +37,61 @@ for tool in verilator yosys sta python3 make sha256sum; do
   command -v "$tool" >/dev/null 2>&1 || fail "$tool not found"
 done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-for file in "$top_netlist" "$slice_netlist" "$sdc" "${configs[@]}" models/ICGx1_ASAP7_75t_R.v \
-  models/fakeram_256x128.v models/fakeregfile_128x64.v scripts/idle_power_main.cpp scripts/idle_power.tcl; do
+for file in "$sdc" "${configs[@]}" models/ICGx1_ASAP7_75t_R.v models/fakeram_256x128.v models/fakeregfile_128x64.v \
+  scripts/idle_power_main.cpp scripts/idle_power.tcl; do
   [ -f "$file" ] || fail "$file missing"
 done
+for netlist in "$top_netlist" "$slice_netlist"; do
+  [ -s "$netlist" ] || fail "netlist $netlist missing or empty"
+done
+case "$allow_estimate" in
+  0|1) ;;
+  *) fail "POWER_ALLOW_ESTIMATE is $allow_estimate, not 0 or 1" ;;
+esac
 mkdir -p "$power_dir"
 echo "idle-power: top netlist $top_netlist, slice netlist $slice_netlist"
 
-# Parasitics, or a note that the power is without them
-parasitics=""
-for spef in "$top_spef" "$slice_spef"; do
-  if [ -n "$spef" ] && [ ! -f "$spef" ]; then
-    echo "idle-power: note, $spef missing, so power is computed without its parasitics"
+# Sign-off's power corner
+corner=$(python3 "$helper" corner "${configs[@]}") || fail "no power corner"
+
+# Extracted parasitics of each level at that corner, by default from the sign-off run
+case "$corner" in
+  TT|TC) corner_names="TT TC" ;;
+  SS|WC) corner_names="SS WC" ;;
+  FF|BC) corner_names="FF BC" ;;
+  *) corner_names="$corner" ;;
+esac
+signoff_spef() {
+  local name
+  for name in $corner_names; do
+    if [ -f "$signoff_dir/$1/parasitics/$name.spef" ]; then
+      echo "$signoff_dir/$1/parasitics/$name.spef"
+      return
+    fi
+  done
+  echo "$signoff_dir/$1/parasitics/$corner.spef"
+}
+[ -n "$top_spef" ] || top_spef=$(signoff_spef rpu_top)
+[ -n "$slice_spef" ] || slice_spef=$(signoff_spef rpu_slice)
+
+# A level without its parasitics stops the run, unless an estimate is asked for
+estimate=""
+for level in rpu_slice rpu_top; do
+  [ "$level" = rpu_top ] && spef="$top_spef" || spef="$slice_spef"
+  if [ ! -s "$spef" ]; then
+    [ "$allow_estimate" = 1 ] || fail "parasitics $spef of $level missing or empty (POWER_ALLOW_ESTIMATE=1 runs without them)"
+    echo "idle-power: ESTIMATE, POWER_ALLOW_ESTIMATE=1 and $spef missing, so $level is computed without parasitics"
+    estimate+="${estimate:+, }$level without parasitics"
+    [ "$level" = rpu_top ] && top_spef="" || slice_spef=""
+  else
+    python3 "$helper" spef-design "$spef" "$level" || fail "parasitics $spef are not of $level"
   fi
 done
-[ -n "$top_spef" ] && [ -f "$top_spef" ] || top_spef=""
-[ -n "$slice_spef" ] && [ -f "$slice_spef" ] || slice_spef=""
-if [ -z "$top_spef" ] && [ -z "$slice_spef" ]; then
-  parasitics="none, power without parasitics"
-else
-  parasitics="top ${top_spef:-none}, slice ${slice_spef:-none} (without parasitics where none)"
-fi
+parasitics="top ${top_spef:-none}, slice ${slice_spef:-none}"
+[ -z "$estimate" ] || parasitics+=" (ESTIMATE: $estimate)"
+echo "idle-power: parasitics $parasitics"
 
-# Sign-off's power corner and its Liberty
-corner=$(python3 "$helper" corner "${configs[@]}") || fail "no power corner"
+# Liberty of the power corner
 libs=$(python3 "$helper" libs "$corner" "$top_netlist" "$slice_netlist") || fail "Liberty of corner $corner not found"
 echo "idle-power: corner $corner, $(echo "$libs" | wc -w) Liberty files"
 
@@ -72,8 +106,15 @@ for lib in $libs; do
 done
 TMPDIR=/tmp yosys -q -p "${script}write_verilog -noattr $models_dir/kit_cells.v" >"$models_dir/yosys.log" 2>&1 \
   || fail "yosys could not model the Liberty cells, log in $models_dir/yosys.log"
+
+# Simulate the netlists without their cells that have no pins, so that fill and taps leave the bench as it is
+netlists_dir="$power_dir/netlists"
+mkdir -p "$netlists_dir"
+sim_netlists=("$netlists_dir/rpu_slice.v" "$netlists_dir/rpu_top.v")
+python3 "$helper" strip "$slice_netlist" "${sim_netlists[0]}" || fail "cannot read $slice_netlist"
+python3 "$helper" strip "$top_netlist" "${sim_netlists[1]}" || fail "cannot read $top_netlist"
 model_files=("$models_dir/kit_cells.v" models/ICGx1_ASAP7_75t_R.v models/fakeram_256x128.v models/fakeregfile_128x64.v)
-python3 "$helper" models "$models_dir/extra_cells.v" --netlists "$top_netlist" "$slice_netlist" \
+python3 "$helper" models "$models_dir/extra_cells.v" --netlists "${sim_netlists[@]}" \
   --models "${model_files[@]}" || fail "the netlists use cells without a model"
 model_files+=("$models_dir/extra_cells.v")
 
@@ -101,7 +142,7 @@ done
 
 # Gate-level bench, rebuilt only when a source or an option changes
 sim_dir="$power_dir/sim"
-sources=("${model_files[@]}" "$slice_netlist" "$top_netlist" tb/rpu_ref_model.sv tb/rpu_scoreboard.sv
+sources=("${model_files[@]}" "${sim_netlists[@]}" tb/rpu_ref_model.sv tb/rpu_scoreboard.sv
   tb/rpu_stimulus.sv tb/rpu_tb.sv)
 options=(--cc --exe --build --timing --trace-saif --trace-underscore -j "$threads" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
   --x-initial unique --x-assign unique --output-groups "$threads" --output-split-cfuncs 1000 --top-module rpu_tb)
@@ -159,6 +200,7 @@ for run in idle workload; do
   status=$?
   grep -q '^power: COUNTS' "$out/sta.log" && [ $status -eq 0 ] || { tail -n 20 "$out/sta.log" >&2; fail "timer failed on the $run window"; }
   grep '^Error' "$out/sta.log" && fail "timer reported errors on the $run window"
+  python3 "$helper" parasitics "$out" "$min_parasitic_pct" || fail "parasitics reach too few drivers"
   python3 "$helper" annotation "$out" "$min_annotated_pct" || fail "activity of the $run window reaches too few pins"
 done
 
@@ -168,7 +210,7 @@ python3 "$helper" report --idle "$power_dir/idle" --load "$power_dir/workload" -
   --parasitics "$parasitics" --block rpu_slice \
   --idle-window "run idle, ${window_from[idle]} to ${window_to[idle]} ns" \
   --load-window "run workload, ${window_from[workload]} to ${window_to[workload]} ns" \
-  --limit "$limit_pct" --min-annotated "$min_annotated_pct"
+  --limit "$limit_pct" --min-annotated "$min_annotated_pct" --min-parasitic "$min_parasitic_pct" --estimate "$estimate"
 status=$?
 echo "idle-power: report in $power_dir/idle_power.rpt ($(elapsed) s)"
 exit $status

@@ -37,7 +37,12 @@ proc read_parasitics {spef {path ""}} {
   sta::set_path_divider /
 }
 
+# Count every driver first, so that the share of each level that its SPEF reaches can be judged
+report_parasitic_annotation -report_unannotated > $out/parasitics_before.txt
+
 set spef_count 0
+puts "power: SPEF top $::env(POWER_TOP_SPEF)"
+puts "power: SPEF block $::env(POWER_BLOCK_SPEF)"
 if {$::env(POWER_TOP_SPEF) ne ""} {
   read_parasitics $::env(POWER_TOP_SPEF)
   incr spef_count
@@ -55,6 +60,7 @@ foreach instance $block_instances {
   lappend block_names [get_full_name $instance]
 }
 puts "power: BLOCKS $block_names"
+report_parasitic_annotation -report_unannotated > $out/parasitics.txt
 
 # Activity of every pin from the simulation
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)

@@ -6,7 +6,7 @@ module scan_slice_dut (
   output logic [rpu_pkg::SLICE_CHAINS-1:0] scan_out
 );
 
-  // Functional inputs held at rest
+  // Functional inputs at rest
   rpu_slice u_slice (
     .clk              (clk),
     .rst_n            (1'b1),

@@ -6,7 +6,7 @@ module scan_top_dut (
   output logic [rpu_pkg::SCAN_PORTS-1:0] scan_out
 );
 
-  // Both clocks shift together with aligned edges; functional inputs held at rest
+  // Both clocks from the shift clock, functional inputs at rest
   rpu_top u_top (
     .clk         (clk),
     .rst_n       (1'b1),

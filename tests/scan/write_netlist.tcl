@@ -1,0 +1,4 @@
+# Gate netlist of a stage database
+
+read_db $::env(SCAN_DATABASE)
+write_verilog $::env(SCAN_NETLIST)
