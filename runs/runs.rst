@@ -154,6 +154,16 @@ give the cause and the fix of each run that decided something.
      -
      -
      - 4,423
+   * - T6
+     - top
+     - 98eff68
+     - global routing
+     - -67.6
+     - -68
+     - -11.8
+     - 0
+     -
+     - 5,833
 
 A commit with ``+`` means the working tree of that commit with RTL changes
 that were committed shortly after. Run T1 also went through global routing as
@@ -174,3 +184,13 @@ placed both levels again after the slice began to register its own reset
 Run S8 took the slice to GDS and through the full sign-off run; its record is
 ``rpu_slice_route.rst``, and ``signoff.csv`` holds the figures that sign-off
 recorded from it.
+
+Run T6 took the top through its scan stitch, clock tree and global routing,
+on an abstract of the placed slice (S8's placement), whose clock insertion
+reads 0. Its figures are the flow's own, at WC for setup and BC for hold
+after repair, and they are estimates until the top is built again on the
+abstract of the routed slice. Detailed routing of T6
+stopped at pin access on the slice's pins (DRT-0073): the abstract leaves a
+0.024 um gap between each pin and its obstruction. With the gaps widened by
+0.048 um in a run-time copy of the LEF, pin access gave no error, but it had
+not finished after 50 minutes on one thread.
