@@ -52,7 +52,7 @@ global routing, on an abstract of the placed slice, so they are estimates.
 | DRC and LVS | no class of error beyond a stock block's | slice: DRC and LVS pass, 0 router markers | S8 sign-off |
 | mutants caught | 26 of 30 and 14 of 20 | slice 28 of 30 and 17 of 20 (S8); top 26 of 30 and 19 of 20 in one run of its present draw, 25 of 30 in another (see below) | S8 sign-off, `make ci` |
 | coverage | 90% of lines and branches, from RTL freeze | 100% of lines and branches | S8 sign-off |
-| idle standard-cell power | at most 15% of full load | 5.2% on placed netlists without clock trees or parasitics, not yet the routed figure | `make idle-power`, commit cc3437b |
+| idle standard-cell power | at most 15% of full load | estimate 5.96% (1.59 of 26.69 mW, TT), with the routed slice and its extracted parasitics but the top at its clock tree with parasitics estimated from placement; the final figure needs the routed top | `make idle-power` with `POWER_ALLOW_ESTIMATE=1`, commit bdee32d |
 | sign-off | SIGNOFF PASS at every level | slice: SIGNOFF OPEN, that is four checks failed (ir, slack, clocks, electrical) and each is listed in `signoff/pending` (the recorded run said FAIL before the rows were added); top: not run | S8 |
 
 ## What is closed and what is open
@@ -128,7 +128,7 @@ also needs the Debian package `rumur`.
 | `make bench-quick` | the testbench alone, built with Verilator into `build/bench/` |
 | `make model` | the two Murphi protocol models (not in CI) |
 | `make xcheck` | a four-state Icarus run of the whole RTL, in which no control output may be unknown after reset (in CI, with `make xcheck-bad`, which shows it failing on an unknown input) |
-| `make idle-power` | idle standard-cell power against full load at the TT corner, from a gate-level run of the bench's `idle` and `workload` windows (netlists and parasitics given as `POWER_*` variables, see `scripts/idle_power.sh`) |
+| `make idle-power` | idle standard-cell power against full load at the TT corner, from a gate-level run of the bench's `idle` and `workload` windows on the netlists and TT parasitics of both levels' sign-off runs (others given as `POWER_*` variables, see `scripts/idle_power.sh`). It fails on a missing or sparse parasitics file unless `POWER_ALLOW_ESTIMATE=1` marks the result as an estimate. The gate-level build takes about an hour and 17 GB. `make idle-power-bad` shows it failing on three bad inputs |
 | `make synth-slice place-slice` | synthesis in ORFS, then the project's floorplan, grid, scan swap and placement of the slice |
 | `make synth-top abstract-slice place-top` | the top with the slice as a hardened block |
 | `make stitch-slice cts-slice groute-slice route-slice final-slice gds-slice` | the slice's scan chains, clock tree, global and detailed routing, final database and GDS, each stage from the one before |
