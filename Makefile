@@ -19,6 +19,7 @@ help:
 	@echo "make xcheck          four-state Icarus run: no control output unknown after reset"
 	@echo "make synth-slice floorplan-slice place-slice"
 	@echo "make synth-top abstract-slice floorplan-top place-top"
+	@echo "make scan-shift      scan shift simulation of both levels' final netlists"
 	@echo "make signoff         both levels to GDS, sign-off and the project checks (hours, not in CI)"
 
 # Landing checks, in one script that counts passes and failures

@@ -95,8 +95,13 @@ Open:
   built again on the abstract of the routed slice (368 ps at SS).
 - Flat timing across both levels, the scan shift simulation on the final
   netlists of both levels, and idle power with parasitics, which all read the
-  routed top. `make scan-shift` and the idle-power script have so far run on
-  stitched and clock-tree netlists only.
+  routed top. `make scan-shift-slice` passes on the routed slice's netlist
+  (22 chains, 9,035 flops, 410 to 411 each, lengths and polarity measured), and
+  `make scan-shift-bad` rejects a cut chain by number. The top's run passes
+  through all 194 chains (79,557 flops, at most 424 each) on its netlist after
+  global routing with the routed slice linked eight times, but not yet on a
+  final top netlist. The simulation has no delays, so shift-mode hold is left
+  to timing sign-off.
 - `make signoff` runs every level to GDS, both sign-off runs and the project's
   checks, but has not been run end to end, since the top does not route yet.
 - RTL freeze.
@@ -133,6 +138,7 @@ also needs the Debian package `rumur`.
 | `make synth-top abstract-slice place-top` | the top with the slice as a hardened block |
 | `make stitch-slice cts-slice groute-slice route-slice final-slice gds-slice` | the slice's scan chains, clock tree, global and detailed routing, final database and GDS, each stage from the one before |
 | `make stitch-top cts-top route-top final-top gds-top` | the same stages of the top (detailed routing onwards not yet run through) |
+| `make scan-shift` | shifts a pseudo-random pattern through every chain of both levels' final netlists and checks it at the far end (`scan-shift-bad` shows it failing on a cut chain) |
 | `make slvt-share layout-figures flat-timing` | the project's checks of the final layouts (each with a `-bad` target that shows it failing) |
 | `make signoff` | both levels to GDS, `signoff run` on each, and the project's checks (hours, outside CI) |
 
