@@ -3,14 +3,14 @@
 FLOW_HOME ?= /opt/orfs/flow
 TOP_BUILD ?= build/top
 TOP_NETLIST ?= $(TOP_BUILD)/results/asap7/rpu_top/base/1_2_yosys.v
-TOP_THREADS := 4
+TOP_THREADS := 6
 TOP_SDC := constraints/rpu_top.func.sdc
 TOP_SETUP := flow/top/setup.tcl $(TOP_SDC)
 TOP_ABSTRACT := $(TOP_BUILD)/abstract
 TOP_IMAGE := runs/rpu_top_placed.png
 
-# The abstract comes from the placed slice; give SLICE_ABSTRACT_SOURCE another stage's database for an early one
-SLICE_ABSTRACT_SOURCE ?= build/slice/3_2_detail_place.odb
+# The abstract comes from the routed slice; give SLICE_ABSTRACT_SOURCE another stage's database for an early one
+SLICE_ABSTRACT_SOURCE ?= build/slice/6_final.odb
 SLICE_ABSTRACT_SDC := constraints/rpu_slice.func.sdc
 SLICE_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
                     $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib

@@ -159,15 +159,23 @@ if {$corner eq "slow"} {
 
   # Cut the pins out of the obstructions
   # The bloated obstruction covers each occupied layer whole, the pins on it too, and the top's router
-  # finds no access to a pin inside an obstruction. Each pin is cut out with the layer's spacing around it.
+  # finds no access to a pin inside an obstruction. The end-of-line keep-out of M5 reaches 0.048 um past
+  # a line end, so the cut goes that far plus the spacing below each signal pin. At its sides the router
+  # found no access point with cuts of 0.024 and 0.048 um and needs 0.072 um. The last one opens the
+  # neighbouring tracks for 0.26 um at the edge, where the merged layout is checked for spacing.
+  set line_end_side [expr {round(0.072 * $dbu)}]
+  set line_end_keepout [expr {round(0.048 * $dbu)}]
   set pin_boxes {}
   foreach term [$block getBTerms] {
+    set signal [expr {[$term getSigType] ni {POWER GROUND}}]
     foreach pin [$term getBPins] {
       foreach box [$pin getBoxes] {
         set layer [$box getTechLayer]
         set space [$layer getSpacing]
-        dict lappend pin_boxes [$layer getName] [list [expr {[$box xMin] - $space}] [expr {[$box yMin] - $space}] \
-          [expr {[$box xMax] + $space}] [expr {[$box yMax] + $space}]]
+        set side [expr {$signal ? max($space, $line_end_side) : $space}]
+        set below [expr {$signal ? $space + $line_end_keepout : $space}]
+        dict lappend pin_boxes [$layer getName] [list [expr {[$box xMin] - $side}] [expr {[$box yMin] - $below}] \
+          [expr {[$box xMax] + $side}] [expr {[$box yMax] + $space}]]
       }
     }
   }

@@ -92,7 +92,6 @@ module rpu_egress
                      | ~(&empty)
                      | merge_valid
                      | evt_valid
-                     | evt_credit
                      | credit_in
                      | (|returned);
 
@@ -239,13 +238,20 @@ module rpu_egress
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  // Register the credit on the free-running clock, so that the port does not reach the unit gate
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_in <= 1'b0;
+    end else begin
+      credit_in <= evt_credit;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (!rst_n) begin
       credit_count <= '0;
       credit_ok <= 1'b0;
     end else begin
-      credit_in <= evt_credit;
       credit_count <= credit_count_next;
       credit_ok <= (credit_count_next != '0);
     end
