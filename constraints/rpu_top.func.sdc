@@ -77,3 +77,9 @@ set_input_delay {*}$core_arrival -max 625 $other_inputs
 set_input_delay {*}$core_arrival -min 0 $other_inputs
 set_output_delay {*}$core_arrival -max 625 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_arrival -min 0 [get_ports {scan_out[*]}]
+
+# Scan inputs
+# With scan_en held at 0 no scan input reaches a register. The equivalence check of each level proves
+# this, since it holds scan_en at 0 and finds the netlist equal to the RTL, which has no scan path.
+# The scan inputs are timed in the shift mode.
+set_false_path -from [get_ports {scan_in[*]}]

@@ -73,14 +73,14 @@ module rpu_ingress
   logic [REJECT_W-1:0]      reject_count_next;
 
   // Clock gates
-  assign unit_enable = ord_valid
-                     | port_valid
+  // ord_valid enables no gate below the unit gate's root. The port register has its own gate on clk and
+  // its valid bit runs on clk, so that the port reaches only gates that are clocked late in the tree.
+  assign unit_enable = port_valid
                      | skid_valid
                      | (|issue_valid)
                      | issue_reject
                      | (|order_credit)
-                     | reject_credit
-                     | order_taken;
+                     | reject_credit;
 
   rpu_clock_gate u_unit_gate (
     .clk         (clk),
@@ -91,7 +91,7 @@ module rpu_ingress
   );
 
   rpu_clock_gate u_port_gate (
-    .clk         (unit_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
     .enable      (port_load),
     .test_enable (scan_en),
@@ -128,17 +128,23 @@ module rpu_ingress
 
   assign ord_ready = ready_q;
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
-      skid_valid <= 1'b0;
       order_taken <= 1'b0;
     end else begin
       if (port_free) begin
         port_valid <= skid_valid | take;
       end
-      skid_valid <= skid_valid_next;
       order_taken <= take;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= skid_valid_next;
     end
   end
 
