@@ -76,6 +76,8 @@ every other port        south        ``clk``      0.625        0.625
 ``scan_en``, ``scan_in`` and ``scan_out`` are the other ports. In shift mode
 every clock runs at 10 ns, edge-aligned as in functional mode, and every port
 has 5.0 ns in and out.
+In functional mode ``scan_in`` is a false path. With ``scan_en`` at 0 it
+reaches no register, which the equivalence check of each level proves.
 
 Order, update and event ports
 -----------------------------
