@@ -236,9 +236,9 @@ domain's reset is asserted, so that the synchronous reset reaches every flop
 below it. ``scan_en`` drives the test enable of every gate. All gates are
 ``rpu_clock_gate`` instances. A top-level input port feeds no unit gate, because
 a unit gate is clocked near the root and the port's budget counts from the
-registers' clock. The ingress port register therefore has its own gate on the
-free-running clock, and the egress registers ``evt_credit`` on that clock before
-its unit gate sees it.
+registers' clock. The port registers of the ingress and the band broadcast
+therefore have their own gates on the free-running clock, and the egress
+registers ``evt_credit`` on that clock before its unit gate sees it.
 
 Scan
 ----

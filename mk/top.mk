@@ -3,7 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 TOP_BUILD ?= build/top
 TOP_NETLIST ?= $(TOP_BUILD)/results/asap7/rpu_top/base/1_2_yosys.v
-TOP_THREADS := 6
+TOP_THREADS := 4
 TOP_SDC := constraints/rpu_top.func.sdc
 TOP_SETUP := flow/top/setup.tcl $(TOP_SDC)
 TOP_ABSTRACT := $(TOP_BUILD)/abstract

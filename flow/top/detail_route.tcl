@@ -5,6 +5,9 @@ source $::env(FLOW_DIR)/corners.tcl
 load_stage 5_1_global_route.odb
 set stage 5_2_detail_route
 
+# Route with eight threads; the stage repeats exactly only at this count
+set_thread_count 8
+
 if {![grt::have_routes]} {
   error "5_1_global_route.odb has no global routes"
 }

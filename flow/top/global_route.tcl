@@ -22,16 +22,23 @@ set before_repair [format "before repair: setup WNS %.1f ps, TNS %.1f ps at WC, 
   [sta::worst_slack -max -corner WC] [sta::total_negative_slack -max -corner WC] [sta::worst_slack -min -corner BC]]
 puts "$stage: $before_repair"
 
-# Repair with the routed wires, then route the changed nets again
-repair_design
-repair_timing -setup -skip_last_gasp -repair_tns 0 -max_passes 50
-set cells_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 50
-set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/$stage.congestion_repair.rpt
-estimate_parasitics -global_routing
+# Repair with the routed wires, then route the changed nets again, in two rounds
+# Buffers that the first round puts beside a port over a slice are legalized into the spine, up to
+# 150 um from where they were timed, which left hold at -34 ps. The second round repairs them where they stand.
+set hold_buffers 0
+foreach round {1 2} {
+  repair_design
+  repair_timing -setup -skip_last_gasp -repair_tns 0 -max_passes 50
+  set cells_before_hold [llength [$block getInsts]]
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 50
+  incr hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/$stage.congestion_repair_$round.rpt
+  estimate_parasitics -global_routing
+  puts "$stage: round $round: setup WNS [format %.1f [sta::worst_slack -max -corner WC]] ps at WC,\
+    hold WNS [format %.1f [sta::worst_slack -min -corner BC]] ps at BC"
+}
 check_placement -verbose
 global_connect
 

@@ -40,8 +40,9 @@ module rpu_bq_bcast
   logic [1:0][SLICE_UPDATE_W-1:0] half_data;
 
   // Unit gate and register-group gates
-  assign unit_enable = bq_valid
-                     | port_valid
+  // bq_valid enables no gate below the unit gate's root. The port register has its own gate on clk and
+  // its valid bit runs on clk, so that the port reaches only gates that are clocked late in the tree.
+  assign unit_enable = port_valid
                      | (|decode_valid)
                      | (|half_valid);
 
@@ -54,7 +55,7 @@ module rpu_bq_bcast
   );
 
   rpu_clock_gate u_port_gate (
-    .clk         (unit_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
     .enable      (bq_valid),
     .test_enable (scan_en),
@@ -70,7 +71,7 @@ module rpu_bq_bcast
   );
 
   // Drop an update offered in a reset cycle or while update entry is off
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     port_valid <= bq_valid & rst_n & cfg_update_enable;
   end
 
