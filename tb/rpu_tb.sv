@@ -852,6 +852,22 @@ module rpu_tb;
       step();
   endtask
 
+  // Offer a passive order of one symbol in every cycle until stop_traffic is set, beside the caller
+  task automatic background_passive(int slice, int symbol);
+    background_running++;
+    fork
+      begin
+        for (int count = 0; !stop_traffic; count++) begin
+          while (stim.order_fifo.size() < 3)
+            void'(send(new_word(slice, symbol, count % 2, first_illegal(book_of(slice, symbol), count % 2)
+                                                           + ((count % 2 == 0) ? -10 : 10), 5, fresh_id())));
+          step();
+        end
+        background_running--;
+      end
+    join_none
+  endtask
+
   // Drain a queue by cancels and level moves, so that a broken list or queue state shows in the events
   task automatic probe(int slice, int symbol);
     int slots[$];
@@ -912,6 +928,7 @@ module rpu_tb;
     longint window;
     longint load_start;
     longint load_edge;
+    longint delay;
     real rate;
     start_run(2'd1, 64);
     setup_books(8'hFF, 16, 10000);
@@ -963,6 +980,49 @@ module rpu_tb;
     $display("FIGURE workload_start_ns %0.1f", real'(load_start) * period_ns);
     $display("FIGURE workload_end_ns %0.1f", real'(cycle) * period_ns);
     settle("workload");
+
+    // Announcements under a full order load into each slice. A level change in every group of 32 symbols is
+    // announced while passive orders of symbol 0, then of symbol 1, arrive in every cycle. Once the MOVED
+    // events are out nothing waits, so the slice must take an order in every cycle again.
+    $display("cycle %0d: order rate after announcements, every slice", cycle);
+    for (int each = 0; each < SLICES; each++)
+      for (int group = 0; group < 8; group++) begin
+        band(each, 32 * group + 17, 1000, 2000);
+        quote(each, 32 * group + 17, 1400, 1500);
+      end
+    wait_updates();
+    for (int each = 0; each < SLICES; each++)
+      for (int group = 0; group < 8; group++)
+        void'(send(new_word(each, 32 * group + 17, 0, 1600, 17, fresh_id())));
+    settle("one buy in every group of symbols");
+    for (int each = 0; each < SLICES; each++)
+      for (int round = 0; round < 2; round++) begin
+        longint trigger_edge;
+        longint taken_before;
+        int ask;
+        int groups;
+        ask = 1490 - 10 * round;
+        groups = (round == 0) ? 8 : 1;
+        stop_traffic = 0;
+        background_passive(each, round);
+        step(20);
+        trigger_edge = cycle;
+        for (int group = 0; group < groups; group++)
+          quote(each, 32 * group + 17, 1400, ask);
+        for (int group = 0; group < groups; group++)
+          wait_moved(each, 32 * group + 17, 0, ask, trigger_edge, 400, delay);
+        step(40);
+        taken_before = orders_taken;
+        step(200);
+        rate = 100.0 * real'(orders_taken - taken_before) / 200.0;
+        if (rate < 99.0)
+          sb.fail(cycle, $sformatf("slice %0d took an order in %0.1f%% of 200 cycles after its MOVED events", each,
+                                   rate));
+        stop_traffic = 1;
+        wait_background();
+        stop_traffic = 0;
+      end
+    settle("order rate after announcements");
   endtask
 
   // Configured, with orders resting, then links idle: no order, update, event or credit. The power activity at idle
@@ -1463,6 +1523,7 @@ module rpu_tb;
     int established;
     int cancelled;
     int rejected;
+    logic [127:0] middles[SLICES];
     longint update_edge;
     longint delay;
     logic [127:0] buy;
@@ -1577,6 +1638,35 @@ module rpu_tb;
     quote(6, 40, 380, 480);
     settle("wrong side or listing");
     probe(6, 40);
+
+    // A cancel of a middle order rejected for its order id, then cancels of both its neighbours, in every
+    // slice. The middle order must stay in its queue, so that the sweep of a later quote releases it.
+    $display("cycle %0d: rejected cancel of a middle order, then its neighbours cancelled", cycle);
+    for (int each = 0; each < SLICES; each++) begin
+      band(each, 42, 100, 1000);
+      quote(each, 42, 400, 500);
+    end
+    wait_updates();
+    for (int each = 0; each < SLICES; each++) begin
+      tags.delete();
+      for (int count = 0; count < 3; count++)
+        tags.push_back(send(new_word(each, 42, 0, 510 + count, 410 + count, fresh_id())));
+      wait_orders();
+      middles[each] = answer_of(tags[1]);
+      tag = send(cancel_word(word_handle(middles[each]), word_listing(middles[each]), 0, word_id(middles[each]) + 1));
+      expect_answer(tag, EV_REJECTED);
+      tag = send(cancel_of(answer_of(tags[0])));
+      expect_answer(tag, EV_CANCELLED);
+      tag = send(cancel_of(answer_of(tags[2])));
+      expect_answer(tag, EV_CANCELLED);
+    end
+    for (int each = 0; each < SLICES; each++)
+      quote(each, 42, 400, 520);
+    settle("middle orders kept");
+    for (int each = 0; each < SLICES; each++)
+      if (!was_released(word_id(middles[each])))
+        sb.fail(cycle, $sformatf("scenario expected the middle order of slice %0d released: %s", each,
+                                 describe(middles[each])));
 
     // Send a MOVED back toward the resting orders at once while the symbol's sweep waits
     $display("cycle %0d: MOVED while a sweep waits", cycle);
@@ -1784,6 +1874,12 @@ module rpu_tb;
       sb.fail(cycle, $sformatf("first order after core reset did not take slot 0: %s", describe(answer_of(tag))));
     if (answered(second))
       sb.fail(cycle, "second event sent with only one credit granted after core reset");
+
+    // Slice 0 must keep no event credit from before the reset, so a burst of its events made while matching
+    // withholds credits must come out whole once credits return
+    for (int count = 0; count < 12; count++)
+      void'(send(new_word(0, 11, 0, 100 + count, 910 + count, fresh_id())));
+    step(80);
     credit_target = 32;
     expect_answer(second, EV_ACCEPTED);
     wait_orders();
@@ -1798,6 +1894,17 @@ module rpu_tb;
                                describe(answer_of(tag))));
     tag = send(new_word(0, 10, 0, 500, 906, fresh_id()));
     expect_answer(tag, EV_ACCEPTED);
+
+    // Queues that held orders before the reset start empty in both idle slices
+    foreach (idle_slices[position]) begin
+      quote(idle_slices[position], 1, 300, 700);
+      wait_updates();
+      tag = send(new_word(idle_slices[position], 1, 0, 750, 907, fresh_id()));
+      expect_answer(tag, EV_REPRICED, 700);
+      tag = send(cancel_of(answer_of(tag)));
+      expect_answer(tag, EV_CANCELLED);
+      quote(idle_slices[position], 1, 300, 690);
+    end
     band(6, 10, 50, 1000);
     wait_updates();
     tag = send(new_word(6, 10, 0, 500, 904, fresh_id()));
@@ -2539,7 +2646,8 @@ module rpu_tb;
     case (test_name)
       "quotes": watchdog_cycles = 20000;
       "appends": watchdog_cycles = 20000;
-      "workload", "crossing", "resets", "credits", "edges": watchdog_cycles = 12000;
+      "workload": watchdog_cycles = 24000;
+      "crossing", "resets", "credits", "edges": watchdog_cycles = 12000;
       "rescan", "fullslice", "idle": watchdog_cycles = 8000;
       default: watchdog_cycles = 6000;
     endcase
