@@ -24,9 +24,8 @@ filler_placement $fill_masters
 check_placement -verbose
 global_connect
 
-# Route on M2 to M7; M8 and M9 carry the grid alone
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $report_dir/$stage.drc.rpt -output_maze $report_dir/$stage.maze.log \
+# Route on M2 to M7, as set with the corners; M8 and M9 carry the grid alone
+detailed_route -output_drc $report_dir/$stage.drc.rpt \
   -drc_report_iter_step 5 -droute_end_iter 64 -verbose 1
 
 # The platform has no antenna rules and no diode cell, so the check must find nothing
