@@ -164,6 +164,26 @@ give the cause and the fix of each run that decided something.
      - 0
      -
      - 5,833
+   * - D5
+     - slice
+     - 98eff68
+     - global routing
+     - +3.5
+     - 0
+     - -0.5
+     - 0
+     -
+     -
+   * - T7
+     - top
+     - f5cd243
+     - GDS
+     - -40.8
+     - -129
+     - -36.5
+     - 0
+     - 2
+     - 5,564
 
 A commit with ``+`` means the working tree of that commit with RTL changes
 that were committed shortly after. Run T1 also went through global routing as
@@ -194,3 +214,12 @@ stopped at pin access on the slice's pins (DRT-0073): the abstract leaves a
 0.024 um gap between each pin and its obstruction. With the gaps widened by
 0.048 um in a run-time copy of the LEF, pin access gave no error, but it had
 not finished after 50 minutes on one thread.
+
+Run T7 built the top again from its floorplan on the abstract of the routed
+slice S8 and took it to GDS; its figures are the flow's own with extracted
+parasitics, at WC and BC. Its record is ``rpu_top_route.rst``. Run D5 tried
+the fixes for S8's misses from synthesis to global routing, and run E1, a
+post-route ECO on S8, was stopped in detailed routing; both are in
+``rpu_slice_next.rst``. D5 saved its databases outside the flow's folders, so
+its area was not measured the same way.
+

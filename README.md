@@ -10,50 +10,53 @@ band and the protected quote of its symbol, rests a locking, crossing or
 out-of-band order at the repriced price, and moves or releases its resting
 orders whenever the band or quote changes.
 
-![Placed top level](runs/rpu_top_placed.png)
+![Routed top level](runs/rpu_top_routed.png)
 
-**Status: not signed off.** The slice is routed to GDS and has had its first
-full sign-off run (run S8, RTL of commit 98eff68, flow of commit 9e96743): 23
-checks pass, DRC and LVS among them, and four fail by small margins, each listed
-in `signoff/pending`. The top is placed, its scan chains are stitched and its
-clock tree is built and globally routed, but it is not routed in detail yet, so
-it has no GDS and no full sign-off run. Flat timing across both levels, the scan
-shift simulation on the final netlists and idle power with parasitics wait for
-the routed top. RTL freeze is not declared, since the slice's run calls for one
-RTL change (below).
+**Status: not signed off.** RTL freeze is declared at commit f5cd243: from
+there on, an RTL change needs a reason from a report, a review finding or a
+failing test. The slice is routed to GDS and has had its full sign-off run
+(run S8): 23 checks pass, DRC and LVS among them, and four fail by small
+margins, each listed in `signoff/pending`. The top is routed to GDS on the
+abstract of the routed slice (run T7, commit f5cd243): 2 router markers, and
+misses of -40.8 ps setup (functional-mode scan outputs) and -36.5 ps hold at
+the flow's own extraction. Its full sign-off run was started on that GDS; the
+table gives its result where it has one. Flat timing, the scan shift of the
+final top netlist and idle power on the final netlists follow from it.
 
 ## Targets and results
 
 Slice figures are from sign-off's own run on the routed slice (run S8 in
 `runs/runs.rst`), at SS, TT and FF with extracted parasitics, 5% OCV and
-40 ps setup uncertainty. Top figures are from the flow's own reports after
-global routing, on an abstract of the placed slice, so they are estimates.
+40 ps setup uncertainty. Top figures are from the flow's own reports on the
+routed top (run T7), with OpenRCX parasitics at WC and BC, unless a row names
+sign-off.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock | 1.25 ns (800 MHz) at SS, 0.63 V, 100 C | slice: setup -10.9 ps at SS (2 endpoints), +128.9 ps at TT, +203.6 ps at FF | S8 sign-off |
 | hold | no miss at any corner | slice: -3.5 ps at SS (2 endpoints), -2.9 ps at FF (9 macro inputs) | S8 sign-off |
 | scan shift mode | 10 ns | slice: setup +4,439 ps, hold as in the functional mode | S8 sign-off |
-| top after global routing | estimate | setup -67.6 ps at WC, hold -11.8 ps at BC, no overflow, on a placed-slice abstract | top flow report |
+| top, routed | no miss | setup -40.8 ps at WC (nine functional-mode `scan_out` ports), +128.2 ps at BC; hold -36.5 ps at BC (`bq_data[22]`), -29.7 ps at WC | T7 final report |
+| top clock trees | balanced | core_clk insertion 742.2 ps at WC, spine to slice registers within 15 ps per column at WC and 36 to 55 ps at BC; axi_clk 50.1 ps after core_clk at the register block | T7 final report |
 | clock slew at registers | at most 60 ps at TT | slice: 83.1 ps on 25 of 9,035 pins | S8 sign-off |
 | slice clock tree | recorded | 368.4 ps insertion at SS, 215.3 ps at FF, skew 101.5 ps | S8 |
 | orders per cycle | 100% | 100% | bench run `workload` (S8 sign-off) |
 | order in to event out, idle | at most 15 cycles | 13 cycles | bench run `latency` |
 | full-slice rescan | recorded | 287 cycles, update to MOVED, with two scan lanes | bench run `rescan` |
 | slice cells | planned 26,000 | 50,305 after synthesis, 56,725 routed with 5,156 hold buffers | S8 |
-| top's own cells | planned 17,000 | 23,598 after synthesis, 41,068 after global routing with 6,005 hold buffers | top flow report |
-| SLVT share | at most 28% of cells per level | slice 8.32% routed, top 2.73% after its clock tree | `make slvt-share` |
+| top's own cells | planned 17,000 | 23,389 after synthesis, 37,971 routed, of which 9,654 are hold buffers | T7 |
+| SLVT share | at most 28% of cells per level | slice 8.32% routed, top 2.4% routed | S8 `make slvt-share`, T7 final report |
 | slice utilization | 53% after routing | 54.12% routed | S8, `make layout-figures` |
 | slice outline | about 156 x 126 um planned | 183.6 x 153.36 um | S8 |
 | die | about 2:1, about 670 x 330 um planned | 784.4 x 376.7 um (2.08:1) | T4 |
 | channels between slices | at most 12 um | 9.98 to 10.03 um | `make layout-figures` |
 | scan chains | at most 500 flops | slice 22 chains of 410 to 411; top 194 chains, at most 424 | `make layout-figures` |
 | static IR drop | 1.0% slice, 2.0% top | slice 1.035% (VSS), 1.029% (VDD); top not run | S8 sign-off |
-| DRC and LVS | no class of error beyond a stock block's | slice: DRC and LVS pass, 0 router markers | S8 sign-off |
-| mutants caught | 26 of 30 and 14 of 20 | slice 28 of 30 and 17 of 20 (S8); top 26 of 30 and 19 of 20 in one run of its present draw, 25 of 30 in another (see below) | S8 sign-off, `make ci` |
+| DRC and LVS | no class of error beyond a stock block's | slice: DRC and LVS pass, 0 router markers; top: 2 router markers (M7 spacing at the `axi_aclk` pin), 0 antenna violations | S8 sign-off, T7 |
+| mutants caught | 26 of 30 and 14 of 20 | slice 28 of 30 and 17 of 20 (S8); top 26 of 30 and 19 of 20 on the frozen RTL and the present bench | S8 sign-off, `make ci` on commit 21bab20 |
 | coverage | 90% of lines and branches, from RTL freeze | 100% of lines and branches | S8 sign-off |
 | idle standard-cell power | at most 15% of full load | estimate 5.96% (1.59 of 26.69 mW, TT), with the routed slice and its extracted parasitics but the top at its clock tree with parasitics estimated from placement; the final figure needs the routed top | `make idle-power` with `POWER_ALLOW_ESTIMATE=1`, commit bdee32d |
-| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF OPEN, that is four checks failed (ir, slack, clocks, electrical) and each is listed in `signoff/pending` (the recorded run said FAIL before the rows were added); top: not run | S8 |
+| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF OPEN, that is four checks failed (ir, slack, clocks, electrical) and each is listed in `signoff/pending` (the recorded run said FAIL before the rows were added); top: run started on T7's GDS, no result yet | S8 |
 
 ## What is closed and what is open
 
@@ -70,50 +73,42 @@ Closed:
   bench check, on RTL and on the routed slice's netlist.
 - Constraints by mode for both levels, synthesis in ORFS, and the project's own
   floorplan, grid, scan swap, placement, scan stitch, clock tree, routing,
-  final and GDS stages of the slice (`make gds-slice`).
+  final and GDS stages of both levels (`make gds-slice`, `make gds-top`).
+- The slice abstract: LEF with M7 and above clear and pins that the top's
+  router reaches, and Liberty for each corner, each written in a session with
+  that corner alone (`make abstract-slice`, from the routed slice).
 - The project's checks of SLVT share, routed utilization, channels and chain
   lengths (`make slvt-share`, `make layout-figures`) and flat timing
   (`make flat-timing`), each shown failing on its bad input
   (`make slvt-share-bad`, `layout-figures-bad`, `flat-timing-bad`).
+- RTL freeze, at commit f5cd243.
 
 Open:
 
 - The slice's four sign-off misses (`signoff/pending`, record
-  `runs/rpu_slice_route.rst`). The setup miss is at the ingress and event
-  builder unit clock gates, whose enables come from `ord_valid` and
-  `evt_credit` while the gates are clocked 300 ps ahead of their registers.
-  That calls for an RTL change before freeze. The others (hold, clock slew,
-  port buffers, IR drop) are flow fixes for the next pass.
-- The top's detailed routing, which stops at pin access on the slice
-  abstract's pins (DRT-0073, no access point on the first connected pin, whose
-  obstruction leaves it a 0.024 um gap), so the slice abstract's pin cut-outs
-  must be written again. After it, the final database, GDS merged with the
-  slice's (the merge itself ran on a database of global routing), and the
-  top's full sign-off run, with the power sources at the modelled bumps
-  (16 um pads, 50 um per rail). The top's clock tree was balanced to an
-  abstract of the placed slice, whose clock insertion reads 0, and must be
-  built again on the abstract of the routed slice (368 ps at SS).
-- Flat timing across both levels, the scan shift simulation on the final
-  netlists of both levels, and idle power with parasitics, which all read the
-  routed top. `make scan-shift-slice` passes on the routed slice's netlist
-  (22 chains, 9,035 flops, 410 to 411 each, lengths and polarity measured), and
-  `make scan-shift-bad` rejects a cut chain by number. The top's run passes
-  through all 194 chains (79,557 flops, at most 424 each) on its netlist after
-  global routing with the routed slice linked eight times, but not yet on a
-  final top netlist. The simulation has no delays, so shift-mode hold is left
-  to timing sign-off.
-- `make signoff` runs every level to GDS, both sign-off runs and the project's
-  checks, but has not been run end to end, since the top does not route yet.
-- RTL freeze.
-- The top's mutant bar is met by one mutant only. In two runs of the same
-  draw, mutant 25 (bit 48 of an ingress update entry stuck at 0) survived once,
-  which gave 25 of 30 and failed the bar of 26, and was set aside by the
-  command's rule and redrawn in the other, which gave 26 of 30. CI can
-  therefore fail on it until the bench catches more of the steady survivors:
-  6 (the price check's write-to-read merge), 11 (the event FIFO's full flag at
-  a wrong count), 16 (a record queue push gate) and 24 (the announce side
-  bits). At the slice, a few mutants survive above the bar; `tb/README.rst`
-  gives the reason for each one that the ports cannot show.
+  `runs/rpu_slice_route.rst`). Their causes are traced in
+  `runs/rpu_slice_next.rst`: scan links between gated clock nets for most of
+  the hold buffers and the utilization, leaf buffers pushed away from their
+  flops for the clock slew, one M5 strap per register file for the IR drop,
+  and unit gates on the trunk for the setup miss. A run to global routing
+  with all the fixes (D5) met each figure there. The fixes stand in the
+  branch `slice-next-run` until a routed run confirms them, and the slice
+  must then be routed and signed off again, with the top after it. A
+  post-route ECO on S8 was stopped, since each detailed-routing pass of the
+  touched nets took over an hour.
+- The top's misses in run T7 (`runs/rpu_top_route.rst`): functional-mode
+  `scan_out` paths, hold at a north port and between the two clocks, 287 pins
+  over the slew limit at the far end of nets that cross a slice, and two M7
+  spacing markers at the `axi_aclk` pin. The floorplan fix for the last is in
+  the same branch.
+- The top's full sign-off run, then flat timing across both levels and the
+  idle power on the final netlists. The scan shift of the final top netlist
+  was started with them.
+- `make signoff` has not been run end to end from a clean checkout.
+- The top's mutant bar is met by one mutant: 26 of 30 against 26. The
+  survivors that remain change nothing at the ports, as `tb/README.rst`
+  argues for each, and some of them sit in logic that the design does not
+  need, so later draws can miss the bar again.
 - The slice is about twice its planned size, so the die is larger than planned.
 - The locked limits give twice the planned cell counts; this is listed in
   `signoff/pending`.
@@ -137,7 +132,7 @@ also needs the Debian package `rumur`.
 | `make synth-slice place-slice` | synthesis in ORFS, then the project's floorplan, grid, scan swap and placement of the slice |
 | `make synth-top abstract-slice place-top` | the top with the slice as a hardened block |
 | `make stitch-slice cts-slice groute-slice route-slice final-slice gds-slice` | the slice's scan chains, clock tree, global and detailed routing, final database and GDS, each stage from the one before |
-| `make stitch-top cts-top route-top final-top gds-top` | the same stages of the top (detailed routing onwards not yet run through) |
+| `make stitch-top cts-top route-top final-top gds-top` | the same stages of the top, on the abstract of the routed slice |
 | `make scan-shift` | shifts a pseudo-random pattern through every chain of both levels' final netlists and checks it at the far end (`scan-shift-bad` shows it failing on a cut chain) |
 | `make slvt-share layout-figures flat-timing` | the project's checks of the final layouts (each with a `-bad` target that shows it failing) |
 | `make signoff` | both levels to GDS, `signoff run` on each, and the project's checks (hours, outside CI) |
