@@ -19,9 +19,11 @@ failing test. The slice is routed to GDS and has had its full sign-off run
 margins, each listed in `signoff/pending`. The top is routed to GDS on the
 abstract of the routed slice (run T7, commit f5cd243): 2 router markers, and
 misses of -40.8 ps setup (functional-mode scan outputs) and -36.5 ps hold at
-the flow's own extraction. Its full sign-off run was started on that GDS; the
-table gives its result where it has one. Flat timing, the scan shift of the
-final top netlist and idle power on the final netlists follow from it.
+the flow's own extraction. Its full sign-off run on that GDS (run T7) has
+failed checks, each listed in `signoff/pending`; its DRC was still running
+when this was written, and its power and IR drop stopped on an error in the
+configuration, which is mended and run again. The scan shift simulation
+passes on the final netlists of both levels.
 
 ## Targets and results
 
@@ -36,7 +38,7 @@ sign-off.
 | core clock | 1.25 ns (800 MHz) at SS, 0.63 V, 100 C | slice: setup -10.9 ps at SS (2 endpoints), +128.9 ps at TT, +203.6 ps at FF | S8 sign-off |
 | hold | no miss at any corner | slice: -3.5 ps at SS (2 endpoints), -2.9 ps at FF (9 macro inputs) | S8 sign-off |
 | scan shift mode | 10 ns | slice: setup +4,439 ps, hold as in the functional mode | S8 sign-off |
-| top, routed | no miss | setup -40.8 ps at WC (nine functional-mode `scan_out` ports), +128.2 ps at BC; hold -36.5 ps at BC (`bq_data[22]`), -29.7 ps at WC | T7 final report |
+| top, routed | no miss | sign-off: setup -21.9 ps at SS (15 endpoints, `rst_n` into AXI read data), output setup -18.0 ps (`scan_out[79]`, functional mode); hold -24.4 ps at SS, -16.8 ps at TT, -19.1 ps at FF (145 endpoints). Flow: setup +128.2 ps at BC | T7 sign-off, T7 final report |
 | top clock trees | balanced | core_clk insertion 742.2 ps at WC, spine to slice registers within 15 ps per column at WC and 36 to 55 ps at BC; axi_clk 50.1 ps after core_clk at the register block | T7 final report |
 | clock slew at registers | at most 60 ps at TT | slice: 83.1 ps on 25 of 9,035 pins | S8 sign-off |
 | slice clock tree | recorded | 368.4 ps insertion at SS, 215.3 ps at FF, skew 101.5 ps | S8 |
@@ -45,18 +47,18 @@ sign-off.
 | full-slice rescan | recorded | 287 cycles, update to MOVED, with two scan lanes | bench run `rescan` |
 | slice cells | planned 26,000 | 50,305 after synthesis, 56,725 routed with 5,156 hold buffers | S8 |
 | top's own cells | planned 17,000 | 23,389 after synthesis, 37,971 routed, of which 9,654 are hold buffers | T7 |
-| SLVT share | at most 28% of cells per level | slice 8.32% routed, top 2.4% routed | S8 `make slvt-share`, T7 final report |
+| SLVT share | at most 28% of cells per level | slice 8.32%, top 2.37%, both routed | `make slvt-share` (S8, T7) |
 | slice utilization | 53% after routing | 54.12% routed | S8, `make layout-figures` |
 | slice outline | about 156 x 126 um planned | 183.6 x 153.36 um | S8 |
 | die | about 2:1, about 670 x 330 um planned | 784.4 x 376.7 um (2.08:1) | T4 |
 | channels between slices | at most 12 um | 9.98 to 10.03 um | `make layout-figures` |
-| scan chains | at most 500 flops | slice 22 chains of 410 to 411; top 194 chains, at most 424 | `make layout-figures` |
+| scan chains | at most 500 flops | slice 22 chains of 410 to 411; top 194 chains, at most 424. The scan shift simulation passes through every chain of both final netlists (top: 79,557 flops, 1,926 s) | `make layout-figures`, `make scan-shift` |
 | static IR drop | 1.0% slice, 2.0% top | slice 1.035% (VSS), 1.029% (VDD); top not run | S8 sign-off |
 | DRC and LVS | no class of error beyond a stock block's | slice: DRC and LVS pass, 0 router markers; top: 2 router markers (M7 spacing at the `axi_aclk` pin), 0 antenna violations | S8 sign-off, T7 |
 | mutants caught | 26 of 30 and 14 of 20 | slice 28 of 30 and 17 of 20 (S8); top 26 of 30 and 19 of 20 on the frozen RTL and the present bench | S8 sign-off, `make ci` on commit 21bab20 |
 | coverage | 90% of lines and branches, from RTL freeze | 100% of lines and branches | S8 sign-off |
 | idle standard-cell power | at most 15% of full load | estimate 5.96% (1.59 of 26.69 mW, TT), with the routed slice and its extracted parasitics but the top at its clock tree with parasitics estimated from placement; the final figure needs the routed top | `make idle-power` with `POWER_ALLOW_ESTIMATE=1`, commit bdee32d |
-| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF OPEN, that is four checks failed (ir, slack, clocks, electrical) and each is listed in `signoff/pending` (the recorded run said FAIL before the rows were added); top: run started on T7's GDS, no result yet | S8 |
+| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF OPEN, that is four checks failed (ir, slack, clocks, electrical) and each is listed in `signoff/pending` (the recorded run said FAIL before the rows were added); top: electrical, slack, crossings, clocks, constrained, lvs (wells) and routing fail, power and ir stopped on a configuration error, DRC not finished at this commit; 20 checks pass, equivalence, gate-level bench and mutants among them | S8, T7 |
 
 ## What is closed and what is open
 
@@ -82,6 +84,8 @@ Closed:
   (`make flat-timing`), each shown failing on its bad input
   (`make slvt-share-bad`, `layout-figures-bad`, `flat-timing-bad`).
 - RTL freeze, at commit f5cd243.
+- The scan shift simulation on the final netlists of both levels
+  (`make scan-shift`).
 
 Open:
 
@@ -101,9 +105,10 @@ Open:
   over the slew limit at the far end of nets that cross a slice, and two M7
   spacing markers at the `axi_aclk` pin. The floorplan fix for the last is in
   the same branch.
-- The top's full sign-off run, then flat timing across both levels and the
-  idle power on the final netlists. The scan shift of the final top netlist
-  was started with them.
+- The end of the top's sign-off run (DRC and the levels check), its power
+  and IR drop from the bumps with the mended configuration, flat timing
+  across both levels and idle power on the final netlists, all started on
+  T7's layout.
 - `make signoff` has not been run end to end from a clean checkout.
 - The top's mutant bar is met by one mutant: 26 of 30 against 26. The
   survivors that remain change nothing at the ports, as `tb/README.rst`
