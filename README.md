@@ -22,7 +22,7 @@ misses of -40.8 ps setup (functional-mode scan outputs) and -36.5 ps hold at
 the flow's own extraction. Its full sign-off run on that GDS (run T7) has
 failed checks, each listed in `signoff/pending`; its DRC was still running
 when this was written, and its power and IR drop stopped on an error in the
-configuration, which is mended and run again. The scan shift simulation
+configuration, which is mended: power then passes (`--only power,ir`). The scan shift simulation
 passes on the final netlists of both levels.
 
 ## Targets and results
@@ -58,6 +58,7 @@ sign-off.
 | mutants caught | 26 of 30 and 14 of 20 | slice 28 of 30 and 17 of 20 (S8); top 26 of 30 and 19 of 20 on the frozen RTL and the present bench | S8 sign-off, `make ci` on commit 21bab20 |
 | coverage | 90% of lines and branches, from RTL freeze | 100% of lines and branches | S8 sign-off |
 | idle standard-cell power | at most 15% of full load | estimate 5.96% (1.59 of 26.69 mW, TT), with the routed slice and its extracted parasitics but the top at its clock tree with parasitics estimated from placement; the final figure needs the routed top | `make idle-power` with `POWER_ALLOW_ESTIMATE=1`, commit bdee32d |
+| flat timing, both levels | no miss in any mode at SS and FF | functional mode at SS: setup -76.1 ps (slice `scan_out` to top `scan_out[165]`), hold -44.4 ps (`bq_data[43]`); the other three runs not finished at this commit | `make flat-timing` on T7 and S8 |
 | sign-off | SIGNOFF PASS at every level | slice: SIGNOFF OPEN, that is four checks failed (ir, slack, clocks, electrical) and each is listed in `signoff/pending` (the recorded run said FAIL before the rows were added); top: electrical, slack, crossings, clocks, constrained, lvs (wells) and routing fail, power and ir stopped on a configuration error, DRC not finished at this commit; 20 checks pass, equivalence, gate-level bench and mutants among them | S8, T7 |
 
 ## What is closed and what is open
