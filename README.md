@@ -53,12 +53,13 @@ sign-off.
 | die | about 2:1, about 670 x 330 um planned | 784.4 x 376.7 um (2.08:1) | T4 |
 | channels between slices | at most 12 um | 9.98 to 10.03 um | `make layout-figures` |
 | scan chains | at most 500 flops | slice 22 chains of 410 to 411; top 194 chains, at most 424. The scan shift simulation passes through every chain of both final netlists (top: 79,557 flops, 1,926 s) | `make layout-figures`, `make scan-shift` |
-| static IR drop | 1.0% slice, 2.0% top | slice 1.035% (VSS), 1.029% (VDD); top not run | S8 sign-off |
+| static IR drop | 1.0% slice, 2.0% top | slice 1.035% (VSS), 1.029% (VDD); top 0.50% (VDD), 0.36% (VSS), fed from the modelled bumps | S8 sign-off, T7 sign-off `--only power,ir` |
 | DRC and LVS | no class of error beyond a stock block's | slice: DRC and LVS pass, 0 router markers; top: 2 router markers (M7 spacing at the `axi_aclk` pin), 0 antenna violations | S8 sign-off, T7 |
 | mutants caught | 26 of 30 and 14 of 20 | slice 28 of 30 and 17 of 20 (S8); top 26 of 30 and 19 of 20 on the frozen RTL and the present bench | S8 sign-off, `make ci` on commit 21bab20 |
 | coverage | 90% of lines and branches, from RTL freeze | 100% of lines and branches | S8 sign-off |
 | idle standard-cell power | at most 15% of full load | estimate 5.96% (1.59 of 26.69 mW, TT), with the routed slice and its extracted parasitics but the top at its clock tree with parasitics estimated from placement; the final figure needs the routed top | `make idle-power` with `POWER_ALLOW_ESTIMATE=1`, commit bdee32d |
-| flat timing, both levels | no miss in any mode at SS and FF | functional mode at SS: setup -76.1 ps (slice `scan_out` to top `scan_out[165]`), hold -44.4 ps (`bq_data[43]`); the other three runs not finished at this commit | `make flat-timing` on T7 and S8 |
+| flat timing, both levels | no miss in any mode at SS and FF | functional mode: setup -76.1 ps at SS (slice `scan_out` to top `scan_out[165]`), +70.8 ps at FF; hold -44.4 ps at SS (`bq_data[43]`), -37.1 ps at FF; 194 scan inputs unconstrained in that mode. Shift mode not finished at this commit | `make flat-timing` on T7 and S8 |
+| power on the workload | recorded | top 480.7 mW at TT, of which 473.3 mW are the eight slices at their own run's 59.16 mW | T7 sign-off `--only power,ir` |
 | sign-off | SIGNOFF PASS at every level | slice: SIGNOFF OPEN, that is four checks failed (ir, slack, clocks, electrical) and each is listed in `signoff/pending` (the recorded run said FAIL before the rows were added); top: electrical, slack, crossings, clocks, constrained, lvs (wells) and routing fail, power and ir stopped on a configuration error, DRC not finished at this commit; 20 checks pass, equivalence, gate-level bench and mutants among them | S8, T7 |
 
 ## What is closed and what is open
