@@ -131,3 +131,23 @@ What the next pass of the top must change
   ports in shift alone with a written reason.
 - Balance the AXI tree to the core tree with extracted parasitics, and repair
   hold once more after routing.
+
+Flat timing
+-----------
+
+``make flat-timing`` timed the top's final netlist with its eight slices linked
+flat, with sign-off's extracted parasitics of both levels (T7 and S8). From
+``build/checks/flat_timing.txt``::
+
+  mode   corner setup_wns    setup_tns  hold_wns     hold_tns unannotated check_setup result
+  func   slow      -76.1       -797.0     -44.4       -240.6           0           1 FAIL
+  func   fast       70.8          0.0     -37.1      -1016.0           0           1 FAIL
+  shift  slow     4051.6          0.0     -33.5       -145.1           0           0 FAIL
+  shift  fast     4349.6          0.0     -39.5      -1042.1           0           0 FAIL
+  
+
+The functional-mode setup miss is the path from a slice's ``scan_out`` pin to
+the top's port, and the hold misses are the top's own north ports and
+transfers, as in the top's sign-off. Paths into and out of the slices keep
++307.9 ps and +8.9 ps at SS. The scan inputs are unconstrained in the
+functional mode (``check_setup``), because of that mode's false path.

@@ -58,7 +58,7 @@ sign-off.
 | mutants caught | 26 of 30 and 14 of 20 | slice 28 of 30 and 17 of 20 (S8); top 26 of 30 and 19 of 20 on the frozen RTL and the present bench | S8 sign-off, `make ci` on commit 21bab20 |
 | coverage | 90% of lines and branches, from RTL freeze | 100% of lines and branches | S8 sign-off |
 | idle standard-cell power | at most 15% of full load | estimate 5.96% (1.59 of 26.69 mW, TT), with the routed slice and its extracted parasitics but the top at its clock tree with parasitics estimated from placement; the final figure needs the routed top | `make idle-power` with `POWER_ALLOW_ESTIMATE=1`, commit bdee32d |
-| flat timing, both levels | no miss in any mode at SS and FF | functional mode: setup -76.1 ps at SS (slice `scan_out` to top `scan_out[165]`), +70.8 ps at FF; hold -44.4 ps at SS (`bq_data[43]`), -37.1 ps at FF; 194 scan inputs unconstrained in that mode. Shift mode not finished at this commit | `make flat-timing` on T7 and S8 |
+| flat timing, both levels | no miss in any mode at SS and FF | functional mode: setup -76.1 ps at SS (slice `scan_out` to top `scan_out[165]`), +70.8 ps at FF; hold -44.4 ps at SS (`bq_data[43]`), -37.1 ps at FF; 194 scan inputs unconstrained in that mode. Shift mode: setup +4,051.6 ps at SS, hold -33.5 ps at SS and -39.5 ps at FF | `make flat-timing` on T7 and S8 |
 | power on the workload | recorded | top 480.7 mW at TT, of which 473.3 mW are the eight slices at their own run's 59.16 mW | T7 sign-off `--only power,ir` |
 | sign-off | SIGNOFF PASS at every level | slice: SIGNOFF OPEN, that is four checks failed (ir, slack, clocks, electrical) and each is listed in `signoff/pending` (the recorded run said FAIL before the rows were added); top: electrical, slack, crossings, clocks, constrained, lvs (wells) and routing fail, power and ir stopped on a configuration error, DRC not finished at this commit; 20 checks pass, equivalence, gate-level bench and mutants among them | S8, T7 |
 
