@@ -144,7 +144,7 @@ flat, with sign-off's extracted parasitics of both levels (T7 and S8). From
   func   fast       70.8          0.0     -37.1      -1016.0           0           1 FAIL
   shift  slow     4051.6          0.0     -33.5       -145.1           0           0 FAIL
   shift  fast     4349.6          0.0     -39.5      -1042.1           0           0 FAIL
-  
+
 
 The functional-mode setup miss is the path from a slice's ``scan_out`` pin to
 the top's port, and the hold misses are the top's own north ports and
