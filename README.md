@@ -57,7 +57,7 @@ sign-off.
 | DRC and LVS | no class of error beyond a stock block's | slice: DRC and LVS pass, 0 router markers; top: DRC fails on 755 M6 and 1,275 M7 width markers at the grid's via stacks and 4 M7 spacing markers at the `axi_aclk` pin (601 of 3,002 windows), LVS fails on 5,440 n-wells without a tap inside the north-row slices | S8 sign-off, T7 sign-off |
 | mutants caught | 26 of 30 and 14 of 20 | slice 28 of 30 and 17 of 20 (S8); top 26 of 30 and 19 of 20 on the frozen RTL and the present bench | S8 sign-off, `make ci` on commit 21bab20 |
 | coverage | 90% of lines and branches, from RTL freeze | 100% of lines and branches | S8 sign-off |
-| idle standard-cell power | at most 15% of full load | estimate 5.96% (1.59 of 26.69 mW, TT), with the routed slice and its extracted parasitics but the top at its clock tree with parasitics estimated from placement; the final figure needs the routed top | `make idle-power` with `POWER_ALLOW_ESTIMATE=1`, commit bdee32d |
+| idle standard-cell power | at most 15% of full load | 6.39% (1.72 of 26.84 mW at TT), on the final netlists of both levels with extracted parasitics (the top's from the flow's final stage, the slice's from sign-off) and activity on 100% of 1,772,646 pins | `make idle-power` with `POWER_TOP_NETLIST=build/top/6_final.v POWER_TOP_SPEF=build/top/6_final.spef`, T7 and S8 |
 | flat timing, both levels | no miss in any mode at SS and FF | functional mode: setup -76.1 ps at SS (slice `scan_out` to top `scan_out[165]`), +70.8 ps at FF; hold -44.4 ps at SS (`bq_data[43]`), -37.1 ps at FF; 194 scan inputs unconstrained in that mode. Shift mode: setup +4,051.6 ps at SS, hold -33.5 ps at SS and -39.5 ps at FF | `make flat-timing` on T7 and S8 |
 | power on the workload | recorded | top 480.7 mW at TT, of which 473.3 mW are the eight slices at their own run's 59.16 mW | T7 sign-off `--only power,ir` |
 | sign-off | SIGNOFF PASS at every level | slice: SIGNOFF OPEN, that is four checks failed (ir, slack, clocks, electrical) and each is listed in `signoff/pending` (the recorded run said FAIL before the rows were added); top: SIGNOFF FAIL with 18 checks passed (equivalence, gate-level bench, mutants, grid, placement among them) and crossings, routing, power, ir, drc, lvs, slack, clocks, electrical, constrained and levels failed, each listed in `signoff/pending`; power and ir pass after the configuration was mended | S8, T7 |
@@ -107,8 +107,7 @@ Open:
   over the slew limit at the far end of nets that cross a slice, and two M7
   spacing markers at the `axi_aclk` pin. The floorplan fix for the last is in
   the same branch.
-- The top's sign-off misses, flat timing's misses (the same top paths) and
-  idle power on the final netlists, which was still running at this commit.
+- The top's sign-off misses and flat timing's misses (the same top paths).
   The top's grid must keep its via stacks' M6 and M7 pads within 640 nm.
 - `make signoff` has not been run end to end from a clean checkout.
 - The top's mutant bar is met by one mutant: 26 of 30 against 26. The
