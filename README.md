@@ -19,11 +19,12 @@ failing test. The slice is routed to GDS and has had its full sign-off run
 margins, each listed in `signoff/pending`. The top is routed to GDS on the
 abstract of the routed slice (run T7, commit f5cd243): 2 router markers, and
 misses of -40.8 ps setup (functional-mode scan outputs) and -36.5 ps hold at
-the flow's own extraction. Its full sign-off run on that GDS (run T7) has
-SIGNOFF FAIL: 18 checks pass and 11 fail, each listed in `signoff/pending`.
+the flow's own extraction. Its full sign-off run on that GDS (run T7) ended
+in SIGNOFF FAIL: 18 checks pass and 11 fail, each listed in `signoff/pending`.
 Its power and IR drop stopped on an error in the configuration, which is
-mended, after which both pass (`--only power,ir`). The scan shift simulation
-passes on the final netlists of both levels.
+mended, after which both pass (`--only power,ir`). On the final layouts of
+both levels, the scan shift simulation and idle power pass, and flat timing
+fails on the same top paths as the top's sign-off.
 
 ## Targets and results
 
