@@ -186,6 +186,10 @@ set south_high [expr {$edge_x + 3 * $slice_width + 2 * $channel}]
 set_io_pin_constraint -pin_names $south_ports -region bottom:$south_low-$south_high
 
 # M4 on the side edges, M7 on the north and south edges, which run over the slices
-place_pins -hor_layers M4 -ver_layers M7 -corner_avoidance 0 -min_distance 2 -min_distance_in_tracks
+# Keep the other pins 2 um clear of the two clock pins, which place_pins does not see as taken.
+set clock_low [expr {$centre_x - 2.0}]
+set clock_high [expr {$centre_x + 4.0}]
+place_pins -hor_layers M4 -ver_layers M7 -corner_avoidance 0 -min_distance 2 -min_distance_in_tracks \
+  -exclude bottom:$clock_low-$clock_high
 
 write_db $::env(TOP_BUILD)/2_1_floorplan.odb
