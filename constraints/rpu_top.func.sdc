@@ -78,8 +78,11 @@ set_input_delay {*}$core_arrival -min 0 $other_inputs
 set_output_delay {*}$core_arrival -max 625 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_arrival -min 0 [get_ports {scan_out[*]}]
 
-# Scan inputs
-# With scan_en held at 0 no scan input reaches a register. The equivalence check of each level proves
-# this, since it holds scan_en at 0 and finds the netlist equal to the RTL, which has no scan path.
-# The scan inputs are timed in the shift mode.
-set_false_path -from [get_ports {scan_in[*]}]
+# Scan ports
+# With scan_en held at 0 no scan input reaches a register, which the equivalence check of each level
+# proves, since it holds scan_en at 0 and finds the netlist equal to the RTL. The tester reads scan_out
+# only while it shifts. Both are timed in the shift mode. Here they keep a bound of two core periods on
+# their wires, and scan_out keeps its hold check.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_max_delay 2500 -ignore_clock_latency -to [get_ports {scan_out[*]}]

@@ -23,7 +23,14 @@ foreach inst [$block getInsts] {
   }
 }
 set spine_middle [expr {($spine_low + $spine_high) / 2}]
-set row_bottoms [lsort -integer -unique [lmap row [$block getRows] {expr {[[$row getBBox] yMin]}}]]
+set row_bottoms {}
+foreach row [$block getRows] {
+  set bottom [[$row getBBox] yMin]
+  if {$bottom > $spine_low && $bottom < $spine_high} {
+    lappend row_bottoms $bottom
+  }
+}
+set row_bottoms [lsort -integer -unique $row_bottoms]
 
 # Add a clock buffer that drives a new net of the given name, at a place in the spine, legalized later
 proc add_buffer {name master_name input_net x y} {

@@ -115,16 +115,33 @@ foreach slice $slices {
 }
 puts [format "floorplan: spine from %.3f to %.3f um" [expr {$spine_low / double($dbu)}] [expr {$spine_high / double($dbu)}]]
 
-# Keep rows in the spine only, clear of the slices' pin edges
-# The top's own cells live in the spine. Rows elsewhere would invite the placer into the channels.
+# Keep rows in the spine, clear of the slices' pin edges, and in the north and south margins
+# The top's own cells live in the spine, and no rows lie in the channels. The margin rows take the
+# buffers of the north and south ports, so that a strong buffer drives each port's wire across a slice.
+# Placement keeps every other cell out of them.
 set pin_clearance [expr {round(2.0 * $dbu)}]
+set edge_clearance [expr {round(1.0 * $dbu)}]
+set south_edge [expr {round($die_height * $dbu)}]
+set north_edge 0
+foreach slice $slices {
+  set box [[$block findInst $slice] getBBox]
+  set south_edge [expr {min($south_edge, [$box yMin])}]
+  set north_edge [expr {max($north_edge, [$box yMax])}]
+}
+set spine_rows 0
+set margin_rows 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < $spine_low + $pin_clearance || [$box yMax] > $spine_high - $pin_clearance} {
+  if {[$box yMin] >= $spine_low + $pin_clearance && [$box yMax] <= $spine_high - $pin_clearance} {
+    incr spine_rows
+  } elseif {([$box yMin] >= $edge_clearance && [$box yMax] <= $south_edge - $edge_clearance) ||
+            ([$box yMin] >= $north_edge + $edge_clearance && [$box yMax] <= $die_height * $dbu - $edge_clearance)} {
+    incr margin_rows
+  } else {
     odb::dbRow_destroy $row
   }
 }
-puts "floorplan: [llength [$block getRows]] rows in the spine"
+puts "floorplan: $spine_rows rows in the spine, $margin_rows in the north and south margins"
 
 # Block the layers below M7 over the slices
 # Only M7 may cross a slice. The slice abstract obstructs M1 to M6 too, but this keeps the rule
