@@ -30,6 +30,7 @@ step scan-shift make scan-shift
 step flat-timing make flat-timing
 step slvt-share make slvt-share
 step layout-figures make layout-figures
+step well-taps make well-taps
 step idle-power make idle-power
 
 step_summary
