@@ -184,6 +184,16 @@ give the cause and the fix of each run that decided something.
      - 0
      - 2
      - 5,564
+   * - T8
+     - top
+     - f5cd243
+     - GDS and full sign-off
+     - -60.0
+     - -60
+     - -29.5
+     - 0
+     - 0
+     - 6,183
 
 A commit with ``+`` means the working tree of that commit with RTL changes
 that were committed shortly after. Run T1 also went through global routing as
@@ -222,4 +232,10 @@ the fixes for S8's misses from synthesis to global routing, and run E1, a
 post-route ECO on S8, was stopped in detailed routing; both are in
 ``rpu_slice_next.rst``. D5 saved its databases outside the flow's folders, so
 its area was not measured the same way.
+
+Run T8 took the top to GDS and through the full sign-off run with the fixes
+for T7's misses, on the abstract of the slice's global-route database, after
+the slice had been built again from synthesis with the same figures as S8 at
+every stage and in sign-off. Its record is ``rpu_top_t8.rst``; its figures
+in the table are sign-off's.
 

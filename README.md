@@ -14,54 +14,56 @@ orders whenever the band or quote changes.
 
 **Status: not signed off.** RTL freeze is declared at commit f5cd243: from
 there on, an RTL change needs a reason from a report, a review finding or a
-failing test. The slice is routed to GDS and has had its full sign-off run
-(run S8): 23 checks pass, DRC and LVS among them, and four fail by small
-margins, each listed in `signoff/pending`. The top is routed to GDS on the
-abstract of the routed slice (run T7, commit f5cd243): 2 router markers, and
-misses of -40.8 ps setup (functional-mode scan outputs) and -36.5 ps hold at
-the flow's own extraction. Its full sign-off run on that GDS (run T7) ended
-in SIGNOFF FAIL: 18 checks pass and 11 fail, each listed in `signoff/pending`.
-Its power and IR drop stopped on an error in the configuration, which is
-mended, after which both pass (`--only power,ir`). On the final layouts of
-both levels, the scan shift simulation and idle power pass, and flat timing
-fails on the same top paths as the top's sign-off.
+failing test. The slice is routed to GDS and signed off (run S8, built again
+from synthesis at commit 3b1ad55 with the same figures): 23 checks pass, DRC
+and LVS among them, and four fail by small margins, each listed in
+`signoff/pending`. The top is routed to GDS (run T8, commit 3b1ad55) with 0
+router markers, and its full sign-off run ended in SIGNOFF FAIL with 17
+checks passed: DRC, routing, crossings, power and IR drop now pass, and
+timing, clock skew and slew, slew, the slice's LEF (T8 was built on the
+abstract of the slice's global-route database) and the well check of LVS
+(a fault of the tool; the project's own well check passes) are listed in
+`signoff/pending`. A repair stage after routing, tried on T8's database,
+took the top's hold from -29.5 to -0.4 ps at the flow's own extraction; the
+next run uses it. Scan shift passes on the final layouts of both levels, and
+flat timing fails on the top's port and scan paths (`runs/rpu_top_t8.rst`).
 
 ## Targets and results
 
 Slice figures are from sign-off's own run on the routed slice (run S8 in
 `runs/runs.rst`), at SS, TT and FF with extracted parasitics, 5% OCV and
-40 ps setup uncertainty. Top figures are from the flow's own reports on the
-routed top (run T7), with OpenRCX parasitics at WC and BC, unless a row names
-sign-off.
+40 ps setup uncertainty. Top figures are from sign-off's own run on the routed
+top (run T8), unless a row names the flow's reports, which use OpenRCX
+parasitics at WC and BC.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock | 1.25 ns (800 MHz) at SS, 0.63 V, 100 C | slice: setup -10.9 ps at SS (2 endpoints), +128.9 ps at TT, +203.6 ps at FF | S8 sign-off |
 | hold | no miss at any corner | slice: -3.5 ps at SS (2 endpoints), -2.9 ps at FF (9 macro inputs) | S8 sign-off |
 | scan shift mode | 10 ns | slice: setup +4,439 ps, hold as in the functional mode | S8 sign-off |
-| top, routed | no miss | sign-off: setup -21.9 ps at SS (15 endpoints, `rst_n` into AXI read data), output setup -18.0 ps (`scan_out[79]`, functional mode); hold -24.4 ps at SS, -16.8 ps at TT, -19.1 ps at FF (145 endpoints). Flow: setup +128.2 ps at BC | T7 sign-off, T7 final report |
-| top clock trees | balanced | core_clk insertion 742.2 ps at WC, spine to slice registers within 15 ps per column at WC and 36 to 55 ps at BC; axi_clk 50.1 ps after core_clk at the register block | T7 final report |
+| top, routed | no miss | sign-off: setup -60.0 ps at SS (1 endpoint, `copy_id[1]` into the register block); hold -16.9 ps at SS, -15.9 ps at TT, -29.5 ps at FF (903 endpoints, scan links into the egress output registers and north port registers). Flow: setup -56.6 ps at WC, +168.6 ps at BC | T8 sign-off, T8 final report |
+| top clock trees | balanced | core_clk insertion 826.7 ps at WC, spine registers 2.6 to 21.9 ps after the slice registers per column at WC and 30.4 to 55.5 ps at BC; axi_clk registers 25.4 ps before core_clk at the register block at WC. Sign-off: port skew 88.1 ps against 62.5 ps, clock slew 258.8 ps at TT on 118 pins | T8 final report, T8 sign-off |
 | clock slew at registers | at most 60 ps at TT | slice: 83.1 ps on 25 of 9,035 pins | S8 sign-off |
 | slice clock tree | recorded | 368.4 ps insertion at SS, 215.3 ps at FF, skew 101.5 ps | S8 |
 | orders per cycle | 100% | 100% | bench run `workload` (S8 sign-off) |
 | order in to event out, idle | at most 15 cycles | 13 cycles | bench run `latency` |
 | full-slice rescan | recorded | 287 cycles, update to MOVED, with two scan lanes | bench run `rescan` |
 | slice cells | planned 26,000 | 50,305 after synthesis, 56,725 routed with 5,156 hold buffers | S8 |
-| top's own cells | planned 17,000 | 23,389 after synthesis, 37,971 routed, of which 9,654 are hold buffers | T7 |
-| SLVT share | at most 28% of cells per level | slice 8.32%, top 2.37%, both routed | `make slvt-share` (S8, T7) |
+| top's own cells | planned 17,000 | 23,592 after synthesis, 45,354 routed, of which hold repair added 16,648 (9,704 at the clock tree, 6,944 at global routing) | T8 |
+| SLVT share | at most 28% of cells per level | slice 8.32%, top 1.92%, both routed | `make slvt-share` (S8, T8) |
 | slice utilization | 53% after routing | 54.12% routed | S8, `make layout-figures` |
 | slice outline | about 156 x 126 um planned | 183.6 x 153.36 um | S8 |
 | die | about 2:1, about 670 x 330 um planned | 784.4 x 376.7 um (2.08:1) | T4 |
 | channels between slices | at most 12 um | 9.98 to 10.03 um | `make layout-figures` |
-| scan chains | at most 500 flops | slice 22 chains of 410 to 411; top 194 chains, at most 424. The scan shift simulation passes through every chain of both final netlists (top: 79,557 flops, 1,926 s) | `make layout-figures`, `make scan-shift` |
-| static IR drop | 1.0% slice, 2.0% top | slice 1.035% (VSS), 1.029% (VDD); top 0.50% (VDD), 0.36% (VSS), fed from the modelled bumps | S8 sign-off, T7 sign-off `--only power,ir` |
-| DRC and LVS | no class of error beyond a stock block's | slice: DRC and LVS pass, 0 router markers; top: DRC fails on 755 M6 and 1,275 M7 width markers at the grid's via stacks and 4 M7 spacing markers at the `axi_aclk` pin (601 of 3,002 windows), LVS fails on 5,440 n-wells without a tap inside the north-row slices | S8 sign-off, T7 sign-off |
+| scan chains | at most 500 flops | slice 22 chains of 410 to 411; top 194 chains, at most 424. The scan shift simulation passes through every chain of both final netlists (top: 79,557 flops, 784 s on T8) | `make layout-figures`, `make scan-shift` |
+| static IR drop | 1.0% slice, 2.0% top | slice 1.035% (VSS), 1.029% (VDD); top 0.557% (VDD), 0.737% (VSS), fed from the modelled bumps | S8 sign-off, T8 sign-off `--only power,ir,levels` |
+| DRC and LVS | no class of error beyond a stock block's | slice: DRC and LVS pass, 0 router markers; top: DRC passes (601 of 3,002 windows), 0 router markers; LVS passes but for its well item, which reports 5,440 n-wells without a tap in the north-row slices at the centres of tapped pieces; `make well-taps` finds 5,611 merged n-well pieces and none without a tap | S8 sign-off, T8 sign-off, `make well-taps` |
 | mutants caught | 26 of 30 and 14 of 20 | slice 28 of 30 and 17 of 20 (S8); top 26 of 30 and 19 of 20 on the frozen RTL and the present bench | S8 sign-off, `make ci` on commit 21bab20 |
 | coverage | 90% of lines and branches, from RTL freeze | 100% of lines and branches | S8 sign-off |
 | idle standard-cell power | at most 15% of full load | 6.39% (1.72 of 26.84 mW at TT), on the final netlists of both levels with extracted parasitics (the top's from the flow's final stage, the slice's from sign-off) and activity on 100% of 1,772,646 pins | `make idle-power` with `POWER_TOP_NETLIST=build/top/6_final.v POWER_TOP_SPEF=build/top/6_final.spef`, T7 and S8 |
-| flat timing, both levels | no miss in any mode at SS and FF | functional mode: setup -76.1 ps at SS (slice `scan_out` to top `scan_out[165]`), +70.8 ps at FF; hold -44.4 ps at SS (`bq_data[43]`), -37.1 ps at FF; 194 scan inputs unconstrained in that mode. Shift mode: setup +4,051.6 ps at SS, hold -33.5 ps at SS and -39.5 ps at FF | `make flat-timing` on T7 and S8 |
-| power on the workload | recorded | top 480.7 mW at TT, of which 473.3 mW are the eight slices at their own run's 59.16 mW | T7 sign-off `--only power,ir` |
-| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF OPEN, that is four checks failed (ir, slack, clocks, electrical) and each is listed in `signoff/pending` (the recorded run said FAIL before the rows were added); top: SIGNOFF FAIL with 18 checks passed (equivalence, gate-level bench, mutants, grid, placement among them) and crossings, routing, power, ir, drc, lvs, slack, clocks, electrical, constrained and levels failed, each listed in `signoff/pending`; power and ir pass after the configuration was mended | S8, T7 |
+| flat timing, both levels | no miss in any mode at SS and FF | functional mode: setup -138.0 ps at SS (`scan_in[94]` into a slice scan flop, bound without clock latency), +209.7 ps at FF; hold -63.4 ps at SS (`bq_data[26]`), -48.4 ps at FF. Shift mode: setup +3,659.1 ps at SS, hold -55.7 ps at SS and -54.3 ps at FF | `make flat-timing` on T8 and S8 |
+| power on the workload | recorded | top 481.3 mW at TT, of which 473.3 mW are the eight slices at their own run's 59.16 mW | T8 sign-off `--only power,ir,levels` |
+| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF OPEN, that is four checks failed (ir, slack, clocks, electrical) and each is listed in `signoff/pending`; top: SIGNOFF FAIL with 17 checks passed (DRC, routing, crossings, equivalence, gate-level bench, mutants, grid, placement among them); slack, macros, clocks, electrical, lvs and levels miss and are listed in `signoff/pending`, and the recorded run also failed on pending rows that it found nothing under (removed since) and on power and ir, which read the slice's power as absent while the slice's run was writing its report | S8 (rebuilt), T8 |
 
 ## What is closed and what is open
 
@@ -83,9 +85,10 @@ Closed:
   router reaches, and Liberty for each corner, each written in a session with
   that corner alone (`make abstract-slice`, from the routed slice).
 - The project's checks of SLVT share, routed utilization, channels and chain
-  lengths (`make slvt-share`, `make layout-figures`) and flat timing
-  (`make flat-timing`), each shown failing on its bad input
-  (`make slvt-share-bad`, `layout-figures-bad`, `flat-timing-bad`).
+  lengths (`make slvt-share`, `make layout-figures`), flat timing
+  (`make flat-timing`) and well taps (`make well-taps`), each shown failing
+  on its bad input (`make slvt-share-bad`, `layout-figures-bad`,
+  `flat-timing-bad`, `well-taps-bad`).
 - RTL freeze, at commit f5cd243.
 - The scan shift simulation on the final netlists of both levels
   (`make scan-shift`).
@@ -103,14 +106,17 @@ Open:
   must then be routed and signed off again, with the top after it. A
   post-route ECO on S8 was stopped, since each detailed-routing pass of the
   touched nets took over an hour.
-- The top's misses in run T7 (`runs/rpu_top_route.rst`): functional-mode
-  `scan_out` paths, hold at a north port and between the two clocks, 287 pins
-  over the slew limit at the far end of nets that cross a slice, and two M7
-  spacing markers at the `axi_aclk` pin. The floorplan fix for the last is in
-  the same branch.
-- The top's sign-off misses and flat timing's misses (the same top paths).
-  The top's grid must keep its via stacks' M6 and M7 pads within 640 nm.
-- `make signoff` has not been run end to end from a clean checkout.
+- The top's sign-off misses in run T8 (`runs/rpu_top_t8.rst`): hold at the
+  egress output registers and north port registers, one input setup path,
+  port skew and clock slew in the egress, 209 pins over the slew limit at the
+  far end of nets that cross a slice, and the slice LEF that T8 was built
+  with. Flat timing misses on the top's port and scan paths. The repair stage
+  after routing (`flow/top/eco.tcl`) is the fix for the hold and setup misses.
+- The top's LVS well item is a fault of the tool (`signoff/pending`); the
+  project's `make well-taps` stands in for it.
+- `make signoff` has not been run end to end from a clean checkout. Both
+  levels were built from an empty build folder in this pass (S8 rebuilt, T8),
+  but by their make targets, and T8 on the slice's global-route abstract.
 - The top's mutant bar is met by one mutant: 26 of 30 against 26. The
   survivors that remain change nothing at the ports, as `tb/README.rst`
   argues for each, and some of them sit in logic that the design does not
@@ -141,6 +147,7 @@ also needs the Debian package `rumur`.
 | `make stitch-top cts-top route-top final-top gds-top` | the same stages of the top, on the abstract of the routed slice |
 | `make scan-shift` | shifts a pseudo-random pattern through every chain of both levels' final netlists and checks it at the far end (`scan-shift-bad` shows it failing on a cut chain) |
 | `make slvt-share layout-figures flat-timing` | the project's checks of the final layouts (each with a `-bad` target that shows it failing) |
+| `make well-taps` | every merged n-well piece of the top's final GDS holds a well tap; it stands in for the top's LVS well item, which the sign-off command reports wrongly (`well-taps-bad` shows it failing) |
 | `make signoff` | both levels to GDS, `signoff run` on each, and the project's checks (hours, outside CI) |
 
 `build/` holds every result and is rebuilt from the committed files. A stage
