@@ -91,7 +91,7 @@ TOP_BACKEND_SETUP := flow/top/corners.tcl $(TOP_SDC)
 TOP_BACKEND_VARIABLES := SLICE_FAST_LIB=$(abspath $(TOP_ABSTRACT)/rpu_slice_fast.lib)
 top_stage = $(call top_session,$(1),$(TOP_BACKEND_VARIABLES) $(2),$(3))
 
-.PHONY: stitch-top cts-top route-top final-top gds-top
+.PHONY: stitch-top cts-top route-top eco-top final-top gds-top
 
 # Scan chains of the top's own flops, stitched by location
 $(TOP_BUILD)/hash/scan_stitch: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/hash/place flow/top/scan_stitch.tcl flow/common/scan_stitch.tcl FORCE
@@ -128,9 +128,19 @@ $(TOP_BUILD)/5_2_detail_route.odb: $(TOP_BUILD)/hash/detail_route
 route-top: $(TOP_BUILD)/5_2_detail_route.odb
 	@cat $(TOP_BUILD)/reports/5_1_global_route.summary.txt $(TOP_BUILD)/reports/5_2_detail_route.summary.txt
 
+# Repair on the routed database with extracted parasitics, and routing of the touched nets
+$(TOP_BUILD)/hash/eco: $(TOP_BUILD)/5_2_detail_route.odb $(TOP_BUILD)/hash/detail_route flow/top/eco.tcl $(TOP_BACKEND_SETUP) FORCE
+	@$(call top_hash,$(TOP_BUILD)/hash/detail_route flow/top/eco.tcl $(TOP_BACKEND_SETUP))
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/hash/eco
+	$(call top_stage,eco)
+
+eco-top: $(TOP_BUILD)/5_3_eco.odb
+	@cat $(TOP_BUILD)/reports/5_3_eco.summary.txt
+
 # Final database, DEF, netlist and extracted timing
-$(TOP_BUILD)/hash/final: $(TOP_BUILD)/5_2_detail_route.odb $(TOP_BUILD)/hash/detail_route flow/top/final.tcl $(TOP_BACKEND_SETUP) FORCE
-	@$(call top_hash,$(TOP_BUILD)/hash/detail_route flow/top/final.tcl $(TOP_BACKEND_SETUP))
+$(TOP_BUILD)/hash/final: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/hash/eco flow/top/final.tcl $(TOP_BACKEND_SETUP) FORCE
+	@$(call top_hash,$(TOP_BUILD)/hash/eco flow/top/final.tcl $(TOP_BACKEND_SETUP))
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/hash/final
 	$(call top_stage,final)

@@ -2,7 +2,7 @@
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/corners.tcl
-load_stage 5_2_detail_route.odb
+load_stage 5_3_eco.odb
 set stage 6_final
 
 # Supplies of every cell, fill and taps included

@@ -1,0 +1,171 @@
+# rpu_top post-route repair on extracted parasitics
+#
+# Global routing repairs hold with a 20 ps margin on estimated wires, and the routed, extracted top still
+# missed hold by up to 29.5 ps at BC (run T8), with sign-off's figures the same. This stage times the routed
+# database with its extracted parasitics, repairs hold and then setup where they miss, places the new and
+# resized cells with every other cell locked, and routes again only the nets whose pins changed or moved.
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/corners.tcl
+load_stage 5_2_detail_route.odb
+set stage 5_3_eco
+
+# The router's result depends on the thread count, so this stage routes with the same count as routing
+set thread_count 8
+set_thread_count $thread_count
+set block [ord::get_db_block]
+
+# Extract in a session of its own, since extraction drops the router's patches from the database that it runs
+# on, and this session writes its database later. The SDC is read again afterwards, because its port budgets
+# count from the register nearest the mean clock arrival, which the wires move.
+proc time_extracted {odb_name} {
+  global build_dir platform thread_count
+  set spef $build_dir/[file rootname $odb_name].spef
+  set script $build_dir/[file rootname $odb_name].extract.tcl
+  set file [open $script w]
+  puts $file "read_db $build_dir/$odb_name"
+  puts $file "read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz"
+  puts $file "source $platform/setRC.tcl"
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
+  puts $file "write_spef $spef"
+  close $file
+  exec openroad -exit -no_init -no_splash -threads $thread_count $script >@ stdout 2>@ stderr
+  read_spef -corner WC $spef
+  read_spef -corner BC $spef
+  read_sdc $::env(TOP_SDC)
+}
+
+proc slack_line {label} {
+  format "%s: setup WNS %.1f ps at WC, %.1f ps at BC; hold WNS %.1f ps at WC, %.1f ps at BC" $label \
+    [sta::worst_slack -max -corner WC] [sta::worst_slack -max -corner BC] \
+    [sta::worst_slack -min -corner WC] [sta::worst_slack -min -corner BC]
+}
+
+proc cell_count {} {
+  llength [lsearch -all -inline -not -regexp [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] \
+    {^(FILLER|DECAP)}]
+}
+
+# Timed as routed and extracted
+time_extracted 5_2_detail_route.odb
+set before_repair [slack_line "routed, extracted"]
+puts "$stage: $before_repair"
+report_checks -path_delay min -corner BC -group_path_count 10 -fields {fanout cap slew} -digits 1 \
+  > $report_dir/$stage.hold_before_repair.rpt
+report_checks -path_delay max -corner WC -group_path_count 10 -fields {fanout cap slew} -digits 1 \
+  > $report_dir/$stage.setup_before_repair.rpt
+
+# Every cell and the pin count of every net, to find afterwards what the repair touched. The fill then goes,
+# so that the gaps are free for new cells, and incremental global routing starts.
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+}
+set cells_at_start [cell_count]
+remove_fillers
+global_route -start_incremental
+
+# Hold first, then setup where the hold buffers or the wires broke it. New nets have no extracted parasitics,
+# so the final stage's extraction judges the result: with 8 ps of hold margin, run T8's database came out of
+# that extraction at +10.0 ps setup at WC and -0.4 ps hold at BC, on one endpoint.
+set hold_margin 12
+set setup_margin 5
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 20
+set hold_cells [expr {[cell_count] - $cells_at_start}]
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns 0 -max_passes 20
+set repaired [slack_line "repaired, new nets unextracted"]
+puts "$stage: $repaired"
+
+# Place the new and resized cells with every unchanged cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
+    continue
+  }
+  if {[lrange [dict get $cells_before $name] 0 2] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets on a new, resized or moved cell, and nets whose pin count changed
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq \
+      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {[$net getSigType] in {SIGNAL CLOCK} && \
+      (![dict exists $pins_before $name] || [dict get $pins_before $name] != $pins)} {
+    dict set touched $name $net
+  }
+}
+puts "$stage: [dict size $touched] nets to route again"
+
+# Fill again as the routing stage does, then route the touched nets afresh
+set fill_masters {}
+foreach flavour {L R SL} {
+  foreach size {10 6 4 2 1} {
+    lappend fill_masters DECAPx${size}_ASAP7_75t_$flavour
+  }
+  lappend fill_masters FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fill_masters
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $report_dir/$stage.congestion.rpt
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+detailed_route -output_drc $report_dir/$stage.drc.rpt -drc_report_iter_step 5 -droute_end_iter 64 -verbose 1
+
+set antenna_violations [check_antennas -report_file $report_dir/$stage.antenna.rpt]
+if {$antenna_violations > 0} {
+  error "$antenna_violations antenna violations"
+}
+
+write_db $build_dir/5_3_eco.odb
+
+# Marker count from the router's own report; the stage fails on any
+set drc_count 0
+if {[file exists $report_dir/$stage.drc.rpt]} {
+  set report [open $report_dir/$stage.drc.rpt]
+  set drc_count [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+write_summary $stage [list \
+  $before_repair \
+  $repaired \
+  "hold repair added $hold_cells cells, cells added [expr {[cell_count] - $cells_at_start}] in all" \
+  "nets routed again [dict size $touched]" \
+  "router DRC markers $drc_count" \
+  "antenna violations $antenna_violations" \
+  [cell_summary]]
+if {$drc_count > 0} {
+  error "$drc_count router DRC markers"
+}
