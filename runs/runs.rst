@@ -194,6 +194,16 @@ give the cause and the fix of each run that decided something.
      - 0
      - 0
      - 6,183
+   * - T9
+     - top
+     - f5cd243
+     - GDS and full sign-off
+     - -70.8
+     - -269
+     - +2.2
+     - 0
+     - 0
+     - 6,211
 
 A commit with ``+`` means the working tree of that commit with RTL changes
 that were committed shortly after. Run T1 also went through global routing as
@@ -239,3 +249,7 @@ the slice had been built again from synthesis with the same figures as S8 at
 every stage and in sign-off. Its record is ``rpu_top_t8.rst``; its figures
 in the table are sign-off's.
 
+Run T9 built the top again on the abstract of the routed slice, with the
+repair stage after routing, and took it through the full sign-off run: hold
+passes at every corner. Its record is ``rpu_top_t9.rst``; its figures in the
+table are sign-off's.

@@ -17,53 +17,53 @@ there on, an RTL change needs a reason from a report, a review finding or a
 failing test. The slice is routed to GDS and signed off (run S8, built again
 from synthesis at commit 3b1ad55 with the same figures): 23 checks pass, DRC
 and LVS among them, and four fail by small margins, each listed in
-`signoff/pending`. The top is routed to GDS (run T8, commit 3b1ad55) with 0
-router markers, and its full sign-off run ended in SIGNOFF FAIL with 17
-checks passed: DRC, routing, crossings, power and IR drop now pass, and
-timing, clock skew and slew, slew, the slice's LEF (T8 was built on the
-abstract of the slice's global-route database) and the well check of LVS
-(a fault of the tool; the project's own well check passes) are listed in
-`signoff/pending`. A repair stage after routing, tried on T8's database,
-took the top's hold from -29.5 to -0.4 ps at the flow's own extraction; the
-next run uses it. Scan shift passes on the final layouts of both levels, and
-flat timing fails on the top's port and scan paths (`runs/rpu_top_t8.rst`).
+`signoff/pending`. The top is routed to GDS on the routed slice's abstract,
+with a repair stage after routing (run T9, commit ed7a733), and its full
+sign-off run ended in SIGNOFF FAIL with 23 checks passed: DRC, routing,
+crossings, power, IR drop and hold at every corner pass. Its misses are
+setup on `rst_n` (-70.8 ps at SS), port skew and clock slew in the egress
+and ingress, slew at the far end of nets across the slices, and the well
+item of LVS, a fault of the tool for which the project's own well check
+stands in; each is listed in `signoff/pending`. The recorded run also failed
+on two pending rows that T9 had fixed, removed since. Scan shift passes on
+the final layouts of both levels, and flat timing is in `runs/rpu_top_t9.rst`.
 
 ## Targets and results
 
 Slice figures are from sign-off's own run on the routed slice (run S8 in
 `runs/runs.rst`), at SS, TT and FF with extracted parasitics, 5% OCV and
 40 ps setup uncertainty. Top figures are from sign-off's own run on the routed
-top (run T8), unless a row names the flow's reports, which use OpenRCX
-parasitics at WC and BC.
+top (run T9), unless a row names the flow's reports, which use OpenRCX
+parasitics at WC and BC, or another run.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock | 1.25 ns (800 MHz) at SS, 0.63 V, 100 C | slice: setup -10.9 ps at SS (2 endpoints), +128.9 ps at TT, +203.6 ps at FF | S8 sign-off |
 | hold | no miss at any corner | slice: -3.5 ps at SS (2 endpoints), -2.9 ps at FF (9 macro inputs) | S8 sign-off |
 | scan shift mode | 10 ns | slice: setup +4,439 ps, hold as in the functional mode | S8 sign-off |
-| top, routed | no miss | sign-off: setup -60.0 ps at SS (1 endpoint, `copy_id[1]` into the register block); hold -16.9 ps at SS, -15.9 ps at TT, -29.5 ps at FF (903 endpoints, scan links into the egress output registers and north port registers). Flow: setup -56.6 ps at WC, +168.6 ps at BC | T8 sign-off, T8 final report |
-| top clock trees | balanced | core_clk insertion 826.7 ps at WC, spine registers 2.6 to 21.9 ps after the slice registers per column at WC and 30.4 to 55.5 ps at BC; axi_clk registers 25.4 ps before core_clk at the register block at WC. Sign-off: port skew 88.1 ps against 62.5 ps, clock slew 258.8 ps at TT on 118 pins | T8 final report, T8 sign-off |
+| top, routed | no miss | sign-off: setup -70.8 ps at SS (16 endpoints, `rst_n` into the register block), +53.5 ps at TT, +124.1 ps at FF; hold +2.2 ps at SS, +8.7 ps at TT, +7.5 ps at FF in both modes. Flow: setup -49.8 ps at WC, hold -3.4 ps at BC | T9 sign-off, T9 final report |
+| top clock trees | balanced | spine registers -2.8 to 20.7 ps after the slice registers per column at WC and 37.6 to 51.8 ps at BC; axi_clk registers 39.9 ps after core_clk at the register block at WC. Sign-off: port skew 200.7 ps against 62.5 ps at the egress output registers, clock slew 219.8 ps at TT on 44 pins | T9 final report, T9 sign-off |
 | clock slew at registers | at most 60 ps at TT | slice: 83.1 ps on 25 of 9,035 pins | S8 sign-off |
 | slice clock tree | recorded | 368.4 ps insertion at SS, 215.3 ps at FF, skew 101.5 ps | S8 |
 | orders per cycle | 100% | 100% | bench run `workload` (S8 sign-off) |
 | order in to event out, idle | at most 15 cycles | 13 cycles | bench run `latency` |
 | full-slice rescan | recorded | 287 cycles, update to MOVED, with two scan lanes | bench run `rescan` |
 | slice cells | planned 26,000 | 50,305 after synthesis, 56,725 routed with 5,156 hold buffers | S8 |
-| top's own cells | planned 17,000 | 23,592 after synthesis, 45,354 routed, of which hold repair added 16,648 (9,704 at the clock tree, 6,944 at global routing) | T8 |
-| SLVT share | at most 28% of cells per level | slice 8.32%, top 1.92%, both routed | `make slvt-share` (S8, T8) |
+| top's own cells | planned 17,000 | 23,592 after synthesis, 45,841 routed; hold repair added 10,157 at the clock tree, 6,621 at global routing and 480 after routing | T9 |
+| SLVT share | at most 28% of cells per level | slice 8.32%, top 1.98%, both routed | `make slvt-share` (S8, T9) |
 | slice utilization | 53% after routing | 54.12% routed | S8, `make layout-figures` |
 | slice outline | about 156 x 126 um planned | 183.6 x 153.36 um | S8 |
 | die | about 2:1, about 670 x 330 um planned | 784.4 x 376.7 um (2.08:1) | T4 |
 | channels between slices | at most 12 um | 9.98 to 10.03 um | `make layout-figures` |
-| scan chains | at most 500 flops | slice 22 chains of 410 to 411; top 194 chains, at most 424. The scan shift simulation passes through every chain of both final netlists (top: 79,557 flops, 784 s on T8) | `make layout-figures`, `make scan-shift` |
-| static IR drop | 1.0% slice, 2.0% top | slice 1.035% (VSS), 1.029% (VDD); top 0.557% (VDD), 0.737% (VSS), fed from the modelled bumps | S8 sign-off, T8 sign-off `--only power,ir,levels` |
-| DRC and LVS | no class of error beyond a stock block's | slice: DRC and LVS pass, 0 router markers; top: DRC passes (601 of 3,002 windows), 0 router markers; LVS passes but for its well item, which reports 5,440 n-wells without a tap in the north-row slices at the centres of tapped pieces; `make well-taps` finds 5,611 merged n-well pieces and none without a tap | S8 sign-off, T8 sign-off, `make well-taps` |
+| scan chains | at most 500 flops | slice 22 chains of 410 to 411; top 194 chains, at most 424. The scan shift simulation passes through every chain of both final netlists (top: 79,557 flops, 910 s on T9) | `make layout-figures`, `make scan-shift` |
+| static IR drop | 1.0% slice, 2.0% top | slice 1.035% (VSS), 1.029% (VDD); top 0.545% (VDD), 0.737% (VSS), fed from the modelled bumps | S8 sign-off, T9 sign-off |
+| DRC and LVS | no class of error beyond a stock block's | slice: DRC and LVS pass, 0 router markers; top: DRC passes (601 of 3,002 windows), 0 router markers; LVS passes but for its well item, which reports 5,440 n-wells without a tap in the north-row slices at the centres of tapped pieces; `make well-taps` finds 5,611 merged n-well pieces and none without a tap | S8 sign-off, T9 sign-off, `make well-taps` |
 | mutants caught | 26 of 30 and 14 of 20 | slice 28 of 30 and 17 of 20 (S8); top 26 of 30 and 19 of 20 on the frozen RTL and the present bench | S8 sign-off, `make ci` on commit 21bab20 |
 | coverage | 90% of lines and branches, from RTL freeze | 100% of lines and branches | S8 sign-off |
-| idle standard-cell power | at most 15% of full load | 6.39% (1.72 of 26.84 mW at TT), on the final netlists of both levels with extracted parasitics (the top's from the flow's final stage, the slice's from sign-off) and activity on 100% of 1,772,646 pins | `make idle-power` with `POWER_TOP_NETLIST=build/top/6_final.v POWER_TOP_SPEF=build/top/6_final.spef`, T7 and S8 |
+| idle standard-cell power | at most 15% of full load | 6.68% (1.83 of 27.43 mW at TT), on the final netlists of T8 and S8 with sign-off's parasitics and activity on 100% of 1,787,408 pins; not run again on T9 | `make idle-power` on T8 and S8 |
 | flat timing, both levels | no miss in any mode at SS and FF | functional mode: setup -138.0 ps at SS (`scan_in[94]` into a slice scan flop, bound without clock latency), +209.7 ps at FF; hold -63.4 ps at SS (`bq_data[26]`), -48.4 ps at FF. Shift mode: setup +3,659.1 ps at SS, hold -55.7 ps at SS and -54.3 ps at FF | `make flat-timing` on T8 and S8 |
-| power on the workload | recorded | top 481.3 mW at TT, of which 473.3 mW are the eight slices at their own run's 59.16 mW | T8 sign-off `--only power,ir,levels` |
-| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF OPEN, that is four checks failed (ir, slack, clocks, electrical) and each is listed in `signoff/pending`; top: SIGNOFF FAIL with 17 checks passed (DRC, routing, crossings, equivalence, gate-level bench, mutants, grid, placement among them); slack, macros, clocks, electrical, lvs and levels miss and are listed in `signoff/pending`, and the recorded run also failed on pending rows that it found nothing under (removed since) and on power and ir, which read the slice's power as absent while the slice's run was writing its report | S8 (rebuilt), T8 |
+| power on the workload | recorded | top 481.2 mW at TT, of which 473.3 mW are the eight slices at their own run's 59.16 mW | T9 sign-off |
+| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF OPEN, that is four checks failed (ir, slack, clocks, electrical) and each is listed in `signoff/pending`; top: SIGNOFF FAIL with 23 checks passed (DRC, routing, crossings, power, ir, equivalence, gate-level bench, mutants among them); slack, clocks, electrical, lvs and levels miss and are listed in `signoff/pending`, and the recorded run also failed on two rows that it found nothing under (removed since) | S8 (rebuilt), T9 |
 
 ## What is closed and what is open
 
@@ -106,17 +106,15 @@ Open:
   must then be routed and signed off again, with the top after it. A
   post-route ECO on S8 was stopped, since each detailed-routing pass of the
   touched nets took over an hour.
-- The top's sign-off misses in run T8 (`runs/rpu_top_t8.rst`): hold at the
-  egress output registers and north port registers, one input setup path,
-  port skew and clock slew in the egress, 209 pins over the slew limit at the
-  far end of nets that cross a slice, and the slice LEF that T8 was built
-  with. Flat timing misses on the top's port and scan paths. The repair stage
-  after routing (`flow/top/eco.tcl`) is the fix for the hold and setup misses.
+- The top's sign-off misses in run T9 (`runs/rpu_top_t9.rst`): setup on
+  `rst_n` through a long wire, port skew at the egress output registers,
+  clock slew at 44 pins, and 200 pins over the slew limit at the far end of
+  nets that cross a slice. Flat timing's misses are in the same record.
 - The top's LVS well item is a fault of the tool (`signoff/pending`); the
   project's `make well-taps` stands in for it.
 - `make signoff` has not been run end to end from a clean checkout. Both
-  levels were built from an empty build folder in this pass (S8 rebuilt, T8),
-  but by their make targets, and T8 on the slice's global-route abstract.
+  levels were built from an empty build folder in this pass (S8 rebuilt, T9),
+  by their make targets.
 - The top's mutant bar is met by one mutant: 26 of 30 against 26. The
   survivors that remain change nothing at the ports, as `tb/README.rst`
   argues for each, and some of them sit in logic that the design does not
