@@ -76,6 +76,24 @@ Checks of the project on T9
   which differs from T8 by the repair stage's 480 buffers and its own
   clock tree.
 
+Flat timing
+-----------
+
+``make flat-timing`` on the final netlists of T9 and the rebuilt slice, with
+sign-off's parasitics of both, from ``build/checks/flat_timing.txt``::
+
+  mode   corner setup_wns    setup_tns  hold_wns     hold_tns unannotated check_setup result
+  func   slow      -70.8       -150.8     -21.1       -203.6           0           0 FAIL
+  func   fast      142.2          0.0      -7.8       -130.4           0           0 FAIL
+  shift  slow     3713.0          0.0     -14.7        -81.4           0           0 FAIL
+  shift  fast     4094.2          0.0     -14.0       -264.8           0           0 FAIL
+
+The functional-mode setup miss is ``scan_in[19]`` into a scan flop inside
+``u_slice_0``, bound without clock latency as in T8. Every worst hold path is
+``bq_data[24]`` into the broadcast's port register, whose budget counts from
+a reference register that flat timing picks inside a slice. T8 read -138.0 ps
+setup and -63.4 ps hold at SS.
+
 Idle power on T8
 ----------------
 

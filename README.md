@@ -61,7 +61,7 @@ parasitics at WC and BC, or another run.
 | mutants caught | 26 of 30 and 14 of 20 | slice 28 of 30 and 17 of 20 (S8); top 26 of 30 and 19 of 20 on the frozen RTL and the present bench | S8 sign-off, `make ci` on commit 21bab20 |
 | coverage | 90% of lines and branches, from RTL freeze | 100% of lines and branches | S8 sign-off |
 | idle standard-cell power | at most 15% of full load | 6.68% (1.83 of 27.43 mW at TT), on the final netlists of T8 and S8 with sign-off's parasitics and activity on 100% of 1,787,408 pins; not run again on T9 | `make idle-power` on T8 and S8 |
-| flat timing, both levels | no miss in any mode at SS and FF | functional mode: setup -138.0 ps at SS (`scan_in[94]` into a slice scan flop, bound without clock latency), +209.7 ps at FF; hold -63.4 ps at SS (`bq_data[26]`), -48.4 ps at FF. Shift mode: setup +3,659.1 ps at SS, hold -55.7 ps at SS and -54.3 ps at FF | `make flat-timing` on T8 and S8 |
+| flat timing, both levels | no miss in any mode at SS and FF | functional mode: setup -70.8 ps at SS (`scan_in[19]` into a slice scan flop, bound without clock latency), +142.2 ps at FF; hold -21.1 ps at SS and -7.8 ps at FF (`bq_data[24]`). Shift mode: setup +3,713.0 ps at SS, hold -14.7 ps at SS and -14.0 ps at FF | `make flat-timing` on T9 and S8 |
 | power on the workload | recorded | top 481.2 mW at TT, of which 473.3 mW are the eight slices at their own run's 59.16 mW | T9 sign-off |
 | sign-off | SIGNOFF PASS at every level | slice: SIGNOFF OPEN, that is four checks failed (ir, slack, clocks, electrical) and each is listed in `signoff/pending`; top: SIGNOFF FAIL with 23 checks passed (DRC, routing, crossings, power, ir, equivalence, gate-level bench, mutants among them); slack, clocks, electrical, lvs and levels miss and are listed in `signoff/pending`, and the recorded run also failed on two rows that it found nothing under (removed since) | S8 (rebuilt), T9 |
 
