@@ -96,7 +96,7 @@ $(SLICE_BUILD)/reports/3_2_detail_place.summary.txt: $(SLICE_BUILD)/3_2_detail_p
 	$(call slice_stage,report,REPORT_STAGE=3_2_detail_place)
 
 # Setup of the stages that write a summary
-SLICE_ROUTE_SETUP = $(SLICE_SETUP) flow/slice/summary.tcl
+SLICE_ROUTE_SETUP = $(SLICE_SETUP) flow/slice/summary.tcl flow/slice/hold_margins.tcl
 
 # Scan chains stitched by location on the placed database
 $(SLICE_BUILD)/hash/scan_stitch: $(SLICE_BUILD)/3_2_detail_place.odb $(SLICE_BUILD)/hash/detail_place flow/slice/scan_stitch.tcl flow/common/scan_stitch.tcl $(SLICE_SETUP) FORCE

@@ -32,3 +32,9 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 2.0
 macro_mw.fakeregfile_128x64 = 1.0
+
+# the outline that 53% routed utilization gives: at RTL freeze a slice holds
+# about 15,240 um2 of cells and macros, so about 185.5 x 155 um at most
+[[goal]]
+figure = "die_area_um2"
+max = 28800

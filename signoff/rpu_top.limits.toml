@@ -91,3 +91,10 @@ max = 15
 # full-slice relocation scan, recorded
 [[goal]]
 figure = "bench_rescan_cycles"
+
+# the outline that 53% slice utilization gives: eight slices of at most
+# 185.5 x 155 um in two rows, 10 um channels, a 50 um spine and 10 um margins,
+# about 792 x 380 um
+[[goal]]
+figure = "die_area_um2"
+max = 301000

@@ -49,15 +49,21 @@ proc scan_split {flops count} {
     [scan_split [lrange $sorted $cut end] [expr {$count - $first_count}]]]
 }
 
-# Order flops by nearest neighbour, from the one nearest to a start point
-proc scan_order {flops x y} {
+# Order flops by nearest neighbour, from the one nearest to a start point. A step onto another clock net costs
+# a penalty in database units, because a link between two gated branches keeps both branches' derates and needs
+# a hold buffer, where a link on one leaf net has about 15 ps of hold slack.
+proc scan_order {flops x y {clock_penalty 0}} {
   set order {}
+  set clock ""
   while {[llength $flops]} {
     set best 0
     set best_distance inf
     set index 0
     foreach flop $flops {
       set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+      if {$clock ne "" && [lindex $flop 3] ne $clock} {
+        set distance [expr {$distance + $clock_penalty}]
+      }
       if {$distance < $best_distance} {
         set best $index
         set best_distance $distance
@@ -66,7 +72,7 @@ proc scan_order {flops x y} {
     }
     set flop [lindex $flops $best]
     lappend order $flop
-    lassign $flop inst x y
+    lassign $flop inst x y clock
     set flops [lreplace $flops $best $best]
   }
   return $order
@@ -119,8 +125,9 @@ proc scan_trace {block index} {
 
 # Stitch the scan flops into chains on the scan ports whose inputs nothing reads yet.
 # Each chain keeps to one clock domain. The chains are shared among the domains by flop count.
-proc stitch_scan_chains {block chain_count max_length} {
+proc stitch_scan_chains {block chain_count max_length {clock_penalty_um 20}} {
   set dbu [$block getDbUnitsPerMicron]
+  set clock_penalty [expr {round($clock_penalty_um * $dbu)}]
 
   # Chain ports: the unread scan inputs
   set chain_ports {}
@@ -147,7 +154,7 @@ proc stitch_scan_chains {block chain_count max_length} {
     if {![dict exists $clock_ports $clock_net]} {
       dict set clock_ports $clock_net [scan_clock_port $clock_net]
     }
-    dict lappend domains [dict get $clock_ports $clock_net] [list $inst {*}[scan_centre $inst]]
+    dict lappend domains [dict get $clock_ports $clock_net] [list $inst {*}[scan_centre $inst] [$clock_net getName]]
   }
 
   # Chains for each domain: enough for the length limit, then one at a time to the domain with the longest chains
@@ -199,7 +206,7 @@ proc stitch_scan_chains {block chain_count max_length} {
     # Order from the scan input, and run it backwards when that brings both ends nearer their ports
     lassign [scan_centre $scan_in] in_x in_y
     lassign [scan_centre $scan_out] out_x out_y
-    set order [scan_order $flops $in_x $in_y]
+    set order [scan_order $flops $in_x $in_y $clock_penalty]
     lassign [lindex $order 0] inst first_x first_y
     lassign [lindex $order end] inst last_x last_y
     set forward [expr {abs($first_x - $in_x) + abs($first_y - $in_y) + abs($last_x - $out_x) + abs($last_y - $out_y)}]

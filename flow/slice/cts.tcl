@@ -37,23 +37,65 @@ if {$reset_register eq "NULL"} {
 set reset_clock [$reset_register findITerm CLK]
 $reset_clock disconnect
 
-# Upsize the gates on the trunk. An ICGx1 there drove the long wire to its root buffer with 150 ps of slew, and
-# the gate and that buffer took 145 ps of the tree's 460 at WC.
-set trunk_gate ICGx4_ASAP7_75t_L
+# Put every clock gate in SLVT, and upsize the gates on the trunk. An ICGx1 there drove the long wire to its root
+# buffer with 150 ps of slew, and the gate and that buffer took 145 ps of the tree's 460 at WC. The unit gates
+# capture ord_valid and evt_credit about 300 ps before the registers, so their own delay counts twice.
+set trunk_gate ICGx4_ASAP7_75t_SL
+set trunk_gates {}
 foreach iterm [[$block findNet clk] getITerms] {
   set inst [$iterm getInst]
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    replace_cell [$inst getName] $trunk_gate
-    puts "[$inst getName] is now $trunk_gate"
+    lappend trunk_gates $inst
   }
 }
+set slvt_gates 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(ICGx\d+)_ASAP7_75t_[LR]$} $master -> drive]} {
+    replace_cell [$inst getName] ${drive}_ASAP7_75t_SL
+    incr slvt_gates
+  }
+}
+foreach inst $trunk_gates {
+  replace_cell [$inst getName] $trunk_gate
+  puts "[$inst getName] is now $trunk_gate"
+}
+puts "clock gates in SLVT: $slvt_gates"
 
-# Buffered tree, BUFx12 throughout. The builder balances the six unit branches, whose depth below the gates
+# Buffered tree, BUFx12 in SLVT throughout, which cut the insertion delay at WC from 383 to 326 ps. The builder balances the six unit branches, whose depth below the gates
 # differs, with delay buffers on the trunk. Without that (-no_insertion_delay) the units' registers arrived
 # 150 ps apart at BC, and over 10,000 endpoints failed hold.
-set clock_buffer BUFx12_ASAP7_75t_L
+set clock_buffer BUFx12_ASAP7_75t_SL
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# Bring leaf buffers back to their flops. The H-tree's leaves land on its grid points, and the legalizer pushed
+# some of them across the symbol table from the flops that they drive, which gave 83 ps of clock slew at TT.
+# Each leaf more than 15 um from the centre of its flops goes to the flop nearest that centre.
+set dbu [$block getDbUnitsPerMicron]
+set moved_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set sinks {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks [[$iterm getInst] getLocation]
+    }
+  }
+  if {[llength $sinks] == 0} continue
+  set centre_x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / [llength $sinks]}]
+  set centre_y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+  lassign [$inst getLocation] x y
+  if {abs($x - $centre_x) + abs($y - $centre_y) <= 15 * $dbu} continue
+  set nearest [lindex [lsort -integer -index 2 [lmap sink $sinks {
+    list {*}$sink [expr {abs([lindex $sink 0] - $centre_x) + abs([lindex $sink 1] - $centre_y)}]
+  }]] 0]
+  $inst setLocation [lindex $nearest 0] [lindex $nearest 1]
+  incr moved_leaves
+}
+puts "leaf buffers moved to their flops: $moved_leaves"
 estimate_parasitics -placement
 
 # Clock arrival of a pin's rising edge at one corner, in ps
@@ -125,7 +167,6 @@ dict set targets $reset_register [mean_clock_arrival core_clk WC]
 # Hang each macro on the nearest ungated buffer through two BUFx12 of its own, one beside that buffer and one at
 # the macro. One buffer driving both the branch and the macro's pins gave 420 ps of slew and 185 ps of wire delay
 # at 120 um, which scales with the corner far less than the registers' tree does.
-set dbu [$block getDbUnitsPerMicron]
 set leaf_buffers {}
 dict for {inst iterms} $macro_clock_pins {
   lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
@@ -197,6 +238,7 @@ dict for {inst iterms} $macro_clock_pins {
 # Port budgets now count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+source $::env(FLOW_DIR)/hold_margins.tcl
 estimate_parasitics -placement
 
 # Legalize the tree and the delay buffers before repair
@@ -211,7 +253,7 @@ report_checks -path_delay min -corner BC -group_path_count 5 -fields {fanout cap
 
 # Setup on the worst paths only, then hold with margin for the flat timing at the top. The clock gates' enables
 # lose the tree's depth below each gate, which repair cannot win back, and a full setup repair did not converge.
-repair_timing -setup -skip_last_gasp -repair_tns 0 -max_passes 100 -max_utilization 55
+repair_timing -setup -setup_margin 30 -skip_last_gasp -repair_tns 0 -max_passes 100 -max_utilization 55
 
 # Hold with a margin for the flat timing at the top, which reads hold inside a slice 4 to 6 ps worse. Every
 # scan link is a hold path with about 15 ps of slack between flops on one leaf, so a margin of 20 ps buffered

@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/summary.tcl
 load_stage 4_cts.odb
+source $::env(FLOW_DIR)/hold_margins.tcl
 set_wire_rc -clock -layer M5
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-M6
@@ -27,18 +28,27 @@ set before_repair [format "before repair: setup WNS %.1f ps, TNS %.1f ps at WC, 
   [sta::worst_slack -max -corner WC] [sta::total_negative_slack -max -corner WC] [sta::worst_slack -min -corner BC]]
 puts $before_repair
 
-# Repair with the routed wires, then route the changed nets again
+# Repair with the routed wires, then route the changed nets again. Routing the repaired nets again moved setup
+# by 25 ps and hold by 12 ps in one round, so a second round repairs on the new routes.
 set block [ord::get_db_block]
-repair_design
-repair_timing -setup -skip_last_gasp -repair_tns 0 -max_passes 100 -max_utilization 55
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-set cells_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10 -max_utilization 55
-set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/$stage.congestion_repair.rpt
-estimate_parasitics -global_routing
+set hold_buffers 0
+for {set round 1} {$round <= 2} {incr round} {
+  repair_design
+  repair_timing -setup -setup_margin 10 -skip_last_gasp -repair_tns 0 -max_passes 100 -max_utilization 55
+  set cells_before_round [llength [$block getInsts]]
+  repair_timing -hold -hold_margin 10 -max_utilization 55
+  incr hold_buffers [expr {[llength [$block getInsts]] - $cells_before_round}]
+
+  # Repair slew again, since some hold buffers drive long wires
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/$stage.congestion_repair_$round.rpt
+  estimate_parasitics -global_routing
+  puts [format "round %d: setup WNS %.1f ps at WC, hold WNS %.1f ps at BC" $round \
+    [sta::worst_slack -max -corner WC] [sta::worst_slack -min -corner BC]]
+}
 check_placement -verbose
 global_connect
 

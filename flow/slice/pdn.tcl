@@ -29,6 +29,27 @@ add_pdn_connect -grid slice_grid -layers {M1 M2}
 add_pdn_connect -grid slice_grid -layers {M2 M5}
 add_pdn_connect -grid slice_grid -layers {M5 M6}
 
+# Double the M5 straps over each register file. At the core pitch only one pair crosses its 8.36 um, which gave
+# 1.03% of static drop at the south edge. The extra pairs stand halfway between the core pairs, so that the two
+# grids' straps either coincide or keep the strap spacing.
+set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set regfile_pitch [expr {$m5_strap_pitch / 2}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  set macro_x [expr {[[$inst getBBox] xMin] / double($dbu)}]
+  set offset [expr {fmod($core_x + $m5_strap_offset - $macro_x, $regfile_pitch)}]
+  if {$offset < 0} {
+    set offset [expr {$offset + $regfile_pitch}]
+  }
+  set grid regfile_[$inst getName]
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -instances [$inst getName] \
+    -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+  add_pdn_stripe -grid $grid -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+    -pitch $regfile_pitch -offset $offset
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+}
+
 # Macros join the M5 straps from their M4 supply pins
 define_pdn_grid -name macro_grid -voltage_domains CORE -macro -default \
   -orient {R0 R180 MX MY} -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]

@@ -32,9 +32,9 @@ set pin_pitch 0.336
 set pin_size {0.024 0.192}
 set pin_order {
   rst_n scan_en scan_in* cfg_tick_size*
-  ord_valid ord_data* ord_credit
+  ord_data* ord_credit
   bq_valid bq_data*
-  clk
+  ord_valid clk
   evt_credit evt_valid evt_data*
   stat_resting* stat_busy stat_update_drop scan_out*
 }
