@@ -15,7 +15,7 @@ check_session = ( set -o pipefail; rm -f $(2); mkdir -p $(dir $(3)); \
   fi; \
   exit $$status )
 
-# Flat timing reads sign-off's netlists and parasitics of each level
+# Flat timing reads sign-off's netlists, parasitics and record of constraints of each level
 FLAT_SLICE_DIR ?= build/signoff/rpu_slice
 FLAT_TOP_DIR ?= build/signoff/rpu_top
 FLAT_ESTIMATED ?= 0
@@ -36,13 +36,13 @@ CHECKS_SLICE_ODB ?= build/slice/6_final.odb
 CHECKS_TOP_ODB ?= build/top/6_final.odb
 BAD_LAYOUT_DIR = $(CHECKS_DIR)/bad_layout
 
-.PHONY: flat-timing flat-timing-dev flat-timing-dev-inputs flat-timing-bad slvt-share slvt-share-bad \
+.PHONY: flat-timing flat-timing-dev flat-timing-dev-inputs flat-timing-case flat-timing-bad slvt-share slvt-share-bad \
   layout-figures layout-figures-bad
 
-# Flat timing: one session for each mode and corner, then the table of all four
+# Flat timing: one session for each mode and corner, then the tables of all four
 flat-timing:
 	@command -v sta > /dev/null || { echo "flat-timing: FAIL cannot run: sta is not on the PATH"; exit 1; }
-	rm -rf $(FLAT_OUT) $(CHECKS_DIR)/flat_timing.txt
+	rm -rf $(FLAT_OUT) $(CHECKS_DIR)/flat_timing.txt $(CHECKS_DIR)/flat_timing_boundary.tsv
 	mkdir -p $(FLAT_OUT)
 	@status=0; \
 	for mode in func shift; do \
@@ -54,7 +54,7 @@ flat-timing:
 	done; \
 	$(call check_session,flat-timing,$(CHECKS_DIR)/flat_timing.txt,$(FLAT_OUT)/table.log, \
 	  $(flat_settings) FLAT_TABLE=1 FLAT_OUT=$(FLAT_OUT) FLAT_SUMMARY=$(CHECKS_DIR)/flat_timing.txt \
-	  sta -exit -no_init -no_splash scripts/flat_timing.tcl) || status=1; \
+	  FLAT_BOUNDARY=$(CHECKS_DIR)/flat_timing_boundary.tsv sta -exit -no_init -no_splash scripts/flat_timing.tcl) || status=1; \
 	exit $$status
 
 # Flat timing on placed databases, to exercise the script before the final layouts exist.
@@ -73,26 +73,46 @@ flat-timing-dev: flat-timing-dev-inputs
 	$(MAKE) --no-print-directory flat-timing CHECKS_DIR=$(FLAT_DEV_DIR) FLAT_ESTIMATED=1 \
 	  FLAT_SLICE_DIR=$(FLAT_DEV_DIR)/rpu_slice FLAT_TOP_DIR=$(FLAT_DEV_DIR)/rpu_top
 
-# The slice's netlist with parasitics of its clock port alone.
-# Pass only when the check fails and names loaded nets inside the slices that lack parasitics.
-BAD_FLAT_DIR = $(CHECKS_DIR)/bad_flat_timing
+# Small two-level designs, written by the committed generator with sign-off's layout of folders
+FLAT_CASE_DIR = $(CHECKS_DIR)/flat_timing_case
+flat_case = mkdir -p $(1) && CASE_OUT=$(1) CASE_KIND=$(2) FLOW_HOME=$(FLOW_HOME) \
+  sta -exit -no_init -no_splash tests/cases/flat_timing/generate.tcl > $(1)/generate.log 2>&1 \
+  || { cat $(1)/generate.log; echo "$(3): FAIL cannot run: the case generator stopped"; exit 1; }
+flat_case_run = $(MAKE) --no-print-directory flat-timing CHECKS_DIR=$(1) FLAT_THREADS=2 \
+  FLAT_SLICE_DIR=$(1)/rpu_slice FLAT_TOP_DIR=$(1)/rpu_top > $(1)/run.log 2>&1
+
+# The good case must pass in every mode and corner, which exercises every step of the check
+flat-timing-case:
+	@command -v sta > /dev/null || { echo "flat-timing-case: FAIL cannot run: sta is not on the PATH"; exit 1; }
+	rm -rf $(FLAT_CASE_DIR)/good
+	@$(call flat_case,$(FLAT_CASE_DIR)/good,good,flat-timing-case)
+	@if ! $(call flat_case_run,$(FLAT_CASE_DIR)/good); then \
+	  cat $(FLAT_CASE_DIR)/good/run.log; echo "flat-timing-case: FAIL the check failed the good case"; exit 1; fi
+	@cat $(FLAT_CASE_DIR)/good/flat_timing.txt
+	@echo "flat-timing-case: the check passed the good case"
+
+# The bad case must fail for each of its faults, and a missing record must stop the check
+FLAT_BAD_FAULTS := "[0-9]* loaded nets lack parasitics, such as u_slice_" "boundary u_slice_5 into setup slack -" \
+  "boundary u_slice_2 out hold slack -"
 flat-timing-bad:
 	@command -v sta > /dev/null || { echo "flat-timing-bad: FAIL cannot run: sta is not on the PATH"; exit 1; }
-	@[ -f $(FLAT_SLICE_DIR)/layout/final.v ] || { echo "flat-timing-bad: FAIL cannot run: no file $(FLAT_SLICE_DIR)/layout/final.v"; exit 1; }
-	rm -rf $(BAD_FLAT_DIR)
-	mkdir -p $(BAD_FLAT_DIR)/rpu_slice/layout $(BAD_FLAT_DIR)/rpu_slice/parasitics
-	ln -s $(abspath $(FLAT_SLICE_DIR))/layout/final.v $(BAD_FLAT_DIR)/rpu_slice/layout/final.v
-	cp tests/cases/bad_flat_timing/slice_clock_only.spef $(BAD_FLAT_DIR)/rpu_slice/parasitics/SS.spef
-	@if $(call check_session,flat-timing,$(BAD_FLAT_DIR)/func_slow.result,$(BAD_FLAT_DIR)/run.log, \
-	  $(flat_settings) FLAT_SLICE_DIR=$(BAD_FLAT_DIR)/rpu_slice FLAT_MODE=func FLAT_CORNER=slow FLAT_OUT=$(BAD_FLAT_DIR) \
-	  $(flat_sta)) > /dev/null; then \
-	  cat $(BAD_FLAT_DIR)/run.log; echo "flat-timing-bad: the check passed a slice without parasitics"; exit 1; fi
-	@grep "FAIL" $(BAD_FLAT_DIR)/run.log
-	@! grep -q "FAIL cannot run" $(BAD_FLAT_DIR)/run.log \
-	  || { echo "flat-timing-bad: the check could not run, so it did not judge the parasitics"; exit 1; }
-	@grep -q "FAIL [0-9]* loaded nets lack parasitics, such as u_slice_" $(BAD_FLAT_DIR)/run.log \
-	  || { echo "flat-timing-bad: the failure does not name the slices' nets without parasitics"; exit 1; }
-	@echo "flat-timing-bad: the check rejected the slice without parasitics"
+	rm -rf $(FLAT_CASE_DIR)/bad
+	@$(call flat_case,$(FLAT_CASE_DIR)/bad,bad,flat-timing-bad)
+	@if $(call flat_case_run,$(FLAT_CASE_DIR)/bad); then \
+	  cat $(FLAT_CASE_DIR)/bad/run.log; echo "flat-timing-bad: the check passed the bad case"; exit 1; fi
+	@grep "FAIL" $(FLAT_CASE_DIR)/bad/run.log
+	@! grep -q "FAIL cannot run" $(FLAT_CASE_DIR)/bad/run.log \
+	  || { echo "flat-timing-bad: the check could not run, so it judged nothing"; exit 1; }
+	@for fault in $(FLAT_BAD_FAULTS); do \
+	  grep -q "FAIL $$fault" $(FLAT_CASE_DIR)/bad/run.log || { echo "flat-timing-bad: fault not found: $$fault"; exit 1; }; done
+	@grep -q "^u_slice_5  into" $(FLAT_CASE_DIR)/bad/flat_timing.txt \
+	  || { echo "flat-timing-bad: the boundary table has no row for u_slice_5"; exit 1; }
+	rm -rf $(FLAT_CASE_DIR)/bad/rpu_top/timing
+	@if $(call flat_case_run,$(FLAT_CASE_DIR)/bad); then \
+	  echo "flat-timing-bad: the check passed without sign-off's record of the top"; exit 1; fi
+	@grep -q "FAIL cannot run: no constraints of the top as sign-off read them" $(FLAT_CASE_DIR)/bad/run.log \
+	  || { cat $(FLAT_CASE_DIR)/bad/run.log; echo "flat-timing-bad: the missing record was not named"; exit 1; }
+	@echo "flat-timing-bad: the check rejected the bad case for each of its faults, and stopped without the record"
 
 # SLVT share of each level
 slvt-share:
