@@ -1755,6 +1755,21 @@ module rpu_tb;
     logic [31:0] data;
     start_run(2'd2, 0);
     slice = 2;
+
+    // Send a lone reject, then eight that withheld credits hold back, at eight gaps. The lone reject's
+    // credit returns while the distribution stage is idle.
+    $display("cycle %0d: reject bursts with event credits withheld", cycle);
+    for (int gap = 0; gap < 8; gap++) begin
+      credit_grants = 1;
+      void'(send(new_word(5, 0, 0, 0, 1, fresh_id())));
+      step(24 + gap);
+      for (int count = 0; count < 8; count++)
+        void'(send(new_word(5, count, count % 2, 0, 2, fresh_id())));
+      step(40);
+      credit_grants = 8;
+      wait_orders();
+    end
+
     for (int symbol = 0; symbol < 16; symbol++) begin
       band(slice, symbol, 1000, 3000);
       quote(slice, symbol, 1900, 2000);
