@@ -15,6 +15,8 @@ include $(sort $(wildcard mk/*.mk))
 help:
 	@echo "make ci              checks that run on every landing"
 	@echo "make bench-quick     the testbench alone, with the project's Verilator build"
+	@echo "make eco-rtl         the one-tick-inside ECO: eco/*.patch applied to a copy of rtl/ in build/eco/rtl"
+	@echo "make bench-eco       every bench run on that copy, under the one-tick-inside rule (or bench-quick ECO=1)"
 	@echo "make model           protocol models (needs rumur, not in CI)"
 	@echo "make xcheck          four-state Icarus run: no control output unknown after reset"
 	@echo "make synth-slice floorplan-slice place-slice"

@@ -156,10 +156,25 @@ package rpu_ref_model;
     return (price <= book.bid) || (price < book.low);
   endfunction
 
-  function automatic int level(book_t book, bit side);
+  // Far-side price at which a locking or crossing order rests, before the band bound
+  function automatic int far_side_rest(bit side, int far, bit tick_inside, int tick);
+    if (!tick_inside)
+      return far;
     if (side == 0)
-      return (book.ask < book.high) ? book.ask : book.high;
-    return (book.bid > book.low) ? book.bid : book.low;
+      return (far > tick) ? far - tick : ((far == 0) ? 0 : 1);
+    if (far + tick < NO_OFFER)
+      return far + tick;
+    return (far == NO_OFFER) ? NO_OFFER : NO_OFFER - 1;
+  endfunction
+
+  function automatic int level(book_t book, bit side, bit tick_inside, int tick);
+    int far;
+    if (side == 0) begin
+      far = far_side_rest(side, book.ask, tick_inside, tick);
+      return (far < book.high) ? far : book.high;
+    end
+    far = far_side_rest(side, book.bid, tick_inside, tick);
+    return (far > book.low) ? far : book.low;
   endfunction
 
   function automatic int first_illegal(book_t book, bit side);
@@ -181,10 +196,35 @@ package rpu_ref_model;
     return price < than;
   endfunction
 
+  // Repricing rule of the design under test, and the tick size that it reads
+  class pricing;
+    bit tick_inside;
+    logic [23:0] tick_size;
+
+    function new();
+      tick_inside = 0;
+      tick_size = 24'd1;
+    endfunction
+
+    function string name();
+      return tick_inside ? "one tick inside" : "base";
+    endfunction
+
+    function int level_of(book_t book, bit side);
+      return level(book, side, tick_inside, tick_size);
+    endfunction
+
+    // Price at which a locking or crossing order rests when the far side sets its level
+    function int at_far_side(bit side, int far);
+      return far_side_rest(side, far, tick_inside, tick_size);
+    endfunction
+  endclass
+
   // State of one slice, advanced in the order in which the slice made its events
   class slice_model;
     int index;
     logic [1:0] copy;
+    pricing rule;
 
     // Resting orders by slot
     bit held[SLOTS];
@@ -207,10 +247,15 @@ package rpu_ref_model;
     longint taken_at[SYMBOLS][$];
     int applied[SYMBOLS];
 
-    function new(int index, logic [1:0] copy);
+    function new(int index, logic [1:0] copy, pricing rule);
       this.index = index;
       this.copy = copy;
+      this.rule = rule;
       reset();
+    endfunction
+
+    function int level_of(book_t book, bit side);
+      return rule.level_of(book, side);
     endfunction
 
     function void reset();
@@ -304,7 +349,7 @@ package rpu_ref_model;
       end
       event_word[127:124] = EV_REPRICED;
       event_word[105:94] = {index[2:0], slot[8:0]};
-      event_word[79:56] = level(book, side);
+      event_word[79:56] = level_of(book, side);
       return event_word;
     endfunction
 
@@ -391,7 +436,7 @@ package rpu_ref_model;
     logic [1:0] control;
     longint entry_closed_first;
     longint entry_closed_last;
-    logic [23:0] tick_size;
+    pricing rule;
     logic [31:0] orders;
     logic [31:0] events;
     logic [31:0] rejects;
@@ -401,8 +446,9 @@ package rpu_ref_model;
 
     function new(logic [1:0] copy);
       this.copy = copy;
+      rule = new();
       foreach (slices[index])
-        slices[index] = new(index, copy);
+        slices[index] = new(index, copy, rule);
       reset();
     endfunction
 
@@ -410,7 +456,7 @@ package rpu_ref_model;
       control = 2'b11;
       entry_closed_first = -1;
       entry_closed_last = -1;
-      tick_size = 24'd1;
+      rule.tick_size = 24'd1;
       orders = 0;
       events = 0;
       rejects = 0;
@@ -483,7 +529,7 @@ package rpu_ref_model;
       value = 0;
       case ({address[7:2], 2'b00})
         REG_CTRL: value = {30'd0, control};
-        REG_TICK_SIZE: value = {8'd0, tick_size};
+        REG_TICK_SIZE: value = {8'd0, rule.tick_size};
         REG_STATUS: value = {30'd0, 1'b0, resting() == 0};
         REG_COPY: value = {30'd0, copy};
         REG_ORDERS: value = orders;

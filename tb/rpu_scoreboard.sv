@@ -257,11 +257,11 @@ package rpu_scoreboard;
       high = state.taken_by(symbol, at - 1);
       found = -1;
       for (int count = low; count <= high && found < 0; count++)
-        if (level(state.book_at(symbol, count), side) == price)
+        if (state.level_of(state.book_at(symbol, count), side) == price)
           found = count;
       if (found < 0) begin
         fail(at, $sformatf("MOVED price is no level of the queue since the last event (level now %0d): %s",
-                           level(state.book_at(symbol, high), side), describe(word)));
+                           state.level_of(state.book_at(symbol, high), side), describe(word)));
         found = low;
       end
 
@@ -364,11 +364,11 @@ package rpu_scoreboard;
           for (int side = 0; side < 2; side++) begin
             queue_index = state.queue_of(symbol_index, side);
             if (state.queue_size[queue_index] != 0
-                && (state.sent_level[queue_index] != level(book, side) || state.joined_elsewhere[queue_index]))
+                && (state.sent_level[queue_index] != state.level_of(book, side) || state.joined_elsewhere[queue_index]))
               fail(at, {$sformatf("slice %0d listing %0d side %0d: %0d orders rest, ", slice,
                                   state.listing_of(symbol_index), side, state.queue_size[queue_index]),
                         $sformatf("last sent %0d, joined elsewhere %0d, level %0d", state.sent_level[queue_index],
-                                  state.joined_elsewhere[queue_index], level(book, side))});
+                                  state.joined_elsewhere[queue_index], state.level_of(book, side))});
           end
         end
         for (int slot = 0; slot < SLOTS; slot++) begin
@@ -378,10 +378,10 @@ package rpu_scoreboard;
           if (is_legal(state.final_book(symbol), state.slot_side[slot], state.slot_limit[slot]))
             fail(at, $sformatf("slice %0d slot %0d id 0x%08h limit %0d is legal but still rests", slice, slot,
                                state.slot_id[slot], state.slot_limit[slot]));
-          if (state.slot_rest[slot] != level(state.final_book(symbol), state.slot_side[slot]))
+          if (state.slot_rest[slot] != state.level_of(state.final_book(symbol), state.slot_side[slot]))
             fail(at, $sformatf("slice %0d slot %0d id 0x%08h rests at %0d, not at its queue's level %0d", slice,
                                slot, state.slot_id[slot], state.slot_rest[slot],
-                               level(state.final_book(symbol), state.slot_side[slot])));
+                               state.level_of(state.final_book(symbol), state.slot_side[slot])));
         end
       end
     endfunction
@@ -403,7 +403,7 @@ package rpu_scoreboard;
       if ({address[7:2], 2'b00} == REG_TICK_SIZE)
         for (int lane = 0; lane < 3; lane++)
           if (strobe[lane])
-            model.tick_size[8 * lane +: 8] = data[8 * lane +: 8];
+            model.rule.tick_size[8 * lane +: 8] = data[8 * lane +: 8];
     endfunction
 
     function void check_write(longint at, logic [7:0] address, logic [31:0] data, logic [3:0] strobe,

@@ -83,6 +83,7 @@ module rpu_tb;
   // Run state
   real period_ns = 1.25;
   string test_name = "";
+  string rule_name = "base";
   scoreboard sb;
   longint cycle = 0;
   int error_limit = 8;
@@ -193,6 +194,19 @@ module rpu_tb;
 
   function automatic bit was_released(logic [31:0] id);
     return stim.was_released(id);
+  endfunction
+
+  // Prices at which a locking buy or sell rests when the ask or the bid sets its level, under the run's rule
+  function automatic int at_ask(int ask);
+    return sb.model.rule.at_far_side(0, ask);
+  endfunction
+
+  function automatic int at_bid(int bid);
+    return sb.model.rule.at_far_side(1, bid);
+  endfunction
+
+  function automatic int level_now(int slice, int symbol, bit side);
+    return sb.model.rule.level_of(book_of(slice, symbol), side);
   endfunction
 
   task automatic end_run();
@@ -806,7 +820,7 @@ module rpu_tb;
     axi_aresetn = 1'b1;
     credit_target = credits;
     step(4);
-    $display("cycle %0d: run %s started, copy %0d", cycle, test_name, copy);
+    $display("cycle %0d: run %s started, copy %0d, %s rule", cycle, test_name, copy, sb.model.rule.name());
   endtask
 
   // Give every listed symbol a band and a quote around a centre price
@@ -1010,7 +1024,7 @@ module rpu_tb;
         for (int group = 0; group < groups; group++)
           quote(each, 32 * group + 17, 1400, ask);
         for (int group = 0; group < groups; group++)
-          wait_moved(each, 32 * group + 17, 0, ask, trigger_edge, 400, delay);
+          wait_moved(each, 32 * group + 17, 0, at_ask(ask), trigger_edge, 400, delay);
         step(40);
         taken_before = orders_taken;
         step(200);
@@ -1151,14 +1165,14 @@ module rpu_tb;
     read_register(REG_STATUS, status);
     if (!status[1])
       sb.fail(cycle, "STATUS bit 1 clear during a sweep");
-    wait_moved(slice, target, 0, 1550, update_edge, 2000, delay);
+    wait_moved(slice, target, 0, at_ask(1550), update_edge, 2000, delay);
     $display("FIGURE rescan_cycles %0d", delay);
 
     // Sweep that releases 50 buys
     quote(slice, target, 1400, 1650);
     wait_updates();
     update_edge = last_update_edge;
-    wait_moved(slice, target, 0, 1650, update_edge, 2000, delay);
+    wait_moved(slice, target, 0, at_ask(1650), update_edge, 2000, delay);
     released = 0;
     foreach (sb.released_log[position])
       if (sb.released_log[position].at > update_edge)
@@ -1171,7 +1185,7 @@ module rpu_tb;
     quote(slice, target, 1330, 1650);
     wait_updates();
     update_edge = last_update_edge;
-    wait_moved(slice, target, 1, 1330, update_edge, 2000, delay);
+    wait_moved(slice, target, 1, at_bid(1330), update_edge, 2000, delay);
     settle("rescan");
   endtask
 
@@ -1283,10 +1297,10 @@ module rpu_tb;
     tags.push_back(send(new_word(0, 1, 0, 551, 19, fresh_id())));
     tags.push_back(send(new_word(0, 1, 0, 549, 20, fresh_id())));
     wait_orders();
-    expect_answer(tags[0], EV_REPRICED, 550);
+    expect_answer(tags[0], EV_REPRICED, at_ask(550));
     expect_answer(tags[1], EV_ACCEPTED);
-    expect_answer(tags[3], EV_REPRICED, 550);
-    expect_answer(tags[6], EV_REPRICED, 540);
+    expect_answer(tags[3], EV_REPRICED, at_ask(550));
+    expect_answer(tags[6], EV_REPRICED, at_bid(540));
     probe(0, 1);
 
     // Back-to-back updates of one symbol, and an update meeting an order
@@ -1295,7 +1309,7 @@ module rpu_tb;
     band(1, 2, 250, 400, cycle + 3);
     tag = send(new_word(1, 2, 0, 320, 21, fresh_id()), cycle + 4);
     wait_orders();
-    expect_answer(tag, EV_REPRICED, 310);
+    expect_answer(tag, EV_REPRICED, at_ask(310));
     band(1, 2, 200, 400);
     quote(1, 2, 330, 340);
     quote(1, 2, 335, 345);
@@ -1313,7 +1327,7 @@ module rpu_tb;
     if (sb.records[tag].taken != last_update_edge)
       $display("cycle %0d: note, the order and the update were taken at %0d and %0d", cycle, sb.records[tag].taken,
                last_update_edge);
-    expect_answer(tag, EV_REPRICED, 120);
+    expect_answer(tag, EV_REPRICED, at_ask(120));
     step(2);
     tag = send(new_word(1, 3, 0, 130, 28, fresh_id()), cycle + 3);
     quote(1, 3, 100, 140, cycle + 4);
@@ -1335,7 +1349,7 @@ module rpu_tb;
       tags[victim] = send(new_word(2, 3, 0, 565 + victim, 40 + victim, fresh_id()));
       wait_orders();
       expect_answer(tag, EV_CANCELLED);
-      expect_answer(tags[victim], EV_REPRICED, 550);
+      expect_answer(tags[victim], EV_REPRICED, at_ask(550));
     end
     probe(2, 3);
 
@@ -1408,7 +1422,7 @@ module rpu_tb;
           void'(send(cancel_word({3'd5, other[8:0]}, state.slot_listing[other], state.slot_side[other],
                                  state.slot_id[other])));
         wait_orders();
-        expect_answer(tag, EV_REPRICED, 550);
+        expect_answer(tag, EV_REPRICED, at_ask(550));
         if (word_handle(answer_of(tag)) != {3'd5, free_slot[8:0]})
           sb.fail(cycle, $sformatf("scenario expected slot %0d", free_slot));
         if (same_slot == 0)
@@ -1689,9 +1703,9 @@ module rpu_tb;
     quote(7, 60, 1900, 1980);
     wait_updates();
     update_edge = last_update_edge;
-    wait_moved(7, 60, 0, 1980, update_edge, 64, delay);
+    wait_moved(7, 60, 0, at_ask(1980), update_edge, 64, delay);
     $display("cycle %0d: MOVED back toward the orders after %0d cycles", cycle, delay);
-    if (moved_after(7, 60, 0, 2030, 0) >= 0)
+    if (moved_after(7, 60, 0, at_ask(2030), 0) >= 0)
       sb.fail(cycle, "scenario saw MOVED 2030 although the ask fell back first");
 
     // An order joins below the level last sent, then the level rises but stays at or below the level last
@@ -1705,7 +1719,7 @@ module rpu_tb;
       quote(3, 90 + gap, 900, 1000);
       wait_updates();
       tag = send(new_word(3, 90 + gap, 0, 1100, 900, fresh_id()));
-      expect_answer(tag, EV_REPRICED, 1000);
+      expect_answer(tag, EV_REPRICED, at_ask(1000));
       background_traffic(150, 8'h08, 4, 0, 60, 40);
       step(40);
       quote(3, 90 + gap, 900, 950, cycle + 1);
@@ -1713,7 +1727,7 @@ module rpu_tb;
       quote(3, 90 + gap, 900, 980, cycle + 2 + gap);
       wait_background();
       wait_answer(tag);
-      if (word_type(answer_of(tag)) == EV_REPRICED && word_price(answer_of(tag)) == 950)
+      if (word_type(answer_of(tag)) == EV_REPRICED && word_price(answer_of(tag)) == at_ask(950))
         established++;
       settle($sformatf("order joined below the level last sent, gap %0d", gap));
     end
@@ -1733,18 +1747,18 @@ module rpu_tb;
         void'(send(new_word(0, symbol, 0, 2100 + count, 700 + count, fresh_id())));
     tag = send(new_word(0, 70, 0, 110, 800, fresh_id()));
     wait_orders();
-    expect_answer(tag, EV_REPRICED, 100);
+    expect_answer(tag, EV_REPRICED, at_ask(100));
     for (int symbol = 71; symbol < 79; symbol++)
       quote(0, symbol, 1900, 2010);
     quote(0, 70, 90, 105);
     wait_updates();
     tag = send(new_word(0, 70, 0, 110, 801, fresh_id()));
-    expect_answer(tag, EV_REPRICED, 105);
+    expect_answer(tag, EV_REPRICED, at_ask(105));
     quote(0, 70, 90, 100);
     wait_updates();
     update_edge = last_update_edge;
     settle("crossing");
-    if (moved_after(0, 70, 0, 100, update_edge) < 0)
+    if (moved_after(0, 70, 0, at_ask(100), update_edge) < 0)
       sb.fail(cycle, "scenario expected MOVED 100 after the order joined at 105");
   endtask
 
@@ -1869,7 +1883,7 @@ module rpu_tb;
     step(40);
     if (!sb.records.exists(tag) || sb.records[tag].taken != release_edge + 1)
       sb.fail(cycle, "order offered through core reset not taken in the first cycle after it");
-    expect_answer(tag, EV_REPRICED, 700);
+    expect_answer(tag, EV_REPRICED, at_ask(700));
     if (word_handle(answer_of(tag)) != {3'd6, 9'd0})
       sb.fail(cycle, $sformatf("first order after core reset did not take slot 0: %s", describe(answer_of(tag))));
     if (answered(second))
@@ -1888,7 +1902,7 @@ module rpu_tb;
     quote(0, 9, 300, 700);
     wait_updates();
     tag = send(new_word(0, 9, 0, 750, 905, fresh_id()));
-    expect_answer(tag, EV_REPRICED, 700);
+    expect_answer(tag, EV_REPRICED, at_ask(700));
     if (word_handle(answer_of(tag)) != {3'd0, 9'd0})
       sb.fail(cycle, $sformatf("first order into slice 0 after core reset did not take slot 0: %s",
                                describe(answer_of(tag))));
@@ -1900,7 +1914,7 @@ module rpu_tb;
       quote(idle_slices[position], 1, 300, 700);
       wait_updates();
       tag = send(new_word(idle_slices[position], 1, 0, 750, 907, fresh_id()));
-      expect_answer(tag, EV_REPRICED, 700);
+      expect_answer(tag, EV_REPRICED, at_ask(700));
       tag = send(cancel_of(answer_of(tag)));
       expect_answer(tag, EV_CANCELLED);
       quote(idle_slices[position], 1, 300, 690);
@@ -2089,7 +2103,7 @@ module rpu_tb;
     if (answered(second))
       sb.fail(cycle, "second event sent with only one credit granted after both resets");
     credit_target = 32;
-    expect_answer(second, EV_REPRICED, 300);
+    expect_answer(second, EV_REPRICED, at_ask(300));
     settle("resets");
   endtask
 
@@ -2158,7 +2172,7 @@ module rpu_tb;
     quote(0, 0, 50, 90);
     wait_updates();
     write_register(REG_CTRL, 32'h3);
-    expect_answer(tag, EV_REPRICED, 90);
+    expect_answer(tag, EV_REPRICED, at_ask(90));
     rested = answer_of(tag);
     settle("one order resting");
     write_register(REG_TICK_SIZE, 32'h00000005);
@@ -2189,7 +2203,7 @@ module rpu_tb;
     quote(1, 1, 50, 60);
     wait_updates();
     tag = send(new_word(1, 1, 0, 70, 4, fresh_id()));
-    expect_answer(tag, EV_REPRICED, 60);
+    expect_answer(tag, EV_REPRICED, at_ask(60));
     settle("update entry");
     tag = send(cancel_of(answer_of(tag)));
     expect_answer(tag, EV_CANCELLED);
@@ -2295,7 +2309,7 @@ module rpu_tb;
     wait_orders();
     for (int position = 0; position < 4; position++)
       expect_answer(tags[position], EV_ACCEPTED);
-    expect_answer(tags[4], EV_REPRICED, 200);
+    expect_answer(tags[4], EV_REPRICED, at_ask(200));
 
     // Malformed and outside orders between valid ones
     $display("cycle %0d: malformed and outside orders", cycle);
@@ -2370,11 +2384,11 @@ module rpu_tb;
     expect_answer(tags[0], EV_ACCEPTED);
     expect_answer(tags[1], EV_REPRICED, 95);
     expect_answer(tags[2], EV_REPRICED, 95);
-    expect_answer(tags[3], EV_REPRICED, 98);
-    expect_answer(tags[4], EV_REPRICED, 98);
+    expect_answer(tags[3], EV_REPRICED, at_ask(98));
+    expect_answer(tags[4], EV_REPRICED, at_ask(98));
     expect_answer(tags[5], EV_ACCEPTED);
-    expect_answer(tags[6], EV_REPRICED, 100);
-    expect_answer(tags[7], EV_REPRICED, 100);
+    expect_answer(tags[6], EV_REPRICED, at_ask(100));
+    expect_answer(tags[7], EV_REPRICED, at_ask(100));
     expect_answer(tags[8], EV_ACCEPTED);
     band(0, 1, 0, 100);
     quote(0, 2, 50, 100);
@@ -2410,11 +2424,11 @@ module rpu_tb;
     expect_answer(tags[0], EV_ACCEPTED);
     expect_answer(tags[1], EV_REPRICED, 105);
     expect_answer(tags[2], EV_REPRICED, 105);
-    expect_answer(tags[3], EV_REPRICED, 102);
-    expect_answer(tags[4], EV_REPRICED, 102);
+    expect_answer(tags[3], EV_REPRICED, at_bid(102));
+    expect_answer(tags[4], EV_REPRICED, at_bid(102));
     expect_answer(tags[5], EV_ACCEPTED);
-    expect_answer(tags[6], EV_REPRICED, 100);
-    expect_answer(tags[7], EV_REPRICED, 100);
+    expect_answer(tags[6], EV_REPRICED, at_bid(100));
+    expect_answer(tags[7], EV_REPRICED, at_bid(100));
     expect_answer(tags[8], EV_ACCEPTED);
     band(1, 1, 100, 500);
     quote(1, 2, 100, 300);
@@ -2440,10 +2454,10 @@ module rpu_tb;
     tags.push_back(send(new_word(2, 2, 0, 300, 23, fresh_id())));
     tags.push_back(send(new_word(2, 2, 0, 24'hFFFFFE, 24, fresh_id())));
     wait_orders();
-    expect_answer(tags[0], EV_REPRICED, 5);
-    expect_answer(tags[1], EV_REPRICED, 5);
-    expect_answer(tags[2], EV_REPRICED, 200);
-    expect_answer(tags[3], EV_REPRICED, 200);
+    expect_answer(tags[0], EV_REPRICED, at_bid(5));
+    expect_answer(tags[1], EV_REPRICED, at_bid(5));
+    expect_answer(tags[2], EV_REPRICED, at_ask(200));
+    expect_answer(tags[3], EV_REPRICED, at_ask(200));
     quote(2, 1, 0, 900);
     quote(2, 2, 0, 24'hFFFFFF);
     settle("limits that must not wrap");
@@ -2465,8 +2479,8 @@ module rpu_tb;
     tags.push_back(send(new_word(3, 1, 0, 24'hFFFFFE, 31, fresh_id())));
     tags.push_back(send(new_word(3, 1, 1, 1, 32, fresh_id())));
     wait_orders();
-    expect_answer(tags[0], EV_REPRICED, 200);
-    expect_answer(tags[1], EV_REPRICED, 100);
+    expect_answer(tags[0], EV_REPRICED, at_ask(200));
+    expect_answer(tags[1], EV_REPRICED, at_bid(100));
     band(3, 1, 0, 150);
     wait_updates();
     update_edge = last_update_edge;
@@ -2475,7 +2489,8 @@ module rpu_tb;
     band(3, 1, 0, 24'hFFFFFE);
     settle("default band");
 
-    // Raise the level without moving the first illegal price, which needs no sweep
+    // Raise the level without moving the first illegal price, which needs no sweep. With a tick of 1 the
+    // one-tick-inside rule keeps the level at 99, and the scoreboard then refuses any MOVED.
     $display("cycle %0d: more aggressive level without a sweep", cycle);
     band(4, 1, 0, 99);
     quote(4, 1, 50, 100);
@@ -2487,8 +2502,10 @@ module rpu_tb;
     band(4, 1, 0, 100);
     wait_updates();
     update_edge = last_update_edge;
-    wait_moved(4, 1, 0, 100, update_edge, 64, delay);
-    $display("cycle %0d: level raised without a sweep, MOVED after %0d cycles", cycle, delay);
+    if (level_now(4, 1, 0) != 99) begin
+      wait_moved(4, 1, 0, level_now(4, 1, 0), update_edge, 64, delay);
+      $display("cycle %0d: level raised without a sweep, MOVED after %0d cycles", cycle, delay);
+    end
     settle("level raised without a sweep");
 
     // An update that needs a sweep follows one that moved the level away, at every gap, so that it meets the
@@ -2529,12 +2546,12 @@ module rpu_tb;
     wait_updates();
     update_edge = last_update_edge;
     for (int each = 0; each < SLICES; each++)
-      wait_moved(each, 40, 0, 1010, update_edge - SLICES, 400, delay);
+      wait_moved(each, 40, 0, at_ask(1010), update_edge - SLICES, 400, delay);
     update_edge = cycle;
     for (int each = 0; each < SLICES; each++)
       quote(each, 41, 900, 1010);
     for (int each = 0; each < SLICES; each++) begin
-      wait_moved(each, 41, 0, 1010, update_edge, SWEEP_BOUND + SLICES, delay);
+      wait_moved(each, 41, 0, at_ask(1010), update_edge, SWEEP_BOUND + SLICES, delay);
       $display("cycle %0d: slice %0d announced the second sweep %0d cycles after its update", cycle, each, delay);
     end
     settle("edges");
@@ -2569,7 +2586,7 @@ module rpu_tb;
     band(slice, 200, 500, 1050);
     wait_updates();
     update_edge = last_update_edge;
-    wait_moved(slice, 200, 0, 1000, update_edge, 400, delay);
+    wait_moved(slice, 200, 0, at_ask(1000), update_edge, 400, delay);
     $display("cycle %0d: band change of the loaded symbol announced after %0d cycles", cycle, delay);
     settle("ticks beside a band change");
 
@@ -2584,8 +2601,8 @@ module rpu_tb;
     tags.push_back(send(new_word(slice, 151, 1, 299, 4, fresh_id())));
     tags.push_back(send(new_word(slice, 151, 0, 400, 5, fresh_id())));
     wait_orders();
-    expect_answer(tags[0], EV_REPRICED, 400);
-    expect_answer(tags[1], EV_REPRICED, 300);
+    expect_answer(tags[0], EV_REPRICED, at_ask(400));
+    expect_answer(tags[1], EV_REPRICED, at_bid(300));
     expect_answer(tags[2], EV_REPRICED, 400);
     expect_answer(tags[3], EV_REPRICED, 300);
     expect_answer(tags[4], EV_ACCEPTED);
@@ -2619,8 +2636,8 @@ module rpu_tb;
 
     // Wait for the last symbol's MOVED, since many events still wait for the east port when STATUS clears
     for (int each = 0; each < SLICES; each++) begin
-      wait_moved(each, 255, 0, 1999, update_edge, 6000, delay);
-      wait_moved(each, 255, 1, 1001, update_edge, 6000, delay);
+      wait_moved(each, 255, 0, at_ask(1999), update_edge, 6000, delay);
+      wait_moved(each, 255, 1, at_bid(1001), update_edge, 6000, delay);
     end
     settle("every queue of every slice");
     if (sb.model.resting() != SLICES * SLOTS)
@@ -2634,6 +2651,205 @@ module rpu_tb;
       sb.fail(cycle, $sformatf("scenario expected one release in each slice, %0d held", sb.model.resting()));
   endtask
 
+  // Pick the outcome that the run's rule gives
+  function automatic int by_rule(int base, int tick_inside);
+    return sb.model.rule.tick_inside ? tick_inside : base;
+  endfunction
+
+  // Cancel every resting order, so that TICK_SIZE may be written
+  task automatic cancel_all();
+    logic [127:0] word;
+    settle("before the cancels");
+    for (int each = 0; each < SLICES; each++)
+      while (sb.resting_cancel(each, 0, word)) begin
+        void'(send(word));
+        wait_orders();
+      end
+    settle("nothing resting");
+  endtask
+
+  // Change the tick size with order entry closed for 31 cycles and nothing resting
+  task automatic set_tick(int tick);
+    logic [31:0] data;
+    cancel_all();
+    close_entry(32'h2);
+    write_register(REG_TICK_SIZE, tick);
+    read_register(REG_TICK_SIZE, data);
+    if (data != tick)
+      sb.fail(cycle, $sformatf("scenario expected TICK_SIZE %0d, read %0d", tick, data));
+    write_register(REG_CTRL, 32'h3);
+    $display("cycle %0d: tick size %0d", cycle, tick);
+  endtask
+
+  // Offer a NEW order and check the price at which it rests
+  task automatic expect_rest(int slice, int symbol, bit side, int price, int expected);
+    int tag;
+    tag = send(new_word(slice, symbol, side, price, 10 + symbol, fresh_id()));
+    expect_answer(tag, EV_REPRICED, expected);
+  endtask
+
+  // Quote changes on a few symbols beside the caller, one every three cycles
+  task automatic background_quotes(int cycles, int slice, int first_symbol);
+    background_running++;
+    fork
+      begin
+        for (int count = 0; count < cycles; count++) begin
+          if (count % 3 == 0)
+            quote(slice, first_symbol + count % 4, 600 + count % 7, 800 + count % 11);
+          step();
+        end
+        background_running--;
+      end
+    join_none
+  endtask
+
+  // Edge cases of the one-tick-inside rule. Every case gives both rules' prices, base first.
+  task automatic run_ticks();
+    logic [1:0] response;
+    longint update_edge;
+    longint delay;
+    int tag;
+    start_run(2'd0);
+    $display("cycle %0d: rule %s", cycle, sb.model.rule.name());
+
+    // Ask less tick at or below 0 gives 1, an ask of 0 stays put
+    set_tick(10);
+    $display("cycle %0d: results at or past 0 and the no-offer value", cycle);
+    quote(0, 1, 0, 8);
+    quote(0, 2, 0, 10);
+    quote(0, 3, 0, 11);
+    quote(0, 4, 0, 12);
+    quote(0, 5, 0, 0);
+    quote(0, 6, 24'hFFFFF8, 24'hFFFFFF);
+    quote(0, 7, 24'hFFFFF5, 24'hFFFFFF);
+    quote(0, 8, 24'hFFFFF4, 24'hFFFFFF);
+    quote(0, 9, 24'hFFFFF3, 24'hFFFFFF);
+    quote(0, 10, 24'hFFFFFF, 24'hFFFFFF);
+    wait_updates();
+    expect_rest(0, 1, 0, 9, by_rule(8, 1));
+    expect_rest(0, 2, 0, 10, by_rule(10, 1));
+    expect_rest(0, 3, 0, 11, by_rule(11, 1));
+    expect_rest(0, 4, 0, 20, by_rule(12, 2));
+    expect_rest(0, 5, 0, 5, by_rule(0, 0));
+    expect_rest(0, 6, 1, 24'hFFFFF0, by_rule(24'hFFFFF8, 24'hFFFFFE));
+    expect_rest(0, 7, 1, 24'hFFFFF5, by_rule(24'hFFFFF5, 24'hFFFFFE));
+    expect_rest(0, 8, 1, 24'hFFFFF0, by_rule(24'hFFFFF4, 24'hFFFFFE));
+    expect_rest(0, 9, 1, 24'hFFFFF0, by_rule(24'hFFFFF3, 24'hFFFFFD));
+    expect_rest(0, 10, 1, 24'hFFFFFE, by_rule(24'hFFFFFF, 24'hFFFFFF));
+
+    // Levels moving across the stop at 1: a sweep and MOVED for one, no level change for the other
+    quote(0, 4, 0, 15);
+    quote(0, 3, 0, 9);
+    wait_updates();
+    update_edge = last_update_edge;
+    wait_moved(0, 4, 0, by_rule(15, 5), update_edge, SWEEP_BOUND, delay);
+    if (!sb.model.rule.tick_inside)
+      wait_moved(0, 3, 0, 9, update_edge, SWEEP_BOUND, delay);
+    settle("results at the ends of the price range");
+
+    // A tick of 0 gives the base rule's prices under both rules
+    set_tick(0);
+    $display("cycle %0d: tick size 0", cycle);
+    band(0, 11, 100, 1000);
+    quote(0, 11, 400, 500);
+    wait_updates();
+    expect_rest(0, 11, 0, 600, 500);
+    expect_rest(0, 11, 1, 300, 400);
+    settle("tick size 0");
+
+    // One-tick spread, locked and crossed quotes
+    set_tick(1);
+    $display("cycle %0d: one-tick spread, locked and crossed quotes", cycle);
+    quote(0, 12, 400, 401);
+    quote(0, 13, 500, 500);
+    quote(0, 14, 610, 600);
+    wait_updates();
+    expect_rest(0, 12, 0, 450, by_rule(401, 400));
+    expect_rest(0, 12, 1, 350, by_rule(400, 401));
+    expect_rest(0, 13, 0, 500, by_rule(500, 499));
+    expect_rest(0, 13, 1, 500, by_rule(500, 501));
+    expect_rest(0, 14, 0, 605, by_rule(600, 599));
+    expect_rest(0, 14, 1, 605, by_rule(610, 611));
+    settle("narrow, locked and crossed quotes");
+
+    // Band edge inside the tick, at its end and beyond it, and a spread of one tick of 5
+    set_tick(5);
+    $display("cycle %0d: band edges inside the tick", cycle);
+    band(0, 15, 0, 97);
+    quote(0, 15, 50, 100);
+    band(0, 16, 0, 95);
+    quote(0, 16, 50, 100);
+    band(0, 17, 0, 94);
+    quote(0, 17, 50, 100);
+    band(0, 18, 103, 1000);
+    quote(0, 18, 100, 200);
+    band(0, 19, 105, 1000);
+    quote(0, 19, 100, 200);
+    band(0, 20, 106, 1000);
+    quote(0, 20, 100, 200);
+    quote(0, 21, 300, 305);
+    band(0, 22, 0, 99);
+    quote(0, 22, 50, 100);
+    wait_updates();
+    expect_rest(0, 15, 0, 98, by_rule(97, 95));
+    expect_rest(0, 15, 0, 100, by_rule(97, 95));
+    expect_rest(0, 16, 0, 99, 95);
+    expect_rest(0, 17, 0, 99, 94);
+    expect_rest(0, 18, 1, 102, by_rule(103, 105));
+    expect_rest(0, 18, 1, 100, by_rule(103, 105));
+    expect_rest(0, 19, 1, 101, 105);
+    expect_rest(0, 20, 1, 101, 106);
+    expect_rest(0, 21, 0, 310, by_rule(305, 300));
+    expect_rest(0, 21, 1, 290, by_rule(300, 305));
+    expect_rest(0, 22, 0, 100, by_rule(99, 95));
+
+    // The band edge leaves the tick: the buy at 98 is released under both rules, and only the base rule
+    // moves the level
+    band(0, 15, 0, 100);
+    wait_updates();
+    update_edge = last_update_edge;
+    if (!sb.model.rule.tick_inside)
+      wait_moved(0, 15, 0, 100, update_edge, SWEEP_BOUND, delay);
+
+    // The ask rises with the band edge inside the tick: no sweep, and only the one-tick-inside rule moves
+    // the level, at once
+    quote(0, 22, 50, 103);
+    wait_updates();
+    update_edge = last_update_edge;
+    if (sb.model.rule.tick_inside)
+      wait_moved(0, 22, 0, 98, update_edge, 64, delay);
+    settle("band edges inside the tick");
+
+    // TICK_SIZE refused while an order rests, so later orders keep the tick size of 5
+    $display("cycle %0d: TICK_SIZE writes meeting traffic", cycle);
+    close_entry(32'h2);
+    write_register(REG_TICK_SIZE, 32'd2);
+    write_register(REG_CTRL, 32'h3);
+    expect_rest(0, 21, 0, 320, by_rule(305, 300));
+
+    // Write with updates arriving, then an order in the first cycle that entry is open again
+    cancel_all();
+    quote(0, 30, 700, 800);
+    wait_updates();
+    write_register(REG_CTRL, 32'h2);
+    background_quotes(120, 0, 31);
+    while (cycle - 1 < axi_write_answered + 34)
+      step();
+    axi_write(REG_TICK_SIZE, 32'd2, 4'hF, response, 0, 0, 0);
+    sb.check_write(cycle, REG_TICK_SIZE, 32'd2, 4'hF, response, axi_write_taken, axi_write_answered);
+    if (response != 2'd0)
+      sb.fail(cycle, "scenario expected the TICK_SIZE write beside updates carried out");
+    tag = send(new_word(0, 30, 0, 810, 31, fresh_id()));
+    write_register(REG_CTRL, 32'h3);
+    expect_answer(tag, EV_REPRICED, by_rule(800, 798));
+    if (sb.records[tag].taken > axi_write_answered + 16)
+      $display("cycle %0d: note, the first order after entry opened was taken at %0d", cycle, sb.records[tag].taken);
+    for (int count = 0; count < 4; count++)
+      void'(send(new_word(0, 31 + count, count % 2, (count % 2 == 0) ? 900 : 500, 40 + count, fresh_id())));
+    wait_background();
+    settle("ticks");
+  endtask
+
   // Read the run's arguments and build the checker
   bit setup_done = 1'b0;
 
@@ -2643,19 +2859,25 @@ module rpu_tb;
     sb = new(2'd0);
     stim = new(sb);
     sb.trace = $test$plusargs("trace");
+    void'($value$plusargs("rule=%s", rule_name));
+    if (rule_name == "tick_inside")
+      sb.model.rule.tick_inside = 1;
+    else if (rule_name != "base")
+      sb.fail(0, $sformatf("unknown rule '%s'", rule_name));
     case (test_name)
       "quotes": watchdog_cycles = 20000;
       "appends": watchdog_cycles = 20000;
       "workload": watchdog_cycles = 24000;
-      "crossing", "resets", "credits", "edges": watchdog_cycles = 12000;
+      "crossing", "resets", "credits", "edges", "ticks": watchdog_cycles = 12000;
       "rescan", "fullslice", "idle": watchdog_cycles = 8000;
       default: watchdog_cycles = 6000;
     endcase
     setup_done = 1'b1;
     case (test_name)
       "workload", "idle", "latency", "rescan", "appends", "fullslice", "crossing", "credits", "resets", "axi",
-      "malformed", "edges", "quotes":
-        ;
+      "malformed", "edges", "quotes", "ticks":
+        if (sb.errors != 0)
+          end_run();
       default: begin
         sb.fail(0, $sformatf("unknown run '%s'", test_name));
         end_run();
@@ -2769,6 +2991,14 @@ module rpu_tb;
     wait (setup_done);
     if (test_name == "quotes") begin
       run_quotes();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "ticks") begin
+      run_ticks();
       finish_test();
     end
   end
