@@ -121,8 +121,13 @@ up by one for every event sent, wrapping from 0xFFFF to 0.
 Repricing rule
 --------------
 
+The subsystem is built with one of two repricing rules. The frozen design
+uses the base rule below. The one-tick-inside rule is its ECO and differs only
+in the price at which a repriced order rests. Both rules reprice the same
+orders and release them at the same moments.
+
 For a NEW order with limit ``p`` against the symbol's ``L``, ``U``, ``B`` and
-``A``:
+``A``, the base rule gives:
 
 =====  ===============================  ===================  ====================
 side   repriced when                    repriced price       first illegal price
@@ -143,6 +148,78 @@ ask sets it.
 A repriced order takes the lowest-numbered free slot of its slice. A NEW
 order that must rest when all 512 slots are held is REJECTED with reason slice
 full.
+
+One tick inside
+~~~~~~~~~~~~~~~
+
+Under the one-tick-inside rule, an order that locks or crosses rests one tick
+inside the far-side price, and the band still bounds it. The tick ``T`` is the
+value of TICK_SIZE (bits 23:0). The repricing test and the first illegal price
+are those of the table above, and only the level changes:
+
+=====  ===================  ================================================
+side   level                far side moved one tick inside
+=====  ===================  ================================================
+buy    ``min(A', U)``       ``A' = A - T`` when ``A > T``, ``1`` when
+                            ``0 < A <= T``, ``0`` when ``A = 0``
+sell   ``max(B', L)``       ``B' = B + T`` when ``B + T < 0xFFFFFF``,
+                            ``0xFFFFFE`` when ``B < 0xFFFFFF <= B + T``,
+                            ``0xFFFFFF`` when ``B = 0xFFFFFF``
+=====  ===================  ================================================
+
+The level is still the price of every order of the queue, so REPRICED, MOVED
+and the sweeps use it as they use the base rule's level. A buy whose limit
+equals the level is passive whenever ``T > 0``, since the level then lies below
+the first illegal price, except against an ask of 1. The sums are taken
+without wrapping.
+
+You can expect these results at the edges:
+
+- A far side that lies within one tick of the end of the price range gives
+  the last price that an order can carry, 1 for a buy and 0xFFFFFE for a sell.
+  A buy against an ask of 1 therefore rests at 1 and still locks. An ask of 0
+  or a bid of 0xFFFFFF is kept as it is.
+- A tick size of 0 gives exactly the base rule's levels.
+- With a spread of one tick, a locking buy rests at the bid and a locking
+  sell at the ask.
+- With a locked or crossed quote, each side rests one tick inside the other
+  side's price, so a buy may rest below the bid and a sell above the ask.
+- When ``U`` lies inside the tick (``A - T < U < A``), the buy level is
+  ``A - T``, below ``U``. An order that is only out of band (``U < p < A``)
+  then also rests at ``A - T``, because a queue has one level. When
+  ``U <= A - T``, it rests at ``U`` as under the base rule. Sells mirror this
+  with ``L`` between ``B`` and ``B + T``.
+- With ``U`` inside the tick, a rising ask can raise the buy level without
+  moving the first illegal price, so MOVED follows at once and no sweep
+  starts. A band change that lets ``U`` leave the tick can release orders
+  without moving the level.
+
+=========================  =====  ============================  ================  ================
+case                       T      L, U, B, A                    buy rests at      sell rests at
+=========================  =====  ============================  ================  ================
+ask within a tick of 0     10     0, 0xFFFFFE, 0, 8             1 (base 8)
+ask equal to the tick      10     0, 0xFFFFFE, 0, 10            1 (base 10)
+ask of 0                   10     0, 0xFFFFFE, 0, 0             0 (base 0)
+bid within a tick of top   10     0, 0xFFFFFE, 0xFFFFF5, none                     0xFFFFFE (base
+                                                                                  0xFFFFF5)
+bid of 0xFFFFFF            10     0, 0xFFFFFE, 0xFFFFFF, none                     0xFFFFFF
+tick size 0                0      100, 1000, 400, 500           500               400
+one-tick spread            1      default, 400, 401             400 (base 401)    401 (base 400)
+locked quote               1      default, 500, 500             499 (base 500)    501 (base 500)
+crossed quote              1      default, 610, 600             599 (base 600)    611 (base 610)
+U inside the tick          5      0, 97, 50, 100                95 (base 97)
+U at the end of the tick   5      0, 95, 50, 100                95
+U outside the tick         5      0, 94, 50, 100                94
+L inside the tick          5      103, 1000, 100, 200                             105 (base 103)
+spread of one tick         5      default, 300, 305             300 (base 305)    305 (base 300)
+=========================  =====  ============================  ================  ================
+
+A write to TICK_SIZE is carried out only while order entry has been closed for
+31 cycles and no order rests (see Registers). A tick change therefore never
+moves a resting order and gives no MOVED. Every NEW order taken after the
+write's response is priced with the new tick size, and the first such order
+can be taken in the first cycle in which ``ord_ready`` is high again. Updates
+that arrive during the write are taken as usual.
 
 Validation at the top
 ---------------------
@@ -336,7 +413,8 @@ The counters are 32 bits wide and wrap. Only a core reset clears them.
 - A write to TICK_SIZE is carried out only when CTRL bit 0 has been clear for
   at least 31 cycles and RESTING is 0, so that no order taken before the
   disable is still on its way to a slice. Otherwise it is answered with SLVERR
-  and changes nothing. The frozen repricing rule does not read the tick size.
+  and changes nothing. The base repricing rule does not read the tick size,
+  and the one-tick-inside rule reads it as ``T``.
 - A write honours ``axi_wstrb`` byte by byte.
 - A write to a read-only register, or a read or write of an offset not in the
   table, is answered with SLVERR. Such a read returns 0, and such a write changes
@@ -421,6 +499,8 @@ Where requests meet
      - the write is carried out first
    * - write to TICK_SIZE while orders rest
      - SLVERR, no change
+   * - write to TICK_SIZE while updates arrive, order entry closed and nothing resting
+     - carried out, updates taken; the first NEW after entry opens again uses the new tick size
 
 Ports of rpu_slice
 ------------------
@@ -450,7 +530,8 @@ evt_data            out    111     the low three bits of the type in bits
                                    with handle bits 11:9 zero in REPRICED,
                                    RELEASED and CANCELLED
 evt_credit          in     1       one credit returned by the column stage
-cfg_tick_size       in     24      TICK_SIZE, not read by the frozen rule
+cfg_tick_size       in     24      TICK_SIZE, read only by the one-tick-inside
+                                   rule
 stat_resting        out    10      slots held, 0 to 512
 stat_busy           out    1       a sweep, release or MOVED is pending
 stat_update_drop    out    1       one update was dropped at the update FIFO

@@ -168,3 +168,56 @@ Each unit has a gate near the root of its clock subtree, enabled one cycle
 ahead from the valid that feeds it, and groups of registers have gates below
 it. Every gate's enable is forced on while ``rst_n`` is low, and ``scan_en``
 drives every gate's test enable.
+
+One-tick-inside ECO
+-------------------
+
+The one-tick-inside rule of the interface specification is an ECO of the
+frozen slice. It changes the price check alone, and in it only the levels
+that S1 computes. The ports, the pipeline, the tables and the first illegal
+prices stay as they are, so the repricing and release tests and the sweeps are
+those of the frozen slice. The change is the patch in ``eco/``. You apply it
+to a copy of the RTL in ``build/eco/rtl`` with ``make eco-rtl``, which fails
+when the patch no longer applies without fuzz, and you run the bench on that
+copy with ``make bench-eco``. ``make synth-eco`` synthesizes the patched slice
+with the frozen slice's settings.
+
+The patch makes these changes:
+
+- ``cfg_tick_size`` is taken into a 24-bit register, ``u_s1_tick``, at the
+  same edge as the symbol table's output (its gate opens with the read). The
+  port then reaches only this register within its input budget. The tick size
+  cannot change while an order is on its way to a slice, so the register needs
+  no reset.
+- Both level computations at S1, for the band and quote read and for the values
+  after an UPDATE, move the far side one tick inside before they bound it by
+  the band. The buy side takes ``ask - tick`` when the ask lies above the tick
+  and 1 otherwise (0 for an ask of 0), and then the lower of that and the upper
+  band edge. The sell side mirrors this with ``bid + tick``, 0xFFFFFE and the
+  lower band edge.
+
+The added cells belong to ``u_price_check`` and sit on the path from the
+symbol table's output register to the S2 registers, so the ECO places them
+between ``u_symtab`` and the price check's registers. These figures come from
+synthesis of the whole slice at SS with ideal clocks and no wires, so they
+are estimates. Part of the cell count's difference is ABC mapping the
+unchanged logic differently.
+
+=======================================  ===========  ===========
+figure                                   frozen       ECO
+=======================================  ===========  ===========
+cells                                    50,316       51,247
+cell area (um2)                          12,838.3     12,882.5
+flip-flops                               9,035        9,059
+clock gates                              127          128
+worst S1 path into the S2 registers      800.5 ps     954.1 ps
+slack of that path                       401.0 ps     240.3 ps
+cells on that path                       26           33
+=======================================  ===========  ===========
+
+The worst S1 path of both starts at the S3 write forward (``u_s3_data``),
+passes the symbol table merge and the defaults, and ends at the level held for
+an UPDATE (``u_s2_new_rule``). The ECO adds the tick subtraction and the band
+compare after it, about 150 ps at SS. A form that folds the band compare into
+the subtraction's carry chain was proved equal with Yosys and synthesized to
+974.6 ps, so the simpler form was kept.

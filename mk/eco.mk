@@ -28,3 +28,19 @@ eco-rtl: $(ECO_STAMP)
 # Every bench run on the patched RTL, with the reference model on the one-tick-inside rule
 bench-eco:
 	$(MAKE) --no-print-directory bench-quick ECO=1
+
+# Synthesis of the patched slice, with the frozen slice's settings, for the ECO's netlist and its cost
+ECO_SLICE_BUILD := $(ECO_DIR)/slice
+ECO_SLICE_NETLIST := $(ECO_SLICE_BUILD)/results/asap7/rpu_slice/base/1_2_yosys.v
+ECO_SLICE_RTL = $(ECO_RTL)/common/rpu_pkg.sv \
+  $(filter-out %/rpu_pkg.sv,$(patsubst rtl/%,$(ECO_RTL)/%,$(sort $(wildcard rtl/common/*.sv)))) \
+  $(patsubst rtl/%,$(ECO_RTL)/%,$(sort $(wildcard rtl/slice/*.sv)))
+
+.PHONY: synth-eco
+
+$(ECO_SLICE_NETLIST): $(ECO_STAMP) flow/orfs/rpu_slice.mk
+	$(call orfs_synth,rpu_slice,eco/slice) VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_SLICE_RTL))" clean_synth
+	$(call orfs_synth,rpu_slice,eco/slice) VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_SLICE_RTL))" synth
+	grep -E " cells$$|Chip area" $(ECO_SLICE_BUILD)/reports/asap7/rpu_slice/base/synth_stat.txt | tail -3
+
+synth-eco: $(ECO_SLICE_NETLIST)
