@@ -20,6 +20,9 @@ step top-function signoff run signoff/rpu_top.toml --only lock,design,bench,muta
 step xcheck make xcheck
 step xcheck-fails-on-bad-input make xcheck-bad
 
+# Clock gates closed in the idle window and open with work
+step gate-idle make gate-idle
+
 # Slice through global placement with its own checks, then its constraints on that database
 step slice-flow make ci-slice
 step slice-early signoff run signoff/rpu_slice.toml --early build/slice/3_1_global_place.odb \

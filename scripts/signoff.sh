@@ -31,6 +31,7 @@ step flat-timing make flat-timing
 step slvt-share make slvt-share
 step layout-figures make layout-figures
 step well-taps make well-taps
+step gate-idle make gate-idle
 step idle-power make idle-power
 
 step_summary

@@ -53,13 +53,13 @@ proc add_buffer {name master_name input_net x y} {
 }
 
 # Put a delay buffer in front of some pins of one net, beside their driver's net
-proc delay_pins {iterms name x y} {
+proc delay_pins {iterms name x y {master ""}} {
   global delay_buffer
   set input_net [[lindex $iterms 0] getNet]
   foreach iterm $iterms {
     $iterm disconnect
   }
-  set output [add_buffer $name $delay_buffer $input_net $x $y]
+  set output [add_buffer $name [expr {$master eq "" ? $delay_buffer : $master}] $input_net $x $y]
   foreach iterm $iterms {
     $iterm connect $output
   }
@@ -219,6 +219,80 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
+# Split the clock nets whose slew is over the limit
+# The builder builds no tree below a gate that it cloned, so each clone drives its hundred or so registers
+# alone, with about 400 ps of slew. Every such net is cut into groups of at most 16 loads, each with a clock
+# buffer at its centre. The limit at WC keeps the 60 ps of sign-off at TT, where slews are about 0.7 of
+# those at WC, with room for the routed wires.
+set clock_slew_limit 70.0
+set group_size 16
+
+# Halve a list of {iterm x y} across its longer side until each part holds at most the group size
+proc split_loads {loads} {
+  global group_size
+  if {[llength $loads] <= $group_size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 $half-1]] [split_loads [lrange $sorted $half end]]]
+}
+
+proc clock_pin_slew {iterm} {
+  get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max
+}
+
+set split_count 0
+proc split_slow_clock_nets {label} {
+  global block clock_buffer clock_slew_limit split_count
+  foreach round {1 2} {
+    set clock_nets {}
+    foreach inst [$block getInsts] {
+      if {[regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm CLK] getNet]
+        if {$net ne "NULL"} {
+          dict set clock_nets [$net getName] $net
+        }
+      }
+    }
+    set split_nets 0
+    dict for {name net} $clock_nets {
+      set loads [net_loads $net]
+      if {[llength $loads] < 2 || [tcl::mathfunc::max {*}[lmap iterm $loads {clock_pin_slew $iterm}]] <= $clock_slew_limit} {
+        continue
+      }
+      set placed {}
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        lappend placed [list $iterm $x $y]
+      }
+      foreach group [split_loads $placed] {
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+        foreach load $group {
+          [lindex $load 0] disconnect
+        }
+        set output [add_buffer clock_split_$split_count $clock_buffer $net $x $y]
+        foreach load $group {
+          [lindex $load 0] connect $output
+        }
+        incr split_count
+      }
+      incr split_nets
+    }
+    estimate_parasitics -placement
+    puts "cts: $label split round $round, $split_nets clock nets over $clock_slew_limit ps of slew, $split_count buffers so far"
+    if {$split_nets == 0} {
+      break
+    }
+  }
+}
+split_slow_clock_nets "after the builder,"
+
 # Clock tree nodes at which delay can be added: the spine and AXI roots, every clock gate, every leaf net and
 # every slice. A leaf net's registers belong to it, a leaf and a gate to the nearest gate or root above.
 set parents {}
@@ -270,26 +344,64 @@ proc node_weight {node} {
   return [llength [dict get $registers $node]]
 }
 
+# Driver of a net and its clock input pin
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+proc clock_input {inst} {
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL"} {
+    set pin [$inst findITerm A]
+  }
+  return $pin
+}
+
 # Put delay buffers ahead of a node, beside it
+# The delay goes in front of the one clock input that feeds the node: the leaf's driver, the gate, or the
+# root or slice buffer. A delay buffer in front of a leaf's registers themselves drives them all over the
+# leaf's span, which gave up to 220 ps of clock slew.
 set delay_count 0
 proc delay_node {node count} {
-  global block delay_count leaf_pins
+  global block delay_count leaf_pins clock_buffer
   for {set stage 0} {$stage < $count} {incr stage} {
+    set master ""
     if {[string match "leaf *" $node]} {
-      set pins [dict get $leaf_pins $node]
-      set driver [[lindex $pins 0] getInst]
+      # A split leaf spans several nets, each delayed at its own driver
+      set by_net {}
+      foreach pin [dict get $leaf_pins $node] {
+        dict lappend by_net [[$pin getNet] getName] $pin
+      }
+      foreach {name pins} $by_net {
+        set net [[lindex $pins 0] getNet]
+        set driver [net_driver $net]
+        if {[llength [net_loads $net]] == [llength $pins]} {
+          set pins [list [clock_input $driver]]
+          set master ""
+        } else {
+          set master $clock_buffer
+        }
+        lassign [$driver getLocation] x y
+        delay_pins $pins clock_delay_$delay_count $x $y $master
+        incr delay_count
+      }
+      continue
     } elseif {[string match u_slice_* $node]} {
       set driver [$block findInst slice_clock_[string range $node 8 end]_buffer]
       set pins [list [$driver findITerm A]]
     } elseif {[string match *_buffer $node]} {
       set driver [$block findInst $node]
-      set pins [net_loads [[$driver findITerm Y] getNet]]
+      set pins [list [$driver findITerm A]]
     } else {
       set driver [$block findInst $node]
       set pins [list [$driver findITerm CLK]]
     }
     lassign [$driver getLocation] x y
-    delay_pins $pins clock_delay_$delay_count $x $y
+    delay_pins $pins clock_delay_$delay_count $x $y $master
     incr delay_count
   }
 }
@@ -298,30 +410,33 @@ proc delay_node {node count} {
 # A node is delayed by the smallest gap below it, and a node whose ancestor moves in this round waits for the
 # next, so that no group overshoots.
 set delay_step 20.0
-proc balance_groups {nodes label {target ""}} {
+
+# Target arrival below the latest 1% of the registers, each slice counted as its registers
+# A few registers placed far from their group arrive up to 80 ps after all others, and would otherwise set the
+# target for the whole tree. The target is kept through the rounds, since new buffers load the tree a little.
+proc latest_target {nodes} {
+  set total 0
+  set arrivals {}
+  foreach node $nodes {
+    incr total [node_weight $node]
+    lappend arrivals $node [node_arrival $node]
+  }
+  set later 0
+  foreach {node arrival} [lsort -real -decreasing -stride 2 -index 1 $arrivals] {
+    incr later [node_weight $node]
+    if {$later > 0.01 * $total} {
+      return $arrival
+    }
+  }
+}
+
+proc balance_groups {nodes label target} {
   global parents delay_step
   for {set round 1} {$round <= 20} {incr round} {
     estimate_parasitics -placement
     set arrivals [dict create]
     foreach node $nodes {
       dict set arrivals $node [node_arrival $node]
-    }
-    # Take the target in the first round, below the latest 1% of the registers, and keep it, since the new
-    # buffers load the tree above them a little. A few registers placed far from their group arrive up to 80 ps
-    # after all others, and would otherwise set the target for the whole tree. Each slice counts as its registers.
-    if {$target eq ""} {
-      set total 0
-      foreach node $nodes {
-        incr total [node_weight $node]
-      }
-      set later 0
-      foreach {node arrival} [lsort -real -decreasing -stride 2 -index 1 $arrivals] {
-        incr later [node_weight $node]
-        if {$later > 0.01 * $total} {
-          set target $arrival
-          break
-        }
-      }
     }
     set goal $target
     set gaps {}
@@ -365,6 +480,65 @@ proc balance_groups {nodes label {target ""}} {
   }
 }
 
+# Pull late groups up the tree
+# A group below two gates, such as the event output registers, ended 100 ps after the target, and delay buffers
+# can only make a group later. The leaf's driver, or else the nearest gate above it, takes its clock from the
+# input of the tree buffer that feeds it, one round at a time, until the group ends before the target, where
+# the balance can pad it. The port registers of each interface then stay near the mean arrival.
+proc tree_buffer {inst} {
+  expr {$inst ne "NULL" && [regexp {^(clkbuf_|clock_split_)} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}
+}
+
+proc pull_up {pin} {
+  set driver [net_driver [$pin getNet]]
+  if {![tree_buffer $driver]} {
+    return 0
+  }
+  set upper [[$driver findITerm A] getNet]
+  $pin disconnect
+  $pin connect $upper
+  return 1
+}
+
+proc pull_late_groups {nodes target label} {
+  global parents leaf_pins block
+  for {set round 1} {$round <= 10} {incr round} {
+    estimate_parasitics -placement
+    set late 0
+    set pulled 0
+    set moved {}
+    foreach node $nodes {
+      if {![string match "leaf *" $node] || [node_arrival $node] <= $target} continue
+      incr late
+      set pins [dict get $leaf_pins $node]
+      set net [[lindex $pins 0] getNet]
+      set candidates {}
+      if {[llength [net_loads $net]] == [llength $pins]} {
+        lappend candidates [clock_input [net_driver $net]]
+      }
+      for {set above [dict get $parents $node]} {$above ne ""} {set above [dict get $parents $above]} {
+        set inst [$block findInst $above]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+          lappend candidates [$inst findITerm CLK]
+        }
+      }
+      foreach pin $candidates {
+        if {[dict exists $moved [[$pin getInst] getName]]} break
+        if {[pull_up $pin]} {
+          dict set moved [[$pin getInst] getName] 1
+          incr pulled
+          break
+        }
+      }
+    }
+    puts [format "cts: %s pull round %d, %d groups after %.1f ps, %d clock inputs taken one buffer higher" \
+      $label $round $late $target $pulled]
+    if {$pulled == 0} {
+      break
+    }
+  }
+}
+
 # Balance every core_clk group, spine and slices alike, at WC
 set core_nodes {}
 set axi_nodes {}
@@ -386,7 +560,11 @@ for {set slice 0} {$slice < 8} {incr slice} {
 foreach name {clock_trunk clock_centre clock_west_repeater clock_west column_clock_0 spine_clock_0 slice_clock_0} {
   puts [format "cts: %s buffer output at %.1f ps at WC" $name [get_property [get_pins ${name}_buffer/Y] arrival_max_rise]]
 }
-balance_groups $core_nodes core_clk
+estimate_parasitics -placement
+set core_target [latest_target $core_nodes]
+pull_late_groups $core_nodes $core_target core_clk
+split_slow_clock_nets "after the pull,"
+balance_groups $core_nodes core_clk $core_target
 
 # Balance the AXI registers to the core registers of the register block at WC
 # Both clocks have their rising edges together at the pins, so the transfers between them need no hold padding
@@ -402,6 +580,8 @@ dict for {node pins} $registers {
 estimate_parasitics -placement
 set block_arrival [mean_arrival $block_registers max]
 puts [format "cts: %d core_clk registers of the register block at %.1f ps at WC" [llength $block_registers] $block_arrival]
+pull_late_groups $axi_nodes $block_arrival axi_clk
+split_slow_clock_nets "after the AXI pull,"
 balance_groups $axi_nodes axi_clk $block_arrival
 
 # Port budgets now count from the built tree
@@ -423,6 +603,13 @@ report_checks -path_delay min -corner BC -group_path_count 5 -fields {fanout cap
 foreach line [slack_summary] {
   puts "cts: before repair, $line"
 }
+set hold_need [hold_need_table 10]
+set channel [open $report_dir/4_cts.hold_classes.rpt w]
+puts $channel [join $hold_need \n]
+close $channel
+foreach line $hold_need {
+  puts "cts: before repair, $line"
+}
 
 # Slew and load of the enables and data that the tree and the gates' new sizes moved, scan_en included, which
 # the functional SDC holds at 0
@@ -432,9 +619,8 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Setup, then hold with margin for the flat timing across both levels and for the final slice views
 repair_timing -setup -skip_last_gasp -repair_tns 0 -max_passes 50
-set cells_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 50
-set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
+set names_before_hold [lmap inst [$block getInsts] {$inst getName}]
+repair_hold 10
 
 detailed_placement
 check_placement -verbose
@@ -459,10 +645,15 @@ report_checks -path_delay min -corner WC -group_path_count 10 -fields {fanout ca
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/$stage.electrical.rpt
 
 set clock_slew 0.0
+set slow_pins 0
 foreach pin [get_pins -hierarchical */CLK] {
-  set clock_slew [expr {max($clock_slew, [get_property $pin slew_max])}]
+  set pin_slew [get_property $pin slew_max]
+  set clock_slew [expr {max($clock_slew, $pin_slew)}]
+  if {$pin_slew > $clock_slew_limit} {
+    incr slow_pins
+  }
 }
 write_summary $stage [concat [clock_table] [slack_summary] [list \
-  [format "clock pin slew at most %.1f ps at WC" $clock_slew] \
-  [format "hold repair added %d cells" $hold_buffers] \
-  [cell_summary]]]
+  [format "clock pin slew at most %.1f ps at WC, %d register clock pins over %.0f ps" $clock_slew $slow_pins $clock_slew_limit] \
+  [hold_cell_table $names_before_hold] \
+  [cell_summary]] [port_register_table]]

@@ -165,48 +165,12 @@ foreach slice $slices {
   }
 }
 
-# Port groups by edge
-proc port_names {patterns} {
-  set names {}
-  foreach port [get_ports $patterns] {
-    lappend names [get_full_name $port]
-  }
-  return $names
-}
-set west_ports [port_names {ord_*}]
-set east_ports [port_names {evt_*}]
-set north_ports [port_names {bq_*}]
-set south_ports [port_names {rst_n axi_* copy_id* scan_*}]
-set south_ports [lsearch -all -inline -not -exact $south_ports axi_aclk]
-
 # Clock pins at the south centre, in the channel between the middle slices
-# The clk trunk runs up this channel to the spine, and axi_aclk enters beside it.
+# The clk trunk runs up this channel to the spine, and axi_aclk enters beside it. The other pins are placed
+# with the cells, in placement.
 set centre_x [expr {$die_width / 2}]
 place_pin -pin_name clk -layer M7 -location [list $centre_x 0] -pin_size {0.064 1.0} -force_to_die_boundary
 place_pin -pin_name axi_aclk -layer M7 -location [list [expr {$centre_x + 2.0}] 0] -pin_size {0.064 1.0} \
   -force_to_die_boundary
-
-# Orders on the west edge and events on the east edge, both at the spine
-set spine_low_um [expr {$spine_low / double($dbu) + 2.0}]
-set spine_high_um [expr {$spine_high / double($dbu) - 2.0}]
-set_io_pin_constraint -pin_names $west_ports -region left:$spine_low_um-$spine_high_um
-set_io_pin_constraint -pin_names $east_ports -region right:$spine_low_um-$spine_high_um
-
-# Band and quote on the north edge above the centre
-set north_low [expr {$centre_x - 60.0}]
-set north_high [expr {$centre_x + 60.0}]
-set_io_pin_constraint -pin_names $north_ports -region top:$north_low-$north_high
-
-# AXI, resets, copy and scan along the south edge under the two middle slices
-set south_low [expr {$edge_x + $slice_width + $channel}]
-set south_high [expr {$edge_x + 3 * $slice_width + 2 * $channel}]
-set_io_pin_constraint -pin_names $south_ports -region bottom:$south_low-$south_high
-
-# M4 on the side edges, M7 on the north and south edges, which run over the slices
-# Keep the other pins 2 um clear of the two clock pins, which place_pins does not see as taken.
-set clock_low [expr {$centre_x - 2.0}]
-set clock_high [expr {$centre_x + 4.0}]
-place_pins -hor_layers M4 -ver_layers M7 -corner_avoidance 0 -min_distance 2 -min_distance_in_tracks \
-  -exclude bottom:$clock_low-$clock_high
 
 write_db $::env(TOP_BUILD)/2_1_floorplan.odb

@@ -12,8 +12,30 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.15
 
+# Keep M2 and M3 in the channels between the slices of a row nearly free
+# The router otherwise takes port spans near a channel around through it on these resistive layers, 35 um aside
+# and back, up to 433 ps of slew.
+set dbu [$block getDbUnitsPerMicron]
+set slice_boxes [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  $inst getBBox
+}]
+foreach west $slice_boxes {
+  foreach east $slice_boxes {
+    set gap [expr {[$east xMin] - [$west xMax]}]
+    if {[$east yMin] != [$west yMin] || $gap <= 0 || $gap > 20 * $dbu} continue
+    set region [lmap value [list [$west xMax] [$west yMin] [$east xMin] [$west yMax]] {expr {$value / double($dbu)}}]
+    foreach layer {M2 M3} {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment 0.9
+    }
+  }
+}
+
 # Route; global_route stops with an error while any overflow remains
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/$stage.congestion.rpt -verbose
+# The default router took 490 of the 540 port spans across the slice rows around through the channels on
+# M2 and M3, about 260 um of resistive wire, up to 579 ps of slew. The CUGR router takes them straight over
+# the slices on M7.
+global_route -use_cugr -congestion_iterations 50 -congestion_report_file $report_dir/$stage.congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 report_checks -path_delay max -corner WC -group_path_count 10 -fields {fanout cap slew} -digits 1 \
@@ -22,21 +44,28 @@ set before_repair [format "before repair: setup WNS %.1f ps, TNS %.1f ps at WC, 
   [sta::worst_slack -max -corner WC] [sta::total_negative_slack -max -corner WC] [sta::worst_slack -min -corner BC]]
 puts "$stage: $before_repair"
 
-# Repair with the routed wires, then route the changed nets again, in two rounds
-# Buffers that the first round puts beside a port over a slice are legalized into the spine, up to
-# 150 um from where they were timed, which left hold at -34 ps. The second round repairs them where they stand.
-# Both margins cover what detailed routing and extraction took from run T7: 22 ps of setup at a port
-# path and 36 ps of hold at a port register.
-set hold_buffers 0
-foreach round {1 2} {
+# Repair with the routed wires, then route the changed nets again, in one round
+# A second round, which repaired the new cells where legalization put them, stopped on a route that CUGR left
+# open after the incremental routing (RSZ-0074). The setup margin covers what detailed
+# routing and extraction took from run T7, 22 ps at a port path. The hold margin is that of the repair after
+# routing. Run T7 lost 36 ps of hold after routing on buffers that repair had put over a slice and
+# legalization moved far into the spine, and the spans across the slice rows are now kept from repair.
+set hold_margin 12
+set hold_need [hold_need_table $hold_margin]
+set channel [open $report_dir/$stage.hold_classes.rpt w]
+puts $channel [join $hold_need \n]
+close $channel
+foreach line $hold_need {
+  puts "$stage: before repair, $line"
+}
+set names_before_hold [lmap inst [$block getInsts] {$inst getName}]
+foreach round {1} {
   repair_design -slew_margin 10
   repair_timing -setup -setup_margin 15 -skip_last_gasp -repair_tns 0 -max_passes 50
-  set cells_before_hold [llength [$block getInsts]]
-  repair_timing -hold -hold_margin 20 -max_buffer_percent 50
-  incr hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
-  global_route -start_incremental
+  repair_hold $hold_margin
+  global_route -start_incremental -use_cugr
   detailed_placement
-  global_route -end_incremental -congestion_report_file $report_dir/$stage.congestion_repair_$round.rpt
+  global_route -end_incremental -use_cugr -congestion_report_file $report_dir/$stage.congestion_repair_$round.rpt
   estimate_parasitics -global_routing
   puts "$stage: round $round: setup WNS [format %.1f [sta::worst_slack -max -corner WC]] ps at WC,\
     hold WNS [format %.1f [sta::worst_slack -min -corner BC]] ps at BC"
@@ -44,7 +73,12 @@ foreach round {1 2} {
 check_placement -verbose
 global_connect
 
-write_db $build_dir/5_1_global_route.odb
+# Slew of the nets that cross a slice row, and the stage fails on any over the limit
+lassign [crossing_slew_check $report_dir/$stage.crossings.rpt] crossing_line slow_loads
+puts "$stage: $crossing_line"
+
+# A failing stage keeps its database under another name, for the reports below
+write_db $build_dir/5_1_global_route[expr {$slow_loads ? ".failed" : ""}].odb
 
 # Reports
 report_clock_skew -setup -corner WC -digits 1 > $report_dir/$stage.skew.rpt
@@ -57,7 +91,17 @@ report_checks -path_delay min -corner WC -group_path_count 10 -fields {fanout ca
   > $report_dir/$stage.hold_wc.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/$stage.electrical.rpt
 
+set register_slews [lmap pin [concat {*}[dict values [register_clock_pins]]] {get_property $pin slew_max}]
+set reset_slack [get_property [lindex [find_timing_paths -path_delay max -corner WC -from [get_ports rst_n]] 0] slack]
 write_summary $stage [concat [clock_table] [list $before_repair] [slack_summary] [list \
-  "hold repair added $hold_buffers cells" \
+  [format "register clock pin slew at most %.1f ps at WC, %d pins over 70 ps" [tcl::mathfunc::max {*}$register_slews] \
+    [llength [lsearch -all -inline -regexp [lmap slew $register_slews {expr {$slew > 70.0}}] 1]]] \
+  [format "rst_n worst setup slack %.1f ps at WC" $reset_slack] \
+  [hold_cell_table $names_before_hold] \
+  $crossing_line \
   "overflow 0 (global_route stops on any)" \
-  [cell_summary]]]
+  [cell_summary]] [port_register_table]]
+if {$slow_loads} {
+  error "$stage: $slow_loads loads of nets across a slice row are over their slew limit, listed in\
+    $report_dir/$stage.crossings.rpt"
+}

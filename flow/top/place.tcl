@@ -32,7 +32,58 @@ foreach row [$block getRows] {
   }
 }
 
-# Place in the spine
+# Place the cells without the pins, so that each pin can then be set beside its logic
+global_placement -skip_io -density 0.5 -pad_left 1 -pad_right 1
+
+# Slice rows, spine and the clock pins' place, from the floorplan
+set dbu [$block getDbUnitsPerMicron]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set spine_low 0
+set spine_high [$die yMax]
+foreach name {u_slice_1 u_slice_2 u_slice_5} {
+  set box [[$block findInst $name] getBBox]
+  set slice_box($name) [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  if {[$box yMin] < [$die yMax] / 2} {
+    set spine_low [expr {max($spine_low, [$box yMax])}]
+  } else {
+    set spine_high [expr {min($spine_high, [$box yMin])}]
+  }
+}
+set centre_x [expr {$die_width / 2}]
+
+# Port groups by edge
+proc port_names {patterns} {
+  lmap port [get_ports $patterns] {get_full_name $port}
+}
+set west_ports [port_names {ord_*}]
+set east_ports [port_names {evt_*}]
+set north_ports [port_names {bq_*}]
+set south_ports [lsearch -all -inline -not -regexp [port_names {rst_n axi_* copy_id* scan_*}] {^axi_aclk$}]
+
+# Orders on the west edge and events on the east edge, both at the spine
+set spine_low_um [expr {$spine_low / double($dbu) + 2.0}]
+set spine_high_um [expr {$spine_high / double($dbu) - 2.0}]
+set_io_pin_constraint -pin_names $west_ports -region left:$spine_low_um-$spine_high_um
+set_io_pin_constraint -pin_names $east_ports -region right:$spine_low_um-$spine_high_um
+
+# Band and quote on the north edge above the centre
+set_io_pin_constraint -pin_names $north_ports -region top:[expr {$centre_x - 60.0}]-[expr {$centre_x + 60.0}]
+
+# AXI, resets, copy and scan along the south edge under the two middle slices
+set_io_pin_constraint -pin_names $south_ports \
+  -region bottom:[lindex $slice_box(u_slice_1) 0]-[lindex $slice_box(u_slice_2) 1]
+
+# M4 on the side edges, M7 on the north and south edges, which run over the slices
+# Keep the other pins 2 um clear of the two clock pins, which place_pins does not see as taken, and set the
+# clock pins again where the floorplan put them. Pins four tracks apart leave M7 over the slices room for the
+# spans, which the router took around through a channel where pins stood two tracks apart.
+place_pins -hor_layers M4 -ver_layers M7 -corner_avoidance 0 -min_distance 4 -min_distance_in_tracks \
+  -exclude bottom:[expr {$centre_x - 2.0}]-[expr {$centre_x + 4.0}]
+place_pin -pin_name clk -layer M7 -location [list $centre_x 0] -pin_size {0.064 1.0} -force_to_die_boundary
+place_pin -pin_name axi_aclk -layer M7 -location [list [expr {$centre_x + 2.0}] 0] -pin_size {0.064 1.0} \
+  -force_to_die_boundary
+
+# Place in the spine with the pins
 global_placement -timing_driven -density 0.5 -pad_left 1 -pad_right 1
 
 # Buffer the ports and repair long wires, slew and load
@@ -64,6 +115,7 @@ foreach bterm [$block getBTerms] {
 foreach blockage $margin_blockages {
   odb::dbBlockage_destroy $blockage
 }
+drive_crossings
 detailed_placement
 puts "place: moved $moved port buffers into the margin rows"
 

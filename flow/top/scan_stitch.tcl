@@ -10,7 +10,16 @@ set block [ord::get_db_block]
 set chain_count 18
 set max_chain_length 450
 source $::env(FLOW_DIR)/../common/scan_stitch.tcl
-set chain_domains [stitch_scan_chains $block $chain_count $max_chain_length]
+
+# Keep each chain on one gated clock net where it can
+# A link onto another gated net needs hold buffers. On the placed top, 5,281 of 7,259 links changed net
+# without a penalty, 262 with 20 um and 242 with 100 um, for 12,984, 22,973 and 23,509 um of flop to flop
+# wire, so 20 um takes nearly all of the gain.
+set clock_penalty 20
+set chain_domains [stitch_scan_chains $block $chain_count $max_chain_length $clock_penalty]
+
+# Drive the new chains' ports across the south row, as placement did for the others
+drive_crossings
 
 # Buffer scan_en and repair the long scan wires. The functional SDC holds scan_en at 0, which would hide the
 # net from repair, so the case is lifted in this session only.
