@@ -12,6 +12,35 @@ set unbuffered [get_ports {scan_in[*] cfg_tick_size[*]}]
 set_case_analysis 0 $unbuffered
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
 unset_case_analysis $unbuffered
+
+# Give each port buffer's register loads a branch of their own. The FIFO entries capture straight from the port
+# behind late entry gates and need hold delay, while the S0 register reads the same bit through logic on an early
+# branch. With one net, hold repair put 215 ps of delay ahead of the port buffer and S0 missed setup by 29 ps.
+set branches 0
+foreach port [get_ports {ord_valid ord_data[*] bq_valid bq_data[*] evt_credit rst_n}] {
+  set port_net [[ord::get_db_block] findNet [get_full_name $port]]
+  foreach port_iterm [$port_net getITerms] {
+    set buffer [$port_iterm getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set register_pins {}
+    set logic_loads 0
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(SDFH|DFF)} $master] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend register_pins [get_pins [[$iterm getInst] getName]/D]
+      } else {
+        incr logic_loads
+      }
+    }
+    if {[llength $register_pins] && $logic_loads} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $register_pins -buffer_name port_branch \
+        -net_name port_branch
+      incr branches
+    }
+  }
+}
+puts "port nets split into register and logic branches: $branches"
 repair_design
 
 # Let the legalizer use the partly blocked bands and regions, which it would otherwise treat as full

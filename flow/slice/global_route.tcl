@@ -34,14 +34,15 @@ set block [ord::get_db_block]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set hold_buffers 0
 for {set round 1} {$round <= 2} {incr round} {
-  repair_design
+  repair_design -slew_margin 10
   repair_timing -setup -setup_margin 10 -skip_last_gasp -repair_tns 0 -max_passes 100 -max_utilization 55
   set cells_before_round [llength [$block getInsts]]
   repair_timing -hold -hold_margin 10 -max_utilization 55
   incr hold_buffers [expr {[llength [$block getInsts]] - $cells_before_round}]
 
-  # Repair slew again, since some hold buffers drive long wires
-  repair_design
+  # Repair slew again, since some hold buffers drive long wires. The margin covers sign-off's FF corner, where
+  # a BUFx10 with 81 loads reached 326 ps.
+  repair_design -slew_margin 10
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/$stage.congestion_repair_$round.rpt

@@ -11,6 +11,34 @@ set chain_count 22
 source $::env(FLOW_DIR)/../common/scan_stitch.tcl
 set chain_domains [stitch_scan_chains $block $chain_count $max_chain_length]
 
+# Put a buffer between each scan port and its flop, beside the pin
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> direction index]} continue
+  set net [$bterm getNet]
+  set buffer [odb::dbInst_create $block $buffer_master scan_port_$direction$index]
+  set inner [odb::dbNet_create $block scan_port_${direction}_net$index]
+  if {$direction eq "in"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  lassign [scan_centre $bterm] x y
+  $buffer setLocation $x [expr {min($y, [[$block getCoreArea] yMax] - 2000)}]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "scan port buffers: $port_buffers"
+
 # Buffer scan_en and repair the long scan wires. The functional SDC holds scan_en at 0, which would hide the
 # net from repair, so the case is lifted in this session only.
 unset_case_analysis [get_ports scan_en]
