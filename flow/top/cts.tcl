@@ -149,12 +149,14 @@ foreach iterm $axi_sinks {
   $iterm connect $axi_root
 }
 
-# Clock gates at four times the drive of synthesis's ICGx1
+# Clock gates at four times the drive of synthesis's ICGx1, in SLVT
 # An ICGx1 that heads a unit's subtree spread over 140 um gave 540 ps of slew and 240 ps of delay at its output.
+# A gate is clocked ahead of the registers that the port budgets count from, so its enable from a port (ord_valid
+# at the ingress port gate, -110 ps at global routing in RVT) gains its own setup time and delay back in SLVT.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^ICGx\d+_ASAP7_75t_(\w+)$} $master -> flavour] && $master ne "ICGx4_ASAP7_75t_$flavour"} {
-    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_$flavour]
+  if {[regexp {^ICGx\d+_ASAP7_75t_\w+$} $master] && $master ne "ICGx4_ASAP7_75t_SL"} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
   }
 }
 

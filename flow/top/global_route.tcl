@@ -73,9 +73,33 @@ foreach round {1} {
 check_placement -verbose
 global_connect
 
-# Slew of the nets that cross a slice row, and the stage fails on any over the limit
+# Slew of the nets that cross a slice row, and the stage fails on any over the limit. A span that the router
+# took around a landing column gets a BUFx16f driver and is routed again before the final check.
 lassign [crossing_slew_check $report_dir/$stage.crossings.rpt] crossing_line slow_loads
 puts "$stage: $crossing_line"
+if {$slow_loads} {
+  set upsized 0
+  set report [open $report_dir/$stage.crossings.rpt]
+  foreach line [split [read $report] \n] {
+    if {![regexp {on (\S+)$} $line -> net_name]} continue
+    set net [$block findNet $net_name]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [[$inst getMaster] getName] eq "BUFx12f_ASAP7_75t_L"} {
+        $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+        incr upsized
+      }
+    }
+  }
+  close $report
+  puts "$stage: $upsized span drivers upsized"
+  global_route -start_incremental -use_cugr
+  detailed_placement
+  global_route -end_incremental -use_cugr
+  estimate_parasitics -global_routing
+  lassign [crossing_slew_check $report_dir/$stage.crossings.rpt] crossing_line slow_loads
+  puts "$stage: after upsizing, $crossing_line"
+}
 
 # A failing stage keeps its database under another name, for the reports below
 write_db $build_dir/5_1_global_route[expr {$slow_loads ? ".failed" : ""}].odb

@@ -77,8 +77,34 @@ set_io_pin_constraint -pin_names $south_ports \
 # Keep the other pins 2 um clear of the two clock pins, which place_pins does not see as taken, and set the
 # clock pins again where the floorplan put them. Pins four tracks apart leave M7 over the slices room for the
 # spans, which the router took around through a channel where pins stood two tracks apart.
-place_pins -hor_layers M4 -ver_layers M7 -corner_avoidance 0 -min_distance 4 -min_distance_in_tracks \
-  -exclude bottom:[expr {$centre_x - 2.0}]-[expr {$centre_x + 4.0}]
+#
+# Keep pins off the slices' landing columns too. The top's via stacks to each M6 strap block M7 there, and a span
+# from a pin in or beside a column went around through a channel (four scan_out spans at 348 to 365 ps, with
+# pins within 2 um of a VDD column, and one at 0.4 um from a VSS column's edge).
+set landing_half_width 1.4
+set pin_excludes [list -exclude bottom:[expr {$centre_x - 2.0}]-[expr {$centre_x + 4.0}]]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  if {[$inst getOrient] ni {R0 MX}} {
+    error "[$inst getName] stands at [$inst getOrient], which mirrors its landing columns in x"
+  }
+  set edge [expr {[[$inst getBBox] yMin] < [$die yMax] / 2 ? "bottom" : "top"}]
+  set columns {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend columns [expr {([[$inst getBBox] xMin] + ([$box xMin] + [$box xMax]) / 2) / double($dbu)}]
+      }
+    }
+  }
+  foreach column [lsort -real -unique $columns] {
+    lappend pin_excludes -exclude $edge:[expr {$column - $landing_half_width}]-[expr {$column + $landing_half_width}]
+  }
+}
+puts "place: [expr {[llength $pin_excludes] / 2}] pin exclusions"
+place_pins -hor_layers M4 -ver_layers M7 -corner_avoidance 0 -min_distance 4 -min_distance_in_tracks {*}$pin_excludes
 place_pin -pin_name clk -layer M7 -location [list $centre_x 0] -pin_size {0.064 1.0} -force_to_die_boundary
 place_pin -pin_name axi_aclk -layer M7 -location [list [expr {$centre_x + 2.0}] 0] -pin_size {0.064 1.0} \
   -force_to_die_boundary
