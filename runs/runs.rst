@@ -12,7 +12,7 @@ give the cause and the fix of each run that decided something.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 8 12 14 9 10 9 9 8 15
+   :widths: 6 7 10 13 8 9 8 8 7 12 12
 
    * - run
      - level
@@ -24,6 +24,7 @@ give the cause and the fix of each run that decided something.
      - overflow
      - DRC
      - area (um2)
+     - hold cells (tree / global route / final)
    * - S1
      - slice
      - aa260fb
@@ -34,6 +35,7 @@ give the cause and the fix of each run that decided something.
      -
      -
      - 8,435
+     - -
    * - S2
      - slice
      - aa260fb+
@@ -44,6 +46,7 @@ give the cause and the fix of each run that decided something.
      -
      -
      - 7,240
+     - -
    * - S3
      - slice
      - e9097d4
@@ -54,6 +57,7 @@ give the cause and the fix of each run that decided something.
      -
      -
      - 7,334
+     - -
    * - S4
      - slice
      - 1ffa08c
@@ -64,6 +68,7 @@ give the cause and the fix of each run that decided something.
      -
      -
      - 7,259
+     - -
    * - S5
      - slice
      - ee37af3
@@ -74,6 +79,7 @@ give the cause and the fix of each run that decided something.
      -
      -
      -
+     - -
    * - S6
      - slice
      - ee37af3
@@ -84,6 +90,7 @@ give the cause and the fix of each run that decided something.
      - 0
      -
      - 7,634
+     - -
    * - T1
      - top
      - aa260fb+
@@ -94,6 +101,7 @@ give the cause and the fix of each run that decided something.
      - 0 (global route)
      -
      - 3,990
+     - -
    * - T2
      - top
      - e9097d4
@@ -104,6 +112,7 @@ give the cause and the fix of each run that decided something.
      -
      -
      - 3,890
+     - -
    * - T3
      - top
      - db0261b
@@ -114,6 +123,7 @@ give the cause and the fix of each run that decided something.
      -
      -
      - 4,460
+     - -
    * - T4
      - top
      - 1ffa08c
@@ -124,6 +134,7 @@ give the cause and the fix of each run that decided something.
      -
      -
      - 4,459
+     - -
    * - S7
      - slice
      - 98eff68
@@ -134,6 +145,7 @@ give the cause and the fix of each run that decided something.
      -
      -
      - 7,233
+     - -
    * - S8
      - slice
      - 98eff68
@@ -144,6 +156,7 @@ give the cause and the fix of each run that decided something.
      - 0
      - 0
      - 8,169
+     - 4,846 / 5,156
    * - T5
      - top
      - 98eff68
@@ -154,6 +167,7 @@ give the cause and the fix of each run that decided something.
      -
      -
      - 4,423
+     - -
    * - T6
      - top
      - 98eff68
@@ -164,6 +178,7 @@ give the cause and the fix of each run that decided something.
      - 0
      -
      - 5,833
+     - -
    * - D5
      - slice
      - 98eff68
@@ -174,6 +189,7 @@ give the cause and the fix of each run that decided something.
      - 0
      -
      -
+     - 774 / 968
    * - T7
      - top
      - f5cd243
@@ -184,6 +200,7 @@ give the cause and the fix of each run that decided something.
      - 0
      - 2
      - 5,564
+     - -
    * - T8
      - top
      - f5cd243
@@ -194,6 +211,7 @@ give the cause and the fix of each run that decided something.
      - 0
      - 0
      - 6,183
+     - -
    * - T9
      - top
      - f5cd243
@@ -204,6 +222,7 @@ give the cause and the fix of each run that decided something.
      - 0
      - 0
      - 6,211
+     - 10,157 / 16,778 / 17,258
 
 A commit with ``+`` means the working tree of that commit with RTL changes
 that were committed shortly after. Run T1 also went through global routing as

@@ -1,0 +1,540 @@
+Maladra-RPU hand-off
+====================
+
+Maladra-RPU is delivered to chip integration as one hardened block,
+``rpu_top``, in ASAP7 at 800 MHz. The block holds eight instances of the
+hardened slice ``rpu_slice`` and the top's own logic in a spine between them,
+and it owns 2,048 listings. You place four copies on the chip. This guide
+gives what you need to place, connect, time, power and test the block, the
+files that ``make handoff`` writes for it, and the measured results with the
+runs they come from.
+
+The design is not signed off. The views are written from the best routed
+databases, and every open item is listed below under Pending items. Figures
+that rest on the typical-only SRAM views (slack at SRAM pins, power and IR
+drop) are estimates. What is seen at the ports and registers is specified in
+the Maladra-RPU interface, and the plan derives the sizes used here in its
+section Sizes and margins.
+
+Runs and commits
+----------------
+
+Every figure below names its run. A run is built by the flow of the commit
+given here, on the RTL frozen at commit f5cd243.
+
+=======  =========  ========================================================
+run      commit     what it is
+=======  =========  ========================================================
+S8       3b1ad55    slice built again from synthesis to GDS, full sign-off
+S9       ffc54c2    slice with the fixes for S8's misses, full sign-off run
+                    that was not recorded
+T8       a85d716    top on the slice's global-route abstract, full sign-off
+T9       ed7a733    top on the routed slice's abstract (S8), repair stage
+                    after routing, full sign-off
+T10      37912e0    trial top on S9's abstract, figures at global routing
+=======  =========  ========================================================
+
+Slice run S10 (commit ebb9966) and the next top run are being built, so the
+slice's layout figures from S9 and the top's from T9 and T10 will be replaced
+by theirs.
+
+The block
+---------
+
+Orders enter on the west edge, band and quote updates on the north edge, and
+order events leave on the east edge. The AXI4-Lite register block, the clocks
+and the test ports are on the south edge. In the spine the ingress parses and
+checks each order and sends it to its slice, the broadcast sends each update
+to its slice, and the egress merges the slices' events, stamps their sequence
+number and sends them out. A slice checks each order against the band and the
+protected quote of its symbol and rests a locking, crossing or out-of-band
+order at the repriced price.
+
+=====================  =======================================================
+item                   value
+=====================  =======================================================
+outline                784.4 x 376.72 um
+slice outline          183.6 x 153.36 um, eight instances
+SRAM macros            88, 11 in each slice
+standard cells         53,676 placed in a routed slice (S9), 45,841 of
+                       the top's own (T9)
+order to event         13 cycles, for every slice and kind of order
+supply                 ``VDD`` and ``VSS``, 0.63 V at the slow corner
+=====================  =======================================================
+
+Ports
+-----
+
+Ports of rpu_top
+~~~~~~~~~~~~~~~~
+
+Budgets are given in ns and count from the mean clock arrival at the block's
+port registers. Every minimum delay is 0.
+
+=====================================  =====  =====  ======  ======  ============  ===========
+ports                                  dir    width  edge    layer   clock         budget (ns)
+=====================================  =====  =====  ======  ======  ============  ===========
+``ord_valid``, ``ord_data``            in     1+128  west    M4      ``clk``       0.56
+``ord_ready``                          out    1      west    M4      ``clk``       0.56
+``bq_valid``, ``bq_data``              in     1+64   north   M7      ``clk``       0.625
+``evt_valid``, ``evt_data``            out    1+128  east    M4      ``clk``       0.50
+``evt_credit``                         in     1      east    M4      ``clk``       0.50
+``axi_*`` and ``axi_aresetn``          both   99     south   M7      ``axi_aclk``  1.25
+``clk``, ``axi_aclk``                  in     1, 1   south   M7      clocks
+``rst_n``, ``copy_id``                 in     1, 2   south   M7      ``clk``       0.625
+``scan_en``, ``scan_in``               in     1+194  south   M7      ``clk``       0.625
+``scan_out``                           out    194    south   M7      ``clk``       0.625
+=====================================  =====  =====  ======  ======  ============  ===========
+
+The west and east ports sit within the spine at mid-height, the north ports
+within 120 um centred on the edge, the clock pins at the centre of the south
+edge in the channel between the middle slices, and the other south ports
+under the two middle slices of the south row. The AXI ports are the
+AXI4-Lite channels of 32-bit data with 8-bit byte addresses, as the
+Maladra-RPU interface lists them.
+
+The timing views assume a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF
+on each output.
+
+Ports of rpu_slice
+~~~~~~~~~~~~~~~~~~
+
+You need the slice's ports only when you use its views on their own, for
+example to time the block flat. Every signal pin is on M5 on the slice's pin
+edge, which faces the spine, at a pitch of 0.336 um in data flow order.
+
+======================  =====  ======  ================================================
+port                    dir    width   use
+======================  =====  ======  ================================================
+``clk``, ``rst_n``      in     1, 1    core clock, and the reset one stage after the
+                                       top's pin
+``ord_valid``,          in     1+107   order to the slice, on a credit that the top
+``ord_data``                           holds
+``ord_credit``          out    1       one order has left the slice's order FIFO
+``bq_valid``,           in     1+62    update to the slice
+``bq_data``
+``evt_valid``,          out    1+111   event of the slice
+``evt_data``
+``evt_credit``          in     1       one credit from the column stage
+``cfg_tick_size``       in     24      TICK_SIZE, read by the one-tick-inside rule only
+``stat_resting``,       out    10+1+1  slots held, pending work, dropped update
+``stat_busy``,
+``stat_update_drop``
+``scan_en``,            in     1+22    scan shift enable and chain inputs
+``scan_in``
+``scan_out``            out    22      chain outputs
+======================  =====  ======  ================================================
+
+Clocks, resets and modes
+------------------------
+
+=============  ============  ==========  =================================================
+clock          port          period      source
+=============  ============  ==========  =================================================
+``core_clk``   ``clk``       1.25 ns     the chip's clock generator
+``axi_clk``    ``axi_aclk``  2.5 ns      ``clk``'s source divided by two, each rising
+                                         edge on a rising edge of ``clk`` at the pins
+=============  ============  ==========  =================================================
+
+The block times the two clocks together and has no synchronizer between them,
+so you must derive ``axi_aclk`` from the source of ``clk``. Setup uncertainty
+is 40 ps, hold uncertainty 8 ps, and on-chip variation 5% on cells and nets.
+The SRAM macros are derated by a further 10%. In the trial run T10 the
+``core_clk`` tree has an insertion delay of 735.6 ps at WC and 460.1 ps at
+BC, and ``axi_clk`` 733.8 ps and 434.7 ps, at global routing.
+
+Both resets are active low and synchronous, ``rst_n`` to ``clk`` and
+``axi_aresetn`` to ``axi_aclk``. Hold each low for at least four ``clk``
+cycles. You can reset either domain alone. A core reset loses every resting
+order without an event and clears the event credits, so reset matching's
+receive buffer with ``rst_n`` and treat the core reset as the loss of the
+copy's state. Tie ``copy_id`` to the copy's number, 0 to 3, and keep it
+steady while the block is out of reset.
+
+The block has two modes:
+
+=======  ============  ====================================================
+mode     ``scan_en``   clocks
+=======  ============  ====================================================
+func     0             ``clk`` at 1.25 ns, ``axi_aclk`` at 2.5 ns
+shift    1             both at 10 ns (100 MHz), rising edges aligned
+=======  ============  ====================================================
+
+Constraints and port budgets
+----------------------------
+
+The constraints are written by level and mode (``constraints/rpu_top.func.sdc``,
+``rpu_top.shift.sdc``, ``rpu_slice.func.sdc`` and ``rpu_slice.shift.sdc``).
+The top's port budgets count from the mean clock arrival at its registers,
+which the SDC finds with ``at_mean_arrival`` from the sign-off command's SDC
+helper. If you do not have that helper, read the effective SDCs of the
+hand-off, which sign-off wrote with each reference register resolved, one for
+each mode and corner.
+
+In the functional mode ``scan_in`` has no hold check and a bound of 2.5 ns
+without clock latency, and ``scan_out`` a bound of 2.5 ns. With ``scan_en``
+at 0 no scan input reaches a register, which the equivalence check of each
+level proves. In shift mode every port has 5.0 ns in and out.
+
+The slice has one set of port budgets that holds in all eight placed
+contexts, as the slice budgets document derives. Each budget counts from the
+mean clock arrival at the slice's registers.
+
+====================================  =========  =========  =========  =========
+slice ports                           input      input      output     output
+                                      max (ps)   min (ps)   max (ps)   min (ps)
+====================================  =========  =========  =========  =========
+``ord_*``, ``bq_*``,                  700        0
+``evt_credit``, ``cfg_tick_size``,
+``rst_n``, ``scan_in``
+``ord_credit``, ``evt_*``,                                  750        0
+``stat_*``, ``scan_out``
+every port in shift mode              5,000      0          5,000      0
+====================================  =========  =========  =========  =========
+
+Floorplan
+---------
+
+The slices stand in two rows of four, ``u_slice_0`` to ``u_slice_3`` in the
+south row and ``u_slice_4`` to ``u_slice_7`` in the north row, each row
+numbered west to east. The north row is the south row mirrored about the x
+axis, so the pin edge of every slice faces the 50 um spine between the rows.
+The slice pitch in a row is 193.6 um, which leaves channels of 10.0 um
+between neighbours (9.98 to 10.03 um measured by ``make layout-figures`` on
+T9 and S8), and 10 um stays free at each edge of the block. The top's cells are
+placed in the spine alone, with the ingress at the west end, the update
+broadcast, the register block and the clock entry at the centre, a column
+stage at each column and the egress merge at the east end.
+
+In each slice the symbol table stands against the pin edge with the price
+check beside it. The outer edge holds a row of two record banks and eight
+register files, the link and queue banks in back-to-back pairs, with five
+channels of 16.5 um between them. The record banks stand at the two sides.
+
+==========  ==================================================================
+layers      use
+==========  ==================================================================
+M1 to M6    the slices, which route signals on M2 to M6 and leave M7 and above
+            clear
+M2 to M7    the top's signals, on M7 alone over a slice
+M8, M9      the power grid
+==========  ==================================================================
+
+No chip wiring may cross the block below the bump layer.
+
+Power grid and bumps
+--------------------
+
+The slice's grid has M1 and M2 rails and M5 and M6 straps at 5.4 um, with a
+second pair of M5 straps over each register file (S9). Its supply pins are
+exactly the areas where the top lands on its M6 straps, 1.6 um wide, in
+columns at 9.68 um for each net (``VDD`` at 2.5 + 9.68 k um and ``VSS`` at
+7.34 + 9.68 k um from the slice's left edge, k = 0 to 18). The top has M1,
+M2 and M5 in the spine, M8 straps along the spine and M9 straps across the
+whole die over every landing column, joined to the slices' M6 by stacked vias.
+The block's supply pins are on M9.
+
+The block's IR drop is computed with the chip's bumps modelled as 16 um pads
+at a pitch of 50 um for each rail, landing on the M9 straps
+(``make bumps-top`` writes the points from the grid). You must feed the block
+at least that densely. Of the 3% static drop allowed on each rail, the slice
+takes 1.0% and the top's grid 2.0%, because their drops add. Drop outside the
+bumps is not part of this budget. The 88 macros are taken at 2.0 mW for each
+``fakeram_256x128`` and 1.0 mW for each ``fakeregfile_128x64``.
+
+Scan
+----
+
+Scan uses mux-D flops, and each chain lies in one clock domain. Every chain
+has its own ``scan_in`` and ``scan_out`` bit. The chains of slice ``k`` take
+bits ``22 k`` to ``22 k + 21``, and the top's own chains take bits 176 to 193.
+
+=========  ======  =====================================  ================
+level      chains  flops in a chain                       run
+=========  ======  =====================================  ================
+slice      22      410 or 411, 9,035 flops                S9
+top        18      at most 424                            T9
+block      194     79,557 flops in all                    T9 with S8
+=========  ======  =====================================  ================
+
+Hold ``scan_en`` high for the whole shift, which also opens every clock gate,
+and shift both clocks at 10 ns with their rising edges aligned. Some chains
+deliver at ``scan_out`` the complement of what you shift in, and the chain
+list marks each of them as inverted. ``make scan-shift`` shifts a
+pseudo-random pattern through every chain of both final netlists and checks
+it at the far end. It passes on T9 and S8 (79,557 flops, 910 s, commit
+11a036c).
+
+Hand-off files
+--------------
+
+``make handoff`` writes the views of each level and variant into
+``build/handoff/``, one folder each (``rpu_slice``, ``rpu_top``, and
+``rpu_slice_eco`` and ``rpu_top_eco`` for the one-tick-inside ECO). The views
+are written from the final databases and from each level's sign-off run, and
+none of them is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - the final layout, which for the top holds the slices' layout
+   * - ``rpu_slice.lef``
+     - the slice's abstract, written by ``make abstract-slice``, with M7 and
+       above clear and the pins cut out of the obstructions
+   * - ``rpu_top.lef``
+     - the block's abstract, written by OpenROAD's ``write_abstract_lef``
+       from the final database, with every occupied layer obstructed whole.
+       Its pins lie inside those obstructions, and they are not cut out as
+       the slice's are, so your router may need them cut out
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing views, one session for each corner, from the functional
+       constraints with extracted parasitics. The slice's come from
+       ``make abstract-slice``, and the top's are written with the slice's
+       view of the same corner
+   * - ``LEVEL.v``
+     - the final netlist, as sign-off wrote it
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - sign-off's parasitics. You read the slice's once for each instance
+       (``read_spef -path u_slice_N``)
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of each mode
+   * - ``LEVEL.MODE.CORNER.effective.sdc``
+     - the constraints as sign-off read them, with each reference register
+       resolved
+   * - ``LEVEL.scan_chains.tsv``
+     - chain, clock domain, flops, ``scan_in`` and ``scan_out`` port, first
+       and last flop, and whether ``scan_out`` is inverted
+   * - ``LEVEL.scan_order.tsv``
+     - every flop of every chain by its position from ``scan_in``. A chain of
+       the top that runs through a slice names its flops ``u_slice_N/FLOP``
+   * - ``LEVEL.power.tsv``
+     - sign-off's verdict, power on the workload by group, and the static IR
+       drop of each rail
+   * - ``MANIFEST.tsv``
+     - file, size and SHA-256 of every file above
+
+The three SPEF files of a level hold one extraction, since the kit gives one
+set of wire parasitics.
+
+The target starts no flow stage. It fails with a ``FAIL`` line, and writes
+no folder for that level, when any of these holds:
+
+- an input is missing (a final database or GDS, the flow's chain report, or
+  a file of the sign-off run)
+- sign-off's record gives another hash for the database, the GDS or a mode's
+  SDC than the files handed off, so sign-off ran on another layout
+- the top's sign-off read other slice views or another slice GDS than the
+  slice's hand-off holds
+- the chains traced in the final database differ from the flow's chain
+  report in length, first or last flop, or inversion
+
+A level is written to ``NAME.incomplete`` and renamed once its manifest is
+written, and the logs stay in ``build/handoff/logs/``. The top is handed off
+only with a complete slice hand-off of the same variant, which it checks
+against the slice's manifest. The ECO variant has no layout yet, so
+``make handoff`` fails on it and lists its missing inputs. To hand off the
+frozen design alone, give ``HANDOFF_VARIANTS=base``. You can give other inputs
+with ``HANDOFF_<NAME>_BUILD`` and ``HANDOFF_<NAME>_SIGNOFF`` (for example
+``HANDOFF_RPU_SLICE_BUILD``), and another folder with ``HANDOFF_DIR``.
+
+Timing
+------
+
+Sign-off times each level with extracted parasitics, propagated clocks, 5%
+OCV and 40 ps setup uncertainty. The slice is timed against its port budgets
+and the top with the slices as their timing views. Slack is in ps.
+
+=======  =======  ===============  ==============  ===============  ==============
+mode     corner   slice setup      slice hold      top setup        top hold
+                  (S9)             (S9)            (T9)             (T9)
+=======  =======  ===============  ==============  ===============  ==============
+func     SS       -29.1            +6.1            -70.8            +2.2
+func     TT       +148.8           +10.4           +53.5            +8.7
+func     FF       +224.9           +6.9            +124.1           +7.5
+shift    SS       +4,420.9         +6.1            +4,096           passes
+shift    TT       +4,598.8         +10.4           not recorded     passes
+shift    FF       +4,674.9         +6.9            not recorded     passes
+=======  =======  ===============  ==============  ===============  ==============
+
+The top's record gives its hold figures as the worst of both modes, and its
+shift-mode setup at SS alone. The slice's setup miss is ``ord_data[52]`` into the S0 register, 10
+endpoints, where hold repair put two delay cells ahead of the port buffer.
+The top's is ``rst_n`` into the register block, 16 endpoints, through one
+repair buffer that drives a wire of 202.7 ps.
+
+``make flat-timing`` times the top with its eight slices as one design, with
+sign-off's parasitics of both levels. On T9 with S8 it gives (commit
+0bb0093):
+
+=======  =======  ============  ============  ========
+mode     corner   setup (ps)    hold (ps)     result
+=======  =======  ============  ============  ========
+func     slow     -70.8         -21.1         FAIL
+func     fast     +142.2        -7.8          FAIL
+shift    slow     +3,713.0      -14.7         FAIL
+shift    fast     +4,094.2      -14.0         FAIL
+=======  =======  ============  ============  ========
+
+The functional setup miss is ``scan_in[19]`` into a scan flop of
+``u_slice_0``, whose 2.5 ns bound counts no clock latency. Every worst hold
+path is ``bq_data[24]`` into the broadcast's port register, whose budget
+counts from a reference register that flat timing picks inside a slice.
+
+IR drop and power
+-----------------
+
+=========  =====  ====================  ==============  ======
+level      rail   static drop           limit           run
+=========  =====  ====================  ==============  ======
+slice      VDD    0.66% (4.62 mV)       1.0%            S9
+slice      VSS    0.68% (4.76 mV)       1.0%            S9
+top        VDD    0.545%                2.0%            T9
+top        VSS    0.737%                2.0%            T9
+=========  =====  ====================  ==============  ======
+
+The slice's drop is computed from ideal supplies at its M6 landing pins, and
+the top's from the modelled bumps. Added up, the VSS drops of S9 and T9 come
+to 1.42% of the 3% allowed.
+
+On the bench's workload at TT, a slice draws 59.47 mW (S9) and the block
+481.2 mW (T9, with its slices at S8's 59.16 mW). With the links idle and no
+band change, standard-cell power is 1.833 mW against 27.434 mW at full load,
+6.68% against the 15% allowed (``make idle-power`` on T8 and S8, commit
+11a036c). These
+figures rest on the typical-only SRAM views and are estimates.
+
+Sign-off verdicts
+-----------------
+
+=========  ========  ========  ======  ================================================
+level      run       verdict   passed  failed
+=========  ========  ========  ======  ================================================
+slice      S8        OPEN      23      ir, slack, clocks and electrical, each listed
+                                       as pending
+slice      S9        FAIL      24      slack (setup -29.1 ps at SS), clocks (slew
+                                       61.1 ps at one pin at TT), electrical (15 pins
+                                       over the slew limit at FF, 8 scan ports without
+                                       a buffer), and pending rows that S9 had fixed
+top        T9        FAIL      23      slack, clocks, electrical, lvs (well item) and
+                                       levels, each listed as pending
+=========  ========  ========  ======  ================================================
+
+DRC and LVS pass on both levels, except the top's LVS well item, which is a
+fault of the tool (see Pending items). The bench on the netlist, the
+mutants, equivalence, crossings, routing and power pass on both levels.
+
+Pending items
+-------------
+
+Each miss that sign-off or the project's own checks report is listed in
+``signoff/pending`` with its figure. These are its rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - row
+     - reason
+   * - ``limits-planned-cells``
+     - The requirements estimate 26,000 cells a slice and 17,000 for the top.
+       Synthesis of the frozen RTL gives 50,316 and 23,592, because the
+       estimate did not count the FIFO and map storage.
+   * - ``rpu_slice:slack:setup/func/SS``
+     - -10.9 ps (S8) at the unit clock gate enables of the ingress and the
+       event builder, which are clocked about 300 ps before their registers
+   * - ``rpu_slice:slack:hold/*/SS``
+     - -3.5 ps (S8) from ``bq_data[42]`` to an input register, where routing
+       took back the margin of hold repair
+   * - ``rpu_slice:slack:hold/*/FF``
+     - -2.9 ps (S8) at nine macro write-data pins with 50 ps of hold time
+   * - ``rpu_slice:clocks:slew/*/TT``
+     - 83.1 ps against 60 ps at 25 of 9,035 clock pins (S8), at single leaf
+       buffers that drive widely spread flops
+   * - ``rpu_slice:electrical:slew/*/SS``
+     - 7 pins over 320 ps, worst 356.4 ps (S8), some of them behind hold
+       buffers
+   * - ``rpu_slice:electrical:port_buffers``
+     - 143 input ports reach logic without a buffer (S8)
+   * - ``rpu_slice:ir:drop/*``
+     - VDD 1.029% and VSS 1.035% against 1.0% (S8), at the macros on the
+       south edge
+   * - ``layout-figures``
+     - routed slice utilization 54.12% against 53% (S8)
+   * - ``rpu_top:electrical:slew/*``
+     - 200 pins over 320 ps at SS, worst 594 ps (T9), at the far end of nets
+       that cross a slice on M7, where no buffer can stand
+   * - ``rpu_top:slack:setup/func/SS``
+     - -70.8 ps at 16 endpoints (T9), ``rst_n`` into the register block
+       through a long repair wire
+   * - ``rpu_top:clocks:port_skew/*``
+     - 200.7 ps at SS against 62.5 ps at the egress output registers (T9)
+   * - ``rpu_top:clocks:slew/*/TT``
+     - 219.8 ps against 60 ps at 44 of 7,277 register clock pins (T9)
+   * - ``rpu_top:lvs:wells``
+     - A fault of the tool, which reports 5,440 n-wells without a tap in the
+       north-row slices. ``make well-taps`` finds 5,611 merged n-well pieces
+       and none without a tap (T8, T9), and it stands in for this item.
+   * - ``flat-timing``
+     - the functional setup and hold misses of T9 with S8, and the shift
+       mode's hold misses, as given under Timing
+   * - ``rpu_top:levels:rpu_slice``
+     - The slice's own sign-off is OPEN, not PASS, which leaves the top open.
+
+Known risks
+-----------
+
+The requirements name five risks of the design. This is how each one
+measures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 54 22
+
+   * - risk
+     - measured
+     - source
+   * - The 128-bit distribution and merge buses cross the die to eight
+       slices inside the 15-cycle bound.
+     - An order gives its event 13 cycles after it is taken, for every slice
+       and kind of order. The top's setup passes at every corner except on
+       ``rst_n``. The wires that cross a slice row reach 594 ps of slew at
+       their far end (200 pins over 320 ps at SS) in T9. In T10, which
+       drives each such span from both ends, the worst of the 543 spans is
+       290.6 ps at WC at global routing.
+     - bench run ``latency`` (S9 sign-off), T9 sign-off, T10 global route
+   * - The symbol-table read feeds the band compare.
+     - The read is registered at S1 (``u_price_check.u_s1_raw``) with at
+       least 897.4 ps of setup slack at SS. The compare registers at S2
+       (``u_price_check.u_s2_word`` and ``u_s2_new_rule``) keep +50.7 ps from
+       the S1 data and +25.7 ps from the S3 write forward. At synthesis the
+       worst S1 path was 800.5 ps with 401.0 ps of slack (ideal clocks, an
+       estimate).
+     - S9 sign-off, slack of each endpoint at SS
+   * - Four scan lanes contend for the link banks.
+     - The slice reads two slots a cycle (``SCAN_LANES`` is 2, which the
+       requirements accept), and a sweep takes 256 cycles plus one for each
+       CANCEL or RELEASE that needs the link tables. A full-slice rescan takes
+       287 cycles from the update at the pins to MOVED at the pins, with
+       sweeps of 50 and 33 releases in the same run.
+     - bench run ``rescan`` (S9 sign-off)
+   * - Back-to-back appends to one queue keep the tail-pointer forward in one
+       cycle.
+     - The forward from S3 into S2 merges the last write of the queue's
+       descriptor, so each append sees the tail that the one before it
+       wrote. The descriptor's tail field in the S3 register
+       (``u_relink.u_s3``) keeps +33.9 ps of setup slack at SS, and the worst
+       forward endpoint of the descriptor (its floor price) +20.2 ps.
+     - bench run ``appends``, S9 sign-off at SS
+   * - Leaf-level gating alone does not reach the idle figure.
+     - Each unit has a gate near the root of its subtree, with gates for
+       groups of registers below it. Idle standard-cell power is 6.68% of
+       full load against 15%. ``make gate-idle`` passes on all 1,110 clock
+       gates. Every unit and stage gate stays closed through the bench's
+       3,984-cycle idle window, and every gate is open whenever its unit has
+       work.
+     - ``make idle-power`` on T8 and S8 (commit 11a036c), ``make gate-idle``
+       at commit 2d2e288
