@@ -10,6 +10,19 @@ set stage 6_final
 global_connect
 check_placement -verbose
 
+# Rename each net that shares an instance's name. insert_buffer gives a buffer and its output net one name with
+# the same number (port_branch8179), and the two entries of the SPEF name map then leave the net without
+# parasitics in sign-off.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # Write the database and the DEF before extraction, which drops the router's patches
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def

@@ -142,7 +142,33 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-detailed_route -output_drc $report_dir/$stage.drc.rpt -drc_report_iter_step 5 -droute_end_iter 64 -verbose 1
+
+# A pin beside the new cells can lose its access points while its own net keeps its old wires (DRT-1231). The
+# router then stops, so that net's wires go too and routing starts again, up to four times.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $report_dir/$stage.drc.rpt -drc_report_iter_step 5 -droute_end_iter 64 \
+      -verbose 1} message]} {
+    break
+  }
+  set log [open $::env(TOP_BUILD)/logs/eco.log]
+  set found [regexp {.*DRT-1231\] Pin (\S+) does not have access point} [read $log] -> pin_name]
+  close $log
+  if {$attempt >= 4 || !$found} {
+    error $message
+  }
+  set pin_name [string map {\\ {}} $pin_name]
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "$stage: no instance for $pin_name after: $message"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  puts "$stage: $pin_name has no access point, attempt $attempt; wires of [$net getName] destroyed"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set touched [$net getName] $net
+}
 
 set antenna_violations [check_antennas -report_file $report_dir/$stage.antenna.rpt]
 if {$antenna_violations > 0} {
