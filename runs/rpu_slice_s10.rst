@@ -71,4 +71,76 @@ Changes for run S10 (commit ebb9966)
 Run S10
 -------
 
-To be completed with the run's figures.
+=======================  ==========  ===========  ============  ================
+stage                    hold cells  setup (ps)   hold (ps)     utilization
+=======================  ==========  ===========  ============  ================
+S10, clock tree          1,551       +36.4        +8.4          52.9%
+S10, global route        1,918       +14.1        +9.9          53.0%
+S10, final (extracted)   1,918       +20.6        +6.5          53.0%
+=======================  ==========  ===========  ============  ================
+
+Global routing before repair read -23.5 ps of setup and -10.7 ps of hold,
+and the two repair rounds added 367 hold cells. Detailed routing took
+1 h 13 min with 6 threads and ended with 0 markers (22.8 GB at peak).
+
+The first sign-off run of S10 stopped on the netlist: ``insert_buffer``
+had given each of the 169 port branch buffers and its output net the same
+name (``port_branch8179``), and sign-off's netlist reader and parasitics
+name map both reject that. The final stage now renames such nets
+(``port_branch8179_net``), which changes no shape, and the final stage and
+GDS were made again from the same routed database (commit e1a9cd2). A
+second run failed only on the pending row of the drop, which S10 had fixed.
+
+Sign-off
+--------
+
+``signoff run signoff/rpu_slice.toml --record -j 6`` on S10 (commit e1a9cd2
+with that row removed) ended in **SIGNOFF PASS rpu_slice: 28 passed**.
+
+========  ==================  =================  =================  ==================
+corner    setup, func (ps)    hold, func (ps)    setup, shift (ps)  hold, shift (ps)
+========  ==================  =================  =================  ==================
+SS        +20.6               +21.4              +4,480.0           +21.4
+TT        +161.1              +13.9              +4,611.1           +13.9
+FF        +225.5              +6.5               +4,675.5           +6.5
+========  ==================  =================  =================  ==================
+
+The worst setup path at SS is ``u_relink.s3_unlink`` into ``u_relink.u_s3``;
+the unit gate enable fed by ``ord_valid`` is the worst path at TT and FF
+(+161.1 ps and +225.5 ps). The worst hold path at FF is ``u_ingress.u_s0_data``
+into ``u_pipeline.u_sa_data``.
+
+- Clocks: slew at most 46.3 ps at TT (S8 83.1 ps), port skew 35.7 ps at SS
+  against 62.5 ps, insertion 317.0 ps at WC with 67.0 ps of skew (flow).
+- Electrical: worst slew 310 ps at SS, 287.8 ps at FF, every input port
+  buffered.
+- Static drop: VDD 0.66%, VSS 0.68% against 1.0% (S8 1.03%).
+- Power on the workload at TT: 59.47 mW, 56.33 mW of it in the macros.
+- DRC: 0 markers on the judged rules (61 of 304 windows; 19,483 markers in
+  the 14 rule classes that stock blocks break too are not judged).
+- LVS: 0 shorts, 0 opens in 54,165 nets, every n-well tapped.
+- Cells: 53,782 placed, 7,866.4 um2 of cells, 53.01% utilization, die
+  28,156.9 um2 against the 28,800 um2 goal.
+- Mutants 28 of 30 and 18 of 20, coverage 100% of lines and branches.
+
+The frozen abstract
+-------------------
+
+The top is built on the views that ``make abstract-slice`` wrote from this
+run's final database, before the nets were renamed (the rename changes no
+shape and no timing arc). ``scripts/abstract_pins.py`` on that LEF::
+
+  macro rpu_slice
+  outline 183.600 x 153.360 um
+  pins 368 signal, 2 supply, 1404 shapes
+  pin shapes sha256 596b941cac686f9c158e2843b22b183a3e876624a5630c96e781627b97d20332
+
+The pins and outline are those of S9, and the LEF's obstructions differ
+from S9's in 12 rectangles along the bottom edge.
+
+Not checked
+-----------
+
+- The views were not written again from the renamed database.
+- SLVT share, routed utilization by ``make layout-figures``, and scan shift
+  are in the top's record, which runs them on both levels.
