@@ -165,32 +165,34 @@ exist yet.
      - ``axi_aclk`` was not balanced to the core tree at the register block,
        which costs about 300 ps of hold padding on every configuration bit.
      - The AXI tree is balanced to the core tree at the register block.
-     - open (flat timing, hold on the register block's paths)
+     - the register block's AXI and core registers 16.7 ps apart at WC
+       and 6.3 ps at BC, and functional-mode hold passing in the top's
+       sign-off (run T11)
    * - R19
      - M
      - About 370 south pins do not fit the 10 um centre channel.
      - They are spread under the two middle slices and run over the south
        row on M7. With 194 scan chains the south edge now carries about 490
        pins.
-     - open (floorplan check of the top's pin sides)
+     - routing and DRC in the top's sign-off (runs T8 to T11)
    * - R20
      - M
      - Hold buffers on about 1,300 macro inputs add about 380 um2 beyond an
        outline sized for 53% at placement.
      - The outline is set for 53% after routing, with placement held to 51%.
-     - open (utilization of the routed slice)
+     - ``make layout-figures``: 53.01% on run S10
    * - R21
      - M
      - The slice's drop run fed every M6 strap, though the top lands only on
        some of them, and the drop along M6 between landings can exceed 1.0%.
      - The slice's supply pins are exactly the straps on which the top lands.
-     - open (IR drop of the slice and of the top)
+     - sign-off's drop: slice 0.68% (run S10), top 0.58% (run T11)
    * - R22
      - M
      - The idle-power ratio named no corner, and leakage at SS is about seven
        times that at TT.
      - Both powers are measured at sign-off's power corner.
-     - open (idle-power script)
+     - ``make idle-power``: 6.68% at TT (runs T8 and S8)
    * - S1
      - S
      - A buy rests at the announced level 100. The ask rises to 105 and a

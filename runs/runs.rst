@@ -223,6 +223,50 @@ give the cause and the fix of each run that decided something.
      - 0
      - 6,211
      - 10,157 / 16,778 / 17,258
+   * - S9
+     - slice
+     - f5cd243
+     - GDS and sign-off, not recorded
+     - -29.1
+     - -104
+     - +6.1
+     - 0
+     - 0
+     - 7,862
+     - 1,569 / 2,015 / 2,015
+   * - S10
+     - slice
+     - f5cd243
+     - GDS and full sign-off, SIGNOFF PASS
+     - +20.6
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 7,866
+     - 1,551 / 1,918 / 1,918
+   * - T10
+     - top
+     - f5cd243
+     - repair stage after routing, stopped (DRT-1231)
+     - -110.2
+     - -159
+     - +12.0
+     - 0
+     - 0
+     -
+     - 1,058 / 1,572 / -
+   * - T11
+     - top
+     - f5cd243
+     - GDS and full sign-off
+     - +13.1
+     - 0
+     - -47.7 (shift), +5.6 (func)
+     - 0
+     - 0
+     - 5,098
+     - 1,094 / 1,571 / 1,825
 
 A commit with ``+`` means the working tree of that commit with RTL changes
 that were committed shortly after. Run T1 also went through global routing as
@@ -272,3 +316,13 @@ Run T9 built the top again on the abstract of the routed slice, with the
 repair stage after routing, and took it through the full sign-off run: hold
 passes at every corner. Its record is ``rpu_top_t9.rst``; its figures in the
 table are sign-off's.
+
+Runs S9 and S10 rebuilt the slice from synthesis with the fixes of D5 and
+took it through sign-off; S10 is signed off. Its record is
+``rpu_slice_s10.rst``, and S9's figures there are from its unrecorded
+sign-off run. T10 was a trial of the new top flow on S9's views, stopped in
+the repair stage after routing; its figures are the flow's own at global
+routing, with RVT clock gates. Its clock tree and global routing were run
+again with SLVT gates (+0.7 ps setup at WC, 1,055 and 382 hold cells) and
+stopped in detailed routing. T11 built the top on S10's views and took it through the full
+sign-off run. Its record is ``rpu_top_t11.rst``.
