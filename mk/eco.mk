@@ -44,3 +44,38 @@ $(ECO_SLICE_NETLIST): $(ECO_STAMP) flow/orfs/rpu_slice.mk
 	grep -E " cells$$|Chip area" $(ECO_SLICE_BUILD)/reports/asap7/rpu_slice/base/synth_stat.txt | tail -3
 
 synth-eco: $(ECO_SLICE_NETLIST)
+
+# ECO layout: the frozen slice's final database with the new logic patched in, placed and routed in place. The
+# frozen database and netlist are named by absolute path, which no rule builds, so make never starts the frozen
+# slice's flow from here.
+ECO_FROZEN_ODB := $(CURDIR)/build/slice/6_final.odb
+ECO_FROZEN_NETLIST := $(CURDIR)/build/slice/results/asap7/rpu_slice/base/1_2_yosys.v
+ECO_THREADS := 4
+ECO_FLOW := flow/eco/tick_inside.tcl flow/eco/netlist_patch.py
+ECO_SETUP := flow/slice/load.tcl flow/slice/settings.tcl flow/slice/summary.tcl flow/slice/hold_margins.tcl \
+  flow/common/scan_stitch.tcl constraints/rpu_slice.func.sdc
+
+.PHONY: eco-slice
+
+$(ECO_SLICE_BUILD)/hash/eco: $(ECO_FROZEN_ODB) $(ECO_FROZEN_NETLIST) $(ECO_SLICE_NETLIST) $(ECO_FLOW) $(ECO_SETUP) FORCE
+	@$(call content_hash,$(ECO_FROZEN_ODB) $(ECO_FROZEN_NETLIST) $(ECO_SLICE_NETLIST) $(ECO_FLOW) $(ECO_SETUP))
+
+$(ECO_SLICE_BUILD)/6_final.odb $(ECO_SLICE_BUILD)/6_final.def $(ECO_SLICE_BUILD)/6_final.v &: $(ECO_SLICE_BUILD)/hash/eco
+	mkdir -p $(ECO_SLICE_BUILD)/logs && \
+	  FLOW_DIR=$(CURDIR)/flow/slice ECO_FLOW_DIR=$(CURDIR)/flow/eco BUILD_DIR=$(CURDIR)/$(ECO_SLICE_BUILD) \
+	  PLATFORM_DIR=$(SLICE_PLATFORM_DIR) SDC_FILE=$(CURDIR)/constraints/rpu_slice.func.sdc \
+	  SYNTH_NETLIST=$(CURDIR)/$(ECO_SLICE_NETLIST) FROZEN_ODB=$(ECO_FROZEN_ODB) FROZEN_NETLIST=$(ECO_FROZEN_NETLIST) \
+	  ECO_THREADS=$(ECO_THREADS) LOG_FILE=$(CURDIR)/$(ECO_SLICE_BUILD)/logs/eco.log \
+	  openroad -exit -no_init -no_splash -threads $(ECO_THREADS) -log $(ECO_SLICE_BUILD)/logs/eco.log flow/eco/tick_inside.tcl
+
+# GDS as for the frozen slice
+$(ECO_SLICE_BUILD)/hash/gds: $(ECO_SLICE_BUILD)/6_final.def $(ECO_SLICE_BUILD)/hash/eco flow/common/stream_gds.py FORCE
+	@$(call content_hash,$(ECO_SLICE_BUILD)/hash/eco flow/common/stream_gds.py)
+
+$(ECO_SLICE_BUILD)/6_final.gds: $(ECO_SLICE_BUILD)/hash/gds
+	$(PYTHON_EXE) flow/common/stream_gds.py --def $(ECO_SLICE_BUILD)/6_final.def --top rpu_slice \
+	  --lyt $(SLICE_PLATFORM_DIR)/KLayout/asap7.lyt --lef $(SLICE_LEFS) --gds $(SLICE_CELL_GDS) \
+	  --allow-empty 'fake.*' --out $@ 2>&1 | tee $(ECO_SLICE_BUILD)/logs/gds.log; exit $${PIPESTATUS[0]}
+
+eco-slice: $(ECO_SLICE_BUILD)/6_final.gds
+	@cat $(ECO_SLICE_BUILD)/reports/6_final.summary.txt
