@@ -9,12 +9,12 @@ gives what you need to place, connect, time, power and test the block, the
 files that ``make handoff`` writes for it, and the measured results with the
 runs they come from.
 
-The design is not signed off. The views are written from the best routed
-databases, and every open item is listed below under Pending items. Figures
-that rest on the typical-only SRAM views (slack at SRAM pins, power and IR
-drop) are estimates. What is seen at the ports and registers is specified in
-the Maladra-RPU interface, and the plan derives the sizes used here in its
-section Sizes and margins.
+The slice is signed off in run S10, and the block is not. The views are
+written from the best routed databases, and every open item is listed below
+under Pending items. Figures that rest on the typical-only SRAM views (slack
+at SRAM pins, power and IR drop) are estimates. What is seen at the ports and
+registers is specified in the Maladra-RPU interface, and the plan derives the
+sizes used here in its section Sizes and margins.
 
 Runs and commits
 ----------------
@@ -32,11 +32,15 @@ T8       a85d716    top on the slice's global-route abstract, full sign-off
 T9       ed7a733    top on the routed slice's abstract (S8), repair stage
                     after routing, full sign-off
 T10      37912e0    trial top on S9's abstract, figures at global routing
+S10      e1a9cd2    slice with the fixes for S9's misses, built by the flow
+                    of ebb9966, final stage and GDS made again at e1a9cd2,
+                    full sign-off with the configuration of 6be05a9
+T11      e1a9cd2    top on S10's abstract, built by ``make gds-top``, full
+                    sign-off
 =======  =========  ========================================================
 
-Slice run S10 (commit ebb9966) and the next top run are being built, so the
-slice's layout figures from S9 and the top's from T9 and T10 will be replaced
-by theirs.
+S10 and T11 are the runs that stand. The older runs give the figures that
+were not measured again, each named with its run.
 
 The block
 ---------
@@ -56,8 +60,8 @@ item                   value
 outline                784.4 x 376.72 um
 slice outline          183.6 x 153.36 um, eight instances
 SRAM macros            88, 11 in each slice
-standard cells         53,676 placed in a routed slice (S9), 45,841 of
-                       the top's own (T9)
+standard cells         53,782 placed in a routed slice (S10), 30,393 of
+                       the top's own (T11)
 order to event         13 cycles, for every slice and kind of order
 supply                 ``VDD`` and ``VSS``, 0.63 V at the slow corner
 =====================  =======================================================
@@ -139,9 +143,11 @@ clock          port          period      source
 The block times the two clocks together and has no synchronizer between them,
 so you must derive ``axi_aclk`` from the source of ``clk``. Setup uncertainty
 is 40 ps, hold uncertainty 8 ps, and on-chip variation 5% on cells and nets.
-The SRAM macros are derated by a further 10%. In the trial run T10 the
-``core_clk`` tree has an insertion delay of 735.6 ps at WC and 460.1 ps at
-BC, and ``axi_clk`` 733.8 ps and 434.7 ps, at global routing.
+The SRAM macros are derated by a further 10%. In the final stage of T11 the
+spine registers are clocked -6.1 to 38.4 ps after the slices' registers of
+their column at WC. At the register block the ``axi_clk`` registers are
+clocked 16.7 ps after the ``core_clk`` registers at WC and 6.3 ps before them
+at BC.
 
 Both resets are active low and synchronous, ``rst_n`` to ``clk`` and
 ``axi_aresetn`` to ``axi_aclk``. Hold each low for at least four ``clk``
@@ -201,8 +207,8 @@ numbered west to east. The north row is the south row mirrored about the x
 axis, so the pin edge of every slice faces the 50 um spine between the rows.
 The slice pitch in a row is 193.6 um, which leaves channels of 10.0 um
 between neighbours (9.98 to 10.03 um measured by ``make layout-figures`` on
-T9 and S8), and 10 um stays free at each edge of the block. The top's cells are
-placed in the spine alone, with the ingress at the west end, the update
+T11 and S10), and 10 um stays free at each edge of the block. The top's cells
+are placed in the spine alone, with the ingress at the west end, the update
 broadcast, the register block and the clock entry at the centre, a column
 stage at each column and the egress merge at the east end.
 
@@ -226,8 +232,8 @@ Power grid and bumps
 --------------------
 
 The slice's grid has M1 and M2 rails and M5 and M6 straps at 5.4 um, with a
-second pair of M5 straps over each register file (S9). Its supply pins are
-exactly the areas where the top lands on its M6 straps, 1.6 um wide, in
+second pair of M5 straps over each register file (from S9 on). Its supply
+pins are exactly the areas where the top lands on its M6 straps, 1.6 um wide, in
 columns at 9.68 um for each net (``VDD`` at 2.5 + 9.68 k um and ``VSS`` at
 7.34 + 9.68 k um from the slice's left edge, k = 0 to 18). The top has M1,
 M2 and M5 in the spine, M8 straps along the spine and M9 straps across the
@@ -252,9 +258,9 @@ bits ``22 k`` to ``22 k + 21``, and the top's own chains take bits 176 to 193.
 =========  ======  =====================================  ================
 level      chains  flops in a chain                       run
 =========  ======  =====================================  ================
-slice      22      410 or 411, 9,035 flops                S9
-top        18      at most 424                            T9
-block      194     79,557 flops in all                    T9 with S8
+slice      22      410 or 411, 9,035 flops                S10
+top        194     at most 424, 79,557 flops in all       T11 with S10
+                   with the slices' flops
 =========  ======  =====================================  ================
 
 Hold ``scan_en`` high for the whole shift, which also opens every clock gate,
@@ -262,8 +268,8 @@ and shift both clocks at 10 ns with their rising edges aligned. Some chains
 deliver at ``scan_out`` the complement of what you shift in, and the chain
 list marks each of them as inverted. ``make scan-shift`` shifts a
 pseudo-random pattern through every chain of both final netlists and checks
-it at the far end. It passes on T9 and S8 (79,557 flops, 910 s, commit
-11a036c).
+it at the far end. It passes on S10 (22 chains in 99 s) and on T11 with S10
+(194 chains and 79,557 flops in 982 s).
 
 Hand-off files
 --------------
@@ -350,25 +356,27 @@ and the top with the slices as their timing views. Slack is in ps.
 
 =======  =======  ===============  ==============  ===============  ==============
 mode     corner   slice setup      slice hold      top setup        top hold
-                  (S9)             (S9)            (T9)             (T9)
+                  (S10)            (S10)           (T11)            (T11)
 =======  =======  ===============  ==============  ===============  ==============
-func     SS       -29.1            +6.1            -70.8            +2.2
-func     TT       +148.8           +10.4           +53.5            +8.7
-func     FF       +224.9           +6.9            +124.1           +7.5
-shift    SS       +4,420.9         +6.1            +4,096           passes
-shift    TT       +4,598.8         +10.4           not recorded     passes
-shift    FF       +4,674.9         +6.9            not recorded     passes
+func     SS       +20.6            +21.4           +13.1            +13.0
+func     TT       +161.1           +13.9           +181.0           +15.9
+func     FF       +225.5           +6.5            +250.3           +5.6
+shift    SS       +4,480.0         +21.4           +4,323.1         -47.7
+shift    TT       +4,611.1         +13.9           +4,491.0         -25.1
+shift    FF       +4,675.5         +6.5            +4,560.3         -17.7
 =======  =======  ===============  ==============  ===============  ==============
 
-The top's record gives its hold figures as the worst of both modes, and its
-shift-mode setup at SS alone. The slice's setup miss is ``ord_data[52]`` into the S0 register, 10
-endpoints, where hold repair put two delay cells ahead of the port buffer.
-The top's is ``rst_n`` into the register block, 16 endpoints, through one
-repair buffer that drives a wire of 202.7 ps.
+The slice meets every mode and corner. Its worst setup path at SS is
+``u_relink.s3_unlink`` into ``u_relink.u_s3``. The top's worst setup path at
+SS is ``ord_data[100]`` into the ingress port register. The top misses hold
+in the shift mode alone, on three paths from ``scan_in[180]`` into flops of
+the egress buffer. The flow repairs hold in the functional mode, whose
+constraints drop hold from ``scan_in``.
 
 ``make flat-timing`` times the top with its eight slices as one design, with
-sign-off's parasitics of both levels. On T9 with S8 it gives (commit
-0bb0093):
+sign-off's parasitics of both levels. The figures here are from T9 with
+S8, and the run on T11 with S10 is in the README under Targets and results.
+On T9 with S8 it gives (commit 0bb0093):
 
 =======  =======  ============  ============  ========
 mode     corner   setup (ps)    hold (ps)     result
@@ -390,22 +398,22 @@ IR drop and power
 =========  =====  ====================  ==============  ======
 level      rail   static drop           limit           run
 =========  =====  ====================  ==============  ======
-slice      VDD    0.66% (4.62 mV)       1.0%            S9
-slice      VSS    0.68% (4.76 mV)       1.0%            S9
-top        VDD    0.545%                2.0%            T9
-top        VSS    0.737%                2.0%            T9
+slice      VDD    0.66%                 1.0%            S10
+slice      VSS    0.68%                 1.0%            S10
+top        VDD    0.52%                 2.0%            T11
+top        VSS    0.58%                 2.0%            T11
 =========  =====  ====================  ==============  ======
 
 The slice's drop is computed from ideal supplies at its M6 landing pins, and
-the top's from the modelled bumps. Added up, the VSS drops of S9 and T9 come
-to 1.42% of the 3% allowed.
+the top's from the modelled bumps. Added up, the VSS drops of S10 and T11
+come to 1.26% of the 3% allowed.
 
-On the bench's workload at TT, a slice draws 59.47 mW (S9) and the block
-481.2 mW (T9, with its slices at S8's 59.16 mW). With the links idle and no
-band change, standard-cell power is 1.833 mW against 27.434 mW at full load,
-6.68% against the 15% allowed (``make idle-power`` on T8 and S8, commit
-11a036c). These
-figures rest on the typical-only SRAM views and are estimates.
+On the bench's workload at TT, a slice draws 59.47 mW (S10) and the block
+482.8 mW (T11), 475.7 mW of it in the eight slices. With the links idle and
+no band change, standard-cell power is 1.833 mW against 27.434 mW at full
+load, 6.68% against the 15% allowed (``make idle-power`` on T8 and S8,
+commit 11a036c). It was not run again on T11 and S10. These figures rest on
+the typical-only SRAM views and are estimates.
 
 Sign-off verdicts
 -----------------
@@ -413,19 +421,19 @@ Sign-off verdicts
 =========  ========  ========  ======  ================================================
 level      run       verdict   passed  failed
 =========  ========  ========  ======  ================================================
-slice      S8        OPEN      23      ir, slack, clocks and electrical, each listed
-                                       as pending
-slice      S9        FAIL      24      slack (setup -29.1 ps at SS), clocks (slew
-                                       61.1 ps at one pin at TT), electrical (15 pins
-                                       over the slew limit at FF, 8 scan ports without
-                                       a buffer), and pending rows that S9 had fixed
-top        T9        FAIL      23      slack, clocks, electrical, lvs (well item) and
-                                       levels, each listed as pending
+slice      S10       PASS      28      none
+top        T11       FAIL      24      electrical (slew, 15 pins over 320 ps at SS),
+                                       slack (hold in the shift mode, -47.7 ps at SS),
+                                       lvs (well item, a fault of the tool), and the
+                                       pending rows of clocks and levels that T11 had
+                                       cleared
 =========  ========  ========  ======  ================================================
 
 DRC and LVS pass on both levels, except the top's LVS well item, which is a
-fault of the tool (see Pending items). The bench on the netlist, the
-mutants, equivalence, crossings, routing and power pass on both levels.
+fault of the tool (see Pending items). DRC gives 0 markers on the judged
+rules in S10 and T11, and LVS 0 shorts and 0 opens. The bench on the
+netlist, the mutants, equivalence, crossings, routing and power pass on both
+levels.
 
 Pending items
 -------------
@@ -441,48 +449,35 @@ Each miss that sign-off or the project's own checks report is listed in
      - reason
    * - ``limits-planned-cells``
      - The requirements estimate 26,000 cells a slice and 17,000 for the top.
-       Synthesis of the frozen RTL gives 50,316 and 23,592, because the
-       estimate did not count the FIFO and map storage.
-   * - ``rpu_slice:slack:setup/func/SS``
-     - -10.9 ps (S8) at the unit clock gate enables of the ingress and the
-       event builder, which are clocked about 300 ps before their registers
-   * - ``rpu_slice:slack:hold/*/SS``
-     - -3.5 ps (S8) from ``bq_data[42]`` to an input register, where routing
-       took back the margin of hold repair
-   * - ``rpu_slice:slack:hold/*/FF``
-     - -2.9 ps (S8) at nine macro write-data pins with 50 ps of hold time
-   * - ``rpu_slice:clocks:slew/*/TT``
-     - 83.1 ps against 60 ps at 25 of 9,035 clock pins (S8), at single leaf
-       buffers that drive widely spread flops
-   * - ``rpu_slice:electrical:slew/*/SS``
-     - 7 pins over 320 ps, worst 356.4 ps (S8), some of them behind hold
-       buffers
-   * - ``rpu_slice:electrical:port_buffers``
-     - 143 input ports reach logic without a buffer (S8)
-   * - ``rpu_slice:ir:drop/*``
-     - VDD 1.029% and VSS 1.035% against 1.0% (S8), at the macros on the
-       south edge
-   * - ``layout-figures``
-     - routed slice utilization 54.12% against 53% (S8)
+       The plan, corrected to synthesis, gives about 50,300 and 23,600, and
+       synthesis of the frozen RTL gives 50,316 and 23,592. The estimate did
+       not count the storage of the FIFOs (about 2,950 flops) and of the maps
+       by slot and by symbol (about 2,800 flops), with their write logic. The
+       locked limits of 52,000 and 34,000 cells are 1.03 and 1.44 times the
+       corrected plan, and they stay as locked.
    * - ``rpu_top:electrical:slew/*``
-     - 200 pins over 320 ps at SS, worst 594 ps (T9), at the far end of nets
-       that cross a slice on M7, where no buffer can stand
-   * - ``rpu_top:slack:setup/func/SS``
-     - -70.8 ps at 16 endpoints (T9), ``rst_n`` into the register block
-       through a long repair wire
-   * - ``rpu_top:clocks:port_skew/*``
-     - 200.7 ps at SS against 62.5 ps at the egress output registers (T9)
-   * - ``rpu_top:clocks:slew/*/TT``
-     - 219.8 ps against 60 ps at 44 of 7,277 register clock pins (T9)
+     - 15 pins over 320 ps at SS, worst 393.5 ps at ``place10465/Y``, 9 at TT
+       and 33 at FF (T11). At SS the worst are the buffers of
+       ``cfg_tick_size`` towards the slices, which leave it unread. At TT and
+       FF they are the scan enable pins of the egress buffers, whose tree the
+       functional constraints hide from slew repair by holding ``scan_en``
+       at 0. T9 had 200 pins over, at the far end of spans across the slices.
+   * - ``rpu_top:slack:hold/shift/*``
+     - -47.7 ps at SS, -25.1 ps at TT and -17.7 ps at FF (T11), on three paths
+       from ``scan_in[180]`` into flops of the egress buffer. The flow repairs
+       hold in the functional mode, whose constraints drop hold from
+       ``scan_in``, and the spans across the slice rows, now driven from both
+       ends, made these paths faster.
    * - ``rpu_top:lvs:wells``
-     - A fault of the tool, which reports 5,440 n-wells without a tap in the
-       north-row slices. ``make well-taps`` finds 5,611 merged n-well pieces
-       and none without a tap (T8, T9), and it stands in for this item.
+     - A fault of the tool, which reports 5,448 n-wells without a tap in T11
+       (5,440 in T7 to T9), all inside the mirrored slices of the north row.
+       The reported points are the centres of n-well pieces that hold a tap.
+       ``make well-taps`` merges the n-well of the whole flattened GDS and
+       finds 5,611 pieces and none without a tap (T8, T9 and T11), and it
+       stands in for this item.
    * - ``flat-timing``
-     - the functional setup and hold misses of T9 with S8, and the shift
-       mode's hold misses, as given under Timing
-   * - ``rpu_top:levels:rpu_slice``
-     - The slice's own sign-off is OPEN, not PASS, which leaves the top open.
+     - The functional setup and hold misses of T9 with S8, and the shift
+       mode's hold misses, as given under Timing.
 
 Known risks
 -----------
@@ -500,12 +495,13 @@ measures.
    * - The 128-bit distribution and merge buses cross the die to eight
        slices inside the 15-cycle bound.
      - An order gives its event 13 cycles after it is taken, for every slice
-       and kind of order. The top's setup passes at every corner except on
-       ``rst_n``. The wires that cross a slice row reach 594 ps of slew at
-       their far end (200 pins over 320 ps at SS) in T9. In T10, which
-       drives each such span from both ends, the worst of the 543 spans is
-       290.6 ps at WC at global routing.
-     - bench run ``latency`` (S9 sign-off), T9 sign-off, T10 global route
+       and kind of order. The top's setup passes at every corner in T11,
+       +13.1 ps at SS. T11 drives each wire that crosses a slice row from
+       both ends, and the worst of the 543 such nets reaches 275.9 ps of
+       slew at WC at global routing. Driven from one end in T9, they reached
+       594 ps at their far end (200 pins over 320 ps at SS).
+     - bench run ``latency`` (S10 and T11 sign-off), T11 sign-off, T11
+       global route, T9 sign-off
    * - The symbol-table read feeds the band compare.
      - The read is registered at S1 (``u_price_check.u_s1_raw``) with at
        least 897.4 ps of setup slack at SS. The compare registers at S2
@@ -520,7 +516,8 @@ measures.
        CANCEL or RELEASE that needs the link tables. A full-slice rescan takes
        287 cycles from the update at the pins to MOVED at the pins, with
        sweeps of 50 and 33 releases in the same run.
-     - bench run ``rescan`` (S9 sign-off)
+     - bench run ``rescan``, S10 sign-off for the 287 cycles and S9 sign-off
+       for the sweeps
    * - Back-to-back appends to one queue keep the tail-pointer forward in one
        cycle.
      - The forward from S3 into S2 merges the last write of the queue's

@@ -106,6 +106,45 @@ Checks of the project on T11 and S10
   79,557 flops in 982 s.
 - ``make idle-power`` was not run on T11 and S10.
 
+Flat timing
+-----------
+
+``make flat-timing`` on the sign-off netlists and parasitics of T11 and
+S10, with the port references of sign-off's record of the top's
+constraints, from ``build/checks/flat_timing.txt``::
+
+  mode   corner setup_wns    setup_tns  hold_wns     hold_tns unannotated check_setup result
+  func   slow       13.1          0.0      -3.7         -9.0           0           0 FAIL
+  func   fast      250.3          0.0       5.6          0.0           0           0 pass
+  shift  slow     4179.5          0.0     -47.7       -102.5           0           0 FAIL
+  shift  fast     4446.8          0.0     -17.7        -44.7           0           0 FAIL
+
+The functional-mode hold miss is ``u_slice_7``'s ``evt_data[75]`` into the
+egress, -3.7 ps at SS, where the top's sign-off on the slice's views reads
++13.0 ps at worst. The shift-mode misses are the three ``scan_in`` paths of
+sign-off. T9's misses that the script had set, the ``scan_in`` bound
+without clock latency and the ``bq_data`` budget counted from a register
+inside a slice, are gone. Worst slack at each slice instance's boundary, in
+ps (into its inputs, out of its outputs)::
+
+  instance   dir   func setup SS func setup FF  func hold SS  func hold FF shift setup SS shift setup FF shift hold SS shift hold FF
+  u_slice_0  into          458.2         763.6         203.8          73.8        4281.1        4523.6         203.8          73.8
+  u_slice_0  out           322.2         687.7          23.4          19.5        4451.1        4648.0          23.4          19.5
+  u_slice_1  into          564.4         863.3         190.3          65.0        4407.5        4643.1         138.5          65.0
+  u_slice_1  out           423.6         759.5          24.0          10.4        4523.0        4698.0          24.0          10.4
+  u_slice_2  into          465.4         825.6         168.4          40.9        4456.1        4692.6          79.4          27.0
+  u_slice_2  out           278.9         639.4           9.3          12.7        4488.8        4655.8           9.3          12.7
+  u_slice_3  into          321.9         662.5         193.6          68.6        4465.0        4675.6         143.0          46.6
+  u_slice_3  out           184.5         578.4          18.4          18.3        4341.8        4579.6          18.4          18.3
+  u_slice_4  into          458.6         764.1         200.1          71.1        4179.5        4446.8         200.1          71.1
+  u_slice_4  out           343.7         694.2          28.9          23.8        4449.9        4645.1          28.9          23.8
+  u_slice_5  into          563.0         871.1         188.2          62.9        4385.6        4642.1         134.1          62.9
+  u_slice_5  out           482.4         786.0          33.0          12.1        4519.0        4696.2          33.0          12.1
+  u_slice_6  into          580.7         869.3         168.8          41.3        4444.9        4700.1         100.5          41.3
+  u_slice_6  out           300.4         644.3          11.1          14.2        4454.8        4641.9          11.1          14.2
+  u_slice_7  into          295.1         641.7         191.1          63.0        4399.4        4645.3         119.2          56.2
+  u_slice_7  out           149.4         563.1          -3.7           7.6        4324.2        4562.3          -3.7           7.6
+
 The slice views
 ---------------
 
