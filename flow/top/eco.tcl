@@ -83,7 +83,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns 0 -
 # repair (run T11: SE pins at up to 340 ps at FF), and it drops hold from scan_in, which missed by 47.7 ps in
 # shift mode at SS once the ports' spans were driven from both ends.
 read_sdc [file dirname $::env(TOP_SDC)]/rpu_top.shift.sdc
-reset_path -hold -from [get_ports {scan_in[*]}]
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
 set_case_analysis 1 [get_ports scan_en]
