@@ -158,7 +158,9 @@ views, so the top must be built and signed off again on the new ones.
 What the next top run must change
 ---------------------------------
 
-- Repair the shift mode in the repair stage after routing: scan enable and
-  ``cfg_tick_size`` slew with the case on ``scan_en`` lifted, and hold from
-  ``scan_in`` (``flow/top/eco.tcl``, not yet in a recorded run).
+- Repair the shift mode: scan enable and ``cfg_tick_size`` slew with the
+  case on ``scan_en`` lifted, and hold from ``scan_in``. Tried in the repair
+  stage after routing on a trial run, it stopped in ``repair_design``
+  (RSZ-0074, an incomplete incremental global route), so it must be done
+  before routing, in the global-route stage's repair.
 - Build on the views written from the renamed S10 database.

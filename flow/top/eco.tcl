@@ -78,23 +78,6 @@ set setup_margin 5
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 20
 set hold_cells [expr {[cell_count] - $cells_at_start}]
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns 0 -max_passes 20
-
-# Repair the shift mode too. The functional SDC holds scan_en at 0, which hides the scan enable tree from slew
-# repair (run T11: SE pins at up to 340 ps at FF), and it drops hold from scan_in, which missed by 47.7 ps in
-# shift mode at SS once the ports' spans were driven from both ends.
-read_sdc [file dirname $::env(TOP_SDC)]/rpu_top.shift.sdc
-unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10
-set_case_analysis 1 [get_ports scan_en]
-set cells_before_shift [cell_count]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 20
-set shift_hold_cells [expr {[cell_count] - $cells_before_shift}]
-set shift_repaired [format "shift mode repaired: hold WNS %.1f ps at WC, %.1f ps at BC, %d hold cells" \
-  [sta::worst_slack -min -corner WC] [sta::worst_slack -min -corner BC] $shift_hold_cells]
-puts "$stage: $shift_repaired"
-read_sdc $::env(TOP_SDC)
-
 set repaired [slack_line "repaired, new nets unextracted"]
 puts "$stage: $repaired"
 
@@ -204,7 +187,6 @@ if {[file exists $report_dir/$stage.drc.rpt]} {
 write_summary $stage [list \
   $before_repair \
   $repaired \
-  $shift_repaired \
   "hold repair added $hold_cells cells, cells added [expr {[cell_count] - $cells_at_start}] in all" \
   "nets routed again [dict size $touched]" \
   "router DRC markers $drc_count" \

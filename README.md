@@ -110,9 +110,10 @@ Open:
 
 - The top's sign-off (run T11): slew at 15 pins at SS, mostly on the scan
   enable tree, which the functional constraints hide from repair, and hold on
-  three `scan_in` paths in the shift mode. The repair stage after routing now
-  also repairs in the shift mode (`flow/top/eco.tcl`); no recorded run has
-  used it yet.
+  three `scan_in` paths in the shift mode. A shift-mode repair in the repair
+  stage after routing was tried on a trial run and stopped in `repair_design`
+  (RSZ-0074, a net whose incremental global route was incomplete), so it is
+  not in the flow.
 - The top must be built again on the slice views written from S10's final
   database after its nets were renamed, and signed off, with flat timing
   after it.
