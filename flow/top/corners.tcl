@@ -39,12 +39,44 @@ proc repair_hold {margin} {
   set_dont_use $delay_cells
 }
 
+# Functional constraints and the flow's margin on the slices' outputs
+# A slice's timing view has one clock-to-output arc for early and late paths. Flat timing of run T11 read the
+# hold of u_slice_7's evt_data[75] into the egress 16.7 ps worse than the top's sign-off on the views did. The
+# flow times the slice arcs early at 0.90 in place of the SDC's 0.95, about 20 ps of a 390 ps arc at SS, so
+# that hold repair leaves that margin on each path out of a slice. Sign-off reads the SDC alone.
+proc read_constraints {{margins 1}} {
+  read_sdc $::env(TOP_SDC)
+  if {$margins} {
+    set slices [get_lib_cells */rpu_slice]
+    if {[llength $slices] != 2} {
+      error "read_constraints: found [llength $slices] rpu_slice views, expected one a corner"
+    }
+    set_timing_derate -early -cell_delay 0.90 $slices
+  }
+}
+
+# Shift mode's checks in a functional session
+# The functional SDC holds scan_en at 0, which hides the scan enable tree from slew repair, and drops hold from
+# scan_in. Lifted, scan_en is free and scan_in keeps its hold check, as in the shift mode. Neither mode times
+# scan_en itself, since both hold it constant, so its paths are false while lifted.
+proc lift_scan_case {} {
+  unset_case_analysis [get_ports scan_en]
+  unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+  set_false_path -from [get_ports scan_en]
+}
+
+proc restore_scan_case {} {
+  unset_path_exceptions -from [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_en]
+  set_false_path -hold -from [get_ports {scan_in[*]}]
+}
+
 # Load a stage with its constraints, parasitic settings and routing layers
 # Clock wires are timed on M5, where the platform's average of 51 ohm/um is far too high.
-proc load_stage {odb_name} {
+proc load_stage {odb_name {margins 1}} {
   global build_dir platform dont_use_cells
   read_db $build_dir/$odb_name
-  read_sdc $::env(TOP_SDC)
+  read_constraints $margins
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
   set_dont_use $dont_use_cells

@@ -588,7 +588,7 @@ balance_groups $axi_nodes axi_clk $block_arrival
 
 # Port budgets now count from the built tree
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
+read_constraints
 estimate_parasitics -placement
 
 # Legalize the trunk, the tree and the delay buffers before repair

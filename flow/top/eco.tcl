@@ -33,7 +33,7 @@ proc time_extracted {odb_name} {
   exec openroad -exit -no_init -no_splash -threads $thread_count $script >@ stdout 2>@ stderr
   read_spef -corner WC $spef
   read_spef -corner BC $spef
-  read_sdc $::env(TOP_SDC)
+  read_constraints
 }
 
 proc slack_line {label} {
@@ -75,11 +75,89 @@ global_route -start_incremental
 # that extraction at +10.0 ps setup at WC and -0.4 ps hold at BC, on one endpoint.
 set hold_margin 12
 set setup_margin 5
+lift_scan_case
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 20
+restore_scan_case
 set hold_cells [expr {[cell_count] - $cells_at_start}]
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns 0 -max_passes 20
+
+# Slew on the extracted wires, in both modes
+# repair_design stops here on the routes that the incremental router has not rebuilt yet (RSZ-0074, trial run
+# T12), so each driver of a pin over 95% of the limit takes the next larger cell of its kind in place. Flops
+# and clock gates keep their cells.
+proc upsize_slew_drivers {fraction} {
+  set block [ord::get_db_block]
+  set pattern {^([A-Z][A-Za-z0-9]*?)x([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$}
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp $pattern [$master getName] -> kind drive fast flavour]} {
+        dict lappend sizes $kind/$flavour [list [expr {$drive + ($fast eq "f" ? 0.5 : 0)}] [$master getName]]
+      }
+    }
+  }
+
+  # Pins over the fraction of the limit, at either corner
+  set_max_transition [expr {320.0 * $fraction}] [current_design]
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set_max_transition 320 [current_design]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+    # The database keeps the netlist's escaped brackets in hierarchical names
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "upsize_slew_drivers: no cell $inst_name in the line: $line"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] 1
+      }
+    }
+  }
+
+  # Next larger cell of the same kind and flavour
+  set resized 0
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp $pattern $master -> kind drive fast flavour] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $kind]} {
+      puts "upsize_slew_drivers: $name ($master) keeps its cell"
+      continue
+    }
+    set current [expr {$drive + ($fast eq "f" ? 0.5 : 0)}]
+    set next ""
+    foreach entry [lsort -real -index 0 [dict get $sizes $kind/$flavour]] {
+      if {[lindex $entry 0] > $current} {
+        set next [lindex $entry 1]
+        break
+      }
+    }
+    if {$next eq ""} {
+      puts "upsize_slew_drivers: $name ($master) is the largest of its kind"
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $next]
+    puts "upsize_slew_drivers: $name $master to $next"
+    incr resized
+  }
+  return $resized
+}
+lift_scan_case
+set slew_resized 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set count [upsize_slew_drivers 0.95]
+  puts "$stage: slew pass $pass, $count drivers upsized"
+  if {$count == 0} break
+  incr slew_resized $count
+}
+restore_scan_case
 set repaired [slack_line "repaired, new nets unextracted"]
-puts "$stage: $repaired"
+puts "$stage: $repaired, $slew_resized drivers upsized for slew"
 
 # Place the new and resized cells with every unchanged cell locked
 set locked {}
@@ -188,6 +266,7 @@ write_summary $stage [list \
   $before_repair \
   $repaired \
   "hold repair added $hold_cells cells, cells added [expr {[cell_count] - $cells_at_start}] in all" \
+  "drivers upsized for slew $slew_resized" \
   "nets routed again [dict size $touched]" \
   "router DRC markers $drc_count" \
   "antenna violations $antenna_violations" \

@@ -2,7 +2,8 @@
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/corners.tcl
-load_stage 5_3_eco.odb
+# The reports take the SDC alone, as sign-off does
+load_stage 5_3_eco.odb 0
 set stage 6_final
 
 # Supplies of every cell, fill and taps included

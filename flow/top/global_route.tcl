@@ -34,8 +34,10 @@ foreach west $slice_boxes {
 # Route; global_route stops with an error while any overflow remains
 # The default router took 490 of the 540 port spans across the slice rows around through the channels on
 # M2 and M3, about 260 um of resistive wire, up to 579 ps of slew. The CUGR router takes them straight over
-# the slices on M7.
-global_route -use_cugr -congestion_iterations 50 -congestion_report_file $report_dir/$stage.congestion.rpt -verbose
+# the slices on M7. Without its resistance-aware costs, the incremental routing after repair took one span
+# (scan_in[87]) around through the margin row and a channel on M2 and M3, 746.7 ps at its load, in a trial on
+# run T11's tree; with them the worst span load was 232.0 ps.
+global_route -use_cugr -resistance_aware -congestion_iterations 50 -congestion_report_file $report_dir/$stage.congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 report_checks -path_delay max -corner WC -group_path_count 10 -fields {fanout cap slew} -digits 1 \
@@ -61,11 +63,17 @@ foreach line $hold_need {
 set names_before_hold [lmap inst [$block getInsts] {$inst getName}]
 foreach round {1} {
   repair_design -slew_margin 10
+  # Shift mode too: the scan enable tree's slew, and hold from scan_in (run T11 missed both at sign-off)
+  lift_scan_case
+  repair_design -slew_margin 10
+  restore_scan_case
   repair_timing -setup -setup_margin 15 -skip_last_gasp -repair_tns 0 -max_passes 50
+  lift_scan_case
   repair_hold $hold_margin
+  restore_scan_case
   global_route -start_incremental -use_cugr
   detailed_placement
-  global_route -end_incremental -use_cugr -congestion_report_file $report_dir/$stage.congestion_repair_$round.rpt
+  global_route -end_incremental -use_cugr -resistance_aware -congestion_report_file $report_dir/$stage.congestion_repair_$round.rpt
   estimate_parasitics -global_routing
   puts "$stage: round $round: setup WNS [format %.1f [sta::worst_slack -max -corner WC]] ps at WC,\
     hold WNS [format %.1f [sta::worst_slack -min -corner BC]] ps at BC"
@@ -95,7 +103,7 @@ if {$slow_loads} {
   puts "$stage: $upsized span drivers upsized"
   global_route -start_incremental -use_cugr
   detailed_placement
-  global_route -end_incremental -use_cugr
+  global_route -end_incremental -use_cugr -resistance_aware
   estimate_parasitics -global_routing
   lassign [crossing_slew_check $report_dir/$stage.crossings.rpt] crossing_line slow_loads
   puts "$stage: after upsizing, $crossing_line"
