@@ -388,12 +388,11 @@ proc hold_cell_table {names_before} {
   return [format "hold cells %d: %s" $total [join $parts ", "]]
 }
 
-# Slew at WC of the loads of every net that crosses a slice row, against the library's 320 ps limit
+# Slew at WC of the loads of every net that crosses a slice row, against the library's 320 ps limit or another
 # Nothing can stand over a slice, so such a net's driver takes its whole span. A net crosses a row when it has
 # pins on both sides of it. Gives the summary line and the count of loads over the limit, listed in a report.
-proc crossing_slew_check {report_file} {
+proc crossing_slew_check {report_file {slew_limit 320.0}} {
   set block [ord::get_db_block]
-  set slew_limit 320.0
   set slice_rows {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

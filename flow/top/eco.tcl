@@ -83,10 +83,15 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns 0 -
 
 # Slew on the extracted wires, in both modes
 # repair_design stops here on the routes that the incremental router has not rebuilt yet (RSZ-0074, trial run
-# T12), so each driver of a pin over 95% of the limit takes the next larger cell of its kind in place. Flops
-# and clock gates keep their cells.
-proc upsize_slew_drivers {fraction} {
+# T12). A driver of a pin over 95% of the limit takes the next larger cell of its kind, up to BUFx8. A larger
+# driver, a flop or a clock gate drives a wire whose own resistance sets the slew, which upsizing did not
+# mend in run T13 (BUFx5 to BUFx12 in four passes on the tick size's wires), so a buffer a third of the way
+# to its far loads splits the wire where a pin is still over the limit. The split nets keep the extracted
+# parasitics of the whole wire until the final stage extracts again, so the split comes once, after the last
+# upsizing.
+proc repair_slew_drivers {fraction action} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set pattern {^([A-Z][A-Za-z0-9]*?)x([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$}
   set sizes {}
   foreach lib [[ord::get_db] getLibs] {
@@ -110,54 +115,89 @@ proc upsize_slew_drivers {fraction} {
       set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
     }
     if {$inst eq "NULL"} {
-      error "upsize_slew_drivers: no cell $inst_name in the line: $line"
+      error "repair_slew_drivers: no cell $inst_name in the line: $line"
     }
     set net [[$inst findITerm $pin_name] getNet]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        dict set drivers [[$iterm getInst] getName] 1
+        dict set drivers [[$iterm getInst] getName] $net
       }
     }
   }
 
-  # Next larger cell of the same kind and flavour
   set resized 0
-  foreach name [dict keys $drivers] {
+  set split 0
+  dict for {name net} $drivers {
     set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
-    if {![regexp $pattern $master -> kind drive fast flavour] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $kind]} {
-      puts "upsize_slew_drivers: $name ($master) keeps its cell"
-      continue
-    }
-    set current [expr {$drive + ($fast eq "f" ? 0.5 : 0)}]
     set next ""
-    foreach entry [lsort -real -index 0 [dict get $sizes $kind/$flavour]] {
-      if {[lindex $entry 0] > $current} {
-        set next [lindex $entry 1]
-        break
+    if {[regexp $pattern $master -> kind drive fast flavour] && ![regexp {^(SDF|DFF|ICG|DHL|DLL)} $kind]} {
+      set current [expr {$drive + ($fast eq "f" ? 0.5 : 0)}]
+      foreach entry [lsort -real -index 0 [dict get $sizes $kind/$flavour]] {
+        if {[lindex $entry 0] > $current && [lindex $entry 0] <= 8} {
+          set next [lindex $entry 1]
+          break
+        }
       }
     }
-    if {$next eq ""} {
-      puts "upsize_slew_drivers: $name ($master) is the largest of its kind"
+    if {$next ne ""} {
+      if {$action eq "upsize"} {
+        $inst swapMaster [[ord::get_db] findMaster $next]
+        puts "repair_slew_drivers: $name $master to $next"
+        incr resized
+      }
       continue
     }
-    $inst swapMaster [[ord::get_db] findMaster $next]
-    puts "upsize_slew_drivers: $name $master to $next"
-    incr resized
+    if {$action ne "split"} continue
+
+    # Split the wire to the loads more than 15 um away
+    if {[$net isDoNotTouch]} {
+      puts "repair_slew_drivers: $name ($master) drives [$net getName], which is kept from repair"
+      continue
+    }
+    lassign [$inst getLocation] x0 y0
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $x0) + abs($y - $y0) > 15 * $dbu} {
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq ""} {
+          error "repair_slew_drivers: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        lappend far $pin
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {![llength $far]} {
+      puts "repair_slew_drivers: $name ($master) has no load beyond 15 um"
+      continue
+    }
+    set x [expr {($x0 + ($sum_x / double([llength $far]) - $x0) / 3.0) / $dbu}]
+    set y [expr {($y0 + ($sum_y / double([llength $far]) - $y0) / 3.0) / $dbu}]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $far -location [list $x $y] \
+      -buffer_name slew_split_$split -net_name slew_split_net_$split
+    puts "repair_slew_drivers: $name ($master), buffer at [format {%.1f %.1f} $x $y] um for [llength $far] loads"
+    incr split
   }
-  return $resized
+  return [list $resized $split]
 }
 lift_scan_case
 set slew_resized 0
 for {set pass 1} {$pass <= 4} {incr pass} {
-  set count [upsize_slew_drivers 0.95]
-  puts "$stage: slew pass $pass, $count drivers upsized"
-  if {$count == 0} break
-  incr slew_resized $count
+  lassign [repair_slew_drivers 0.95 upsize] resized
+  puts "$stage: slew pass $pass, $resized drivers upsized"
+  if {$resized == 0} break
+  incr slew_resized $resized
 }
+lassign [repair_slew_drivers 1.0 split] -> slew_split
+puts "$stage: slew, $slew_split wires split"
 restore_scan_case
 set repaired [slack_line "repaired, new nets unextracted"]
-puts "$stage: $repaired, $slew_resized drivers upsized for slew"
+puts "$stage: $repaired, $slew_resized drivers upsized and $slew_split wires split for slew"
 
 # Place the new and resized cells with every unchanged cell locked
 set locked {}
@@ -266,7 +306,7 @@ write_summary $stage [list \
   $before_repair \
   $repaired \
   "hold repair added $hold_cells cells, cells added [expr {[cell_count] - $cells_at_start}] in all" \
-  "drivers upsized for slew $slew_resized" \
+  "drivers upsized for slew $slew_resized, wires split $slew_split" \
   "nets routed again [dict size $touched]" \
   "router DRC markers $drc_count" \
   "antenna violations $antenna_violations" \

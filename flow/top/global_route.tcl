@@ -81,6 +81,48 @@ foreach round {1} {
 check_placement -verbose
 global_connect
 
+# Spans that climb to M7 away from their buffers
+# Run T13's worst span read 232.0 ps here and 342.5 ps extracted at sign-off. Its buffers' pins stood 0.3 um
+# from an M7 strap of the grid, and the router took it 65 um along M6 to a free M7 track and back. A span over
+# 220 ps here gets both buffers moved to the M7 track that its route climbs on, so that it runs straight.
+lassign [crossing_slew_check $report_dir/$stage.crossings_estimate.rpt 220.0] estimate_line estimate_loads
+puts "$stage: $estimate_line"
+set moved_spans 0
+if {$estimate_loads} {
+  set report [open $report_dir/$stage.crossings_estimate.rpt]
+  foreach line [split [read $report] \n] {
+    if {![regexp {on (port_span_\S+)$} $line -> net_name]} continue
+    set net [$block findNet $net_name]
+    set climb ""
+    set tallest 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {[$box dy] > $tallest} {
+        set tallest [$box dy]
+        set climb [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+    if {$climb eq ""} {
+      error "$stage: $net_name has no global route"
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin_offset [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2 - [lindex [$inst getLocation] 0]}]
+      $inst setLocation [expr {$climb - $pin_offset}] [lindex [$inst getLocation] 1]
+      $inst setPlacementStatus PLACED
+    }
+    puts "$stage: $net_name buffers moved to its climb at [format %.3f [expr {$climb / double($dbu)}]] um"
+    incr moved_spans
+  }
+  close $report
+  global_route -start_incremental -use_cugr
+  detailed_placement
+  global_route -end_incremental -use_cugr -resistance_aware
+  estimate_parasitics -global_routing
+  lassign [crossing_slew_check $report_dir/$stage.crossings_estimate.rpt 220.0] estimate_line estimate_loads
+  puts "$stage: after moving $moved_spans spans, $estimate_line"
+}
+
 # Slew of the nets that cross a slice row, and the stage fails on any over the limit. A span that the router
 # took around a landing column gets a BUFx16f driver and is routed again before the final check.
 lassign [crossing_slew_check $report_dir/$stage.crossings.rpt] crossing_line slow_loads
@@ -131,6 +173,7 @@ write_summary $stage [concat [clock_table] [list $before_repair] [slack_summary]
   [format "rst_n worst setup slack %.1f ps at WC" $reset_slack] \
   [hold_cell_table $names_before_hold] \
   $crossing_line \
+  "spans moved to their climb $moved_spans, then $estimate_line" \
   "overflow 0 (global_route stops on any)" \
   [cell_summary]] [port_register_table]]
 if {$slow_loads} {
