@@ -130,6 +130,19 @@ proc repair_slew_drivers {fraction action} {
   dict for {name net} $drivers {
     set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
+
+    # A buffer at either end of a span keeps its cell: a changed cell routes its span again with this stage's
+    # router, which took four spans of run T14 around through the channels, up to 844.5 ps
+    set on_span 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
+        set on_span 1
+      }
+    }
+    if {$on_span} {
+      puts "repair_slew_drivers: $name ($master) ends a span and keeps its cell"
+      continue
+    }
     set next ""
     if {[regexp $pattern $master -> kind drive fast flavour] && ![regexp {^(SDF|DFF|ICG|DHL|DLL)} $kind]} {
       set current [expr {$drive + ($fast eq "f" ? 0.5 : 0)}]
