@@ -174,50 +174,63 @@ One-tick-inside ECO
 
 The one-tick-inside rule of the interface specification is an ECO of the
 frozen slice. It changes the price check alone, and in it only the levels
-that S1 computes. The ports, the pipeline, the tables and the first illegal
-prices stay as they are, so the repricing and release tests and the sweeps are
-those of the frozen slice. The change is the patch in ``eco/``. You apply it
-to a copy of the RTL in ``build/eco/rtl`` with ``make eco-rtl``, which fails
-when the patch no longer applies without fuzz, and you run the bench on that
-copy with ``make bench-eco``. ``make synth-eco`` synthesizes the patched slice
-with the frozen slice's settings.
+that S2 hands on. The ports, the pipeline, the tables, the S1 logic and the
+first illegal prices stay as they are, so the repricing and release tests and
+the sweeps are those of the frozen slice. The change is the patch in ``eco/``.
+You apply it to a copy of the RTL in ``build/eco/rtl`` with ``make eco-rtl``,
+which fails when the patch no longer applies without fuzz, and you run the
+bench on that copy with ``make bench-eco``. ``make synth-eco`` synthesizes the
+patched slice with the frozen slice's settings.
 
-The patch makes these changes:
+The levels cannot be moved at S1. The frozen merge path from ``u_s1_data``
+through the forward and the defaults into the S2 registers has 20.6 ps of
+setup slack at WC in S10, and a tick subtraction with a band compare in series
+with it costs about 150 ps. The S2 registers therefore keep the base rule's
+levels, and the patch computes the rule's levels from them at S2, where their
+readers had 439 ps of slack or more in S10. The patch makes these changes:
 
-- ``cfg_tick_size`` is taken into a 24-bit register, ``u_s1_tick``, at the
-  same edge as the symbol table's output (its gate opens with the read). The
-  port then reaches only this register within its input budget. The tick size
-  cannot change while an order is on its way to a slice, so the register needs
-  no reset.
-- Both level computations at S1, for the band and quote read and for the values
-  after an UPDATE, move the far side one tick inside before they bound it by
-  the band. The buy side takes ``ask - tick`` when the ask lies above the tick
-  and 1 otherwise (0 for an ask of 0), and then the lower of that and the upper
-  band edge. The sell side mirrors this with ``bid + tick``, 0xFFFFFE and the
-  lower band edge.
+- A 72-bit register, ``u_s2_far``, takes the ask and bid after the defaults
+  and ``cfg_tick_size`` at the edge that loads ``u_s2_word``. Both levels of an
+  UPDATE therefore use one tick size. The tick size cannot change while an
+  order is on its way to a slice, so the register needs no reset.
+- The buy level is ``min(ask - tick, base level)``, stopped at 1, where the
+  base level is ``min(ask, U)`` from ``u_s2_word``. The ask moved inside never
+  passes the ask, so the base level bounds it as ``U`` would. An ask of 0 has a
+  base level of 0. The sell level mirrors this with ``max(bid + tick, base
+  level)``, stopped at 0xFFFFFE.
+- The sign of ``ask - tick - base level`` comes from a carry-save row and one
+  carry chain beside the difference, not after it, and the stop at 1 from the
+  difference's borrow and ``ask == tick``. In synthesis this leaves the path
+  from ``u_s2_far`` into the relink engine 441 ps of slack, against 303 ps with
+  the compare after the difference.
+- After an UPDATE, the same functions bound the new far side (the UPDATE's own
+  prices for a quote, the read ones for a band) by the base levels of
+  ``u_s2_new_rule``, for the level change flags.
+- The level ports ``s2_level_buy`` and ``s2_level_sell`` and the two levels
+  after an UPDATE carry a ``keep`` attribute, so that synthesis keeps them by
+  name. The layout ECO moves the readers of the base levels onto them and keeps
+  the readers' own logic.
 
-The added cells belong to ``u_price_check`` and sit on the path from the
-symbol table's output register to the S2 registers, so the ECO places them
-between ``u_symtab`` and the price check's registers. These figures come from
-synthesis of the whole slice at SS with ideal clocks and no wires, so they
-are estimates. Part of the cell count's difference is ABC mapping the
-unchanged logic differently.
+Yosys proves both level functions equal to the interface specification's
+``min(A', U)`` and ``max(B', L)`` for every input (``sat -prove``).
 
-=======================================  ===========  ===========
-figure                                   frozen       ECO
-=======================================  ===========  ===========
-cells                                    50,316       51,247
-cell area (um2)                          12,838.3     12,882.5
-flip-flops                               9,035        9,059
-clock gates                              127          128
-worst S1 path into the S2 registers      800.5 ps     954.1 ps
-slack of that path                       401.0 ps     240.3 ps
-cells on that path                       26           33
-=======================================  ===========  ===========
+These figures come from synthesis of the whole slice at SS with ideal clocks
+and no wires, so they are estimates. Part of the cell count's difference is
+ABC mapping the unchanged logic differently. The layout takes only the new
+logic and keeps the frozen gates of the unchanged logic.
 
-The worst S1 path of both starts at the S3 write forward (``u_s3_data``),
-passes the symbol table merge and the defaults, and ends at the level held for
-an UPDATE (``u_s2_new_rule``). The ECO adds the tick subtraction and the band
-compare after it, about 150 ps at SS. A form that folds the band compare into
-the subtraction's carry chain was proved equal with Yosys and synthesized to
-974.6 ps, so the simpler form was kept.
+=============================================  ===========  ===========
+figure                                         frozen       ECO
+=============================================  ===========  ===========
+cells                                          50,316       52,810
+cell area (um2)                                12,838.3     13,083.6
+flip-flops                                     9,035        9,107
+clock gates                                    127          128
+slack from the level registers into relink     573.8 ps     440.6 ps
+gates of the patch (new logic only)            -            2,135
+=============================================  ===========  ===========
+
+The ECO layout stage (``make eco-slice``) copies these 2,135 gates, the 72
+flops and the clock gate into the routed slice, moves 144 readers of the 96
+base level outputs onto the new levels, and changes the cone of no frozen
+register. Its run record gives the timing and routing figures.

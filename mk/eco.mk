@@ -25,12 +25,16 @@ $(ECO_RTL)/%.sv: $(ECO_STAMP) ;
 eco-rtl: $(ECO_STAMP)
 	@echo "eco-rtl: patched RTL in $(ECO_RTL)"
 
-# Every bench run on the patched RTL, with the reference model on the one-tick-inside rule
+# Every bench run on the patched RTL, with the reference model on the one-tick-inside rule. Another ECO_DIR gets its
+# own bench folder.
+ECO_BENCH_DIR := $(if $(filter build/eco,$(ECO_DIR)),build/bench-eco,$(ECO_DIR)/bench)
+
 bench-eco:
-	$(MAKE) --no-print-directory bench-quick ECO=1
+	$(MAKE) --no-print-directory bench-quick ECO=1 BENCH_RTL_ROOT=$(ECO_RTL) BENCH_DIR=$(ECO_BENCH_DIR)
 
 # Synthesis of the patched slice, with the frozen slice's settings, for the ECO's netlist and its cost
 ECO_SLICE_BUILD := $(ECO_DIR)/slice
+ECO_SLICE_WORK := $(patsubst build/%,%,$(ECO_SLICE_BUILD))
 ECO_SLICE_NETLIST := $(ECO_SLICE_BUILD)/results/asap7/rpu_slice/base/1_2_yosys.v
 ECO_SLICE_RTL = $(ECO_RTL)/common/rpu_pkg.sv \
   $(filter-out %/rpu_pkg.sv,$(patsubst rtl/%,$(ECO_RTL)/%,$(sort $(wildcard rtl/common/*.sv)))) \
@@ -39,8 +43,8 @@ ECO_SLICE_RTL = $(ECO_RTL)/common/rpu_pkg.sv \
 .PHONY: synth-eco
 
 $(ECO_SLICE_NETLIST): $(ECO_STAMP) flow/orfs/rpu_slice.mk
-	$(call orfs_synth,rpu_slice,eco/slice) VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_SLICE_RTL))" clean_synth
-	$(call orfs_synth,rpu_slice,eco/slice) VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_SLICE_RTL))" synth
+	$(call orfs_synth,rpu_slice,$(ECO_SLICE_WORK)) VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_SLICE_RTL))" clean_synth
+	$(call orfs_synth,rpu_slice,$(ECO_SLICE_WORK)) VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_SLICE_RTL))" synth
 	grep -E " cells$$|Chip area" $(ECO_SLICE_BUILD)/reports/asap7/rpu_slice/base/synth_stat.txt | tail -3
 
 synth-eco: $(ECO_SLICE_NETLIST)
@@ -50,6 +54,7 @@ synth-eco: $(ECO_SLICE_NETLIST)
 # slice's flow from here.
 ECO_FROZEN_ODB := $(CURDIR)/build/slice/6_final.odb
 ECO_FROZEN_NETLIST := $(CURDIR)/build/slice/results/asap7/rpu_slice/base/1_2_yosys.v
+ECO_FROZEN_SPEF := $(CURDIR)/build/slice/6_final.spef
 ECO_THREADS := 4
 ECO_FLOW := flow/eco/tick_inside.tcl flow/eco/netlist_patch.py
 ECO_SETUP := flow/slice/load.tcl flow/slice/settings.tcl flow/slice/summary.tcl flow/slice/hold_margins.tcl \
@@ -57,16 +62,23 @@ ECO_SETUP := flow/slice/load.tcl flow/slice/settings.tcl flow/slice/summary.tcl 
 
 .PHONY: eco-slice
 
-$(ECO_SLICE_BUILD)/hash/eco: $(ECO_FROZEN_ODB) $(ECO_FROZEN_NETLIST) $(ECO_SLICE_NETLIST) $(ECO_FLOW) $(ECO_SETUP) FORCE
-	@$(call content_hash,$(ECO_FROZEN_ODB) $(ECO_FROZEN_NETLIST) $(ECO_SLICE_NETLIST) $(ECO_FLOW) $(ECO_SETUP))
+$(ECO_SLICE_BUILD)/hash/eco: $(ECO_FROZEN_ODB) $(ECO_FROZEN_NETLIST) $(ECO_FROZEN_SPEF) $(ECO_SLICE_NETLIST) $(ECO_FLOW) $(ECO_SETUP) FORCE
+	@$(call content_hash,$(ECO_FROZEN_ODB) $(ECO_FROZEN_NETLIST) $(ECO_FROZEN_SPEF) $(ECO_SLICE_NETLIST) $(ECO_FLOW) $(ECO_SETUP),$(ECO_STOP_AFTER))
+
+eco_layout = mkdir -p $(ECO_SLICE_BUILD)/logs && \
+  FLOW_DIR=$(CURDIR)/flow/slice ECO_FLOW_DIR=$(CURDIR)/flow/eco BUILD_DIR=$(CURDIR)/$(ECO_SLICE_BUILD) \
+  PLATFORM_DIR=$(SLICE_PLATFORM_DIR) SDC_FILE=$(CURDIR)/constraints/rpu_slice.func.sdc \
+  SYNTH_NETLIST=$(CURDIR)/$(ECO_SLICE_NETLIST) FROZEN_ODB=$(ECO_FROZEN_ODB) FROZEN_NETLIST=$(ECO_FROZEN_NETLIST) FROZEN_SPEF=$(ECO_FROZEN_SPEF) \
+  ECO_THREADS=$(ECO_THREADS) LOG_FILE=$(CURDIR)/$(ECO_SLICE_BUILD)/logs/eco.log \
+  openroad -exit -no_init -no_splash -threads $(ECO_THREADS) -log $(ECO_SLICE_BUILD)/logs/eco.log flow/eco/tick_inside.tcl
 
 $(ECO_SLICE_BUILD)/6_final.odb $(ECO_SLICE_BUILD)/6_final.def $(ECO_SLICE_BUILD)/6_final.v &: $(ECO_SLICE_BUILD)/hash/eco
-	mkdir -p $(ECO_SLICE_BUILD)/logs && \
-	  FLOW_DIR=$(CURDIR)/flow/slice ECO_FLOW_DIR=$(CURDIR)/flow/eco BUILD_DIR=$(CURDIR)/$(ECO_SLICE_BUILD) \
-	  PLATFORM_DIR=$(SLICE_PLATFORM_DIR) SDC_FILE=$(CURDIR)/constraints/rpu_slice.func.sdc \
-	  SYNTH_NETLIST=$(CURDIR)/$(ECO_SLICE_NETLIST) FROZEN_ODB=$(ECO_FROZEN_ODB) FROZEN_NETLIST=$(ECO_FROZEN_NETLIST) \
-	  ECO_THREADS=$(ECO_THREADS) LOG_FILE=$(CURDIR)/$(ECO_SLICE_BUILD)/logs/eco.log \
-	  openroad -exit -no_init -no_splash -threads $(ECO_THREADS) -log $(ECO_SLICE_BUILD)/logs/eco.log flow/eco/tick_inside.tcl
+	$(eco_layout)
+
+# ECO_STOP_AFTER=global_route stops the stage after global routing, for a look at timing and congestion before the
+# long detailed route
+$(ECO_SLICE_BUILD)/5_1_global_route.odb: $(ECO_SLICE_BUILD)/hash/eco
+	$(eco_layout)
 
 # GDS as for the frozen slice
 $(ECO_SLICE_BUILD)/hash/gds: $(ECO_SLICE_BUILD)/6_final.def $(ECO_SLICE_BUILD)/hash/eco flow/common/stream_gds.py FORCE
@@ -77,5 +89,10 @@ $(ECO_SLICE_BUILD)/6_final.gds: $(ECO_SLICE_BUILD)/hash/gds
 	  --lyt $(SLICE_PLATFORM_DIR)/KLayout/asap7.lyt --lef $(SLICE_LEFS) --gds $(SLICE_CELL_GDS) \
 	  --allow-empty 'fake.*' --out $@ 2>&1 | tee $(ECO_SLICE_BUILD)/logs/gds.log; exit $${PIPESTATUS[0]}
 
+ifeq ($(ECO_STOP_AFTER),global_route)
+eco-slice: $(ECO_SLICE_BUILD)/5_1_global_route.odb
+	@cat $(ECO_SLICE_BUILD)/reports/5_1_global_route.summary.txt
+else
 eco-slice: $(ECO_SLICE_BUILD)/6_final.gds
 	@cat $(ECO_SLICE_BUILD)/reports/6_final.summary.txt
+endif

@@ -124,3 +124,125 @@ Unchecked
 Nothing after global routing ran. Sign-off (``signoff run
 signoff/rpu_slice_eco.toml``), the frozen pins and outline, antennas, the GDS,
 the scan shift and every extracted figure are still to come.
+
+Run E3: the levels at S2
+========================
+
+Run E3 took the reworked patch of the slice design document (levels computed
+at S2 from the base levels, the defaulted far sides and the tick size) through
+``make eco-rtl bench-eco synth-eco`` and ``ECO_STOP_AFTER=global_route make
+eco-slice`` with 4 threads, in its own build folder. It stopped after global
+routing, as asked. Detailed routing, extraction and sign-off did not run.
+
+Changes to the stage
+--------------------
+
+- ``netlist_patch.py`` takes substitutions: a frozen register output whose
+  readers now read a net that the ECO netlist keeps by name. The 96 base level
+  outputs of ``u_s2_word`` and ``u_s2_new_rule`` are substituted by the four
+  level nets, so the readers in the relink engine and the price check keep
+  their frozen gates and only their pins move. The frozen netlist simulated
+  with the new values at those readers must match the ECO netlist at every
+  register input that they reach.
+- Its random patterns now have a second half in which every register bit
+  flips one shared pattern in about one place of 32, so that a compare of two
+  wide registers comes out equal about half the time. With independent bits
+  such a compare is nearly constant, and the patch matched it to another nearly
+  constant frozen net (a symbol match of the forward). Nets whose patterns are
+  nearly constant are no longer matched. E2's patch, checked with these
+  patterns against E2's netlist, differs at 85 register inputs, all in the
+  level bits, so E2's layout would not have been equal to its RTL.
+- The new cells start at the mean of their neighbours and are then placed by
+  global placement with every frozen cell fixed, at a density of 0.70, in
+  place of the spare and lower density regions and the padding. The largest
+  legalizer move fell from 26.0 um to 4.4 um.
+- Global routing starts incremental when the frozen database is read, so it
+  keeps the frozen guides and routes only the nets that changed, after their
+  wires are removed. Timing at global route uses its estimates for the changed
+  nets and the frozen slice's extracted parasitics for the rest. Estimates
+  from the loaded guides miss pins of short nets (RSZ-0074 stopped repair on a
+  3-pin net of adjacent cells) and put the clock arrivals at the relink engine
+  about 60 ps early, which showed a hold miss of -40.5 ps on a frozen macro
+  input.
+- Hold is repaired on those parasitics after routing. Repair still reads the
+  frozen clocks from the loaded guides, so one scan input that it took for met
+  (-1.6 ps) got a hold buffer placed by the stage itself.
+- The new flops go into two scan chains (40 and 32 flops, an even number each)
+  below the 450-flop limit, and three clock leaves of 24 flops each.
+- ``ECO_STOP_AFTER=global_route`` writes ``5_1_global_route.odb``, its timing
+  reports and summary, and stops.
+
+Patch
+-----
+
+=======================================  ====================  ====================
+figure                                   E2                    E3
+=======================================  ====================  ====================
+frozen registers with a new cone         96                    0
+readers moved to new nets                0                     144 (of 96 outputs)
+new registers and clock gates            24 flops, 1 gate      72 flops, 1 gate
+gates copied                             2,298                 2,135
+of them on the tick size's fan-out       1,929                 1,959
+new inverters among them                 140                   146
+frozen gates swept                       151                   0
+port buffers                             24                    24
+longest scan chain                       435 flops             450 flops
+=======================================  ====================  ====================
+
+With the matching of nearly constant nets removed, the same netlist patch on
+E2's netlist copies 2,461 gates. The E3 patch matched the ECO netlist at all
+9,488 register inputs and outputs over the 8,192 patterns, and differed at 54
+with the substitutions left out.
+
+Results
+-------
+
+The timing lines are the stage's own (``reports/5_1_global_route.summary.txt``)::
+
+    patched, placement estimates: setup WNS -274.3 ps, TNS -6794.2 ps at WC, WNS 241.9 ps at BC; hold WNS 23.9 ps at WC, -6.0 ps at BC
+    repaired, placement estimates: setup WNS 11.6 ps, TNS 0.0 ps at WC, WNS 241.9 ps at BC; hold WNS 23.9 ps at WC, 10.0 ps at BC
+    routed, global route estimates for the changed nets: setup WNS 20.6 ps, TNS 0.0 ps at WC, WNS 266.8 ps at BC; hold WNS 2.4 ps at WC, -3.5 ps at BC
+    repaired, global route estimates for the changed nets: setup WNS 20.6 ps, TNS 0.0 ps at WC, WNS 266.8 ps at BC; hold WNS 20.9 ps at WC, 6.8 ps at BC
+    global route: overflow 0, wire length 25796 um on 3531 routed nets
+
+======================================  ==============  ==============  ==============
+figure                                  S10             E2              E3
+======================================  ==============  ==============  ==============
+setup WNS at WC, placement, repaired    -               -907.6 ps       +11.6 ps
+setup TNS at WC, placement, repaired    -               -266,052 ps     0
+hold WNS at BC, placement, repaired     -               +10.0 ps        +10.0 ps
+setup WNS at WC, global route           +20.6 ps        -3,401.4 ps     +20.6 ps
+setup TNS at WC, global route           0               -               0
+hold WNS at BC, global route            +6.5 ps         -85.6 ps        +6.8 ps
+global-route overflow                   -               4,037           0
+global-route wire of the routed nets    -               215,572 um      25,796 um
+nets routed again                       -               3,920           3,531
+largest legalizer move                  -               26.0 um         4.4 um
+cell area (um2)                         7,866.4         -               8,190.3
+utilization                             53.0%           -               54.2%
+======================================  ==============  ==============  ==============
+
+S10's column is its extracted sign-off figure. The worst setup path at global
+route is S10's own (``u_relink.s3_unlink`` into ``u_relink.u_s3``), and the
+worst path through the new cells has +119.0 ps. E2's global-route figures
+came from the router's own session after a full global route, in which the
+nets that kept their wires had no routes and so no wire parasitics, so the
+two columns are not measured alike.
+
+Hold repair inserted 232 buffers on placement estimates and 113 on the routed
+parasitics, with one more placed by the stage, and the stage counts 2,457
+hold cells against S10's 1,918. The first 232 were
+chosen on placement estimates, which differ from the frozen wires, and they
+were not traced, so some may answer no real miss. A later run may repair hold
+on the routed parasitics alone. The last two hold rounds
+repaired nothing, and about 3 minutes could be saved there.
+
+Unchecked
+---------
+
+Detailed routing, extraction, the scan shift simulation, antennas, the GDS and
+sign-off (``signoff run signoff/rpu_slice_eco.toml``) did not run, so no
+figure here is extracted for the new nets. The full stage past
+``ECO_STOP_AFTER`` (fill, detailed routing with its DRT-1231 retries, final
+timing) was changed only in where fill and the removal of wires happen, and
+has not run since.

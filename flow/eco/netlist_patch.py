@@ -88,16 +88,37 @@ def read_functions(paths):
     return functions
 
 
-def leaf_value(leaf):
-    """Random pattern of a leaf, the same in both netlists."""
-    if leaf[0] == "const":
-        return MASK if leaf[1].endswith("1") else 0
-    seed = hashlib.sha256(repr(leaf).encode()).digest()
+def random_bits(text, count):
+    """Pseudo-random bits from a text, the same in every run."""
+    seed = hashlib.sha256(text.encode()).digest()
     value = int.from_bytes(seed, "little")
-    while value.bit_length() < PATTERNS:
+    while value.bit_length() < count:
         seed = hashlib.sha256(seed).digest()
         value = (value << 256) | int.from_bytes(seed, "little")
-    return value & MASK
+    return value & ((1 << count) - 1)
+
+
+HALF = PATTERNS // 2
+SHARED = random_bits("shared", HALF)
+
+
+def leaf_value(leaf):
+    """Pattern of a leaf, the same in both netlists. The upper half flips one shared pattern in about one bit of 32,
+    so that a compare of two wide registers comes out equal about as often as not. With independent bits alone, a
+    compare is nearly constant and matches any other nearly constant net."""
+    if leaf[0] == "const":
+        return MASK if leaf[1].endswith("1") else 0
+    independent = random_bits(repr(leaf), HALF)
+    flips = (1 << HALF) - 1
+    for round in range(5):
+        flips &= random_bits(f"{leaf!r} {round}", HALF)
+    return independent | ((SHARED ^ flips) << HALF)
+
+
+def informative(value):
+    """A pattern that random simulation can tell apart from others: neither nearly always 0 nor nearly always 1."""
+    ones = bin(value).count("1")
+    return 64 <= ones <= PATTERNS - 64
 
 
 def is_output(master, pin):
@@ -121,6 +142,7 @@ class Netlist:
         self.keys = {}
         self.key_ids = {}
         self.values = {}
+        self.overrides = {}
 
     def value(self, net, functions):
         """Simulated patterns of a net, from random patterns at its leaves."""
@@ -145,7 +167,8 @@ class Netlist:
             function = functions.get((re.sub(r"_ASAP7_75t_\w+$", "", master), pin))
             if function is None:
                 sys.exit(f"netlist_patch: no function for {master}/{pin}")
-            self.values[current] = eval(function, {}, {p: self.values[n] for p, n in inputs.items()}) & MASK
+            operands = {p: self.overrides.get(n, self.values[n]) for p, n in inputs.items()}
+            self.values[current] = eval(function, {}, operands) & MASK
             stack.pop()
         return self.values[net]
 
@@ -195,6 +218,8 @@ def main():
     parser.add_argument("--prefix", default="eco_", help="name prefix of the copied gates and nets")
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files with the cells' functions")
     parser.add_argument("--out", required=True, help="Tcl patch")
+    parser.add_argument("--substitute", nargs="*", default=[], metavar="CELL/PIN=NET",
+                        help="frozen register output whose readers move to the ECO netlist's net of that name")
     args = parser.parse_args()
 
     frozen = Netlist(args.frozen)
@@ -237,6 +262,59 @@ def main():
             sys.exit(f"netlist_patch: changed register {name} is not in the frozen netlist")
     print(f"netlist_patch: {len(changed_registers)} existing registers read the new logic")
 
+    # Substituted register outputs: their frozen readers will read the named ECO net (inverted for QN), so the frozen
+    # netlist is simulated with that value at those readers
+    substitutions = []
+    frozen_moved = Netlist(args.frozen)
+    for item in args.substitute:
+        left, eco_net = item.rsplit("=", 1)
+        name, pin = left.rsplit("/", 1)
+        if name not in frozen.cells or not SEQUENTIAL.match(frozen.cells[name][0]) or pin not in frozen.cells[name][1]:
+            sys.exit(f"netlist_patch: no register output {left} in the frozen netlist")
+        if eco_net not in eco.driver:
+            sys.exit(f"netlist_patch: no net {eco_net} in the ECO netlist")
+        frozen_net = frozen.cells[name][1][pin][0]
+        invert = pin == "QN"
+        value = eco.value(eco_net, functions)
+        frozen_moved.overrides[frozen_net] = (~value & MASK) if invert else value
+        substitutions.append((name, pin, frozen_net, eco_net, invert))
+
+    # Frozen logic after the substituted outputs, and the registers that it reaches
+    moved_nets = set()
+    moved_inputs = set()
+    pending = [net for _, _, net, _, _ in substitutions]
+    while pending:
+        net = pending.pop()
+        for name, pin in frozen.loads.get(net, []):
+            master, pins = frozen.cells[name]
+            if SEQUENTIAL.match(master):
+                moved_inputs.add((name, pin))
+                continue
+            for out_pin, nets in pins.items():
+                if is_output(master, out_pin):
+                    for out in nets:
+                        if out not in moved_nets:
+                            moved_nets.add(out)
+                            pending.append(out)
+
+    # A register input that the substitution makes equal to the ECO netlist's keeps its frozen cone
+    if substitutions:
+        matched = set()
+        weak = 0
+        for name, pin in sorted(changed | moved_inputs):
+            if name not in eco.cells or pin not in eco.cells[name][1]:
+                sys.exit(f"netlist_patch: register input {name}/{pin} is not in the ECO netlist")
+            eco_value = eco.value(eco.cells[name][1][pin][0], functions)
+            if frozen_moved.value(frozen.cells[name][1][pin][0], functions) == eco_value:
+                if informative(eco_value):
+                    matched.add((name, pin))
+                else:
+                    weak += 1
+        changed = (changed | moved_inputs) - matched
+        print(f"netlist_patch: {len(substitutions)} register outputs substituted, "
+              f"{len(matched)} register inputs equal after it, {len(changed)} left to move "
+              f"({weak} of them equal on nearly constant patterns only)")
+
     # The layout flow removes synthesis buffers, so a net is named by the driver ahead of its buffers
     def unbuffered(name, pin):
         while frozen.cells[name][0].startswith("BUF"):
@@ -251,6 +329,8 @@ def main():
     # Frozen nets by structural key, each with its driver
     frozen_by_key = {}
     for net, (name, pin, index) in frozen.driver.items():
+        if net in moved_nets:
+            continue
         frozen_by_key.setdefault(frozen.key(net), (name, pin, index))
     for net in frozen.inputs:
         frozen_by_key.setdefault(frozen.key(net), ("port", net, 0))
@@ -259,10 +339,13 @@ def main():
     # which sign-off's equivalence check then proves for the whole netlist.
     frozen_by_value = {}
     for net, (name, pin, index) in frozen.driver.items():
+        if net in moved_nets:
+            continue
         if index == 0 and not frozen.cells[name][0].startswith("fake"):
             driver = unbuffered(name, pin)
-            if driver is not None:
-                drivers = frozen_by_value.setdefault(frozen.value(net, functions), [])
+            value = frozen.value(net, functions)
+            if driver is not None and informative(value):
+                drivers = frozen_by_value.setdefault(value, [])
                 if driver not in drivers:
                     drivers.append(driver)
 
@@ -381,8 +464,34 @@ def main():
             else:
                 connections.append([new_name, pin, reference(nets[0])])
 
+    # Net for the readers of a substituted output: the named net, or an ECO net of the inverse value, or an inverter
+    eco_by_value = {}
+    for net in sorted(seen):
+        if net in eco.driver and not eco.cells[eco.driver[net][0]][0].startswith("BUF"):
+            value = eco.value(net, functions)
+            if informative(value):
+                eco_by_value.setdefault(value, net)
+    substituted = []
+
+    def readers_reference(eco_net, invert):
+        if not invert:
+            return reference(eco_net)
+        inverse = eco_by_value.get(~eco.value(eco_net, functions) & MASK)
+        if inverse is not None:
+            return reference(inverse)
+        counts["inverted"] += 1
+        new_net = f"{args.prefix}net{len(new_nets)}"
+        new_nets["inverse:" + eco_net] = new_net
+        new_name = f"{args.prefix}{len(new_cells)}"
+        new_cells["inverse:" + eco_net] = (new_name, "INVx2_ASAP7_75t_R")
+        connections.append([new_name, "A", reference(eco_net)])
+        connections.append([new_name, "Y", ["new", new_net]])
+        return ["new", new_net]
+
     for name in new_registers:
         copy_cell(name)
+    for name, pin, _, eco_net, invert in substitutions:
+        substituted.append([name, pin, readers_reference(eco_net, invert)])
     for name, pin in sorted(changed):
         reconnections.append([name, pin, reference(eco.cells[name][1][pin][0])])
 
@@ -413,6 +522,9 @@ def main():
             out.write(f"  {tcl_list(entry)}\n")
         out.write("}\nset patch_reconnections {\n")
         for entry in reconnections:
+            out.write(f"  {tcl_list(entry)}\n")
+        out.write("}\nset patch_substitutions {\n")
+        for entry in substituted:
             out.write(f"  {tcl_list(entry)}\n")
         out.write("}\n")
 

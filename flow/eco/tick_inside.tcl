@@ -17,6 +17,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-M6
 
+# Global routing as the routing stage sets it up. The router takes the frozen guides now and follows every change
+# from here, so that it routes only the changed nets and every net keeps global-route parasitics.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M6 0.2
+global_route -start_incremental
+
 # Database names escape the brackets of Verilog names
 proc db_name {name} {
   string map {[ \\[ ] \\]} $name
@@ -34,15 +41,33 @@ proc is_fill {inst} {
   regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]
 }
 
-# Write the patch: the ECO netlist's cones of the registers that read the tick size
+# The rule computes the levels at S2, after the registers that hold the base levels. Their readers move to the
+# ECO netlist's level nets, which it keeps by name, so that the readers' logic stays as it is.
+set substitutions {}
+foreach {register low net} {
+  u_s2_word 72 s2_level_buy
+  u_s2_word 48 s2_level_sell
+  u_s2_new_rule 72 s2_new_level_buy
+  u_s2_new_rule 48 s2_new_level_sell
+} {
+  for {set bit 0} {$bit < 24} {incr bit} {
+    lappend substitutions "u_price_check.$register.q\[[expr {$low + $bit}]\]\$_DFF_P_/QN=u_price_check.$net\[$bit\]"
+  }
+}
+
+# Write the patch: the ECO netlist's cones of the new registers and the substituted outputs
 set lib_dir $platform_dir/lib/NLDM
 exec python3 $::env(ECO_FLOW_DIR)/netlist_patch.py --frozen $::env(FROZEN_NETLIST) --eco $::env(SYNTH_NETLIST) \
   --prefix eco_tick_ --out $build_dir/eco_patch.tcl --liberty \
   {*}[lmap group {AO OA SIMPLE} {list $lib_dir/asap7sc7p5t_${group}_RVT_SS_nldm_211120.lib.gz}] \
-  $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz >@ stdout 2>@ stderr
+  $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz --substitute {*}$substitutions >@ stdout 2>@ stderr
 source $build_dir/eco_patch.tcl
 
-# Record every cell and the pin count of every net, to find afterwards what the ECO touched
+# Record every cell and the pins of every net, to find afterwards what the ECO touched
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]
+}
 set cells_before {}
 foreach inst [$block getInsts] {
   if {[is_fill $inst]} continue
@@ -50,7 +75,9 @@ foreach inst [$block getInsts] {
 }
 set pins_before {}
 foreach net [$block getNets] {
-  dict set pins_before [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 remove_fillers
 
@@ -134,43 +161,67 @@ proc patch_net {reference} {
   }
 }
 
-# The tick register's gate has the S1 read register's enable, so it takes that gate's clock leaf and scan enable
-set clock_sibling [find_inst u_price_check.u_s1_raw.u_gate.u_cell]
-set flop_sibling [find_inst {u_price_check.u_s1_raw.q[0]$_DFF_P_}]
+# The new gate takes the clock leaf and scan enable of a frozen gate with the same enable, one of its own unit if any
 foreach entry $patch_connections {
   lassign $entry name pin reference
   set inst [find_inst $name]
-  if {$inst eq $new_gate && $pin in {CLK SE}} {
-    set net [[$clock_sibling findITerm $pin] getNet]
-  } else {
-    set net [patch_net $reference]
-  }
-  [$inst findITerm $pin] connect $net
+  if {$inst eq $new_gate && $pin in {CLK SE}} continue
+  [$inst findITerm $pin] connect [patch_net $reference]
 }
+set enable_net [[$new_gate findITerm ENA] getNet]
+set clock_sibling NULL
+set unit [lindex [split [$new_gate getName] .] 0]
+foreach iterm [$enable_net getITerms] {
+  set inst [$iterm getInst]
+  if {$inst ne $new_gate && [string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "ENA"} {
+    if {$clock_sibling eq "NULL" || [string match $unit.* [$inst getName]]} {
+      set clock_sibling $inst
+    }
+  }
+}
+if {$clock_sibling eq "NULL"} {
+  error "ECO: no frozen clock gate shares the new gate's enable [$enable_net getName]"
+}
+foreach pin {CLK SE} {
+  [$new_gate findITerm $pin] connect [[$clock_sibling findITerm $pin] getNet]
+}
+puts "ECO: new clock gate beside [$clock_sibling getName]"
+set flop_sibling [find_inst {u_price_check.u_s1_raw.q[0]$_DFF_P_}]
 foreach flop $new_flops {
   [$flop findITerm SE] connect [[$flop_sibling findITerm SE] getNet]
   [$flop findITerm SI] connect [[$flop findITerm QN] getNet]
 }
 
-# Drive the new flops through a root and a leaf buffer, the depth of the sibling gate's tree
+# Drive the new flops through a root and leaf buffers, the depth of the sibling gate's tree. A leaf takes a register
+# field of 24 flops, which the placement keeps together.
 set clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set gated_net [[$new_gate findITerm GCLK] getNet]
-set flop_clock [odb::dbNet_create $block eco_tick_clock_leaf_net]
-foreach flop $new_flops {
-  [$flop findITerm CLK] disconnect
-  [$flop findITerm CLK] connect $flop_clock
-}
 set clock_root [odb::dbInst_create $block $clock_master eco_tick_clock_root]
-set clock_leaf [odb::dbInst_create $block $clock_master eco_tick_clock_leaf]
 set root_net [odb::dbNet_create $block eco_tick_clock_root_net]
 [$clock_root findITerm A] connect $gated_net
 [$clock_root findITerm Y] connect $root_net
-[$clock_leaf findITerm A] connect $root_net
-[$clock_leaf findITerm Y] connect $flop_clock
-foreach net [list $gated_net $root_net $flop_clock] {
+foreach net [list $gated_net $root_net] {
   $net setSigType CLOCK
 }
-lappend new_cells $clock_root $clock_leaf
+lappend new_cells $clock_root
+set flops_by_bit [lsort -command {apply {{a b} {
+  regexp {(\d+)\D*$} [$a getName] -> bit_a
+  regexp {(\d+)\D*$} [$b getName] -> bit_b
+  expr {$bit_a - $bit_b}
+}}} $new_flops]
+for {set first 0} {$first < [llength $flops_by_bit]} {incr first 24} {
+  set leaf_index [expr {$first / 24}]
+  set clock_leaf [odb::dbInst_create $block $clock_master eco_tick_clock_leaf$leaf_index]
+  set flop_clock [odb::dbNet_create $block eco_tick_clock_leaf_net$leaf_index]
+  [$clock_leaf findITerm A] connect $root_net
+  [$clock_leaf findITerm Y] connect $flop_clock
+  $flop_clock setSigType CLOCK
+  foreach flop [lrange $flops_by_bit $first [expr {$first + 23}]] {
+    [$flop findITerm CLK] disconnect
+    [$flop findITerm CLK] connect $flop_clock
+  }
+  lappend new_cells $clock_leaf
+}
 
 # Move the changed registers' inputs onto the new cones
 set old_nets {}
@@ -182,6 +233,45 @@ foreach entry $patch_reconnections {
   $iterm connect [patch_net $reference]
 }
 puts "ECO: [llength $patch_reconnections] register inputs moved to the new cones"
+
+# Move the readers of each substituted register output to the new net. Its scan successor stays, with any hold
+# buffer on the way, and so do the new cells, which read the base level.
+set new_names {}
+foreach inst $new_cells {
+  dict set new_names [$inst getName] 1
+}
+proc scan_only {iterm} {
+  set inst [$iterm getInst]
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set verdicts {}
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$load isOutputSignal]} {
+      lappend verdicts [scan_only $load]
+    }
+  }
+  if {[lsort -unique $verdicts] eq {0 1}} {
+    error "ECO: buffer [$inst getName] feeds both scan and logic"
+  }
+  return [expr {[lindex $verdicts 0] == 1}]
+}
+set readers_moved 0
+foreach entry $patch_substitutions {
+  lassign $entry name pin reference
+  set old_net [[[find_inst $name] findITerm $pin] getNet]
+  set new_net [patch_net $reference]
+  foreach iterm [$old_net getITerms] {
+    if {[$iterm isOutputSignal] || [dict exists $new_names [[$iterm getInst] getName]] || [scan_only $iterm]} continue
+    $iterm disconnect
+    $iterm connect $new_net
+    incr readers_moved
+  }
+}
+puts "ECO: $readers_moved readers of [llength $patch_substitutions] register outputs moved to the new levels"
 
 # Sweep the gates that nothing reads any more
 set removed_gates 0
@@ -225,44 +315,35 @@ while {[llength $pending]} {
 }
 puts "ECO: $removed_gates gates swept"
 
-# Region for the new cells: the spare and lower density regions beside the price check, and a margin in um
-set eco_region_margin 30
-set region {}
-foreach blockage [$block getBlockages] {
-  set density [$blockage getMaxDensity]
-  if {$density == $spare_region_density || $density == $low_density_density} {
-    set box [$blockage getBBox]
-    if {$region eq {}} {
-      set region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    } else {
-      lassign $region x1 y1 x2 y2
-      set region [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
-        [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
-    }
-  }
-}
-if {$region eq {}} {
-  error "ECO: no spare or lower density region in the frozen database"
-}
-set region_margin [expr {round($eco_region_margin * $dbu)}]
-lassign $region region_x1 region_y1 region_x2 region_y2
-set region_x1 [expr {max($region_x1 - $region_margin, [$core xMin])}]
-set region_y1 [expr {max($region_y1 - $region_margin, [$core yMin])}]
-set region_x2 [expr {min($region_x2 + $region_margin, [$core xMax])}]
-set region_y2 [expr {min($region_y2 + $region_margin, [$core yMax])}]
-puts [format "ECO: region %.2f %.2f %.2f %.2f um" {*}[lmap value $region {expr {$value / double($dbu)}}]]
-
-# Start each new cell at the region's centre, then move it to the mean of its neighbours. The patch has about
-# 2,300 cells, twice what the regions' free sites hold, so a cell is held only to the region grown by a margin, and
-# the legalizer takes the free sites nearest to it.
+# Start every new cell at the centre of the frozen cells that the patch connects, then move each to the mean of its
+# neighbours, so that the patch settles between the registers and readers that it joins
 set movable {}
+set sum_x 0
+set sum_y 0
+set count 0
 foreach inst $new_cells {
   if {[$inst getPlacementStatus] ne "NONE"} continue
   lappend movable $inst
-  $inst setLocation [expr {($region_x1 + $region_x2) / 2}] [expr {($region_y1 + $region_y2) / 2}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {[$neighbour getPlacementStatus] in {NONE} || [dict exists $new_names [$neighbour getName]]} continue
+      lassign [$neighbour getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+}
+set start_x [expr {$sum_x / $count}]
+set start_y [expr {$sum_y / $count}]
+foreach inst $movable {
+  $inst setLocation $start_x $start_y
   $inst setPlacementStatus PLACED
 }
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {$round < 16} {incr round} {
   foreach inst $movable {
     set sum_x 0
     set sum_y 0
@@ -280,11 +361,29 @@ for {set round 0} {$round < 8} {incr round} {
         incr count
       }
     }
-    if {$count == 0} continue
-    set x [expr {min(max($sum_x / $count, $region_x1), $region_x2 - [[$inst getMaster] getWidth])}]
-    set y [expr {min(max($sum_y / $count, $region_y1), $region_y2 - [[$inst getMaster] getHeight])}]
-    $inst setLocation $x $y
+    if {$count > 0} {
+      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    }
   }
+}
+
+# Place the new cells globally with every frozen cell fixed, at a density that leaves room for routing, so that each
+# cone stays together and takes the free sites around it
+set eco_density 0.70
+set targets {}
+foreach inst $movable {
+  dict set targets [$inst getName] [$inst getLocation]
+}
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[dict exists $new_names [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus FIRM
+  lappend fixed $inst
+}
+estimate_parasitics -placement
+global_placement -skip_initial_place -density $eco_density
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
 }
 
 # Legalize the new cells with every other cell locked
@@ -304,54 +403,87 @@ proc place_locked {} {
     $inst setPlacementStatus PLACED
   }
 }
-# Pad the new cells by two sites each side, so that they spread over the free sites rather than fill them
-set_placement_padding -instances [get_cells [lmap inst $movable {$inst getName}]] -left 2 -right 2
+set global_locations {}
+foreach inst $movable {
+  dict set global_locations [$inst getName] [$inst getLocation]
+}
 place_locked
+set legalizer_move 0.0
+set total_move 0.0
+foreach inst $movable {
+  lassign [$inst getLocation] x y
+  lassign [dict get $global_locations [$inst getName]] global_x global_y
+  lassign [dict get $targets [$inst getName]] target_x target_y
+  set legalizer_move [expr {max($legalizer_move, hypot($x - $global_x, $y - $global_y) / $dbu)}]
+  set total_move [expr {max($total_move, hypot($x - $target_x, $y - $target_y) / $dbu)}]
+}
+set placement_line [format "new cells: largest legalizer move %.1f um, largest move from the mean of the neighbours %.1f um" \
+  $legalizer_move $total_move]
+puts "ECO: $placement_line"
 puts "ECO: new cells placed at [clock format [clock seconds] -format %T]"
 
-# Stitch the new flops into the scan chain link nearest to them, in nearest neighbour order
+# Stitch the new flops into the scan links nearest to them, in nearest neighbour order. A chain takes an even number,
+# so that its inversion stays as it was, and no more than its room below the longest chain allowed.
 source $::env(FLOW_DIR)/../common/scan_stitch.tcl
-set sum_x 0
-set sum_y 0
-foreach flop $new_flops {
-  lassign [$flop getLocation] x y
-  incr sum_x $x
-  incr sum_y $y
+set chain_of {}
+set room {}
+for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+  set flops [lindex [scan_trace $block $index] 0]
+  foreach flop $flops {
+    dict set chain_of [$flop getName] $index
+  }
+  dict set room $index [expr {$max_chain_length - [llength $flops]}]
 }
-set centre_x [expr {$sum_x / [llength $new_flops]}]
-set centre_y [expr {$sum_y / [llength $new_flops]}]
-set best_link {}
-set best_distance inf
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]] || $inst in $new_flops} continue
-  set net [[$inst findITerm QN] getNet]
-  foreach iterm [$net getITerms] {
-    set next [$iterm getInst]
-    if {[[$iterm getMTerm] getName] ne "SI" || $next eq $inst || $next in $new_flops} continue
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-    if {$distance < $best_distance} {
-      set best_link [list $inst $iterm]
-      set best_distance $distance
+set remaining [lmap flop $new_flops {list $flop {*}[$flop getLocation] {}}]
+while {[llength $remaining]} {
+  set sum_x 0
+  set sum_y 0
+  foreach entry $remaining {
+    incr sum_x [lindex $entry 1]
+    incr sum_y [lindex $entry 2]
+  }
+  set centre_x [expr {$sum_x / [llength $remaining]}]
+  set centre_y [expr {$sum_y / [llength $remaining]}]
+  set best_link {}
+  set best_distance inf
+  foreach inst [$block getInsts] {
+    if {![dict exists $chain_of [$inst getName]] || [dict get $room [dict get $chain_of [$inst getName]]] < 2} continue
+    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+      set next [$iterm getInst]
+      if {[[$iterm getMTerm] getName] ne "SI" || $next eq $inst || ![dict exists $chain_of [$next getName]]} continue
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$distance < $best_distance} {
+        set best_link [list $inst $iterm]
+        set best_distance $distance
+      }
     }
   }
+  if {$best_link eq {}} {
+    error "ECO: no scan chain has room for [llength $remaining] more flops"
+  }
+  lassign $best_link link_flop link_iterm
+  set chain [dict get $chain_of [$link_flop getName]]
+  set take [expr {min([dict get $room $chain], [llength $remaining])}]
+  if {$take < [llength $remaining]} {
+    set take [expr {$take / 2 * 2}]
+  }
+  lassign [$link_flop getLocation] x y
+  set ordered [scan_order $remaining $x $y]
+  set remaining [lrange $ordered $take end]
+  set previous_net [[$link_flop findITerm QN] getNet]
+  foreach entry [lrange $ordered 0 [expr {$take - 1}]] {
+    set flop [lindex $entry 0]
+    [$flop findITerm SI] disconnect
+    [$flop findITerm SI] connect $previous_net
+    set previous_net [[$flop findITerm QN] getNet]
+    dict set chain_of [$flop getName] $chain
+  }
+  $link_iterm disconnect
+  $link_iterm connect $previous_net
+  dict set room $chain [expr {[dict get $room $chain] - $take}]
+  puts "ECO: $take new flops stitched into chain $chain after [$link_flop getName], before [[$link_iterm getInst] getName]"
 }
-if {$best_link eq {}} {
-  error "ECO: no scan link between two flops found"
-}
-lassign $best_link link_flop link_iterm
-lassign [$link_flop getLocation] x y
-set ordered [scan_order [lmap flop $new_flops {list $flop {*}[$flop getLocation] {}}] $x $y]
-set previous_net [[$link_flop findITerm QN] getNet]
-foreach entry $ordered {
-  set flop [lindex $entry 0]
-  [$flop findITerm SI] disconnect
-  [$flop findITerm SI] connect $previous_net
-  set previous_net [[$flop findITerm QN] getNet]
-}
-$link_iterm disconnect
-$link_iterm connect $previous_net
-puts "ECO: new flops stitched after [$link_flop getName], before [[$link_iterm getInst] getName]"
 
 # Check every chain end to end, and its length
 set longest 0
@@ -369,8 +501,8 @@ estimate_parasitics -placement
 source $::env(FLOW_DIR)/hold_margins.tcl
 
 proc slack_line {label} {
-  format "%s: setup WNS %.1f ps at WC, %.1f ps at BC; hold WNS %.1f ps at WC, %.1f ps at BC" $label \
-    [sta::worst_slack -max -corner WC] [sta::worst_slack -max -corner BC] \
+  format "%s: setup WNS %.1f ps, TNS %.1f ps at WC, WNS %.1f ps at BC; hold WNS %.1f ps at WC, %.1f ps at BC" $label \
+    [sta::worst_slack -max -corner WC] [sta::total_negative_slack -max -corner WC] [sta::worst_slack -max -corner BC] \
     [sta::worst_slack -min -corner WC] [sta::worst_slack -min -corner BC]
 }
 set patched [slack_line "patched, placement estimates"]
@@ -384,45 +516,189 @@ report_checks -path_delay min -corner BC -group_path_count 10 -fields {fanout ca
 # arrival, so repair may work on frozen cells too.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_design -slew_margin 10
-repair_timing -setup -setup_margin 10 -skip_last_gasp -repair_tns 0 -max_passes 30 -max_utilization 55
+repair_timing -setup -setup_margin 10 -skip_last_gasp -repair_tns 0 -max_passes 100 -max_utilization 55
 repair_timing -hold -hold_margin 10 -setup_margin 5 -max_utilization 55
 repair_design -slew_margin 10
-puts "ECO: [slack_line {repaired, placement estimates}] at [clock format [clock seconds] -format %T]"
+set repaired_placement [slack_line "repaired, placement estimates"]
+puts "ECO: $repaired_placement at [clock format [clock seconds] -format %T]"
 place_locked
 check_placement -verbose
 
-# Nets on a new, resized or moved cell, and nets whose pin count changed. A threshold swap keeps the cell's
-# layout, so its nets keep their wires.
+# Nets on a new, resized or moved cell, and nets whose pins changed. A threshold swap keeps the cell's layout, so
+# its nets keep their wires.
 proc footprint {master_name} {
   regsub {_ASAP7_75t_(L|R|SL)$} $master_name {}
 }
-set touched {}
-foreach inst [$block getInsts] {
-  if {[is_fill $inst]} continue
-  set name [$inst getName]
-  if {[dict exists $cells_before $name]} {
-    lassign [dict get $cells_before $name] master x y orient
-    if {[list [footprint $master] $x $y $orient] eq \
-        [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]} {
-      continue
+proc touched_nets {} {
+  global block cells_before pins_before
+  set touched {}
+  foreach inst [$block getInsts] {
+    if {[is_fill $inst]} continue
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]} {
+      lassign [dict get $cells_before $name] master x y orient
+      if {[list [footprint $master] $x $y $orient] eq \
+          [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]} {
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
     }
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {SIGNAL CLOCK} && \
+        (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+      dict set touched $name $net
     }
   }
+  return $touched
 }
-foreach net [$block getNets] {
-  set name [$net getName]
-  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-  if {[$net getSigType] in {SIGNAL CLOCK} && \
-      (![dict exists $pins_before $name] || [dict get $pins_before $name] != $pins)} {
-    dict set touched $name $net
+
+# Route the changed nets globally among the frozen routes. Their wires go first, since the router takes a net with
+# wires as routed.
+proc route_changed {report} {
+  global route_text
+  dict for {name net} [touched_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::teeStringBegin
+  global_route -end_incremental -allow_congestion -verbose -congestion_report_file $report
+  set route_text [utl::teeStringEnd]
+}
+route_changed $report_dir/eco.congestion.rpt
+puts "ECO: routed globally at [clock format [clock seconds] -format %T]"
+
+# Time the routed patch: the changed nets take global-route estimates, and every other net the extracted parasitics
+# of the frozen slice, which its wires still have. Estimates from the frozen guides that the router loaded miss pins
+# of short nets (RSZ-0074 in repair) and put clock arrivals 60 ps early, so they serve for no other net.
+proc routed_parasitics {} {
+  global block build_dir
+  estimate_parasitics -global_routing
+  set touched [touched_nets]
+  # SPEF escapes dots and brackets, the database brackets only, so names are compared without escapes
+  set unchanged {}
+  foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]]} {
+      dict set unchanged [string map {\\ {}} [$net getName]] 1
+    }
+  }
+  set spef_in [open $::env(FROZEN_SPEF)]
+  set spef_out [open $build_dir/eco_unchanged.spef w]
+  set net_names {}
+  set keep 1
+  set kept 0
+  while {[gets $spef_in line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      set keep [dict exists $unchanged [string map {\\ {}} [dict get $net_names [lindex $line 1]]]]
+      incr kept $keep
+    } elseif {$kept == 0 && [regexp {^(\*\d+) (\S+)$} $line -> index name]} {
+      dict set net_names $index $name
+    }
+    if {$keep} {
+      puts $spef_out $line
+    }
+    if {$line eq "*END"} {
+      set keep 1
+    }
+  }
+  close $spef_in
+  close $spef_out
+  read_spef -corner WC $build_dir/eco_unchanged.spef
+  read_spef -corner BC $build_dir/eco_unchanged.spef
+  puts "ECO: extracted parasitics of $kept unchanged nets, global-route estimates of [dict size $touched] changed nets"
+}
+routed_parasitics
+set routed [slack_line "routed, global route estimates for the changed nets"]
+puts "ECO: $routed"
+
+# Repair hold again on these parasitics, where the short nets of the new port buffers lost a few ps, and route the
+# changed nets again, up to three rounds. Setup repair would rebuild every net's tree from the loaded guides, so it
+# runs on placement estimates only.
+for {set round 1} {$round <= 3 && min([sta::worst_slack -min -corner BC], [sta::worst_slack -min -corner WC]) < 0} {incr round} {
+  repair_timing -hold -hold_margin 10 -setup_margin 5 -max_utilization 55
+  global_route -start_incremental
+  place_locked
+  route_changed $report_dir/eco.congestion_hold_$round.rpt
+  routed_parasitics
+}
+
+# Repair reads the frozen clocks from the loaded guides, where they arrive early, so it can take a hold miss on
+# these parasitics for met. Such an endpoint gets a hold buffer of its own before it.
+set hold_endpoints {}
+foreach corner {BC WC} {
+  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+    lappend hold_endpoints [get_full_name [get_property $path endpoint]]
   }
 }
-puts "ECO: [dict size $touched] nets to route again"
+set hold_endpoints [lsort -unique $hold_endpoints]
+set index 0
+foreach pin $hold_endpoints {
+  insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins [get_pins $pin] -buffer_name eco_tick_hold_$index \
+    -net_name eco_tick_hold_net$index
+  incr index
+}
+if {[llength $hold_endpoints]} {
+  puts "ECO: hold buffers put before [join $hold_endpoints {, }]"
+  global_route -start_incremental
+  place_locked
+  route_changed $report_dir/eco.congestion_hold_buffers.rpt
+  routed_parasitics
+}
+check_placement -verbose
+
+set repaired [slack_line "repaired, global route estimates for the changed nets"]
+puts "ECO: $repaired"
+
+# Overflow, wire length and net count as the router printed them
+set text "\n$route_text"
+if {![regexp {.*\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $text -> overflow] || \
+    ![regexp {.*GRT-0018\] Total wirelength: (\d+) um} $text -> wire_length] || \
+    ![regexp {.*GRT-0014\] Routed nets: (\d+)} $text -> routed_nets]} {
+  error "ECO: no overflow, wire length or net count in the global router's output"
+}
+
+set touched [touched_nets]
+puts "ECO: [dict size $touched] nets changed"
+set route_line "global route: overflow $overflow, wire length $wire_length um on $routed_nets routed nets"
+puts "ECO: $route_line"
+
+# Stop here on request, with the global-routed database and its reports
+set stop_after [expr {[info exists ::env(ECO_STOP_AFTER)] ? $::env(ECO_STOP_AFTER) : ""}]
+if {$stop_after ni {"" global_route}} {
+  error "ECO: ECO_STOP_AFTER=$stop_after is not a stage of this flow (global_route)"
+}
+if {$stop_after eq "global_route"} {
+  set stage 5_1_global_route
+  report_checks -path_delay max -corner WC -group_path_count 30 -endpoint_path_count 1 \
+    -fields {fanout cap slew input_pins} -digits 1 > $report_dir/$stage.setup.rpt
+  report_checks -path_delay min -corner BC -group_path_count 10 -fields {fanout cap slew} -digits 1 \
+    > $report_dir/$stage.hold_bc.rpt
+  report_checks -path_delay min -corner WC -group_path_count 10 -fields {fanout cap slew} -digits 1 \
+    > $report_dir/$stage.hold_wc.rpt
+  report_checks -path_delay max -corner WC -through [get_pins -of_objects [get_cells eco_tick_*]] \
+    -group_path_count 5 -fields {fanout cap slew} -digits 1 > $report_dir/$stage.eco_paths.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/$stage.electrical.rpt
+  write_db $build_dir/$stage.odb
+  write_summary $stage [concat [clock_summary] [list \
+    $patched \
+    $repaired_placement \
+    $routed \
+    $repaired \
+    $route_line \
+    $placement_line \
+    "patch: [llength $patch_cells] cells copied, [llength $patch_reconnections] register inputs moved, $readers_moved readers of [llength $patch_substitutions] register outputs moved, $removed_gates gates swept" \
+    [cell_summary]]]
+  puts "ECO: stopped after global routing as ECO_STOP_AFTER asks; $build_dir/$stage.odb and its reports are written,\
+    detailed routing did not run"
+  exit
+}
 
 # Fill as the routing stage does, then route the touched nets afresh
 set fill_masters {}
@@ -435,25 +711,14 @@ foreach flavour {L R SL} {
 filler_placement $fill_masters
 check_placement -verbose
 global_connect
-# Remove the touched nets' wires first, since global routing takes a net with wires as routed
+
+# Remove the touched nets' wires, since detailed routing takes a net with wires as routed
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-
-# Route globally as the routing stage does, for the guides of the new nets. Incremental routing on the loaded
-# database ran over 20 minutes on the patch's nets without converging, and the whole slice takes a few. The
-# overflow left after 10 rounds lies in the patch's rows, where detailed routing has the room of the fill.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4-M6 0.2
-global_route -congestion_iterations 10 -allow_congestion -verbose -congestion_report_file $report_dir/eco.congestion.rpt
-puts "ECO: routed globally at [clock format [clock seconds] -format %T]"
-estimate_parasitics -global_routing
-set repaired [slack_line "repaired, global route estimates"]
-puts "ECO: $repaired"
 
 # Wait for free memory before routing when ROUTE_MIN_FREE_GB is set
 if {[info exists ::env(ROUTE_MIN_FREE_GB)]} {
@@ -571,11 +836,15 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 
 write_summary $stage [concat [clock_summary] [list \
   $patched \
+  $repaired_placement \
+  $routed \
   $repaired \
+  $route_line \
+  $placement_line \
   [format "setup WNS %.1f ps, TNS %.1f ps at WC" [sta::worst_slack -max -corner WC] [sta::total_negative_slack -max -corner WC]] \
   [format "hold WNS %.1f ps at BC, %.1f ps at WC" [sta::worst_slack -min -corner BC] [sta::worst_slack -min -corner WC]] \
   "cells added $added, removed $removed, resized $resized, moved $moved (fill and taps aside)" \
-  "patch: [llength $patch_cells] cells copied, [llength $patch_reconnections] register inputs moved, $removed_gates gates swept" \
+  "patch: [llength $patch_cells] cells copied, [llength $patch_reconnections] register inputs moved, $readers_moved readers of [llength $patch_substitutions] register outputs moved, $removed_gates gates swept" \
   "nets rerouted [dict size $touched]" \
   "router DRC markers $drc_count" \
   "antenna violations $antenna_violations" \
