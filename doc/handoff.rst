@@ -9,7 +9,9 @@ gives what you need to place, connect, time, power and test the block, the
 files that ``make handoff`` writes for it, and the measured results with the
 runs they come from.
 
-The slice is signed off in run S10, and the block is not. The views are
+The slice is signed off in run S10. The block's run T15 passes every check of
+sign-off but the LVS well item, which the sign-off command reports wrongly,
+so its verdict is SIGNOFF OPEN and the block is not signed off. The views are
 written from the best routed databases, and every open item is listed below
 under Pending items. Figures that rest on the typical-only SRAM views (slack
 at SRAM pins, power and IR drop) are estimates. What is seen at the ports and
@@ -37,9 +39,12 @@ S10      e1a9cd2    slice with the fixes for S9's misses, built by the flow
                     full sign-off with the configuration of 6be05a9
 T11      e1a9cd2    top on S10's abstract, built by ``make gds-top``, full
                     sign-off
+T15      efc6c11    top on the views written from S10's final database
+                    after its nets were renamed, built by ``make gds-top``,
+                    full sign-off
 =======  =========  ========================================================
 
-S10 and T11 are the runs that stand. The older runs give the figures that
+S10 and T15 are the runs that stand. The older runs give the figures that
 were not measured again, each named with its run.
 
 The block
@@ -60,8 +65,11 @@ item                   value
 outline                784.4 x 376.72 um
 slice outline          183.6 x 153.36 um, eight instances
 SRAM macros            88, 11 in each slice
-standard cells         53,782 placed in a routed slice (S10), 30,393 of
-                       the top's own (T11)
+standard cells         53,782 placed in a routed slice (S10), 30,469 of
+                       the top's own (T15)
+hold cells             1,918 in a slice (S10), and 1,879 of the top's own
+                       (T15), of which 1,146 were added with the clock
+                       tree, 516 at global routing and 217 after routing
 order to event         13 cycles, for every slice and kind of order
 supply                 ``VDD`` and ``VSS``, 0.63 V at the slow corner
 =====================  =======================================================
@@ -143,11 +151,11 @@ clock          port          period      source
 The block times the two clocks together and has no synchronizer between them,
 so you must derive ``axi_aclk`` from the source of ``clk``. Setup uncertainty
 is 40 ps, hold uncertainty 8 ps, and on-chip variation 5% on cells and nets.
-The SRAM macros are derated by a further 10%. In the final stage of T11 the
-spine registers are clocked -6.1 to 38.4 ps after the slices' registers of
+The SRAM macros are derated by a further 10%. In the final stage of T15 the
+spine registers are clocked -6.1 to 38.2 ps after the slices' registers of
 their column at WC. At the register block the ``axi_clk`` registers are
-clocked 16.7 ps after the ``core_clk`` registers at WC and 6.3 ps before them
-at BC.
+clocked 0.4 ps before the ``core_clk`` registers at WC and 19.2 ps before
+them at BC.
 
 Both resets are active low and synchronous, ``rst_n`` to ``clk`` and
 ``axi_aresetn`` to ``axi_aclk``. Hold each low for at least four ``clk``
@@ -207,7 +215,7 @@ numbered west to east. The north row is the south row mirrored about the x
 axis, so the pin edge of every slice faces the 50 um spine between the rows.
 The slice pitch in a row is 193.6 um, which leaves channels of 10.0 um
 between neighbours (9.98 to 10.03 um measured by ``make layout-figures`` on
-T11 and S10), and 10 um stays free at each edge of the block. The top's cells
+T15 and S10), and 10 um stays free at each edge of the block. The top's cells
 are placed in the spine alone, with the ingress at the west end, the update
 broadcast, the register block and the clock entry at the centre, a column
 stage at each column and the egress merge at the east end.
@@ -259,7 +267,7 @@ bits ``22 k`` to ``22 k + 21``, and the top's own chains take bits 176 to 193.
 level      chains  flops in a chain                       run
 =========  ======  =====================================  ================
 slice      22      410 or 411, 9,035 flops                S10
-top        194     at most 424, 79,557 flops in all       T11 with S10
+top        194     at most 424, 79,557 flops in all       T15 with S10
                    with the slices' flops
 =========  ======  =====================================  ================
 
@@ -268,8 +276,8 @@ and shift both clocks at 10 ns with their rising edges aligned. Some chains
 deliver at ``scan_out`` the complement of what you shift in, and the chain
 list marks each of them as inverted. ``make scan-shift`` shifts a
 pseudo-random pattern through every chain of both final netlists and checks
-it at the far end. It passes on S10 (22 chains in 99 s) and on T11 with S10
-(194 chains and 79,557 flops in 982 s).
+it at the far end. It passes on S10 (22 chains and 9,035 flops in 69 s) and
+on T15 with S10 (194 chains and 79,557 flops in 766 s).
 
 Hand-off files
 --------------
@@ -341,11 +349,17 @@ no folder for that level, when any of these holds:
 A level is written to ``NAME.incomplete`` and renamed once its manifest is
 written, and the logs stay in ``build/handoff/logs/``. The top is handed off
 only with a complete slice hand-off of the same variant, which it checks
-against the slice's manifest. The ECO variant has no layout yet, so
-``make handoff`` fails on it and lists its missing inputs. To hand off the
-frozen design alone, give ``HANDOFF_VARIANTS=base``. You can give other inputs
-with ``HANDOFF_<NAME>_BUILD`` and ``HANDOFF_<NAME>_SIGNOFF`` (for example
+against the slice's manifest. You can give other inputs with
+``HANDOFF_<NAME>_BUILD`` and ``HANDOFF_<NAME>_SIGNOFF`` (for example
 ``HANDOFF_RPU_SLICE_BUILD``), and another folder with ``HANDOFF_DIR``.
+
+The ECO variant has no layout yet, so ``make handoff`` fails on it and lists
+its missing inputs. To hand off the frozen design alone, give
+``HANDOFF_VARIANTS=base``. The ECO's patch now computes the rule's levels at
+S2, and its run E3 was stopped after global routing with +20.6 ps of setup at
+WC, +6.8 ps of hold at BC and an overflow of 0, on global-route estimates for
+the changed nets. Detailed routing, extraction and sign-off of the variant
+have not run, so it is not signed off.
 
 Timing
 ------
@@ -356,41 +370,66 @@ and the top with the slices as their timing views. Slack is in ps.
 
 =======  =======  ===============  ==============  ===============  ==============
 mode     corner   slice setup      slice hold      top setup        top hold
-                  (S10)            (S10)           (T11)            (T11)
+                  (S10)            (S10)           (T15)            (T15)
 =======  =======  ===============  ==============  ===============  ==============
-func     SS       +20.6            +21.4           +13.1            +13.0
-func     TT       +161.1           +13.9           +181.0           +15.9
-func     FF       +225.5           +6.5            +250.3           +5.6
-shift    SS       +4,480.0         +21.4           +4,323.1         -47.7
-shift    TT       +4,611.1         +13.9           +4,491.0         -25.1
-shift    FF       +4,675.5         +6.5            +4,560.3         -17.7
+func     SS       +20.6            +21.4           +43.8            +19.3
+func     TT       +161.1           +13.9           +170.3           +16.2
+func     FF       +225.5           +6.5            +240.0           +9.9
+shift    SS       +4,480.0         +21.4           +4,300.2         +16.5
+shift    TT       +4,611.1         +13.9           +4,433.6         +16.2
+shift    FF       +4,675.5         +6.5            +4,510.6         +9.9
 =======  =======  ===============  ==============  ===============  ==============
 
-The slice meets every mode and corner. Its worst setup path at SS is
-``u_relink.s3_unlink`` into ``u_relink.u_s3``. The top's worst setup path at
-SS is ``ord_data[100]`` into the ingress port register. The top misses hold
-in the shift mode alone, on three paths from ``scan_in[180]`` into flops of
-the egress buffer. The flow repairs hold in the functional mode, whose
-constraints drop hold from ``scan_in``.
+Both levels meet every mode and corner. The slice's worst setup path at SS is
+``u_relink.s3_unlink`` into ``u_relink.u_s3``. The top's worst setup path in
+the functional mode is ``ord_valid`` into the clone of the ingress port gate
+(``clone_1_u_ingress.u_port_gate.u_cell/ENA``) at every corner, and in the
+shift mode ``scan_in[2]`` into ``u_slice_0``. The top's worst hold path at SS
+is ``axi_wvalid`` into the AXI slave's ``axi_wready`` register, and in the
+shift mode ``scan_in[177]`` into ``u_regs.resting_in[12]``. The functional
+constraints hold ``scan_en`` at 0 and drop hold from ``scan_in``, so at
+global routing the flow lifts both for a second slew repair and for hold
+repair, and the shift mode is repaired too. T11, built without that repair,
+missed shift-mode hold by 47.7 ps at SS on three paths from ``scan_in[180]``.
 
-``make flat-timing`` times the top with its eight slices as one design, with
-sign-off's parasitics of both levels. The figures here are from T9 with
-S8, and the run on T11 with S10 is in the README under Targets and results.
-On T9 with S8 it gives (commit 0bb0093):
+``make flat-timing`` times the top with its eight slices as one design, from
+sign-off's netlists and parasitics of both levels, with the port references
+of sign-off's record of the top's constraints. On T15 with S10 it passes in
+every mode and corner:
 
 =======  =======  ============  ============  ========
 mode     corner   setup (ps)    hold (ps)     result
 =======  =======  ============  ============  ========
-func     slow     -70.8         -21.1         FAIL
-func     fast     +142.2        -7.8          FAIL
-shift    slow     +3,713.0      -14.7         FAIL
-shift    fast     +4,094.2      -14.0         FAIL
+func     slow     +20.6         +17.8         pass
+func     fast     +240.0        +6.5          pass
+shift    slow     +4,072.9      +16.5         pass
+shift    fast     +4,363.9      +6.5          pass
 =======  =======  ============  ============  ========
 
-The functional setup miss is ``scan_in[19]`` into a scan flop of
-``u_slice_0``, whose 2.5 ns bound counts no clock latency. Every worst hold
-path is ``bq_data[24]`` into the broadcast's port register, whose budget
-counts from a reference register that flat timing picks inside a slice.
+The worst setup path is the slice's own, in ``u_slice_1``
+(``u_relink.s3_unlink`` into ``u_relink.u_s3``, +20.6 ps as in S10 alone).
+The worst functional hold path at SS runs out of ``u_slice_6``'s event output
+into the egress buffer, and at FF it lies inside ``u_slice_0``. In the shift
+mode the worst hold path at SS is ``scan_in[177]`` into
+``u_regs.resting_in[12]``, as in the top's sign-off. T11 with S10 missed
+hold by 3.7 ps at SS out of ``u_slice_7`` and by 47.7 ps on ``scan_in`` in
+the shift mode.
+
+The slack at the boundary of every slice instance is positive in both
+directions, in both modes and at both corners, so the one set of slice
+budgets holds in all eight placed contexts. This is the worst of the eight
+instances, and ``make flat-timing`` lists each instance in
+``build/checks/flat_timing.txt``:
+
+==============  =======  ==========  ==========  ==========  ==========
+boundary        mode     setup slow  setup fast  hold slow   hold fast
+                         (ps)        (ps)        (ps)        (ps)
+==============  =======  ==========  ==========  ==========  ==========
+into a slice    func     +226.0      +559.6      +188.5      +58.9
+into a slice    shift    +4,072.9    +4,363.9    +89.7       +36.9
+out of a slice  func     +185.1      +583.2      +17.8       +17.8
+out of a slice  shift    +4,336.7    +4,571.9    +17.8       +17.8
+==============  =======  ==========  ==========  ==========  ==========
 
 IR drop and power
 -----------------
@@ -400,40 +439,43 @@ level      rail   static drop           limit           run
 =========  =====  ====================  ==============  ======
 slice      VDD    0.66%                 1.0%            S10
 slice      VSS    0.68%                 1.0%            S10
-top        VDD    0.52%                 2.0%            T11
-top        VSS    0.58%                 2.0%            T11
+top        VDD    0.49%                 2.0%            T15
+top        VSS    0.58%                 2.0%            T15
 =========  =====  ====================  ==============  ======
 
 The slice's drop is computed from ideal supplies at its M6 landing pins, and
-the top's from the modelled bumps. Added up, the VSS drops of S10 and T11
+the top's from the modelled bumps. Added up, the VSS drops of S10 and T15
 come to 1.26% of the 3% allowed.
 
 On the bench's workload at TT, a slice draws 59.47 mW (S10) and the block
-482.8 mW (T11), 475.7 mW of it in the eight slices. With the links idle and
-no band change, standard-cell power is 1.833 mW against 27.434 mW at full
-load, 6.68% against the 15% allowed (``make idle-power`` on T8 and S8,
-commit 11a036c). It was not run again on T11 and S10. These figures rest on
-the typical-only SRAM views and are estimates.
+482.8 mW (T15), 475.7 mW of it in the eight slices. With the links idle and
+no band change, standard-cell power is 2.250 mW against 28.988 mW at full
+load, 7.76% against the 15% allowed (``make idle-power`` on T15 and S10). The
+top's own cells take 0.606 mW of the idle figure. Every pin is annotated from
+the gate-level run, and the parasitics cover 98.4% of the top's drivers and
+98.3% of each slice's. T8 and S8 gave 6.68%. These figures rest on the
+typical-only SRAM views and are estimates.
 
 Sign-off verdicts
 -----------------
 
 =========  ========  ========  ======  ================================================
-level      run       verdict   passed  failed
+level      run       verdict   passed  open or failed
 =========  ========  ========  ======  ================================================
 slice      S10       PASS      28      none
-top        T11       FAIL      24      electrical (slew, 15 pins over 320 ps at SS),
-                                       slack (hold in the shift mode, -47.7 ps at SS),
-                                       lvs (well item, a fault of the tool), and the
-                                       pending rows of clocks and levels that T11 had
-                                       cleared
+top        T15       OPEN      28      lvs (its well item alone), a fault of the tool
+                                       that ``signoff/pending`` lists
 =========  ========  ========  ======  ================================================
 
 DRC and LVS pass on both levels, except the top's LVS well item, which is a
 fault of the tool (see Pending items). DRC gives 0 markers on the judged
-rules in S10 and T11, and LVS 0 shorts and 0 opens. The bench on the
-netlist, the mutants, equivalence, crossings, routing and power pass on both
-levels.
+rules in S10 and T15, and LVS 0 shorts and 0 opens. In T15 the DRC deck ran
+on 601 of the die's 3,002 windows, and 182,103 markers lie in 17 rule
+classes that stock blocks break too, which sign-off does not judge. Every
+other check that has something to judge passes on both levels, among them
+the bench on the netlist, the mutants, equivalence, crossings, slack, clocks,
+electrical, routing and power. T11 failed slack (shift-mode hold) and
+electrical (slew), which T15 passes.
 
 Pending items
 -------------
@@ -455,29 +497,19 @@ Each miss that sign-off or the project's own checks report is listed in
        by slot and by symbol (about 2,800 flops), with their write logic. The
        locked limits of 52,000 and 34,000 cells are 1.03 and 1.44 times the
        corrected plan, and they stay as locked.
-   * - ``rpu_top:electrical:slew/*``
-     - 15 pins over 320 ps at SS, worst 393.5 ps at ``place10465/Y``, 9 at TT
-       and 33 at FF (T11). At SS the worst are the buffers of
-       ``cfg_tick_size`` towards the slices, which leave it unread. At TT and
-       FF they are the scan enable pins of the egress buffers, whose tree the
-       functional constraints hide from slew repair by holding ``scan_en``
-       at 0. T9 had 200 pins over, at the far end of spans across the slices.
-   * - ``rpu_top:slack:hold/shift/*``
-     - -47.7 ps at SS, -25.1 ps at TT and -17.7 ps at FF (T11), on three paths
-       from ``scan_in[180]`` into flops of the egress buffer. The flow repairs
-       hold in the functional mode, whose constraints drop hold from
-       ``scan_in``, and the spans across the slice rows, now driven from both
-       ends, made these paths faster.
    * - ``rpu_top:lvs:wells``
      - A fault of the tool, which reports 5,448 n-wells without a tap in T11
-       (5,440 in T7 to T9), all inside the mirrored slices of the north row.
-       The reported points are the centres of n-well pieces that hold a tap.
-       ``make well-taps`` merges the n-well of the whole flattened GDS and
-       finds 5,611 pieces and none without a tap (T8, T9 and T11), and it
-       stands in for this item.
-   * - ``flat-timing``
-     - The functional setup and hold misses of T9 with S8, and the shift
-       mode's hold misses, as given under Timing.
+       and T15 (5,440 in T7 to T9), all inside the mirrored slices of the
+       north row, and the same with sign-off 1.6d. The reported points are
+       the centres of n-well pieces that hold a tap. ``make well-taps``
+       merges the n-well of the whole flattened GDS and finds 5,611 pieces
+       and none without a tap (T8, T9, T11 and T15), and it stands in for
+       this item. Sign-off ends OPEN rather than FAIL because this row lists
+       the item, and its reason starts with ``tool:`` because the fault lies
+       in the command.
+
+T15 and its flat timing with S10 pass the slew, shift-mode hold and flat
+timing items that T11 had left open, so their rows are gone.
 
 Known risks
 -----------
@@ -495,12 +527,14 @@ measures.
    * - The 128-bit distribution and merge buses cross the die to eight
        slices inside the 15-cycle bound.
      - An order gives its event 13 cycles after it is taken, for every slice
-       and kind of order. The top's setup passes at every corner in T11,
-       +13.1 ps at SS. T11 drives each wire that crosses a slice row from
-       both ends, and the worst of the 543 such nets reaches 275.9 ps of
-       slew at WC at global routing. Driven from one end in T9, they reached
-       594 ps at their far end (200 pins over 320 ps at SS).
-     - bench run ``latency`` (S10 and T11 sign-off), T11 sign-off, T11
+       and kind of order. The top's setup passes at every corner in T15,
+       +43.8 ps at SS. Each wire that crosses a slice row is driven from
+       both ends, and the worst of the 543 such nets reaches 192.3 ps of
+       slew at WC at global routing in T15 (T11 275.9 ps). At sign-off no
+       pin of T15 is over 320 ps, the worst at 311.1 ps at SS. Driven from
+       one end in T9, these wires reached 594 ps at their far end (200 pins
+       over 320 ps at SS).
+     - bench run ``latency`` (S10 and T15 sign-off), T15 sign-off, T15
        global route, T9 sign-off
    * - The symbol-table read feeds the band compare.
      - The read is registered at S1 (``u_price_check.u_s1_raw``) with at
@@ -528,10 +562,10 @@ measures.
      - bench run ``appends``, S9 sign-off at SS
    * - Leaf-level gating alone does not reach the idle figure.
      - Each unit has a gate near the root of its subtree, with gates for
-       groups of registers below it. Idle standard-cell power is 6.68% of
+       groups of registers below it. Idle standard-cell power is 7.76% of
        full load against 15%. ``make gate-idle`` passes on all 1,110 clock
        gates. Every unit and stage gate stays closed through the bench's
        3,984-cycle idle window, and every gate is open whenever its unit has
        work.
-     - ``make idle-power`` on T8 and S8 (commit 11a036c), ``make gate-idle``
-       at commit 2d2e288
+     - ``make idle-power`` on T15 and S10, ``make gate-idle`` at commit
+       2d2e288

@@ -267,6 +267,39 @@ give the cause and the fix of each run that decided something.
      - 0
      - 5,098
      - 1,094 / 1,571 / 1,825
+   * - T13
+     - top
+     - f5cd243
+     - GDS and sign-off, not recorded
+     - +43.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 5,109
+     - 1,146 / 1,662 / 1,876
+   * - T14
+     - top
+     - f5cd243
+     - GDS, stopped before sign-off
+     - +66.7 (flow, WC)
+     - 0
+     - +9.5 (flow, BC)
+     - 0
+     - 0
+     - 5,110
+     - 1,146 / 1,662 / -
+   * - T15
+     - top
+     - f5cd243
+     - GDS and full sign-off
+     - +43.8
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 5,111
+     - 1,146 / 1,662 / 1,879
 
 A commit with ``+`` means the working tree of that commit with RTL changes
 that were committed shortly after. Run T1 also went through global routing as
@@ -326,3 +359,12 @@ routing, with RVT clock gates. Its clock tree and global routing were run
 again with SLVT gates (+0.7 ps setup at WC, 1,055 and 382 hold cells) and
 stopped in detailed routing. T11 built the top on S10's views and took it through the full
 sign-off run. Its record is ``rpu_top_t11.rst``.
+
+Runs T13 to T15 built the top again on the views written from S10's final
+database after its nets were renamed (record ``rpu_top_t15.rst``). T13's
+sign-off, not recorded, missed slew on two nets alone. T14 was stopped when
+its final report showed four spans that the repair stage had routed around.
+T15 passed every check of sign-off but the LVS well item, a fault of the
+tool. T14 and T15 share every stage up to detailed routing, and T13 and T14
+the stages up to the tree; T13's global routing differs from T14's by one
+moved span and added the same 516 hold cells.

@@ -21,16 +21,16 @@ rpu_top,bench_order_rate_pct,100
 rpu_top,bench_rescan_cycles,287
 rpu_top,bench_workload_end_ns,8275
 rpu_top,bench_workload_start_ns,1291.2
-rpu_top,cell_area_um2,5098.26
+rpu_top,cell_area_um2,5110.52
 rpu_top,core_area_um2,295425
 rpu_top,die_area_um2,295499
 rpu_top,excepted_endpoints,582
 rpu_top,exceptions,5
-rpu_top,hold_slack_ns,-0.047693
+rpu_top,hold_slack_ns,0.00991
 rpu_top,max_delays_ns,2.5
 rpu_top,period_ns,1.25
-rpu_top,power_mw,482.766
-rpu_top,setup_slack_ns,0.013074
+rpu_top,power_mw,482.759
+rpu_top,setup_slack_ns,0.043814
 rpu_top,synth_cells,23584
 rpu_top,timed_endpoints,33154
-rpu_top,wire_length_um,599847
+rpu_top,wire_length_um,600901

@@ -12,64 +12,59 @@ orders whenever the band or quote changes.
 
 ![Routed top level](runs/rpu_top_routed.png)
 
-**Status: the slice is signed off; the top is not.** RTL freeze is declared
-at commit f5cd243: from there on, an RTL change needs a reason from a report,
-a review finding or a failing test, and none has been made since. The slice
-(run S10, flow of commit e1a9cd2) ended its recorded sign-off run in
-**SIGNOFF PASS** with 28 checks passed, every mode and corner met. The top
-(run T11, built by `make gds-top` at commit e1a9cd2 on S10's views) ended
-its recorded sign-off run in SIGNOFF FAIL with 24 checks passed, setup,
-clock slew, port skew, DRC, IR drop, power and the levels check among them;
-the clocks and levels checks failed only on pending rows that T11 had
-cleared, removed since. Its remaining misses are
-slew on 15 pins at SS (33 at FF, mostly scan enable pins), hold on three
-`scan_in` paths in the shift mode (-47.7 ps at SS), and the LVS well item,
-a fault of the tool for which the project's own well check stands in; each
-is listed in `signoff/pending`. T11 was built on slice views written before
-the slice's final stage renamed 169 nets, and the views written afterwards
-differ in the timing of the slice's data inputs, so the top must be built
-again on them. The records are `runs/rpu_slice_s10.rst` and
-`runs/rpu_top_t11.rst`.
+**Status: the slice is signed off; the top passes every check of sign-off
+but the LVS well item, which the sign-off command reports wrongly.** RTL
+freeze is declared at commit f5cd243: from there on, an RTL change needs a
+reason from a report, a review finding or a failing test, and none has been
+made since. The slice (run S10, flow of commit e1a9cd2) ended its recorded
+sign-off run in **SIGNOFF PASS** with 28 checks passed, every mode and corner
+met. The top (run T15, built by `make gds-top` at commit efc6c11 on the views
+written from S10's final database) ended its recorded sign-off run in
+SIGNOFF OPEN with 28 checks passed and one open: the LVS well item, which
+reports 5,448 n-wells without a tap where the project's `make well-taps`
+finds every merged n-well piece tapped. It is listed in `signoff/pending`
+with a reason that starts with `tool:`, so nothing of the design holds the
+top open. The records are `runs/rpu_slice_s10.rst` and `runs/rpu_top_t15.rst`.
 
 ## Targets and results
 
 Slice figures are from sign-off's recorded run on S10, top figures from its
-recorded run on T11, at SS, TT and FF with extracted parasitics, 5% OCV and
+recorded run on T15, at SS, TT and FF with extracted parasitics, 5% OCV and
 40 ps setup uncertainty, unless a row names the flow's reports (OpenRCX
-parasitics at WC and BC) or another run. Both runs are at commit e1a9cd2
-(slice sign-off with the configuration of commit 6be05a9).
+parasitics at WC and BC) or another run. S10 is at commit e1a9cd2 (slice
+sign-off with the configuration of commit 6be05a9), T15 at commit efc6c11.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 1.25 ns (800 MHz) at SS, 0.63 V, 100 C | slice: setup +20.6 ps at SS, +161.1 ps at TT, +225.5 ps at FF; top: +13.1 ps at SS, +181.0 ps at TT, +250.3 ps at FF (T9: -70.8 ps at SS) | S10, T11 sign-off |
-| hold | no miss at any corner | slice: +21.4 ps at SS, +13.9 ps at TT, +6.5 ps at FF; top: +13.0 ps at SS, +15.9 ps at TT, +5.6 ps at FF in the functional mode | S10, T11 sign-off |
-| scan shift mode | 10 ns | slice: setup +4,480 ps, hold as in the functional mode; top: setup +4,323 ps, hold -47.7 ps at SS, -25.1 ps at TT, -17.7 ps at FF on three `scan_in` paths | S10, T11 sign-off |
-| clock slew at registers | at most 60 ps at TT | slice 46.3 ps; top 58.0 ps (T9: 219.8 ps) | S10, T11 sign-off |
-| port skew | at most 62.5 ps | slice 35.7 ps at SS; top 46.1 ps at SS (T9: 200.7 ps), AXI 17.4 ps against 125 ps | S10, T11 sign-off |
-| slew | at most 320 ps | slice: no pin over (310 ps at SS); top: 15 pins over at SS (worst 393.5 ps), 9 at TT, 33 at FF | S10, T11 sign-off |
-| top clock trees | balanced | spine registers -6.1 to 38.4 ps after the slices' registers per column at WC; AXI registers 16.7 ps after the core registers at the register block at WC, 6.3 ps before at BC | T11 final report |
+| core clock | 1.25 ns (800 MHz) at SS, 0.63 V, 100 C | slice: setup +20.6 ps at SS, +161.1 ps at TT, +225.5 ps at FF; top: +43.8 ps at SS, +170.3 ps at TT, +240.0 ps at FF (T11: +13.1 ps at SS) | S10, T15 sign-off |
+| hold | no miss at any corner | slice: +21.4 ps at SS, +13.9 ps at TT, +6.5 ps at FF; top: +19.3 ps at SS, +16.2 ps at TT, +9.9 ps at FF in the functional mode | S10, T15 sign-off |
+| scan shift mode | 10 ns | slice: setup +4,480 ps, hold as in the functional mode; top: setup +4,300 ps at SS, hold +16.5 ps at SS, +16.2 ps at TT, +9.9 ps at FF (T11: -47.7 ps at SS on three `scan_in` paths) | S10, T15 sign-off |
+| clock slew at registers | at most 60 ps at TT | slice 46.3 ps; top 59.0 ps (T11 58.0 ps, T9 219.8 ps) | S10, T15 sign-off |
+| port skew | at most 62.5 ps | slice 35.7 ps at SS; top 49.7 ps at SS (T11 46.1 ps, T9 200.7 ps), AXI 17.5 ps against 125 ps | S10, T15 sign-off |
+| slew | at most 320 ps | slice: no pin over (310 ps at SS); top: no pin over in either mode, worst 311.1 ps at SS (T11: 15 pins over at SS, 33 at FF) | S10, T15 sign-off |
+| top clock trees | balanced | spine registers -6.1 to 38.2 ps after the slices' registers per column at WC; AXI registers 0.4 ps before the core registers at the register block at WC, 19.2 ps before at BC | T15 final report |
 | slice clock tree | recorded | 317.0 ps insertion at WC, 202.4 ps at BC, 67.0 ps skew | S10 final report |
 | orders per cycle | 100% | 100% | bench run `workload` (S10 sign-off) |
 | order in to event out, idle | at most 15 cycles | 13 cycles | bench run `latency` |
 | full-slice rescan | recorded | 287 cycles, update to MOVED, with two scan lanes | bench run `rescan` |
 | slice cells | planned about 50,300 (corrected) | 50,316 after synthesis, 53,782 routed with 1,918 hold cells (S8: 5,156) | S10 |
-| top's own cells | planned about 23,600 (corrected) | 23,592 after synthesis, 30,393 routed with 1,825 hold cells (1,094 at the tree, 477 at global routing, 254 after routing; T9: 17,258) | T11 |
-| SLVT share | at most 28% of cells per level | slice 11.15%, top 3.06% | `make slvt-share` (S10, T11) |
+| top's own cells | planned about 23,600 (corrected) | 23,584 after synthesis, 30,469 routed with 1,879 hold cells (1,146 at the tree, 516 at global routing with the shift mode, 217 after routing; T11: 1,825, T9: 17,258) | T15 |
+| SLVT share | at most 28% of cells per level | slice 11.15%, top 3.05% | `make slvt-share` (S10, T15) |
 | slice utilization | 53% after routing | 53.01% | `make layout-figures` (S10) |
 | slice outline | at most 28,800 um2 | 183.6 x 153.36 um, 28,156.9 um2 | S10 sign-off goals |
-| die | at most 301,000 um2 | 784.4 x 376.72 um, 295,499 um2 | T11 sign-off goals |
-| channels between slices | at most 12 um | 9.98 to 10.03 um | `make layout-figures` (T11) |
-| scan chains | at most 500 flops | slice 22 chains of 410 to 411; top 194 chains, at most 424 | `make layout-figures` (S10, T11) |
-| scan shift simulation | every chain shifts | passes: slice 22 chains and 9,035 flops in 99 s, top 194 chains and 79,557 flops in 982 s | `make scan-shift` (S10, T11) |
-| static IR drop | 1.0% slice, 2.0% top | slice 0.66% (VDD), 0.68% (VSS); top 0.52% (VDD), 0.58% (VSS), fed from the modelled bumps | S10, T11 sign-off |
-| DRC and LVS | no class of error beyond a stock block's | slice: DRC and LVS pass, 0 router markers; top: DRC passes (0 markers on the judged rules, 179,354 in stock-block rule classes not judged), 0 router markers, 0 shorts and 0 opens in 31,571 nets; LVS passes but for its well item (5,448 n-wells reported without a tap, in the mirrored north row); `make well-taps` finds 5,611 merged n-well pieces and none without a tap | S10, T11 sign-off, `make well-taps` (T11) |
-| mutants caught | 26 of 30 and 14 of 20 | slice 28 of 30 and 18 of 20; top 26 of 30 and 19 of 20. `make gate-idle` catches the five survivors that sit in clock-gate enables | S10, T11 sign-off |
+| die | at most 301,000 um2 | 784.4 x 376.72 um, 295,499 um2 | T15 sign-off goals |
+| channels between slices | at most 12 um | 9.98 to 10.03 um | `make layout-figures` (T15) |
+| scan chains | at most 500 flops | slice 22 chains of 410 to 411; top 194 chains, at most 424 | `make layout-figures` (S10, T15) |
+| scan shift simulation | every chain shifts | passes: slice 22 chains and 9,035 flops in 69 s, top 194 chains and 79,557 flops in 766 s | `make scan-shift` (S10, T15) |
+| static IR drop | 1.0% slice, 2.0% top | slice 0.66% (VDD), 0.68% (VSS); top 0.49% (VDD), 0.58% (VSS), fed from the modelled bumps | S10, T15 sign-off |
+| DRC and LVS | no class of error beyond a stock block's | slice: DRC and LVS pass, 0 router markers; top: DRC passes (0 markers on the judged rules in the 601 of 3,002 windows that the deck ran on, 182,103 in stock-block rule classes not judged), 0 router markers, 0 shorts and 0 opens in 31,647 nets; LVS passes but for its well item (5,448 n-wells reported without a tap, in the mirrored north row); `make well-taps` finds 5,611 merged n-well pieces and none without a tap | S10, T15 sign-off, `make well-taps` (T15) |
+| mutants caught | 26 of 30 and 14 of 20 | slice 28 of 30 and 18 of 20; top 26 of 30 and 19 of 20. `make gate-idle` catches the five survivors that sit in clock-gate enables | S10, T15 sign-off |
 | coverage | 90% of lines and branches, from RTL freeze | 100% of lines and branches | S10 sign-off |
 | clock gates when idle | closed in the idle window, open with work | 0 gates open in the 3,984 idle cycles, 0 cycles closed while needed, 1,110 gates | `make gate-idle` |
-| idle standard-cell power | at most 15% of full load | 6.68% (1.83 of 27.43 mW at TT) on T8 and S8; not run again on S10 and T11 | `make idle-power` (T8, S8) |
-| flat timing, both levels | no miss in any mode at SS and FF | functional mode: setup +13.1 ps at SS and +250.3 ps at FF, hold -3.7 ps at SS (out of `u_slice_7` at `evt_data[75]`) and +5.6 ps at FF; shift mode: hold -47.7 ps at SS and -17.7 ps at FF on the `scan_in` paths that sign-off also reports. The port references are sign-off's, and the T9 misses that the script set (`scan_in` bound, `bq_data` reference) are gone. Worst boundary slack by instance, direction, mode and corner in `runs/rpu_top_t11.rst` | `make flat-timing` (T11, S10) |
-| power on the workload | recorded | slice 59.47 mW at TT; top 482.8 mW at TT, 475.7 mW of it in the eight slices | S10, T11 sign-off |
-| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 28 checks; top: SIGNOFF FAIL, 24 checks passed; electrical (slew) and slack (shift-mode hold) miss, the LVS well item is a fault of the tool | S10, T11 |
+| idle standard-cell power | at most 15% of full load | 7.76% (2.250 of 28.988 mW at TT), every pin annotated (T8 and S8: 6.68%) | `make idle-power` (T15, S10) |
+| flat timing, both levels | no miss in any mode at SS and FF | functional mode: setup +20.6 ps at SS (inside `u_slice_1`) and +240.0 ps at FF, hold +17.8 ps at SS and +6.5 ps at FF; shift mode: setup +4,072.9 ps at SS, hold +16.5 ps at SS and +6.5 ps at FF (T11: hold -3.7 ps at SS out of `u_slice_7`, -47.7 ps on `scan_in`). Every slice instance's boundary slack is positive in both directions, modes and corners; the table is in `runs/rpu_top_t15.rst` | `make flat-timing` (T15, S10) |
+| power on the workload | recorded | slice 59.47 mW at TT; top 482.8 mW at TT, 475.7 mW of it in the eight slices | S10, T15 sign-off |
+| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 28 checks; top: SIGNOFF OPEN, 28 checks passed, the LVS well item open as a fault of the tool (`tool:` row) | S10, T15 |
 
 ## What is closed and what is open
 
@@ -89,6 +84,13 @@ Closed:
   repair, final and GDS stages of both levels (`make gds-slice`,
   `make gds-top`).
 - The slice, signed off: run S10, SIGNOFF PASS (`runs/rpu_slice_s10.rst`).
+- The top, built on S10's views and through every check of sign-off but the
+  LVS well item: run T15, SIGNOFF OPEN on the `tool:` row alone
+  (`runs/rpu_top_t15.rst`). T11's misses are closed: shift-mode hold from
+  `scan_in` (now repaired at global routing with the scan case lifted), slew
+  on the scan enable tree and the tick size's wires (repaired at global
+  routing and after routing), and the views written before the slice's nets
+  were renamed.
 - The slice abstract: LEF with M7 and above clear, and Liberty for each
   corner, each written in a session with that corner alone
   (`make abstract-slice`). S10's pins and outline are recorded with a checksum
@@ -108,25 +110,17 @@ Closed:
 
 Open:
 
-- The top's sign-off (run T11): slew at 15 pins at SS, mostly on the scan
-  enable tree, which the functional constraints hide from repair, and hold on
-  three `scan_in` paths in the shift mode. A shift-mode repair in the repair
-  stage after routing was tried on a trial run and stopped in `repair_design`
-  (RSZ-0074, a net whose incremental global route was incomplete), so it is
-  not in the flow.
-- The top must be built again on the slice views written from S10's final
-  database after its nets were renamed, and signed off, with flat timing
-  after it.
-- The top's LVS well item is a fault of the tool (`signoff/pending`); the
-  project's `make well-taps` stands in for it.
-- The physical ECO of the one-tick-inside rule (`make eco-slice`). Run E2
-  put the patch's logic into the routed S10 and missed setup by 907.6 ps at
-  WC after repair, with 4,037 overflow at global routing, so the patch must
-  compute the new level differently (`runs/rpu_slice_eco.rst`). Its sign-off
-  and the top that carries it follow.
+- The top's LVS well item is a fault of the tool (`signoff/pending`, a
+  `tool:` row); the project's `make well-taps` stands in for it. Tried again
+  with signoff 1.6d on T11 and T15: it still reports 5,448 n-wells.
+- The physical ECO of the one-tick-inside rule (`make eco-slice`). The patch
+  now computes the rule's levels at S2 (run E3): at global routing setup is
+  +20.6 ps at WC, hold +6.8 ps at BC and overflow 0, where E2 missed by
+  3,401 ps with 4,037 overflow (`runs/rpu_slice_eco.rst`). Its detailed
+  routing, sign-off and the top that carries it follow.
 - Release 1.0, and the release run of `make signoff` from a clean checkout,
-  which has not been run end to end as one command.
-- `make idle-power` was not run again on S10 and T11.
+  which has not been run end to end as one command, and which does not yet
+  build the ECO variant.
 - The locked limits give 1.03 and 1.44 times the corrected planned cell
   counts; this is listed in `signoff/pending`.
 
