@@ -7,7 +7,9 @@ nets were renamed, and taken through ``signoff run signoff/rpu_top.toml
 --record -j 11``. Runs T13 and T14 came before it on the same views, and
 each was stopped at the fault that the next one fixed. T14 and T15 share the
 floorplan, tree, global route and detailed route, since make reran only the
-stages whose inputs changed; T13 and T14 share the stages up to the tree.
+stages whose inputs changed; T13 and T14 share the stages up to the scan
+stitch, and T14 built the tree again (its setup file had changed) with the
+same result.
 
 What changed from T11
 ---------------------

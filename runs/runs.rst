@@ -365,6 +365,6 @@ database after its nets were renamed (record ``rpu_top_t15.rst``). T13's
 sign-off, not recorded, missed slew on two nets alone. T14 was stopped when
 its final report showed four spans that the repair stage had routed around.
 T15 passed every check of sign-off but the LVS well item, a fault of the
-tool. T14 and T15 share every stage up to detailed routing, and T13 and T14
-the stages up to the tree; T13's global routing differs from T14's by one
-moved span and added the same 516 hold cells.
+tool. T14 and T15 share every stage up to detailed routing. T14 built the
+tree again with T13's result, and T13's global routing differs from T14's by
+one moved span and added the same 516 hold cells.
