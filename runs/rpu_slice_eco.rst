@@ -246,3 +246,13 @@ figure here is extracted for the new nets. The full stage past
 ``ECO_STOP_AFTER`` (fill, detailed routing with its DRT-1231 retries, final
 timing) was changed only in where fill and the removal of wires happen, and
 has not run since.
+
+Run E3, full stage
+------------------
+
+``make eco-slice ECO_THREADS=4`` then ran the whole stage in ``build/eco``.
+It used the ECO netlist of ``make synth-eco`` (52,810 cells). Global routing
+gave the same figures as above. Detailed routing of the 3,531 changed nets
+had 5,984 violations after its first iteration (about 35 minutes) and 2,502
+after its second, with up to 22 GB in use. It was still routing when this
+record was written, so no ECO database, GDS or sign-off exists yet.
