@@ -55,44 +55,51 @@ synth-eco: $(ECO_SLICE_NETLIST)
 ECO_FROZEN_ODB := $(CURDIR)/build/slice/6_final.odb
 ECO_FROZEN_NETLIST := $(CURDIR)/build/slice/results/asap7/rpu_slice/base/1_2_yosys.v
 ECO_FROZEN_SPEF := $(CURDIR)/build/slice/6_final.spef
-ECO_THREADS := 4
-ECO_FLOW := flow/eco/tick_inside.tcl flow/eco/netlist_patch.py
+ECO_THREADS := 8
+ECO_FLOW := flow/eco/common.tcl
 ECO_SETUP := flow/slice/load.tcl flow/slice/settings.tcl flow/slice/summary.tcl flow/slice/hold_margins.tcl \
   flow/common/scan_stitch.tcl constraints/rpu_slice.func.sdc
 
-.PHONY: eco-slice
+.PHONY: eco-slice eco-slice-groute
 
-$(ECO_SLICE_BUILD)/hash/eco: $(ECO_FROZEN_ODB) $(ECO_FROZEN_NETLIST) $(ECO_FROZEN_SPEF) $(ECO_SLICE_NETLIST) $(ECO_FLOW) $(ECO_SETUP) FORCE
-	@$(call content_hash,$(ECO_FROZEN_ODB) $(ECO_FROZEN_NETLIST) $(ECO_FROZEN_SPEF) $(ECO_SLICE_NETLIST) $(ECO_FLOW) $(ECO_SETUP),$(ECO_STOP_AFTER))
-
+# One openroad session of the ECO layout: $(1) script, $(2) log name
 eco_layout = mkdir -p $(ECO_SLICE_BUILD)/logs && \
   FLOW_DIR=$(CURDIR)/flow/slice ECO_FLOW_DIR=$(CURDIR)/flow/eco BUILD_DIR=$(CURDIR)/$(ECO_SLICE_BUILD) \
   PLATFORM_DIR=$(SLICE_PLATFORM_DIR) SDC_FILE=$(CURDIR)/constraints/rpu_slice.func.sdc \
   SYNTH_NETLIST=$(CURDIR)/$(ECO_SLICE_NETLIST) FROZEN_ODB=$(ECO_FROZEN_ODB) FROZEN_NETLIST=$(ECO_FROZEN_NETLIST) FROZEN_SPEF=$(ECO_FROZEN_SPEF) \
-  ECO_THREADS=$(ECO_THREADS) LOG_FILE=$(CURDIR)/$(ECO_SLICE_BUILD)/logs/eco.log \
-  openroad -exit -no_init -no_splash -threads $(ECO_THREADS) -log $(ECO_SLICE_BUILD)/logs/eco.log flow/eco/tick_inside.tcl
+  ECO_THREADS=$(ECO_THREADS) LOG_FILE=$(CURDIR)/$(ECO_SLICE_BUILD)/logs/$(2).log \
+  openroad -exit -no_init -no_splash -threads $(ECO_THREADS) -log $(ECO_SLICE_BUILD)/logs/$(2).log $(1)
 
-$(ECO_SLICE_BUILD)/6_final.odb $(ECO_SLICE_BUILD)/6_final.def $(ECO_SLICE_BUILD)/6_final.v &: $(ECO_SLICE_BUILD)/hash/eco
-	$(eco_layout)
+# Patch, placement, repair and global routing of the changed nets, with fill, saved as 5_1_global_route.odb
+$(ECO_SLICE_BUILD)/hash/eco_groute: $(ECO_FROZEN_ODB) $(ECO_FROZEN_NETLIST) $(ECO_FROZEN_SPEF) $(ECO_SLICE_NETLIST) \
+    flow/eco/tick_inside.tcl flow/eco/netlist_patch.py $(ECO_FLOW) $(ECO_SETUP) FORCE
+	@$(call content_hash,$(ECO_FROZEN_ODB) $(ECO_FROZEN_NETLIST) $(ECO_FROZEN_SPEF) $(ECO_SLICE_NETLIST) \
+	  flow/eco/tick_inside.tcl flow/eco/netlist_patch.py $(ECO_FLOW) $(ECO_SETUP))
 
-# ECO_STOP_AFTER=global_route stops the stage after global routing, for a look at timing and congestion before the
-# long detailed route
-$(ECO_SLICE_BUILD)/5_1_global_route.odb: $(ECO_SLICE_BUILD)/hash/eco
-	$(eco_layout)
+$(ECO_SLICE_BUILD)/5_1_global_route.odb $(ECO_SLICE_BUILD)/eco_state.tcl &: $(ECO_SLICE_BUILD)/hash/eco_groute
+	$(call eco_layout,flow/eco/tick_inside.tcl,eco_groute)
+
+eco-slice-groute: $(ECO_SLICE_BUILD)/5_1_global_route.odb
+	@cat $(ECO_SLICE_BUILD)/reports/5_1_global_route.summary.txt
+
+# Detailed routing of every net along its global route, checks, extraction and final reports
+$(ECO_SLICE_BUILD)/hash/eco_route: $(ECO_SLICE_BUILD)/5_1_global_route.odb $(ECO_SLICE_BUILD)/hash/eco_groute \
+    flow/eco/tick_route.tcl $(ECO_FLOW) $(ECO_SETUP) FORCE
+	@$(call content_hash,$(ECO_SLICE_BUILD)/5_1_global_route.odb $(ECO_SLICE_BUILD)/eco_state.tcl \
+	  flow/eco/tick_route.tcl $(ECO_FLOW) $(ECO_SETUP))
+
+$(ECO_SLICE_BUILD)/6_final.odb $(ECO_SLICE_BUILD)/6_final.def $(ECO_SLICE_BUILD)/6_final.v $(ECO_SLICE_BUILD)/6_final.spef &: \
+    $(ECO_SLICE_BUILD)/hash/eco_route
+	$(call eco_layout,flow/eco/tick_route.tcl,eco_route)
 
 # GDS as for the frozen slice
-$(ECO_SLICE_BUILD)/hash/gds: $(ECO_SLICE_BUILD)/6_final.def $(ECO_SLICE_BUILD)/hash/eco flow/common/stream_gds.py FORCE
-	@$(call content_hash,$(ECO_SLICE_BUILD)/hash/eco flow/common/stream_gds.py)
+$(ECO_SLICE_BUILD)/hash/gds: $(ECO_SLICE_BUILD)/6_final.def $(ECO_SLICE_BUILD)/hash/eco_route flow/common/stream_gds.py FORCE
+	@$(call content_hash,$(ECO_SLICE_BUILD)/hash/eco_route flow/common/stream_gds.py)
 
 $(ECO_SLICE_BUILD)/6_final.gds: $(ECO_SLICE_BUILD)/hash/gds
 	$(PYTHON_EXE) flow/common/stream_gds.py --def $(ECO_SLICE_BUILD)/6_final.def --top rpu_slice \
 	  --lyt $(SLICE_PLATFORM_DIR)/KLayout/asap7.lyt --lef $(SLICE_LEFS) --gds $(SLICE_CELL_GDS) \
 	  --allow-empty 'fake.*' --out $@ 2>&1 | tee $(ECO_SLICE_BUILD)/logs/gds.log; exit $${PIPESTATUS[0]}
 
-ifeq ($(ECO_STOP_AFTER),global_route)
-eco-slice: $(ECO_SLICE_BUILD)/5_1_global_route.odb
-	@cat $(ECO_SLICE_BUILD)/reports/5_1_global_route.summary.txt
-else
 eco-slice: $(ECO_SLICE_BUILD)/6_final.gds
 	@cat $(ECO_SLICE_BUILD)/reports/6_final.summary.txt
-endif

@@ -24,22 +24,7 @@ set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-M6 0.2
 global_route -start_incremental
 
-# Database names escape the brackets of Verilog names
-proc db_name {name} {
-  string map {[ \\[ ] \\]} $name
-}
-
-proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst [db_name $name]]
-  if {$inst eq "NULL"} {
-    error "ECO: no instance $name in the frozen database"
-  }
-  return $inst
-}
-
-proc is_fill {inst} {
-  regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]
-}
+source $::env(ECO_FLOW_DIR)/common.tcl
 
 # The rule computes the levels at S2, after the registers that hold the base levels. Their readers move to the
 # ECO netlist's level nets, which it keeps by name, so that the readers' logic stays as it is.
@@ -669,38 +654,7 @@ puts "ECO: [dict size $touched] nets changed"
 set route_line "global route: overflow $overflow, wire length $wire_length um on $routed_nets routed nets"
 puts "ECO: $route_line"
 
-# Stop here on request, with the global-routed database and its reports
-set stop_after [expr {[info exists ::env(ECO_STOP_AFTER)] ? $::env(ECO_STOP_AFTER) : ""}]
-if {$stop_after ni {"" global_route}} {
-  error "ECO: ECO_STOP_AFTER=$stop_after is not a stage of this flow (global_route)"
-}
-if {$stop_after eq "global_route"} {
-  set stage 5_1_global_route
-  report_checks -path_delay max -corner WC -group_path_count 30 -endpoint_path_count 1 \
-    -fields {fanout cap slew input_pins} -digits 1 > $report_dir/$stage.setup.rpt
-  report_checks -path_delay min -corner BC -group_path_count 10 -fields {fanout cap slew} -digits 1 \
-    > $report_dir/$stage.hold_bc.rpt
-  report_checks -path_delay min -corner WC -group_path_count 10 -fields {fanout cap slew} -digits 1 \
-    > $report_dir/$stage.hold_wc.rpt
-  report_checks -path_delay max -corner WC -through [get_pins -of_objects [get_cells eco_tick_*]] \
-    -group_path_count 5 -fields {fanout cap slew} -digits 1 > $report_dir/$stage.eco_paths.rpt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/$stage.electrical.rpt
-  write_db $build_dir/$stage.odb
-  write_summary $stage [concat [clock_summary] [list \
-    $patched \
-    $repaired_placement \
-    $routed \
-    $repaired \
-    $route_line \
-    $placement_line \
-    "patch: [llength $patch_cells] cells copied, [llength $patch_reconnections] register inputs moved, $readers_moved readers of [llength $patch_substitutions] register outputs moved, $removed_gates gates swept" \
-    [cell_summary]]]
-  puts "ECO: stopped after global routing as ECO_STOP_AFTER asks; $build_dir/$stage.odb and its reports are written,\
-    detailed routing did not run"
-  exit
-}
-
-# Fill as the routing stage does, then route the touched nets afresh
+# Fill as the routing stage does
 set fill_masters {}
 foreach flavour {L R SL} {
   foreach size {10 6 4 2 1} {
@@ -712,118 +666,8 @@ filler_placement $fill_masters
 check_placement -verbose
 global_connect
 
-# Remove the touched nets' wires, since detailed routing takes a net with wires as routed
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-
-# Wait for free memory before routing when ROUTE_MIN_FREE_GB is set
-if {[info exists ::env(ROUTE_MIN_FREE_GB)]} {
-  for {set waited 0} {1} {incr waited} {
-    set meminfo [open /proc/meminfo]
-    regexp {MemAvailable:\s+(\d+)} [read $meminfo] -> available_kb
-    close $meminfo
-    if {$available_kb >= $::env(ROUTE_MIN_FREE_GB) * 1048576} break
-    if {$waited >= 20} {
-      error "ECO: under $::env(ROUTE_MIN_FREE_GB) GB available for 20 minutes"
-    }
-    puts "ECO: [expr {$available_kb / 1048576}] GB available, waiting"
-    after 60000
-  }
-}
-
-# A pin beside the new cells can lose its access points while its own net keeps its old wires (DRT-1231). The
-# router then stops, so that net's wires go too and routing starts again, up to four times.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $report_dir/eco.drc.rpt -drc_report_iter_step 5 -droute_end_iter 64 \
-      -verbose 1} message]} {
-    break
-  }
-  set log [open $::env(LOG_FILE)]
-  set found [regexp {.*DRT-1231\] Pin (\S+) does not have access point} "[read $log]\n$message" -> pin_name]
-  close $log
-  if {$attempt >= 4 || !$found} {
-    error $message
-  }
-  set pin_name [string map {\\ {}} $pin_name]
-  set slash [string last / $pin_name]
-  set inst [find_inst [string range $pin_name 0 [expr {$slash - 1}]]]
-  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  puts "ECO: $pin_name has no access point, attempt $attempt; wires of [$net getName] destroyed"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  dict set touched [$net getName] $net
-}
-
-set antenna_violations [check_antennas -report_file $report_dir/eco.antenna.rpt]
-if {$antenna_violations > 0} {
-  error "$antenna_violations antenna violations"
-}
-set drc_count 0
-if {[file exists $report_dir/eco.drc.rpt]} {
-  set report [open $report_dir/eco.drc.rpt]
-  set drc_count [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-}
-check_placement -verbose
-global_connect
-
-# Count the changes against the frozen cells
-set added 0
-set resized 0
-set moved 0
-set present {}
-foreach inst [$block getInsts] {
-  if {[is_fill $inst]} continue
-  set name [$inst getName]
-  dict set present $name 1
-  if {![dict exists $cells_before $name]} {
-    incr added
-    continue
-  }
-  lassign [dict get $cells_before $name] master x y orient
-  if {$master ne [[$inst getMaster] getName]} {
-    incr resized
-  } elseif {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
-    incr moved
-  }
-}
-set removed 0
-foreach name [dict keys $cells_before] {
-  if {![dict exists $present $name]} {
-    incr removed
-  }
-}
-
-# Rename each net that shares an instance's name, as the final stage does, for the SPEF name map
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-    incr renamed
-  }
-}
-puts "ECO: nets renamed apart from instances: $renamed"
-
-# Write the database and the DEF before extraction, which drops the router's patches
-write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
-
-# Timing with extracted parasitics, one SPEF read for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-read_spef -corner WC $build_dir/6_final.spef
-read_spef -corner BC $build_dir/6_final.spef
-read_sdc $::env(SDC_FILE)
-
-report_clock_skew -setup -corner WC -digits 1 > $report_dir/$stage.skew.rpt
-report_clock_skew -hold -corner BC -digits 1 >> $report_dir/$stage.skew.rpt
+# Reports and the global-routed database
+set stage 5_1_global_route
 report_checks -path_delay max -corner WC -group_path_count 30 -endpoint_path_count 1 \
   -fields {fanout cap slew input_pins} -digits 1 > $report_dir/$stage.setup.rpt
 report_checks -path_delay min -corner BC -group_path_count 10 -fields {fanout cap slew} -digits 1 \
@@ -833,22 +677,22 @@ report_checks -path_delay min -corner WC -group_path_count 10 -fields {fanout ca
 report_checks -path_delay max -corner WC -through [get_pins -of_objects [get_cells eco_tick_*]] \
   -group_path_count 5 -fields {fanout cap slew} -digits 1 > $report_dir/$stage.eco_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/$stage.electrical.rpt
-
-write_summary $stage [concat [clock_summary] [list \
+write_db $build_dir/$stage.odb
+set eco_lines [list \
   $patched \
   $repaired_placement \
   $routed \
   $repaired \
   $route_line \
   $placement_line \
-  [format "setup WNS %.1f ps, TNS %.1f ps at WC" [sta::worst_slack -max -corner WC] [sta::total_negative_slack -max -corner WC]] \
-  [format "hold WNS %.1f ps at BC, %.1f ps at WC" [sta::worst_slack -min -corner BC] [sta::worst_slack -min -corner WC]] \
-  "cells added $added, removed $removed, resized $resized, moved $moved (fill and taps aside)" \
   "patch: [llength $patch_cells] cells copied, [llength $patch_reconnections] register inputs moved, $readers_moved readers of [llength $patch_substitutions] register outputs moved, $removed_gates gates swept" \
-  "nets rerouted [dict size $touched]" \
-  "router DRC markers $drc_count" \
-  "antenna violations $antenna_violations" \
-  [cell_summary]]]
-if {$drc_count > 0} {
-  error "$drc_count router DRC markers"
-}
+  "nets changed by the patch [dict size $touched]"]
+write_summary $stage [concat [clock_summary] $eco_lines [list [cell_summary]]]
+
+# Hand the routing stage the frozen cells and these figures
+set state [open $build_dir/eco_state.tcl w]
+puts $state "# Generated by flow/eco/tick_inside.tcl for flow/eco/tick_route.tcl"
+puts $state [list set cells_before $cells_before]
+puts $state [list set eco_lines $eco_lines]
+close $state
+puts "ECO: $build_dir/$stage.odb written; detailed routing is the next stage (flow/eco/tick_route.tcl)"
