@@ -84,17 +84,26 @@ eco-slice-groute: $(ECO_SLICE_BUILD)/5_1_global_route.odb
 
 # Detailed routing of every net along its global route, checks, extraction and final reports
 $(ECO_SLICE_BUILD)/hash/eco_route: $(ECO_SLICE_BUILD)/5_1_global_route.odb $(ECO_SLICE_BUILD)/hash/eco_groute \
-    flow/eco/tick_route.tcl $(ECO_FLOW) $(ECO_SETUP) FORCE
+    flow/eco/tick_route.tcl flow/eco/changes.tcl $(ECO_FLOW) $(ECO_SETUP) FORCE
 	@$(call content_hash,$(ECO_SLICE_BUILD)/5_1_global_route.odb $(ECO_SLICE_BUILD)/eco_state.tcl \
-	  flow/eco/tick_route.tcl $(ECO_FLOW) $(ECO_SETUP))
+	  flow/eco/tick_route.tcl flow/eco/changes.tcl $(ECO_FLOW) $(ECO_SETUP))
 
-$(ECO_SLICE_BUILD)/6_final.odb $(ECO_SLICE_BUILD)/6_final.def $(ECO_SLICE_BUILD)/6_final.v $(ECO_SLICE_BUILD)/6_final.spef &: \
-    $(ECO_SLICE_BUILD)/hash/eco_route
+$(ECO_SLICE_BUILD)/5_2_detail_route.odb $(ECO_SLICE_BUILD)/5_2_detail_route.spef &: $(ECO_SLICE_BUILD)/hash/eco_route
 	$(call eco_layout,flow/eco/tick_route.tcl,eco_route)
 
+# Threshold swaps on the routed patch for the last setup misses; every wire stays
+$(ECO_SLICE_BUILD)/hash/eco_repair: $(ECO_SLICE_BUILD)/5_2_detail_route.odb $(ECO_SLICE_BUILD)/hash/eco_route \
+    flow/eco/tick_repair.tcl flow/eco/changes.tcl $(ECO_FLOW) $(ECO_SETUP) FORCE
+	@$(call content_hash,$(ECO_SLICE_BUILD)/5_2_detail_route.odb $(ECO_SLICE_BUILD)/5_2_detail_route.spef \
+	  $(ECO_SLICE_BUILD)/eco_state.tcl flow/eco/tick_repair.tcl flow/eco/changes.tcl $(ECO_FLOW) $(ECO_SETUP))
+
+$(ECO_SLICE_BUILD)/6_final.odb $(ECO_SLICE_BUILD)/6_final.def $(ECO_SLICE_BUILD)/6_final.v $(ECO_SLICE_BUILD)/6_final.spef &: \
+    $(ECO_SLICE_BUILD)/hash/eco_repair
+	$(call eco_layout,flow/eco/tick_repair.tcl,eco_repair)
+
 # GDS as for the frozen slice
-$(ECO_SLICE_BUILD)/hash/gds: $(ECO_SLICE_BUILD)/6_final.def $(ECO_SLICE_BUILD)/hash/eco_route flow/common/stream_gds.py FORCE
-	@$(call content_hash,$(ECO_SLICE_BUILD)/hash/eco_route flow/common/stream_gds.py)
+$(ECO_SLICE_BUILD)/hash/gds: $(ECO_SLICE_BUILD)/6_final.def $(ECO_SLICE_BUILD)/hash/eco_repair flow/common/stream_gds.py FORCE
+	@$(call content_hash,$(ECO_SLICE_BUILD)/hash/eco_repair flow/common/stream_gds.py)
 
 $(ECO_SLICE_BUILD)/6_final.gds: $(ECO_SLICE_BUILD)/hash/gds
 	$(PYTHON_EXE) flow/common/stream_gds.py --def $(ECO_SLICE_BUILD)/6_final.def --top rpu_slice \

@@ -4,10 +4,11 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/summary.tcl
 source $::env(ECO_FLOW_DIR)/common.tcl
+source $::env(ECO_FLOW_DIR)/changes.tcl
 set_thread_count $::env(ECO_THREADS)
 load_stage 5_1_global_route.odb
 source $build_dir/eco_state.tcl
-set stage 6_final
+set stage 5_2_detail_route
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-M6
@@ -68,32 +69,7 @@ if {[file exists $report_dir/eco.drc.rpt]} {
 check_placement -verbose
 global_connect
 
-# Count the changes against the frozen cells
-set added 0
-set resized 0
-set moved 0
-set present {}
-foreach inst [$block getInsts] {
-  if {[is_fill $inst]} continue
-  set name [$inst getName]
-  dict set present $name 1
-  if {![dict exists $cells_before $name]} {
-    incr added
-    continue
-  }
-  lassign [dict get $cells_before $name] master x y orient
-  if {$master ne [[$inst getMaster] getName]} {
-    incr resized
-  } elseif {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
-    incr moved
-  }
-}
-set removed 0
-foreach name [dict keys $cells_before] {
-  if {![dict exists $present $name]} {
-    incr removed
-  }
-}
+set changes [change_line $cells_before]
 
 # Rename each net that shares an instance's name, as the final stage does, for the SPEF name map
 set renamed 0
@@ -106,16 +82,16 @@ foreach net [$block getNets] {
 puts "ECO: nets renamed apart from instances: $renamed"
 
 # Write the database and the DEF before extraction, which drops the router's patches
-write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
+write_db $build_dir/$stage.odb
+write_def $build_dir/$stage.def
+write_verilog $build_dir/$stage.v
 
 # Timing with extracted parasitics, one SPEF read for each corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-read_spef -corner WC $build_dir/6_final.spef
-read_spef -corner BC $build_dir/6_final.spef
+write_spef $build_dir/$stage.spef
+read_spef -corner WC $build_dir/$stage.spef
+read_spef -corner BC $build_dir/$stage.spef
 read_sdc $::env(SDC_FILE)
 
 report_clock_skew -setup -corner WC -digits 1 > $report_dir/$stage.skew.rpt
@@ -133,7 +109,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 write_summary $stage [concat [clock_summary] $eco_lines [list \
   [format "setup WNS %.1f ps, TNS %.1f ps at WC" [sta::worst_slack -max -corner WC] [sta::total_negative_slack -max -corner WC]] \
   [format "hold WNS %.1f ps at BC, %.1f ps at WC" [sta::worst_slack -min -corner BC] [sta::worst_slack -min -corner WC]] \
-  "cells added $added, removed $removed, resized $resized, moved $moved (fill and taps aside)" \
+  $changes \
   "nets routed again in detail [dict size $touched]" \
   "router DRC markers $drc_count" \
   "antenna violations $antenna_violations" \
