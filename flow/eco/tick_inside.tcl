@@ -504,6 +504,13 @@ repair_design -slew_margin 10
 repair_timing -setup -setup_margin 10 -skip_last_gasp -repair_tns 0 -max_passes 100 -max_utilization 55
 repair_timing -hold -hold_margin 10 -setup_margin 5 -max_utilization 55
 repair_design -slew_margin 10
+
+# The new flops load the scan enable net of u_s1_raw. The functional SDC holds scan_en at 0, which hides that net
+# from repair, so the case is lifted for one repair, as the scan stitch stage does, and then set again.
+unset_case_analysis [get_ports scan_en]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports scan_en]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
 set repaired_placement [slack_line "repaired, placement estimates"]
 puts "ECO: $repaired_placement at [clock format [clock seconds] -format %T]"
 place_locked
@@ -676,7 +683,7 @@ report_checks -path_delay min -corner WC -group_path_count 10 -fields {fanout ca
   > $report_dir/$stage.hold_wc.rpt
 report_checks -path_delay max -corner WC -through [get_pins -of_objects [get_cells eco_tick_*]] \
   -group_path_count 5 -fields {fanout cap slew} -digits 1 > $report_dir/$stage.eco_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/$stage.electrical.rpt
+set slew_violators [electrical_report $report_dir/$stage.electrical.rpt]
 write_db $build_dir/$stage.odb
 set eco_lines [list \
   $patched \
@@ -687,7 +694,7 @@ set eco_lines [list \
   $placement_line \
   "patch: [llength $patch_cells] cells copied, [llength $patch_reconnections] register inputs moved, $readers_moved readers of [llength $patch_substitutions] register outputs moved, $removed_gates gates swept" \
   "nets changed by the patch [dict size $touched]"]
-write_summary $stage [concat [clock_summary] $eco_lines [list [cell_summary]]]
+write_summary $stage [concat [clock_summary] $eco_lines [list "slew violators with scan_en free $slew_violators" [cell_summary]]]
 
 # Hand the routing stage the frozen cells and these figures
 set state [open $build_dir/eco_state.tcl w]

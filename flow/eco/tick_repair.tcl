@@ -77,6 +77,39 @@ for {set round 1} {$round <= $rounds && [sta::worst_slack -max -corner WC] < $se
   puts [format "ECO: round %d swapped %d cells, setup WNS %.1f ps at WC, hold WNS %.1f ps at BC" $round \
     [dict size $chosen] [sta::worst_slack -max -corner WC] [sta::worst_slack -min -corner BC]]
 }
+
+# Slew: the driver of each pin over the limit takes its SLVT twin, which is faster and keeps its layout. Pins are
+# read with scan_en free, as sign-off checks them.
+set slew_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  unset_case_analysis [get_ports scan_en]
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set_case_analysis 0 [get_ports scan_en]
+  set chosen {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+    set inst [find_inst $inst_name]
+    set net [[$inst findITerm $pin_name] getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set twin [slvt_master [[$driver getMaster] getName]]
+      if {$twin eq "NULL"} {
+        puts "ECO: [$driver getName] drives a pin over the slew limit and has no SLVT twin"
+      } else {
+        dict set chosen [$driver getName] $driver
+      }
+    }
+  }
+  if {[dict size $chosen] == 0} break
+  dict for {name inst} $chosen {
+    set old [[$inst getMaster] getName]
+    $inst swapMaster [slvt_master $old]
+    dict set swaps $name [list $old [[$inst getMaster] getName]]
+    incr slew_swaps
+  }
+  puts "ECO: slew round $round swapped [dict size $chosen] drivers"
+}
 set after [slack_figures]
 puts "ECO: after threshold swaps: $after"
 
@@ -110,12 +143,13 @@ report_checks -path_delay min -corner WC -group_path_count 10 -fields {fanout ca
   > $report_dir/$stage.hold_wc.rpt
 report_checks -path_delay max -corner WC -through [get_pins -of_objects [get_cells eco_tick_*]] \
   -group_path_count 5 -fields {fanout cap slew} -digits 1 > $report_dir/$stage.eco_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/$stage.electrical.rpt
+set slew_violators [electrical_report $report_dir/$stage.electrical.rpt]
 
 write_summary $stage [concat [clock_summary] $eco_lines [list \
   "routed, before threshold swaps: $before" \
-  "threshold swaps [dict size $swaps] (reports/$stage.swaps.txt), no wire changed" \
+  "threshold swaps [dict size $swaps], $slew_swaps of them for slew (reports/$stage.swaps.txt), no wire changed" \
   [format "setup WNS %.1f ps, TNS %.1f ps at WC" [sta::worst_slack -max -corner WC] [sta::total_negative_slack -max -corner WC]] \
   [format "hold WNS %.1f ps at BC, %.1f ps at WC" [sta::worst_slack -min -corner BC] [sta::worst_slack -min -corner WC]] \
   [change_line $cells_before] \
+  "slew violators with scan_en free $slew_violators" \
   [cell_summary]]]

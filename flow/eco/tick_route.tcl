@@ -104,7 +104,7 @@ report_checks -path_delay min -corner WC -group_path_count 10 -fields {fanout ca
   > $report_dir/$stage.hold_wc.rpt
 report_checks -path_delay max -corner WC -through [get_pins -of_objects [get_cells eco_tick_*]] \
   -group_path_count 5 -fields {fanout cap slew} -digits 1 > $report_dir/$stage.eco_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/$stage.electrical.rpt
+set slew_violators [electrical_report $report_dir/$stage.electrical.rpt]
 
 write_summary $stage [concat [clock_summary] $eco_lines [list \
   [format "setup WNS %.1f ps, TNS %.1f ps at WC" [sta::worst_slack -max -corner WC] [sta::total_negative_slack -max -corner WC]] \
@@ -113,6 +113,7 @@ write_summary $stage [concat [clock_summary] $eco_lines [list \
   "nets routed again in detail [dict size $touched]" \
   "router DRC markers $drc_count" \
   "antenna violations $antenna_violations" \
+  "slew violators with scan_en free $slew_violators" \
   [cell_summary]]]
 if {$drc_count > 0} {
   error "$drc_count router DRC markers"
