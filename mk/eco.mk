@@ -112,3 +112,9 @@ $(ECO_SLICE_BUILD)/6_final.gds: $(ECO_SLICE_BUILD)/hash/gds
 
 eco-slice: $(ECO_SLICE_BUILD)/6_final.gds
 	@cat $(ECO_SLICE_BUILD)/reports/6_final.summary.txt
+
+# Worst paths through the new logic at both corners, read from the final database (starts no stage)
+.PHONY: eco-paths
+eco-paths:
+	@test -f $(ECO_SLICE_BUILD)/6_final.odb || { echo "eco-paths: FAIL no $(ECO_SLICE_BUILD)/6_final.odb"; exit 1; }
+	$(call eco_layout,flow/eco/paths.tcl,eco_paths)

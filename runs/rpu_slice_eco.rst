@@ -256,3 +256,174 @@ gave the same figures as above. Detailed routing of the 3,531 changed nets
 had 5,984 violations after its first iteration (about 35 minutes) and 2,502
 after its second, with up to 22 GB in use. It was still routing when this
 record was written, so no ECO database, GDS or sign-off exists yet.
+
+Run E4: two saved stages and full detailed routing
+==================================================
+
+E3's full stage routed only the changed nets among the frozen wires, at about
+30 minutes a pass on 4 threads, and stopped on a frozen pin without an access
+point. Run E4 split the ECO into stages that each save a database, and routed
+every net again along its kept global route. All stages ran with 8 threads.
+
+Changes to the stage
+--------------------
+
+- Stage A (``make eco-slice-groute``, ``flow/eco/tick_inside.tcl``) patches,
+  places, repairs and routes globally as in E3, fills, and writes
+  ``5_1_global_route.odb`` with ``eco_state.tcl``, which hands the next stages
+  the frozen cells and the stage's figures.
+- Stage B (``flow/eco/tick_route.tcl``) removes the wires of every signal and
+  clock net, keeps every global route (it fails if a net with pins has none),
+  routes in detail, checks antennas and the router's markers, extracts, and
+  writes ``5_2_detail_route.*``.
+- Stage C (``flow/eco/tick_repair.tcl``) loads that database with its
+  parasitics and, while the setup slack at WC is under 20 ps, swaps the
+  slowest cell with an SLVT twin on each failing path for its SLVT twin, up to
+  40 rounds. A threshold swap keeps the cell's layout and pins, so no wire
+  changes and the parasitics stay valid. It fails if setup is negative or hold
+  falls below 5 ps (or below its start), and writes ``6_final.*`` and the list
+  of swaps.
+
+In E4, stage B was run by an earlier form of the script that wrote its
+results under the ``6_final`` names. They were renamed to ``5_2_detail_route``
+by hand, since the committed script writes those names, and stage C then ran
+from them.
+
+Results
+-------
+
+Stage A gave E3's figures. Stage B ran 50 minutes at a peak of 22.4 GB. The
+router's passes left 16,633, 2,078, 1,174, 33 and 0 markers, and there were 0
+antenna violations. With extracted parasitics the setup slack at WC was
+-38.7 ps (TNS -575.1 ps), on a path from the new level register
+``u_price_check.u_s2_far`` through about 475 ps of new logic into the frozen
+relink logic and ``u_relink.u_s3``. At global route the worst path through
+the new cells had shown +119.0 ps, so the global-route estimates of the new
+nets were about 160 ps optimistic. Stage C's 23 swaps gave +20.2 ps at WC, and
+hold was +9.4 ps at BC.
+
+Sign-off (``signoff run signoff/rpu_slice_eco.toml --record -j 8``) ended in
+SIGNOFF FAIL with 28 checks passed, the frozen check among them. The one
+failure was slew: 73 pins over 320 ps at SS and 72 at TT and FF, the scan
+enable (SE) pins of the 72 new flops (up to 552.4 ps at SS), and at SS also
+the D pin of ``u_price_check.u_s2_far.q[4]``. The new flops take the scan
+enable net of ``u_s1_raw``. The functional SDC holds ``scan_en`` at 0, which
+hides that net from repair and from the stage's own slew report, where the
+frozen flow's scan stitch stage lifts the case for its repair.
+
+Run E5: scan enable repaired with scan_en free
+==============================================
+
+Changes to the stage
+--------------------
+
+- Stage A lifts the case on ``scan_en`` for one more ``repair_design`` after
+  hold repair, as the frozen flow's scan stitch stage does, and then sets it
+  again. This added two buffers on the scan enable net.
+- Each stage writes its slew, capacitance and fanout report twice, as the
+  functional SDC gives it and with ``scan_en`` free, and its summary gives the
+  count of slew violators with ``scan_en`` free.
+- Stage C also swaps to SLVT the driver of each pin over the slew limit with
+  ``scan_en`` free, up to three rounds.
+
+Results
+-------
+
+The stage lines are from ``reports/6_final.summary.txt``. Stage A took 11
+minutes, stage B 67 minutes at a peak of 24.4 GB while another 8-thread job
+ran beside it for about 20 minutes, and stage C 2 minutes.
+
+========================================  ================  ================
+figure                                    E4                E5
+========================================  ================  ================
+cells added                               2,817             2,819
+frozen cells removed, resized, moved      0, 19, 0          0, 23, 0
+nets routed again in detail               53,192            53,192
+router markers after each pass            16,633, 2,078,    11,302, 1,555,
+                                          1,174, 33, 0      1,045, 12, 2, 2, 0
+antenna violations                        0                 0
+setup WNS at WC, routed, extracted        -38.7 ps          -39.8 ps
+threshold swaps                           23                30 (1 for slew)
+setup WNS at WC after the swaps           +20.2 ps          +21.4 ps
+hold WNS at BC, at WC                     +9.4, +26.1 ps    +9.3, +26.2 ps
+slew violators with scan_en free          not reported      0
+cells, of them hold cells                 56,599, 2,457     56,601, 2,457
+cell area, utilization                    8,190.3 um2,      8,191.2 um2,
+                                          54.2%             54.2%
+clock insertion at WC, skew               317.7, 67.6 ps    317.6, 67.2 ps
+========================================  ================  ================
+
+The swaps are listed in ``reports/6_final.swaps.txt``. They took the count of
+resized frozen cells from 5 after routing to 23, so 18 of the 30 are on frozen
+cells that the new paths run through.
+
+Sign-off of E5
+--------------
+
+``signoff run signoff/rpu_slice_eco.toml --record -j 7`` on E5's final
+database ended in **SIGNOFF PASS** with 29 checks passed (not applicable:
+antenna, rebuilt, levels, faults, record). The checks include the frozen check
+against the frozen slice's final database (``keep = ["pins", "pin_order",
+"outline"]``, 3 of 3 items), equivalence with the resynthesised ECO RTL
+(``make synth-eco``), the bench's runs under the one-tick-inside rule, and
+slew with no pin over 320 ps.
+
+==========================================  ==============  ==============
+figure (sign-off)                           S10 (frozen)    E5 (ECO)
+==========================================  ==============  ==============
+setup WNS, functional, SS / TT / FF (ps)    +20.6 / +161.1  +21.4 / +159.2
+                                            / +225.5        / +223.7
+hold WNS, functional, SS / TT / FF (ps)     +21.4 / +13.9   +26.2 / +16.2
+                                            / +6.5          / +9.3
+setup WNS, shift, SS (ps)                   +4,480.0        +4,480.1
+clock slew at registers, TT                 46.3 ps         44.8 ps
+port skew, SS                               35.7 ps         35.9 ps
+cells placed                                53,782          56,601
+cell area                                   7,866.4 um2     8,191.2 um2
+utilization                                 53.0%           54.2%
+wire length                                 -               451,982 um
+power on the workload, TT                   59.47 mW        59.60 mW
+static IR drop                              0.66% / 0.68%   0.68%
+mutants caught, all / control               28/30, 18/20    28/30, 18/20
+coverage, lines and branches                100%, 100%      100%, 100%
+cells added / removed / resized / moved     -               2,819 / 0 /
+                                                            23 / 0
+nets rerouted (sign-off's count)            -               27,424
+==========================================  ==============  ==============
+
+The flow removed and routed again the wires of all 53,192 signal and clock
+nets; sign-off counts 27,424 nets whose routing differs from the frozen
+slice's.
+
+Worst paths through the new logic
+---------------------------------
+
+``make eco-paths`` (``flow/eco/paths.tcl``) times the final database with its
+extracted parasitics through every pin of the ``eco_tick`` cells, at the
+flow's WC (SS libraries) and BC (FF libraries) corners. It writes
+``reports/6_final.eco_paths_SS.rpt`` and ``_FF.rpt``:
+
+=======  =====  ========  ===================================  ===================================
+corner   check  slack     from                                 to
+=======  =====  ========  ===================================  ===================================
+SS       setup  +22.0 ps  ``u_price_check.u_s2_far.q[8]``      ``u_relink.u_s3.q[192]``
+SS       hold   +105.7    ``u_price_check.u_s2_word.q[129]``   ``u_price_check.u_s2_far.q[33]``
+FF       setup  +298.8    ``cfg_tick_size[9]``                 ``u_price_check.u_s2_far.q[9]``
+FF       hold   +53.5     ``u_price_check.u_s2_word.q[129]``   ``u_price_check.u_s2_far.q[33]``
+=======  =====  ========  ===================================  ===================================
+
+The SS setup path through the new logic is 0.6 ps above the slice's worst.
+
+The region
+----------
+
+.. image:: rpu_slice_eco_region.png
+
+``make eco-picture`` draws the final database with the new cells in green,
+the new flops in red and the resized frozen cells in yellow. Of the 2,819 new
+cells (324.7 um2), 2,369 (278.8 um2) stand in one cluster east and
+south-east of the symbol-table macro, beside the price check, between x = 113
+and 159 um and y = 48 and 106 um (``reports/eco_region.txt``). The 72 new flops
+and the new clock gate are in it. A group of 45 stands in one bin at the north
+edge, where the stage buffers ``cfg_tick_size`` beside its pins, and the 405
+others, mostly hold cells and buffers, are spread over the slice.
