@@ -110,7 +110,7 @@ $(ECO_SLICE_BUILD)/6_final.gds: $(ECO_SLICE_BUILD)/hash/gds
 	  --lyt $(SLICE_PLATFORM_DIR)/KLayout/asap7.lyt --lef $(SLICE_LEFS) --gds $(SLICE_CELL_GDS) \
 	  --allow-empty 'fake.*' --out $@ 2>&1 | tee $(ECO_SLICE_BUILD)/logs/gds.log; exit $${PIPESTATUS[0]}
 
-eco-slice: $(ECO_SLICE_BUILD)/6_final.gds
+eco-slice: $(ECO_SLICE_BUILD)/6_final.gds $(ECO_SLICE_BUILD)/reports/3_3_scan_stitch.chains.tsv
 	@cat $(ECO_SLICE_BUILD)/reports/6_final.summary.txt
 
 # Worst paths through the new logic at both corners, read from the final database (starts no stage)
@@ -118,3 +118,14 @@ eco-slice: $(ECO_SLICE_BUILD)/6_final.gds
 eco-paths:
 	@test -f $(ECO_SLICE_BUILD)/6_final.odb || { echo "eco-paths: FAIL no $(ECO_SLICE_BUILD)/6_final.odb"; exit 1; }
 	$(call eco_layout,flow/eco/paths.tcl,eco_paths)
+
+# Scan chain list of the final database, for the hand-off and the scan shift simulation
+# The frozen list is named by absolute path, which no rule builds, so this never starts the frozen slice's flow.
+ECO_FROZEN_CHAINS := $(CURDIR)/build/slice/reports/3_3_scan_stitch.chains.tsv
+
+$(ECO_SLICE_BUILD)/reports/3_3_scan_stitch.chains.tsv: $(ECO_SLICE_BUILD)/6_final.odb flow/eco/chains.tcl \
+    flow/common/scan_stitch.tcl $(ECO_FROZEN_CHAINS)
+	export FROZEN_CHAINS=$(ECO_FROZEN_CHAINS); $(call eco_layout,flow/eco/chains.tcl,eco_chains)
+
+.PHONY: eco-chains
+eco-chains: $(ECO_SLICE_BUILD)/reports/3_3_scan_stitch.chains.tsv
