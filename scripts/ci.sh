@@ -20,6 +20,9 @@ step top-function signoff run signoff/rpu_top.toml --only lock,design,bench,muta
 step xcheck make xcheck
 step xcheck-fails-on-bad-input make xcheck-bad
 
+# Release figures and verdicts, shown failing on a bad case
+step release-figures-fails-on-bad-input make release-figures-bad
+
 # Clock gates closed in the idle window and open with work
 step gate-idle make gate-idle
 
