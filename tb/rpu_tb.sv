@@ -2863,6 +2863,56 @@ module rpu_tb;
       void'(send(new_word(0, 31 + count, count % 2, (count % 2 == 0) ? 900 : 500, 40 + count, fresh_id())));
     wait_background();
     settle("ticks");
+    run_ticks_stops();
+  endtask
+
+  // Levels moving into the stops at 0xFFFFFE and 1 in every slice, from levels one bit away from the stop, with
+  // the tick size of 2 written above. Every level differs from its stop, so each queue must see its MOVED.
+  task automatic run_ticks_stops();
+    int tags[$];
+    int levels[$];
+    longint update_edge;
+    $display("cycle %0d: levels into the stops from one bit away, in every slice", cycle);
+
+    // Sell queues below 0xFFFFFE and buy queues above 1
+    for (int each = 0; each < SLICES; each++)
+      for (int bit_index = 1; bit_index < 24; bit_index++) begin
+        quote(each, 64 + bit_index, by_rule(24'hFFFFFE ^ (1 << bit_index), (24'hFFFFFE ^ (1 << bit_index)) - 2),
+              NO_OFFER);
+        quote(each, 96 + bit_index, NO_BID, by_rule(1 | (1 << bit_index), (1 | (1 << bit_index)) + 2));
+      end
+    wait_updates();
+
+    // Rest a crossing order on each queue at its level
+    for (int each = 0; each < SLICES; each++)
+      for (int bit_index = 1; bit_index < 24; bit_index++) begin
+        tags.push_back(send(new_word(each, 64 + bit_index, 1, book_of(each, 64 + bit_index).bid, 10 + bit_index,
+                                     fresh_id())));
+        levels.push_back(24'hFFFFFE ^ (1 << bit_index));
+        tags.push_back(send(new_word(each, 96 + bit_index, 0, book_of(each, 96 + bit_index).ask, 10 + bit_index,
+                                     fresh_id())));
+        levels.push_back(1 | (1 << bit_index));
+      end
+    foreach (tags[position])
+      expect_answer(tags[position], EV_REPRICED, levels[position]);
+    wait_orders();
+
+    // A bid of 0xFFFFFE and an ask of 1 stop both levels under either rule
+    update_edge = cycle;
+    for (int each = 0; each < SLICES; each++)
+      for (int bit_index = 1; bit_index < 24; bit_index++) begin
+        quote(each, 64 + bit_index, 24'hFFFFFE, NO_OFFER);
+        quote(each, 96 + bit_index, NO_BID, 1);
+      end
+    settle("levels into the stops");
+    for (int each = 0; each < SLICES; each++)
+      for (int bit_index = 1; bit_index < 24; bit_index++) begin
+        if (moved_after(each, 64 + bit_index, 1, 24'hFFFFFE, update_edge) < 0)
+          sb.fail(cycle, $sformatf("scenario expected MOVED listing %0d side 1 at 0xFFFFFE",
+                                   listing_for(each, 64 + bit_index)));
+        if (moved_after(each, 96 + bit_index, 0, 1, update_edge) < 0)
+          sb.fail(cycle, $sformatf("scenario expected MOVED listing %0d side 0 at 1", listing_for(each, 96 + bit_index)));
+      end
   endtask
 
   // Read the run's arguments and build the checker
