@@ -11,7 +11,9 @@ runs they come from.
 
 The slice is signed off in run S10. The block's run T15 passes every check of
 sign-off but the LVS well item, which the sign-off command reports wrongly,
-so its verdict is SIGNOFF OPEN and the block is not signed off. The views are
+so its verdict is SIGNOFF OPEN and the block is not signed off. The
+one-tick-inside ECO variant stands the same way: its slice is signed off in
+run E5, and its block, run TE1, is SIGNOFF OPEN on the same item alone. The views are
 written from the best routed databases, and every open item is listed below
 under Pending items. Figures that rest on the typical-only SRAM views (slack
 at SRAM pins, power and IR drop) are estimates. What is seen at the ports and
@@ -42,10 +44,15 @@ T11      e1a9cd2    top on S10's abstract, built by ``make gds-top``, full
 T15      efc6c11    top on the views written from S10's final database
                     after its nets were renamed, built by ``make gds-top``,
                     full sign-off
+E5       1730d55    one-tick-inside ECO of S10's final database in three
+                    saved stages (``make eco-slice``), full sign-off
+TE1      12522e7    top on E5's views: T15's layout with repeaters on the
+                    tick size's wires (``make eco-top-tick``), full sign-off
 =======  =========  ========================================================
 
-S10 and T15 are the runs that stand. The older runs give the figures that
-were not measured again, each named with its run.
+S10 and T15 are the runs of the frozen design that stand, and E5 and TE1
+those of the ECO variant. The older runs give the figures that were not
+measured again, each named with its run.
 
 The block
 ---------
@@ -353,13 +360,12 @@ against the slice's manifest. You can give other inputs with
 ``HANDOFF_<NAME>_BUILD`` and ``HANDOFF_<NAME>_SIGNOFF`` (for example
 ``HANDOFF_RPU_SLICE_BUILD``), and another folder with ``HANDOFF_DIR``.
 
-The ECO variant has no layout yet, so ``make handoff`` fails on it and lists
-its missing inputs. To hand off the frozen design alone, give
-``HANDOFF_VARIANTS=base``. The ECO's patch now computes the rule's levels at
-S2, and its run E3 was stopped after global routing with +20.6 ps of setup at
-WC, +6.8 ps of hold at BC and an overflow of 0, on global-route estimates for
-the changed nets. Detailed routing, extraction and sign-off of the variant
-have not run, so it is not signed off.
+The ECO variant is handed off from the ECO slice of run E5 and the top of
+run TE1 that carries it, each with its own sign-off run
+(``build/signoff/rpu_slice_eco`` and ``build/signoff/rpu_top_eco``). Its
+views are written in the same way, and the ECO slice's chain list comes from
+``make eco-chains``, which traces the chains of the ECO's final database. To
+hand off the frozen design alone, give ``HANDOFF_VARIANTS=base``.
 
 Timing
 ------
@@ -431,6 +437,34 @@ out of a slice  func     +185.1      +583.2      +17.8       +17.8
 out of a slice  shift    +4,336.7    +4,571.9    +17.8       +17.8
 ==============  =======  ==========  ==========  ==========  ==========
 
+The one-tick-inside ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO variant keeps the slice's outline, pins and pin order, so you place
+it as the frozen slice. Its slice reads ``cfg_tick_size``, and the top drives
+that input through 102 repeaters that the frozen top lacks, so the ECO slice
+sees at most 149.7 ps of slew there, where T15's wires gave up to 957.4 ps.
+Sign-off and flat timing give:
+
+=======  =======  ===============  ==============  ===============  ==============
+mode     corner   slice setup      slice hold      top setup        top hold
+                  (E5)             (E5)            (TE1)            (TE1)
+=======  =======  ===============  ==============  ===============  ==============
+func     SS       +21.4            +26.2           +42.9            +19.3
+func     TT       +159.2           +16.2           +170.3           +16.2
+func     FF       +223.7           +9.3            +240.0           +9.9
+shift    SS       +4,480.1         +26.2           +4,290.0         +15.5
+shift    TT       +4,609.2         +16.2           +4,425.1         +16.2
+shift    FF       +4,673.7         +9.3            +4,502.5         +9.9
+=======  =======  ===============  ==============  ===============  ==============
+
+``make flat-timing-eco`` on TE1 with E5 passes: setup +21.4 ps at SS (inside
+``u_slice_6``) and +240.0 ps at FF, hold +17.1 ps at SS and +9.3 ps at FF in
+the functional mode, and setup +4,055.2 ps and hold +15.5 ps at SS in the
+shift mode. Every slice boundary is positive. The worst path through the new
+logic has +22.0 ps of setup at SS, from the new level register
+``u_price_check.u_s2_far`` into ``u_relink.u_s3``.
+
 IR drop and power
 -----------------
 
@@ -465,6 +499,8 @@ level      run       verdict   passed  open or failed
 slice      S10       PASS      28      none
 top        T15       OPEN      28      lvs (its well item alone), a fault of the tool
                                        that ``signoff/pending`` lists
+ECO slice  E5        PASS      29      none
+ECO top    TE1       OPEN      29      lvs (its well item alone), as on T15
 =========  ========  ========  ======  ================================================
 
 DRC and LVS pass on both levels, except the top's LVS well item, which is a
@@ -507,6 +543,12 @@ Each miss that sign-off or the project's own checks report is listed in
        this item. Sign-off ends OPEN rather than FAIL because this row lists
        the item, and its reason starts with ``tool:`` because the fault lies
        in the command.
+
+   * - ``rpu_top_eco:lvs:wells``
+     - The same fault of the tool on the ECO top, which keeps T15's taps and
+       slices in place and changes its fill only beside the 102 repeaters.
+       Sign-off reports the same 5,448 n-wells on TE1, and ``make well-taps``
+       on TE1's GDS finds 5,611 merged n-well pieces and none without a tap.
 
 T15 and its flat timing with S10 pass the slew, shift-mode hold and flat
 timing items that T11 had left open, so their rows are gone.

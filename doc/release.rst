@@ -1,6 +1,48 @@
 Maladra-RPU release
 ===================
 
+Release 1.0
+-----------
+
+Release 1.0 is the frozen design and its one-tick-inside ECO variant, each
+at both levels, with the hand-off views that ``make handoff`` writes and the
+notes in the Maladra-RPU hand-off. It is made by the release run below, from
+a clean checkout, and it is not made yet: the release run has not run end to
+end, and neither has ``signoff run --release`` on any level.
+
+What 1.0 holds, with the runs that stand now:
+
+==============  ====================================  =====================
+design          contents                              sign-off now
+==============  ====================================  =====================
+``rpu_slice``   the slice, frozen RTL (f5cd243)       S10, SIGNOFF PASS
+``rpu_top``     the top on S10's views                T15, SIGNOFF OPEN on
+                                                      its ``tool:`` row
+``rpu_slice``   the slice with the one-tick-inside    E5, SIGNOFF PASS
+ECO             rule, on S10's layout
+``rpu_top``     T15's layout on E5's views, with      TE1, SIGNOFF OPEN on
+ECO             repeaters on the tick size's wires    its ``tool:`` row
+==============  ====================================  =====================
+
+Changes since the frozen design:
+
+- The one-tick-inside rule: a locking or crossing order rests one tick inside
+  the far side, chosen at build time by the ECO patch (``make eco-rtl``), with
+  ``cfg_tick_size`` read by the slice in the ECO variant alone.
+- The top drives ``cfg_tick_size`` to the slices through repeaters in the ECO
+  variant, since the ECO slice reads it.
+- The bench's ``ticks`` run moves levels into the price range's stops in every
+  slice.
+
+Known limits of 1.0:
+
+- The top's LVS well item is open as a fault of the sign-off command at both
+  tops, with ``make well-taps`` standing in for it, so ``signoff run
+  --release``, which allows no open item, cannot pass on either top.
+- Paths at the SRAM pins, power and IR drop rest on the typical-only SRAM
+  views, and are estimates.
+- The DRC deck of the top runs on 601 of the die's 3,002 windows.
+
 The release run
 ---------------
 

@@ -90,3 +90,84 @@ top's database. In the shift mode no tick size path is timed, and setup is
 
 A first trial of the tick size stage on the views of run E4's slice gave the
 same 102 repeaters and slews (4,268 fill cells removed); it was not kept.
+
+Sign-off of TE1
+---------------
+
+``signoff run signoff/rpu_top_eco.toml --record -j 11`` took 47 minutes, of
+which the DRC deck took 39. It ended in SIGNOFF FAIL with 28 checks passed,
+the LVS well item open on its ``tool:`` row, and the mutants check failed.
+
+==========================================  ================  ================
+figure (sign-off)                           T15 (frozen)      TE1 (ECO)
+==========================================  ================  ================
+setup WNS, functional, SS / TT / FF (ps)    +43.8 / +170.3    +42.9 / +170.3
+                                            / +240.0          / +240.0
+hold WNS, functional, SS / TT / FF (ps)     +19.3 / +16.2     +19.3 / +16.2
+                                            / +9.9            / +9.9
+hold WNS, shift, SS (ps)                    +16.5             +15.5
+clock slew at registers, TT                 59.0 ps           59.0 ps
+port skew, SS                               49.7 ps           59.8 ps
+static IR drop, VSS                         0.58%             0.58%
+power on the workload, TT                   482.8 mW          483.8 mW
+own cells, area                             30,469,           30,571,
+                                            5,110.5 um2       5,142.2 um2
+cells added / removed / resized / moved     -                 102 / 0 / 0 / 0
+nets rerouted (sign-off's count)            -                 151
+DRC markers on judged rules                 0                 0
+LVS wells                                   5,448 reported    5,448 reported
+                                            (``tool:`` row)   (``tool:`` row)
+mutants caught, all / control               26/30, 19/20      25/30, 19/20
+==========================================  ================  ================
+
+The frozen check against T15's DEF passed all 8 items (ports, logic, clock
+tree, placement, pins, pin order and the outline without the core, which a
+DEF does not hold). The port skew grew by 10.1 ps and stays under its 62.5 ps
+bar; the cause was not traced. ``make well-taps`` on TE1's GDS finds 5,611
+merged n-well pieces and none without a tap, as on T15.
+
+The mutants drawn on the ECO RTL differ from those of the frozen RTL. Of the
+five survivors, survivor 4 inverts a bit of the sell level's stop at
+0xFFFFFE in ``u_slice_2``, which only the ``ticks`` run reaches, and that run
+worked in slice 0 alone. The run now also moves levels into both stops from
+one bit away in every slice (commit 32bb294), which fails on that fault in
+``u_slice_2`` and ``u_slice_0`` and on the buy side's in ``u_slice_5``, in a
+scratch copy of the RTL. Survivors 11, 25 and 29 change nothing at the ports:
+the event FIFO never reaches its full count with a push pending, the bit of
+slice 6's update queue is the listing's low bit, which is always 6's, and the
+forward of a table write reaches only a cancel, which reads no level.
+Survivor 16 is a clock-gate enable held at 1, which ``make gate-idle``
+catches.
+
+Second sign-off of TE1
+----------------------
+
+With the extended ``ticks`` run, ``signoff run signoff/rpu_top_eco.toml
+--record -j 11`` ran again on the same layout (48 minutes) and ended in
+**SIGNOFF OPEN** with 29 checks passed and the LVS well item open on its
+``tool:`` row alone. Mutants passed at 26 of 30 (86.7%) and 19 of 20 control
+mutants. Survivor 4 is caught, and survivors 11, 16, 25 and 29 remain. Every
+timing, power and layout figure equals the first run's.
+
+Flat timing
+-----------
+
+``make flat-timing-eco`` timed the ECO top with its eight ECO slices flat,
+with the netlists and parasitics of TE1's and E5's sign-off runs. It passes
+in every mode and corner, and every slice boundary is positive in both
+directions (``build/checks-eco/flat_timing.txt``):
+
+======  ======  ==========  =========  ==========================================
+mode    corner  setup (ps)  hold (ps)  worst setup path
+======  ======  ==========  =========  ==========================================
+func    SS      +21.4       +17.1      inside ``u_slice_6``, ``u_pipeline.u_s1_data``
+                                       to ``u_price_check.u_s2_new_rule``
+func    FF      +240.0      +9.3
+shift   SS      +4,055.2    +15.5
+shift   FF      +4,351.4    +9.3
+======  ======  ==========  =========  ==========================================
+
+The worst hold path at SS leaves ``u_slice_7``'s event output for the egress
+(+17.1 ps), and at FF it is a scan link inside ``u_slice_0`` (+9.3 ps). The
+paths into the slices keep +209.5 ps of setup at SS, and the tick size's
+paths +421.6 ps from the AXI side to its register.

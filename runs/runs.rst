@@ -300,6 +300,39 @@ give the cause and the fix of each run that decided something.
      - 0
      - 5,111
      - 1,146 / 1,662 / 1,879
+   * - E4
+     - slice ECO
+     - f5cd243 with the ECO patch
+     - GDS and full sign-off (failed slew)
+     - +20.2
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 8,190
+     - 2,457 in all
+   * - E5
+     - slice ECO
+     - f5cd243 with the ECO patch
+     - GDS and full sign-off
+     - +21.4
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 8,191
+     - 2,457 in all
+   * - TE1
+     - top on E5
+     - f5cd243 with the ECO patch
+     - GDS and two full sign-off runs
+     - +42.9
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 5,142
+     - 1,146 / 1,662 / 1,879
 
 A commit with ``+`` means the working tree of that commit with RTL changes
 that were committed shortly after. Run T1 also went through global routing as
@@ -368,3 +401,9 @@ T15 passed every check of sign-off but the LVS well item, a fault of the
 tool. T14 and T15 share every stage up to detailed routing. T14 built the
 tree again with T13's result, and T13's global routing differs from T14's by
 one moved span and added the same 516 hold cells.
+
+Runs E4 and E5 took the one-tick-inside ECO into S10's final database in
+three saved stages, and TE1 built the top on E5 (records
+``rpu_slice_eco.rst`` and ``rpu_top_eco.rst``). The ECO rows give sign-off's
+figures; their hold cells are the slice's in all, and TE1's are T15's, since
+the top's ECO adds repeaters alone.

@@ -13,18 +13,33 @@ orders whenever the band or quote changes.
 ![Routed top level](runs/rpu_top_routed.png)
 
 **Status: the slice is signed off; the top passes every check of sign-off
-but the LVS well item, which the sign-off command reports wrongly.** RTL
-freeze is declared at commit f5cd243: from there on, an RTL change needs a
-reason from a report, a review finding or a failing test, and none has been
-made since. The slice (run S10, flow of commit e1a9cd2) ended its recorded
-sign-off run in **SIGNOFF PASS** with 28 checks passed, every mode and corner
-met. The top (run T15, built by `make gds-top` at commit efc6c11 on the views
-written from S10's final database) ended its recorded sign-off run in
-SIGNOFF OPEN with 28 checks passed and one open: the LVS well item, which
-reports 5,448 n-wells without a tap where the project's `make well-taps`
-finds every merged n-well piece tapped. It is listed in `signoff/pending`
-with a reason that starts with `tool:`, so nothing of the design holds the
-top open. The records are `runs/rpu_slice_s10.rst` and `runs/rpu_top_t15.rst`.
+but the LVS well item, which the sign-off command reports wrongly. The
+one-tick-inside ECO slice is signed off, and the top that carries it passes
+every check but the same LVS well item. Release 1.0 is not yet made: its
+release run has not run.** RTL freeze is declared at commit
+f5cd243: from there on, an RTL change needs a reason from a report, a review
+finding or a failing test, and none has been made since. The slice (run S10,
+flow of commit e1a9cd2) ended its recorded sign-off run in **SIGNOFF PASS**
+with 28 checks passed, every mode and corner met. The top (run T15, built by
+`make gds-top` at commit efc6c11 on the views written from S10's final
+database) ended its recorded sign-off run in SIGNOFF OPEN with 28 checks
+passed and one open: the LVS well item, which reports 5,448 n-wells without a
+tap where the project's `make well-taps` finds every merged n-well piece
+tapped. It is listed in `signoff/pending` with a reason that starts with
+`tool:`, so nothing of the design holds the top open. The records are
+`runs/rpu_slice_s10.rst` and `runs/rpu_top_t15.rst`.
+
+The ECO variant takes the one-tick-inside rule into S10's signed-off layout.
+The ECO slice (run E5, flow of commit 1730d55) ended its recorded sign-off run
+in **SIGNOFF PASS** with 29 checks passed, the outline, pins and pin order
+frozen against S10. The top that carries it (run TE1, flow of commit 12522e7)
+is T15's layout with 102 repeaters on the tick size's wires, which the ECO
+slice reads. Its first recorded sign-off run failed mutants at 25 of 30
+caught, where 26 are needed. After the bench's `ticks` run was extended
+(commit 32bb294), its second recorded run ended in SIGNOFF OPEN with 29
+checks passed, the frozen check against T15 and mutants (26 of 30) among
+them, and the LVS well item open on its `tool:` row alone. The records are
+`runs/rpu_slice_eco.rst` and `runs/rpu_top_eco.rst`.
 
 ## Targets and results
 
@@ -66,6 +81,31 @@ sign-off with the configuration of commit 6be05a9), T15 at commit efc6c11.
 | power on the workload | recorded | slice 59.47 mW at TT; top 482.8 mW at TT, 475.7 mW of it in the eight slices | S10, T15 sign-off |
 | sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 28 checks; top: SIGNOFF OPEN, 28 checks passed, the LVS well item open as a fault of the tool (`tool:` row) | S10, T15 |
 
+### The one-tick-inside ECO
+
+Figures of the ECO slice are from sign-off's recorded run on E5, of the top
+that carries it from its second recorded run on TE1 (the layout and timing
+figures of both TE1 runs are equal), and the flat figures from
+`make flat-timing-eco` on E5 and TE1's first run.
+
+| figure | frozen design | ECO design | source |
+|---|---|---|---|
+| slice setup WNS at SS, TT, FF | +20.6, +161.1, +225.5 ps | +21.4, +159.2, +223.7 ps | S10, E5 sign-off |
+| slice hold WNS at SS, TT, FF | +21.4, +13.9, +6.5 ps | +26.2, +16.2, +9.3 ps | S10, E5 sign-off |
+| slice changes against S10 | - | 2,819 cells added, 0 removed, 23 resized, 0 moved, 27,424 nets rerouted; outline, pins and pin order equal | E5 sign-off, frozen check |
+| slice cells, utilization | 53,782, 53.01% | 56,601, 54.2% | S10, E5 sign-off |
+| worst path through the new logic | - | setup +22.0 ps at SS, hold +53.5 ps at FF | `make eco-paths` (E5) |
+| top setup WNS at SS, TT, FF | +43.8, +170.3, +240.0 ps | +42.9, +170.3, +240.0 ps | T15, TE1 sign-off |
+| top hold WNS at SS, TT, FF | +19.3, +16.2, +9.9 ps | +19.3, +16.2, +9.9 ps | T15, TE1 sign-off |
+| top changes against T15 | - | 102 repeaters on the tick size's nets, 0 cells removed, resized or moved, 151 nets rerouted | TE1 sign-off, frozen check |
+| slew at the slices' tick size pins | 957.4 ps (unread) | 149.7 ps | T15, TE1 reassembly |
+| flat timing, functional | setup +20.6 / +240.0 ps, hold +17.8 / +6.5 ps at SS / FF | setup +21.4 / +240.0 ps, hold +17.1 / +9.3 ps | `make flat-timing`, `make flat-timing-eco` |
+| flat timing, shift | setup +4,072.9 / +4,363.9 ps, hold +16.5 / +6.5 ps | setup +4,055.2 / +4,351.4 ps, hold +15.5 / +9.3 ps | the same |
+| power on the workload, TT | slice 59.47 mW, top 482.8 mW | slice 59.60 mW, top 483.8 mW | sign-off |
+| mutants caught | slice 28 of 30, top 26 of 30 | slice 28 of 30 (E5), top 26 of 30 (TE1; 25 before commit 32bb294) | sign-off |
+| well taps of the top's GDS | 5,611 pieces, none untapped | 5,611 pieces, none untapped | `make well-taps` |
+| sign-off | slice PASS, top OPEN (`tool:` row) | slice PASS, top OPEN (`tool:` row) | E5, TE1 |
+
 ## What is closed and what is open
 
 Closed:
@@ -105,7 +145,19 @@ Closed:
   rules and the directed `ticks` run, and the RTL change as a patch
   (`eco/tick_inside.patch`, `make eco-rtl`, `make bench-eco`), whose bench,
   coverage and mutants pass in sign-off (`signoff/rpu_slice_eco.toml`).
+- The one-tick-inside ECO of the slice, in three saved stages on S10's final
+  database (`make eco-slice-groute eco-slice`): run E5, SIGNOFF PASS with the
+  outline, pins and pin order frozen (`runs/rpu_slice_eco.rst`), its region
+  picture (`make eco-picture`) and its worst paths (`make eco-paths`).
+- The top on the ECO slice: T15's layout with repeaters on the tick size's
+  wires (`make eco-top-tick`), timed on the ECO slice's views
+  (`make reassemble-top-eco`), its GDS, and flat timing of both ECO levels,
+  which passes (`make flat-timing-eco`, `runs/rpu_top_eco.rst`). Run TE1,
+  SIGNOFF OPEN on the LVS well item's `tool:` row alone.
 - Hand-off views and notes (`make handoff`, `doc/handoff.rst`).
+- The release run's script (`make signoff`, three lanes, planned at 6 h 30 min)
+  and its figures table (`make release-figures`), described in
+  `doc/release.rst`.
 - RTL freeze, at commit f5cd243.
 
 Open:
@@ -113,14 +165,18 @@ Open:
 - The top's LVS well item is a fault of the tool (`signoff/pending`, a
   `tool:` row); the project's `make well-taps` stands in for it. Tried again
   with signoff 1.6d on T11 and T15: it still reports 5,448 n-wells.
-- The physical ECO of the one-tick-inside rule (`make eco-slice`). The patch
-  now computes the rule's levels at S2 (run E3): at global routing setup is
-  +20.6 ps at WC, hold +6.8 ps at BC and overflow 0, where E2 missed by
-  3,401 ps with 4,037 overflow (`runs/rpu_slice_eco.rst`). Its detailed
-  routing, sign-off and the top that carries it follow.
-- Release 1.0, and the release run of `make signoff` from a clean checkout,
-  which has not been run end to end as one command, and which does not yet
-  build the ECO variant.
+- Survivors of the ECO top's mutants: 11, 25 and 29 of its draw change
+  nothing that the ports show (`runs/rpu_top_eco.rst`), and 16 is a
+  clock-gate enable that `make gate-idle` catches.
+- The ECO top's LVS well item is the same fault of the tool as the top's
+  (`tool:` row `rpu_top_eco:lvs:wells`); `make well-taps` on its GDS finds
+  5,611 n-well pieces and none untapped.
+- E5's sign-off ran on the bench before commit 32bb294, whose change is in
+  the `ticks` run that its configuration lists; S10's and T15's
+  configurations do not list that run. The release run signs off all four
+  again.
+- Release 1.0: the release run of `make signoff` from a clean checkout, and
+  `signoff run --release` on each level and variant, have not run.
 - The locked limits give 1.03 and 1.44 times the corrected planned cell
   counts; this is listed in `signoff/pending`.
 
@@ -146,12 +202,17 @@ also needs the Debian package `rumur`.
 | `make stitch-top cts-top route-top eco-top final-top gds-top` | the same stages of the top, on the abstract of the routed slice, with a repair stage after routing that times the routed top with extracted parasitics and routes the touched nets again |
 | `make scan-shift` | shifts a pseudo-random pattern through every chain of both levels' final netlists and checks it at the far end (`scan-shift-bad` shows it failing on a cut chain) |
 | `make slvt-share layout-figures flat-timing` | the project's checks of the final layouts (each with a `-bad` target that shows it failing) |
-| `make well-taps` | every merged n-well piece of the top's final GDS holds a well tap; it stands in for the top's LVS well item, which the sign-off command reports wrongly (`well-taps-bad` shows it failing) |
+| `make well-taps` | every merged n-well piece of the top's final GDS holds a well tap; it stands in for the top's LVS well item, which the sign-off command reports wrongly (`well-taps-bad` shows it failing). For the ECO top, give `WELL_GDS=build/eco/top/6_final.gds CHECKS_DIR=build/checks-eco` |
 | `make gate-idle` | a simulation of the RTL with the bench's stimulus that checks every clock gate closed in the idle window, open whenever its unit has work and open in reset (in CI; `gate-idle-bad` shows it failing on each clock-gate enable mutant) |
 | `make eco-rtl bench-eco synth-eco` | the one-tick-inside rule: the RTL patch applied to a copy under `build/eco/`, the bench's runs on it under the new rule, and its synthesis |
-| `make handoff` | the hand-off views of each level into `build/handoff/LEVEL[_VARIANT]/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner, SDC for each mode with sign-off's effective SDCs, scan chain list and flop order, power and IR figures, `MANIFEST.tsv`), from the final databases and each level's sign-off run, starting no flow stage. It fails on a missing input or a sign-off record of another layout, so it fails on the ECO until the ECO has a layout; `HANDOFF_VARIANTS=base` hands off the frozen design alone (`doc/handoff.rst`) |
+| `make eco-slice-groute eco-slice` | the ECO slice on S10's final database: stage A (patch, placement, repair, global routing, `5_1_global_route.odb`), stage B (detailed routing of every net, `5_2_detail_route.odb`), stage C (threshold swaps, `6_final.odb`), its GDS and scan chain list |
+| `make eco-paths eco-picture` | the worst paths through the new logic at SS and FF, and the picture of the ECO's region (`runs/rpu_slice_eco_region.png`) |
+| `make eco-top-views eco-top-tick reassemble-top-eco gds-top-eco` | the ECO slice's views, the repeaters on the top's tick size wires, the timing of that layout on the views with its checks, and the ECO top's GDS, under `build/eco/top/` |
+| `make flat-timing-eco` | flat timing of both ECO levels from their sign-off runs, into `build/checks-eco/` |
+| `make release-figures` | one table of the four sign-off records and the checks, for comparison with this file (`release-figures-bad` shows it failing) |
+| `make handoff` | the hand-off views of each level into `build/handoff/LEVEL[_VARIANT]/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner, SDC for each mode with sign-off's effective SDCs, scan chain list and flop order, power and IR figures, `MANIFEST.tsv`), from the final databases and each level's sign-off run, starting no flow stage. It fails on a missing input or a sign-off record of another layout; `HANDOFF_VARIANTS=base` hands off the frozen design alone (`doc/handoff.rst`) |
 | `make ir-maps congestion-maps` | the static drop maps from sign-off's voltages and the congestion maps of the global-route databases, as pictures under `runs/` |
-| `make signoff` | both levels to GDS, `signoff run` on each, and the project's checks (hours, outside CI) |
+| `make signoff` | the release run: both levels and the ECO variant to GDS, `signoff run --record` and `--release` on each, the project's checks and the hand-off, in three lanes of 8, 5 and 2 cores, planned at 6 h 30 min (`SIGNOFF_DRY_RUN=1` prints the plan; `doc/release.rst`) |
 
 `build/` holds every result and is rebuilt from the committed files. A stage
 reruns when the content of its inputs changes.
