@@ -34,16 +34,26 @@ def config_paths(toml_path):
     """Paths of the files that the configuration names, by role"""
     with open(toml_path, "rb") as handle:
         config = tomllib.load(handle)
-    paths = {f"files.{key}": value for key, value in config.get("files", {}).items()}
+    # Names of [vars] stand for their values, as sign-off reads them
+    names = sorted(config.get("vars", {}).items(), key=lambda item: -len(item[0]))
+
+    def expand(value):
+        for name, replacement in names:
+            value = value.replace(f"${name}", replacement)
+        if "$" in value:
+            fail(f"{toml_path}: no [vars] value for a name in {value}")
+        return value
+
+    paths = {f"files.{key}": expand(value) for key, value in config.get("files", {}).items()}
     for macro in config.get("macro", []):
         for key in ("lef", "gds"):
             if key in macro:
-                paths[f"macro.{macro['name']}.{key}"] = macro[key]
+                paths[f"macro.{macro['name']}.{key}"] = expand(macro[key])
         for corner, lib in macro.get("lib", {}).items():
-            paths[f"macro.{macro['name']}.lib.{corner}"] = lib
+            paths[f"macro.{macro['name']}.lib.{corner}"] = expand(lib)
     for mode in config.get("mode", []):
         for index, sdc in enumerate(mode.get("sdc", [])):
-            paths[f"mode.{mode['name']}.sdc.{index}"] = sdc
+            paths[f"mode.{mode['name']}.sdc.{index}"] = expand(sdc)
     return paths
 
 

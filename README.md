@@ -154,7 +154,9 @@ Closed:
   (`make reassemble-top-eco`), its GDS, and flat timing of both ECO levels,
   which passes (`make flat-timing-eco`, `runs/rpu_top_eco.rst`). Run TE1,
   SIGNOFF OPEN on the LVS well item's `tool:` row alone.
-- Hand-off views and notes (`make handoff`, `doc/handoff.rst`).
+- Hand-off views and notes (`make handoff`, `doc/handoff.rst`), written for
+  all four designs: the frozen slice and top (S10, T15) and the ECO slice and
+  top (E5, TE1).
 - The release run's script (`make signoff`, three lanes, planned at 6 h 30 min)
   and its figures table (`make release-figures`), described in
   `doc/release.rst`.
@@ -190,7 +192,7 @@ also needs the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the landing checks (it runs `make ci`); this is the test command |
+| `bash .ci/run` | the landing checks (it runs `make ci`); this is the test command. On commit 65fab0d it passed its 10 steps from an empty build folder |
 | `make ci` | sign-off of sources, bench and mutants at both levels, the four-state reset check, the slice through global placement with its own checks, and the constraints of both levels (`signoff run --early`) |
 | `make bench-quick` | the testbench alone, built with Verilator into `build/bench/` |
 | `make model` | the two Murphi protocol models (not in CI) |
