@@ -104,6 +104,10 @@ figures of both TE1 runs are equal), and the flat figures from
 | power on the workload, TT | slice 59.47 mW, top 482.8 mW | slice 59.60 mW, top 483.8 mW | sign-off |
 | mutants caught | slice 28 of 30, top 26 of 30 | slice 28 of 30 (E5), top 26 of 30 (TE1; 25 before commit 32bb294) | sign-off |
 | well taps of the top's GDS | 5,611 pieces, none untapped | 5,611 pieces, none untapped | `make well-taps` |
+| SLVT share of cells | slice 11.15%, top 3.05% | slice 11.99%, top 3.04% | `make slvt-share` on E5, TE1 |
+| slice utilization after routing (53%) | 53.01% | 54.20%, over the check's 0.5-point tolerance: the ECO's 324.7 um2 of cells go into the frozen outline | `make layout-figures` on E5, TE1 |
+| channels, scan chains | 9.98 to 10.03 um; chains at most 424 flops | the same channels; slice chains at most 450 flops, top at most 450 | `make layout-figures` on E5, TE1 |
+| scan shift simulation | slice 22 chains, 9,035 flops; top 194 chains, 79,557 flops | passes: slice 22 chains, 9,107 flops in 79 s; top 194 chains, 80,133 flops in 908 s | `make scan-shift` with `SCAN_SLICE_NETLIST=build/eco/slice/6_final.v SCAN_TOP_NETLIST=build/eco/top/6_final.v SCAN_BUILD=build/scan-eco` |
 | sign-off | slice PASS, top OPEN (`tool:` row) | slice PASS, top OPEN (`tool:` row) | E5, TE1 |
 
 ## What is closed and what is open
@@ -167,6 +171,11 @@ Open:
 - The top's LVS well item is a fault of the tool (`signoff/pending`, a
   `tool:` row); the project's `make well-taps` stands in for it. Tried again
   with signoff 1.6d on T11 and T15: it still reports 5,448 n-wells.
+- The ECO slice's utilization is 54.20% after routing, where the requirement
+  gives 53% and `make layout-figures` allows half a point. The ECO adds its
+  cells into S10's outline, which the frozen check keeps, so the figure can
+  only come back with a new slice outline, which all eight instances and the
+  top's floorplan would have to take.
 - Survivors of the ECO top's mutants: 11, 25 and 29 of its draw change
   nothing that the ports show (`runs/rpu_top_eco.rst`), and 16 is a
   clock-gate enable that `make gate-idle` catches.
