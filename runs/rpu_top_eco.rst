@@ -37,9 +37,14 @@ the router's markers, and extracts. It writes its layout to
 on the ECO slice's views in both modes. It compares the views' abstract with
 the slice in the top's database shape by shape, and checks every path into a
 tick size pin for setup and hold at both corners in the functional mode and
-the slew at each pin that the slice reads. In the shift mode the timer finds
-no path from the tick size registers' clock pins, and the slices take scan
-data in that mode, so that mode's counts are reported and not judged. Only
+the slew at each pin that the slice reads. In the shift mode the session
+times no tick size path. The tick size registers sit behind ``u_regs``'s
+configuration clock gate, and OpenSTA passes no rising edge through an ICG
+cell whose SE pin is held at 1, as the shift constraints hold it, so those
+registers launch nothing there. ``make flat-timing`` disconnects such pins
+before it times the shift mode, and sign-off reads an ICG model that passes the
+edge, so both time these paths. The session reports the shift mode's counts
+and does not judge them. Only
 when every check passes does the stage copy the layout's database, DEF,
 netlist, parasitics and scan chain list to ``build/eco/top``. ``make
 gds-top-eco`` writes the GDS with the ECO slice's GDS in each slice.
@@ -85,7 +90,8 @@ hold WNS (192 of 192 pins timed)        +247.2 ps        +101.5 ps
 ======================================  ===============  ================
 
 The slice abstract has 2,934 shapes, and none differs from the slice in the
-top's database. In the shift mode no tick size path is timed, and setup is
+top's database. In the shift mode no tick size path is timed (see above),
+and setup is
 +4,515.2 ps at BC and hold +17.1 ps at BC, +34.6 ps at WC.
 
 A first trial of the tick size stage on the views of run E4's slice gave the
@@ -107,7 +113,8 @@ hold WNS, functional, SS / TT / FF (ps)     +19.3 / +16.2     +19.3 / +16.2
                                             / +9.9            / +9.9
 hold WNS, shift, SS (ps)                    +16.5             +15.5
 clock slew at registers, TT                 59.0 ps           59.0 ps
-port skew, SS                               49.7 ps           59.8 ps
+port skew, functional, SS (bar 62.5 ps)     49.7 ps           49.7 ps
+port skew, shift, SS (bar 500 ps)           59.9 ps           59.8 ps
 static IR drop, VSS                         0.58%             0.58%
 power on the workload, TT                   482.8 mW          483.8 mW
 own cells, area                             30,469,           30,571,
@@ -122,8 +129,10 @@ mutants caught, all / control               26/30, 19/20      25/30, 19/20
 
 The frozen check against T15's DEF passed all 8 items (ports, logic, clock
 tree, placement, pins, pin order and the outline without the core, which a
-DEF does not hold). The port skew grew by 10.1 ps and stays under its 62.5 ps
-bar; the cause was not traced. ``make well-taps`` on TE1's GDS finds 5,611
+DEF does not hold). The port skew is the same at both runs in each mode. An
+earlier draft of this table set T15's functional figure beside the record's
+``port_skew_ns``, which is the worst over both modes and comes from the shift
+mode's 458 port registers. ``make well-taps`` on TE1's GDS finds 5,611
 merged n-well pieces and none without a tap, as on T15.
 
 The mutants drawn on the ECO RTL differ from those of the frozen RTL. Of the

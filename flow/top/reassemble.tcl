@@ -151,8 +151,8 @@ foreach {kind delay corner} {setup_rising max WC setup_rising max BC hold_rising
     continue
   }
   lassign [tick_paths $checked_pins $delay $corner] timed worst
-  # In the shift mode the timer finds no path from the tick size registers' clock pins (run E5), and the slices
-  # take scan data in that mode, so the count is reported there and judged in the functional mode only
+  # The tick size registers sit behind a clock gate, and OpenSTA passes no rising edge through an ICG whose SE is
+  # held at 1, so the shift mode times none of these paths here. The count is judged in the functional mode only.
   if {$timed < [llength $checked_pins] && $mode eq "func"} {
     lappend failures [format "%d of %d checked cfg_tick_size pins have no %s path at %s" \
       [expr {[llength $checked_pins] - $timed}] [llength $checked_pins] $label $corner]
