@@ -16,7 +16,8 @@ orders whenever the band or quote changes.
 but the LVS well item, which the sign-off command reports wrongly. The
 one-tick-inside ECO slice is signed off, and the top that carries it passes
 every check but the same LVS well item. Release 1.0 is not yet made: its
-release run has not run.** RTL freeze is declared at commit
+release run R1 (commit 20a0ed6) was running when this was written, and its
+steps so far are in `runs/release_1_0.rst`.** RTL freeze is declared at commit
 f5cd243: from there on, an RTL change needs a reason from a report, a review
 finding or a failing test, and none has been made since. The slice (run S10,
 flow of commit e1a9cd2) ended its recorded sign-off run in **SIGNOFF PASS**
