@@ -3,11 +3,18 @@
 POWER_BAD_DIR := $(BUILD)/power_bad
 POWER_BAD_CASES := tests/cases/idle_power_bad
 
-.PHONY: idle-power idle-power-bad
+.PHONY: idle-power idle-power-eco idle-power-bad
 
 # Reads the sign-off run's netlists and parasitics; POWER_* variables override them, see the script
 idle-power:
 	bash scripts/idle_power.sh
+
+# Same, on the ECO variant's sign-off runs of both levels
+idle-power-eco:
+	POWER_DIR=$(BUILD)/power-eco \
+	  POWER_TOP_NETLIST=build/signoff/rpu_top_eco/layout/final.v POWER_SLICE_NETLIST=build/signoff/rpu_slice_eco/layout/final.v \
+	  POWER_TOP_SPEF=build/signoff/rpu_top_eco/parasitics/TT.spef POWER_SLICE_SPEF=build/signoff/rpu_slice_eco/parasitics/TT.spef \
+	  bash scripts/idle_power.sh
 
 # Run the script on three bad inputs, each against the same netlists as idle-power, and pass only when it stops
 # on that input: a missing slice SPEF, a slice SPEF that names one net, and activity that names no pin
