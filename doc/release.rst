@@ -6,23 +6,26 @@ Release 1.0
 
 Release 1.0 is the frozen design and its one-tick-inside ECO variant, each
 at both levels, with the hand-off views that ``make handoff`` writes and the
-notes in the Maladra-RPU hand-off. It is made by the release run below, from
-a clean checkout, and it is not made yet: the release run has not run end to
-end, and neither has ``signoff run --release`` on any level.
+notes in the Maladra-RPU hand-off. It was made by release run R1 of commit
+20a0ed6, from a fresh clone with an empty build folder. R1 rebuilt every
+layout to the same final DEF as the recorded runs below, and each of its
+figures equals theirs.
 
-What 1.0 holds, with the runs that stand now:
-
-==============  ====================================  =====================
-design          contents                              sign-off now
-==============  ====================================  =====================
-``rpu_slice``   the slice, frozen RTL (f5cd243)       S10, SIGNOFF PASS
-``rpu_top``     the top on S10's views                T15, SIGNOFF OPEN on
-                                                      its ``tool:`` row
-``rpu_slice``   the slice with the one-tick-inside    E5, SIGNOFF PASS
+==============  ====================================  =====================  =======================
+design          contents                              recorded sign-off      ``signoff run
+                                                                             --release`` in R1
+==============  ====================================  =====================  =======================
+``rpu_slice``   the slice, frozen RTL (f5cd243)       S10, SIGNOFF PASS      SIGNOFF PASS
+``rpu_top``     the top on S10's views                T15, SIGNOFF OPEN on   SIGNOFF FAIL on its
+                                                      its ``tool:`` row      ``tool:`` row alone
+``rpu_slice``   the slice with the one-tick-inside    E5, SIGNOFF PASS       SIGNOFF PASS
 ECO             rule, on S10's layout
-``rpu_top``     T15's layout on E5's views, with      TE1, SIGNOFF OPEN on
-ECO             repeaters on the tick size's wires    its ``tool:`` row
-==============  ====================================  =====================
+``rpu_top``     T15's layout on E5's views, with      TE1, SIGNOFF OPEN on   SIGNOFF FAIL on its
+ECO             repeaters on the tick size's wires    its ``tool:`` row      ``tool:`` row alone
+==============  ====================================  =====================  =======================
+
+The slices are signed off. The tops are not, because a release allows no open
+item and the LVS well item stays open as a fault of the sign-off command.
 
 Changes since the frozen design:
 
@@ -191,6 +194,9 @@ variable                         effect
 ``SIGNOFF_MEMORY_WAIT_MINUTES``  longest wait for free memory (120)
 ===============================  ==========================================
 
-The plan has been checked by a dry run and with stand-in commands, but the
-release run itself has not yet been run end to end, so its durations are
-estimates from the runs named above.
+The durations above are estimates from the runs named in the table. Run R1
+took 6 h 14 min, and its measured minutes are in its record. In R1 the idle
+power step's Verilator build was stopped by the kernel for memory, since two
+top sign-off runs grew beside it and the free memory fell to 0 GB. The plan
+checks the free memory only when a step starts, so run ``make idle-power``
+alone after the release run until the plan is changed.

@@ -407,3 +407,7 @@ three saved stages, and TE1 built the top on E5 (records
 ``rpu_slice_eco.rst`` and ``rpu_top_eco.rst``). The ECO rows give sign-off's
 figures; their hold cells are the slice's in all, and TE1's are T15's, since
 the top's ECO adds repeaters alone.
+
+Release run R1 rebuilt S10, T15, E5 and TE1 from commit 20a0ed6 with an empty
+build folder. Each final DEF is the same file, and sign-off's figures are the
+same (record ``release_1_0.rst``), so R1 has no rows of its own.

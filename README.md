@@ -15,9 +15,9 @@ orders whenever the band or quote changes.
 **Status: the slice is signed off; the top passes every check of sign-off
 but the LVS well item, which the sign-off command reports wrongly. The
 one-tick-inside ECO slice is signed off, and the top that carries it passes
-every check but the same LVS well item. Release 1.0 is not yet made: its
-release run R1 (commit 20a0ed6) was running when this was written, and its
-steps so far are in `runs/release_1_0.rst`.** RTL freeze is declared at commit
+every check but the same LVS well item. Release 1.0 is made by release run
+R1 of commit 20a0ed6, and the design is not signed off: both tops' release
+runs fail on that item's `tool:` rows alone.** RTL freeze is declared at commit
 f5cd243: from there on, an RTL change needs a reason from a report, a review
 finding or a failing test, and none has been made since. The slice (run S10,
 flow of commit e1a9cd2) ended its recorded sign-off run in **SIGNOFF PASS**
@@ -41,6 +41,29 @@ caught, where 26 are needed. After the bench's `ticks` run was extended
 checks passed, the frozen check against T15 and mutants (26 of 30) among
 them, and the LVS well item open on its `tool:` row alone. The records are
 `runs/rpu_slice_eco.rst` and `runs/rpu_top_eco.rst`.
+
+## Release 1.0
+
+Release 1.0 is the frozen design and its ECO variant at both levels, with the
+hand-off views of `make handoff` and the notes in `doc/handoff.rst`. The
+release notes are in `doc/release.rst`. Release run R1 (`make signoff` from a
+fresh clone of commit 20a0ed6 with an empty build folder, 6 h 14 min) rebuilt
+every layout, and each final DEF is the same file as S10's, T15's, E5's and
+TE1's. Every figure of its recorded runs and checks equals the figure in the
+tables below. The record is `runs/release_1_0.rst`.
+
+| design | recorded sign-off run | `signoff run --release` |
+|---|---|---|
+| `rpu_slice` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| `rpu_top` | SIGNOFF OPEN, 28 passed, LVS well item on its `tool:` row | SIGNOFF FAIL, 29 passed, held open by the `tool:` row alone |
+| `rpu_slice`, ECO | SIGNOFF PASS, 29 checks | SIGNOFF PASS |
+| `rpu_top`, ECO | SIGNOFF OPEN, 29 passed, LVS well item on its `tool:` row | SIGNOFF FAIL, 30 passed, held open by the `tool:` row alone |
+
+Only `tool:` rows hold the two tops' release runs open, and a release allows
+no open item, so the tops are not signed off. Of the project's checks in R1,
+all passed but idle power, whose Verilator build the kernel stopped for
+memory beside two top sign-off runs. `make idle-power` and
+`make idle-power-eco` were started alone after R1 ended.
 
 ## Targets and results
 
@@ -165,6 +188,11 @@ Closed:
 - The release run's script (`make signoff`, three lanes, planned at 6 h 30 min)
   and its figures table (`make release-figures`), described in
   `doc/release.rst`.
+- Release run R1 of commit 20a0ed6 (`runs/release_1_0.rst`): both levels and
+  the ECO variant rebuilt from an empty build folder to the same layouts, the
+  four recorded sign-off runs and the four release runs, the project's checks
+  and the hand-off. The ECO slice's sign-off there ran on the bench of commit
+  32bb294 and passed with E5's figures.
 - RTL freeze, at commit f5cd243.
 
 Open:
@@ -183,12 +211,14 @@ Open:
 - The ECO top's LVS well item is the same fault of the tool as the top's
   (`tool:` row `rpu_top_eco:lvs:wells`); `make well-taps` on its GDS finds
   5,611 n-well pieces and none untapped.
-- E5's sign-off ran on the bench before commit 32bb294, whose change is in
-  the `ticks` run that its configuration lists; S10's and T15's
-  configurations do not list that run. The release run signs off all four
-  again.
-- Release 1.0: the release run of `make signoff` from a clean checkout, and
-  `signoff run --release` on each level and variant, have not run.
+- Both tops' release runs in R1 fail on the LVS well item's `tool:` rows
+  alone, so 1.0 is not signed off at the top.
+- The release run's plan lets the idle power check's Verilator build (15.4 GB)
+  run beside two top sign-off runs. In R1 the free memory fell to 0 GB and the
+  kernel stopped that build. The plan takes a sign-off run as 12 GB and checks
+  the free memory only when a step starts.
+- Survivor 29 of the ECO slice's mutants, in the pending pick's encoder, was
+  not traced (`tb/README.rst`).
 - The locked limits give 1.03 and 1.44 times the corrected planned cell
   counts; this is listed in `signoff/pending`.
 
@@ -208,6 +238,7 @@ also needs the Debian package `rumur`.
 | `make model` | the two Murphi protocol models (not in CI) |
 | `make xcheck` | a four-state Icarus run of the whole RTL, in which no control output may be unknown after reset (in CI, with `make xcheck-bad`, which shows it failing on an unknown input) |
 | `make idle-power` | idle standard-cell power against full load at the TT corner, from a gate-level run of the bench's `idle` and `workload` windows on the netlists and TT parasitics of both levels' sign-off runs (others given as `POWER_*` variables, see `scripts/idle_power.sh`). It fails on a missing or sparse parasitics file unless `POWER_ALLOW_ESTIMATE=1` marks the result as an estimate. The gate-level build takes about an hour and 17 GB. `make idle-power-bad` shows it failing on three bad inputs |
+| `make idle-power-eco` | the same on the ECO variant's sign-off runs |
 | `make synth-slice place-slice` | synthesis in ORFS, then the project's floorplan, grid, scan swap and placement of the slice |
 | `make synth-top abstract-slice place-top` | the top with the slice as a hardened block |
 | `make stitch-slice cts-slice groute-slice route-slice final-slice gds-slice` | the slice's scan chains, clock tree, global and detailed routing, final database and GDS, each stage from the one before |
