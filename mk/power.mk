@@ -11,7 +11,7 @@ idle-power:
 
 # Same, on the ECO variant's sign-off runs of both levels
 idle-power-eco:
-	POWER_DIR=$(BUILD)/power-eco \
+	POWER_DIR=$(BUILD)/power-eco POWER_RULE=tick_inside \
 	  POWER_TOP_NETLIST=build/signoff/rpu_top_eco/layout/final.v POWER_SLICE_NETLIST=build/signoff/rpu_slice_eco/layout/final.v \
 	  POWER_TOP_SPEF=build/signoff/rpu_top_eco/parasitics/TT.spef POWER_SLICE_SPEF=build/signoff/rpu_slice_eco/parasitics/TT.spef \
 	  bash scripts/idle_power.sh

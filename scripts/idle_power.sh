@@ -16,6 +16,7 @@ min_annotated_pct="${POWER_MIN_ANNOTATED_PCT:-90}"
 min_parasitic_pct="${POWER_MIN_PARASITIC_PCT:-95}"
 idle_activity="${POWER_IDLE_ACTIVITY:-}"
 load_activity="${POWER_LOAD_ACTIVITY:-}"
+rule="${POWER_RULE:-base}"
 period_ns=1.25
 sdc=constraints/rpu_top.func.sdc
 configs=(signoff/rpu_top.toml signoff/rpu_slice.toml)
@@ -173,8 +174,10 @@ for run in idle workload; do
   fi
   log="$power_dir/$run.gate.log"
   raw="$power_dir/$run.raw.saif"
-  echo "idle-power: gate-level run $run, log in $log ($(elapsed) s)"
-  "$sim_dir/Vrpu_tb" +verilator+seed+1 +test=$run +period_ns=$period_ns +power_saif="$raw" \
+  # The windows come from the frozen RTL under the base rule, since the stimulus and its timing do not depend on
+  # the rule. The netlists' own rule is given here, so that the bench checks them against it.
+  echo "idle-power: gate-level run $run under the $rule rule, log in $log ($(elapsed) s)"
+  "$sim_dir/Vrpu_tb" +verilator+seed+1 +test=$run +rule=$rule +period_ns=$period_ns +power_saif="$raw" \
     +power_from_ns="${window_from[$run]}" +power_to_ns="${window_to[$run]}" >"$log" 2>&1
   status=$?
   [ $status -eq 0 ] || fail "gate-level run $run exited with $status, log in $log"
