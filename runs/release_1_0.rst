@@ -134,5 +134,29 @@ takes a sign-off run as 12 GB and checks the free memory only when a step
 starts, which is not enough once two sign-off runs and the Verilator build
 grow together. Nothing else was killed.
 
-``make idle-power`` and ``make idle-power-eco`` were started in the same
-checkout at 02:25 and 02:08, after the run's sign-off steps had ended.
+After the run, ``make idle-power`` ran alone in the same checkout, from 02:25
+to 03:26 at 3 threads. It passed with the README's figure:
+
+.. code-block:: text
+
+   idle                        0.3340      0.2551      1.6606      2.2496
+   full load                  17.2426     10.2209      1.5240     28.9875
+   ratio           7.76% of full load, limit 15%
+   IDLE POWER PASS
+
+The ECO variant's idle power had not been measured before. Its first try,
+with the command line of ``make idle-power-eco``, failed in the gate-level
+``idle`` run, with 8 errors such as ``expected REPRICED ... price 9990 ...
+seen REPRICED ... price 9995``. The script ran the bench under the base rule,
+and the ECO netlists rest such an order one tick inside. The gate-level runs
+now take the netlists' rule (``POWER_RULE``, ``tick_inside`` for ``make
+idle-power-eco``, commit 9a080cc). The windows still come from the frozen
+RTL, and the ECO's sign-off records the same workload window (1,291.2 to
+8,275 ns). The rerun on the built bench passed:
+
+.. code-block:: text
+
+   idle                        0.3350      0.2568      1.7725      2.3643
+   full load                  17.4741     10.4315      1.6226     29.5282
+   ratio           8.01% of full load, limit 15%
+   IDLE POWER PASS

@@ -62,8 +62,9 @@ tables below. The record is `runs/release_1_0.rst`.
 Only `tool:` rows hold the two tops' release runs open, and a release allows
 no open item, so the tops are not signed off. Of the project's checks in R1,
 all passed but idle power, whose Verilator build the kernel stopped for
-memory beside two top sign-off runs. `make idle-power` and
-`make idle-power-eco` were started alone after R1 ended.
+memory beside two top sign-off runs. Rerun alone in the same checkout after
+R1, `make idle-power` passed at 7.76% (2.250 of 28.988 mW at TT), as in the
+table below, and `make idle-power-eco` passed at 8.01% (2.364 of 29.528 mW).
 
 ## Targets and results
 
@@ -132,6 +133,7 @@ figures of both TE1 runs are equal), and the flat figures from
 | slice utilization after routing (53%) | 53.01% | 54.20%, over the check's 0.5-point tolerance: the ECO's 324.7 um2 of cells go into the frozen outline | `make layout-figures` on E5, TE1 |
 | channels, scan chains | 9.98 to 10.03 um; chains at most 424 flops | the same channels; slice chains at most 450 flops, top at most 450 | `make layout-figures` on E5, TE1 |
 | scan shift simulation | slice 22 chains, 9,035 flops; top 194 chains, 79,557 flops | passes: slice 22 chains, 9,107 flops in 79 s; top 194 chains, 80,133 flops in 908 s | `make scan-shift` with `SCAN_SLICE_NETLIST=build/eco/slice/6_final.v SCAN_TOP_NETLIST=build/eco/top/6_final.v SCAN_BUILD=build/scan-eco` |
+| idle standard-cell power (at most 15%) | 7.76% (2.250 of 28.988 mW) | 8.01% (2.364 of 29.528 mW), every pin annotated | `make idle-power`, `make idle-power-eco` after R1 |
 | sign-off | slice PASS, top OPEN (`tool:` row) | slice PASS, top OPEN (`tool:` row) | E5, TE1 |
 
 ## What is closed and what is open
