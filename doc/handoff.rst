@@ -487,8 +487,10 @@ no band change, standard-cell power is 2.250 mW against 28.988 mW at full
 load, 7.76% against the 15% allowed (``make idle-power`` on T15 and S10). The
 top's own cells take 0.606 mW of the idle figure. Every pin is annotated from
 the gate-level run, and the parasitics cover 98.4% of the top's drivers and
-98.3% of each slice's. T8 and S8 gave 6.68%. These figures rest on the
-typical-only SRAM views and are estimates.
+98.3% of each slice's. T8 and S8 gave 6.68%. The ECO variant gives 2.364 mW
+against 29.528 mW, 8.01% (``make idle-power-eco`` on TE1 and E5, after
+release run R1). These figures rest on the typical-only SRAM views and are
+estimates.
 
 Sign-off verdicts
 -----------------
