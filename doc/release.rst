@@ -51,136 +51,161 @@ The release run
 
 A release is built by ``make signoff`` from a clean checkout with an empty
 build folder. The run builds the slice, the top on the slice's views, the ECO
-slice and the top that carries it, each to GDS. It then signs off each of the
-four with ``signoff run --record``, runs ``signoff run --release`` after each
-recorded run, and runs the project's checks and the hand-off. It stops before
-anything is built when the checkout has changes or untracked files or
-``build/`` is not empty. Set ``SIGNOFF_REUSE_BUILD=1`` to go on in a used
-tree, and note that such a run is no release run, since make rebuilds only
-what changed.
+slice and the top that carries it, each to GDS. It runs ``signoff run
+--release`` on each of the four, then the project's checks, both idle power
+checks and the hand-off, and last ``make release-figures``. It stops before
+anything is built when the checkout has changes or untracked files, or when
+``build/`` holds anything but a release run of the same commit (see Resuming a
+run). Set ``SIGNOFF_REUSE_BUILD=1`` to go on in a used tree, and note that
+such a run is no release run, since make rebuilds only what changed.
 
-The run is planned for one session of 15 cores and 47 GB with nothing else
-running. Its steps run in three lanes, each a background shell that takes its
-steps in order. Every step uses at most its lane's cores, and the lanes add up
-to the 15 cores:
+Sign-off runs
+~~~~~~~~~~~~~
 
-====  =====  ============================================================
-lane  cores  steps
-====  =====  ============================================================
-A     8      the slice, its sign-off, the ECO slice and the top that
-             carries it, the ECO's sign-off
-B     5      the ECO's synthesis, the top, its sign-off, the hand-off
-C     2      the project's checks, then the figures table
-====  =====  ============================================================
+Each design gets one sign-off run, ``signoff run --release``, which writes
+into the design's own folder ``build/signoff/NAME``. The run carries no
+``--record``, so its record check compares the layout's figures with the
+committed ``runs/signoff.csv``. A recorded run before it, as in release 1.0,
+would rewrite that file first, and the release run would then compare the
+layout with figures that the same run had just written. The release run gives
+every file that the later steps read: the final netlists (``layout/final.v``)
+and parasitics (``parasitics/CORNER.spef``) for flat timing, idle power and the
+hand-off, the slice's record that the ECO top's sign-off reads as its macro's
+report, and the IR maps for the pictures. At the end the run checks that the
+checkout is still clean, so a run that changed ``runs/signoff.csv`` or any
+other committed file fails.
 
-A step waits until every step that it needs has ended. If one of them did
-not pass, the step is skipped with ``skipped: STEP failed`` (or ``skipped:
-STEP skipped``). A few steps wait for another step without needing it: idle
-power waits for the ECO's detailed routing to end, and the figures table
-waits for every other step. A step also waits until its peak memory fits in
-the free memory, for at most two hours.
+A sign-off step passes on SIGNOFF PASS. ``scripts/release_figures.py
+verdict`` reads the run's ``report.json`` and fails the step on a stale record
+or an open item of the design. A release allows no open item, so both tops'
+runs end in SIGNOFF FAIL while the LVS well item is open as a fault of the
+tool. Such a step is counted as ``tool-open``, apart from the failures, when
+every open item stands on a row of ``signoff/pending`` whose reason starts with
+``tool:``. The ECO top has its own row for that item
+(``rpu_top_eco:lvs:wells``). A step that needs a sign-off step starts when that
+step passed or is ``tool-open``.
 
-The plan below gives each step's expected duration and its start and end in
-hours and minutes from the start of the run. ``SIGNOFF_DRY_RUN=1 make
-signoff`` prints the same plan with every command, and starts nothing.
+Plan and reservations
+~~~~~~~~~~~~~~~~~~~~~
 
-=================  ====  =======  ======  =======  ======  =====  ==========================================
-step               lane  threads  GB      minutes  start   end    source of the estimate
-=================  ====  =======  ======  =======  ======  =====  ==========================================
-slice-gds          A     6        24      115      0:00    1:55   S10, with detailed routing 1 h 13 min at
-                                                                  22.8 GB, clock tree and global routing
-                                                                  9 min each, other stages about 20 min
-slice-signoff      A     8        12      22       1:55    2:17   S8 at 8 cores and S10 at 6 cores, 22 min
-eco-slice          A     8        25      75       2:17    3:32   E5: stage A 11 min, detailed routing of
-                                                                  every net 50 min in E4 (67 min in E5
-                                                                  beside another job, 24.4 GB), stage C,
-                                                                  GDS and chain list 2 min each
-eco-top            A     8        12      40       3:32    4:12   TE1: views 2 min, tick size stage 25 min
-                                                                  (detailed routing 19 min at 10.0 GB),
-                                                                  timing sessions 3 min, GDS 1 min
-slice-release      A     8        12      22       4:12    4:34   as slice-signoff
-eco-slice-signoff  A     8        12      25       4:34    4:59   slice-signoff and the frozen check
-top-eco-signoff    A     8        12      45       4:59    5:44   T8 at 8 cores, 41 min
-top-eco-release    A     8        12      45       5:44    6:29   as top-eco-signoff
-eco-synth          B     1        1       3        0:00    0:03   synthesis 1 min 44 s
-top-gds            B     4        12      70       1:55    3:05   T15, with detailed routing 28 min at 7.9
-                                                                  GB, repair 24 min at 11.2 GB, clock tree
-                                                                  5 min, other stages about 10 min
-top-signoff        B     5        12      70       3:05    4:15   T15 took 45 min at 11 cores, and its DRC
-                                                                  deck ran 601 windows of about 25 s each,
-                                                                  so about 50 min at 5 cores
-top-release        B     5        12      70       4:15    5:25   as top-signoff
-eco-slice-release  B     5        12      30       5:25    5:55   eco-slice-signoff at 5 cores
-handoff            B     2        4       10       5:55    6:05   2 min a variant in T15's hand-off
-xcheck             C     1        1       2        0:00    0:02   its time limit
-gate-idle          C     2        2       3        0:02    0:05   build 65 s, runs 28 s
-slvt-share         C     1        2       2        3:05    3:07   under a minute in T15
-layout-figures     C     1        2       2        3:07    3:09   under a minute in T15
-well-taps          C     1        4       3        3:09    3:12   not measured
-scan-shift         C     2        3       17       3:12    3:29   slice 69 s, top 766 s
-flat-timing        C     2        6       25       4:15    4:40   16 min at 4 threads in T15
-idle-power         C     2        18      70       4:40    5:50   55 min at 3 threads in T15, 17 GB
-flat-timing-eco    C     2        6       25       5:50    6:15   as flat-timing
-release-figures    C     1        1       1        6:29    6:30
-=================  ====  =======  ======  =======  ======  =====  ==========================================
+The run is planned for one machine of 15 cores and 47 GB with nothing else
+running. A step starts when every step that it waits for has ended and its
+threads and memory fit in what the running steps leave. It holds that
+reservation until it ends. The reservations never add up to more than 15
+threads or 40 GB, which leaves 7 GB for the system, the page cache and peaks
+between two samples. Steps are taken in the order of the plan, and a step that
+is ready but does not fit claims its share, so no step further down takes the
+cores or memory that it waits for.
 
-The run is expected to take 6 h 30 min. Its longest chain is the slice, the
-top, the top's sign-off, the ECO slice's sign-off, the ECO top's sign-off and
-its release run. The recorded runs follow one another (slice, top, ECO slice,
-ECO top), since each writes ``runs/signoff.csv``. The top's sign-off also
-needs the slice's run to say PASS, and the ECO top's needs the ECO slice's.
-The slice's sign-off runs beside the top's build.
+Each reservation is the step's measured peak with a small margin:
 
-Memory
-~~~~~~
+=================  ===  =================================================
+step               GB   source of the reservation
+=================  ===  =================================================
+slice-gds          24   S10, detailed routing at 22.8 GB
+eco-slice          25   E5, detailed routing at 24.4 GB
+top-gds            12   T15, repair at 11.2 GB
+eco-top            11   TE1, detailed routing at 10.0 GB
+idle-power,        16   R1, Verilator stopped at 15.4 GB
+idle-power-eco
+top sign-off       14   not measured alone, see below
+slice sign-off     13   not measured alone, see below
+flat-timing        8    not measured
+scan-shift         6    not measured
+=================  ===  =================================================
 
-The two detailed routes of about 23 GB never run at once, because the ECO
-slice starts from the slice's final database. The ECO's routing also waits
-for 25 GB of free memory (``ROUTE_MIN_FREE_GB``). The slice's and the top's
-routing stages do not wait, and the top's needs 7.9 GB and its repair stage
-11.2 GB, so they fit beside the ECO's route. The memory of a sign-off run was
-not measured. It is taken as 12 GB, since its largest process (a Yosys run of
-the top's mutants) reached 9.2 GB. With every step at its peak at once, the
-most memory that the plan takes is 42 GB, at 4:40. ``build/release/memory.log``
-records the free memory once a minute, so that you can correct the figures
-after a run.
+A sign-off run's peak was not measured in R1, whose free-memory log was lost
+with its build folder. Its largest process, a Yosys run of the top's mutants,
+reached 9.2 GB in T8. In R1 the free memory fell to 0 GB with the idle power
+build, two top sign-off runs, the ECO slice's release run and flat timing
+running, so the reservations are set above R1's 12 GB. With the idle power
+build at 16 GB and every sign-off run at 13 GB or more, no schedule can run the
+idle power build beside two sign-off runs (16 + 13 + 13 = 42 GB). Each step's
+peak resident memory, summed over its processes every 10 s, is written to the
+summary, so that the next plan can start from measured figures.
 
-Verdicts
-~~~~~~~~
+``SIGNOFF_DRY_RUN=1 make signoff`` prints the plan as the run would lay it out
+with the expected minutes, with each command, the largest number of threads
+and the largest sum of reserved peaks at any moment. It starts nothing. The
+plan of release 1.0.1:
 
-A recorded sign-off step passes on SIGNOFF PASS, or on SIGNOFF OPEN when
-every open item stands on a row of ``signoff/pending`` whose reason starts
-with ``tool:``. ``scripts/release_figures.py verdict`` reads this from the
-run's ``report.json``, so a stale record or an open item of the design fails
-the step. Each release run writes into ``build/release/signoff/NAME``, so that
-the recorded runs stay in place for the checks and the hand-off, and it passes
-only on SIGNOFF PASS. A release allows no open item, so the release runs of
-both tops fail while the LVS well item is open as a fault of the tool. The ECO
-top has its own row for that item (``rpu_top_eco:lvs:wells``). A release run
-that fails on such rows alone is counted as held open by ``tool:`` rows, apart
-from the failures, in the summary.
+=================  =======  ===  =======  =====  =====
+step               threads  GB   minutes  start  end
+=================  =======  ===  =======  =====  =====
+slice-gds          6        24   110      0:00   1:50
+eco-synth          1        2    3        0:00   0:03
+xcheck             1        1    1        0:00   0:01
+gate-idle          2        2    2        0:00   0:02
+eco-slice          8        25   90       1:50   3:20
+slice-signoff      7        13   20       1:50   2:10
+top-gds            4        12   70       2:10   3:20
+eco-top            4        11   30       3:20   3:50
+eco-slice-signoff  4        13   30       3:20   3:50
+top-signoff        7        14   60       3:20   4:20
+slvt-share         1        2    1        3:50   3:51
+layout-figures     1        2    1        3:50   3:51
+well-taps          1        4    2        3:50   3:52
+top-eco-signoff    8        14   50       3:52   4:42
+idle-power         3        16   62       4:20   5:22
+flat-timing        2        8    28       4:20   4:48
+idle-power-eco     3        16   62       4:42   5:44
+flat-timing-eco    2        8    28       4:48   5:16
+handoff            2        4    8        5:16   5:24
+scan-shift         2        6    18       5:22   5:40
+release-figures    1        1    1        5:44   5:45
+=================  =======  ===  =======  =====  =====
+
+The run is expected to take 5 h 45 min, against 6 h 30 min for release 1.0.
+Its longest chain is the slice, the ECO slice, the ECO top, the ECO top's
+sign-off and its idle power check. The frozen top's layout waits for the
+slice's sign-off, which runs beside the ECO slice and ends before the ECO top
+needs the top's layout. The slice and the ECO slice are each alone on the
+chain and keep the thread counts of their signed-off layouts (6 and 8), since
+another count gives another layout. The most memory reserved at once is 40 GB.
+
+Resuming a run
+~~~~~~~~~~~~~~
+
+A stop of the machine or the session ends every step. Start ``make signoff``
+again at the same commit, in a clean checkout at the same path, with the same
+build folder, and the run resumes: each step that passed (or is
+``tool-open``) is kept, and every other step is run again, with each step that
+waits for one of them. A step cut by the stop is run again from the start.
+Its make targets then rebuild only the stages whose inputs changed in content,
+so a routed stage that had finished is not routed again. A stage cut while it
+wrote its database can leave a file that the next stage cannot read. That step
+then fails, and you must delete the file and resume again. A build folder made
+at another commit is refused, and one lost with its host means a new run from
+an empty folder. The record ``build/release/run.json`` gives the commit and
+each session's start, with the steps that it kept and ran again, and the
+summary shows in which session each step ran.
 
 Results
 ~~~~~~~
 
-The run exits with a nonzero status when any step failed or was skipped. It
-writes these files under ``build/release/``:
+The run exits with a nonzero status when any step failed or was skipped, or
+when the checkout changed. It writes these files under ``build/release/``:
 
 =====================  ======================================================
 file                   contents
 =====================  ======================================================
 ``plan.txt``           the plan as printed at the start
-``logs/STEP.log``      each step's output
-``summary.txt``        each step's lane, threads, status, start, end and
-                       minutes
-``memory.log``         free memory in GB, once a minute
-``signoff/NAME/``      the release run of each level and variant
+``run.json``           the commit, and each session with the steps that it
+                       kept and ran again
+``events.log``         each start and end, with the reservations held
+``logs/STEP.log``      each step's output, with ``STEP.N.log`` from an
+                       earlier session
+``state/STEP.json``    each step's status, times, peak memory and session
+``summary.txt``        each step's threads, reservation, planned and
+                       measured minutes, status, peak memory and session
+``memory.log``         once a minute, the free memory, the reserved memory
+                       and the running steps
 =====================  ======================================================
 
 ``make release-figures`` prints one table of the headline figures of the four
-recorded runs and of the checks, for comparison with the README. It fails on
-a missing file or figure, and ``make release-figures-bad`` shows it failing
-on a bad case.
+sign-off runs and of the checks, both idle power figures included, for
+comparison with the README. It fails on a missing file or figure, and ``make
+release-figures-bad`` shows it failing on a bad case.
 
 These variables change the run:
 
@@ -189,14 +214,6 @@ variable                         effect
 ===============================  ==========================================
 ``SIGNOFF_DRY_RUN=1``            print the plan and commands, start nothing
 ``SIGNOFF_REUSE_BUILD=1``        go on in a used checkout or build folder
-``SIGNOFF_RUN_DIR``              folder of the logs (``build/release``)
-``SIGNOFF_POLL_SECONDS``         how often a waiting step looks (30)
-``SIGNOFF_MEMORY_WAIT_MINUTES``  longest wait for free memory (120)
+``SIGNOFF_RUN_DIR``              folder of the run's files (``build/release``)
+``SIGNOFF_POLL_SECONDS``         how often the run looks at its steps (10)
 ===============================  ==========================================
-
-The durations above are estimates from the runs named in the table. Run R1
-took 6 h 14 min, and its measured minutes are in its record. In R1 the idle
-power step's Verilator build was stopped by the kernel for memory, since two
-top sign-off runs grew beside it and the free memory fell to 0 GB. The plan
-checks the free memory only when a step starts, so run ``make idle-power``
-alone after the release run until the plan is changed.

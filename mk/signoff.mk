@@ -3,4 +3,4 @@
 .PHONY: signoff
 
 signoff:
-	bash scripts/signoff.sh
+	python3 scripts/release_run.py

@@ -259,12 +259,13 @@ def check_rows(sheet):
     else:
         sheet.add("clock gates in idle", ["-", None, "-", "-"])
 
-    relative = "build/power/idle_power.rpt"
-    text = sheet.read(relative)
-    ratio = sheet.search(r"^ratio\s+([\d.]+%) of full load", text, relative, "idle ratio")
-    result = sheet.search(r"^IDLE POWER (PASS|FAIL)$", text, relative, "IDLE POWER line")
-    sheet.add("idle power against full load",
-              ["-", f"{ratio.group(1)} {result.group(1).lower()}" if ratio and result else None, "-", "-"])
+    values = ["-"] * len(LEVELS)
+    for column, relative in ((1, "build/power/idle_power.rpt"), (3, "build/power-eco/idle_power.rpt")):
+        text = sheet.read(relative)
+        ratio = sheet.search(r"^ratio\s+([\d.]+%) of full load", text, relative, "idle ratio")
+        result = sheet.search(r"^IDLE POWER (PASS|FAIL)$", text, relative, "IDLE POWER line")
+        values[column] = f"{ratio.group(1)} {result.group(1).lower()}" if ratio and result else None
+    sheet.add("idle power against full load", values)
 
 
 def print_table(sheet):
@@ -371,7 +372,7 @@ def verdict(arguments):
     if not open_keys:
         return fail(f"{name} is OPEN with no open item in {arguments.report}")
     if not_tool:
-        return fail(f"{name} is OPEN on items without a tool: row in {arguments.pending}: {', '.join(not_tool)}")
+        return fail(f"{name} is {result} on items without a tool: row in {arguments.pending}: {', '.join(not_tool)}")
     if arguments.release:
         print(f"release-figures: {name} release run SIGNOFF {result}, held open by tool: rows alone")
         return 3

@@ -60,7 +60,7 @@ puts [format "floorplan: channel %.3f um, slice pitch %d landing pitches" $chann
 
 # Die around the two rows and the spine
 # A 10 um margin at every edge keeps the pins and their first wires clear of the slices.
-# With the planned 156 x 126 um slice this gives the plan's die of about 670 x 330 um.
+# The built 183.6 x 153.36 um slice gives a die of 784.4 x 376.72 um.
 set spine 50.0
 set margin 10.0
 set die_width [expr {4 * $slice_width + 3 * $channel + 2 * $margin}]

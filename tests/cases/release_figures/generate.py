@@ -4,8 +4,9 @@ import json
 import os
 
 # The good tree holds every input that the table reads, with figures typed in from runs S10 and T15. The ECO
-# columns repeat them with small changes. The bad tree drops one figure and one file, and its ECO slice record
-# is OPEN on a row without a tool: reason.
+# columns repeat them with small changes. Each record is a release run's, in which the tops fail on their tool:
+# rows. The bad tree drops one figure and two files, and its ECO slice record fails on a row without a tool:
+# reason.
 LEVELS = {
     "rpu_slice": {"setup": (20.6, 161.1, 225.5), "hold": (21.4, 13.9, 6.5), "shift_setup": (4480.0, 4611.1, 4675.5),
                   "clock_slew_ps": 46.31, "skew": {"core_clk": 35.7}, "drop": (0.66, 0.68), "power_mw": 59.47,
@@ -51,9 +52,9 @@ def report(name, values, verdict):
     if name.startswith("rpu_top"):
         lvs.append(item("wells", "5448 n-wells reach no tap", "fail"))
         checks["lvs"]["status"] = "open"
-    if verdict == "OPEN" and name.startswith("rpu_slice"):
+    if verdict == "FAIL" and name.startswith("rpu_slice"):
         checks["slack"] = {"status": "open", "items": [item("setup/func/SS", "-0.003 ns (at least 0)", "fail")]}
-    return {"name": name, "verdict": verdict, "release": False, "not_run": [], "figures": figures, "checks": checks}
+    return {"name": name, "verdict": verdict, "release": True, "not_run": [], "figures": figures, "checks": checks}
 
 
 def write(path, text):
@@ -76,7 +77,7 @@ def tree(root, bad):
     for name, values in LEVELS.items():
         verdict = "PASS"
         if name.startswith("rpu_top") or (bad and name == "rpu_slice_eco"):
-            verdict = "OPEN"
+            verdict = "FAIL"
         record = report(name, values, verdict)
         if bad and name == "rpu_top_eco":
             del record["figures"]["hold_slack_shift_FF_ns"]
@@ -107,6 +108,8 @@ def tree(root, bad):
     write(f"{root}/build/checks/gate_idle.log", "gate-idle: 1110 gates, table in build/checks/gate_idle.txt\n"
           "gate-idle: every gate closed in the idle window, open whenever needed, and open in reset\n")
     write(f"{root}/build/power/idle_power.rpt", "ratio           7.76% of full load, limit 15%\nIDLE POWER PASS\n")
+    if not bad:
+        write(f"{root}/build/power-eco/idle_power.rpt", "ratio           8.01% of full load, limit 15%\nIDLE POWER PASS\n")
     write(f"{root}/build/scan/slice/shift.log", "SCAN PASS: 22 chains, 9035 flops, 410 to 411 a chain\n")
     write(f"{root}/build/scan/top/shift.log", "SCAN PASS: 194 chains, 79557 flops, 83 to 424 a chain\n")
 

@@ -187,9 +187,13 @@ Closed:
 - Hand-off views and notes (`make handoff`, `doc/handoff.rst`), written for
   all four designs: the frozen slice and top (S10, T15) and the ECO slice and
   top (E5, TE1).
-- The release run's script (`make signoff`, three lanes, planned at 6 h 30 min)
-  and its figures table (`make release-figures`), described in
-  `doc/release.rst`.
+- The release run's script (`make signoff`): each step reserves its threads
+  and measured peak memory while it runs, at most 15 threads and 40 GB of the
+  47 GB machine, one `signoff run --release` a design against the committed
+  record, both idle power checks, a plan of 5 h 45 min that
+  `SIGNOFF_DRY_RUN=1` prints, and a resume at the same commit after a stop.
+  Its figures table (`make release-figures`) shows both idle power figures.
+  Both are described in `doc/release.rst`.
 - Release run R1 of commit 20a0ed6 (`runs/release_1_0.rst`): both levels and
   the ECO variant rebuilt from an empty build folder to the same layouts, the
   four recorded sign-off runs and the four release runs, the project's checks
@@ -215,10 +219,10 @@ Open:
   5,611 n-well pieces and none untapped.
 - Both tops' release runs in R1 fail on the LVS well item's `tool:` rows
   alone, so 1.0 is not signed off at the top.
-- The release run's plan lets the idle power check's Verilator build (15.4 GB)
-  run beside two top sign-off runs. In R1 the free memory fell to 0 GB and the
-  kernel stopped that build. The plan takes a sign-off run as 12 GB and checks
-  the free memory only when a step starts.
+- The release run's reservations replace R1's free-memory check at a step's
+  start, but no release run has yet passed every step with them. The sign-off
+  runs' reservations (13 and 14 GB) rest on R1's memory failure, not on a
+  measured peak.
 - Survivor 29 of the ECO slice's mutants, in the pending pick's encoder, was
   not traced (`tb/README.rst`).
 - The locked limits give 1.03 and 1.44 times the corrected planned cell
@@ -257,7 +261,7 @@ also needs the Debian package `rumur`.
 | `make release-figures` | one table of the four sign-off records and the checks, for comparison with this file (`release-figures-bad` shows it failing) |
 | `make handoff` | the hand-off views of each level into `build/handoff/LEVEL[_VARIANT]/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner, SDC for each mode with sign-off's effective SDCs, scan chain list and flop order, power and IR figures, `MANIFEST.tsv`), from the final databases and each level's sign-off run, starting no flow stage. It fails on a missing input or a sign-off record of another layout; `HANDOFF_VARIANTS=base` hands off the frozen design alone (`doc/handoff.rst`) |
 | `make ir-maps congestion-maps` | the static drop maps from sign-off's voltages and the congestion maps of the global-route databases, as pictures under `runs/` |
-| `make signoff` | the release run: both levels and the ECO variant to GDS, `signoff run --record` and `--release` on each, the project's checks and the hand-off, in three lanes of 8, 5 and 2 cores, planned at 6 h 30 min (`SIGNOFF_DRY_RUN=1` prints the plan; `doc/release.rst`) |
+| `make signoff` | the release run: both levels and the ECO variant to GDS, `signoff run --release` on each, the project's checks, both idle power checks and the hand-off, each step holding a reservation of threads and memory, planned at 5 h 45 min; it resumes at the same commit after a stop (`SIGNOFF_DRY_RUN=1` prints the plan; `doc/release.rst`) |
 
 `build/` holds every result and is rebuilt from the committed files. A stage
 reruns when the content of its inputs changes.
