@@ -2570,6 +2570,52 @@ module rpu_tb;
       $display("cycle %0d: slice %0d announced the second sweep %0d cycles after its update", cycle, each, delay);
     end
     settle("edges");
+    run_group_sweeps();
+  endtask
+
+  // Sweeps of every symbol of one group of eight, 160 to 167 in slice 0. The pending symbols are taken in
+  // round-robin order, so each symbol of the group is taken in turn as the lowest one left, behind two lower
+  // symbols. Then 166 and 167 are swept alone.
+  task automatic run_group_sweeps();
+    int symbols[$];
+    int kept[$];
+    longint update_edge;
+    longint delay;
+    symbols = '{20, 100, 160, 161, 162, 163, 164, 165, 166, 167};
+
+    // Load two buys on each symbol, at the ask
+    $display("cycle %0d: sweeps of symbols 160 to 167 behind lower symbols in slice 0", cycle);
+    foreach (symbols[position])
+      quote(0, symbols[position], 900, 1000);
+    wait_updates();
+    foreach (symbols[position]) begin
+      void'(send(new_word(0, symbols[position], 0, 1050, 80 + position, fresh_id())));
+      kept.push_back(send(new_word(0, symbols[position], 0, 1150, 90 + position, fresh_id())));
+    end
+    settle("buys on ten symbols");
+
+    // Raise every ask at once, so that all ten symbols wait for a sweep together
+    update_edge = cycle;
+    foreach (symbols[position])
+      quote(0, symbols[position], 900, 1060);
+    wait_updates();
+    foreach (symbols[position])
+      wait_moved(0, symbols[position], 0, at_ask(1060), update_edge, symbols.size() * SWEEP_BOUND, delay);
+    $display("cycle %0d: waited for ten sweeps, %0d cycles from the first update", cycle, cycle - update_edge);
+    settle("sweeps of symbols 160 to 167");
+    foreach (symbols[position])
+      if (released_after(0, symbols[position], update_edge) != 1 || was_released(word_id(answer_of(kept[position]))))
+        sb.fail(cycle, $sformatf("scenario expected only the buy at 1050 of symbol %0d released", symbols[position]));
+
+    // Sweep the top two symbols of the group one at a time, each with no other symbol waiting
+    for (int symbol = 166; symbol <= 167; symbol++) begin
+      quote(0, symbol, 900, 1100);
+      wait_updates();
+      update_edge = last_update_edge;
+      wait_moved(0, symbol, 0, at_ask(1100), update_edge, SWEEP_BOUND, delay);
+      $display("cycle %0d: sweep of symbol %0d alone announced after %0d cycles", cycle, symbol, delay);
+      settle($sformatf("sweep of symbol %0d alone", symbol));
+    end
   endtask
 
   // Quote ticks on empty symbols beside a band change of a loaded one
@@ -2933,7 +2979,8 @@ module rpu_tb;
       "quotes": watchdog_cycles = 20000;
       "appends": watchdog_cycles = 20000;
       "workload": watchdog_cycles = 24000;
-      "crossing", "resets", "credits", "edges", "ticks": watchdog_cycles = 12000;
+      "edges": watchdog_cycles = 16000;
+      "crossing", "resets", "credits", "ticks": watchdog_cycles = 12000;
       "rescan", "fullslice", "idle": watchdog_cycles = 8000;
       default: watchdog_cycles = 6000;
     endcase
