@@ -199,6 +199,12 @@ Closed:
   four recorded sign-off runs and the four release runs, the project's checks
   and the hand-off. The ECO slice's sign-off there ran on the bench of commit
   32bb294 and passed with E5's figures.
+- ECO slice mutant 29 traced: it inverts bit 1 of the pending pick encoder's
+  offset for symbols 166 and 167, so a sweep of either is never made. The
+  `edges` run now ends with sweeps of symbols 160 to 167 in slice 0 (commit
+  e727d34) and catches it under both rules. Sign-off's function checks on that
+  bench gave 29 of 30 and 18 of 20 for the ECO slice's draw, with the other
+  three draws unchanged (`tb/README.rst`).
 - RTL freeze, at commit f5cd243.
 
 Open:
@@ -223,8 +229,6 @@ Open:
   start, but no release run has yet passed every step with them. The sign-off
   runs' reservations (13 and 14 GB) rest on R1's memory failure, not on a
   measured peak.
-- Survivor 29 of the ECO slice's mutants, in the pending pick's encoder, was
-  not traced (`tb/README.rst`).
 - The locked limits give 1.03 and 1.44 times the corrected planned cell
   counts; this is listed in `signoff/pending`.
 
