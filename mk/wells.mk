@@ -36,7 +36,7 @@ export well_bad_program
 well_inputs = [ -n "$$PYTHON_EXE" ] || { echo "$(1): FAIL cannot run: PYTHON_EXE is not set"; exit 1; }; \
   [ -f $(2) ] || { echo "$(1): FAIL cannot run: no file $(2)"; exit 1; }
 
-.PHONY: well-taps well-taps-bad
+.PHONY: well-taps well-taps-bad well-points well-points-bad
 
 # Every merged n-well piece of the die must hold a well tap
 well-taps:
@@ -60,3 +60,31 @@ well-taps-bad:
 	grep -q "FAIL [0-9]* n-well pieces reach no tap" $(WELL_BAD_DIR)/well_taps.log \
 	  || { echo "well-taps-bad: the failure names no untapped n-well"; exit 1; }; \
 	echo "well-taps-bad: the check rejected the slice without its west taps"
+
+# Points that the LVS well item reports, as X,Y in um, and the layout that they belong to
+WELL_POINTS ?=
+WELL_DEF ?= build/top/6_final.def
+WELL_BLOCKS ?= rpu_slice=build/slice/6_final.def
+WELL_POINTS_REPORT ?= $(CHECKS_DIR)/well_points.txt
+
+# The merged n-well piece at each point, the tap areas in it and the tap cell that draws the nearest
+well-points:
+	@$(call well_inputs,well-points,$(WELL_GDS))
+	@[ -n "$(WELL_POINTS)" ] || { echo "well-points: FAIL cannot run: WELL_POINTS is empty"; exit 1; }
+	@$(call check_session,well-points,$(WELL_POINTS_REPORT),$(basename $(WELL_POINTS_REPORT)).log, \
+	  "$$PYTHON_EXE" scripts/well_points.py $(WELL_GDS) $(WELL_TOP) $(WELL_POINTS_REPORT) --def $(WELL_DEF) \
+	    $(addprefix --block ,$(WELL_BLOCKS)) $(addprefix --point ,$(WELL_POINTS)))
+
+# Pass only when the listing fails on a point in an n-well piece that the slice without its west taps leaves untapped
+well-points-bad: well-taps-bad
+	@point=$$(awk '/^First untapped pieces/ { getline; printf "%.3f,%.3f", ($$1 + $$3) / 2, ($$2 + $$4) / 2; exit }' \
+	  $(WELL_BAD_DIR)/well_taps.txt); \
+	[ -n "$$point" ] || { echo "well-points-bad: no untapped piece listed in $(WELL_BAD_DIR)/well_taps.txt"; exit 1; }; \
+	status=0; \
+	"$$PYTHON_EXE" scripts/well_points.py $(WELL_BAD_GDS) rpu_slice $(WELL_BAD_DIR)/well_points.txt \
+	  --def $(WELL_BAD_SOURCE:.gds=.def) --point $$point > $(WELL_BAD_DIR)/well_points.log 2>&1 || status=$$?; \
+	cat $(WELL_BAD_DIR)/well_points.log; \
+	if [ $$status -ne 1 ]; then echo "well-points-bad: status $$status, not 1, at the untapped point $$point"; exit 1; fi; \
+	grep -q "^FAIL 1 points lie in n-well pieces without a tap" $(WELL_BAD_DIR)/well_points.log \
+	  || { echo "well-points-bad: the failure names no untapped piece"; exit 1; }; \
+	echo "well-points-bad: the listing rejected the point $$point of the slice without its west taps"

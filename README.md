@@ -100,7 +100,8 @@ sign-off with the configuration of commit 6be05a9), T15 at commit efc6c11.
 | DRC and LVS | no class of error beyond a stock block's | slice: DRC and LVS pass, 0 router markers; top: DRC passes (0 markers on the judged rules in the 601 of 3,002 windows that the deck ran on, 182,103 in stock-block rule classes not judged), 0 router markers, 0 shorts and 0 opens in 31,647 nets; LVS passes but for its well item (5,448 n-wells reported without a tap, in the mirrored north row); `make well-taps` finds 5,611 merged n-well pieces and none without a tap | S10, T15 sign-off, `make well-taps` (T15) |
 | mutants caught | 26 of 30 and 14 of 20 | slice 28 of 30 and 18 of 20; top 26 of 30 and 19 of 20. `make gate-idle` catches the five survivors that sit in clock-gate enables | S10, T15 sign-off |
 | coverage | 90% of lines and branches, from RTL freeze | 100% of lines and branches | S10 sign-off |
-| clock gates when idle | closed in the idle window, open with work | 0 gates open in the 3,984 idle cycles, 0 cycles closed while needed, 1,110 gates | `make gate-idle` |
+| clock gates when idle | closed in the idle window, open with work | 0 gates open in the 3,984 idle cycles, 0 cycles closed while needed, 1,110 gates | `make well-points WELL_POINTS="X,Y ..."` | for each point in um (as the LVS well item reports them), the merged n-well piece of the top's final GDS that holds it, the tap areas in it and the tap cell that draws the nearest one, named from the top's and the slice's DEF. It fails on a point in an untapped piece and cannot run on a point in no n-well (`well-points-bad` shows it failing on the slice without its west taps) |
+| `make gate-idle` |
 | idle standard-cell power | at most 15% of full load | 7.76% (2.250 of 28.988 mW at TT), every pin annotated (T8 and S8: 6.68%) | `make idle-power` (T15, S10) |
 | flat timing, both levels | no miss in any mode at SS and FF | functional mode: setup +20.6 ps at SS (inside `u_slice_1`) and +240.0 ps at FF, hold +17.8 ps at SS and +6.5 ps at FF; shift mode: setup +4,072.9 ps at SS, hold +16.5 ps at SS and +6.5 ps at FF (T11: hold -3.7 ps at SS out of `u_slice_7`, -47.7 ps on `scan_in`). Every slice instance's boundary slack is positive in both directions, modes and corners; the table is in `runs/rpu_top_t15.rst` | `make flat-timing` (T15, S10) |
 | power on the workload | recorded | slice 59.47 mW at TT; top 482.8 mW at TT, 475.7 mW of it in the eight slices | S10, T15 sign-off |
