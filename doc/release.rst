@@ -1,6 +1,28 @@
 Maladra-RPU release
 ===================
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 is to be made by release run R2 of commit e727d34, which is in
+progress (``runs/release_1_0_1.rst``). Its layouts and designs are those of
+1.0, and every layout must again be the same file as S10's, T15's, E5's and
+TE1's. So far the slice has been rebuilt to S10's final DEF, and its release
+run ended in SIGNOFF PASS with S10's figures against the committed record.
+
+Changes since 1.0:
+
+- The release run reserves each step's threads and peak memory while it
+  runs, runs one ``signoff run --release`` a design against the committed
+  record in place of a recorded run and a release run, runs ``make
+  idle-power-eco`` as a step, and resumes after a stop at the same commit.
+- The bench's ``edges`` run ends with sweeps of symbols 160 to 167 in slice 0,
+  which catch ECO slice mutant 29 (an inverted offset bit of the pending
+  pick's encoder for symbols 166 and 167).
+- ``make release-figures`` shows the ECO variant's idle power beside the
+  frozen design's, and ``make well-points`` lists the n-well piece and tap
+  cell at each point that the LVS well item reports.
+
 Release 1.0
 -----------
 
@@ -115,7 +137,9 @@ scan-shift         6    not measured
 =================  ===  =================================================
 
 A sign-off run's peak was not measured in R1, whose free-memory log was lost
-with its build folder. Its largest process, a Yosys run of the top's mutants,
+with its build folder. In R2 the slice's release sign-off reached 16.5 GB at 7
+threads, so the reservations of the sign-off runs are below their peaks, and
+they will be raised from R2's measured figures once R2 has ended. Its largest process, a Yosys run of the top's mutants,
 reached 9.2 GB in T8. In R1 the free memory fell to 0 GB with the idle power
 build, two top sign-off runs, the ECO slice's release run and flat timing
 running, so the reservations are set above R1's 12 GB. With the idle power

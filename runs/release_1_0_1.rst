@@ -1,0 +1,79 @@
+Release run R2 for 1.0.1
+========================
+
+``make signoff`` started at 09:54:55 from a fresh clone of commit e727d34 in
+``/work/release``, with ``build/`` linked to an empty folder, on a 15-core,
+47 GB machine. It is the first run of the plan with reservations and of one
+``signoff run --release`` a design. The session that started it ended while
+the run was going, so this record gives the run as far as it had come at
+14:45. The run resumes at the same commit and path in the same build folder
+(see Resuming below), and this record will be completed then.
+
+Steps so far
+------------
+
+=================  =======  ===  =======  ========  =======  ========================================
+step               threads  GB   planned  measured  peak GB  status at 14:45
+=================  =======  ===  =======  ========  =======  ========================================
+slice-gds          6        24   110      208.4     22.9     passed
+eco-synth          1        2    3        6.3       0.7      passed
+xcheck             1        1    1        0.3       0.0      passed
+gate-idle          2        2    2        4.3       1.5      passed
+slice-signoff      7        13   20       32.7      16.5     passed, SIGNOFF PASS, 29 checks
+eco-slice          8        25   90       -         -        running since 13:23, stage B (detailed
+                                                             routing of every net)
+top-gds            4        12   70       -         -        running since 13:56
+=================  =======  ===  =======  ========  =======  ========================================
+
+Every other step waits for one of these. The peak is the largest resident
+memory of the step's processes, summed every 10 s.
+
+The slice's final DEF has S10's checksum (``20b9402414edadb5c14bc749679563b2``).
+Its release run ended in SIGNOFF PASS with 29 checks and S10's figures (setup
+0.020569 ns, hold 0.006527 ns, 59.469 mW), and its record check passed all 19
+items against the committed ``runs/signoff.csv``, which the run did not
+change. Its mutants were 28 of 30 and 18 of 20, survivors 4, 28, 97 and 100,
+the same as before the ``edges`` run's new sweeps.
+
+Time
+----
+
+The slice took 208 minutes against R1's 104. Its detailed routing took
+2 h 26 min at 6 threads (10:46 to 13:20, peak 23.5 GB in the router's own
+report), twice S10's 73 minutes. The first iteration took 50 minutes, as in
+earlier runs, so the later ones were the slow part.
+Clock tree and global routing took 11 and 19 minutes against 9 each, beside a
+bench and mutant run of 4 threads that was not part of the release run. At
+this pace the plan's 5 h 45 min becomes about 9 h, so the run needs at least
+one resume. The thread counts of the slice and the ECO slice cannot change
+without new layouts.
+
+Memory
+------
+
+The slice's release sign-off reached 16.5 GB at 7 threads, above its
+reservation of 13 GB. The least free memory so far was 17.5 GB, at 13:46,
+with the ECO slice, the slice's sign-off and a landing check of 4 to 6 threads
+outside the run. A top sign-off run was not yet measured. If it grows as the
+slice's did, the two top sign-off runs that the plan overlaps (from 3:52 to
+4:20) could take more than the 14 GB that each reserves. The plan at commit
+e727d34 stays as it is until R2 ends, since a resume needs the same commit.
+
+Resuming
+--------
+
+To resume, clone the repository to ``/work/release``, check out e727d34, link
+``build/`` to the same folder and run ``make signoff`` there. The run keeps
+the seven steps above that passed and runs every other step, and its record
+``build/release/run.json`` then shows the second session with the steps that
+it kept and ran again. If the build folder is lost, R2 is void and a new run
+starts from an empty folder.
+
+Not yet checked
+---------------
+
+The top, the ECO slice, the ECO top, their sign-off runs and the LVS well
+item, flat timing, idle power of both designs, scan shift, the hand-off and
+the figures table have not run in R2. The three reported points of the LVS
+well item and the n-well pieces that ``make well-points`` finds there wait for
+the top's sign-off run.
