@@ -22,7 +22,8 @@ gate-idle          2        2    2        4.3       1.5      passed
 slice-signoff      7        13   20       32.7      16.5     passed, SIGNOFF PASS, 29 checks
 eco-slice          8        25   90       -         -        running since 13:23, stage B (detailed
                                                              routing of every net)
-top-gds            4        12   70       -         -        running since 13:56
+top-gds            4        12   70       -         -        running since 13:56, detailed
+                                                             routing
 =================  =======  ===  =======  ========  =======  ========================================
 
 Every other step waits for one of these. The peak is the largest resident
@@ -52,9 +53,11 @@ Memory
 ------
 
 The slice's release sign-off reached 16.5 GB at 7 threads, above its
-reservation of 13 GB. The least free memory so far was 17.5 GB, at 13:46,
-with the ECO slice, the slice's sign-off and a landing check of 4 to 6 threads
-outside the run. A top sign-off run was not yet measured. If it grows as the
+reservation of 13 GB. The least free memory so far was 16.5 GB, at 14:33,
+with the ECO slice and the top being routed (37 GB reserved). From 12:50 to
+13:41 a landing check of 4 to 6 threads ran outside the run, beside the
+slice's last routing iterations, the ECO slice's first stage and the slice's
+sign-off. A top sign-off run was not yet measured. If it grows as the
 slice's did, the two top sign-off runs that the plan overlaps (from 3:52 to
 4:20) could take more than the 14 GB that each reserves. The plan at commit
 e727d34 stays as it is until R2 ends, since a resume needs the same commit.
