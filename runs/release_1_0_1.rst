@@ -6,14 +6,14 @@ Release run R2 for 1.0.1
 47 GB machine. It is the first run of the plan with reservations and of one
 ``signoff run --release`` a design. The session that started it ended while
 the run was going, so this record gives the run as far as it had come at
-14:45. The run resumes at the same commit and path in the same build folder
+14:35. The run resumes at the same commit and path in the same build folder
 (see Resuming below), and this record will be completed then.
 
 Steps so far
 ------------
 
 =================  =======  ===  =======  ========  =======  ========================================
-step               threads  GB   planned  measured  peak GB  status at 14:45
+step               threads  GB   planned  measured  peak GB  status at 14:35
 =================  =======  ===  =======  ========  =======  ========================================
 slice-gds          6        24   110      208.4     22.9     passed
 eco-synth          1        2    3        6.3       0.7      passed

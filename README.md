@@ -230,7 +230,7 @@ Open:
 - Both tops' release runs in R1 fail on the LVS well item's `tool:` rows
   alone, so 1.0 is not signed off at the top.
 - Release run R2 of commit e727d34 (1.0.1) was cut by the end of its first
-  session after 4 h 50 min, with the slice rebuilt and signed off, and the ECO
+  session after 4 h 40 min, with the slice rebuilt and signed off, and the ECO
   slice and the top being built. It resumes at the same commit, path and
   build folder (`runs/release_1_0_1.rst`). Its detailed routing ran at half
   of R1's speed, so the run needs about 9 hours in all.
