@@ -13,7 +13,7 @@ MACHINE_CORES = 15
 MACHINE_MEMORY_GB = 47
 
 # Memory that no reservation may take, for the system, the page cache and peaks between two samples
-MEMORY_MARGIN_GB = 7
+MEMORY_MARGIN_GB = 5
 MEMORY_BUDGET_GB = MACHINE_MEMORY_GB - MEMORY_MARGIN_GB
 
 RUN_DIR = os.environ.get("SIGNOFF_RUN_DIR", "build/release")
@@ -49,24 +49,24 @@ def signoff_step(name, design, threads, memory_gb, minutes, needs, source, after
 # (slice, ECO slice, ECO top, its sign-off, its idle power) is the longest, so it comes first, and the slice's
 # sign-off runs beside the ECO slice ahead of the top's layout, which the ECO top needs only as late.
 PLAN = [
-    Step("slice-gds", 6, 24, 110, "make gds-slice SLICE_THREADS=6",
-         source="R1 104 min, detailed routing 22.8 GB in S10"),
-    Step("eco-synth", 1, 2, 3, "make eco-rtl synth-eco", source="R1 2.1 min"),
+    Step("slice-gds", 6, 24, 210, "make gds-slice SLICE_THREADS=6",
+         source="R2 208.4 min, peak 22.9 GB; R1 104 min"),
+    Step("eco-synth", 1, 2, 6, "make eco-rtl synth-eco", source="R2 6.3 min, peak 0.7 GB; R1 2.1 min"),
     Step("eco-slice", 8, 25, 90, "make eco-slice ECO_THREADS=8", ["slice-gds", "eco-synth"],
          source="R1 86.7 min, detailed routing 24.4 GB in E5"),
-    signoff_step("slice-signoff", "rpu_slice", 7, 13, 20, ["slice-gds"], "R1 16.2 min at 8 threads"),
+    signoff_step("slice-signoff", "rpu_slice", 7, 17, 33, ["slice-gds"], "R2 32.7 min, peak 16.5 GB"),
     Step("top-gds", 4, 12, 70, "make gds-top TOP_THREADS=4", ["slice-gds"],
          source="R1 65.2 min, repair 11.2 GB in T15"),
     Step("eco-top", 4, 11, 30,
          "make eco-top-views eco-top-tick reassemble-top-eco gds-top-eco TOP_THREADS=4",
          ["eco-slice", "top-gds"], source="R1 27.4 min, detailed routing 10.0 GB in TE1"),
-    signoff_step("eco-slice-signoff", "rpu_slice_eco", 4, 13, 30, ["eco-slice"],
-                 "R1 20.2 min at 8 threads"),
-    signoff_step("top-eco-signoff", "rpu_top_eco", 8, 14, 50, ["eco-top", "eco-slice-signoff"],
+    signoff_step("eco-slice-signoff", "rpu_slice_eco", 4, 17, 40, ["eco-slice"],
+                 "R1 20.2 min at 8 threads; the slice's peak in R2, 16.5 GB"),
+    signoff_step("top-eco-signoff", "rpu_top_eco", 8, 18, 50, ["eco-top", "eco-slice-signoff"],
                  "R1 50.7 min at 8 threads"),
     Step("idle-power-eco", 3, 16, 62, "POWER_THREADS=3 make idle-power-eco",
          ["eco-slice-signoff", "top-eco-signoff"], source="R1 rerun alone, Verilator 15.4 GB"),
-    signoff_step("top-signoff", "rpu_top", 7, 14, 60, ["top-gds"], "R1 74.8 min at 5 threads, T15 45 min at 11"),
+    signoff_step("top-signoff", "rpu_top", 7, 18, 60, ["top-gds"], "R1 74.8 min at 5 threads, T15 45 min at 11"),
     Step("idle-power", 3, 16, 62, "POWER_THREADS=3 make idle-power", ["slice-signoff", "top-signoff"],
          source="R1 rerun alone 61 min, Verilator 15.4 GB"),
     Step("flat-timing", 2, 8, 28, "make flat-timing FLAT_THREADS=2", ["slice-signoff", "top-signoff"],
@@ -79,7 +79,7 @@ PLAN = [
     Step("scan-shift", 2, 6, 18, "make scan-shift SCAN_THREADS=2", ["slice-gds", "top-gds"], ["idle-power"],
          source="R1 17.1 min"),
     Step("xcheck", 1, 1, 1, "make xcheck", source="R1 0.1 min"),
-    Step("gate-idle", 2, 2, 2, "make gate-idle", source="R1 1.6 min"),
+    Step("gate-idle", 2, 2, 4, "make gate-idle", source="R2 4.3 min, peak 1.5 GB"),
     Step("slvt-share", 1, 2, 1, "make slvt-share", ["slice-gds", "top-gds"], source="R1 0.1 min"),
     Step("layout-figures", 1, 2, 1, "make layout-figures", ["slice-gds", "top-gds"], source="R1 0.2 min"),
     Step("well-taps", 1, 4, 2, "make well-taps", ["top-gds"], source="R1 0.9 min"),
