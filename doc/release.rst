@@ -4,11 +4,13 @@ Maladra-RPU release
 Release 1.0.1
 -------------
 
-Release 1.0.1 is to be made by release run R2 of commit e727d34, which is in
+Release 1.0.1 is to be made by release run R3 of commit 903fb6c, which is in
 progress (``runs/release_1_0_1.rst``). Its layouts and designs are those of
 1.0, and every layout must again be the same file as S10's, T15's, E5's and
-TE1's. So far the slice has been rebuilt to S10's final DEF, and its release
-run ended in SIGNOFF PASS with S10's figures against the committed record.
+TE1's. The earlier run R2, of commit e727d34, rebuilt the slice to S10's final
+DEF, and its release run ended in SIGNOFF PASS with S10's figures against the
+committed record; R2 is void, since its build folder was lost before it could
+resume.
 
 Changes since 1.0:
 
@@ -114,7 +116,7 @@ The run is planned for one machine of 15 cores and 47 GB with nothing else
 running. A step starts when every step that it waits for has ended and its
 threads and memory fit in what the running steps leave. It holds that
 reservation until it ends. The reservations never add up to more than 15
-threads or 40 GB, which leaves 7 GB for the system, the page cache and peaks
+threads or 42 GB, which leaves 5 GB for the system, the page cache and peaks
 between two samples. Steps are taken in the order of the plan, and a step that
 is ready but does not fit claims its share, so no step further down takes the
 cores or memory that it waits for.
@@ -130,22 +132,28 @@ top-gds            12   T15, repair at 11.2 GB
 eco-top            11   TE1, detailed routing at 10.0 GB
 idle-power,        16   R1, Verilator stopped at 15.4 GB
 idle-power-eco
-top sign-off       14   not measured alone, see below
-slice sign-off     13   not measured alone, see below
+top sign-off       18   not measured, see below
+slice sign-off     17   R2, the slice's release run at 16.5 GB
 flat-timing        8    not measured
 scan-shift         6    not measured
 =================  ===  =================================================
 
 A sign-off run's peak was not measured in R1, whose free-memory log was lost
 with its build folder. In R2 the slice's release sign-off reached 16.5 GB at 7
-threads, so the reservations of the sign-off runs are below their peaks, and
-they will be raised from R2's measured figures once R2 has ended. Its largest process, a Yosys run of the top's mutants,
-reached 9.2 GB in T8. In R1 the free memory fell to 0 GB with the idle power
+threads, above the 13 GB that R2's plan reserved, so each slice's sign-off run
+now reserves 17 GB. No top sign-off run was measured before R2 was lost; each
+reserves 18 GB, a gigabyte above the slice's, since its largest process, a
+Yosys run of the top's mutants, reached 9.2 GB in T8. R3 measures both. In R1 the free memory fell to 0 GB with the idle power
 build, two top sign-off runs, the ECO slice's release run and flat timing
 running, so the reservations are set above R1's 12 GB. With the idle power
-build at 16 GB and every sign-off run at 13 GB or more, no schedule can run the
-idle power build beside two sign-off runs (16 + 13 + 13 = 42 GB). Each step's
-peak resident memory, summed over its processes every 10 s, is written to the
+build at 16 GB and every sign-off run at 17 GB or more, no schedule can run the
+idle power build beside two sign-off runs (16 + 17 + 17 = 50 GB, against a
+budget of 42 GB). The budget leaves 5 GB of the 47 GB machine free for the
+system, the page cache and growth between two samples. R2's plan left 7 GB;
+with the larger sign-off reservations, 7 GB would keep the ECO slice (25 GB)
+from running beside the slice's sign-off (17 GB), and R2's least free memory,
+16.5 GB with 37 GB reserved, shows that the reserved peaks seldom meet. Each
+step's peak resident memory, summed over its processes every 10 s, is written to the
 summary, so that the next plan can start from measured figures.
 
 ``SIGNOFF_DRY_RUN=1 make signoff`` prints the plan as the run would lay it out
@@ -156,36 +164,38 @@ plan of release 1.0.1:
 =================  =======  ===  =======  =====  =====
 step               threads  GB   minutes  start  end
 =================  =======  ===  =======  =====  =====
-slice-gds          6        24   110      0:00   1:50
-eco-synth          1        2    3        0:00   0:03
+slice-gds          6        24   210      0:00   3:30
+eco-synth          1        2    6        0:00   0:06
 xcheck             1        1    1        0:00   0:01
-gate-idle          2        2    2        0:00   0:02
-eco-slice          8        25   90       1:50   3:20
-slice-signoff      7        13   20       1:50   2:10
-top-gds            4        12   70       2:10   3:20
-eco-top            4        11   30       3:20   3:50
-eco-slice-signoff  4        13   30       3:20   3:50
-top-signoff        7        14   60       3:20   4:20
-slvt-share         1        2    1        3:50   3:51
-layout-figures     1        2    1        3:50   3:51
-well-taps          1        4    2        3:50   3:52
-top-eco-signoff    8        14   50       3:52   4:42
-idle-power         3        16   62       4:20   5:22
-flat-timing        2        8    28       4:20   4:48
-idle-power-eco     3        16   62       4:42   5:44
-flat-timing-eco    2        8    28       4:48   5:16
-handoff            2        4    8        5:16   5:24
-scan-shift         2        6    18       5:22   5:40
-release-figures    1        1    1        5:44   5:45
+gate-idle          2        2    4        0:00   0:04
+eco-slice          8        25   90       3:30   5:00
+slice-signoff      7        17   33       3:30   4:03
+top-gds            4        12   70       4:03   5:13
+eco-slice-signoff  4        17   40       5:00   5:40
+eco-top            4        11   30       5:13   5:43
+top-signoff        7        18   60       5:40   6:40
+slvt-share         1        2    1        5:40   5:41
+layout-figures     1        2    1        5:40   5:41
+well-taps          1        4    2        5:40   5:42
+top-eco-signoff    8        18   50       5:43   6:33
+idle-power-eco     3        16   62       6:33   7:35
+flat-timing-eco    2        8    28       6:33   7:01
+idle-power         3        16   62       6:40   7:42
+flat-timing        2        8    28       7:01   7:29
+handoff            2        4    8        7:29   7:37
+scan-shift         2        6    18       7:42   8:00
+release-figures    1        1    1        8:00   8:01
 =================  =======  ===  =======  =====  =====
 
-The run is expected to take 5 h 45 min, against 6 h 30 min for release 1.0.
+The planned minutes are R2's measured ones where R2 measured the step, and
+R1's elsewhere. The run is expected to take 8 h 01 min; R1's plan, at R1's
+pace, took 6 h 30 min.
 Its longest chain is the slice, the ECO slice, the ECO top, the ECO top's
 sign-off and its idle power check. The frozen top's layout waits for the
 slice's sign-off, which runs beside the ECO slice and ends before the ECO top
 needs the top's layout. The slice and the ECO slice are each alone on the
 chain and keep the thread counts of their signed-off layouts (6 and 8), since
-another count gives another layout. The most memory reserved at once is 40 GB.
+another count gives another layout. The most memory reserved at once is 42 GB.
 
 Resuming a run
 ~~~~~~~~~~~~~~

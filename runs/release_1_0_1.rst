@@ -1,5 +1,36 @@
-Release run R2 for 1.0.1
-========================
+Release runs for 1.0.1
+======================
+
+Release 1.0.1 needs one ``make signoff`` run from a clean checkout in which
+every step passes. R2 was the first such run; its build folder was lost with
+its machine before the run could be resumed, so R2 is void. R3 is the run in
+progress.
+
+Release run R3
+--------------
+
+``make signoff`` started at 15:12:56 from a fresh clone of commit 903fb6c in
+``/work/release``, with ``build/`` linked to an empty folder, on a 15-core,
+47 GB machine. Commit 903fb6c differs from R2's commit e727d34 in documents,
+the ``make well-points`` target and the release plan alone: no RTL, floorplan,
+flow setting or bench changed. Its plan reserves 17 GB for each slice's
+sign-off run and 18 GB for each top's, from R2's measured 16.5 GB, and keeps 5
+GB of the machine free in place of 7, so that the ECO slice (25 GB) and the
+slice's sign-off (17 GB) still run side by side. The planned minutes of the
+steps that R2 measured are R2's. The dry run gives 8 h 01 min, with 42 GB
+reserved at most. At R2's pace the run does not fit one session: it resumes
+at the same commit, path and build folder in the next one, as described in
+the release notes.
+
+This record is completed when R3 ends.
+
+Release run R2 (void)
+---------------------
+
+The rest of this record is R2 as it stood at 14:35, when the session that
+started it ended. The next session found neither the build folder nor the
+release checkout, so R2 could not resume and none of its results count for
+1.0.1. Its measured figures set R3's plan.
 
 ``make signoff`` started at 09:54:55 from a fresh clone of commit e727d34 in
 ``/work/release``, with ``build/`` linked to an empty folder, on a 15-core,
@@ -10,7 +41,7 @@ the run was going, so this record gives the run as far as it had come at
 (see Resuming below), and this record will be completed then.
 
 Steps so far
-------------
+~~~~~~~~~~~~
 
 =================  =======  ===  =======  ========  =======  ========================================
 step               threads  GB   planned  measured  peak GB  status at 14:35
@@ -37,7 +68,7 @@ change. Its mutants were 28 of 30 and 18 of 20, survivors 4, 28, 97 and 100,
 the same as before the ``edges`` run's new sweeps.
 
 Time
-----
+~~~~
 
 The slice took 208 minutes against R1's 104. Its detailed routing took
 2 h 26 min at 6 threads (10:46 to 13:20, peak 23.5 GB in the router's own
@@ -50,7 +81,7 @@ one resume. The thread counts of the slice and the ECO slice cannot change
 without new layouts.
 
 Memory
-------
+~~~~~~
 
 The slice's release sign-off reached 16.5 GB at 7 threads, above its
 reservation of 13 GB. The least free memory so far was 16.5 GB, at 14:33,
@@ -63,7 +94,7 @@ slice's did, the two top sign-off runs that the plan overlaps (from 3:52 to
 e727d34 stays as it is until R2 ends, since a resume needs the same commit.
 
 Resuming
---------
+~~~~~~~~
 
 To resume, clone the repository to ``/work/release``, check out e727d34, link
 ``build/`` to the same folder and run ``make signoff`` there. The run keeps
@@ -73,7 +104,7 @@ it kept and ran again. If the build folder is lost, R2 is void and a new run
 starts from an empty folder.
 
 Not yet checked
----------------
+~~~~~~~~~~~~~~~
 
 The top, the ECO slice, the ECO top, their sign-off runs and the LVS well
 item, flat timing, idle power of both designs, scan shift, the hand-off and

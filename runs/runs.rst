@@ -412,6 +412,7 @@ Release run R1 rebuilt S10, T15, E5 and TE1 from commit 20a0ed6 with an empty
 build folder. Each final DEF is the same file, and sign-off's figures are the
 same (record ``release_1_0.rst``), so R1 has no rows of its own.
 
-Release run R2 of commit e727d34 is rebuilding the same four layouts with one
-release sign-off run a design (record ``release_1_0_1.rst``). Its slice has
-S10's final DEF, so it adds no row either.
+Release run R2 of commit e727d34 rebuilt the slice to S10's final DEF with one
+release sign-off run a design, and was lost with its build folder before it
+could resume. Release run R3 of commit 903fb6c is rebuilding the same four
+layouts (record ``release_1_0_1.rst``). Neither adds a row.

@@ -17,10 +17,10 @@ but the LVS well item, which the sign-off command reports wrongly. The
 one-tick-inside ECO slice is signed off, and the top that carries it passes
 every check but the same LVS well item. Release 1.0 is made by release run
 R1 of commit 20a0ed6, and the design is not signed off: both tops' release
-runs fail on that item's `tool:` rows alone. Release run R2 for 1.0.1, of
-commit e727d34, is in progress: it has rebuilt the slice to S10's layout,
-whose release sign-off passed, and it resumes at that commit in its build
-folder (`runs/release_1_0_1.rst`).** RTL freeze is declared at commit
+runs fail on that item's `tool:` rows alone. Release run R3 for 1.0.1, of
+commit 903fb6c, is in progress and resumes at that commit in its build folder
+(`runs/release_1_0_1.rst`); the earlier run R2 is void, its build folder
+lost.** RTL freeze is declared at commit
 f5cd243: from there on, an RTL change needs a reason from a report, a review
 finding or a failing test, and none has been made since. The slice (run S10,
 flow of commit e1a9cd2) ended its recorded sign-off run in **SIGNOFF PASS**
@@ -229,15 +229,17 @@ Open:
   5,611 n-well pieces and none untapped.
 - Both tops' release runs in R1 fail on the LVS well item's `tool:` rows
   alone, so 1.0 is not signed off at the top.
-- Release run R2 of commit e727d34 (1.0.1) was cut by the end of its first
-  session after 4 h 40 min, with the slice rebuilt and signed off, and the ECO
-  slice and the top being built. It resumes at the same commit, path and
-  build folder (`runs/release_1_0_1.rst`). Its detailed routing ran at half
-  of R1's speed, so the run needs about 9 hours in all.
+- Release run R3 of commit 903fb6c (1.0.1) started at 15:12:56 and needs
+  about 8 hours at the pace of R2, so it resumes in a later session at the
+  same commit, path and build folder (`runs/release_1_0_1.rst`). R2, of
+  commit e727d34, rebuilt the slice to S10's layout and passed its release
+  sign-off, and was cut with the ECO slice and the top being routed; its build
+  folder was lost with its machine, so it is void. Detailed routing ran at
+  half of R1's speed there.
 - The release run's reservations replace R1's free-memory check at a step's
-  start, but no release run has yet passed every step with them. In R2 the
-  slice's release sign-off reached 16.5 GB at 7 threads against its
-  reservation of 13 GB, and a top sign-off run was not yet measured.
+  start, but no release run has yet passed every step with them. R3 reserves
+  17 GB for a slice's sign-off run, from R2's measured 16.5 GB, and 18 GB for
+  a top's, which no run has yet measured.
 - The locked limits give 1.03 and 1.44 times the corrected planned cell
   counts; this is listed in `signoff/pending`.
 
