@@ -22,7 +22,53 @@ reserved at most. At R2's pace the run does not fit one session: it resumes
 at the same commit, path and build folder in the next one, as described in
 the release notes.
 
-This record is completed when R3 ends.
+This record is completed when R3 ends. At 19:35, 4 h 22 min into the run:
+
+=================  =======  ===  =======  ========  =======  ====================================
+step               threads  GB   planned  measured  peak GB  status
+=================  =======  ===  =======  ========  =======  ====================================
+slice-gds          6        24   210      136.8     22.7     passed
+eco-synth          1        2    6        2.8       0.7      passed
+xcheck             1        1    1        0.2       0.0      passed
+gate-idle          2        2    4        2.2       1.5      passed
+eco-slice          8        25   90       90.1      23.2     passed
+slice-signoff      7        17   33       23.0      20.4     passed, SIGNOFF PASS, 29 checks
+top-gds            4        12   70       66.4      10.9     passed
+eco-top            4        11   30       25.0      9.0      passed
+eco-slice-signoff  4        17   40       28.2      17.7     passed, SIGNOFF PASS, 30 checks
+slvt-share         1        2    1        0.2       0.0      passed
+layout-figures     1        2    1        0.2       0.0      passed
+well-taps          1        4    2        0.8       1.1      passed, 5,611 pieces, none untapped
+top-signoff        7        18   60       -         -        running since 19:25
+top-eco-signoff    8        18   50       -         -        running since 19:28
+=================  =======  ===  =======  ========  =======  ====================================
+
+Each final DEF has the signed-off layout's checksum:
+
+=====================  ================================  ======
+layout                 MD5 of ``6_final.def``            run
+=====================  ================================  ======
+slice                  20b9402414edadb5c14bc749679563b2  S10
+top                    f1496ae28346206f1e91913bfcb8b815  T15
+ECO slice              5dec6187a1066455810645b2acd3f343  E5
+ECO top                7543a05255f4c0f4a8af8274e4c8a5fc  TE1
+=====================  ================================  ======
+
+Both slices' release runs ended in SIGNOFF PASS, and each record check passed
+19 of 19 items against the committed ``runs/signoff.csv``, which the run did
+not change. Their figures are S10's and E5's (slice setup 0.020569 ns, hold
+0.006527 ns, 59.469 mW; ECO slice setup 0.021370 ns, hold 0.009344 ns,
+59.597 mW). Mutants: slice 28 of 30 and 18 of 20 (survivors 4, 28, 97, 100),
+ECO slice 29 of 30 and 18 of 20 (survivors 4, 99, 103), the figures that the
+bench's ``edges`` sweeps of symbols 160 to 167 gave in the function checks.
+
+This machine routed faster than R2's: the slice's detailed routing took
+1 h 45 min at 6 threads (R2 2 h 26 min, S10 73 min). The least free memory
+so far was 22.2 GB, at 17:51, with the ECO slice and the slice's sign-off
+running and 42 GB reserved. The slice's sign-off reached 20.4 GB of summed
+resident memory against its 17 GB reservation while the machine as a whole
+used about 25 GB, so the sum counts pages that its processes share more than
+once.
 
 Release run R2 (void)
 ---------------------

@@ -131,7 +131,7 @@ figures of both TE1 runs are equal), and the flat figures from
 | flat timing, functional | setup +20.6 / +240.0 ps, hold +17.8 / +6.5 ps at SS / FF | setup +21.4 / +240.0 ps, hold +17.1 / +9.3 ps | `make flat-timing`, `make flat-timing-eco` |
 | flat timing, shift | setup +4,072.9 / +4,363.9 ps, hold +16.5 / +6.5 ps | setup +4,055.2 / +4,351.4 ps, hold +15.5 / +9.3 ps | the same |
 | power on the workload, TT | slice 59.47 mW, top 482.8 mW | slice 59.60 mW, top 483.8 mW | sign-off |
-| mutants caught | slice 28 of 30, top 26 of 30 | slice 28 of 30 (E5), top 26 of 30 (TE1; 25 before commit 32bb294) | sign-off |
+| mutants caught | slice 28 of 30, top 26 of 30 | slice 29 of 30 (28 in E5, before the `edges` run's sweeps of symbols 160 to 167; 29 in R3's release sign-off), top 26 of 30 (TE1; 25 before commit 32bb294) | sign-off |
 | well taps of the top's GDS | 5,611 pieces, none untapped | 5,611 pieces, none untapped | `make well-taps` |
 | SLVT share of cells | slice 11.15%, top 3.05% | slice 11.99%, top 3.04% | `make slvt-share` on E5, TE1 |
 | slice utilization after routing (53%) | 53.01% | 54.20%, over the check's 0.5-point tolerance: the ECO's 324.7 um2 of cells go into the frozen outline | `make layout-figures` on E5, TE1 |
