@@ -7,10 +7,14 @@ Release 1.0.1
 Release 1.0.1 is to be made by release run R3 of commit 903fb6c, which is in
 progress (``runs/release_1_0_1.rst``). Its layouts and designs are those of
 1.0, and every layout must again be the same file as S10's, T15's, E5's and
-TE1's. The earlier run R2, of commit e727d34, rebuilt the slice to S10's final
-DEF, and its release run ended in SIGNOFF PASS with S10's figures against the
-committed record; R2 is void, since its build folder was lost before it could
-resume.
+TE1's. So far R3 has rebuilt all four to those files, both slices' release
+runs ended in SIGNOFF PASS against the committed record, and both tops' ended
+in SIGNOFF FAIL held open by the LVS well item's ``tool:`` rows alone, with
+T15's and TE1's figures. Idle power and flat timing of both designs, scan
+shift, the hand-off and the figures table remain for R3's second session. The
+earlier run R2, of commit e727d34, rebuilt the slice to S10's final DEF, and
+its release run ended in SIGNOFF PASS with S10's figures against the committed
+record; R2 is void, since its build folder was lost before it could resume.
 
 Changes since 1.0:
 

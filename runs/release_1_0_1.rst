@@ -22,7 +22,9 @@ reserved at most. At R2's pace the run does not fit one session: it resumes
 at the same commit, path and build folder in the next one, as described in
 the release notes.
 
-This record is completed when R3 ends. At 19:35, 4 h 22 min into the run:
+This record is completed when R3 ends. The session that started it ended
+at 21:00, 5 h 47 min into the run, and R3 resumes at commit 903fb6c in the
+next one (see Resuming R3 below). The state at 20:55:
 
 =================  =======  ===  =======  ========  =======  ====================================
 step               threads  GB   planned  measured  peak GB  status
@@ -39,8 +41,18 @@ eco-slice-signoff  4        17   40       28.2      17.7     passed, SIGNOFF PAS
 slvt-share         1        2    1        0.2       0.0      passed
 layout-figures     1        2    1        0.2       0.0      passed
 well-taps          1        4    2        0.8       1.1      passed, 5,611 pieces, none untapped
-top-signoff        7        18   60       -         -        running since 19:25
-top-eco-signoff    8        18   50       -         -        running since 19:28
+top-signoff        7        18   60       50.9      18.4     tool-open: SIGNOFF FAIL, 29 passed,
+                                                             held by ``rpu_top:lvs:wells`` alone
+top-eco-signoff    8        18   50       47.0      19.8     tool-open: SIGNOFF FAIL, 30 passed,
+                                                             held by ``rpu_top_eco:lvs:wells``
+                                                             alone
+FLAT_ECO_ROW
+idle-power-eco     3        16   62       -         -        running since 20:15, cut by the stop
+idle-power         3        16   62       -         -        running since 20:16, cut by the stop
+FLAT_ROW
+handoff            2        4    8        -         -        not started
+scan-shift         2        6    18       -         -        not started
+release-figures    1        1    1        -         -        not started
 =================  =======  ===  =======  ========  =======  ====================================
 
 Each final DEF has the signed-off layout's checksum:
@@ -56,7 +68,14 @@ ECO top                7543a05255f4c0f4a8af8274e4c8a5fc  TE1
 
 Both slices' release runs ended in SIGNOFF PASS, and each record check passed
 19 of 19 items against the committed ``runs/signoff.csv``, which the run did
-not change. Their figures are S10's and E5's (slice setup 0.020569 ns, hold
+not change. Both tops' release runs ended in SIGNOFF FAIL on the LVS well
+item alone, which the release figures judge as held open by its ``tool:`` row
+(tried again here, with the same 5,448 n-wells reported); their record checks
+passed 20 of 20 items, and their figures are T15's and TE1's (top setup
+0.043814 ns, hold 0.009910 ns, 482.759 mW; ECO top setup 0.042862 ns, hold
+0.009893 ns, 483.774 mW; mutants 26 of 30 and 19 of 20 in both). The five
+points that the well item names, and the n-well piece and tap cell at each,
+are listed in the top's record (``rpu_top_t15.rst``). Their figures are S10's and E5's (slice setup 0.020569 ns, hold
 0.006527 ns, 59.469 mW; ECO slice setup 0.021370 ns, hold 0.009344 ns,
 59.597 mW). Mutants: slice 28 of 30 and 18 of 20 (survivors 4, 28, 97, 100),
 ECO slice 29 of 30 and 18 of 20 (survivors 4, 99, 103), the figures that the
@@ -69,6 +88,19 @@ running and 42 GB reserved. The slice's sign-off reached 20.4 GB of summed
 resident memory against its 17 GB reservation while the machine as a whole
 used about 25 GB, so the sum counts pages that its processes share more than
 once.
+
+Resuming R3
+~~~~~~~~~~~
+
+Clone the repository to ``/work/release``, check out 903fb6c, link
+``build/`` to ``/var/cache/maladra-rpu/release-build`` and run ``make
+signoff`` there. The run keeps the fifteen steps that passed or are
+tool-open and runs the rest: both idle power checks, flat timing of both
+designs, the hand-off, scan shift and the figures table.
+``build/release/run.json`` then records the second session with the steps
+that it kept and ran again. If that folder is lost, R3 is void and a new run
+starts from an empty folder; at this machine's pace a run takes about 6 h 30
+min.
 
 Release run R2 (void)
 ---------------------

@@ -180,6 +180,53 @@ Checks of the project on T15 and S10
 - ``make handoff HANDOFF_VARIANTS=base``: writes both levels' views; the
   top's GDS in the manifest is the one that T15's sign-off read.
 
+LVS well item: the reported points
+----------------------------------
+
+Release run R3 (commit 903fb6c) rebuilt this layout to the same final DEF
+(MD5 f1496ae28346206f1e91913bfcb8b815), and its release sign-off run reported
+the well item again: 5,448 n-wells without a tap, naming five points and "5443
+more". The report lists only those five, and they lie in two of the four
+mirrored north-row slices, ``u_slice_6`` and ``u_slice_7``; a point in
+``u_slice_4`` or ``u_slice_5`` is not named, so the claim that every reported
+point is the centre of a tapped piece is checked here for these five alone.
+``make well-points`` on R3's GDS and DEF, with the points as sign-off printed
+them (``WELL_POINTS="741.816,276.27 548.184,276.27 640.998,276.27
+447.366,276.27 682.632,332.97"``), gave:
+
+.. code-block:: text
+
+   N-well pieces and taps at 5 points of rpu_top in build/top/6_final.gds
+
+   point 741.816 276.270 um
+     merged n-well piece   709.632 276.135 774.000 276.405 um, 6 tap areas in it
+     nearest tap area      734.626 276.297 734.642 276.378 um
+     tap cell              u_slice_7 (rpu_slice, FS, at 590.832 213.360 um) / TAP_TAPCELL_ROW_326_2_3556 (TAPCELL_ASAP7_75t_L, N, at 143.748 90.180 um, 0.022 um from the GDS instance)
+   point 548.184 276.270 um
+     merged n-well piece   516.000 276.135 580.368 276.405 um, 6 tap areas in it
+     nearest tap area      540.994 276.297 541.010 276.378 um
+     tap cell              u_slice_6 (rpu_slice, FS, at 397.200 213.360 um) / TAP_TAPCELL_ROW_326_2_3556 (TAPCELL_ASAP7_75t_L, N, at 143.748 90.180 um, 0.022 um from the GDS instance)
+   point 640.998 276.270 um
+     merged n-well piece   591.264 276.135 690.732 276.405 um, 7 tap areas in it
+     nearest tap area      641.206 276.162 641.222 276.243 um
+     tap cell              u_slice_7 (rpu_slice, FS, at 590.832 213.360 um) / TAP_TAPCELL_ROW_327_1_3166 (TAPCELL_ASAP7_75t_L, FS, at 50.328 90.450 um, 0.022 um from the GDS instance)
+   point 447.366 276.270 um
+     merged n-well piece   397.632 276.135 497.100 276.405 um, 7 tap areas in it
+     nearest tap area      447.574 276.162 447.590 276.243 um
+     tap cell              u_slice_6 (rpu_slice, FS, at 397.200 213.360 um) / TAP_TAPCELL_ROW_327_1_3166 (TAPCELL_ASAP7_75t_L, FS, at 50.328 90.450 um, 0.022 um from the GDS instance)
+   point 682.632 332.970 um
+     merged n-well piece   675.504 332.835 689.760 333.105 um, 4 tap areas in it
+     nearest tap area      689.698 332.862 689.714 332.943 um
+     tap cell              u_slice_7 (rpu_slice, FS, at 590.832 213.360 um) / PHY_EDGE_ROW_117_6_Right_1491 (TAPCELL_ASAP7_75t_L, S, at 98.820 33.750 um, 0.022 um from the GDS instance)
+
+   PASS every point lies in an n-well piece that holds a tap
+
+Each point is the centre of its merged piece (for the first, x = (709.632 +
+774.000) / 2 = 741.816 um and y = (276.135 + 276.405) / 2 = 276.270 um), and
+each piece holds four to seven tap areas. The tap cells named are the slice's
+own row taps and end caps, in the slice's coordinates, mirrored with the slice.
+The ECO top's release run (TE1's layout) reported the same five points.
+
 Pictures
 --------
 

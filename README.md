@@ -18,9 +18,12 @@ one-tick-inside ECO slice is signed off, and the top that carries it passes
 every check but the same LVS well item. Release 1.0 is made by release run
 R1 of commit 20a0ed6, and the design is not signed off: both tops' release
 runs fail on that item's `tool:` rows alone. Release run R3 for 1.0.1, of
-commit 903fb6c, is in progress and resumes at that commit in its build folder
-(`runs/release_1_0_1.rst`); the earlier run R2 is void, its build folder
-lost.** RTL freeze is declared at commit
+commit 903fb6c, is in progress: it has rebuilt all four layouts to the
+signed-off files, both slices' release runs passed sign-off, both tops'
+are held open by the LVS well item's `tool:` rows alone, and idle power,
+flat timing, scan shift, the hand-off and the figures table remain. It
+resumes at that commit in its build folder (`runs/release_1_0_1.rst`); the
+earlier run R2 is void, its build folder lost.** RTL freeze is declared at commit
 f5cd243: from there on, an RTL change needs a reason from a report, a review
 finding or a failing test, and none has been made since. The slice (run S10,
 flow of commit e1a9cd2) ended its recorded sign-off run in **SIGNOFF PASS**
@@ -103,8 +106,7 @@ sign-off with the configuration of commit 6be05a9), T15 at commit efc6c11.
 | DRC and LVS | no class of error beyond a stock block's | slice: DRC and LVS pass, 0 router markers; top: DRC passes (0 markers on the judged rules in the 601 of 3,002 windows that the deck ran on, 182,103 in stock-block rule classes not judged), 0 router markers, 0 shorts and 0 opens in 31,647 nets; LVS passes but for its well item (5,448 n-wells reported without a tap, in the mirrored north row); `make well-taps` finds 5,611 merged n-well pieces and none without a tap | S10, T15 sign-off, `make well-taps` (T15) |
 | mutants caught | 26 of 30 and 14 of 20 | slice 28 of 30 and 18 of 20; top 26 of 30 and 19 of 20. `make gate-idle` catches the five survivors that sit in clock-gate enables | S10, T15 sign-off |
 | coverage | 90% of lines and branches, from RTL freeze | 100% of lines and branches | S10 sign-off |
-| clock gates when idle | closed in the idle window, open with work | 0 gates open in the 3,984 idle cycles, 0 cycles closed while needed, 1,110 gates | `make well-points WELL_POINTS="X,Y ..."` | for each point in um (as the LVS well item reports them), the merged n-well piece of the top's final GDS that holds it, the tap areas in it and the tap cell that draws the nearest one, named from the top's and the slice's DEF. It fails on a point in an untapped piece and cannot run on a point in no n-well (`well-points-bad` shows it failing on the slice without its west taps) |
-| `make gate-idle` |
+| clock gates when idle | closed in the idle window, open with work | 0 gates open in the 3,984 idle cycles, 0 cycles closed while needed, 1,110 gates | `make gate-idle` |
 | idle standard-cell power | at most 15% of full load | 7.76% (2.250 of 28.988 mW at TT), every pin annotated (T8 and S8: 6.68%) | `make idle-power` (T15, S10) |
 | flat timing, both levels | no miss in any mode at SS and FF | functional mode: setup +20.6 ps at SS (inside `u_slice_1`) and +240.0 ps at FF, hold +17.8 ps at SS and +6.5 ps at FF; shift mode: setup +4,072.9 ps at SS, hold +16.5 ps at SS and +6.5 ps at FF (T11: hold -3.7 ps at SS out of `u_slice_7`, -47.7 ps on `scan_in`). Every slice instance's boundary slack is positive in both directions, modes and corners; the table is in `runs/rpu_top_t15.rst` | `make flat-timing` (T15, S10) |
 | power on the workload | recorded | slice 59.47 mW at TT; top 482.8 mW at TT, 475.7 mW of it in the eight slices | S10, T15 sign-off |
@@ -215,7 +217,12 @@ Open:
 
 - The top's LVS well item is a fault of the tool (`signoff/pending`, a
   `tool:` row); the project's `make well-taps` stands in for it. Tried again
-  with signoff 1.6d on T11 and T15: it still reports 5,448 n-wells.
+  with signoff 1.6d on T11 and T15, and in both tops' release runs of R3:
+  it still reports 5,448 n-wells. The report names five of them, all in
+  `u_slice_6` and `u_slice_7`; `make well-points` finds each at the centre of
+  a merged n-well piece that holds four to seven tap areas, and names the tap
+  cells (`runs/rpu_top_t15.rst`). No point in `u_slice_4` or `u_slice_5` is
+  named, so those two slices are not checked this way.
 - The ECO slice's utilization is 54.20% after routing, where the requirement
   gives 53% and `make layout-figures` allows half a point. The ECO adds its
   cells into S10's outline, which the frozen check keeps, so the figure can
@@ -229,17 +236,21 @@ Open:
   5,611 n-well pieces and none untapped.
 - Both tops' release runs in R1 fail on the LVS well item's `tool:` rows
   alone, so 1.0 is not signed off at the top.
-- Release run R3 of commit 903fb6c (1.0.1) started at 15:12:56 and needs
-  about 8 hours at the pace of R2, so it resumes in a later session at the
-  same commit, path and build folder (`runs/release_1_0_1.rst`). R2, of
-  commit e727d34, rebuilt the slice to S10's layout and passed its release
-  sign-off, and was cut with the ECO slice and the top being routed; its build
-  folder was lost with its machine, so it is void. Detailed routing ran at
-  half of R1's speed there.
+- Release run R3 of commit 903fb6c (1.0.1) started at 15:12:56 and was cut
+  by the end of its first session after 5 h 47 min, with every layout step
+  and all four sign-off runs done (`runs/release_1_0_1.rst`). Both idle power
+  checks were running, and flat timing of the frozen design, scan shift, the
+  hand-off and the figures table had not run. It resumes at the same commit,
+  path and build folder. R2, of commit e727d34, was lost with its build
+  folder and is void.
 - The release run's reservations replace R1's free-memory check at a step's
   start, but no release run has yet passed every step with them. R3 reserves
   17 GB for a slice's sign-off run, from R2's measured 16.5 GB, and 18 GB for
-  a top's, which no run has yet measured.
+  a top's. Summed over their processes, R3's sign-off runs reached 17.7 to
+  20.4 GB, above those reservations, yet at 17:51, with the ECO slice and the slice's sign-off running (summed
+  peaks 23.2 and 20.4 GB), 22.2 GB of the 47 GB machine was free. The sum
+  counts pages that processes share more than once; the plan has not been
+  changed for it.
 - The locked limits give 1.03 and 1.44 times the corrected planned cell
   counts; this is listed in `signoff/pending`.
 
@@ -267,6 +278,7 @@ also needs the Debian package `rumur`.
 | `make scan-shift` | shifts a pseudo-random pattern through every chain of both levels' final netlists and checks it at the far end (`scan-shift-bad` shows it failing on a cut chain) |
 | `make slvt-share layout-figures flat-timing` | the project's checks of the final layouts (each with a `-bad` target that shows it failing) |
 | `make well-taps` | every merged n-well piece of the top's final GDS holds a well tap; it stands in for the top's LVS well item, which the sign-off command reports wrongly (`well-taps-bad` shows it failing). For the ECO top, give `WELL_GDS=build/eco/top/6_final.gds CHECKS_DIR=build/checks-eco` |
+| `make well-points WELL_POINTS="X,Y ..."` | for each point in um (as the LVS well item reports them), the merged n-well piece of the top's final GDS that holds it, the tap areas in it and the tap cell that draws the nearest one, named from the top's and the slice's DEF. It fails on a point in an untapped piece and cannot run on a point in no n-well (`well-points-bad` shows it failing on the slice without its west taps) |
 | `make gate-idle` | a simulation of the RTL with the bench's stimulus that checks every clock gate closed in the idle window, open whenever its unit has work and open in reset (in CI; `gate-idle-bad` shows it failing on each clock-gate enable mutant) |
 | `make eco-rtl bench-eco synth-eco` | the one-tick-inside rule: the RTL patch applied to a copy under `build/eco/`, the bench's runs on it under the new rule, and its synthesis |
 | `make eco-slice-groute eco-slice` | the ECO slice on S10's final database: stage A (patch, placement, repair, global routing, `5_1_global_route.odb`), stage B (detailed routing of every net, `5_2_detail_route.odb`), stage C (threshold swaps, `6_final.odb`), its GDS and scan chain list |
