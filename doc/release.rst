@@ -10,11 +10,12 @@ progress (``runs/release_1_0_1.rst``). Its layouts and designs are those of
 TE1's. So far R3 has rebuilt all four to those files, both slices' release
 runs ended in SIGNOFF PASS against the committed record, and both tops' ended
 in SIGNOFF FAIL held open by the LVS well item's ``tool:`` rows alone, with
-T15's and TE1's figures. Idle power and flat timing of both designs, scan
-shift, the hand-off and the figures table remain for R3's second session. The
-earlier run R2, of commit e727d34, rebuilt the slice to S10's final DEF, and
-its release run ended in SIGNOFF PASS with S10's figures against the committed
-record; R2 is void, since its build folder was lost before it could resume.
+T15's and TE1's figures. Flat timing of both designs gave 1.0's figures. Idle
+power of both designs, scan shift, the hand-off and the figures table remain
+for R3's second session. The earlier run R2, of commit e727d34, rebuilt the
+slice to S10's final DEF, and its release run ended in SIGNOFF PASS with S10's
+figures against the committed record; R2 is void, since its build folder was
+lost before it could resume.
 
 Changes since 1.0:
 

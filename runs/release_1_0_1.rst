@@ -22,9 +22,9 @@ reserved at most. At R2's pace the run does not fit one session: it resumes
 at the same commit, path and build folder in the next one, as described in
 the release notes.
 
-This record is completed when R3 ends. The session that started it ended
-at 21:00, 5 h 47 min into the run, and R3 resumes at commit 903fb6c in the
-next one (see Resuming R3 below). The state at 20:55:
+This record is completed when R3 ends. The run was stopped at 20:57:41,
+5 h 45 min in, ahead of the session's end, and R3 resumes at commit 903fb6c in the
+next one (see Resuming R3 below). The state at the stop:
 
 =================  =======  ===  =======  ========  =======  ====================================
 step               threads  GB   planned  measured  peak GB  status
@@ -46,11 +46,11 @@ top-signoff        7        18   60       50.9      18.4     tool-open: SIGNOFF 
 top-eco-signoff    8        18   50       47.0      19.8     tool-open: SIGNOFF FAIL, 30 passed,
                                                              held by ``rpu_top_eco:lvs:wells``
                                                              alone
-FLAT_ECO_ROW
+flat-timing-eco    2        8    28       19.8      6.6      passed, ECO figures of the README
 idle-power-eco     3        16   62       -         -        running since 20:15, cut by the stop
 idle-power         3        16   62       -         -        running since 20:16, cut by the stop
-FLAT_ROW
-handoff            2        4    8        -         -        not started
+flat-timing        2        8    28       21.5      6.3      passed, frozen figures of the README
+handoff            2        4    8        -         -        started at 20:57:23, cut by the stop
 scan-shift         2        6    18       -         -        not started
 release-figures    1        1    1        -         -        not started
 =================  =======  ===  =======  ========  =======  ====================================
@@ -82,21 +82,23 @@ ECO slice 29 of 30 and 18 of 20 (survivors 4, 99, 103), the figures that the
 bench's ``edges`` sweeps of symbols 160 to 167 gave in the function checks.
 
 This machine routed faster than R2's: the slice's detailed routing took
-1 h 45 min at 6 threads (R2 2 h 26 min, S10 73 min). The least free memory
-so far was 22.2 GB, at 17:51, with the ECO slice and the slice's sign-off
-running and 42 GB reserved. The slice's sign-off reached 20.4 GB of summed
-resident memory against its 17 GB reservation while the machine as a whole
-used about 25 GB, so the sum counts pages that its processes share more than
-once.
+1 h 45 min at 6 threads (R2 2 h 26 min, S10 73 min). With the ECO slice and
+the slice's sign-off running (42 GB reserved), the least free memory was
+22.2 GB, at 17:51, although the two steps' summed peaks were 23.2 and 20.4
+GB: the sum counts pages that a step's processes share more than once. The
+sign-off runs' summed peaks (17.7 to 20.4 GB) pass their reservations of 17
+and 18 GB for that reason at least in part. The least free memory of the
+session was 6.7 GB, at 20:35, with both idle power builds and the ECO
+design's flat timing running (40 GB reserved). Nothing was killed.
 
 Resuming R3
 ~~~~~~~~~~~
 
 Clone the repository to ``/work/release``, check out 903fb6c, link
 ``build/`` to ``/var/cache/maladra-rpu/release-build`` and run ``make
-signoff`` there. The run keeps the fifteen steps that passed or are
-tool-open and runs the rest: both idle power checks, flat timing of both
-designs, the hand-off, scan shift and the figures table.
+signoff`` there. The run keeps the sixteen steps that passed or are
+tool-open and runs the rest: both idle power checks, the hand-off, scan
+shift and the figures table.
 ``build/release/run.json`` then records the second session with the steps
 that it kept and ran again. If that folder is lost, R3 is void and a new run
 starts from an empty folder; at this machine's pace a run takes about 6 h 30

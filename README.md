@@ -20,8 +20,9 @@ R1 of commit 20a0ed6, and the design is not signed off: both tops' release
 runs fail on that item's `tool:` rows alone. Release run R3 for 1.0.1, of
 commit 903fb6c, is in progress: it has rebuilt all four layouts to the
 signed-off files, both slices' release runs passed sign-off, both tops'
-are held open by the LVS well item's `tool:` rows alone, and idle power,
-flat timing, scan shift, the hand-off and the figures table remain. It
+are held open by the LVS well item's `tool:` rows alone, and both designs'
+flat timing passed; idle power, scan shift, the hand-off and the figures
+table remain. It
 resumes at that commit in its build folder (`runs/release_1_0_1.rst`); the
 earlier run R2 is void, its build folder lost.** RTL freeze is declared at commit
 f5cd243: from there on, an RTL change needs a reason from a report, a review
@@ -236,11 +237,11 @@ Open:
   5,611 n-well pieces and none untapped.
 - Both tops' release runs in R1 fail on the LVS well item's `tool:` rows
   alone, so 1.0 is not signed off at the top.
-- Release run R3 of commit 903fb6c (1.0.1) started at 15:12:56 and was cut
-  by the end of its first session after 5 h 47 min, with every layout step
-  and all four sign-off runs done (`runs/release_1_0_1.rst`). Both idle power
-  checks were running, and flat timing of the frozen design, scan shift, the
-  hand-off and the figures table had not run. It resumes at the same commit,
+- Release run R3 of commit 903fb6c (1.0.1) started at 15:12:56 and was stopped
+  at the end of its first session after 5 h 45 min, with every layout step,
+  all four sign-off runs and both designs' flat timing done (`runs/release_1_0_1.rst`). Both idle power
+  checks and the hand-off were cut, and scan shift and the figures table had
+  not run; flat timing gave the README's figures for both designs. It resumes at the same commit,
   path and build folder. R2, of commit e727d34, was lost with its build
   folder and is void.
 - The release run's reservations replace R1's free-memory check at a step's
