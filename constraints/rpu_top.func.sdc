@@ -14,6 +14,16 @@ create_clock -name axi_clk -period 2500 -waveform {0 1250} [get_ports axi_aclk]
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Skew between the clocks at the pins
+# The chip divides axi_aclk from the source of clk, and its divider and networks can put an axi_aclk edge up to
+# 100 ps before or after the clk edge that it stands for. Transfers between the domains take that skew on top
+# of the margins above, in both directions, so that the block tolerates it.
+set pin_skew 100
+foreach {from to} {core_clk axi_clk axi_clk core_clk} {
+  set_clock_uncertainty -from $from -to $to -setup [expr {40 + $pin_skew}]
+  set_clock_uncertainty -from $from -to $to -hold [expr {8 + $pin_skew}]
+}
+
 # On-chip variation
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05

@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 SLICE_PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-SLICE_THREADS := 6
+SLICE_THREADS := 10
 
 SLICE_BUILD ?= build/slice
 SLICE_RESULTS := $(SLICE_BUILD)/results/asap7/rpu_slice/base

@@ -139,9 +139,10 @@ proc sdc_settings {file} {
         dict set settings clocks [option $arguments -name] [expr {double([option $arguments -period])}]
       }
       set_clock_uncertainty {
+        set pair [expr {"-from" in $arguments ? [list [option $arguments -from] [option $arguments -to]] : {}}]
         foreach side {setup hold} {
           if {"-$side" in $arguments} {
-            dict set settings uncertainty $side [expr {double([option $arguments -$side])}]
+            dict set settings uncertainty [list $side {*}$pair] [expr {double([option $arguments -$side])}]
           }
         }
       }

@@ -81,6 +81,7 @@ module slice_ingress #(
   logic                        take_scan;
   logic [4:0]                  wait_count;
   logic                        scan_urgent;
+  logic                        scan_first;
   logic                        select_update;
   logic                        select_order;
   logic [105:0]                next_data;
@@ -192,9 +193,12 @@ module slice_ingress #(
   assign order_ready = order_head_valid & event_place_free & (order_head[ORDER_WORD_W-1] | symtab_free);
   assign scan_ready = scan_offer_valid & symtab_free & (scan_offer_sweep | event_place_free);
 
-  assign take_update = update_ready;
-  assign take_order = ~update_ready & order_ready & ~(scan_ready & scan_urgent);
-  assign take_scan = ~update_ready & scan_ready & (scan_urgent | ~order_ready);
+  // A release, announcement or sweep that has waited 16 cycles takes the next free table cycle, ahead of an update,
+  // which waits in its FIFO. Otherwise updates come first, then orders, then scan work.
+  assign scan_first = scan_ready & scan_urgent;
+  assign take_update = update_ready & ~scan_first;
+  assign take_order = ~update_ready & order_ready & ~scan_first;
+  assign take_scan = scan_first | (~update_ready & scan_ready & ~order_ready);
 
   assign scan_taken = take_scan;
   assign event_reserve = take_order | (take_scan & ~scan_offer_sweep);
@@ -213,7 +217,7 @@ module slice_ingress #(
 
   // Assemble the S0 word. The word is selected from what the port offers, not from the full
   // choice above, to keep the port paths short: it matters only when an operation is taken.
-  assign select_update = update_ready;
+  assign select_update = update_ready & ~scan_first;
   assign select_order = order_head_valid & ~(scan_ready & (scan_urgent | ~event_place_free));
 
   always_comb begin

@@ -4,7 +4,7 @@ module rpu_egress
 #(
   parameter int SLICE_BUFFER_DEPTH = 3,
   parameter int EAST_DEPTH = 3,
-  parameter int REJECT_DEPTH = 5
+  parameter int REJECT_DEPTH = 13
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,
@@ -25,7 +25,8 @@ module rpu_egress
   input  logic                                 evt_credit,
 
   output logic                                 event_sent,
-  output logic                                 reject_sent
+  output logic                                 reject_sent,
+  output logic                                 answer_sent
 );
 
   localparam int SOURCES = 5;
@@ -33,6 +34,9 @@ module rpu_egress
   localparam int SEQUENCE_W = F_SEQ_HI - F_SEQ_LO + 1;
   localparam int TYPE_LO = F_REASON_HI + 1;
   localparam logic [2:0] REJECTED = EV_REJECTED[2:0];
+  localparam logic [2:0] ACCEPTED = EV_ACCEPTED[2:0];
+  localparam logic [2:0] REPRICED = EV_REPRICED[2:0];
+  localparam logic [2:0] CANCELLED = EV_CANCELLED[2:0];
 
   logic                                  unit_enable;
   logic                                  unit_clk;
@@ -64,6 +68,7 @@ module rpu_egress
   logic [7:0]                            credit_count;
   logic [7:0]                            credit_count_next;
   logic                                  credit_ok;
+  logic [2:0]                            merge_type;
 
   // Column merges
   for (genvar column = 0; column < 4; column++) begin : g_column
@@ -257,10 +262,15 @@ module rpu_egress
     end
   end
 
-  // Output register, with evt_valid low from the first edge of a core reset
+  // Output register, with evt_valid low from the first edge of a core reset. An answer is the first event of an
+  // order: ACCEPTED, REPRICED, CANCELLED or REJECTED; MOVED and RELEASED answer none.
+  assign merge_type = merge_data[SLICE_EVENT_W-1:TYPE_LO];
+
   always_ff @(posedge unit_clk) begin
     evt_valid <= merge_valid & port_rst_n;
-    reject_sent <= merge_valid & port_rst_n & (merge_data[SLICE_EVENT_W-1:TYPE_LO] == REJECTED);
+    reject_sent <= merge_valid & port_rst_n & (merge_type == REJECTED);
+    answer_sent <= merge_valid & port_rst_n & ((merge_type == REJECTED) | (merge_type == ACCEPTED)
+                                               | (merge_type == REPRICED) | (merge_type == CANCELLED));
   end
 
   // Widen the type code and insert the sequence field. Type codes stop at 6, so the top type bit is

@@ -3,7 +3,7 @@ module rpu_ingress
   import rpu_pkg::*;
 #(
   parameter int ORDER_CREDITS = 10,
-  parameter int REJECT_CREDITS = 5
+  parameter int REJECT_CREDITS = 13
 ) (
   input  logic                     clk,
   input  logic                     rst_n,

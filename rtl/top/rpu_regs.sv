@@ -35,6 +35,8 @@ module rpu_regs
   input  logic                     order_taken,
   input  logic                     event_sent,
   input  logic                     reject_sent,
+  input  logic                     answer_sent,
+  input  logic                     order_ready,
   input  logic                     update_sent,
   input  logic [SLICES-1:0][9:0]   stat_resting,
   input  logic [SLICES-1:0]        stat_busy,
@@ -52,6 +54,7 @@ module rpu_regs
   localparam logic [5:0] WORD_DROPS = 6'd8;
   localparam logic [5:0] WORD_RESTING = 6'd9;
   localparam int RESTING_W = 13;
+  localparam int IN_FLIGHT_W = 10;
 
   logic                   access_request;
   logic                   access_write;
@@ -78,7 +81,7 @@ module rpu_regs
   logic [31:0]            read_value;
   logic [1:0]             ctrl;
   logic [PRICE_W-1:0]     tick_size;
-  logic [4:0]             entry_off_cycles;
+  logic [IN_FLIGHT_W-1:0] in_flight;
   logic                   entry_quiet;
 
   logic [SLICES-1:0][9:0] resting_in;
@@ -133,6 +136,7 @@ module rpu_regs
                      | access_ack
                      | (|count_step)
                      | (|stat_update_drop)
+                     | answer_sent
                      | stat_change
                      | resting_stale;
 
@@ -185,21 +189,26 @@ module rpu_regs
     access_ack <= access_request & (access_ack | perform);
   end
 
-  // Count the cycles since order entry was disabled
-  // An order taken just before the disable is still in flight for about ten cycles and is not yet in RESTING, so a
-  // tick size write waits until 31 cycles have passed.
-  assign entry_quiet = (entry_off_cycles == 5'd31);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || ctrl[0]) begin
-      entry_off_cycles <= 5'd0;
-    end else if (!entry_quiet) begin
-      entry_off_cycles <= entry_off_cycles + 5'd1;
+  // Orders taken at the ord port and not yet answered on the evt port. order_taken is high in the cycle after a
+  // take and answer_sent with the answer on the port, so the count includes every order from its take on. Each
+  // order gives exactly one answer, and an answer leaves at least 5 cycles after its take.
+  always_ff @(posedge unit_clk) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+    end else if (order_taken & ~answer_sent) begin
+      in_flight <= in_flight + 1'b1;
+    end else if (answer_sent & ~order_taken) begin
+      in_flight <= in_flight - 1'b1;
     end
   end
 
+  // Order entry is quiet when it is closed, ord_ready is low so that no order can be taken at the next edge, and
+  // every order taken earlier has been answered. No order is then on its way to a slice, in a slice's pipeline or
+  // in an event buffer.
+  assign entry_quiet = ~ctrl[0] & ~order_ready & ~order_taken & (in_flight == '0);
+
   // Decode the access
-  assign tick_allowed = ~ctrl[0] & entry_quiet & (resting == '0);
+  assign tick_allowed = entry_quiet & (resting == '0);
   assign write_ctrl = access_write & (access_word == WORD_CTRL);
   assign write_tick = access_write & (access_word == WORD_TICK_SIZE) & tick_allowed;
 

@@ -42,10 +42,13 @@ module rpu_top
   output logic [SCAN_PORTS-1:0] scan_out
 );
 
-  // Event buffer depths, each equal to the credit loop of its input so that one input can send every cycle
+  // Event buffer depths. A slice or column buffer equals the credit loop of its input, so that one input can send
+  // every cycle. The reject buffer is its loop (5) plus the 8 cycles by which a REJECTED event made at the top
+  // reaches the east-end merge ahead of a slice's event for an order taken earlier: up to 8 rejects can wait there
+  // behind the older slice events while the ingress goes on rejecting one order per cycle.
   localparam int SLICE_BUFFER_DEPTH = 3;
   localparam int EAST_DEPTH = 3;
-  localparam int REJECT_DEPTH = 5;
+  localparam int REJECT_DEPTH = 13;
   localparam int TOP_SCAN_LO = SLICES * SLICE_CHAINS;
 
   logic                                 centre_rst_n;
@@ -81,6 +84,7 @@ module rpu_top
   logic                                 update_sent;
   logic                                 event_sent;
   logic                                 reject_sent;
+  logic                                 answer_sent;
   logic [TOP_CHAINS-1:0]                unused_scan_in;
 
   rpu_reset_tree u_reset_tree (
@@ -164,7 +168,8 @@ module rpu_top
     .evt_data      (evt_data),
     .evt_credit    (evt_credit),
     .event_sent    (event_sent),
-    .reject_sent   (reject_sent)
+    .reject_sent   (reject_sent),
+    .answer_sent   (answer_sent)
   );
 
   rpu_regs u_regs (
@@ -198,6 +203,8 @@ module rpu_top
     .order_taken       (order_taken),
     .event_sent        (event_sent),
     .reject_sent       (reject_sent),
+    .answer_sent       (answer_sent),
+    .order_ready       (ord_ready),
     .update_sent       (update_sent),
     .stat_resting      (stat_resting),
     .stat_busy         (stat_busy),
