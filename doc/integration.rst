@@ -84,16 +84,21 @@ Order, update and event ports
 
 The order port is valid and ready, with ``ord_ready`` driven from a register.
 An order must stay on the port until it is taken. The update port is valid
-only and cannot refuse an update. Updates offered during a core reset are
-dropped. Order and update entry are both enabled when a core reset ends.
+only and cannot refuse an update. Updates offered in every cycle that starts
+at an edge at which ``rst_n`` is sampled low are dropped. Order and update
+entry are both enabled when a core reset ends.
 
 The event port is credit based. After a core reset the block holds no event
 credit. Matching grants one credit for each cycle in which it holds
-``evt_credit`` high, and a credit given in the first cycle after reset is
-counted. The block spends one credit for each cycle of ``evt_valid``. It holds
+``evt_credit`` high. A credit given in the first cycle after reset is
+counted, and one given in a cycle that starts at an edge at which ``rst_n`` is
+sampled low is not. The block spends one credit for each cycle of ``evt_valid``. It holds
 up to 255 credits, and matching must never have more than that outstanding.
 Reset matching's receive buffer with ``rst_n``, so that both sides start again
-from no credits. The block's part of the credit loop is 5 cycles, from the
+from no credits. Release matching's reset at the same edge, so that its first
+credit falls in the first cycle after reset or later. A matching block that
+leaves reset one cycle earlier than the block would be one credit short for
+good. The block's part of the credit loop is 5 cycles, from the
 edge at which it sends an event to the edge at which a credit returned for it
 at once can be spent. Matching must therefore grant at least 5 credits, plus
 one for each cycle that it takes to return a credit, to receive one event per

@@ -286,7 +286,8 @@ A slice sweeps one symbol at a time and takes the symbols that wait for a
 sweep in round-robin order. A sweep reads two slots per cycle and takes 256
 cycles when no CANCEL or RELEASE needs the link tables; each such operation
 delays it by one cycle. A change during a sweep of the same symbol starts
-another sweep of it later.
+another sweep of it later. A sweep that waits is made even if its queue has
+emptied meanwhile.
 
 Throughput
 ----------
@@ -297,20 +298,25 @@ and so are the slice's own releases and MOVED announcements.
 
 - An update costs its slice two cycles of the symbol table, its read and its
   write. A NEW that would use the table in the write's cycle waits one cycle.
-  A slice therefore takes at most one update every two cycles. A slice holds up
-  to 16 updates that wait. An update that arrives while 16 wait is dropped and
-  counted in DROPS.
+  A slice takes up to four updates in consecutive cycles and then none for
+  four cycles while their writes take the table, one every two cycles on
+  average. A slice holds up to 16 updates that wait. An update that arrives
+  while 16 wait is dropped and counted in DROPS.
 - Updates go ahead of orders in a slice. Releases and MOVED announcements use
   the cycles that orders and updates leave free. A release or announcement that
   has waited 16 cycles is taken in the next cycle in which no update is taken,
   ahead of orders. Under a full order load, releases and announcements
   therefore drain at one per 17 cycles at least, and at one per cycle when no
   order waits.
+- Updates that arrive for a slice at one every two cycles take every cycle of
+  its symbol table, so its NEW orders wait until the updates slow. An order
+  whose slice holds no order credit waits at the west port, and the orders
+  behind it wait with it.
 - The east port sends one event per cycle while matching grants credits.
 
 One order per cycle is therefore sustained into the subsystem and into any one
-slice while no update, release or announcement is waiting in that slice and
-matching returns one credit per cycle.
+slice while no update waits in that slice, no release or announcement waits in
+any slice, and matching returns one credit per cycle.
 
 Latency
 -------
@@ -393,7 +399,7 @@ core domain.
 offset   name        access  reset       contents
 =======  ==========  ======  ==========  ==============================================
 0x00     CTRL        RW      0x3         bit 0 order entry enable, bit 1 update entry
-                                         enable. Other bits read 0
+                                         enable
 0x04     TICK_SIZE   RW      0x1         bits 23:0 tick size, sent to every slice
 0x08     STATUS      RO      0x1         bit 0 no order rests in any slice; bit 1 some
                                          slice has a sweep, release or MOVED pending
@@ -406,10 +412,13 @@ offset   name        access  reset       contents
 0x24     RESTING     RO      0           orders resting in all slices, 0 to 4096
 =======  ==========  ======  ==========  ==============================================
 
-The counters are 32 bits wide and wrap. Only a core reset clears them.
+The counters are 32 bits wide and wrap. Only a core reset clears them. Bits
+that the table does not name read 0, and writes to them are ignored.
 
 - While CTRL bit 0 is clear, ``ord_ready`` is low. While CTRL bit 1 is clear,
-  updates are dropped.
+  updates are dropped. A write to CTRL takes effect no later than the edge at
+  which its response becomes valid: from the cycle that starts there,
+  ``ord_ready`` follows bit 0 and updates follow bit 1.
 - A write to TICK_SIZE is carried out only when CTRL bit 0 has been clear for
   at least 31 cycles and RESTING is 0, so that no order taken before the
   disable is still on its way to a slice. Otherwise it is answered with SLVERR
@@ -424,7 +433,9 @@ The slave carries out one access at a time. A write is taken once both its
 address and its data have been taken; ``axi_awready`` and ``axi_wready`` each
 fall once their half is taken. When a read address and a complete write are
 both waiting, the write is carried out first, so a read offered in the same
-cycle as a write to the same register returns the written value.
+cycle as a write to the same register returns the written value. While a write
+response waits to be taken, the slave takes no new write, so a read offered
+then is carried out first.
 
 Resets
 ------
@@ -440,17 +451,21 @@ Core reset alone (``rst_n`` low, ``axi_aresetn`` high):
   subsystem is lost, resting orders included, and no event is sent for them.
 - ``ord_ready`` is low in every cycle that starts at an edge at which
   ``rst_n`` is sampled low, and high in the first cycle after reset.
-- Updates offered while ``rst_n`` is low are dropped. An update offered in the
-  first cycle after reset is taken.
-- ``evt_valid`` is low during reset. The event credit count is 0 after reset,
-  and a credit granted in the first cycle after reset is counted. The sequence
-  field starts again at 0.
+- Updates offered in every cycle that starts at an edge at which ``rst_n`` is
+  sampled low are dropped. An update offered in the first cycle after reset is
+  taken.
+- ``evt_valid`` is low during reset. The event credit count is 0 after reset.
+  A credit granted in the first cycle after reset is counted, and a credit
+  granted in a cycle that starts at an edge at which ``rst_n`` is sampled low
+  is not counted. The sequence field starts again at 0.
 - ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low in every
   ``axi_aclk`` cycle that starts at an edge at which ``rst_n`` is sampled low.
   The slave sees the core reset at its own edges, so an access taken at the
   first ``axi_aclk`` edge of a core reset, and every access that the slave took
   and had not carried out when the core reset began, is answered with SLVERR
-  and has no effect. Responses already waiting are kept.
+  and has no effect. Responses already waiting are kept. The readies are high
+  again from the first ``axi_aclk`` edge at which ``rst_n`` is sampled high, so
+  the slave takes an access in the first AXI cycle after a core reset.
 
 AXI reset alone (``axi_aresetn`` low, ``rst_n`` high):
 
@@ -496,7 +511,8 @@ Where requests meet
    * - quote changes on symbols with no resting order
      - no sweep
    * - write and read of one register in one cycle
-     - the write is carried out first
+     - the write is carried out first, unless a write response is waiting,
+       when the read is carried out first
    * - write to TICK_SIZE while orders rest
      - SLVERR, no change
    * - write to TICK_SIZE while updates arrive, order entry closed and nothing resting

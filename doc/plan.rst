@@ -144,11 +144,9 @@ stage may be added without taking one out.
 Throughput
 ----------
 
-One order per cycle is sustained into the subsystem and into any one slice
-while no update, release or announcement waits in that slice and matching
-returns one credit per cycle. The cost of an update and the drain rate of
-releases and announcements are given in the Maladra-RPU interface, section
-Throughput. A sweep of a full slice reads ``SCAN_LANES`` slots per cycle.
+The order rate that the subsystem sustains, the cost of an update and the
+drain rate of releases and announcements are given in the Maladra-RPU
+interface, section Throughput. A sweep of a full slice reads ``SCAN_LANES`` slots per cycle.
 ``SCAN_LANES`` is 2, because the two-lane slice synthesized to 50,853 cells
 against 51,197 with four lanes, the nearer of the two to the planned 26,000.
 A sweep therefore takes 256 cycles plus one cycle for each CANCEL or RELEASE
