@@ -2,7 +2,8 @@
 
 BENCH_THREADS := 4
 BENCH_PERIOD_NS := 1.25
-BENCH_RUNS := workload idle latency rescan appends fullslice crossing credits resets axi malformed edges quotes ticks
+BENCH_RUNS := workload idle latency rescan appends fullslice crossing credits resets axi malformed edges quotes \
+  ticks mixes tickguard scanwait
 
 # Frozen RTL and rule, or with ECO=1 the ECO's patched copy and the one-tick-inside rule
 ECO ?= 0

@@ -59,3 +59,9 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# Runs beyond the design file's twelve, for the bench, coverage and mutant checks
+[[extra_bench]]
+top = "rpu_tb"
+files = ["tb/rpu_ref_model.sv", "tb/rpu_scoreboard.sv", "tb/rpu_stimulus.sv", "tb/rpu_tb.sv"]
+plusargs = ["+test=mixes", "+test=tickguard", "+test=scanwait", "+test=ticks"]

@@ -434,8 +434,8 @@ package rpu_ref_model;
   class rpu_model;
     logic [1:0] copy;
     logic [1:0] control;
-    longint entry_closed_first;
-    longint entry_closed_last;
+    bit entry_quiet;
+    longint entry_changes[$];
     pricing rule;
     logic [31:0] orders;
     logic [31:0] events;
@@ -454,8 +454,8 @@ package rpu_ref_model;
 
     function void reset();
       control = 2'b11;
-      entry_closed_first = -1;
-      entry_closed_last = -1;
+      entry_quiet = 0;
+      entry_changes.delete();
       rule.tick_size = 24'd1;
       orders = 0;
       events = 0;
@@ -466,30 +466,38 @@ package rpu_ref_model;
         slices[index].reset();
     endfunction
 
-    // Change CTRL by a write taken at one edge and answered at another, between which it took effect
-    function void set_control(logic [1:0] value, longint taken, longint answered);
-      if (control[0] && !value[0]) begin
-        entry_closed_first = taken;
-        entry_closed_last = answered;
-      end
-      if (value[0]) begin
-        entry_closed_first = -1;
-        entry_closed_last = -1;
-      end
+    // Follow CTRL after a write
+    function void set_control(logic [1:0] value);
       control = value;
     endfunction
 
-    // Give the response to a TICK_SIZE write, which needs order entry closed for 31 cycles and no order
-    // resting. The bench sees only when each write was taken and answered, so 3 marks a write whose
-    // outcome those edges leave open.
+    // Follow order entry at each edge. It is quiet while ord_ready is low and every order taken has been
+    // answered by its first event.
+    function void note_entry(longint edge_index, bit quiet);
+      if (quiet == entry_quiet)
+        return;
+      entry_quiet = quiet;
+      entry_changes.push_back(edge_index);
+    endfunction
+
+    function bit entry_quiet_at(longint edge_index);
+      bit quiet;
+      quiet = entry_quiet;
+      for (int position = entry_changes.size() - 1; position >= 0 && entry_changes[position] > edge_index; position--)
+        quiet = !quiet;
+      return quiet;
+    endfunction
+
+    // Give the response to a TICK_SIZE write, which needs CTRL bit 0 clear, order entry quiet and no order
+    // resting. The write is decided somewhere between the edges at which it was taken and answered, and
+    // ord_ready is sampled one cycle late, so 3 marks a write during which order entry changed.
     function logic [1:0] tick_size_response(longint taken, longint answered);
       if (control[0] || resting() != 0)
         return 2'd2;
-      if (taken - entry_closed_last >= 32)
-        return 2'd0;
-      if (answered - entry_closed_first <= 30)
-        return 2'd2;
-      return 2'd3;
+      foreach (entry_changes[position])
+        if (entry_changes[position] >= taken - 1 && entry_changes[position] <= answered)
+          return 2'd3;
+      return entry_quiet_at(taken - 1) ? 2'd0 : 2'd2;
     endfunction
 
     // Give the top's REJECTED reason for an order, or -1 when it goes to its slice

@@ -105,6 +105,11 @@ package rpu_scoreboard;
       model.slices[update_listing(word)[2:0]].add_update(word, edge_index);
     endfunction
 
+    // Follow order entry at an edge, after its events and its order
+    function void entry_seen(bit ready, longint edge_index);
+      model.note_entry(edge_index, !ready && outstanding() == 0);
+    endfunction
+
     // Check one event sampled at an edge, which was on the port in the cycle before it
     function void event_seen(logic [127:0] word, longint edge_index);
       longint at;
@@ -399,7 +404,7 @@ package rpu_scoreboard;
     function void apply_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe, longint taken,
                               longint answered);
       if ({address[7:2], 2'b00} == REG_CTRL && strobe[0])
-        model.set_control(data[1:0], taken, answered);
+        model.set_control(data[1:0]);
       if ({address[7:2], 2'b00} == REG_TICK_SIZE)
         for (int lane = 0; lane < 3; lane++)
           if (strobe[lane])
@@ -411,9 +416,8 @@ package rpu_scoreboard;
       logic [1:0] expected;
       expected = write_response(address, taken, answered);
       if (expected == 2'd3) begin
-        fail(at, {$sformatf("scenario fault: TICK_SIZE write taken at %0d and answered at %0d, ", taken, answered),
-                  $sformatf("too near 31 cycles after CTRL bit 0 was cleared between %0d and %0d",
-                            model.entry_closed_first, model.entry_closed_last)});
+        fail(at, $sformatf("scenario fault: TICK_SIZE write taken at %0d and answered at %0d as order entry changed",
+                           taken, answered));
         return;
       end
       if (response != expected)

@@ -280,6 +280,7 @@ module rpu_tb;
       sb.core_reset();
       credits_held = 0;
     end
+    sb.entry_seen(ord_ready, cycle);
     reset_seen_before = reset_seen;
     reset_seen = reset_now;
 
@@ -711,10 +712,10 @@ module rpu_tb;
     entry_closed_from = sb.model.control[0] ? -1 : cycle;
   endtask
 
-  // Clear CTRL bit 0 and wait until a TICK_SIZE write may be carried out
+  // Clear CTRL bit 0 and wait until order entry is quiet, so that a TICK_SIZE write may be carried out
   task automatic close_entry(logic [31:0] control);
     write_register(REG_CTRL, control);
-    while (cycle - 1 < axi_write_answered + 34)
+    while (cycle - 1 < axi_write_answered + 34 || !sb.model.entry_quiet)
       step();
   endtask
 
@@ -2005,7 +2006,7 @@ module rpu_tb;
     if (response != 2'd0)
       sb.fail(cycle, "write offered during core reset and taken after it was not answered OKAY");
     step(4);
-    sb.model.set_control(expected_control[1:0], axi_write_taken, axi_write_answered);
+    sb.model.set_control(expected_control[1:0]);
     read_register(REG_CTRL, data);
 
     // Read taken at the first AXI edge of a core reset, answered SLVERR
@@ -2079,7 +2080,7 @@ module rpu_tb;
     axi_read(REG_CTRL, data, response);
     if (data != 32'h1 && data != 32'h3)
       sb.fail(cycle, $sformatf("CTRL reads 0x%08h after a write cut by AXI reset", data));
-    sb.model.set_control(data[1:0], cycle, cycle);
+    sb.model.set_control(data[1:0]);
     step(4);
     update_holds--;
     stop_traffic = 1;
@@ -2159,17 +2160,15 @@ module rpu_tb;
     read_register(8'h03, data);
     write_register(REG_CTRL, 32'h2, 4'h1);
 
-    // Take no order while entry is disabled, and refuse TICK_SIZE until it has been for 31 cycles
+    // Take no order while entry is disabled, and carry out TICK_SIZE with nothing in flight
     $display("cycle %0d: TICK_SIZE", cycle);
     tag = send(new_word(0, 0, 0, 100, 1, fresh_id()));
     write_register(REG_TICK_SIZE, 32'h00123456);
-    while (cycle - 1 < sb.model.entry_closed_first + 22)
-      step();
+    step(22);
     write_register(REG_TICK_SIZE, 32'h00654321);
     read_register(REG_CTRL, data);
     read_register(REG_TICK_SIZE, data);
-    while (cycle - 1 < sb.model.entry_closed_last + 34)
-      step();
+    step(34);
     if (sb.records.exists(tag))
       sb.fail(cycle, "order taken while CTRL bit 0 is clear");
 
@@ -2961,6 +2960,267 @@ module rpu_tb;
       end
   endtask
 
+  // Cycles from the edge that takes an order to the cycle in which its slice event is on the east port, with no
+  // contention
+  localparam int SLICE_EVENT_CYCLES = 12;
+
+  // Orders in each stream of the mixes run
+  localparam int MIX_ORDERS = 3000;
+
+  // Offer a stream of NEW orders back to back. Each is outside this copy by the given chance, or in turn for runs
+  // of the given length when that is not 0, and otherwise a passive buy at 1000 in a slice of the mask. The west
+  // port must take an order in every cycle of the stream. The east port must send an event in every cycle from
+  // the first event to the last, except for the lead that a top REJECTED has over a slice event.
+  task automatic order_mix(string name, int outside_pct, int slice_mask, int run_length);
+    int tags[$];
+    logic [127:0] word;
+    bit outside;
+    int outside_count;
+    int fastest_reject;
+    longint taken_span;
+    longint first_answer;
+    longint last_answer;
+    longint idle;
+
+    // Queue the whole stream once matching has granted every credit
+    while (credits_held < 255)
+      step();
+    outside_count = 0;
+    for (int count = 0; count < MIX_ORDERS; count++) begin
+      if (run_length > 0)
+        outside = (count / run_length) % 2 == 1;
+      else
+        outside = stim.random_below(100) < outside_pct;
+      word = new_word(stim.pick_slice(slice_mask), stim.random_below(SYMBOLS), 0, 1000, 1 + count, fresh_id());
+      if (outside) begin
+        word[93:92] = copy_id ^ 2'(1 + stim.random_below(3));
+        outside_count++;
+      end
+      tags.push_back(send(word));
+    end
+    $display("cycle %0d: %s, %0d orders back to back, %0d outside this copy", cycle, name, MIX_ORDERS, outside_count);
+    wait_orders(2 * MIX_ORDERS);
+
+    // Measure both ports over the stream
+    fastest_reject = SLICE_EVENT_CYCLES;
+    first_answer = -1;
+    last_answer = -1;
+    foreach (tags[position]) begin
+      if (!answered(tags[position])) begin
+        sb.fail(cycle, $sformatf("%s: order %0d of the stream was never answered", name, position));
+        return;
+      end
+      if (first_answer < 0 || sb.records[tags[position]].answered < first_answer)
+        first_answer = sb.records[tags[position]].answered;
+      if (sb.records[tags[position]].answered > last_answer)
+        last_answer = sb.records[tags[position]].answered;
+      if (word_type(answer_of(tags[position])) == EV_REJECTED
+          && sb.records[tags[position]].answered - sb.records[tags[position]].taken < fastest_reject)
+        fastest_reject = sb.records[tags[position]].answered - sb.records[tags[position]].taken;
+    end
+    taken_span = sb.records[tags[MIX_ORDERS - 1]].taken - sb.records[tags[0]].taken + 1;
+    idle = last_answer - first_answer + 1 - MIX_ORDERS;
+    $display("cycle %0d: %s, %0d orders taken in %0d cycles, %0d events sent in %0d cycles, fastest reject %0d",
+             cycle, name, MIX_ORDERS, taken_span, MIX_ORDERS, last_answer - first_answer + 1, fastest_reject);
+    $display("FIGURE %s_orders_per_cycle %0.4f", name, real'(MIX_ORDERS) / real'(taken_span));
+    if (taken_span != MIX_ORDERS)
+      sb.fail(cycle, $sformatf("%s: the west port took %0d orders in %0d cycles, expected one in every cycle", name,
+                               MIX_ORDERS, taken_span));
+    if (idle > SLICE_EVENT_CYCLES - fastest_reject)
+      sb.fail(cycle, $sformatf("%s: the east port sent no event in %0d cycles of the stream, at most %0d expected",
+                               name, idle, SLICE_EVENT_CYCLES - fastest_reject));
+  endtask
+
+  // Streams mixing orders outside this copy with ACCEPTED ones, with 255 event credits and one back per event
+  task automatic run_mixes();
+    start_run(2'd1, 255);
+    order_mix("outside25", 25, 8'hFF, 0);
+    order_mix("outside50", 50, 8'hFF, 0);
+    order_mix("outside75", 75, 8'hFF, 0);
+    order_mix("outside90", 90, 8'hFF, 0);
+    order_mix("one_slice", 50, 8'h01, 0);
+    order_mix("runs_of_8", 0, 8'hFF, 8);
+    order_mix("runs_of_8_one_slice", 0, 8'h01, 8);
+    settle("mixes");
+  endtask
+
+  // Write TICK_SIZE directly, check the response with the model and against the scenario
+  task automatic tick_write(int tick, logic [1:0] expected, string reason);
+    logic [1:0] response;
+    axi_write(REG_TICK_SIZE, tick, 4'hF, response, 0, 0, 0);
+    sb.check_write(cycle, REG_TICK_SIZE, tick, 4'hF, response, axi_write_taken, axi_write_answered);
+    $display("cycle %0d: TICK_SIZE write of %0d answered %0d, %s", cycle, tick, response, reason);
+    if (response != expected)
+      sb.fail(cycle, $sformatf("TICK_SIZE write of %0d answered %0d, expected %0d, %s", tick, response, expected,
+                               reason));
+  endtask
+
+  // TICK_SIZE refused while orders taken before order entry closed are unanswered, or while orders rest
+  task automatic run_tickguard();
+    int slice;
+    int symbol;
+    int held;
+    int grants;
+    int buys[4];
+    longint start;
+    logic [31:0] data;
+    slice = 0;
+    symbol = 40;
+    start_run(2'd2, 0);
+    set_tick(10);
+    quote(slice, symbol, 1000, 2000);
+    wait_updates();
+
+    // Grant 16 event credits and no more, and offer passive orders to one slice until the west port holds
+    $display("cycle %0d: passive orders into slice %0d with 16 event credits", cycle, slice);
+    credit_grants = 16;
+    held = 0;
+    for (int count = 0; held < 40 && count < 2000; count++) begin
+      while (stim.order_fifo.size() < 3)
+        void'(send(new_word(slice, count % 32, 0, 900, 1 + count, fresh_id())));
+      step();
+      held = (ord_valid && !ord_ready) ? held + 1 : 0;
+    end
+    if (held < 40)
+      sb.fail(cycle, "scenario fault: the west port never held");
+
+    // Queue four buys behind the offered orders, and grant one credit at a time until all four are taken
+    foreach (buys[position])
+      buys[position] = send(new_word(slice, symbol, 0, 2500, 100 + position, fresh_id()));
+    for (grants = 0; grants < 40 && !sb.records.exists(buys[3]); grants++) begin
+      credit_grants = 1;
+      step(40);
+    end
+    step(40);
+    $display("cycle %0d: four buys taken after %0d more credits", cycle, grants);
+
+    // Close order entry, and write TICK_SIZE 100 cycles later with the buys unanswered and nothing resting
+    write_register(REG_CTRL, 32'h2);
+    step(100);
+    read_register(REG_STATUS, data, 1);
+    if (data != 32'h1)
+      sb.fail(cycle, $sformatf("scenario expected STATUS 1 before the write, read %0d", data));
+    read_register(REG_RESTING, data, 1);
+    if (data != 0)
+      sb.fail(cycle, $sformatf("scenario expected RESTING 0 before the write, read %0d", data));
+    foreach (buys[position])
+      if (!sb.records.exists(buys[position]) || answered(buys[position]))
+        sb.fail(cycle, $sformatf("scenario fault: buy %0d not taken, or answered, before the write", position));
+    $display("cycle %0d: %0d orders taken before the close unanswered", cycle, sb.outstanding());
+    tick_write(1000, 2'd2, "orders taken before the close unanswered");
+    read_register(REG_TICK_SIZE, data);
+
+    // Return credits. The buys rest at the ask less the tick in force when they were taken.
+    credit_target = 32;
+    foreach (buys[position])
+      expect_answer(buys[position], EV_REPRICED, by_rule(2000, 1990));
+    start = cycle;
+    while (sb.outstanding() != 0 && cycle < start + 1000)
+      step();
+    if (sb.outstanding() != 0)
+      sb.fail(cycle, $sformatf("scenario fault: %0d orders unanswered with credits returned", sb.outstanding()));
+    step(20);
+    tick_write(1000, 2'd2, "four buys resting");
+
+    // Release the buys by raising the ask, with order entry still closed
+    quote(slice, symbol, 1000, 2600);
+    settle("buys released");
+    if (sb.model.resting() != 0)
+      sb.fail(cycle, $sformatf("scenario expected every buy released, %0d rest", sb.model.resting()));
+    tick_write(1000, 2'd0, "every order answered and none resting");
+    read_register(REG_TICK_SIZE, data);
+    if (data != 1000)
+      sb.fail(cycle, $sformatf("TICK_SIZE reads %0d after the write was carried out", data));
+
+    // Price a new buy with the new tick size
+    write_register(REG_CTRL, 32'h3);
+    expect_rest(slice, symbol, 0, 3000, by_rule(2600, 1600));
+    settle("tickguard");
+  endtask
+
+  // Cycles that a release, announcement or sweep may wait behind updates before it takes the symbol table: 16
+  // cycles of waiting and the next free table cycle
+  localparam int URGENT_WAIT = 17;
+
+  // Update at the pins to MOVED at the pins for an announcement owed at once, under updates to its slice at one
+  // every two cycles. It may follow the start of another symbol's sweep and the three releases found at the
+  // start of that sweep, each after the wait above, and the path through both ports adds about 30 cycles.
+  localparam int ANNOUNCE_BOUND = 5 * URGENT_WAIT + 30;
+
+  // A sweep, releases and MOVED events of one slice while updates arrive for it at one every two cycles
+  task automatic run_scanwait();
+    int slice;
+    int swept;
+    int moved;
+    int sweep_bound;
+    longint quote_edge;
+    longint delay;
+    longint latest;
+    logic [31:0] data;
+    slice = 0;
+    swept = 8;
+    moved = 9;
+    start_run(2'd3);
+    for (int symbol = swept; symbol <= moved; symbol++) begin
+      band(slice, symbol, 100, 100000);
+      quote(slice, symbol, 1000, 2000);
+    end
+    wait_updates();
+    for (int count = 0; count < 6; count++)
+      expect_rest(slice, swept, 0, (count < 3) ? 2500 : 2700, at_ask(2000));
+    expect_rest(slice, moved, 0, 2500, at_ask(2000));
+    settle("six buys on one symbol and one on another");
+
+    // Raise one ask past three limits, lower the other a cycle later, then quote 20 empty symbols of the slice
+    // at one every two cycles for 4,000 cycles
+    $display("cycle %0d: sweep and announcement under updates at one every two cycles", cycle);
+    update_burst = 1'b1;
+    quote_edge = cycle + 8;
+    quote(slice, swept, 1000, 2600, quote_edge);
+    quote(slice, moved, 1000, 1900, quote_edge + 1);
+    for (int count = 0; count < 2000; count++)
+      quote(slice, 100 + count % 20, 500 + count % 7, 800 + count % 11, quote_edge + 3 + 2 * count);
+
+    // Wait for the announcement owed at once
+    wait_moved(slice, moved, 0, at_ask(1900), quote_edge + 1, ANNOUNCE_BOUND, delay);
+    $display("FIGURE moved_under_updates_cycles %0d", delay);
+
+    // Wait for the releases and the swept symbol's MOVED. Each of the sweep's start, the announcement, the three
+    // releases and the MOVED may wait behind updates once.
+    sweep_bound = SWEEP_BOUND + 6 * URGENT_WAIT;
+    while ((released_after(slice, swept, quote_edge) < 3 || moved_after(slice, swept, 0, at_ask(2600), quote_edge) < 0)
+           && cycle < quote_edge + sweep_bound + 20)
+      step();
+    latest = -1;
+    foreach (sb.released_log[position])
+      if (sb.released_log[position].at > quote_edge
+          && symbol_of(word_listing(sb.released_log[position].word)) == swept
+          && word_handle(sb.released_log[position].word)[11:9] == slice)
+        latest = sb.released_log[position].at;
+    delay = moved_after(slice, swept, 0, at_ask(2600), quote_edge);
+    delay = (delay < 0) ? -1 : delay - quote_edge;
+    $display("FIGURE sweep_under_updates_cycles %0d", delay);
+    if (released_after(slice, swept, quote_edge) != 3 || latest - quote_edge > sweep_bound)
+      sb.fail(cycle, $sformatf("%0d releases of listing %0d by %0d cycles after its quote, expected 3 within %0d",
+                               released_after(slice, swept, quote_edge), listing_for(slice, swept),
+                               (latest < 0) ? cycle - quote_edge : latest - quote_edge, sweep_bound));
+    if (delay < 0 || delay > sweep_bound)
+      sb.fail(cycle, $sformatf("MOVED of listing %0d came %0d cycles after its quote, expected within %0d",
+                               listing_for(slice, swept), delay, sweep_bound));
+    if (sb.model.slices[slice].taken_at[swept][$] != quote_edge
+        || sb.model.slices[slice].taken_at[moved][$] != quote_edge + 1)
+      sb.fail(cycle, "scenario fault: the two quotes were not taken at the planned edges");
+
+    // Check that no update was dropped
+    wait_updates();
+    update_burst = 1'b0;
+    step(64);
+    read_register(REG_DROPS, data);
+    if (data != 0)
+      sb.fail(cycle, $sformatf("DROPS reads %0d after updates at one every two cycles", data));
+    settle("scanwait");
+  endtask
+
   // Read the run's arguments and build the checker
   bit setup_done = 1'b0;
 
@@ -2980,14 +3240,16 @@ module rpu_tb;
       "appends": watchdog_cycles = 20000;
       "workload": watchdog_cycles = 24000;
       "edges": watchdog_cycles = 16000;
-      "crossing", "resets", "credits", "ticks": watchdog_cycles = 12000;
+      "mixes": watchdog_cycles = 30000;
+      "crossing", "resets", "credits", "ticks", "scanwait": watchdog_cycles = 12000;
+      "tickguard": watchdog_cycles = 8000;
       "rescan", "fullslice", "idle": watchdog_cycles = 8000;
       default: watchdog_cycles = 6000;
     endcase
     setup_done = 1'b1;
     case (test_name)
       "workload", "idle", "latency", "rescan", "appends", "fullslice", "crossing", "credits", "resets", "axi",
-      "malformed", "edges", "quotes", "ticks":
+      "malformed", "edges", "quotes", "ticks", "mixes", "tickguard", "scanwait":
         if (sb.errors != 0)
           end_run();
       default: begin
@@ -3111,6 +3373,30 @@ module rpu_tb;
     wait (setup_done);
     if (test_name == "ticks") begin
       run_ticks();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "mixes") begin
+      run_mixes();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "tickguard") begin
+      run_tickguard();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "scanwait") begin
+      run_scanwait();
       finish_test();
     end
   end
