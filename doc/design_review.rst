@@ -113,10 +113,11 @@ exist yet.
      - M
      - A TICK_SIZE write under resting orders changes levels without an
        update, so one queue holds two prices.
-     - A TICK_SIZE write is carried out only when CTRL bit 0 has been clear
-       for at least 31 cycles and RESTING is 0. Any other TICK_SIZE write is
-       answered with SLVERR.
-     - ``test=axi``
+     - A TICK_SIZE write is carried out only when CTRL bit 0 is clear,
+       ``ord_ready`` is low, every order taken has been answered on the evt
+       port and RESTING is 0. Any other TICK_SIZE write is answered with
+       SLVERR.
+     - ``test=axi``, ``test=tickguard``
    * - R12
      - M
      - Orders priced 0 or 0xFFFFFF collide with the no-bid and no-offer

@@ -152,12 +152,18 @@ clock          port          period      source
 =============  ============  ==========  =================================================
 ``core_clk``   ``clk``       1.25 ns     the chip's clock generator
 ``axi_clk``    ``axi_aclk``  2.5 ns      ``clk``'s source divided by two, each rising
-                                         edge on a rising edge of ``clk`` at the pins
+                                         edge within 100 ps of a rising edge of
+                                         ``clk`` at the pins
 =============  ============  ==========  =================================================
 
 The block times the two clocks together and has no synchronizer between them,
 so you must derive ``axi_aclk`` from the source of ``clk``. Setup uncertainty
 is 40 ps, hold uncertainty 8 ps, and on-chip variation 5% on cells and nets.
+The chip must hold the skew between the two clocks at the pins to 100 ps
+either way at every corner. Transfers between the domains are timed with that
+skew added to the margins (140 ps for setup, 108 ps for hold), in both
+directions and in both modes. The hand-off Liberty model keeps port arcs only,
+so these transfers are checked only in the block's own timing.
 The SRAM macros are derated by a further 10%. In the final stage of T15 the
 spine registers are clocked -6.1 to 38.2 ps after the slices' registers of
 their column at WC. At the register block the ``axi_clk`` registers are

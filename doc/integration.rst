@@ -41,9 +41,11 @@ are rejected. ``copy_id`` must not change while the copy is out of reset.
 
 Drive ``clk`` at 1.25 ns. Divide ``axi_aclk`` by two from the same source as
 ``clk``, so that every rising edge of ``axi_aclk`` falls on a rising edge of
-``clk`` at the pins. The block times the two clocks together and has no
-synchronizer between them, so you must not use an independent source for
-``axi_aclk``. Both clock pins are at the south centre of the block.
+``clk`` at the pins, and hold each rising edge of ``axi_aclk`` at the pins
+within 100 ps before or after the rising edge of ``clk`` that it stands for,
+at every corner. The block times the two clocks together with that skew and
+has no synchronizer between them, so you must not use an independent source
+for ``axi_aclk``. Both clock pins are at the south centre of the block.
 
 Both resets are active low and synchronous, ``rst_n`` to ``clk`` and
 ``axi_aresetn`` to ``axi_aclk``. Hold each low for at least four ``clk``

@@ -214,9 +214,9 @@ L inside the tick          5      103, 1000, 100, 200                           
 spread of one tick         5      default, 300, 305             300 (base 305)    305 (base 300)
 =========================  =====  ============================  ================  ================
 
-A write to TICK_SIZE is carried out only while order entry has been closed for
-31 cycles and no order rests (see Registers). A tick change therefore never
-moves a resting order and gives no MOVED. Every NEW order taken after the
+A write to TICK_SIZE is carried out only while order entry is closed, every
+order taken has been answered and no order rests (see Registers). A tick change
+therefore never moves a resting order and gives no MOVED. Every NEW order taken after the
 write's response is priced with the new tick size, and the first such order
 can be taken in the first cycle in which ``ord_ready`` is high again. Updates
 that arrive during the write are taken as usual.
@@ -303,11 +303,12 @@ and so are the slice's own releases and MOVED announcements.
   average. A slice holds up to 16 updates that wait. An update that arrives
   while 16 wait is dropped and counted in DROPS.
 - Updates go ahead of orders in a slice. Releases and MOVED announcements use
-  the cycles that orders and updates leave free. A release or announcement that
-  has waited 16 cycles is taken in the next cycle in which no update is taken,
-  ahead of orders. Under a full order load, releases and announcements
-  therefore drain at one per 17 cycles at least, and at one per cycle when no
-  order waits.
+  the cycles that orders and updates leave free. A release or announcement, or
+  the start of a sweep, that has waited 16 cycles is taken in the next cycle in
+  which the symbol table is free, ahead of updates and orders. The updates
+  behind it wait in the slice's update FIFO. Under a full order load, releases
+  and announcements therefore drain at one per 17 cycles at least, and at one
+  per cycle when no order or update waits.
 - Updates that arrive for a slice at one every two cycles take every cycle of
   its symbol table, so its NEW orders wait until the updates slow. An order
   whose slice holds no order credit waits at the west port, and the orders
@@ -419,10 +420,15 @@ that the table does not name read 0, and writes to them are ignored.
   updates are dropped. A write to CTRL takes effect no later than the edge at
   which its response becomes valid: from the cycle that starts there,
   ``ord_ready`` follows bit 0 and updates follow bit 1.
-- A write to TICK_SIZE is carried out only when CTRL bit 0 has been clear for
-  at least 31 cycles and RESTING is 0, so that no order taken before the
-  disable is still on its way to a slice. Otherwise it is answered with SLVERR
-  and changes nothing. The base repricing rule does not read the tick size,
+- A write to TICK_SIZE is carried out only when, in the ``clk`` cycle in which
+  the slave carries it out, CTRL bit 0 is clear, ``ord_ready`` is low, every
+  order taken at the ord port up to the edge that starts the cycle has been
+  answered in an earlier cycle (its ACCEPTED, REPRICED, CANCELLED or REJECTED
+  event sent on the evt port), and RESTING is 0. No order is then on its way
+  to a slice or inside one. Otherwise the write is answered with SLVERR and
+  changes nothing. With no other access waiting, the slave carries out a write
+  in the ``clk`` cycle that starts at the first ``axi_aclk`` edge after the
+  edge at which its address and data have both been taken. The base repricing rule does not read the tick size,
   and the one-tick-inside rule reads it as ``T``.
 - A write honours ``axi_wstrb`` byte by byte.
 - A write to a read-only register, or a read or write of an offset not in the
@@ -513,9 +519,9 @@ Where requests meet
    * - write and read of one register in one cycle
      - the write is carried out first, unless a write response is waiting,
        when the read is carried out first
-   * - write to TICK_SIZE while orders rest
+   * - write to TICK_SIZE while orders rest, or while an order taken before entry closed is unanswered
      - SLVERR, no change
-   * - write to TICK_SIZE while updates arrive, order entry closed and nothing resting
+   * - write to TICK_SIZE while updates arrive, order entry closed, every order answered and nothing resting
      - carried out, updates taken; the first NEW after entry opens again uses the new tick size
 
 Ports of rpu_slice

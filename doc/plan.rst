@@ -38,10 +38,21 @@ modes                  ``func``, and ``shift`` (scan shift, every clock
 
 The chip's clock generator divides ``axi_aclk`` from the same source as
 ``clk``, so every rising edge of ``axi_aclk`` falls on a rising edge of
-``clk`` at the pins. Both clocks are created with their rising edges at 0 and
-are timed together. There are no clock groups and no synchronizers, because
-every transfer between the domains is synchronous. Setup uncertainty is
-40 ps, hold uncertainty 8 ps, and on-chip variation 5% on cells and nets.
+``clk`` at the pins, within a pin skew of 100 ps either way. Both clocks are
+created with their rising edges at 0 and are timed together. There are no
+clock groups and no synchronizers, because every transfer between the domains
+is synchronous. Setup uncertainty is 40 ps, hold uncertainty 8 ps, and
+on-chip variation 5% on cells and nets. Transfers between the domains carry the
+pin skew on top, 140 ps for setup and 108 ps for hold, in both directions.
+
+The pin skew is what a chip can hold once it balances the divided clock's
+network against that of ``clk`` at one corner. The divider's clock-to-output
+still moves by about 35 ps between the fast and slow corners (an RVT
+``DFFHQNx1`` at light load, 34 to 69 ps), and 5% of variation on each of two
+chip networks of 600 ps insertion delay adds 30 ps each, 95 ps in all. A
+transfer has a ``clk`` period less 140 ps for setup, so setup would allow far
+more. The limit is set by hold, which the flow meets with delay cells on the
+transfers' paths.
 
 Resets
 ------
@@ -221,8 +232,9 @@ clock pins of the column's two slices and the column's spine registers. The
 branch to the spine registers is built with the slices' own insertion delay
 added, so that the spine registers and the registers inside the slices are
 clocked together and meet one skew budget, which flat timing confirms. The
-``axi_aclk`` tree is balanced to the core tree at the register block, so that
-transfers between the domains need no hold padding.
+``axi_aclk`` tree is balanced to the core tree at the register block, and the
+transfers between the domains are padded for the 108 ps of hold that the pin
+skew gives them.
 
 Clock gating
 ------------
@@ -366,7 +378,8 @@ Credit loops and FIFO depths
 A credit loop is counted from the edge at which a credit is spent to the edge
 at which the same credit can be spent again. The order credits are the loop
 plus two, which leaves two cycles of margin on the longest loop of the
-subsystem. The event buffers are sized to their loop.
+subsystem. The slice and column event buffers are sized to their loop, and the
+reject buffer to its loop plus the skew between the two event paths.
 
 The order credit loop runs through these registers: the issue register
 spends a credit (edge 0), the mid-die stage (1), the column stage (2), the
@@ -382,7 +395,7 @@ order credits, ingress to slice      6        8            8
 slice event credits, slice to        3        3            3
 column merge
 column credits, column to east end   3        3            3
-reject credits, ingress to east end  5        5            5
+reject credits, ingress to east end  5        13           13
 event places, S0 to output register  5        5            8
 ===================================  =======  ===========  ============
 
@@ -391,7 +404,22 @@ credits for it (``ORDER_FIFO_DEPTH``). The event FIFO entries beyond the place
 loop let a slice keep taking orders for a few cycles while credits are
 withheld. Once its places are taken, S0 takes only updates and sweeps, so S1
 to S3 never stall. Each column merge grants its buffer depth to its two slices
-by ``evt_credit`` pulses after reset. At the east port, the subsystem's part
+by ``evt_credit`` pulses after reset.
+
+A REJECTED event made at the top reaches the east-end merge 5 cycles after
+its order is taken, and a slice's event 13 cycles after. After a run of orders
+for the slices, a run of rejected orders therefore brings the merge two events
+in each of up to 8 cycles, the older slice event and the newer REJECTED one,
+while the merge sends one. Because the ingress takes at most one order per
+cycle, the events that arrive at the merge over any window exceed the window's
+cycles by at most this skew of 13 - 5 = 8, so at most 8 events wait at the east
+end. Each REJECTED event that waits keeps its credit out of the ingress for one
+more cycle, so the reject credits are the loop of 5 plus 8, and the buffer
+holds every credit. The round robin serves a column and the reject input in
+turn, so part of the wait falls on the column side, where the spare event
+places of each slice and the spare order credits take it. The bench's ``mixes``
+run, with every valid order in one slice and in runs of 8 valid and 8
+rejected orders, holds one order per cycle with these depths. At the east port, the subsystem's part
 of the loop with matching is 5 cycles (output register, credit input register
 and counter), and matching must grant that many credits plus one for each
 cycle of its own response to receive one event per cycle.

@@ -48,9 +48,10 @@ Every kind but UPDATE and SWEEP makes at most one event, and leaves S0 only
 with a place in the event FIFO reserved for it. A RELEASE or ANNOUNCE that
 makes no event gives its place back at S3.
 
-At S0 the choice is, highest first: UPDATE; a RELEASE, ANNOUNCE or SWEEP that
-has waited 16 cycles; NEW or CANCEL, in arrival order; RELEASE, ANNOUNCE and
-SWEEP in turn. An operation that reads the symbol table cannot be taken in a
+At S0 the choice is, highest first: a RELEASE, ANNOUNCE or SWEEP that has
+waited 16 cycles; UPDATE; NEW or CANCEL, in arrival order; RELEASE, ANNOUNCE
+and SWEEP in turn. An UPDATE passed over in this way waits in the update FIFO,
+which drops an update only when 16 wait. An operation that reads the symbol table cannot be taken in a
 cycle in which an UPDATE in S3 writes it.
 
 Pipeline

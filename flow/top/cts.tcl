@@ -569,7 +569,7 @@ split_slow_clock_nets "after the pull,"
 balance_groups $core_nodes core_clk $core_target
 
 # Balance the AXI registers to the core registers of the register block at WC
-# Both clocks have their rising edges together at the pins, so the transfers between them need no hold padding
+# The SDC gives the transfers between the two clocks the pin skew in both directions, which hold repair pads
 # once the two trees end together.
 set block_registers {}
 dict for {node pins} $registers {
