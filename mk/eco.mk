@@ -25,6 +25,24 @@ $(ECO_RTL)/%.sv: $(ECO_STAMP) ;
 eco-rtl: $(ECO_STAMP)
 	@echo "eco-rtl: patched RTL in $(ECO_RTL)"
 
+# Pass only when eco-rtl, given a patch with one stale context line, stops on it and leaves no patched copy.
+# Default fuzz would apply that hunk, so the case also holds the patch step to no fuzz.
+ECO_BAD_DIR := build/tests/eco_bad
+ECO_BAD_PATCH := tests/cases/bad_eco_patch/stale_context.patch
+
+.PHONY: eco-rtl-bad
+eco-rtl-bad:
+	rm -rf $(ECO_BAD_DIR)
+	mkdir -p $(ECO_BAD_DIR)
+	@if $(MAKE) --no-print-directory eco-rtl ECO_DIR=$(ECO_BAD_DIR) ECO_PATCHES=$(ECO_BAD_PATCH) > $(ECO_BAD_DIR)/run.log 2>&1; then \
+	  cat $(ECO_BAD_DIR)/run.log; echo "eco-rtl-bad: FAIL eco-rtl applied $(ECO_BAD_PATCH)"; exit 1; fi
+	@cat $(ECO_BAD_DIR)/run.log
+	@grep -q -F "eco-rtl: FAIL $(ECO_BAD_PATCH) does not apply cleanly" $(ECO_BAD_DIR)/run.log \
+	  || { echo "eco-rtl-bad: FAIL eco-rtl stopped without naming $(ECO_BAD_PATCH)"; exit 1; }
+	@[ ! -e $(ECO_BAD_DIR)/rtl ] && [ ! -e $(ECO_BAD_DIR)/rtl.applied ] \
+	  || { echo "eco-rtl-bad: FAIL eco-rtl left a patched copy in $(ECO_BAD_DIR)"; exit 1; }
+	@echo "eco-rtl-bad: eco-rtl stopped on the stale patch and left no patched copy"
+
 # Every bench run on the patched RTL, with the reference model on the one-tick-inside rule. Another ECO_DIR gets its
 # own bench folder.
 ECO_BENCH_DIR := $(if $(filter build/eco,$(ECO_DIR)),build/bench-eco,$(ECO_DIR)/bench)

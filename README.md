@@ -265,8 +265,8 @@ also needs the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the landing checks (it runs `make ci`); this is the test command. On commit 65fab0d it passed its 10 steps from an empty build folder |
-| `make ci` | sign-off of sources, bench and mutants at both levels, the four-state reset check, the slice through global placement with its own checks, and the constraints of both levels (`signoff run --early`) |
+| `bash .ci/run` | the landing checks (it runs `make ci`); this is the test command |
+| `make ci` | the ECO patch applied with no fuzz (and `eco-rtl-bad`, which shows it stopping on a stale patch); sign-off's lock, design, bench, mutant and coverage checks of the frozen and the ECO configurations at both levels, side by side; the four-state reset check, the clock-gate check and the figures table's bad case; the slice through global placement with its own checks; and the constraints of both levels (`signoff run --early`). 14 steps |
 | `make bench-quick` | the testbench alone, built with Verilator into `build/bench/` |
 | `make model` | the two Murphi protocol models (not in CI) |
 | `make xcheck` | a four-state Icarus run of the whole RTL, in which no control output may be unknown after reset (in CI, with `make xcheck-bad`, which shows it failing on an unknown input) |
