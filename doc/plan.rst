@@ -253,8 +253,9 @@ registers ``evt_credit`` on that clock before its unit gate sees it.
 Scan
 ----
 
-Scan uses mux-D flops. Chains are at most 450 flops long (the limit is 500),
-each chain lies in one clock domain, and the chains are stitched by location.
+Scan uses mux-D flops. A slice's chains are at most 450 flops long and the
+top's at most 500, the limit. Each chain lies in one clock domain, and the
+chains are stitched by location.
 Every chain of every slice and of the top is brought to its own top-level
 ``scan_in`` and ``scan_out`` bit. ``scan_en`` is high for the whole shift. The
 chain counts are derived under Sizes and margins.
@@ -457,11 +458,14 @@ as many scan outputs.
 level    flops   chains  flops in a chain
 =======  ======  ======  ==================
 slice    9,034   22      up to 411
-top      7,277   18      up to 405
+top      8,143   18      up to 475
 =======  ======  ======  ==================
 
 The flop counts are those of the synthesized netlists. The top has
 N = 8 x 22 + 18 = 194 scan inputs and as many outputs. The chains of slice
 ``k`` take bits ``22 k`` to ``22 k + 21``, and the top's own chains take bits
-176 to 193. The counts keep every chain within 450 flops while the slice has
-at most 9,900 flops and the top at most 8,100.
+176 to 193. The counts keep every slice chain within 450 flops while the slice
+has at most 9,900 flops. The top's 18 chains keep within the limit of 500 while
+the top has at most 9,000 flops. The 13-deep reject buffer took the top from
+7,277 to 8,143 flops, past the 8,100 that 18 chains of 450 allow, and the top's
+chains were lengthened rather than given a 19th pair of scan ports.

@@ -62,8 +62,22 @@ output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# Runs beyond the design file's twelve, for the bench, coverage and mutant checks
+# Runs beyond the design file's twelve, for the bench, coverage and mutant checks, with the top that the bench drives
 [[extra_bench]]
 top = "rpu_tb"
-files = ["tb/rpu_ref_model.sv", "tb/rpu_scoreboard.sv", "tb/rpu_stimulus.sv", "tb/rpu_tb.sv"]
+files = [
+  "build/eco/rtl/top/rpu_axi_slave.sv",
+  "build/eco/rtl/top/rpu_bq_bcast.sv",
+  "build/eco/rtl/top/rpu_column_merge.sv",
+  "build/eco/rtl/top/rpu_distribute.sv",
+  "build/eco/rtl/top/rpu_egress.sv",
+  "build/eco/rtl/top/rpu_ingress.sv",
+  "build/eco/rtl/top/rpu_regs.sv",
+  "build/eco/rtl/top/rpu_reset_tree.sv",
+  "build/eco/rtl/top/rpu_top.sv",
+  "tb/rpu_ref_model.sv",
+  "tb/rpu_scoreboard.sv",
+  "tb/rpu_stimulus.sv",
+  "tb/rpu_tb.sv",
+]
 plusargs = ["+test=mixes +rule=tick_inside", "+test=tickguard +rule=tick_inside", "+test=scanwait +rule=tick_inside", "+test=malformed +rule=tick_inside"]

@@ -582,9 +582,15 @@ dict for {node pins} $registers {
 estimate_parasitics -placement
 set block_arrival [mean_arrival $block_registers max]
 puts [format "cts: %d core_clk registers of the register block at %.1f ps at WC" [llength $block_registers] $block_arrival]
-pull_late_groups $axi_nodes $block_arrival axi_clk
+
+# Aim the AXI tree no later than the core tree's target
+# In run T16 the block's core registers read 137 ps over the core target here and came to 22 to 47 ps over it
+# once the tree was legalized and repaired, which left the AXI registers 140 ps late at WC.
+set axi_target [expr {min($block_arrival, $core_target)}]
+puts [format "cts: AXI target %.1f ps at WC" $axi_target]
+pull_late_groups $axi_nodes $axi_target axi_clk
 split_slow_clock_nets "after the AXI pull,"
-balance_groups $axi_nodes axi_clk $block_arrival
+balance_groups $axi_nodes axi_clk $axi_target
 
 # Port budgets now count from the built tree
 set ::clock_tree_built 1

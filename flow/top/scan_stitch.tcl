@@ -8,7 +8,9 @@ file mkdir $report_dir
 # The top's own chains, on the scan ports above the slices' bits, shared between clk and axi_aclk
 set block [ord::get_db_block]
 set chain_count 18
-set max_chain_length 450
+# The top's 8,143 flops no longer fit 18 chains of the planned 450, and another chain would add scan ports, so the
+# top's chains go up to the limit of 500
+set max_chain_length 500
 source $::env(FLOW_DIR)/../common/scan_stitch.tcl
 
 # Keep each chain on one gated clock net where it can

@@ -36,7 +36,6 @@ module rpu_regs
   input  logic                     event_sent,
   input  logic                     reject_sent,
   input  logic                     answer_sent,
-  input  logic                     order_ready,
   input  logic                     update_sent,
   input  logic [SLICES-1:0][9:0]   stat_resting,
   input  logic [SLICES-1:0]        stat_busy,
@@ -82,6 +81,7 @@ module rpu_regs
   logic [1:0]             ctrl;
   logic [PRICE_W-1:0]     tick_size;
   logic [IN_FLIGHT_W-1:0] in_flight;
+  logic                   entry_closed;
   logic                   entry_quiet;
 
   logic [SLICES-1:0][9:0] resting_in;
@@ -202,10 +202,16 @@ module rpu_regs
     end
   end
 
-  // Order entry is quiet when it is closed, ord_ready is low so that no order can be taken at the next edge, and
-  // every order taken earlier has been answered. No order is then on its way to a slice, in a slice's pipeline or
-  // in an event buffer.
-  assign entry_quiet = ~ctrl[0] & ~order_ready & ~order_taken & (in_flight == '0);
+  // Note a CTRL bit 0 that was clear at the last edge, when the ingress dropped ord_ready. This copy keeps the
+  // ingress's ready register at the west port, which a read of ord_ready here would pull to the register block.
+  always_ff @(posedge clk) begin
+    entry_closed <= rst_n & ~ctrl[0];
+  end
+
+  // Order entry is quiet when it has been closed since the last edge, so that ord_ready is low, and every order
+  // taken earlier has been answered. No order is then on its way to a slice, in a slice's pipeline or in an event
+  // buffer.
+  assign entry_quiet = ~ctrl[0] & entry_closed & ~order_taken & (in_flight == '0);
 
   // Decode the access
   assign tick_allowed = entry_quiet & (resting == '0);

@@ -204,7 +204,6 @@ module rpu_top
     .event_sent        (event_sent),
     .reject_sent       (reject_sent),
     .answer_sent       (answer_sent),
-    .order_ready       (ord_ready),
     .update_sent       (update_sent),
     .stat_resting      (stat_resting),
     .stat_busy         (stat_busy),
