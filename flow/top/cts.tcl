@@ -625,6 +625,36 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+# Give rst_n's loads in the AXI slave a branch of their own on each net of the port's buffer tree
+# Those loads take the pin skew as 108 ps of hold, and in run T16 their delay cells went on the trunk, where they
+# cost the core's enables from rst_n 150 ps of setup.
+set reset_branches 0
+set pending [list [[ord::get_db_block] findNet rst_n]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set axi_pins {}
+  set other_loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match u_regs.u_axi_slave.* [$inst getName]]} {
+      lappend axi_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    } else {
+      incr other_loads
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  if {[llength $axi_pins] && $other_loads} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $axi_pins -buffer_name reset_axi_buffer \
+      -net_name reset_axi_branch
+    incr reset_branches
+  }
+}
+puts "cts: rst_n nets split for the AXI slave's loads: $reset_branches"
+estimate_parasitics -placement
+
 # Setup, then hold with margin for the flat timing across both levels and for the final slice views
 repair_timing -setup -skip_last_gasp -repair_tns 0 -max_passes 50
 set names_before_hold [lmap inst [$block getInsts] {$inst getName}]

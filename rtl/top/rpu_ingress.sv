@@ -98,10 +98,13 @@ module rpu_ingress
     .gclk        (port_clk)
   );
 
+  // Load the skid buffer on every take while the port register is full, which covers every skid_load. Its word is
+  // read only while it is valid, and ready is low then, so a take never overwrites a held order. An enable of
+  // skid_load would wait for the issue logic at the spine.
   rpu_clock_gate u_skid_gate (
     .clk         (unit_clk),
     .rst_n       (rst_n),
-    .enable      (skid_load),
+    .enable      (take & port_valid),
     .test_enable (scan_en),
     .gclk        (skid_clk)
   );

@@ -1,0 +1,71 @@
+Top: run T16, the first top on the mended RTL
+=============================================
+
+Run T16 built the top with ``make gds-top`` at commit 630bc27, on the views
+that ``make abstract-slice`` wrote from S11's final database. Its RTL has the
+13-deep reject buffer, the TICK_SIZE guard on unanswered orders, and SDCs
+that give transfers between ``core_clk`` and ``axi_clk`` 100 ps of pin skew
+(140 ps setup and 108 ps hold uncertainty). It was stopped at the start of
+detailed routing, since global routing ended 126 ps short of setup.
+
+Synthesis gave 26,705 of the top's own cells and 8,143 flops, against T15's
+23,584 and 7,277. The first start stopped in the scan stitch::
+
+  Error: scan_stitch.tcl, 19 the domains need 19 chains of at most 450 flops
+
+The top's 18 chains were allowed up to the limit of 500 flops (the stitch's
+change in commit ad16916), and the run went on from the stitch: 8,060 ``clk`` flops in
+17 chains of 474 or 475, and 83 ``axi_aclk`` flops in one.
+
+Flow figures
+------------
+
+=================  ==========  ==========  ===========  ==========
+stage              own cells   hold cells  setup (ps)   hold (ps)
+=================  ==========  ==========  ===========  ==========
+4_cts              34,312      2,209       -288.5       +2.0
+5_1 global route   35,454      1,136 more  -126.2       -20.2
+=================  ==========  ==========  ===========  ==========
+
+Setup at WC and hold at BC, from the flow's summaries. Global routing ended
+with no overflow. T15 had 1,146 hold cells at the tree and 516 at global
+routing.
+
+Diagnosis
+---------
+
+The worst paths at global routing, at WC::
+
+  -126.2  ord_valid -> u_ingress.u_skid_gate.u_cell (clock gating check)
+  -103.3  rst_n -> u_regs.u_axi_slave.access_write
+   -88.3  u_regs.u_axi_slave.read_word[0] -> u_regs.ctrl[0]
+   -82.8  u_regs.u_axi_slave.access_write -> u_regs.access_rdata[10]
+
+- The TICK_SIZE guard read ``ord_ready``, so the ingress's ready register
+  drove the register block at the die's centre as well as the west port. The
+  take logic that enables the skid gate sat at x = 386 um and the gate at
+  x = 20 um, with six wire buffers between them. The port registers' gated
+  clock, whose gate sat between the two (x = 89 um), came 250 ps late at WC
+  (``clock_split_13`` at 1,074.7 ps against a core target of 826.1 ps), and
+  hold repair then padded the ``ord_data`` inputs by up to 200 ps.
+- The AXI tree was balanced to the register block's core registers as they
+  read at that step, 963.8 ps at WC. Those registers ended at 873.4 ps after
+  the tree's repair and 848.2 ps at global routing, so the AXI registers were
+  139.5 ps late at WC (7.7 ps at BC) and the transfers from the AXI domain
+  into the core missed by up to 88 ps with the 140 ps setup uncertainty.
+- ``rst_n`` into the AXI slave carries the pin skew too. Hold padding on the
+  ``rst_n`` trunk (an HB4xp67 and a BUFx2, 221 ps at WC) made those paths
+  103 ps short at WC.
+- The spine registers of columns 1 and 2 came 28 to 76 ps after their slices'
+  registers (T15: -6.1 to 38.2 ps).
+
+Changes for the next run (commit ad16916)
+-----------------------------------------
+
+- The TICK_SIZE guard keeps its own register of CTRL bit 0 cleared at the last
+  edge, which implies ``ord_ready`` low, and ``ord_ready`` drives the port
+  alone again.
+- The AXI tree is aimed no later than the core tree's target.
+- The ``rst_n`` paths into the AXI slave and the spine skew of columns 1 and
+  2 are not addressed by a change of their own, and are judged again at the
+  next run's global routing.
