@@ -9,6 +9,14 @@ gives what you need to place, connect, time, power and test the block, the
 files that ``make handoff`` writes for it, and the measured results with the
 runs they come from.
 
+The views and figures in this guide are those of runs S10, T15, E5 and TE1,
+built from the RTL before commit 600278e. That commit and the ones after it
+mend three faults at the block's ports (see the Maladra-RPU interface,
+sections Throughput and Registers) and time the transfers between ``clk``
+and ``axi_aclk`` with the pin skew given under Clocks, resets and modes. The
+layouts of that RTL are being rebuilt and are not yet signed off, so no view
+of them is handed off, and the views below do not carry the mends.
+
 The slice is signed off in run S10. The block's run T15 passes every check of
 sign-off but the LVS well item, which the sign-off command reports wrongly,
 so its verdict is SIGNOFF OPEN and the block is not signed off. The
@@ -160,10 +168,12 @@ The block times the two clocks together and has no synchronizer between them,
 so you must derive ``axi_aclk`` from the source of ``clk``. Setup uncertainty
 is 40 ps, hold uncertainty 8 ps, and on-chip variation 5% on cells and nets.
 The chip must hold the skew between the two clocks at the pins to 100 ps
-either way at every corner. Transfers between the domains are timed with that
-skew added to the margins (140 ps for setup, 108 ps for hold), in both
-directions and in both modes. The hand-off Liberty model keeps port arcs only,
-so these transfers are checked only in the block's own timing.
+either way at every corner. From commit 600278e on, the block's constraints
+time the transfers between the domains with that skew added to the margins
+(140 ps for setup, 108 ps for hold), in both directions and in both modes.
+T15 and TE1 were timed before that, with the rising edges taken as aligned.
+The hand-off Liberty model keeps port arcs only, so these transfers are
+checked only in the block's own timing.
 The SRAM macros are derated by a further 10%. In the final stage of T15 the
 spine registers are clocked -6.1 to 38.2 ps after the slices' registers of
 their column at WC. At the register block the ``axi_clk`` registers are

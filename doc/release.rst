@@ -1,21 +1,28 @@
 Maladra-RPU release
 ===================
 
+Next release: the mended ports
+------------------------------
+
+The next release is the RTL of commit 600278e and later, with three faults at
+the ports of ``rpu_top`` mended (the reject buffer, the TICK_SIZE guard and
+urgent scan work ahead of updates) and the transfers between ``clk`` and
+``axi_aclk`` timed with 100 ps of pin skew. It needs new layouts of every
+level. So far the slice (run S11) and the ECO slice (run E6) are built, and
+the top is being closed (runs T16 onwards). No release run of it has been
+made, and the layouts of release 1.0 no longer match the RTL.
+
 Release 1.0.1
 -------------
 
-Release 1.0.1 is to be made by release run R3 of commit 903fb6c, which is in
-progress (``runs/release_1_0_1.rst``). Its layouts and designs are those of
-1.0, and every layout must again be the same file as S10's, T15's, E5's and
-TE1's. So far R3 has rebuilt all four to those files, both slices' release
-runs ended in SIGNOFF PASS against the committed record, and both tops' ended
-in SIGNOFF FAIL held open by the LVS well item's ``tool:`` rows alone, with
-T15's and TE1's figures. Flat timing of both designs gave 1.0's figures. Idle
-power of both designs, scan shift, the hand-off and the figures table remain
-for R3's second session. The earlier run R2, of commit e727d34, rebuilt the
-slice to S10's final DEF, and its release run ended in SIGNOFF PASS with S10's
-figures against the committed record; R2 is void, since its build folder was
-lost before it could resume.
+Release 1.0.1 was to be made by release run R3 of commit 903fb6c, with the
+layouts of 1.0. R3 rebuilt all four layouts to S10's, T15's, E5's and TE1's
+files, both slices' release runs ended in SIGNOFF PASS against the committed
+record, both tops' were held open by the LVS well item's ``tool:`` rows alone,
+and both designs' flat timing gave 1.0's figures. It was stopped after 5 h 45
+min with idle power, scan shift, the hand-off and the figures table still to
+run, and its build folder was lost before it could resume, so R3 is void, as
+R2 was. Release 1.0.1 was not made.
 
 Changes since 1.0:
 
@@ -131,7 +138,7 @@ Each reservation is the step's measured peak with a small margin:
 =================  ===  =================================================
 step               GB   source of the reservation
 =================  ===  =================================================
-slice-gds          24   S10, detailed routing at 22.8 GB
+slice-gds          24   S11, detailed routing at 23.1 GB
 eco-slice          25   E5, detailed routing at 24.4 GB
 top-gds            12   T15, repair at 11.2 GB
 eco-top            11   TE1, detailed routing at 10.0 GB
@@ -164,43 +171,44 @@ summary, so that the next plan can start from measured figures.
 ``SIGNOFF_DRY_RUN=1 make signoff`` prints the plan as the run would lay it out
 with the expected minutes, with each command, the largest number of threads
 and the largest sum of reserved peaks at any moment. It starts nothing. The
-plan of release 1.0.1:
+plan of the next release:
 
 =================  =======  ===  =======  =====  =====
 step               threads  GB   minutes  start  end
 =================  =======  ===  =======  =====  =====
-slice-gds          6        24   210      0:00   3:30
+slice-gds          10       24   120      0:00   2:00
 eco-synth          1        2    6        0:00   0:06
 xcheck             1        1    1        0:00   0:01
 gate-idle          2        2    4        0:00   0:04
-eco-slice          8        25   90       3:30   5:00
-slice-signoff      7        17   33       3:30   4:03
-top-gds            4        12   70       4:03   5:13
-eco-slice-signoff  4        17   40       5:00   5:40
-eco-top            4        11   30       5:13   5:43
-top-signoff        7        18   60       5:40   6:40
-slvt-share         1        2    1        5:40   5:41
-layout-figures     1        2    1        5:40   5:41
-well-taps          1        4    2        5:40   5:42
-top-eco-signoff    8        18   50       5:43   6:33
-idle-power-eco     3        16   62       6:33   7:35
-flat-timing-eco    2        8    28       6:33   7:01
-idle-power         3        16   62       6:40   7:42
-flat-timing        2        8    28       7:01   7:29
-handoff            2        4    8        7:29   7:37
-scan-shift         2        6    18       7:42   8:00
-release-figures    1        1    1        8:00   8:01
+eco-slice          8        25   90       2:00   3:30
+slice-signoff      7        17   33       2:00   2:33
+top-gds            4        12   70       2:33   3:43
+eco-slice-signoff  4        17   40       3:30   4:10
+eco-top            4        11   30       3:43   4:13
+top-signoff        7        18   60       4:10   5:10
+slvt-share         1        2    1        4:10   4:11
+layout-figures     1        2    1        4:10   4:11
+well-taps          1        4    2        4:10   4:12
+top-eco-signoff    8        18   50       4:13   5:03
+idle-power-eco     3        16   62       5:03   6:05
+flat-timing-eco    2        8    28       5:03   5:31
+idle-power         3        16   62       5:10   6:12
+flat-timing        2        8    28       5:31   5:59
+handoff            2        4    8        5:59   6:07
+scan-shift         2        6    18       6:12   6:30
+release-figures    1        1    1        6:30   6:31
 =================  =======  ===  =======  =====  =====
 
-The planned minutes are R2's measured ones where R2 measured the step, and
-R1's elsewhere. The run is expected to take 8 h 01 min; R1's plan, at R1's
-pace, took 6 h 30 min.
+The slice's layout is built at 10 threads from run S11 on, and its planned
+minutes are S11's measured 116, rounded up. The other planned minutes are R2's
+measured ones where R2 measured the step, and R1's elsewhere. The run is
+expected to take 6 h 31 min, so it needs a resume in a second session.
 Its longest chain is the slice, the ECO slice, the ECO top, the ECO top's
 sign-off and its idle power check. The frozen top's layout waits for the
 slice's sign-off, which runs beside the ECO slice and ends before the ECO top
 needs the top's layout. The slice and the ECO slice are each alone on the
-chain and keep the thread counts of their signed-off layouts (6 and 8), since
-another count gives another layout. The most memory reserved at once is 42 GB.
+chain and keep the thread counts of their layouts (10 and 8), since another
+count gives another layout. The most memory reserved at once is 42 GB.
 
 Resuming a run
 ~~~~~~~~~~~~~~

@@ -69,3 +69,27 @@ Changes for the next run (commit ad16916)
 - The ``rst_n`` paths into the AXI slave and the spine skew of columns 1 and
   2 are not addressed by a change of their own, and are judged again at the
   next run's global routing.
+
+Run T17
+-------
+
+Run T17 (commit ad16916) took the top from synthesis to the tree with those
+two changes and was stopped there. The AXI registers ended 84.5 ps after the
+block's core registers at WC, which again moved 59 ps earlier in the tree's
+repair (849.8 to 790.6 ps). Setup at WC was -223.4 ps after the tree's repair,
+on the same ``ord_valid`` path into ``u_skid_gate``: the take logic still sat
+at the spine, since the gate's enable ``skid_load`` needs ``port_free``, which
+comes from the credit counters there, whatever drives ``ord_ready``. ``rst_n``
+into the AXI slave missed by up to 212 ps and into ``u_regs.u_config_gate``
+by 157 ps.
+
+Changes for T18 (commit f32e9b5):
+
+- The skid gate opens on each take while the port register is full, from
+  signals at the west port alone. That covers every ``skid_load``, and a take
+  never overwrites a held order, since ``ord_ready`` is low while the skid
+  buffer is valid. ``make gate-idle`` first failed on an enable of ``take``
+  alone (the gate open under the stopped unit clock in 315 cycles), and
+  passes on ``take & port_valid``.
+- ``rst_n``'s loads in the AXI slave get a branch of their own before the
+  tree's repair.

@@ -333,6 +333,50 @@ give the cause and the fix of each run that decided something.
      - 0
      - 5,142
      - 1,146 / 1,662 / 1,879
+   * - S11
+     - slice
+     - 600278e
+     - GDS and full sign-off
+     - +29.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 7,874
+     - 1,668 / 1,934 / 1,934
+   * - T16
+     - top
+     - 630bc27
+     - global route, stopped
+     - -126.2 (flow, WC)
+     - -4,535
+     - -20.2 (flow, BC)
+     - 0
+     -
+     - 5,884
+     - 2,209 / 3,345 / -
+   * - T17
+     - top
+     - ad16916
+     - clock tree, stopped
+     - -223.4 (flow, WC)
+     - -6,778
+     - -20.5 (flow, BC)
+     -
+     -
+     - 5,691
+     - 1,981 / - / -
+   * - E6
+     - slice ECO
+     - 600278e with the ECO patch
+     - GDS and full sign-off
+     - E6_SETUP
+     - 0
+     - E6_HOLD
+     - 0
+     - 0
+     - 8,153
+     - 2,132 in all
 
 A commit with ``+`` means the working tree of that commit with RTL changes
 that were committed shortly after. Run T1 also went through global routing as
@@ -414,5 +458,13 @@ same (record ``release_1_0.rst``), so R1 has no rows of its own.
 
 Release run R2 of commit e727d34 rebuilt the slice to S10's final DEF with one
 release sign-off run a design, and was lost with its build folder before it
-could resume. Release run R3 of commit 903fb6c is rebuilding the same four
-layouts (record ``release_1_0_1.rst``). Neither adds a row.
+could resume. Release run R3 of commit 903fb6c rebuilt the same four layouts
+and was stopped after 5 h 45 min, and its build folder was lost too (record
+``release_1_0_1.rst``). Neither adds a row.
+
+Runs S11, E6 and T16 onwards build the RTL with the mends at the ports (commit
+600278e on). S11 is the slice with the mended ingress, at 10 threads (record
+``rpu_slice_s11.rst``), and E6 the one-tick-inside ECO of S11's final
+database (``rpu_slice_eco.rst``). T16 and T17 were stopped at global routing
+and at the tree with setup misses that the next run's changes address (record
+``rpu_top_t16.rst``, which covers T17 too).

@@ -4,18 +4,18 @@ rpu_slice,bench_order_rate_pct,100
 rpu_slice,bench_rescan_cycles,287
 rpu_slice,bench_workload_end_ns,8275
 rpu_slice,bench_workload_start_ns,1291.2
-rpu_slice,cell_area_um2,7866.36
+rpu_slice,cell_area_um2,7874.25
 rpu_slice,core_area_um2,27235
 rpu_slice,die_area_um2,28156.9
 rpu_slice,excepted_endpoints,0
 rpu_slice,exceptions,2
-rpu_slice,hold_slack_ns,0.006527
+rpu_slice,hold_slack_ns,0.006388
 rpu_slice,period_ns,1.25
-rpu_slice,power_mw,59.4685
-rpu_slice,setup_slack_ns,0.020569
-rpu_slice,synth_cells,50305
+rpu_slice,power_mw,59.4067
+rpu_slice,setup_slack_ns,0.029893
+rpu_slice,synth_cells,50602
 rpu_slice,timed_endpoints,38758
-rpu_slice,wire_length_um,437167
+rpu_slice,wire_length_um,437221
 rpu_slice_eco,bench_idle_latency_cycles,13
 rpu_slice_eco,bench_order_rate_pct,100
 rpu_slice_eco,bench_rescan_cycles,287

@@ -49,8 +49,8 @@ def signoff_step(name, design, threads, memory_gb, minutes, needs, source, after
 # (slice, ECO slice, ECO top, its sign-off, its idle power) is the longest, so it comes first, and the slice's
 # sign-off runs beside the ECO slice ahead of the top's layout, which the ECO top needs only as late.
 PLAN = [
-    Step("slice-gds", 6, 24, 210, "make gds-slice SLICE_THREADS=6",
-         source="R2 208.4 min, peak 22.9 GB; R1 104 min"),
+    Step("slice-gds", 10, 24, 120, "make gds-slice SLICE_THREADS=10",
+         source="S11 116 min at 10 threads, detailed routing 23.1 GB"),
     Step("eco-synth", 1, 2, 6, "make eco-rtl synth-eco", source="R2 6.3 min, peak 0.7 GB; R1 2.1 min"),
     Step("eco-slice", 8, 25, 90, "make eco-slice ECO_THREADS=8", ["slice-gds", "eco-synth"],
          source="R1 86.7 min, detailed routing 24.4 GB in E5"),
