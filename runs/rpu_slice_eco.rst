@@ -427,3 +427,39 @@ and 159 um and y = 48 and 106 um (``reports/eco_region.txt``). The 72 new flops
 and the new clock gate are in it. A group of 45 stands in one bin at the north
 edge, where the stage buffers ``cfg_tick_size`` beside its pins, and the 405
 others, mostly hold cells and buffers, are spread over the slice.
+
+Run E6: the ECO on S11
+----------------------
+
+Run E6 took the same patch into S11's final database with ``make eco-slice``
+at commit 600278e, with no change to the ECO's scripts. ``make synth-eco``
+gave 52,694 cells. The patch copied 2,153 cells, 72 of them flops, and moved
+144 readers of 96 register outputs. Stage A's global routing estimated
++35.5 ps of setup and +0.3 ps of hold on the changed nets with no overflow.
+Stage B routed every net again (about 80 min at 8 threads), and stage C's
+18 threshold swaps took setup from -34.8 to +20.0 ps at WC, with hold at
++6.0 ps at BC.
+
+``signoff run signoff/rpu_slice_eco.toml --record -j 4`` on E6 (commit
+f32e9b5, with ``make eco-rtl`` run again on it) ended in **SIGNOFF PASS
+rpu_slice_eco: 29 passed**, the frozen check against S11 among them.
+
+==========================================  ==============  ==============
+figure (sign-off)                           S11 (frozen)    E6 (ECO)
+==========================================  ==============  ==============
+setup, SS / TT / FF (ps)                    +29.9 / +164.9  +20.0 / +167.5
+                                            / +233.0        / +233.8
+hold, SS / TT / FF (ps)                     +19.5 / +12.7   +18.0 / +10.6
+                                            / +6.4          / +5.9
+cells added, removed, resized, moved        -               2,417, 0, 55, 0
+nets rerouted                               -               26,721
+placed cells, utilization                   53,907, 53.04%  56,324, 54.06%
+power on the workload, TT                   59.41 mW        59.53 mW
+clock slew, port skew                       52.6, 27.4 ps   53.6, 30.8 ps
+mutants                                     28 of 30,       29 of 30,
+                                            18 of 20        18 of 20
+coverage, lines and branches                100%            100%
+==========================================  ==============  ==============
+
+The utilization is 1.06 points over the 53% that the requirements give, with
+the ECO's cells in S11's outline, as E5's was over S10's.

@@ -370,9 +370,9 @@ give the cause and the fix of each run that decided something.
      - slice ECO
      - 600278e with the ECO patch
      - GDS and full sign-off
-     - E6_SETUP
+     - +20.0
      - 0
-     - E6_HOLD
+     - +5.9
      - 0
      - 0
      - 8,153

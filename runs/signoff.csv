@@ -21,18 +21,18 @@ rpu_slice_eco,bench_order_rate_pct,100
 rpu_slice_eco,bench_rescan_cycles,287
 rpu_slice_eco,bench_workload_end_ns,8275
 rpu_slice_eco,bench_workload_start_ns,1291.2
-rpu_slice_eco,cell_area_um2,8191.16
+rpu_slice_eco,cell_area_um2,8153.3
 rpu_slice_eco,core_area_um2,27235
 rpu_slice_eco,die_area_um2,28156.9
 rpu_slice_eco,excepted_endpoints,0
 rpu_slice_eco,exceptions,2
-rpu_slice_eco,hold_slack_ns,0.009344
+rpu_slice_eco,hold_slack_ns,0.0059
 rpu_slice_eco,period_ns,1.25
-rpu_slice_eco,power_mw,59.5973
-rpu_slice_eco,setup_slack_ns,0.02137
-rpu_slice_eco,synth_cells,52799
+rpu_slice_eco,power_mw,59.5311
+rpu_slice_eco,setup_slack_ns,0.020012
+rpu_slice_eco,synth_cells,52683
 rpu_slice_eco,timed_endpoints,39048
-rpu_slice_eco,wire_length_um,451982
+rpu_slice_eco,wire_length_um,451360
 rpu_top,bench_idle_latency_cycles,13
 rpu_top,bench_order_rate_pct,100
 rpu_top,bench_rescan_cycles,287
