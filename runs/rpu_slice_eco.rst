@@ -436,9 +436,8 @@ at commit 600278e, with no change to the ECO's scripts. ``make synth-eco``
 gave 52,694 cells. The patch copied 2,153 cells, 72 of them flops, and moved
 144 readers of 96 register outputs. Stage A's global routing estimated
 +35.5 ps of setup and +0.3 ps of hold on the changed nets with no overflow.
-Stage B routed every net again (about 80 min at 8 threads), and stage C's
-18 threshold swaps took setup from -34.8 to +20.0 ps at WC, with hold at
-+6.0 ps at BC.
+Stage B routed every net again, and stage C's 18 threshold swaps took setup from -34.8 to +20.0 ps at WC, with hold at
++6.0 ps at BC. The whole of ``make eco-slice`` took 73 min at 8 threads.
 
 ``signoff run signoff/rpu_slice_eco.toml --record -j 4`` on E6 (commit
 f32e9b5, with ``make eco-rtl`` run again on it) ended in **SIGNOFF PASS
