@@ -275,7 +275,10 @@ dict for {name net} $touched {
 }
 
 # A pin beside the new cells can lose its access points while its own net keeps its old wires (DRT-1231). The
-# router then stops, so that net's wires go too and routing starts again, up to four times.
+# router then stops, so that net's wires go too and routing starts again, up to four times. The log may not
+# hold the router's message yet when the error returns (run T18), and then every signal wire goes, and the
+# router routes the whole top again along its guides.
+set all_wires_destroyed 0
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $report_dir/$stage.drc.rpt -drc_report_iter_step 5 -droute_end_iter 64 \
       -verbose 1} message]} {
@@ -284,8 +287,20 @@ for {set attempt 1} {1} {incr attempt} {
   set log [open $::env(TOP_BUILD)/logs/eco.log]
   set found [regexp {.*DRT-1231\] Pin (\S+) does not have access point} [read $log] -> pin_name]
   close $log
-  if {$attempt >= 4 || !$found} {
+  if {$attempt >= 4 || $message ne "DRT-1231" || (!$found && $all_wires_destroyed)} {
     error $message
+  }
+  if {!$found} {
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      dict set touched [$net getName] $net
+      incr destroyed
+    }
+    set all_wires_destroyed 1
+    puts "$stage: a pin lost its access points, attempt $attempt; the log did not name it, so the wires of all $destroyed routed nets were destroyed"
+    continue
   }
   set pin_name [string map {\\ {}} $pin_name]
   set slash [string last / $pin_name]

@@ -12,21 +12,21 @@ orders whenever the band or quote changes.
 
 ![Routed top level](runs/rpu_top_routed.png)
 
-**Status: the slice is signed off; the top passes every check of sign-off
-but the LVS well item, which the sign-off command reports wrongly. The
-one-tick-inside ECO slice is signed off, and the top that carries it passes
-every check but the same LVS well item. Release 1.0 is made by release run
-R1 of commit 20a0ed6, and the design is not signed off: both tops' release
-runs fail on that item's `tool:` rows alone. Release run R3 for 1.0.1, of
-commit 903fb6c, is in progress: it has rebuilt all four layouts to the
-signed-off files, both slices' release runs passed sign-off, both tops'
-are held open by the LVS well item's `tool:` rows alone, and both designs'
-flat timing passed; idle power, scan shift, the hand-off and the figures
-table remain. It
-resumes at that commit in its build folder (`runs/release_1_0_1.rst`); the
-earlier run R2 is void, its build folder lost.** RTL freeze is declared at commit
+**Status: the RTL now carries the mends of three faults at the ports of
+`rpu_top` and times the transfers between `clk` and `axi_aclk` with 100 ps of
+pin skew (commit 600278e and later), and its layouts are being rebuilt. The
+mended slice (run S11) and its one-tick-inside ECO (run E6) are signed off,
+each in SIGNOFF PASS. The top on S11 is not yet signed off: TOP_STATUS.
+Neither design is signed off at this RTL. The sections below on release 1.0
+and the targets give the layouts of the RTL before the mends (S10, T15, E5,
+TE1), which no longer match it.** The faults, their tests and the new
+layouts are under The mended ports below.
+
+RTL freeze is declared at commit
 f5cd243: from there on, an RTL change needs a reason from a report, a review
-finding or a failing test, and none has been made since. The slice (run S10,
+finding or a failing test. The changes since are the mends of three failing
+tests (commit 600278e) and two made for the top's timing reports (commits
+ad16916 and f32e9b5). Before them, the slice (run S10,
 flow of commit e1a9cd2) ended its recorded sign-off run in **SIGNOFF PASS**
 with 28 checks passed, every mode and corner met. The top (run T15, built by
 `make gds-top` at commit efc6c11 on the views written from S10's final
@@ -48,6 +48,33 @@ caught, where 26 are needed. After the bench's `ticks` run was extended
 checks passed, the frozen check against T15 and mutants (26 of 30) among
 them, and the LVS well item open on its `tool:` row alone. The records are
 `runs/rpu_slice_eco.rst` and `runs/rpu_top_eco.rst`.
+
+## The mended ports
+
+Three faults were found at the ports of `rpu_top`. Each has a bench run that
+fails on the RTL before the mend (commit b4982a2) and passes after it, on the
+frozen design and on the ECO.
+
+| fault | mend | bench run | before | after |
+|---|---|---|---|---|
+| rejected orders mixed with valid ones held the west port below one order per cycle | reject buffer and credits 13 deep, the loop of 5 plus the 8 cycles by which a REJECTED event made at the top overtakes a slice's event (plan, Credit loops and FIFO depths) | `mixes` | 0.7172 to 0.9898 orders per cycle over seven mixes | 1.0000 in every mix |
+| a TICK_SIZE write was carried out while orders taken before order entry closed were unanswered | the write needs CTRL bit 0 clear since the last edge, every order taken answered on the evt port and RESTING at 0 (interface specification, Registers) | `tickguard` | OKAY with 24 orders unanswered; on the ECO the held buys were REPRICED at 1,000 | SLVERR until every order is answered, then carried out |
+| releases, MOVED events and sweeps waited for a stream of updates at one every two cycles | a release, announcement or sweep start that has waited 16 cycles takes the next free symbol-table cycle ahead of an update | `scanwait` | over 4,000 cycles | MOVED at 87 cycles (bound 115), the sweep's MOVED at 339 (bound 432) |
+
+The transfers between `clk` and `axi_aclk` are timed with 100 ps of pin skew
+either way (140 ps setup and 108 ps hold uncertainty between the two clocks, in
+both modes), which the plan derives and the integration and hand-off notes ask
+of the chip. CI now applies the ECO patch and runs the ECO configurations'
+function checks beside the frozen ones.
+
+The mended RTL needs new layouts of every level:
+
+| run | level | result | figures | record |
+|---|---|---|---|---|
+| S11 | slice, flow at 10 threads | SIGNOFF PASS, 28 checks | setup +29.9 / +164.9 / +233.0 ps and hold +19.5 / +12.7 / +6.4 ps at SS / TT / FF; 53,907 cells, 53.04%; 59.41 mW; mutants 28 of 30 and 18 of 20 | `runs/rpu_slice_s11.rst` |
+| E6 | ECO of S11 | SIGNOFF PASS, 29 checks, frozen against S11 | setup +20.0 / +167.5 / +233.8 ps, hold +18.0 / +10.6 / +5.9 ps; 2,417 cells added; 54.06%; 59.53 mW; mutants 29 of 30 and 18 of 20 | `runs/rpu_slice_eco.rst` |
+| T16, T17 | top on S11 | stopped at global routing and at the tree | setup -126.2 and -223.4 ps at WC (flow) | `runs/rpu_top_t16.rst` |
+| T18 | top on S11 | T18_RESULT | T18_FIGURES | `runs/rpu_top_t16.rst` |
 
 ## Release 1.0
 
@@ -75,7 +102,8 @@ table below, and `make idle-power-eco` passed at 8.01% (2.364 of 29.528 mW).
 
 ## Targets and results
 
-Slice figures are from sign-off's recorded run on S10, top figures from its
+These are the figures of the layouts of the RTL before the mends. Slice
+figures are from sign-off's recorded run on S10, top figures from its
 recorded run on T15, at SS, TT and FF with extracted parasitics, 5% OCV and
 40 ps setup uncertainty, unless a row names the flow's reports (OpenRCX
 parasitics at WC and BC) or another run. S10 is at commit e1a9cd2 (slice
@@ -154,8 +182,17 @@ Closed:
 - A four-state Icarus run of the whole RTL, in which no control output is
   unknown after reset (`make xcheck`, 392 cycles).
 - The full-size RTL of both levels, 88 macros in all, and a self-checking
-  testbench of 14 runs with a reference model, which pass under `signoff`'s
-  bench check, on RTL and on both levels' final netlists.
+  testbench of 17 runs with a reference model, which pass under `signoff`'s
+  bench check, on RTL and on both levels' final netlists. Sign-off takes
+  twelve runs from each design file and the rest as an extra bench.
+- The mends of the three faults at the ports, each with the bench run that
+  fails before it (`mixes`, `tickguard`, `scanwait`), the 100 ps pin skew
+  between the clocks in both modes' SDCs with its derivation in the plan, and
+  the ECO's patch step and function checks in CI (`make eco-rtl-bad` shows the
+  step stopping on a stale patch).
+- The slice on the mended RTL, signed off: run S11, SIGNOFF PASS with 28
+  checks (`runs/rpu_slice_s11.rst`), and its one-tick-inside ECO, run E6,
+  SIGNOFF PASS with 29 checks, frozen against S11 (`runs/rpu_slice_eco.rst`).
 - Constraints by mode for both levels, synthesis in ORFS, and the project's own
   floorplan, grid, scan swap, placement, scan stitch, clock tree, routing,
   repair, final and GDS stages of both levels (`make gds-slice`,
@@ -195,9 +232,9 @@ Closed:
   all four designs: the frozen slice and top (S10, T15) and the ECO slice and
   top (E5, TE1).
 - The release run's script (`make signoff`): each step reserves its threads
-  and measured peak memory while it runs, at most 15 threads and 40 GB of the
+  and measured peak memory while it runs, at most 15 threads and 42 GB of the
   47 GB machine, one `signoff run --release` a design against the committed
-  record, both idle power checks, a plan of 5 h 45 min that
+  record, both idle power checks, a plan of 6 h 31 min that
   `SIGNOFF_DRY_RUN=1` prints, and a resume at the same commit after a stop.
   Its figures table (`make release-figures`) shows both idle power figures.
   Both are described in `doc/release.rst`.
@@ -215,6 +252,16 @@ Closed:
 - RTL freeze, at commit f5cd243.
 
 Open:
+
+- The top on the mended RTL is not signed off, and neither design is signed
+  off at this RTL. TOP_OPEN
+- On the mended RTL, the ECO top, flat timing of both levels in both modes,
+  idle power of both designs, scan shift, the hand-off views and the figures
+  table have not been run, and no release run has been made. The figures in
+  Targets and results, the hand-off guide and the release notes are those of
+  S10, T15, E5 and TE1.
+- The ECO slice E6's utilization is 54.06% after routing, against 53%, for the
+  same reason as E5's below.
 
 - The top's LVS well item is a fault of the tool (`signoff/pending`, a
   `tool:` row); the project's `make well-taps` stands in for it. Tried again
@@ -237,13 +284,11 @@ Open:
   5,611 n-well pieces and none untapped.
 - Both tops' release runs in R1 fail on the LVS well item's `tool:` rows
   alone, so 1.0 is not signed off at the top.
-- Release run R3 of commit 903fb6c (1.0.1) started at 15:12:56 and was stopped
-  at the end of its first session after 5 h 45 min, with every layout step,
-  all four sign-off runs and both designs' flat timing done (`runs/release_1_0_1.rst`). Both idle power
-  checks and the hand-off were cut, and scan shift and the figures table had
-  not run; flat timing gave the README's figures for both designs. It resumes at the same commit,
-  path and build folder. R2, of commit e727d34, was lost with its build
-  folder and is void.
+- Release run R3 of commit 903fb6c (1.0.1) was stopped after 5 h 45 min,
+  with every layout step, all four sign-off runs and both designs' flat timing
+  done (`runs/release_1_0_1.rst`), and its build folder was lost before it
+  could resume, so R3 is void, as R2 was. 1.0.1 was not made, and the mended
+  RTL has since replaced its design.
 - The release run's reservations replace R1's free-memory check at a step's
   start, but no release run has yet passed every step with them. R3 reserves
   17 GB for a slice's sign-off run, from R2's measured 16.5 GB, and 18 GB for
@@ -289,7 +334,7 @@ also needs the Debian package `rumur`.
 | `make release-figures` | one table of the four sign-off records and the checks, for comparison with this file (`release-figures-bad` shows it failing) |
 | `make handoff` | the hand-off views of each level into `build/handoff/LEVEL[_VARIANT]/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner, SDC for each mode with sign-off's effective SDCs, scan chain list and flop order, power and IR figures, `MANIFEST.tsv`), from the final databases and each level's sign-off run, starting no flow stage. It fails on a missing input or a sign-off record of another layout; `HANDOFF_VARIANTS=base` hands off the frozen design alone (`doc/handoff.rst`) |
 | `make ir-maps congestion-maps` | the static drop maps from sign-off's voltages and the congestion maps of the global-route databases, as pictures under `runs/` |
-| `make signoff` | the release run: both levels and the ECO variant to GDS, `signoff run --release` on each, the project's checks, both idle power checks and the hand-off, each step holding a reservation of threads and memory, planned at 5 h 45 min; it resumes at the same commit after a stop (`SIGNOFF_DRY_RUN=1` prints the plan; `doc/release.rst`) |
+| `make signoff` | the release run: both levels and the ECO variant to GDS, `signoff run --release` on each, the project's checks, both idle power checks and the hand-off, each step holding a reservation of threads and memory, planned at 6 h 31 min; it resumes at the same commit after a stop (`SIGNOFF_DRY_RUN=1` prints the plan; `doc/release.rst`) |
 
 `build/` holds every result and is rebuilt from the committed files. A stage
 reruns when the content of its inputs changes.
