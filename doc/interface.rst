@@ -421,15 +421,16 @@ that the table does not name read 0, and writes to them are ignored.
   which its response becomes valid: from the cycle that starts there,
   ``ord_ready`` follows bit 0 and updates follow bit 1.
 - A write to TICK_SIZE is carried out only when, in the ``clk`` cycle in which
-  the slave carries it out, CTRL bit 0 is clear, ``ord_ready`` is low, every
-  order taken at the ord port up to the edge that starts the cycle has been
-  answered in an earlier cycle (its ACCEPTED, REPRICED, CANCELLED or REJECTED
-  event sent on the evt port), and RESTING is 0. No order is then on its way
-  to a slice or inside one. Otherwise the write is answered with SLVERR and
-  changes nothing. With no other access waiting, the slave carries out a write
-  in the ``clk`` cycle that starts at the first ``axi_aclk`` edge after the
-  edge at which its address and data have both been taken. The base repricing rule does not read the tick size,
-  and the one-tick-inside rule reads it as ``T``.
+  the slave carries it out, CTRL bit 0 is clear and was clear in the cycle
+  before, so that ``ord_ready`` is low, every order taken at the ord port up
+  to the edge that starts the cycle has been answered in an earlier cycle (its
+  ACCEPTED, REPRICED, CANCELLED or REJECTED event sent on the evt port), and
+  RESTING is 0. No order is then on its way to a slice or inside one.
+  Otherwise the write is answered with SLVERR and changes nothing. With no
+  other access waiting, the slave carries out a write in the ``clk`` cycle
+  that starts at the first ``axi_aclk`` edge after the edge at which its
+  address and data have both been taken. The base repricing rule does not
+  read the tick size, and the one-tick-inside rule reads it as ``T``.
 - A write honours ``axi_wstrb`` byte by byte.
 - A write to a read-only register, or a read or write of an offset not in the
   table, is answered with SLVERR. Such a read returns 0, and such a write changes

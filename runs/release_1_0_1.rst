@@ -3,8 +3,10 @@ Release runs for 1.0.1
 
 Release 1.0.1 needs one ``make signoff`` run from a clean checkout in which
 every step passes. R2 was the first such run; its build folder was lost with
-its machine before the run could be resumed, so R2 is void. R3 is the run in
-progress.
+its machine before the run could be resumed, so R2 is void. R3 was stopped
+after its first session, and its build folder was lost before the next one
+could resume it, so R3 is void too and 1.0.1 was not made. The RTL has since
+changed (commit 600278e), so no release run of 903fb6c follows.
 
 Release run R3
 --------------
@@ -22,9 +24,9 @@ reserved at most. At R2's pace the run does not fit one session: it resumes
 at the same commit, path and build folder in the next one, as described in
 the release notes.
 
-This record is completed when R3 ends. The run was stopped at 20:57:41,
-5 h 45 min in, ahead of the session's end, and R3 resumes at commit 903fb6c in the
-next one (see Resuming R3 below). The state at the stop:
+The run was stopped at 20:57:41, 5 h 45 min in, ahead of the session's end.
+Its build folder under ``/var/cache`` was gone when the next session began,
+so the resume described below could not be made. The state at the stop:
 
 =================  =======  ===  =======  ========  =======  ====================================
 step               threads  GB   planned  measured  peak GB  status
