@@ -93,3 +93,50 @@ Changes for T18 (commit f32e9b5):
   passes on ``take & port_valid``.
 - ``rst_n``'s loads in the AXI slave get a branch of their own before the
   tree's repair.
+
+Run T18
+-------
+
+Run T18 (commit f32e9b5) took the top from synthesis to GDS. The split of
+``rst_n`` found no net that held both AXI-slave loads and others, so it
+changed nothing, and the ``rst_n`` paths came right with the AXI tree aimed at
+the core target.
+
+=================  ==========  ==========  ===========  ==========
+stage              own cells   hold cells  setup (ps)   hold (ps)
+=================  ==========  ==========  ===========  ==========
+4_cts              33,232      1,962       -55.7        +9.8
+5_1 global route               +781        +1.1         -10.4
+=================  ==========  ==========  ===========  ==========
+
+At the tree the AXI registers were 14.7 ps after the block's core registers at
+WC and 5.2 ps before them at BC, and the worst path was ``ord_valid`` into
+the port register's gate (-55.7 ps). Global routing repaired setup to +1.1 ps
+at WC with no overflow, and ``rst_n``'s worst setup slack was +1.1 ps.
+
+The repair stage after routing read -33.9 ps of setup and -26.8 ps of hold
+with extracted parasitics, and its repairs left +19.5 ps and -15.6 ps before
+routing 1,204 nets again. The router then stopped on a pin without access
+points (DRT-1231 at ``u_egress...value[103]/SI``), and the stage's retry did
+not find the pin's name in its log, whose line was written later. With commit
+f11029e the stage routes every signal net again along its guides in that
+case, and the stage was run again from the routed database.
+
+Detailed routing itself (5_2) had ended with 0 markers and 34,030 of the
+top's own cells. The second run of the repair stage repeated the same repairs
+(536 hold cells, 115 drivers upsized and 28 wires split for slew), met the same
+DRT-1231, destroyed the wires of all 34,441 routed nets and routed the top
+again. The router then held at 43 markers over its last iterations, and the
+stage stopped on them::
+
+  5_3_eco: nets routed again 35645
+  5_3_eco: router DRC markers 43
+  Error: eco.tcl, 344 43 router DRC markers
+
+Of the 43, 30 are cut spacing (``Lef58CutSpacingTable``), 6 end-of-line
+keep-outs, 3 shorts and 3 metal spacings, mostly on M2 and M3 in the spine
+(x = 146 to 154 um and 549 um, y = 167 to 193 um). No final database or GDS
+was written, and sign-off did not run. The next run starts from T18's routed
+database (5_2), which had no marker. That run should find the pin that
+loses its access points without rerouting everything: the log line comes too
+late for the retry to read it.

@@ -366,6 +366,17 @@ give the cause and the fix of each run that decided something.
      -
      - 5,691
      - 1,981 / - / -
+   * - T18
+     - top
+     - f32e9b5
+     - repair after routing, stopped on 43 router markers
+     - +1.1 (flow, WC, global route)
+     - 0
+     - -10.4 (flow, BC, global route)
+     - 0
+     - 43
+     - 5,782
+     - 1,962 / 2,743 / 3,279
    * - E6
      - slice ECO
      - 600278e with the ECO patch
@@ -466,5 +477,7 @@ Runs S11, E6 and T16 onwards build the RTL with the mends at the ports (commit
 600278e on). S11 is the slice with the mended ingress, at 10 threads (record
 ``rpu_slice_s11.rst``), and E6 the one-tick-inside ECO of S11's final
 database (``rpu_slice_eco.rst``). T16 and T17 were stopped at global routing
-and at the tree with setup misses that the next run's changes address (record
-``rpu_top_t16.rst``, which covers T17 too).
+and at the tree with setup misses that the next run's changes address. T18
+met setup at global routing and routed with no marker, and its repair stage
+after routing stopped on 43 router markers after routing the whole top again
+(record ``rpu_top_t16.rst``, which covers T17 and T18 too).

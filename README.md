@@ -16,7 +16,7 @@ orders whenever the band or quote changes.
 `rpu_top` and times the transfers between `clk` and `axi_aclk` with 100 ps of
 pin skew (commit 600278e and later), and its layouts are being rebuilt. The
 mended slice (run S11) and its one-tick-inside ECO (run E6) are signed off,
-each in SIGNOFF PASS. The top on S11 is not yet signed off: TOP_STATUS.
+each in SIGNOFF PASS. The top on S11 is not yet closed: run T18 met setup at global routing and routed with no marker, but its repair stage after routing stopped on 43 router markers, so no final top exists and sign-off has not run on it.
 Neither design is signed off at this RTL. The sections below on release 1.0
 and the targets give the layouts of the RTL before the mends (S10, T15, E5,
 TE1), which no longer match it.** The faults, their tests and the new
@@ -74,7 +74,7 @@ The mended RTL needs new layouts of every level:
 | S11 | slice, flow at 10 threads | SIGNOFF PASS, 28 checks | setup +29.9 / +164.9 / +233.0 ps and hold +19.5 / +12.7 / +6.4 ps at SS / TT / FF; 53,907 cells, 53.04%; 59.41 mW; mutants 28 of 30 and 18 of 20 | `runs/rpu_slice_s11.rst` |
 | E6 | ECO of S11 | SIGNOFF PASS, 29 checks, frozen against S11 | setup +20.0 / +167.5 / +233.8 ps, hold +18.0 / +10.6 / +5.9 ps; 2,417 cells added; 54.06%; 59.53 mW; mutants 29 of 30 and 18 of 20 | `runs/rpu_slice_eco.rst` |
 | T16, T17 | top on S11 | stopped at global routing and at the tree | setup -126.2 and -223.4 ps at WC (flow) | `runs/rpu_top_t16.rst` |
-| T18 | top on S11 | T18_RESULT | T18_FIGURES | `runs/rpu_top_t16.rst` |
+| T18 | top on S11 | repair stage after routing stopped on 43 router markers | global routing: setup +1.1 ps at WC, hold -10.4 ps at BC, no overflow; routed with 0 markers; after the routed repair, +19.5 ps and -15.6 ps before routing again | `runs/rpu_top_t16.rst` |
 
 ## Release 1.0
 
@@ -254,7 +254,14 @@ Closed:
 Open:
 
 - The top on the mended RTL is not signed off, and neither design is signed
-  off at this RTL. TOP_OPEN
+  off at this RTL. T18's routed database (no marker) is the starting point.
+  Its repair stage after routing must mend hold (-26.8 ps at BC, extracted)
+  and then route the touched nets again. The last attempt routed the whole top
+  again and stopped on 43 markers, because the pin that the router named
+  (DRT-1231) did not reach the log in time for the stage's retry
+  (`runs/rpu_top_t16.rst`). The function checks of the top and the ECO top
+  pass on this RTL (top mutants 26 of 30 and 19 of 20, ECO top 27 of 30 and
+  19 of 20, coverage 100%, measured at 4 and 3 threads).
 - On the mended RTL, the ECO top, flat timing of both levels in both modes,
   idle power of both designs, scan shift, the hand-off views and the figures
   table have not been run, and no release run has been made. The figures in
