@@ -16,8 +16,10 @@ orders whenever the band or quote changes.
 `rpu_top` and times the transfers between `clk` and `axi_aclk` with 100 ps of
 pin skew (commit 600278e and later), and its layouts are being rebuilt. The
 mended slice (run S11) and its one-tick-inside ECO (run E6) are signed off,
-each in SIGNOFF PASS. The top on S11 is not yet closed: run T18 met setup at global routing and routed with no marker, but its repair stage after routing stopped on 43 router markers, so no final top exists and sign-off has not run on it.
-Neither design is signed off at this RTL. The sections below on release 1.0
+each in SIGNOFF PASS. The top on S11 is not yet closed: run T18 met setup
+at global routing and routed with no marker, but its repair stage after
+routing stopped on 43 router markers, so no final top exists and sign-off has
+not run on it. Neither design is signed off at this RTL. The sections below on release 1.0
 and the targets give the layouts of the RTL before the mends (S10, T15, E5,
 TE1), which no longer match it.** The faults, their tests and the new
 layouts are under The mended ports below.
