@@ -11,6 +11,10 @@ Synthesis gave 50,613 cells (sign-off counts 50,602), against S10's 50,316.
 Flow figures
 ------------
 
+.. image:: rpu_slice_routed.png
+
+The routed slice of S11 (``make runs/rpu_slice_routed.png``).
+
 =======================  ==========  ===========  ============  ================
 stage                    hold cells  setup (ps)   hold (ps)     utilization
 =======================  ==========  ===========  ============  ================
