@@ -128,19 +128,41 @@ $(TOP_BUILD)/5_2_detail_route.odb: $(TOP_BUILD)/hash/detail_route
 route-top: $(TOP_BUILD)/5_2_detail_route.odb
 	@cat $(TOP_BUILD)/reports/5_1_global_route.summary.txt $(TOP_BUILD)/reports/5_2_detail_route.summary.txt
 
-# Repair on the routed database with extracted parasitics, and routing of the touched nets
+# Repair on the routed database with extracted parasitics, and routing of the touched nets, in two passes: the
+# second repairs what the first left once its new nets are routed and extracted.
+# A session that ends with status 3 has added a net on a pin without access points to the pass's retry list,
+# and the pass runs again in a new session, at most four times. The database of a session that fails otherwise
+# (router markers, say) is kept as <pass>.failed.odb, so that make never takes it for the pass's result.
+# $(1) the database that the pass starts from, $(2) the pass
+top_repair = rm -f $(TOP_BUILD)/$(2).retry_nets $(TOP_BUILD)/$(2).odb $(TOP_BUILD)/$(2).failed.odb; \
+  for session in 1 2 3 4; do \
+    log=$(2); [ $$session -eq 1 ] || log=$(2)_$$session; \
+    echo "$(2): session $$session, log $(TOP_BUILD)/logs/$$log.log"; \
+    $(call top_stage,eco,ECO_INPUT=$(1) ECO_STAGE=$(2),$$log) && exit 0; \
+    status=$$?; \
+    if [ $$status -ne 3 ]; then \
+      [ ! -f $(TOP_BUILD)/$(2).odb ] || mv -f $(TOP_BUILD)/$(2).odb $(TOP_BUILD)/$(2).failed.odb; exit $$status; \
+    fi; \
+  done; echo "$(2): FAIL a pin without access points remained after four sessions"; exit 1
+
 $(TOP_BUILD)/hash/eco: $(TOP_BUILD)/5_2_detail_route.odb $(TOP_BUILD)/hash/detail_route flow/top/eco.tcl $(TOP_BACKEND_SETUP) FORCE
 	@$(call top_hash,$(TOP_BUILD)/hash/detail_route flow/top/eco.tcl $(TOP_BACKEND_SETUP))
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/hash/eco
-	$(call top_stage,eco)
+	@$(call top_repair,5_2_detail_route,5_3_eco)
 
-eco-top: $(TOP_BUILD)/5_3_eco.odb
-	@cat $(TOP_BUILD)/reports/5_3_eco.summary.txt
+$(TOP_BUILD)/hash/eco_2: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/hash/eco FORCE
+	@$(call top_hash,$(TOP_BUILD)/hash/eco)
+
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/hash/eco_2
+	@$(call top_repair,5_3_eco,5_4_eco)
+
+eco-top: $(TOP_BUILD)/5_4_eco.odb
+	@cat $(TOP_BUILD)/reports/5_3_eco.summary.txt $(TOP_BUILD)/reports/5_4_eco.summary.txt
 
 # Final database, DEF, netlist and extracted timing
-$(TOP_BUILD)/hash/final: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/hash/eco flow/top/final.tcl $(TOP_BACKEND_SETUP) FORCE
-	@$(call top_hash,$(TOP_BUILD)/hash/eco flow/top/final.tcl $(TOP_BACKEND_SETUP))
+$(TOP_BUILD)/hash/final: $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/hash/eco_2 flow/top/final.tcl $(TOP_BACKEND_SETUP) FORCE
+	@$(call top_hash,$(TOP_BUILD)/hash/eco_2 flow/top/final.tcl $(TOP_BACKEND_SETUP))
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/hash/final
 	$(call top_stage,final)

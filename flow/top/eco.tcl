@@ -1,5 +1,9 @@
 # rpu_top post-route repair on extracted parasitics
 #
+# The stage runs twice: from the routed database (5_3_eco) and then from its own result (5_4_eco), since the
+# first pass judges its repairs on new nets without extracted parasitics. ECO_INPUT names the database that a
+# pass starts from and ECO_STAGE the pass.
+#
 # Global routing repairs hold with a 20 ps margin on estimated wires, and the routed, extracted top still
 # missed hold by up to 29.5 ps at BC (run T8), with sign-off's figures the same. This stage times the routed
 # database with its extracted parasitics, repairs hold and then setup where they miss, places the new and
@@ -7,8 +11,9 @@
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/corners.tcl
-load_stage 5_2_detail_route.odb
-set stage 5_3_eco
+set input_stage $::env(ECO_INPUT)
+set stage $::env(ECO_STAGE)
+load_stage $input_stage.odb
 
 # The router's result depends on the thread count, so this stage routes with the same count as routing
 set thread_count 8
@@ -48,7 +53,7 @@ proc cell_count {} {
 }
 
 # Timed as routed and extracted
-time_extracted 5_2_detail_route.odb
+time_extracted $input_stage.odb
 set before_repair [slack_line "routed, extracted"]
 puts "$stage: $before_repair"
 report_checks -path_delay min -corner BC -group_path_count 10 -fields {fanout cap slew} -digits 1 \
@@ -267,6 +272,22 @@ filler_placement $fill_masters
 check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file $report_dir/$stage.congestion.rpt
+# Nets that an earlier session of this stage found on a pin without access points (below) are routed afresh too
+set retry_file $build_dir/$stage.retry_nets
+set retry_nets {}
+if {[file exists $retry_file]} {
+  set file [open $retry_file]
+  set retry_nets [split [string trim [read $file]] \n]
+  close $file
+}
+foreach name $retry_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "$stage: no net $name, named in $retry_file"
+  }
+  dict set touched $name $net
+}
+puts "$stage: [llength $retry_nets] of them named by an earlier session"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -274,46 +295,40 @@ dict for {name net} $touched {
   }
 }
 
-# A pin beside the new cells can lose its access points while its own net keeps its old wires (DRT-1231). The
-# router then stops, so that net's wires go too and routing starts again, up to four times. The log may not
-# hold the router's message yet when the error returns (run T18), and then every signal wire goes, and the
-# router routes the whole top again along its guides.
-set all_wires_destroyed 0
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $report_dir/$stage.drc.rpt -drc_report_iter_step 5 -droute_end_iter 64 \
-      -verbose 1} message]} {
-    break
-  }
-  set log [open $::env(TOP_BUILD)/logs/eco.log]
-  set found [regexp {.*DRT-1231\] Pin (\S+) does not have access point} [read $log] -> pin_name]
-  close $log
-  if {$attempt >= 4 || $message ne "DRT-1231" || (!$found && $all_wires_destroyed)} {
+# The router can stop on a pin that has no access point where its net's old wires reach it (DRT-1231). Its
+# messages are taken as a string while it runs, since the log file may not hold the message yet when the error
+# returns. That pin's net is added to the retry list and the session ends with status 3; the make rule then
+# runs the stage again in a new session, since a second detailed_route in the same session held markers that
+# its iterations no longer worked on.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $report_dir/$stage.drc.rpt -drc_report_iter_step 5 \
+  -droute_end_iter 64 -verbose 1} message]
+set router_log [utl::teeStringEnd]
+if {$failed} {
+  if {$message ne "DRT-1231"} {
     error $message
   }
-  if {!$found} {
-    set destroyed 0
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      dict set touched [$net getName] $net
-      incr destroyed
-    }
-    set all_wires_destroyed 1
-    puts "$stage: a pin lost its access points, attempt $attempt; the log did not name it, so the wires of all $destroyed routed nets were destroyed"
-    continue
+  if {![regexp {.*DRT-1231\] Pin (\S+) does not have access point} $router_log -> pin_name]} {
+    error "$stage: the router stopped with DRT-1231 and its messages do not name the pin"
   }
-  set pin_name [string map {\\ {}} $pin_name]
+  # The message escapes the name's brackets; the database may hold the name either way
   set slash [string last / $pin_name]
   set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
   if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]]
+  }
+  if {$inst eq "NULL"} {
     error "$stage: no instance for $pin_name after: $message"
   }
-  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  puts "$stage: $pin_name has no access point, attempt $attempt; wires of [$net getName] destroyed"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  set net_name [[[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet] getName]
+  if {$net_name in $retry_nets} {
+    error "$stage: $pin_name still has no access point with its net $net_name routed afresh"
   }
-  dict set touched [$net getName] $net
+  set file [open $retry_file a]
+  puts $file $net_name
+  close $file
+  puts "$stage: $pin_name has no access point; its net $net_name is added to $retry_file for the next session"
+  exit 3
 }
 
 set antenna_violations [check_antennas -report_file $report_dir/$stage.antenna.rpt]
@@ -321,7 +336,7 @@ if {$antenna_violations > 0} {
   error "$antenna_violations antenna violations"
 }
 
-write_db $build_dir/5_3_eco.odb
+write_db $build_dir/$stage.odb
 
 # Marker count from the router's own report; the stage fails on any
 set drc_count 0
@@ -335,7 +350,7 @@ write_summary $stage [list \
   $repaired \
   "hold repair added $hold_cells cells, cells added [expr {[cell_count] - $cells_at_start}] in all" \
   "drivers upsized for slew $slew_resized, wires split $slew_split" \
-  "nets routed again [dict size $touched]" \
+  "nets routed again [dict size $touched], [llength $retry_nets] of them on a pin that lost its access point" \
   "router DRC markers $drc_count" \
   "antenna violations $antenna_violations" \
   [cell_summary]]

@@ -3,7 +3,7 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/corners.tcl
 # The reports take the SDC alone, as sign-off does
-load_stage 5_3_eco.odb 0
+load_stage 5_4_eco.odb 0
 set stage 6_final
 
 # Supplies of every cell, fill and taps included
@@ -21,6 +21,9 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 read_spef -corner WC $build_dir/6_final.spef
 read_spef -corner BC $build_dir/6_final.spef
+# The port budgets count from the mean clock arrival, which the SDC measures when it is read, so it is read
+# again on the extracted wires, as sign-off reads it
+read_constraints 0
 
 report_clock_skew -setup -corner WC -digits 1 > $report_dir/$stage.skew.rpt
 report_clock_skew -hold -corner BC -digits 1 >> $report_dir/$stage.skew.rpt
