@@ -81,6 +81,9 @@ if {[llength $only_placed] || [llength $only_eco]} {
 # Extracted parasitics of that layout, one read for each corner
 read_spef -corner WC $layout_dir/6_final.spef
 read_spef -corner BC $layout_dir/6_final.spef
+# The port budgets count from the mean clock arrival, which the SDC measures when it is read, so it is read
+# again on the extracted wires, as sign-off reads it
+read_constraints 0
 
 # Reports of the final stage
 if {$mode eq "func"} {
