@@ -18,7 +18,7 @@ SLICE_VIEWS := $(TOP_ABSTRACT)/rpu_slice.lef $(TOP_ABSTRACT)/rpu_slice_slow.lib 
                $(TOP_ABSTRACT)/rpu_slice_typical.lib $(TOP_ABSTRACT)/rpu_slice_fast.lib
 
 # Rewrite a stage's input hash only when the content of its inputs changes, so that dates alone start nothing
-top_hash = mkdir -p $(@D) && sha256sum $(1) > $@.new && \
+top_hash = mkdir -p $(@D) && { sha256sum $(1)$(if $(2), && echo '$(2)'); } > $@.new && \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 
 # One openroad session of the top's flow: $(1) script name, $(2) more variables, $(3) log name, $(4) more options
@@ -128,17 +128,19 @@ $(TOP_BUILD)/5_2_detail_route.odb: $(TOP_BUILD)/hash/detail_route
 route-top: $(TOP_BUILD)/5_2_detail_route.odb
 	@cat $(TOP_BUILD)/reports/5_1_global_route.summary.txt $(TOP_BUILD)/reports/5_2_detail_route.summary.txt
 
-# Repair on the routed database with extracted parasitics, and routing of the touched nets, in two passes: the
-# second repairs what the first left once its new nets are routed and extracted.
+# Repair on the routed database with extracted parasitics, and routing of the touched nets, in three passes:
+# each repairs what the one before left once its new nets are routed and extracted, the third with the kit's
+# delay cells as well.
 # A session that ends with status 3 has added a net on a pin without access points to the pass's retry list,
 # and the pass runs again in a new session, at most four times. The database of a session that fails otherwise
 # (router markers, say) is kept as <pass>.failed.odb, so that make never takes it for the pass's result.
-# $(1) the database that the pass starts from, $(2) the pass
+# $(1) the database that the pass starts from, $(2) the pass, $(3) its hold margin in ps, $(4) 1 to allow delay
+# cells
 top_repair = rm -f $(TOP_BUILD)/$(2).retry_nets $(TOP_BUILD)/$(2).odb $(TOP_BUILD)/$(2).failed.odb; \
   for session in 1 2 3 4; do \
     log=$(2); [ $$session -eq 1 ] || log=$(2)_$$session; \
     echo "$(2): session $$session, log $(TOP_BUILD)/logs/$$log.log"; \
-    $(call top_stage,eco,ECO_INPUT=$(1) ECO_STAGE=$(2),$$log) && exit 0; \
+    $(call top_stage,eco,ECO_INPUT=$(1) ECO_STAGE=$(2) ECO_HOLD_MARGIN=$(3) ECO_DELAY_CELLS=$(4),$$log) && exit 0; \
     status=$$?; \
     if [ $$status -ne 3 ]; then \
       [ ! -f $(TOP_BUILD)/$(2).odb ] || mv -f $(TOP_BUILD)/$(2).odb $(TOP_BUILD)/$(2).failed.odb; exit $$status; \
@@ -146,23 +148,29 @@ top_repair = rm -f $(TOP_BUILD)/$(2).retry_nets $(TOP_BUILD)/$(2).odb $(TOP_BUIL
   done; echo "$(2): FAIL a pin without access points remained after four sessions"; exit 1
 
 $(TOP_BUILD)/hash/eco: $(TOP_BUILD)/5_2_detail_route.odb $(TOP_BUILD)/hash/detail_route flow/top/eco.tcl $(TOP_BACKEND_SETUP) FORCE
-	@$(call top_hash,$(TOP_BUILD)/hash/detail_route flow/top/eco.tcl $(TOP_BACKEND_SETUP))
+	@$(call top_hash,$(TOP_BUILD)/hash/detail_route flow/top/eco.tcl $(TOP_BACKEND_SETUP),hold margin 12 without delay cells)
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/hash/eco
-	@$(call top_repair,5_2_detail_route,5_3_eco)
+	@$(call top_repair,5_2_detail_route,5_3_eco,12,0)
 
 $(TOP_BUILD)/hash/eco_2: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/hash/eco FORCE
-	@$(call top_hash,$(TOP_BUILD)/hash/eco)
+	@$(call top_hash,$(TOP_BUILD)/hash/eco,hold margin 12 without delay cells)
 
 $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/hash/eco_2
-	@$(call top_repair,5_3_eco,5_4_eco)
+	@$(call top_repair,5_3_eco,5_4_eco,12,0)
 
-eco-top: $(TOP_BUILD)/5_4_eco.odb
-	@cat $(TOP_BUILD)/reports/5_3_eco.summary.txt $(TOP_BUILD)/reports/5_4_eco.summary.txt
+$(TOP_BUILD)/hash/eco_3: $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/hash/eco_2 FORCE
+	@$(call top_hash,$(TOP_BUILD)/hash/eco_2,hold margin 12 with delay cells)
+
+$(TOP_BUILD)/5_5_eco.odb: $(TOP_BUILD)/hash/eco_3
+	@$(call top_repair,5_4_eco,5_5_eco,12,1)
+
+eco-top: $(TOP_BUILD)/5_5_eco.odb
+	@cat $(addprefix $(TOP_BUILD)/reports/,5_3_eco.summary.txt 5_4_eco.summary.txt 5_5_eco.summary.txt)
 
 # Final database, DEF, netlist and extracted timing
-$(TOP_BUILD)/hash/final: $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/hash/eco_2 flow/top/final.tcl $(TOP_BACKEND_SETUP) FORCE
-	@$(call top_hash,$(TOP_BUILD)/hash/eco_2 flow/top/final.tcl $(TOP_BACKEND_SETUP))
+$(TOP_BUILD)/hash/final: $(TOP_BUILD)/5_5_eco.odb $(TOP_BUILD)/hash/eco_3 flow/top/final.tcl $(TOP_BACKEND_SETUP) FORCE
+	@$(call top_hash,$(TOP_BUILD)/hash/eco_3 flow/top/final.tcl $(TOP_BACKEND_SETUP))
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/hash/final
 	$(call top_stage,final)

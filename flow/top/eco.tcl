@@ -1,8 +1,8 @@
 # rpu_top post-route repair on extracted parasitics
 #
-# The stage runs twice: from the routed database (5_3_eco) and then from its own result (5_4_eco), since the
-# first pass judges its repairs on new nets without extracted parasitics. ECO_INPUT names the database that a
-# pass starts from and ECO_STAGE the pass.
+# The stage runs in passes: from the routed database (5_3_eco) and then each from the one before (5_4_eco,
+# 5_5_eco), since a pass judges its repairs on new nets without extracted parasitics. ECO_INPUT names the
+# database that a pass starts from, ECO_STAGE the pass, and ECO_HOLD_MARGIN and ECO_DELAY_CELLS its hold repair.
 #
 # Global routing repairs hold with a 20 ps margin on estimated wires, and the routed, extracted top still
 # missed hold by up to 29.5 ps at BC (run T8), with sign-off's figures the same. This stage times the routed
@@ -78,11 +78,19 @@ global_route -start_incremental
 # Hold first, then setup where the hold buffers or the wires broke it. New nets have no extracted parasitics,
 # so the final stage's extraction judges the result: with 8 ps of hold margin, run T8's database came out of
 # that extraction at +10.0 ps setup at WC and -0.4 ps hold at BC, on one endpoint.
-set hold_margin 12
+# ECO_HOLD_MARGIN gives a pass's hold margin. With ECO_DELAY_CELLS at 1 the pass may use the kit's delay cells,
+# whose delay lies in the cell rather than in the estimated wires: a BUFx2 hold buffer of the second pass in
+# run T19 came out of extraction about 24 ps short of its estimate.
+set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin 5
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+if {$::env(ECO_DELAY_CELLS)} {
+  unset_dont_use $delay_cells
+}
 lift_scan_case
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 20
 restore_scan_case
+set_dont_use $delay_cells
 set hold_cells [expr {[cell_count] - $cells_at_start}]
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns 0 -max_passes 20
 

@@ -3,7 +3,7 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/corners.tcl
 # The reports take the SDC alone, as sign-off does
-load_stage 5_4_eco.odb 0
+load_stage 5_5_eco.odb 0
 set stage 6_final
 
 # Supplies of every cell, fill and taps included
