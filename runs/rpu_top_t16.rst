@@ -140,3 +140,70 @@ was written, and sign-off did not run. The next run starts from T18's routed
 database (5_2), which had no marker. That run should find the pin that
 loses its access points without rerouting everything: the log line comes too
 late for the retry to read it.
+
+Run T19
+-------
+
+Run T19 is T18's layout taken on from its routed database (5_2, 0 markers)
+with the repair stage after routing of commit caf9406. The stages before
+routing were not run again.
+
+- The first pass (5_3) read the router's messages as a string, so its first
+  session found the pin of T18's stop, the ``SI`` pin of
+  ``u_egress...g_entry[0].value[103]`` on net ``_01264_``, and put the net on
+  the pass's retry list. A second detailed routing in the same session had
+  held 210 markers that its iterations no longer worked on (215 at the fifth
+  iteration, 210 from the sixth to the 64th, each taking no time), as T18's
+  full reroute had held 43, so a retry now runs in a new session. The second
+  session routed the pass's 1,205 nets, ``_01264_`` among them, with 0
+  markers.
+- The final stage then read -46.1 ps of hold at BC and -54.7 ps at WC on
+  ``rst_n`` into the AXI slave. It had read the SDC before extraction, so the
+  port budgets counted from a mean clock arrival measured on estimated wires
+  (439.1 ps at BC, against 466.7 ps on the extracted wires). The final stage
+  now reads the SDC again after the SPEF, as sign-off does. Read that way, the
+  same database gave +23.6 ps of setup at WC and -18.5 ps (BC) and -19.8 ps
+  (WC) of hold on 19 endpoints: ``rst_n`` into ``axi_arready``,
+  ``axi_awready`` and ``axi_wready``, which the first pass's setup repair had
+  taken back with threshold swaps on the ``rst_n`` trunk, and column 3's merge
+  register into the east buffer, whose clock arrives 117 ps later.
+- The second pass (5_4) added 19 hold buffers (137 cells with the slew
+  repair) and routed 316 nets with 0 markers. Extracted, it left -11.8 ps of
+  hold at BC on five endpoints of column 3's east buffer: its BUFx2 hold
+  buffer there (``hold16050``) came out about 24 ps short of its estimate.
+- The third pass (5_5) may use the kit's delay cells. A first try with a
+  20 ps margin in place of 12 ps found 7,893 endpoints under it and was
+  stopped during its hold repair. With 12 ps and the delay cells it found 44,
+  added 22 cells and routed 51 nets with 0 markers.
+
+::
+
+  5_5_eco: routed, extracted: setup WNS 26.6 ps at WC, 174.6 ps at BC; hold WNS 13.5 ps at WC, -11.8 ps at BC
+  5_5_eco: repaired, new nets unextracted: setup WNS 26.6 ps at WC, 174.6 ps at BC; hold WNS 13.5 ps at WC, 9.6 ps at BC
+  6_final: setup WNS 26.6 ps, TNS 0.0 ps at WC
+  6_final: hold WNS 9.6 ps, TNS 0.0 ps at BC
+  6_final: hold WNS 19.5 ps, TNS 0.0 ps at WC
+
+=================  ==========  ============  ===========  ============  ===========
+stage              own cells   cells added   setup (ps)   hold (ps)     nets routed
+=================  ==========  ============  ===========  ============  ===========
+5_2 routed         34,030                    -33.9        -26.8
+5_3 first pass     34,594      564           +23.6        -18.5         1,205
+5_4 second pass    34,731      137           +26.6        -11.8         316
+5_5 third pass     34,753      22            +26.6        +9.6          51
+=================  ==========  ============  ===========  ============  ===========
+
+Setup at WC and hold at BC, each pass's figures as the next pass (and the
+final stage) read them, extracted, with the SDC read after extraction.
+
+The first two passes ran before their script took the pass's name, hold
+margin and delay cells from the make rule (commits d8e8ea4 and caf9406).
+Those changes leave what the two passes do unchanged, so their databases were
+kept and their hashes written again by hand; ``make`` from an empty build
+folder runs all three passes, and the first pass's first session stops on the
+same pin.
+
+In the final stage the spine registers of column 2 are clocked 61.0 ps after
+the slices' registers at WC (50.6 ps at BC), and the other columns -4.4 to
++13.3 ps. At the register block the ``axi_clk`` registers are 1.7 ps before
+the ``core_clk`` registers at WC and 20.6 ps before them at BC.
