@@ -38,19 +38,19 @@ rpu_top,bench_order_rate_pct,100
 rpu_top,bench_rescan_cycles,287
 rpu_top,bench_workload_end_ns,8275
 rpu_top,bench_workload_start_ns,1291.2
-rpu_top,cell_area_um2,5110.52
+rpu_top,cell_area_um2,5796.86
 rpu_top,core_area_um2,295425
 rpu_top,die_area_um2,295499
 rpu_top,excepted_endpoints,582
 rpu_top,exceptions,5
-rpu_top,hold_slack_ns,0.00991
+rpu_top,hold_slack_ns,0.010194
 rpu_top,max_delays_ns,2.5
 rpu_top,period_ns,1.25
-rpu_top,power_mw,482.759
-rpu_top,setup_slack_ns,0.043814
-rpu_top,synth_cells,23584
-rpu_top,timed_endpoints,33154
-rpu_top,wire_length_um,600901
+rpu_top,power_mw,483.124
+rpu_top,setup_slack_ns,0.02536
+rpu_top,synth_cells,26108
+rpu_top,timed_endpoints,36634
+rpu_top,wire_length_um,622176
 rpu_top_eco,bench_idle_latency_cycles,13
 rpu_top_eco,bench_order_rate_pct,100
 rpu_top_eco,bench_rescan_cycles,287
