@@ -207,3 +207,39 @@ In the final stage the spine registers of column 2 are clocked 61.0 ps after
 the slices' registers at WC (50.6 ps at BC), and the other columns -4.4 to
 +13.3 ps. At the register block the ``axi_clk`` registers are 1.7 ps before
 the ``core_clk`` registers at WC and 20.6 ps before them at BC.
+
+Sign-off of T19
+---------------
+
+``signoff run signoff/rpu_top.toml --record -j 7`` took 57 minutes, of which
+the DRC deck took most, beside the ECO top's flow. It ended in
+**SIGNOFF OPEN rpu_top: 28 passed; open: lvs**. The open item is the LVS
+well item, which reports 5,456 n-wells without a tap (5,448 on T15), all in
+the north row, and which ``signoff/pending`` lists with a ``tool:`` reason.
+
+==========================================  ====================  ====================
+figure (sign-off)                           T15                   T19
+==========================================  ====================  ====================
+setup WNS, functional, SS / TT / FF (ps)    +43.8 / +170.3        +25.4 / +122.3
+                                            / +240.0              / +172.6
+hold WNS, functional, SS / TT / FF (ps)     +19.3 / +16.2         +19.5 / +15.9
+                                            / +9.9                / +10.2
+setup WNS, shift, SS (ps)                   +4,300.2              +4,257.8
+clock slew at registers, TT                 59.0 ps               51.2 ps
+port skew, functional, SS, core / AXI       49.7 / 17.5 ps        34.7 / 18.1 ps
+static IR drop, VDD / VSS                   0.49% / 0.58%         0.56% / 0.56%
+power on the workload, TT                   482.8 mW              483.1 mW
+own cells, area                             30,469, 5,110.5 um2   34,753, 5,796.9 um2
+DRC markers on judged rules                 0                     0
+LVS shorts, opens                           0, 0                  0, 0 of 35,849 nets
+mutants caught, all / control               26/30, 19/20          26/30, 19/20
+coverage, lines and branches                100%                  100%
+==========================================  ====================  ====================
+
+The worst setup path at SS and TT is ``rst_n`` into the AXI slave's read
+data gate (``u_regs.u_axi_slave.u_read_data_gate``), which carries the
+140 ps setup uncertainty between the clocks, and the worst hold path at SS is
+a scan link from ``u_distribute.reject_data[81]`` into the egress buffer of
+column 1. The DRC deck ran on 601 of the die's 3,002 windows, with 186,640
+markers in the 17 rule classes that stock blocks break too, which sign-off
+does not judge.

@@ -377,6 +377,17 @@ give the cause and the fix of each run that decided something.
      - 43
      - 5,782
      - 1,962 / 2,743 / 3,279
+   * - T19
+     - top
+     - f32e9b5
+     - GDS and full sign-off, from T18's routed database
+     - +25.4
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 5,797
+     - 1,962 / 2,743 / 3,411
    * - E6
      - slice ECO
      - 600278e with the ECO patch
@@ -479,5 +490,7 @@ Runs S11, E6 and T16 onwards build the RTL with the mends at the ports (commit
 database (``rpu_slice_eco.rst``). T16 and T17 were stopped at global routing
 and at the tree with setup misses that the next run's changes address. T18
 met setup at global routing and routed with no marker, and its repair stage
-after routing stopped on 43 router markers after routing the whole top again
-(record ``rpu_top_t16.rst``, which covers T17 and T18 too).
+after routing stopped on 43 router markers after routing the whole top again.
+T19 took T18's routed database through the repair stage's three passes and
+ended in SIGNOFF OPEN on the LVS well item's ``tool:`` row alone (record
+``rpu_top_t16.rst``, which covers T17 to T19).
