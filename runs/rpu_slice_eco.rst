@@ -462,3 +462,16 @@ coverage, lines and branches                100%            100%
 
 The utilization is 1.06 points over the 53% that the requirements give, with
 the ECO's cells in S11's outline, as E5's was over S10's.
+
+``make eco-top-views`` wrote E6's views in 2 minutes, and
+``scripts/abstract_pins.py`` gives the same outline, pins and pin-shape
+checksum for E6's LEF as for S11's::
+
+  outline 183.600 x 153.360 um
+  pins 368 signal, 2 supply, 1404 shapes
+  pin shapes sha256 596b941cac686f9c158e2843b22b183a3e876624a5630c96e781627b97d20332
+
+The reassembly of TE2 compares the views' abstract with the slice in the
+top's database shape by shape and finds 2,934 shapes with none differing.
+``make scan-shift-slice`` on E6's netlist passes: 22 chains, 9,107 flops,
+410 to 450 a chain, in 132 s (S11: 9,035 flops, 410 to 411 a chain, 114 s).
