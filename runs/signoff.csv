@@ -56,16 +56,16 @@ rpu_top_eco,bench_order_rate_pct,100
 rpu_top_eco,bench_rescan_cycles,287
 rpu_top_eco,bench_workload_end_ns,8275
 rpu_top_eco,bench_workload_start_ns,1291.2
-rpu_top_eco,cell_area_um2,5142.25
+rpu_top_eco,cell_area_um2,5819.61
 rpu_top_eco,core_area_um2,295425
 rpu_top_eco,die_area_um2,295499
 rpu_top_eco,excepted_endpoints,582
 rpu_top_eco,exceptions,5
-rpu_top_eco,hold_slack_ns,0.009893
+rpu_top_eco,hold_slack_ns,0.010191
 rpu_top_eco,max_delays_ns,2.5
 rpu_top_eco,period_ns,1.25
-rpu_top_eco,power_mw,483.774
-rpu_top_eco,setup_slack_ns,0.042862
-rpu_top_eco,synth_cells,23584
-rpu_top_eco,timed_endpoints,33538
-rpu_top_eco,wire_length_um,600890
+rpu_top_eco,power_mw,484.102
+rpu_top_eco,setup_slack_ns,0.025355
+rpu_top_eco,synth_cells,26108
+rpu_top_eco,timed_endpoints,37018
+rpu_top_eco,wire_length_um,622180
