@@ -180,3 +180,77 @@ The worst hold path at SS leaves ``u_slice_7``'s event output for the egress
 (+17.1 ps), and at FF it is a scan link inside ``u_slice_0`` (+9.3 ps). The
 paths into the slices keep +209.5 ps of setup at SS, and the tick size's
 paths +421.6 ps from the AXI side to its register.
+
+Run TE2
+-------
+
+Run TE2 built the ECO top on the views of E6 with ``make eco-top-views
+eco-top-tick reassemble-top-eco gds-top-eco`` at commit caf9406, from T19's
+final database. The whole took 27 minutes (peak 12.4 GB). Since commit
+55c8c19 the reassembly reads the SDC again after the SPEF, as the top's
+final stage does.
+
+==============================================  =================  =================
+figure                                          T19 (signed off)   TE2
+==============================================  =================  =================
+tick size pins over 320 ps, extracted           11 of 192          0 of 192
+worst slew at a tick size pin                   583.5 ps           145.4 ps
+cells added                                     -                  72 (66 BUFx16f,
+                                                                   6 BUFx12f)
+frozen cells resized, moved                     -                  0, 0
+fill cells removed                              -                  4,334
+nets routed again                               -                  119
+router markers, antenna violations              -                  0, 0
+setup WNS at WC, functional (flow's timing)     +26.6 ps           +26.6 ps
+hold WNS at BC, at WC, functional               +9.6, +19.5 ps     +9.6, +19.5 ps
+own cells, area                                 34,753,            34,825,
+                                                5,796.9 um2        5,819.6 um2
+==============================================  =================  =================
+
+The tick size paths on E6's views keep +424.7 ps (WC) and +723.2 ps (BC) of
+setup and +43.7 ps (BC) and +134.7 ps (WC) of hold over all 192 pins, and
+the abstract's 2,934 shapes equal the slice in the top's database. T19's
+wires reach 583.5 ps of slew at ``u_slice_7/cfg_tick_size[0]``, fewer and
+less than T15's 957.4 ps, since T19's repair passes upsized and split the
+longest of them for slew.
+
+The reassembly's shift-mode summary reads -18.1 ps of hold at BC, with three
+paths from ``rst_n`` into the AXI slave at -11.0 to -2.1 ps in its report. Its
+port budgets count from a mean clock arrival taken as a number when the SDC
+is read (446.1 ps at BC in the shift mode). Sign-off takes the arrival at a
+reference register's clock pin, and passes hold in the shift mode at every
+corner on T19 (+11.5 ps at FF, the worst shift-mode hold in its report) and
+on TE2. The reassembly does not judge the shift mode's slack.
+
+Sign-off of TE2
+---------------
+
+``signoff run signoff/rpu_top_eco.toml --record -j 7`` took 59 minutes beside
+the top's sign-off and ended in **SIGNOFF OPEN rpu_top_eco: 29 passed; open:
+lvs**, the LVS well item open on its ``tool:`` row alone (5,456 n-wells
+reported, as on T19).
+
+==========================================  ================  ================
+figure (sign-off)                           T19 (frozen)      TE2 (ECO)
+==========================================  ================  ================
+setup WNS, functional, SS / TT / FF (ps)    +25.4 / +122.3    +25.4 / +122.3
+                                            / +172.6          / +172.6
+hold WNS, functional, SS / TT / FF (ps)     +19.5 / +15.9     +19.5 / +15.9
+                                            / +10.2           / +10.2
+setup WNS, shift, SS (ps)                   +4,257.8          +4,249.1
+clock slew at registers, TT                 51.2 ps           51.2 ps
+port skew, functional, SS, core / AXI       34.7 / 18.1 ps    34.7 / 18.1 ps
+static IR drop, VDD / VSS                   0.56% / 0.56%     0.56% / 0.56%
+power on the workload, TT                   483.1 mW          484.1 mW
+own cells, area                             34,753,           34,825,
+                                            5,796.9 um2       5,819.6 um2
+cells added / removed / resized / moved     -                 72 / 0 / 0 / 0
+nets rerouted (sign-off's count)            -                 122
+DRC markers on judged rules                 0                 0
+LVS wells                                   5,456 reported    5,456 reported
+                                            (``tool:`` row)   (``tool:`` row)
+mutants caught, all / control               26/30, 19/20      27/30, 19/20
+==========================================  ================  ================
+
+The frozen check against T19's DEF passed all 8 items. Of the ECO top's 30
+mutants one was set aside by sign-off and 27 caught.

@@ -399,6 +399,17 @@ give the cause and the fix of each run that decided something.
      - 0
      - 8,153
      - 2,132 in all
+   * - TE2
+     - top ECO
+     - f32e9b5 with the ECO patch
+     - GDS and full sign-off, T19 with 72 repeaters
+     - +25.4
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 5,820
+     - 1,962 / 2,743 / 3,411
 
 A commit with ``+`` means the working tree of that commit with RTL changes
 that were committed shortly after. Run T1 also went through global routing as
@@ -493,4 +504,6 @@ met setup at global routing and routed with no marker, and its repair stage
 after routing stopped on 43 router markers after routing the whole top again.
 T19 took T18's routed database through the repair stage's three passes and
 ended in SIGNOFF OPEN on the LVS well item's ``tool:`` row alone (record
-``rpu_top_t16.rst``, which covers T17 to T19).
+``rpu_top_t16.rst``, which covers T17 to T19). TE2 is T19's layout with
+repeaters on the tick size's wires on E6's views, in SIGNOFF OPEN on the same
+item (``rpu_top_eco.rst``).
