@@ -219,7 +219,7 @@ paths from ``rst_n`` into the AXI slave at -11.0 to -2.1 ps in its report. Its
 port budgets count from a mean clock arrival taken as a number when the SDC
 is read (446.1 ps at BC in the shift mode). Sign-off takes the arrival at a
 reference register's clock pin, and passes hold in the shift mode at every
-corner on T19 (+11.5 ps at FF, the worst shift-mode hold in its report) and
+corner on T19 (+10.2 ps at FF, its worst shift-mode hold) and
 on TE2. The reassembly does not judge the shift mode's slack.
 
 Sign-off of TE2
