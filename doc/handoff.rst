@@ -9,30 +9,36 @@ gives what you need to place, connect, time, power and test the block, the
 files that ``make handoff`` writes for it, and the measured results with the
 runs they come from.
 
-The views and figures in this guide are those of runs S10, T15, E5 and TE1,
-built from the RTL before commit 600278e. That commit and the ones after it
-mend three faults at the block's ports (see the Maladra-RPU interface,
-sections Throughput and Registers) and time the transfers between ``clk``
-and ``axi_aclk`` with the pin skew given under Clocks, resets and modes. The
-layouts of that RTL are being rebuilt and are not yet signed off, so no view
-of them is handed off, and the views below do not carry the mends.
+The views and figures in this guide are those of runs S11, T19, E6 and TE2,
+built from the mended RTL. Commit 600278e mends three faults at the block's
+ports (see the Maladra-RPU interface, sections Throughput and Registers) and
+times the transfers between ``clk`` and ``axi_aclk`` with the pin skew given
+under Clocks, resets and modes.
 
-The slice is signed off in run S10. The block's run T15 passes every check of
-sign-off but the LVS well item, which the sign-off command reports wrongly,
-so its verdict is SIGNOFF OPEN and the block is not signed off. The
-one-tick-inside ECO variant stands the same way: its slice is signed off in
-run E5, and its block, run TE1, is SIGNOFF OPEN on the same item alone. The views are
-written from the best routed databases, and every open item is listed below
-under Pending items. Figures that rest on the typical-only SRAM views (slack
-at SRAM pins, power and IR drop) are estimates. What is seen at the ports and
-registers is specified in the Maladra-RPU interface, and the plan derives the
-sizes used here in its section Sizes and margins.
+The slice is signed off in run S11, with SIGNOFF PASS on 28 checks. The
+block's run T19 passes 28 checks of sign-off and leaves one open, the LVS
+well item, which the sign-off command reports wrongly. Its verdict is
+therefore SIGNOFF OPEN, and the block is not signed off. ``signoff/pending``
+lists that item with a ``tool:`` reason. The one-tick-inside ECO variant
+stands the same way. Its slice is signed off in run E6, with SIGNOFF PASS on
+29 checks and the frozen check against S11 among them. Its block, run TE2,
+passes 29 checks, the frozen check against T19 among them, and is SIGNOFF
+OPEN on the same item alone, which ``signoff/pending`` also lists with a
+``tool:`` reason. The views are written from the best routed databases, and
+every open item is listed below under Pending items. Figures that rest on
+the typical-only SRAM views (slack at SRAM pins, power and IR drop) are
+estimates. What is seen at the ports and registers is specified in the
+Maladra-RPU interface, and the plan derives the sizes used here in its
+section Sizes and margins.
 
 Runs and commits
 ----------------
 
 Every figure below names its run. A run is built by the flow of the commit
-given here, on the RTL frozen at commit f5cd243.
+given here. Runs S8 to TE1 are built on the RTL frozen at commit f5cd243,
+before the mends, and are kept here as history. S11 and E6 are built on the
+RTL of commit 600278e (E6 with the ECO patch), and T18, T19 and TE2 on the
+RTL of commit f32e9b5.
 
 =======  =========  ========================================================
 run      commit     what it is
@@ -56,11 +62,25 @@ E5       1730d55    one-tick-inside ECO of S10's final database in three
                     saved stages (``make eco-slice``), full sign-off
 TE1      12522e7    top on E5's views: T15's layout with repeaters on the
                     tick size's wires (``make eco-top-tick``), full sign-off
+S11      600278e    slice on the mended RTL, built by ``make gds-slice``,
+                    full sign-off with the bench and top RTL of f32e9b5
+E6       600278e    one-tick-inside ECO of S11's final database in three
+                    saved stages (``make eco-slice``), full sign-off at
+                    f32e9b5, frozen against S11
+T18      f32e9b5    top on S11's views, built by ``make gds-top`` to
+                    detailed routing, stopped in the repair stage after
+                    routing
+T19      caf9406    T18's layout taken on from its routed database, with
+                    the repair stage after routing in three passes, final
+                    stage and GDS, full sign-off
+TE2      caf9406    top on E6's views: T19's layout with repeaters on the
+                    tick size's wires (``make eco-top-views eco-top-tick
+                    reassemble-top-eco gds-top-eco``), full sign-off
 =======  =========  ========================================================
 
-S10 and T15 are the runs of the frozen design that stand, and E5 and TE1
-those of the ECO variant. The older runs give the figures that were not
-measured again, each named with its run.
+S11 and T19 are the runs of the frozen design that stand, and E6 and TE2
+those of the ECO variant. T19 keeps every stage of T18 up to detailed
+routing, so figures of those stages are T18's.
 
 The block
 ---------
@@ -77,15 +97,18 @@ order at the repriced price.
 =====================  =======================================================
 item                   value
 =====================  =======================================================
-outline                784.4 x 376.72 um
-slice outline          183.6 x 153.36 um, eight instances
+outline                784.4 x 376.72 um (T19)
+slice outline          183.6 x 153.36 um, eight instances (S11)
 SRAM macros            88, 11 in each slice
-standard cells         53,782 placed in a routed slice (S10), 30,469 of
-                       the top's own (T15)
-hold cells             1,918 in a slice (S10), and 1,879 of the top's own
-                       (T15), of which 1,146 were added with the clock
-                       tree, 516 at global routing and 217 after routing
-order to event         13 cycles, for every slice and kind of order
+standard cells         53,907 placed in a routed slice (S11), 34,753 of
+                       the top's own (T19)
+hold cells             1,934 in a slice (S11), and 3,411 of the top's own
+                       (T19), of which 1,962 were added with the clock
+                       tree and 781 at global routing (both in T18), and
+                       668 after routing (536, 115 and 17 in three passes)
+order to event         13 cycles for every slice and kind of order, and 5
+                       for a REJECTED event made at the top (bench run
+                       ``latency`` in S11's and T19's sign-off)
 supply                 ``VDD`` and ``VSS``, 0.63 V at the slow corner
 =====================  =======================================================
 
@@ -168,17 +191,19 @@ The block times the two clocks together and has no synchronizer between them,
 so you must derive ``axi_aclk`` from the source of ``clk``. Setup uncertainty
 is 40 ps, hold uncertainty 8 ps, and on-chip variation 5% on cells and nets.
 The chip must hold the skew between the two clocks at the pins to 100 ps
-either way at every corner. From commit 600278e on, the block's constraints
-time the transfers between the domains with that skew added to the margins
-(140 ps for setup, 108 ps for hold), in both directions and in both modes.
-T15 and TE1 were timed before that, with the rising edges taken as aligned.
-The hand-off Liberty model keeps port arcs only, so these transfers are
-checked only in the block's own timing.
-The SRAM macros are derated by a further 10%. In the final stage of T15 the
-spine registers are clocked -6.1 to 38.2 ps after the slices' registers of
-their column at WC. At the register block the ``axi_clk`` registers are
-clocked 0.4 ps before the ``core_clk`` registers at WC and 19.2 ps before
-them at BC.
+either way at every corner. The block's constraints time the transfers
+between the domains with that skew added to the margins (140 ps for setup,
+108 ps for hold), in both directions and in both modes. T19 and TE2 are
+timed with them, and the constraints that their sign-off runs read hold these
+margins in both modes at every corner. The slice has the one clock
+``core_clk``, so S11 and E6 have no such transfer. The hand-off Liberty model
+keeps port arcs only, so these transfers are checked only in the block's own
+timing.
+The SRAM macros are derated by a further 10%. In the final stage of T19 the
+spine registers are clocked -4.4 to 61.0 ps after the slices' registers of
+their column at WC, the latest in column 2. At the register block the
+``axi_clk`` registers are clocked 1.7 ps before the ``core_clk`` registers
+at WC and 20.6 ps before them at BC.
 
 Both resets are active low and synchronous, ``rst_n`` to ``clk`` and
 ``axi_aresetn`` to ``axi_aclk``. Hold each low for at least four ``clk``
@@ -237,11 +262,11 @@ south row and ``u_slice_4`` to ``u_slice_7`` in the north row, each row
 numbered west to east. The north row is the south row mirrored about the x
 axis, so the pin edge of every slice faces the 50 um spine between the rows.
 The slice pitch in a row is 193.6 um, which leaves channels of 10.0 um
-between neighbours (9.98 to 10.03 um measured by ``make layout-figures`` on
-T15 and S10), and 10 um stays free at each edge of the block. The top's cells
-are placed in the spine alone, with the ingress at the west end, the update
-broadcast, the register block and the clock entry at the centre, a column
-stage at each column and the egress merge at the east end.
+between neighbours (9.98 to 10.03 um between the slice instances placed in
+T19's final DEF), and 10 um stays free at each edge of the block. The top's
+cells are placed in the spine alone, with the ingress at the west end, the
+update broadcast, the register block and the clock entry at the centre, a
+column stage at each column and the egress merge at the east end.
 
 In each slice the symbol table stands against the pin edge with the price
 check beside it. The outer edge holds a row of two record banks and eight
@@ -289,9 +314,13 @@ bits ``22 k`` to ``22 k + 21``, and the top's own chains take bits 176 to 193.
 =========  ======  =====================================  ================
 level      chains  flops in a chain                       run
 =========  ======  =====================================  ================
-slice      22      410 or 411, 9,035 flops                S10
-top        194     at most 424, 79,557 flops in all       T15 with S10
-                   with the slices' flops
+slice      22      410 or 411, 9,035 flops                S11
+ECO slice  22      410 to 450, 9,107 flops                E6
+top        194     the slices' 176, and 18 of the top's   T19 with S11
+                   own: 17 ``core_clk`` chains of 474 or
+                   475 and one ``axi_clk`` chain of 83,
+                   8,144 flops of the top's own and
+                   80,424 in all
 =========  ======  =====================================  ================
 
 Hold ``scan_en`` high for the whole shift, which also opens every clock gate,
@@ -299,8 +328,9 @@ and shift both clocks at 10 ns with their rising edges aligned. Some chains
 deliver at ``scan_out`` the complement of what you shift in, and the chain
 list marks each of them as inverted. ``make scan-shift`` shifts a
 pseudo-random pattern through every chain of both final netlists and checks
-it at the far end. It passes on S10 (22 chains and 9,035 flops in 69 s) and
-on T15 with S10 (194 chains and 79,557 flops in 766 s).
+it at the far end. It passes on S11 (22 chains and 9,035 flops in 114 s), on
+E6 (22 chains and 9,107 flops in 132 s) and on T19 with S11 (194 chains and
+80,424 flops in 1,287 s).
 
 Hand-off files
 --------------
@@ -376,8 +406,8 @@ against the slice's manifest. You can give other inputs with
 ``HANDOFF_<NAME>_BUILD`` and ``HANDOFF_<NAME>_SIGNOFF`` (for example
 ``HANDOFF_RPU_SLICE_BUILD``), and another folder with ``HANDOFF_DIR``.
 
-The ECO variant is handed off from the ECO slice of run E5 and the top of
-run TE1 that carries it, each with its own sign-off run
+The ECO variant is handed off from the ECO slice of run E6 and the top of
+run TE2 that carries it, each with its own sign-off run
 (``build/signoff/rpu_slice_eco`` and ``build/signoff/rpu_top_eco``). Its
 views are written in the same way, and the ECO slice's chain list comes from
 ``make eco-chains``, which traces the chains of the ECO's final database. To
@@ -392,50 +422,55 @@ and the top with the slices as their timing views. Slack is in ps.
 
 =======  =======  ===============  ==============  ===============  ==============
 mode     corner   slice setup      slice hold      top setup        top hold
-                  (S10)            (S10)           (T15)            (T15)
+                  (S11)            (S11)           (T19)            (T19)
 =======  =======  ===============  ==============  ===============  ==============
-func     SS       +20.6            +21.4           +43.8            +19.3
-func     TT       +161.1           +13.9           +170.3           +16.2
-func     FF       +225.5           +6.5            +240.0           +9.9
-shift    SS       +4,480.0         +21.4           +4,300.2         +16.5
-shift    TT       +4,611.1         +13.9           +4,433.6         +16.2
-shift    FF       +4,675.5         +6.5            +4,510.6         +9.9
+func     SS       +29.9            +19.5           +25.4            +19.5
+func     TT       +164.9           +12.7           +122.3           +15.9
+func     FF       +233.0           +6.4            +172.6           +10.2
+shift    SS       +4,479.9         +19.5           +4,257.8         +19.5
+shift    TT       +4,614.9         +12.7           +4,391.4         +15.9
+shift    FF       +4,683.0         +6.4            +4,466.0         +10.2
 =======  =======  ===============  ==============  ===============  ==============
 
-Both levels meet every mode and corner. The slice's worst setup path at SS is
-``u_relink.s3_unlink`` into ``u_relink.u_s3``. The top's worst setup path in
-the functional mode is ``ord_valid`` into the clone of the ingress port gate
-(``clone_1_u_ingress.u_port_gate.u_cell/ENA``) at every corner, and in the
-shift mode ``scan_in[2]`` into ``u_slice_0``. The top's worst hold path at SS
-is ``axi_wvalid`` into the AXI slave's ``axi_wready`` register, and in the
-shift mode ``scan_in[177]`` into ``u_regs.resting_in[12]``. The functional
-constraints hold ``scan_en`` at 0 and drop hold from ``scan_in``, so at
-global routing the flow lifts both for a second slew repair and for hold
-repair, and the shift mode is repaired too. T11, built without that repair,
-missed shift-mode hold by 47.7 ps at SS on three paths from ``scan_in[180]``.
+Both levels meet every mode and corner. The slice's worst setup path at SS
+and TT runs from ``ord_valid`` into the ingress register
+``u_ingress.u_s0_data``, and its worst hold path from ``scan_in[14]`` into
+the scan input of ``u_price_check.u_w1`` (S11). The top's worst setup path
+in the functional mode runs at every corner from ``rst_n`` into the enable of
+the AXI slave's read data gate (``u_regs.u_axi_slave.u_read_data_gate``),
+which is a transfer into the ``axi_clk`` domain with the 140 ps margin. In
+the shift mode it runs from ``scan_in[97]`` into ``u_slice_4``. The top's
+worst hold path at SS and TT, in both modes, runs from
+``u_distribute.reject_data[81]`` into the scan input of a column merge
+buffer in the egress, and at FF from ``u_ingress.issue_data[19]`` into
+``u_distribute.reject_data[19]`` (T19). The functional constraints hold
+``scan_en`` at 0 and drop hold from ``scan_in``, so at global routing the
+flow lifts both for a second slew repair and for hold repair, and the shift
+mode is repaired too.
 
 ``make flat-timing`` times the top with its eight slices as one design, from
 sign-off's netlists and parasitics of both levels, with the port references
-of sign-off's record of the top's constraints. On T15 with S10 it passes in
+of sign-off's record of the top's constraints. On T19 with S11 it passes in
 every mode and corner:
 
 =======  =======  ============  ============  ========
 mode     corner   setup (ps)    hold (ps)     result
 =======  =======  ============  ============  ========
-func     slow     +20.6         +17.8         pass
-func     fast     +240.0        +6.5          pass
-shift    slow     +4,072.9      +16.5         pass
-shift    fast     +4,363.9      +6.5          pass
+func     slow     +25.4         +16.0         pass
+func     fast     +172.6        +6.5          pass
+shift    slow     +4,005.5      +16.0         pass
+shift    fast     +4,304.3      +6.5          pass
 =======  =======  ============  ============  ========
 
-The worst setup path is the slice's own, in ``u_slice_1``
-(``u_relink.s3_unlink`` into ``u_relink.u_s3``, +20.6 ps as in S10 alone).
-The worst functional hold path at SS runs out of ``u_slice_6``'s event output
-into the egress buffer, and at FF it lies inside ``u_slice_0``. In the shift
-mode the worst hold path at SS is ``scan_in[177]`` into
-``u_regs.resting_in[12]``, as in the top's sign-off. T11 with S10 missed
-hold by 3.7 ps at SS out of ``u_slice_7`` and by 47.7 ps on ``scan_in`` in
-the shift mode.
+The worst setup path is the top's own, ``rst_n`` into the AXI slave's read
+data gate (+25.4 ps, as in T19's sign-off). The worst hold path at SS, in
+both modes, runs out of ``u_slice_2``'s event output into the egress buffer
+of its column, and at FF it lies inside ``u_slice_1``, from the slice's reset
+register into ``u_price_check.u_band_valid``. In the shift mode the worst
+setup path is ``scan_in[97]`` into ``u_slice_4``. The transfers between the
+clock domains, timed with the pin skew, keep +25.4 ps of setup into
+``axi_clk`` and +29.9 ps into ``core_clk`` at SS, and +11.5 ps and +13.3 ps
+of hold at FF.
 
 The slack at the boundary of every slice instance is positive in both
 directions, in both modes and at both corners, so the one set of slice
@@ -447,39 +482,62 @@ instances, and ``make flat-timing`` lists each instance in
 boundary        mode     setup slow  setup fast  hold slow   hold fast
                          (ps)        (ps)        (ps)        (ps)
 ==============  =======  ==========  ==========  ==========  ==========
-into a slice    func     +226.0      +559.6      +188.5      +58.9
-into a slice    shift    +4,072.9    +4,363.9    +89.7       +36.9
-out of a slice  func     +185.1      +583.2      +17.8       +17.8
-out of a slice  shift    +4,336.7    +4,571.9    +17.8       +17.8
+into a slice    func     +223.5      +709.6      +152.5      +50.0
+into a slice    shift    +4,005.5    +4,304.3    +79.9       +34.6
+out of a slice  func     +74.1       +530.2      +16.0       +15.5
+out of a slice  shift    +4,347.0    +4,584.3    +16.0       +15.5
 ==============  =======  ==========  ==========  ==========  ==========
 
 The one-tick-inside ECO
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO variant keeps the slice's outline, pins and pin order, so you place
-it as the frozen slice. Its slice reads ``cfg_tick_size``, and the top drives
-that input through 102 repeaters that the frozen top lacks, so the ECO slice
-sees at most 149.7 ps of slew there, where T15's wires gave up to 957.4 ps.
-Sign-off and flat timing give:
+it as the frozen slice. E6's sign-off finds no change to S11's pins, pin
+order or outline, and ``scripts/abstract_pins.py`` gives the same figures
+for the LEF of both slices: an outline of 183.600 x 153.360 um, 368 signal
+and 2 supply pins in 1,404 shapes, and this SHA-256 of the pin shapes::
+
+  596b941cac686f9c158e2843b22b183a3e876624a5630c96e781627b97d20332
+
+The ECO slice reads ``cfg_tick_size``, and the top drives that input through
+72 repeaters that the frozen top lacks, so the ECO slice sees at most
+145.4 ps of slew there. T19's wires gave up to 583.5 ps, with 11 of the 192
+slice pins over 320 ps (TE2's tick size stage). Sign-off gives:
 
 =======  =======  ===============  ==============  ===============  ==============
 mode     corner   slice setup      slice hold      top setup        top hold
-                  (E5)             (E5)            (TE1)            (TE1)
+                  (E6)             (E6)            (TE2)            (TE2)
 =======  =======  ===============  ==============  ===============  ==============
-func     SS       +21.4            +26.2           +42.9            +19.3
-func     TT       +159.2           +16.2           +170.3           +16.2
-func     FF       +223.7           +9.3            +240.0           +9.9
-shift    SS       +4,480.1         +26.2           +4,290.0         +15.5
-shift    TT       +4,609.2         +16.2           +4,425.1         +16.2
-shift    FF       +4,673.7         +9.3            +4,502.5         +9.9
+func     SS       +20.0            +18.0           +25.4            +19.5
+func     TT       +167.5           +10.6           +122.3           +15.9
+func     FF       +233.8           +5.9            +172.6           +10.2
+shift    SS       +4,482.3         +18.0           +4,249.1         +19.5
+shift    TT       +4,617.5         +10.6           +4,382.4         +15.9
+shift    FF       +4,683.8         +5.9            +4,456.6         +10.2
 =======  =======  ===============  ==============  ===============  ==============
 
-``make flat-timing-eco`` on TE1 with E5 passes: setup +21.4 ps at SS (inside
-``u_slice_6``) and +240.0 ps at FF, hold +17.1 ps at SS and +9.3 ps at FF in
-the functional mode, and setup +4,055.2 ps and hold +15.5 ps at SS in the
-shift mode. Every slice boundary is positive. The worst path through the new
-logic has +22.0 ps of setup at SS, from the new level register
-``u_price_check.u_s2_far`` into ``u_relink.u_s3``.
+TE2's worst paths are T19's in every mode and corner. The ECO slice's worst
+setup path at SS runs through the new logic, from ``u_pipeline.u_s2_data``
+into ``u_price_check.s3_sell_level_change`` (+20.0 ps in E6's sign-off), and
+its worst hold path from ``scan_in[20]`` into the scan input of the event
+FIFO (+18.0 ps).
+
+``make flat-timing-eco`` on TE2 with E6 passes in every mode and corner:
+
+=======  =======  ============  ============  ========
+mode     corner   setup (ps)    hold (ps)     result
+=======  =======  ============  ============  ========
+func     slow     +20.1         +16.8         pass
+func     fast     +172.6        +6.1          pass
+shift    slow     +3,987.0      +16.8         pass
+shift    fast     +4,289.4      +6.1          pass
+=======  =======  ============  ============  ========
+
+The worst setup path at SS lies inside ``u_slice_6``, through the new logic
+into ``u_price_check.s3_sell_level_change``. Every slice boundary is
+positive. In the functional mode the worst hold path into a slice is a tick
+size path, +123.5 ps at SS and +37.3 ps at FF
+(``build/checks-eco/flat_timing.txt``).
 
 IR drop and power
 -----------------
@@ -487,18 +545,20 @@ IR drop and power
 =========  =====  ====================  ==============  ======
 level      rail   static drop           limit           run
 =========  =====  ====================  ==============  ======
-slice      VDD    0.66%                 1.0%            S10
-slice      VSS    0.68%                 1.0%            S10
-top        VDD    0.49%                 2.0%            T15
-top        VSS    0.58%                 2.0%            T15
+slice      VDD    0.67%                 1.0%            S11
+slice      VSS    0.68%                 1.0%            S11
+top        VDD    0.56%                 2.0%            T19
+top        VSS    0.56%                 2.0%            T19
 =========  =====  ====================  ==============  ======
 
 The slice's drop is computed from ideal supplies at its M6 landing pins, and
-the top's from the modelled bumps. Added up, the VSS drops of S10 and T15
-come to 1.26% of the 3% allowed.
+the top's from the modelled bumps. Added up, the VSS drops of S11 and T19
+come to 1.24% of the 3% allowed. E6 gives the same drops as S11, and TE2
+gives 0.56% on each rail.
 
-On the bench's workload at TT, a slice draws 59.47 mW (S10) and the block
-482.8 mW (T15), 475.7 mW of it in the eight slices. With the links idle and
+On the bench's workload at TT, a slice draws 59.41 mW (S11) and the block
+483.1 mW (T19), 475.3 mW of it in the eight slices. The ECO slice draws
+59.53 mW (E6) and the ECO block 484.1 mW (TE2). With the links idle and
 no band change, standard-cell power is 2.250 mW against 28.988 mW at full
 load, 7.76% against the 15% allowed (``make idle-power`` on T15 and S10). The
 top's own cells take 0.606 mW of the idle figure. Every pin is annotated from
@@ -514,22 +574,27 @@ Sign-off verdicts
 =========  ========  ========  ======  ================================================
 level      run       verdict   passed  open or failed
 =========  ========  ========  ======  ================================================
-slice      S10       PASS      28      none
-top        T15       OPEN      28      lvs (its well item alone), a fault of the tool
-                                       that ``signoff/pending`` lists
-ECO slice  E5        PASS      29      none
-ECO top    TE1       OPEN      29      lvs (its well item alone), as on T15
+slice      S11       PASS      28      none
+top        T19       OPEN      28      lvs (its well item alone), a fault of the tool
+                                       that ``signoff/pending`` lists with a
+                                       ``tool:`` reason
+ECO slice  E6        PASS      29      none, and the frozen check against S11
+                                       passes
+ECO top    TE2       OPEN      29      lvs (its well item alone), as on T19, and
+                                       the frozen check against T19 passes
 =========  ========  ========  ======  ================================================
 
 DRC and LVS pass on both levels, except the top's LVS well item, which is a
 fault of the tool (see Pending items). DRC gives 0 markers on the judged
-rules in S10 and T15, and LVS 0 shorts and 0 opens. In T15 the DRC deck ran
-on 601 of the die's 3,002 windows, and 182,103 markers lie in 17 rule
-classes that stock blocks break too, which sign-off does not judge. Every
-other check that has something to judge passes on both levels, among them
-the bench on the netlist, the mutants, equivalence, crossings, slack, clocks,
-electrical, routing and power. T11 failed slack (shift-mode hold) and
-electrical (slew), which T15 passes.
+rules in S11 and T19, and LVS 0 shorts and 0 opens. In T19 the DRC deck ran
+on 601 of the die's 3,002 windows, and 186,640 markers lie in 17 rule
+classes that stock blocks break too, which sign-off does not judge. In S11
+the deck ran on 61 of 304 windows, with 19,876 such markers in 14 rule
+classes. The ECO variant gives 0 judged markers too, with 188,074 markers
+not judged in TE2 and 20,481 in E6. Every other check that has something to
+judge passes on both levels, among them the bench on the netlist, the
+mutants, equivalence, crossings, slack, clocks, electrical, routing and
+power.
 
 Pending items
 -------------
@@ -545,31 +610,31 @@ Each miss that sign-off or the project's own checks report is listed in
      - reason
    * - ``limits-planned-cells``
      - The requirements estimate 26,000 cells a slice and 17,000 for the top.
-       The plan, corrected to synthesis, gives about 50,300 and 23,600, and
-       synthesis of the frozen RTL gives 50,316 and 23,592. The estimate did
+       The plan, corrected to synthesis, gives about 50,300 and 23,600.
+       Synthesis of the mended RTL gives 50,602 cells for the slice (S11)
+       and 26,108 for the top (T19), counted by sign-off. The estimate did
        not count the storage of the FIFOs (about 2,950 flops) and of the maps
        by slot and by symbol (about 2,800 flops), with their write logic. The
        locked limits of 52,000 and 34,000 cells are 1.03 and 1.44 times the
        corrected plan, and they stay as locked.
    * - ``rpu_top:lvs:wells``
-     - A fault of the tool, which reports 5,448 n-wells without a tap in T11
-       and T15 (5,440 in T7 to T9), all inside the mirrored slices of the
-       north row, and the same with sign-off 1.6d. The reported points are
-       the centres of n-well pieces that hold a tap. ``make well-taps``
-       merges the n-well of the whole flattened GDS and finds 5,611 pieces
-       and none without a tap (T8, T9, T11 and T15), and it stands in for
-       this item. Sign-off ends OPEN rather than FAIL because this row lists
-       the item, and its reason starts with ``tool:`` because the fault lies
-       in the command.
+     - A fault of the tool. T19's sign-off reports 5,456 n-wells without a
+       tap, and the five points that it names lie in the mirrored north
+       row. Earlier tops gave the same fault (5,448 in T11 and T15, also
+       with sign-off 1.6d). On T15 the reported points were the centres of
+       n-well pieces that hold a tap. ``make well-taps`` merges the n-well of
+       the whole flattened GDS, and on T19's GDS it finds 5,611 pieces with
+       34,269 tap areas and none without a tap. It stands in for this item.
+       Sign-off ends OPEN rather than FAIL because this row lists the item,
+       and its reason starts with ``tool:`` because the fault lies in the
+       command.
 
    * - ``rpu_top_eco:lvs:wells``
-     - The same fault of the tool on the ECO top, which keeps T15's taps and
-       slices in place and changes its fill only beside the 102 repeaters.
-       Sign-off reports the same 5,448 n-wells on TE1, and ``make well-taps``
-       on TE1's GDS finds 5,611 merged n-well pieces and none without a tap.
-
-T15 and its flat timing with S10 pass the slew, shift-mode hold and flat
-timing items that T11 had left open, so their rows are gone.
+     - The same fault of the tool on the ECO top, which keeps T19's taps and
+       slices in place and changes its fill only beside the 72 repeaters.
+       Sign-off reports the same 5,456 n-wells on TE2 as on T19.
+       ``make well-taps`` on TE1's GDS found 5,611 merged n-well pieces and
+       none without a tap.
 
 Known risks
 -----------
@@ -587,45 +652,42 @@ measures.
    * - The 128-bit distribution and merge buses cross the die to eight
        slices inside the 15-cycle bound.
      - An order gives its event 13 cycles after it is taken, for every slice
-       and kind of order. The top's setup passes at every corner in T15,
-       +43.8 ps at SS. Each wire that crosses a slice row is driven from
-       both ends, and the worst of the 543 such nets reaches 192.3 ps of
-       slew at WC at global routing in T15 (T11 275.9 ps). At sign-off no
-       pin of T15 is over 320 ps, the worst at 311.1 ps at SS. Driven from
-       one end in T9, these wires reached 594 ps at their far end (200 pins
-       over 320 ps at SS).
-     - bench run ``latency`` (S10 and T15 sign-off), T15 sign-off, T15
-       global route, T9 sign-off
+       and kind of order, and a REJECTED event made at the top takes 5. The
+       top's setup passes at every corner in T19, +25.4 ps at SS. Each wire
+       that crosses a slice row is driven from both ends, and the worst of
+       the 543 such nets reaches 204.6 ps of slew at WC at global routing in
+       T18, whose routed layout T19 keeps. At sign-off no pin of T19 is over
+       320 ps, the worst at 312.7 ps at SS.
+     - bench run ``latency`` (S11 and T19 sign-off), T19 sign-off, T18
+       global route
    * - The symbol-table read feeds the band compare.
      - The read is registered at S1 (``u_price_check.u_s1_raw``) with at
-       least 897.4 ps of setup slack at SS. The compare registers at S2
-       (``u_price_check.u_s2_word`` and ``u_s2_new_rule``) keep +50.7 ps from
-       the S1 data and +25.7 ps from the S3 write forward. At synthesis the
-       worst S1 path was 800.5 ps with 401.0 ps of slack (ideal clocks, an
-       estimate).
-     - S9 sign-off, slack of each endpoint at SS
+       least 908.2 ps of setup slack at SS on its data pins. The compare
+       registers at S2 (``u_price_check.u_s2_word`` and ``u_s2_new_rule``)
+       keep at least +38.0 ps, and their worst paths start at the S3
+       registers (``u_pipeline.s3_update`` and ``u_pipeline.u_s3_data``).
+     - S11 sign-off, slack of each endpoint at SS
    * - Four scan lanes contend for the link banks.
      - The slice reads two slots a cycle (``SCAN_LANES`` is 2, which the
        requirements accept), and a sweep takes 256 cycles plus one for each
        CANCEL or RELEASE that needs the link tables. A full-slice rescan takes
-       287 cycles from the update at the pins to MOVED at the pins, with
-       sweeps of 50 and 33 releases in the same run.
-     - bench run ``rescan``, S10 sign-off for the 287 cycles and S9 sign-off
-       for the sweeps
+       287 cycles from the update at the pins to MOVED at the pins, and a
+       sweep with 50 releases in the same run takes 336 cycles to its MOVED.
+     - bench run ``rescan`` in S11's sign-off
    * - Back-to-back appends to one queue keep the tail-pointer forward in one
        cycle.
      - The forward from S3 into S2 merges the last write of the queue's
        descriptor, so each append sees the tail that the one before it
-       wrote. The descriptor's tail field in the S3 register
-       (``u_relink.u_s3``) keeps +33.9 ps of setup slack at SS, and the worst
-       forward endpoint of the descriptor (its floor price) +20.2 ps.
-     - bench run ``appends``, S9 sign-off at SS
+       wrote. Every bit of the S3 register (``u_relink.u_s3``), which holds
+       the descriptor's tail field, keeps at least +39.3 ps of setup slack
+       at SS.
+     - bench run ``appends`` and slack of each endpoint at SS, S11 sign-off
    * - Leaf-level gating alone does not reach the idle figure.
      - Each unit has a gate near the root of its subtree, with gates for
        groups of registers below it. Idle standard-cell power is 7.76% of
-       full load against 15%. ``make gate-idle`` passes on all 1,110 clock
+       full load against 15%. ``make gate-idle`` passes on all 1,118 clock
        gates. Every unit and stage gate stays closed through the bench's
        3,984-cycle idle window, and every gate is open whenever its unit has
        work.
-     - ``make idle-power`` on T15 and S10, ``make gate-idle`` at commit
-       2d2e288
+     - ``make idle-power`` on T15 and S10, ``make gate-idle`` on the RTL of
+       commit f32e9b5
