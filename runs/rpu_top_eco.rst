@@ -254,3 +254,22 @@ mutants caught, all / control               26/30, 19/20      27/30, 19/20
 
 The frozen check against T19's DEF passed all 8 items. Of the ECO top's 30
 mutants one was set aside by sign-off and 27 caught.
+
+``make flat-timing-eco`` timed TE2 with its eight ECO slices flat, from the
+netlists and parasitics of TE2's and E6's sign-off runs. It passes in every
+mode and corner, and every slice boundary is positive
+(``build/checks-eco/flat_timing.txt``):
+
+======  ======  ==========  =========  ==========================================
+mode    corner  setup (ps)  hold (ps)  worst setup path
+======  ======  ==========  =========  ==========================================
+func    SS      +20.1       +16.8      inside ``u_slice_6``, ``u_pipeline.u_s2_data``
+                                       to ``u_price_check.s3_sell_level_change``
+func    FF      +172.6      +6.1
+shift   SS      +3,987.0    +16.8
+shift   FF      +4,289.4    +6.1
+======  ======  ==========  =========  ==========================================
+
+The transfers between the clocks keep +29.9 ps (AXI to core) and +25.4 ps
+(core to AXI) of setup at SS and +13.3 ps and +11.5 ps of hold at FF, as on
+T19 with S11.
