@@ -243,3 +243,33 @@ a scan link from ``u_distribute.reject_data[81]`` into the egress buffer of
 column 1. The DRC deck ran on 601 of the die's 3,002 windows, with 186,640
 markers in the 17 rule classes that stock blocks break too, which sign-off
 does not judge.
+
+Flat timing and the project's checks on T19
+-------------------------------------------
+
+``make flat-timing`` timed T19 with its eight S11 slices flat, from both
+sign-off runs' netlists and parasitics. It passes in every mode and corner,
+and every slice boundary is positive (``build/checks/flat_timing.txt``):
+
+======  ======  ==========  =========  =============================================
+mode    corner  setup (ps)  hold (ps)  worst setup path
+======  ======  ==========  =========  =============================================
+func    SS      +25.4       +16.0      ``rst_n`` into the AXI read data gate
+func    FF      +172.6      +6.5
+shift   SS      +4,005.5    +16.0      ``scan_in[97]`` into ``u_slice_4``
+shift   FF      +4,304.3    +6.5
+======  ======  ==========  =========  =============================================
+
+The transfers between the clocks, with the 100 ps pin skew in their
+uncertainty, keep +29.9 ps (AXI to core) and +25.4 ps (core to AXI) of setup
+at SS, and +13.3 ps and +11.5 ps of hold at FF.
+
+- ``make scan-shift``: the slice passes with 22 chains and 9,035 flops in
+  114 s, and the top with 194 chains and 80,424 flops (83 to 475 a chain) in
+  1,287 s.
+- ``make well-taps`` on T19's GDS: 5,611 merged n-well pieces, 34,269 tap
+  areas, none without a tap.
+- ``make layout-figures``: slice utilization 53.04%, channels 9.98 to
+  10.03 um, the longest chain 475 flops; the check notes the top's 17 core
+  chains of 474 and 475 flops as over the plan's 450, within the limit of 500.
+- ``make slvt-share``: slice 11.07%, top 3.31%.
