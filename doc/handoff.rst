@@ -329,8 +329,9 @@ deliver at ``scan_out`` the complement of what you shift in, and the chain
 list marks each of them as inverted. ``make scan-shift`` shifts a
 pseudo-random pattern through every chain of both final netlists and checks
 it at the far end. It passes on S11 (22 chains and 9,035 flops in 114 s), on
-E6 (22 chains and 9,107 flops in 132 s) and on T19 with S11 (194 chains and
-80,424 flops in 1,287 s).
+E6 (22 chains and 9,107 flops in 132 s), on T19 with S11 (194 chains and
+80,424 flops in 1,287 s) and on TE2 with E6 (194 chains and 81,000 flops in
+1,321 s).
 
 Hand-off files
 --------------
@@ -633,7 +634,7 @@ Each miss that sign-off or the project's own checks report is listed in
      - The same fault of the tool on the ECO top, which keeps T19's taps and
        slices in place and changes its fill only beside the 72 repeaters.
        Sign-off reports the same 5,456 n-wells on TE2 as on T19.
-       ``make well-taps`` on TE1's GDS found 5,611 merged n-well pieces and
+       ``make well-taps`` on TE2's GDS finds 5,611 merged n-well pieces and
        none without a tap.
 
 Known risks

@@ -167,10 +167,10 @@ that carries it from its recorded run on TE2, and the flat figures from
 | flat timing, shift | setup +4,005.5 / +4,304.3 ps, hold +16.0 / +6.5 ps | setup +3,987.0 / +4,289.4 ps, hold +16.8 / +6.1 ps | the same |
 | power on the workload, TT | slice 59.41 mW, top 483.1 mW | slice 59.53 mW, top 484.1 mW | sign-off |
 | mutants caught | slice 28 of 30, top 26 of 30 | slice 29 of 30, top 27 of 30 | sign-off |
-| well taps of the top's GDS | 5,611 pieces, none untapped | not yet run on TE2's GDS | `make well-taps` |
-| SLVT share of cells | slice 11.07%, top 3.31% | not yet run | `make slvt-share` |
-| slice utilization after routing (53%) | 53.04% | 54.06% (sign-off) | `make layout-figures` |
-| scan shift simulation | slice 22 chains, 9,035 flops; top 194 chains, 80,424 flops | not yet run on TE2 and E6 at the top (E6 alone: 22 chains, 9,107 flops) | `make scan-shift`, with `SCAN_SLICE_NETLIST=build/eco/slice/6_final.v SCAN_TOP_NETLIST=build/eco/top/6_final.v SCAN_BUILD=build/scan-eco` for the ECO |
+| well taps of the top's GDS | 5,611 pieces, none untapped | 5,611 pieces, none untapped | `make well-taps` |
+| SLVT share of cells | slice 11.07%, top 3.31% | slice 11.97%, top 3.30% | `make slvt-share` |
+| slice utilization after routing (53%) | 53.04% | 54.06%, over the check's 0.5-point tolerance, so `make layout-figures` fails on the ECO: the ECO's cells go into S11's frozen outline | `make layout-figures` |
+| scan shift simulation | slice 22 chains, 9,035 flops; top 194 chains, 80,424 flops | passes: slice 22 chains, 9,107 flops in 132 s; top 194 chains, 81,000 flops in 1,321 s | `make scan-shift`, with `SCAN_SLICE_NETLIST=build/eco/slice/6_final.v SCAN_TOP_NETLIST=build/eco/top/6_final.v SCAN_BUILD=build/scan-eco` for the ECO |
 | idle standard-cell power (at most 15%) | not yet measured (T15 and S10: 7.76%) | not yet measured (TE1 and E5: 8.01%) | `make idle-power`, `make idle-power-eco` |
 | sign-off | slice PASS, top OPEN (`tool:` row) | slice PASS, top OPEN (`tool:` row) | S11, T19, E6, TE2 |
 
@@ -247,7 +247,7 @@ Open:
 - Neither top is signed off. T19 and TE2 end in SIGNOFF OPEN on the LVS well
   item alone, a fault of the tool (`signoff/pending`, `tool:` rows
   `rpu_top:lvs:wells` and `rpu_top_eco:lvs:wells`); the project's
-  `make well-taps` stands in for it. On T19 and TE2 it reports 5,456 n-wells; `make well-taps` on T19's GDS finds 5,611 merged n-well pieces and none without a tap.
+  `make well-taps` stands in for it. On T19 and TE2 it reports 5,456 n-wells; `make well-taps` finds 5,611 merged n-well pieces and none without a tap on the GDS of each.
   On T15 the report named five points, all in `u_slice_6` and `u_slice_7`,
   and `make well-points` found each at the centre of a merged n-well piece
   that holds four to seven tap areas (`runs/rpu_top_t15.rst`); it has not been
