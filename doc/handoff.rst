@@ -560,14 +560,14 @@ gives 0.56% on each rail.
 On the bench's workload at TT, a slice draws 59.41 mW (S11) and the block
 483.1 mW (T19), 475.3 mW of it in the eight slices. The ECO slice draws
 59.53 mW (E6) and the ECO block 484.1 mW (TE2). With the links idle and
-no band change, standard-cell power is 2.250 mW against 28.988 mW at full
-load, 7.76% against the 15% allowed (``make idle-power`` on T15 and S10). The
-top's own cells take 0.606 mW of the idle figure. Every pin is annotated from
-the gate-level run, and the parasitics cover 98.4% of the top's drivers and
-98.3% of each slice's. T8 and S8 gave 6.68%. The ECO variant gives 2.364 mW
-against 29.528 mW, 8.01% (``make idle-power-eco`` on TE1 and E5, after
-release run R1). These figures rest on the typical-only SRAM views and are
-estimates.
+no band change, standard-cell power is 2.240 mW against 29.272 mW at full
+load, 7.65% against the 15% allowed (``make idle-power`` on T19 and S11). The
+top's own cells take 0.622 mW of the idle figure. Every pin is annotated from
+the gate-level run, and the parasitics cover 98.37% of the top's drivers and
+98.21% of each slice's. T15 and S10 gave 7.76%. The ECO variant has not been
+measured on TE2 and E6. On TE1 and E5, before the mends, it gave 8.01%
+(2.364 mW against 29.528 mW). These figures rest on the typical-only SRAM
+views and are estimates.
 
 Sign-off verdicts
 -----------------
@@ -685,10 +685,10 @@ measures.
      - bench run ``appends`` and slack of each endpoint at SS, S11 sign-off
    * - Leaf-level gating alone does not reach the idle figure.
      - Each unit has a gate near the root of its subtree, with gates for
-       groups of registers below it. Idle standard-cell power is 7.76% of
+       groups of registers below it. Idle standard-cell power is 7.65% of
        full load against 15%. ``make gate-idle`` passes on all 1,118 clock
        gates. Every unit and stage gate stays closed through the bench's
        3,984-cycle idle window, and every gate is open whenever its unit has
        work.
-     - ``make idle-power`` on T15 and S10, ``make gate-idle`` on the RTL of
+     - ``make idle-power`` on T19 and S11, ``make gate-idle`` on the RTL of
        commit f32e9b5

@@ -273,3 +273,7 @@ at SS, and +13.3 ps and +11.5 ps of hold at FF.
   10.03 um, the longest chain 475 flops; the check notes the top's 17 core
   chains of 474 and 475 flops as over the plan's 450, within the limit of 500.
 - ``make slvt-share``: slice 11.07%, top 3.31%.
+- ``make idle-power`` on T19 and S11: 2.240 mW idle against 29.272 mW at full
+  load at TT, 7.65% against 15% (T15 and S10: 7.76%), every pin annotated and
+  parasitics on 98.37% of the top's drivers and 98.21% of each slice's. The
+  run took 80 minutes beside the other checks.

@@ -140,7 +140,7 @@ commit caf9406 and signed off there.
 | mutants caught | 26 of 30 and 14 of 20 | slice 28 of 30 and 18 of 20; top 26 of 30 and 19 of 20 | S11, T19 sign-off |
 | coverage | 90% of lines and branches, from RTL freeze | 100% of lines and branches at both levels | S11, T19 sign-off |
 | clock gates when idle | closed in the idle window, open with work | 0 gates open in the 3,984 idle cycles, 0 cycles closed while needed, 1,118 gates | `make gate-idle` in CI at commit 4a3a0e9 |
-| idle standard-cell power | at most 15% of full load | not yet measured on T19 and S11 (T15 and S10: 7.76%, 2.250 of 28.988 mW at TT) | `make idle-power` (T19, S11) |
+| idle standard-cell power | at most 15% of full load | 7.65% (2.240 of 29.272 mW at TT), every pin annotated (T15 and S10: 7.76%) | `make idle-power` (T19, S11) |
 | flat timing, both levels | no miss in any mode at SS and FF | functional mode: setup +25.4 ps at SS (`rst_n` into the AXI read data gate) and +172.6 ps at FF, hold +16.0 ps at SS and +6.5 ps at FF; shift mode: setup +4,005.5 ps at SS and +4,304.3 ps at FF, hold +16.0 ps at SS and +6.5 ps at FF. The transfers between the clocks keep +29.9 ps (AXI to core) and +25.4 ps (core to AXI) of setup at SS and +13.3 ps and +11.5 ps of hold at FF with the pin skew taken. Every slice instance's boundary slack is positive in both directions, modes and corners | `make flat-timing` (T19, S11) |
 | power on the workload | recorded | slice 59.41 mW at TT; top 483.1 mW at TT, 475.3 mW of it in the eight slices | S11, T19 sign-off |
 | sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 28 checks; top: SIGNOFF OPEN, 28 checks passed, the LVS well item open as a fault of the tool (`tool:` row) | S11, T19 |
@@ -171,7 +171,7 @@ that carries it from its recorded run on TE2, and the flat figures from
 | SLVT share of cells | slice 11.07%, top 3.31% | slice 11.97%, top 3.30% | `make slvt-share` |
 | slice utilization after routing (53%) | 53.04% | 54.06%, over the check's 0.5-point tolerance, so `make layout-figures` fails on the ECO: the ECO's cells go into S11's frozen outline | `make layout-figures` |
 | scan shift simulation | slice 22 chains, 9,035 flops; top 194 chains, 80,424 flops | passes: slice 22 chains, 9,107 flops in 132 s; top 194 chains, 81,000 flops in 1,321 s | `make scan-shift`, with `SCAN_SLICE_NETLIST=build/eco/slice/6_final.v SCAN_TOP_NETLIST=build/eco/top/6_final.v SCAN_BUILD=build/scan-eco` for the ECO |
-| idle standard-cell power (at most 15%) | not yet measured (T15 and S10: 7.76%) | not yet measured (TE1 and E5: 8.01%) | `make idle-power`, `make idle-power-eco` |
+| idle standard-cell power (at most 15%) | 7.65% (2.240 of 29.272 mW) | not measured on TE2 and E6: the check was still building its gate-level bench when this landed (TE1 and E5: 8.01%) | `make idle-power`, `make idle-power-eco` |
 | sign-off | slice PASS, top OPEN (`tool:` row) | slice PASS, top OPEN (`tool:` row) | S11, T19, E6, TE2 |
 
 ## What is closed and what is open
@@ -252,6 +252,9 @@ Open:
   and `make well-points` found each at the centre of a merged n-well piece
   that holds four to seven tap areas (`runs/rpu_top_t15.rst`); it has not been
   run on T19.
+- `make idle-power-eco` has not been run to its end on TE2 and E6, so the
+  ECO's idle power and `make release-figures`, which reads both idle power
+  reports, are not measured on the new layouts.
 - No release run has been made of the mended RTL, so no release holds it.
   The release plan takes 6 h 31 min.
 - The ECO slice E6's utilization is 54.06% after routing, where the
