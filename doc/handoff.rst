@@ -102,10 +102,10 @@ slice outline          183.6 x 153.36 um, eight instances (S11)
 SRAM macros            88, 11 in each slice
 standard cells         53,907 placed in a routed slice (S11), 34,753 of
                        the top's own (T19)
-hold cells             1,934 in a slice (S11), and 3,411 of the top's own
+hold cells             1,934 in a slice (S11), and 3,410 of the top's own
                        (T19), of which 1,962 were added with the clock
                        tree and 781 at global routing (both in T18), and
-                       668 after routing (536, 115 and 17 in three passes)
+                       the rest in the three passes after routing
 order to event         13 cycles for every slice and kind of order, and 5
                        for a REJECTED event made at the top (bench run
                        ``latency`` in S11's and T19's sign-off)

@@ -277,3 +277,8 @@ at SS, and +13.3 ps and +11.5 ps of hold at FF.
   load at TT, 7.65% against 15% (T15 and S10: 7.76%), every pin annotated and
   parasitics on 98.37% of the top's drivers and 98.21% of each slice's. The
   run took 80 minutes beside the other checks.
+
+``make release-figures`` then printed the table of S11, T19, E6 and TE2 and
+failed, as it must, on the one report that was missing, the ECO's idle
+power, which was still building its gate-level bench. The table counts 3,410
+hold cells in T19's final database.

@@ -387,7 +387,7 @@ give the cause and the fix of each run that decided something.
      - 0
      - 0
      - 5,797
-     - 1,962 / 2,743 / 3,411
+     - 1,962 / 2,743 / 3,410
    * - E6
      - slice ECO
      - 600278e with the ECO patch
@@ -409,7 +409,7 @@ give the cause and the fix of each run that decided something.
      - 0
      - 0
      - 5,820
-     - 1,962 / 2,743 / 3,411
+     - 1,962 / 2,743 / 3,410
 
 A commit with ``+`` means the working tree of that commit with RTL changes
 that were committed shortly after. Run T1 also went through global routing as

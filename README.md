@@ -127,7 +127,7 @@ commit caf9406 and signed off there.
 | order in to event out, idle | at most 15 cycles | 13 cycles | bench run `latency` |
 | full-slice rescan | recorded | 287 cycles, update to MOVED, with two scan lanes | bench run `rescan` |
 | slice cells | planned about 50,300 (corrected) | 50,602 after synthesis, 53,907 routed with 1,934 hold cells | S11 |
-| top's own cells | planned about 23,600 (corrected) | 26,108 after synthesis (the 13-deep reject buffers among them), 34,753 routed with 3,411 hold cells (1,962 at the tree, 781 at global routing, 668 in the three passes after routing) | T19 |
+| top's own cells | planned about 23,600 (corrected) | 26,108 after synthesis (the 13-deep reject buffers among them), 34,753 routed with 3,410 hold cells in the final database (1,962 added at the tree, 781 at global routing, the rest in the three passes after routing) | T19 |
 | SLVT share | at most 28% of cells per level | slice 11.07%, top 3.31% | `make slvt-share` (S11, T19) |
 | slice utilization | 53% after routing | 53.04% | `make layout-figures` (S11) |
 | slice outline | at most 28,800 um2 | 183.6 x 153.36 um, 28,156.9 um2 | S11 sign-off goals |
@@ -253,8 +253,9 @@ Open:
   that holds four to seven tap areas (`runs/rpu_top_t15.rst`); it has not been
   run on T19.
 - `make idle-power-eco` has not been run to its end on TE2 and E6, so the
-  ECO's idle power and `make release-figures`, which reads both idle power
-  reports, are not measured on the new layouts.
+  ECO's idle power is not measured on the new layouts. `make release-figures`
+  prints the four runs' table with every other figure and fails on that
+  missing report.
 - No release run has been made of the mended RTL, so no release holds it.
   The release plan takes 6 h 31 min.
 - The ECO slice E6's utilization is 54.06% after routing, where the
