@@ -195,8 +195,9 @@ Closed:
   fails before it (`mixes`, `tickguard`, `scanwait`), the 100 ps pin skew
   between the clocks in both modes' SDCs with its derivation in the plan, and
   the ECO's patch step and function checks in CI (`make eco-rtl-bad` shows the
-  step stopping on a stale patch). CI at commit 4a3a0e9 passed its 14 steps in
-  26 minutes, measured beside an 8-thread routing run of the top.
+  step stopping on a stale patch). `bash .ci/run` on a fresh clone of commit
+  6d5ea45 with an empty home folder passed its 14 steps in 18 min 51 s on the
+  idle 15-core machine.
 - Constraints by mode for both levels, synthesis in ORFS, and the project's own
   floorplan, grid, scan swap, placement, scan stitch, clock tree, routing,
   repair, final and GDS stages of both levels (`make gds-slice`,
@@ -271,9 +272,6 @@ Open:
   traced to a fault that the ports cannot show or to a clock-gate enable that
   `make gate-idle` catches (`runs/rpu_top_eco.rst`). T19's have not been
   traced one by one.
-- The CI measurement of 26 minutes was taken beside a routing run; CI has not
-  been timed on an idle machine, where an earlier estimate gave 17 to 18
-  minutes against the aim of 20.
 - The top's first two repair passes of T19 were run before their script took
   its names and hold margin from the make rule; their databases were kept and
   their hashes written again by hand, so `make` has not yet run the three
