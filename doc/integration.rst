@@ -121,9 +121,12 @@ port                    dir     use
 ``N`` is 194, with 22 chains in each slice and 18 in the top, as the
 Maladra-RPU plan gives in section Sizes and margins. The chains of slice ``k``
 take bits ``22 k`` to ``22 k + 21``, and the top's own chains take bits 176 to
-193. Every chain is at most 450 flops long (the limit is 500), uses mux-D scan
-flops and lies in one clock domain. Shift both clocks at 10 ns (100 MHz) with
-their rising edges aligned.
+193. A slice's chains are at most 450 flops long and the top's at most 500, the
+limit. Every chain uses mux-D scan flops and lies in one clock domain. Shift
+both clocks at 10 ns (100 MHz) with their rising edges aligned.
+
+The flow stitches the chains into the netlists. In the RTL, ``scan_out`` is
+driven low.
 
 Power
 -----
@@ -157,13 +160,3 @@ south       ``rst_n``, ``axi_*``, ``copy_id``,         M7       under the two mi
 
 Signals route on M1 to M7 and the grid on M8 and M9, so no chip wiring may
 cross the block below the bump layer.
-
-Not yet delivered
------------------
-
-The design is not signed off. Both levels are placed at 1.25 ns, and the
-views above are not all built yet. The clock trees, routing, GDS, static IR
-drop, idle power, flat timing and the full sign-off have not been run. The
-scan chains are not stitched yet, and ``scan_out`` is driven low until they
-are. The measured figures, with what is still open, are in the table of
-targets against results in the README.
