@@ -52,7 +52,6 @@ bench-eco:
 
 # Synthesis of the patched slice, with the frozen slice's settings, for the ECO's netlist and its cost
 ECO_SLICE_BUILD := $(ECO_DIR)/slice
-ECO_SLICE_WORK := $(patsubst build/%,%,$(ECO_SLICE_BUILD))
 ECO_SLICE_NETLIST := $(ECO_SLICE_BUILD)/results/asap7/rpu_slice/base/1_2_yosys.v
 ECO_SLICE_RTL = $(ECO_RTL)/common/rpu_pkg.sv \
   $(filter-out %/rpu_pkg.sv,$(patsubst rtl/%,$(ECO_RTL)/%,$(sort $(wildcard rtl/common/*.sv)))) \
@@ -61,8 +60,8 @@ ECO_SLICE_RTL = $(ECO_RTL)/common/rpu_pkg.sv \
 .PHONY: synth-eco
 
 $(ECO_SLICE_NETLIST): $(ECO_STAMP) flow/orfs/rpu_slice.mk
-	$(call orfs_synth,rpu_slice,$(ECO_SLICE_WORK)) VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_SLICE_RTL))" clean_synth
-	$(call orfs_synth,rpu_slice,$(ECO_SLICE_WORK)) VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_SLICE_RTL))" synth
+	$(call orfs_synth,rpu_slice,$(ECO_SLICE_BUILD)) VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_SLICE_RTL))" clean_synth
+	$(call orfs_synth,rpu_slice,$(ECO_SLICE_BUILD)) VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_SLICE_RTL))" synth
 	grep -E " cells$$|Chip area" $(ECO_SLICE_BUILD)/reports/asap7/rpu_slice/base/synth_stat.txt | tail -3
 
 synth-eco: $(ECO_SLICE_NETLIST)

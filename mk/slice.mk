@@ -8,15 +8,15 @@ SLICE_BUILD ?= build/slice
 SLICE_RESULTS := $(SLICE_BUILD)/results/asap7/rpu_slice/base
 SLICE_NETLIST := $(SLICE_RESULTS)/1_2_yosys.v
 SLICE_SDC := constraints/rpu_slice.func.sdc
-TOP_BUILD := build/top
-TOP_NETLIST := $(TOP_BUILD)/results/asap7/rpu_top/base/1_2_yosys.v
+TOP_BUILD ?= build/top
+TOP_NETLIST ?= $(TOP_BUILD)/results/asap7/rpu_top/base/1_2_yosys.v
 
 # DFFHQx4 has no scan twin. The platform sets this list itself, so it is given on the command line.
 ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Synthesis in ORFS for one level: $(1) config name, $(2) build folder
 orfs_synth = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/orfs/$(1).mk WORK_HOME=$(CURDIR)/build/$(2) \
+  FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/orfs/$(1).mk WORK_HOME=$(CURDIR)/$(2) \
   NUM_CORES=$(SLICE_THREADS) DONT_USE_CELLS='$(ORFS_DONT_USE)'
 
 # One stage of the slice's own flow: $(1) script name, $(2) extra settings, $(3) log suffix
@@ -42,8 +42,8 @@ $(SLICE_BUILD)/hash/synth: $(SLICE_RTL) flow/orfs/rpu_slice.mk FORCE
 	@$(call content_hash,$(SLICE_RTL) flow/orfs/rpu_slice.mk,$(ORFS_DONT_USE))
 
 $(SLICE_NETLIST): $(SLICE_BUILD)/hash/synth
-	$(call orfs_synth,rpu_slice,slice) clean_synth
-	$(call orfs_synth,rpu_slice,slice) synth
+	$(call orfs_synth,rpu_slice,$(SLICE_BUILD)) clean_synth
+	$(call orfs_synth,rpu_slice,$(SLICE_BUILD)) synth
 	grep -E " cells$$|Chip area" $(SLICE_BUILD)/reports/asap7/rpu_slice/base/synth_stat.txt | tail -3
 
 synth-slice: $(SLICE_NETLIST)
@@ -52,8 +52,8 @@ $(TOP_BUILD)/hash/synth: $(TOP_RTL) flow/orfs/rpu_top.mk FORCE
 	@$(call content_hash,$(TOP_RTL) flow/orfs/rpu_top.mk,$(ORFS_DONT_USE))
 
 $(TOP_NETLIST): $(TOP_BUILD)/hash/synth
-	$(call orfs_synth,rpu_top,top) clean_synth
-	$(call orfs_synth,rpu_top,top) $(CURDIR)/$(TOP_NETLIST)
+	$(call orfs_synth,rpu_top,$(TOP_BUILD)) clean_synth
+	$(call orfs_synth,rpu_top,$(TOP_BUILD)) $(CURDIR)/$(TOP_NETLIST)
 	grep -E " cells$$|Chip area" $(TOP_BUILD)/reports/asap7/rpu_top/base/synth_stat.txt | tail -3
 
 synth-top: $(TOP_NETLIST)
