@@ -564,10 +564,11 @@ no band change, standard-cell power is 2.240 mW against 29.272 mW at full
 load, 7.65% against the 15% allowed (``make idle-power`` on T19 and S11). The
 top's own cells take 0.622 mW of the idle figure. Every pin is annotated from
 the gate-level run, and the parasitics cover 98.37% of the top's drivers and
-98.21% of each slice's. T15 and S10 gave 7.76%. The ECO variant has not been
-measured on TE2 and E6. On TE1 and E5, before the mends, it gave 8.01%
-(2.364 mW against 29.528 mW). These figures rest on the typical-only SRAM
-views and are estimates.
+98.21% of each slice's. T15 and S10 gave 7.76%. The ECO variant gives
+2.347 mW against 29.796 mW, 7.88% (``make idle-power-eco`` on TE2 and E6),
+with every pin annotated and parasitics on 98.29% of each ECO slice's
+drivers. These figures rest on the typical-only SRAM views and are
+estimates.
 
 Sign-off verdicts
 -----------------

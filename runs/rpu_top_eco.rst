@@ -273,3 +273,23 @@ shift   FF      +4,289.4    +6.1
 The transfers between the clocks keep +29.9 ps (AXI to core) and +25.4 ps
 (core to AXI) of setup at SS and +13.3 ps and +11.5 ps of hold at FF, as on
 T19 with S11.
+
+``make idle-power-eco`` ran the bench's ``idle`` and ``workload`` windows at
+gate level on the netlists of TE2's and E6's sign-off runs, with their TT
+parasitics, under the one-tick-inside rule (96 minutes, most of it the
+Verilator build). It passes at 7.88% against the 15% allowed:
+
+.. code-block:: text
+
+   mW                        internal   switching     leakage       total
+   idle                        0.3408      0.2583      1.7481      2.3471
+     top's own cells           0.3270      0.2261      0.0688      0.6219
+     rpu_slice x8              0.0138      0.0322      1.6793      1.7252
+   full load                  17.6216     10.5710      1.6030     29.7957
+   annotated       idle: 100.00% of 1799175 pins (saif 1799175, unannotated 0)
+   parasitics on   top 98.37% of 35278 drivers, rpu_slice 98.29% of 57220 drivers in each of 8 instances
+   ratio           7.88% of full load, limit 15%
+   IDLE POWER PASS
+
+TE1 and E5 gave 8.01% (2.364 of 29.528 mW). ``make release-figures`` then
+printed every figure of S11, T19, E6 and TE2 and passed.

@@ -281,4 +281,31 @@ at SS, and +13.3 ps and +11.5 ps of hold at FF.
 ``make release-figures`` then printed the table of S11, T19, E6 and TE2 and
 failed, as it must, on the one report that was missing, the ECO's idle
 power, which was still building its gate-level bench. The table counts 3,410
-hold cells in T19's final database.
+hold cells in T19's final database. Once ``make idle-power-eco`` had run on
+TE2 and E6 (7.88%, ``runs/rpu_top_eco.rst``), it printed every figure and
+passed.
+
+The LVS well item again
+-----------------------
+
+``signoff run signoff/rpu_top.toml --only lvs`` ran once more on T19's GDS
+with sign-off 1.6d (472 s). Six of its seven items passed again, and the
+wells item gave the same count:
+
+.. code-block:: text
+
+   fail wells: 5456 n-wells reach no tap (fill every row): 741.816,276.27 um,
+     548.184,276.27 um, 640.998,276.27 um, 447.366,276.27 um, 649.908,297.33 um
+     and 5451 more
+
+``make well-points`` on T19's GDS, given those five points, found each one
+inside a merged n-well piece of ``u_slice_6`` or ``u_slice_7`` (both FS) that
+holds six or seven tap areas, and passed. The item stays on its ``tool:``
+row.
+
+.. code-block:: text
+
+   point 741.816 276.270 um
+     merged n-well piece   709.632 276.135 774.000 276.405 um, 6 tap areas in it
+     tap cell              u_slice_7 (rpu_slice, FS, at 590.832 213.360 um) / TAP_TAPCELL_ROW_326_2_3556
+   PASS every point lies in an n-well piece that holds a tap

@@ -21,8 +21,7 @@ with one item open each, the LVS well item, which the sign-off command reports
 wrongly and `signoff/pending` lists with a `tool:` reason, so neither top is
 signed off. Flat timing of both levels passes in both modes for both
 designs, and the project's checks pass but for the ECO slice's utilization
-(54.06%, listed below). The ECO's idle power was not run to its end, and no
-release run has been made of this RTL. The figures below are of S11, T19, E6
+(54.06%, listed below). No release run has been made of this RTL. The figures below are of S11, T19, E6
 and TE2, from the sign-off runs recorded at commits 7a531fb (S11), 92ed645
 (E6), c20f4c5 (T19) and f01cd6c (TE2), unless a row names another source.**
 
@@ -174,7 +173,7 @@ that carries it from its recorded run on TE2, and the flat figures from
 | SLVT share of cells | slice 11.07%, top 3.31% | slice 11.97%, top 3.30% | `make slvt-share` |
 | slice utilization after routing (53%) | 53.04% | 54.06%, over the check's 0.5-point tolerance, so `make layout-figures` fails on the ECO: the ECO's cells go into S11's frozen outline | `make layout-figures` |
 | scan shift simulation | slice 22 chains, 9,035 flops; top 194 chains, 80,424 flops | passes: slice 22 chains, 9,107 flops in 132 s; top 194 chains, 81,000 flops in 1,321 s | `make scan-shift`, with `SCAN_SLICE_NETLIST=build/eco/slice/6_final.v SCAN_TOP_NETLIST=build/eco/top/6_final.v SCAN_BUILD=build/scan-eco` for the ECO |
-| idle standard-cell power (at most 15%) | 7.65% (2.240 of 29.272 mW) | not measured on TE2 and E6: the check was still building its gate-level bench when this landed (TE1 and E5: 8.01%) | `make idle-power`, `make idle-power-eco` |
+| idle standard-cell power (at most 15%) | 7.65% (2.240 of 29.272 mW) | 7.88% (2.347 of 29.796 mW), every pin annotated (TE1 and E5: 8.01%) | `make idle-power`, `make idle-power-eco` |
 | sign-off | slice PASS, top OPEN (`tool:` row) | slice PASS, top OPEN (`tool:` row) | S11, T19, E6, TE2 |
 
 ## What is closed and what is open
@@ -209,6 +208,10 @@ Closed:
   checks (`runs/rpu_slice_s11.rst`).
 - The top on S11, through every check of sign-off but the LVS well item: run
   T19, SIGNOFF OPEN on the `tool:` row alone (`runs/rpu_top_t16.rst`).
+- Idle power of both designs on the new layouts: `make idle-power` on T19 and
+  S11 at 7.65%, `make idle-power-eco` on TE2 and E6 at 7.88%, each with every
+  pin annotated, and `make release-figures` printing every figure of the four
+  runs (`runs/rpu_top_t16.rst`, `runs/rpu_top_eco.rst`).
 - The slice abstract: LEF with M7 and above clear, and Liberty for each
   corner, each written in a session with that corner alone
   (`make abstract-slice`). The pins and outline are recorded with a checksum
@@ -251,15 +254,13 @@ Open:
 - Neither top is signed off. T19 and TE2 end in SIGNOFF OPEN on the LVS well
   item alone, a fault of the tool (`signoff/pending`, `tool:` rows
   `rpu_top:lvs:wells` and `rpu_top_eco:lvs:wells`); the project's
-  `make well-taps` stands in for it. On T19 and TE2 it reports 5,456 n-wells; `make well-taps` finds 5,611 merged n-well pieces and none without a tap on the GDS of each.
-  On T15 the report named five points, all in `u_slice_6` and `u_slice_7`,
-  and `make well-points` found each at the centre of a merged n-well piece
-  that holds four to seven tap areas (`runs/rpu_top_t15.rst`); it has not been
-  run on T19.
-- `make idle-power-eco` has not been run to its end on TE2 and E6, so the
-  ECO's idle power is not measured on the new layouts. `make release-figures`
-  prints the four runs' table with every other figure and fails on that
-  missing report.
+  `make well-taps` stands in for it. On T19 and TE2 the item reports 5,456
+  n-wells, and `make well-taps` finds 5,611 merged n-well pieces and none
+  without a tap on the GDS of each. The lvs group run alone once more on T19
+  gave the same 5,456. The five points that it names lie in `u_slice_6` and
+  `u_slice_7`, and `make well-points` finds each inside a merged n-well piece
+  that holds six or seven tap areas (`runs/rpu_top_t16.rst`), as on T15
+  (`runs/rpu_top_t15.rst`).
 - No release run has been made of the mended RTL, so no release holds it.
   The release plan takes 6 h 31 min.
 - The ECO slice E6's utilization is 54.06% after routing, where the
