@@ -19,6 +19,7 @@ help:
 	@echo "make bench-eco       every bench run on that copy, under the one-tick-inside rule (or bench-quick ECO=1)"
 	@echo "make model           protocol models (needs rumur, not in CI)"
 	@echo "make xcheck          four-state Icarus run: no control output unknown after reset"
+	@echo "make mutant-proofs   proofs that the mutants surviving sign-off change no port (not in CI)"
 	@echo "make synth-slice floorplan-slice place-slice"
 	@echo "make synth-top abstract-slice floorplan-top place-top"
 	@echo "make scan-shift      scan shift simulation of both levels' final netlists"

@@ -309,3 +309,42 @@ row.
      merged n-well piece   709.632 276.135 774.000 276.405 um, 6 tap areas in it
      tap cell              u_slice_7 (rpu_slice, FS, at 590.832 213.360 um) / TAP_TAPCELL_ROW_326_2_3556
    PASS every point lies in an n-well piece that holds a tap
+
+T19 rebuilt by make
+-------------------
+
+T19's first two repair passes had been run before their script took the
+pass names and hold margin from the make rule, and their hashes were written
+again by hand. To show that ``make`` alone gives T19, ``make gds-top
+TOP_BUILD=build/top-repro`` built the top from synthesis in an empty folder at
+the flow's 4 threads, on S11's database and GDS, in 168 minutes. Synthesis
+first had to be made to work in the folder given by ``TOP_BUILD``, since it
+had always cleaned and written ``build/top`` (commit 55cfedb).
+
+The first repair pass stopped in its first session on the pin that T19's had
+stopped on, added that pin's net to the retry list and ended in a second
+session. Every stage's summary equals T19's, and so do the final files:
+
+=====================  ==========================================================
+file                   against T19
+=====================  ==========================================================
+``1_2_yosys.v``        the same file
+``6_final.def``        the same file (MD5 ``acc5a6f3dd0c1eb7cef90f9f280e05df``)
+``6_final.v``          the same file
+``6_final.spef``       the same but for the ``*DATE`` line
+``6_final.gds``        no difference reported by ``strmcmp``
+=====================  ==========================================================
+
+============================  ========
+stage                         minutes
+============================  ========
+synthesis and slice views     3
+floorplan to global route     16
+detailed routing              36
+repair pass 5_3 (2 sessions)  59
+repair pass 5_4               26
+repair pass 5_5               26
+final and GDS                 2
+============================  ========
+
+The slice was not rebuilt here.

@@ -1,0 +1,122 @@
+# Proofs of the surviving mutants
+
+# The .sby files name the derived mutant by its path under build/formal, so the folder is fixed
+FORMAL_DIR := build/formal
+FORMAL_JOBS := 4
+FORMAL_TIME_LIMIT := 1800
+FORMAL_TOOLS := sby yosys yosys-smtbmc yices-smt2 timeout patch
+
+# Each proof or negative control is a folder of tests/formal and a task of the folder's .sby
+FORMAL_PROOFS := \
+  symbol_merge/proof \
+  event_places/proof \
+  record_queue_gate/proof \
+  listing_bit/broadcast \
+  listing_bit/ingress \
+  relink_active/proof \
+  restart_point/pick \
+  restart_point/scan \
+  relink_raw_gates/slice29 \
+  relink_raw_gates/slice97 \
+  relink_raw_gates/slice100
+
+FORMAL_BAD := \
+  symbol_merge/bad \
+  event_places/bad \
+  record_queue_gate/bad \
+  listing_bit/broadcast_bad \
+  listing_bit/ingress_bad \
+  relink_active/bad \
+  restart_point/pick_bad \
+  relink_raw_gates/bad
+
+FORMAL_MUTANT := $(FORMAL_DIR)/relink_active/relink_engine_mutant.sv
+FORMAL_MUTANT_PATCH := tests/formal/relink_active/relink_engine_mutant.patch
+
+.PHONY: mutant-proofs mutant-proofs-bad formal-tools formal-runs
+
+formal-tools:
+	@for tool in $(FORMAL_TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "mutant-proofs: FAIL cannot run: $$tool is not on the PATH"; exit 1; }; \
+	done
+	@yosys -q -p 'help read_slang' > /dev/null 2>&1 \
+	  || { echo "mutant-proofs: FAIL cannot run: yosys has no read_slang"; exit 1; }
+
+# Derive the top 92 mutant from the committed relink engine with no fuzz, so a stale patch stops the run
+$(FORMAL_MUTANT): rtl/slice/relink_engine.sv $(FORMAL_MUTANT_PATCH)
+	@rm -f $@
+	@mkdir -p $(dir $@)
+	@cp rtl/slice/relink_engine.sv $@.tmp
+	@echo "mutant-proofs: applying $(FORMAL_MUTANT_PATCH)"
+	@patch --fuzz=0 --forward --batch --no-backup-if-mismatch --reject-file=- --quiet -d $(dir $@) $(notdir $@.tmp) < $(FORMAL_MUTANT_PATCH) \
+	  || { rm -f $@.tmp; echo "mutant-proofs: FAIL $(FORMAL_MUTANT_PATCH) does not apply cleanly to rtl/slice/relink_engine.sv"; exit 1; }
+	@mv $@.tmp $@
+
+# Run one task of one .sby and write its verdict: $(1) folder/task, $(2) expected status, $(3) target name.
+# The verdict is the expected status only when SymbiYosys's status file, its exit code and its last line agree.
+formal_run = \
+  folder=$(patsubst %/,%,$(dir $(1))); task=$(notdir $(1)); work=$(CURDIR)/$(FORMAL_DIR)/$(1); \
+  rm -rf $$work $$work.log $$work.verdict; mkdir -p $$(dirname $$work); \
+  echo "$(3): $(1) started at $$(date +%H:%M:%S)"; \
+  start=$$(date +%s); code=0; \
+  if [ -f tests/formal/$$folder/$$folder.sby ]; then \
+    (cd tests/formal/$$folder && timeout $(FORMAL_TIME_LIMIT) sby -f -j 1 -d $$work $$folder.sby $$task) > $$work.log 2>&1 || code=$$?; \
+  else \
+    echo "no file tests/formal/$$folder/$$folder.sby" > $$work.log; code=1; \
+  fi; \
+  seconds=$$(( $$(date +%s) - start )); \
+  verdict=$$(awk 'NR == 1 { print $$1 }' $$work/status 2> /dev/null); \
+  case "$$verdict:$$code" in \
+    PASS:0) grep -q "DONE (PASS, rc=0)" $$work.log || verdict=UNREAD ;; \
+    FAIL:2) grep -q "DONE (FAIL, rc=2)" $$work.log && grep -q "failed assertion" $$work.log || verdict=UNREAD ;; \
+    UNKNOWN:*|ERROR:*) ;; \
+    *) verdict=UNREAD ;; \
+  esac; \
+  [ $$code -ne 124 ] || verdict=TIMEOUT; \
+  echo "$(1) $$verdict $$seconds" > $$work.verdict; \
+  if [ "$$verdict" = "$(2)" ]; then \
+    echo "$(3): $(1) $$verdict in $$seconds s"; \
+  else \
+    echo "$(3): $(1) $$verdict in $$seconds s, expected $(2), last lines of $$work.log:"; \
+    tail -n 15 $$work.log; \
+  fi
+
+$(FORMAL_DIR)/%.proved: FORCE
+	@$(call formal_run,$*,PASS,mutant-proofs)
+
+$(FORMAL_DIR)/%.refuted: FORCE
+	@$(call formal_run,$*,FAIL,mutant-proofs-bad)
+
+# Print the verdicts of a list: $(1) folder/task list, $(2) expected status, $(3) target name, $(4) wall time start
+formal_summary = \
+  count=0; matched=0; \
+  for run in $(1); do \
+    count=$$((count + 1)); \
+    line=$$(cat $(FORMAL_DIR)/$$run.verdict 2> /dev/null || echo "$$run MISSING -"); \
+    printf '%-30s %-8s %s s\n' $$line; \
+    [ "$$(echo $$line | awk '{ print $$2 }')" != "$(2)" ] || matched=$$((matched + 1)); \
+  done; \
+  echo "$(3): $$matched of $$count $(2) as expected, wall time $$(( $$(date +%s) - $(4) )) s"; \
+  [ $$matched -eq $$count ]
+
+# Every proof, four at a time whatever -j the caller gave
+mutant-proofs: formal-tools
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(FORMAL_JOBS) formal-runs FORMAL_RUNS="$(FORMAL_PROOFS:%=$(FORMAL_DIR)/%.proved)" \
+	  || { echo "mutant-proofs: FAIL the runs stopped"; exit 1; }; \
+	$(call formal_summary,$(FORMAL_PROOFS),PASS,mutant-proofs,$$start) \
+	  || { echo "mutant-proofs: FAIL"; exit 1; }; \
+	echo "mutant-proofs: every proof passed"
+
+# Every negative control must fail with a counterexample
+mutant-proofs-bad: formal-tools
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(FORMAL_JOBS) formal-runs FORMAL_RUNS="$(FORMAL_BAD:%=$(FORMAL_DIR)/%.refuted)" \
+	  || { echo "mutant-proofs-bad: FAIL the runs stopped"; exit 1; }; \
+	$(call formal_summary,$(FORMAL_BAD),FAIL,mutant-proofs-bad,$$start) \
+	  || { echo "mutant-proofs-bad: FAIL"; exit 1; }; \
+	echo "mutant-proofs-bad: every negative control failed on its bad input"
+
+formal-runs: $(FORMAL_RUNS)
+
+$(FORMAL_RUNS): $(FORMAL_MUTANT)

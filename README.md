@@ -208,6 +208,10 @@ Closed:
   checks (`runs/rpu_slice_s11.rst`).
 - The top on S11, through every check of sign-off but the LVS well item: run
   T19, SIGNOFF OPEN on the `tool:` row alone (`runs/rpu_top_t16.rst`).
+- `make gds-top` in an empty folder rebuilds T19 from synthesis, all three
+  repair passes included, in 168 min at 4 threads: the final DEF and netlist
+  are the same files and `strmcmp` finds no difference in the GDS
+  (`runs/rpu_top_t16.rst`).
 - Idle power of both designs on the new layouts: `make idle-power` on T19 and
   S11 at 7.65%, `make idle-power-eco` on TE2 and E6 at 7.88%, each with every
   pin annotated, and `make release-figures` printing every figure of the four
@@ -247,6 +251,11 @@ Closed:
 - Release run R1 of commit 20a0ed6 (`runs/release_1_0.rst`): release 1.0, the
   RTL before the mends, with both levels and the ECO variant rebuilt from an
   empty build folder to the layouts S10, T15, E5 and TE1.
+- The nine mutants that survive sign-off's frozen draws (top 7, 11, 16, 25
+  and 92, slice 4, 29, 97 and 100) are proved to change no port by
+  `make mutant-proofs`, eleven SymbiYosys proofs in 401 s at four jobs, and each
+  of the eight negative controls of `make mutant-proofs-bad` fails as it
+  must (Testbench, section Mutants).
 - RTL freeze, at commit f5cd243.
 
 Open:
@@ -268,15 +277,9 @@ Open:
   adds its cells into S11's outline, which the frozen check keeps, so the
   figure can only come back with a new slice outline, which all eight
   instances and the top's floorplan would have to take.
-- Survivors of the top's mutants, 4 of 30 in T19's draw, and of the ECO top's
-  (3 of 30 in TE2's draw, one more set aside by sign-off) are listed in the sign-off reports; on T15 and TE1 each was
-  traced to a fault that the ports cannot show or to a clock-gate enable that
-  `make gate-idle` catches (`runs/rpu_top_eco.rst`). T19's have not been
-  traced one by one.
-- The top's first two repair passes of T19 were run before their script took
-  its names and hold margin from the make rule; their databases were kept and
-  their hashes written again by hand, so `make` has not yet run the three
-  passes in one go (`runs/rpu_top_t16.rst`).
+- The ECO draws' survivors are the frozen draws' faults in the ECO's copy of
+  the RTL, and no proof runs on that copy. Of the frozen draws' proofs, four
+  steps are argued rather than proved (Testbench, section Mutants).
 - The release run's reservations replace R1's free-memory check at a step's
   start, but no release run has yet passed every step with them. R3 reserves
   17 GB for a slice's sign-off run, from R2's measured 16.5 GB, and 18 GB for
@@ -298,7 +301,8 @@ The project needs these tools on the path: `signoff` (the project's sign-off
 command; only its SIGNOFF PASS counts as signed off), OpenROAD with
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator,
 Icarus Verilog and KLayout, with the ASAP7 platform of the flow. `make model`
-also needs the Debian package `rumur`.
+also needs the Debian package `rumur`, and `make mutant-proofs` SymbiYosys
+with Yices.
 
 | command | what it does |
 |---|---|
@@ -307,6 +311,8 @@ also needs the Debian package `rumur`.
 | `make bench-quick` | the testbench alone, built with Verilator into `build/bench/` |
 | `make model` | the two Murphi protocol models (not in CI) |
 | `make xcheck` | a four-state Icarus run of the whole RTL, in which no control output may be unknown after reset (in CI, with `make xcheck-bad`, which shows it failing on an unknown input) |
+| `make mutant-proofs` | SymbiYosys proofs (with Yices) that the nine mutants surviving sign-off's frozen draws change no port, apart from the steps that Testbench, section Mutants, gives as argued: eleven proofs from `tests/formal/`, four at a time, each stopped after 30 min. It passes only when every proof's status is PASS, and a failure, an unknown result, a time-out or a missing tool fails it. The four relink engine miters take 6 to 11 min each (not in CI) |
+| `make mutant-proofs-bad` | the proofs' eight negative controls, each of which must fail with a counterexample |
 | `make idle-power` | idle standard-cell power against full load at the TT corner, from a gate-level run of the bench's `idle` and `workload` windows on the netlists and TT parasitics of both levels' sign-off runs (others given as `POWER_*` variables, see `scripts/idle_power.sh`). It fails on a missing or sparse parasitics file unless `POWER_ALLOW_ESTIMATE=1` marks the result as an estimate. The gate-level build takes about an hour and 17 GB. `make idle-power-bad` shows it failing on three bad inputs |
 | `make idle-power-eco` | the same on the ECO variant's sign-off runs |
 | `make synth-slice place-slice` | synthesis in ORFS, then the project's floorplan, grid, scan swap and placement of the slice |
