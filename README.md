@@ -195,8 +195,8 @@ Closed:
   between the clocks in both modes' SDCs with its derivation in the plan, and
   the ECO's patch step and function checks in CI (`make eco-rtl-bad` shows the
   step stopping on a stale patch). `bash .ci/run` on a fresh clone of commit
-  6d5ea45 with an empty home folder passed its 14 steps in 18 min 51 s on the
-  idle 15-core machine.
+  8ee46ab with an empty home folder passed its 14 steps in 17 min 19 s on the
+  15-core machine, beside nothing else.
 - Constraints by mode for both levels, synthesis in ORFS, and the project's own
   floorplan, grid, scan swap, placement, scan stitch, clock tree, routing,
   repair, final and GDS stages of both levels (`make gds-slice`,
