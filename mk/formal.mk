@@ -33,7 +33,7 @@ FORMAL_BAD := \
 FORMAL_MUTANT := $(FORMAL_DIR)/relink_active/relink_engine_mutant.sv
 FORMAL_MUTANT_PATCH := tests/formal/relink_active/relink_engine_mutant.patch
 
-.PHONY: mutant-proofs mutant-proofs-bad formal-tools formal-runs
+.PHONY: mutant-proofs mutant-proofs-bad mutant-proofs-eco formal-tools formal-runs formal-eco-runs
 
 formal-tools:
 	@for tool in $(FORMAL_TOOLS); do \
@@ -42,27 +42,29 @@ formal-tools:
 	@yosys -q -p 'help read_slang' > /dev/null 2>&1 \
 	  || { echo "mutant-proofs: FAIL cannot run: yosys has no read_slang"; exit 1; }
 
-# Derive the top 92 mutant from the committed relink engine with no fuzz, so a stale patch stops the run
-$(FORMAL_MUTANT): rtl/slice/relink_engine.sv $(FORMAL_MUTANT_PATCH)
-	@rm -f $@
-	@mkdir -p $(dir $@)
-	@cp rtl/slice/relink_engine.sv $@.tmp
-	@echo "mutant-proofs: applying $(FORMAL_MUTANT_PATCH)"
-	@patch --fuzz=0 --forward --batch --no-backup-if-mismatch --reject-file=- --quiet -d $(dir $@) $(notdir $@.tmp) < $(FORMAL_MUTANT_PATCH) \
-	  || { rm -f $@.tmp; echo "mutant-proofs: FAIL $(FORMAL_MUTANT_PATCH) does not apply cleanly to rtl/slice/relink_engine.sv"; exit 1; }
-	@mv $@.tmp $@
+# Derive the top 92 mutant from a relink engine with no fuzz, so a stale patch stops the run: $(1) the engine
+derive_mutant = \
+  rm -f $@; mkdir -p $(dir $@); cp $(1) $@.tmp; \
+  echo "mutant-proofs: applying $(FORMAL_MUTANT_PATCH) to $(1)"; \
+  patch --fuzz=0 --forward --batch --no-backup-if-mismatch --reject-file=- --quiet -d $(dir $@) $(notdir $@.tmp) < $(FORMAL_MUTANT_PATCH) \
+    || { rm -f $@.tmp; echo "mutant-proofs: FAIL $(FORMAL_MUTANT_PATCH) does not apply cleanly to $(1)"; exit 1; }; \
+  mv $@.tmp $@
 
-# Run one task of one .sby and write its verdict: $(1) folder/task, $(2) expected status, $(3) target name.
+$(FORMAL_MUTANT): rtl/slice/relink_engine.sv $(FORMAL_MUTANT_PATCH)
+	@$(call derive_mutant,rtl/slice/relink_engine.sv)
+
+# Run one task of one .sby and write its verdict: $(1) folder/task, $(2) expected status, $(3) target name,
+# $(4) folder of the .sby folders, $(5) folder of the runs.
 # The verdict is the expected status only when SymbiYosys's status file, its exit code and its last line agree.
 formal_run = \
-  folder=$(patsubst %/,%,$(dir $(1))); task=$(notdir $(1)); work=$(CURDIR)/$(FORMAL_DIR)/$(1); \
+  folder=$(patsubst %/,%,$(dir $(1))); task=$(notdir $(1)); work=$(CURDIR)/$(5)/$(1); \
   rm -rf $$work $$work.log $$work.verdict; mkdir -p $$(dirname $$work); \
   echo "$(3): $(1) started at $$(date +%H:%M:%S)"; \
   start=$$(date +%s); code=0; \
-  if [ -f tests/formal/$$folder/$$folder.sby ]; then \
-    (cd tests/formal/$$folder && timeout $(FORMAL_TIME_LIMIT) sby -f -j 1 -d $$work $$folder.sby $$task) > $$work.log 2>&1 || code=$$?; \
+  if [ -f $(4)/$$folder/$$folder.sby ]; then \
+    (cd $(4)/$$folder && timeout $(FORMAL_TIME_LIMIT) sby -f -j 1 -d $$work $$folder.sby $$task) > $$work.log 2>&1 || code=$$?; \
   else \
-    echo "no file tests/formal/$$folder/$$folder.sby" > $$work.log; code=1; \
+    echo "no file $(4)/$$folder/$$folder.sby" > $$work.log; code=1; \
   fi; \
   seconds=$$(( $$(date +%s) - start )); \
   verdict=$$(awk 'NR == 1 { print $$1 }' $$work/status 2> /dev/null); \
@@ -82,17 +84,18 @@ formal_run = \
   fi
 
 $(FORMAL_DIR)/%.proved: FORCE
-	@$(call formal_run,$*,PASS,mutant-proofs)
+	@$(call formal_run,$*,PASS,mutant-proofs,tests/formal,$(FORMAL_DIR))
 
 $(FORMAL_DIR)/%.refuted: FORCE
-	@$(call formal_run,$*,FAIL,mutant-proofs-bad)
+	@$(call formal_run,$*,FAIL,mutant-proofs-bad,tests/formal,$(FORMAL_DIR))
 
-# Print the verdicts of a list: $(1) folder/task list, $(2) expected status, $(3) target name, $(4) wall time start
+# Print the verdicts of a list: $(1) folder/task list, $(2) expected status, $(3) target name, $(4) wall time start,
+# $(5) folder of the runs
 formal_summary = \
   count=0; matched=0; \
   for run in $(1); do \
     count=$$((count + 1)); \
-    line=$$(cat $(FORMAL_DIR)/$$run.verdict 2> /dev/null || echo "$$run MISSING -"); \
+    line=$$(cat $(5)/$$run.verdict 2> /dev/null || echo "$$run MISSING -"); \
     printf '%-30s %-8s %s s\n' $$line; \
     [ "$$(echo $$line | awk '{ print $$2 }')" != "$(2)" ] || matched=$$((matched + 1)); \
   done; \
@@ -104,7 +107,7 @@ mutant-proofs: formal-tools
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j $(FORMAL_JOBS) formal-runs FORMAL_RUNS="$(FORMAL_PROOFS:%=$(FORMAL_DIR)/%.proved)" \
 	  || { echo "mutant-proofs: FAIL the runs stopped"; exit 1; }; \
-	$(call formal_summary,$(FORMAL_PROOFS),PASS,mutant-proofs,$$start) \
+	$(call formal_summary,$(FORMAL_PROOFS),PASS,mutant-proofs,$$start,$(FORMAL_DIR)) \
 	  || { echo "mutant-proofs: FAIL"; exit 1; }; \
 	echo "mutant-proofs: every proof passed"
 
@@ -113,10 +116,48 @@ mutant-proofs-bad: formal-tools
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j $(FORMAL_JOBS) formal-runs FORMAL_RUNS="$(FORMAL_BAD:%=$(FORMAL_DIR)/%.refuted)" \
 	  || { echo "mutant-proofs-bad: FAIL the runs stopped"; exit 1; }; \
-	$(call formal_summary,$(FORMAL_BAD),FAIL,mutant-proofs-bad,$$start) \
+	$(call formal_summary,$(FORMAL_BAD),FAIL,mutant-proofs-bad,$$start,$(FORMAL_DIR)) \
 	  || { echo "mutant-proofs-bad: FAIL"; exit 1; }; \
 	echo "mutant-proofs-bad: every negative control failed on its bad input"
 
 formal-runs: $(FORMAL_RUNS)
 
 $(FORMAL_RUNS): $(FORMAL_MUTANT)
+
+# ECO variant: the same proofs on the patched copy of the RTL
+FORMAL_ECO_DIR := build/formal-eco
+FORMAL_ECO_MUTANT := $(FORMAL_ECO_DIR)/relink_active/relink_engine_mutant.sv
+FORMAL_ECO_SBY := $(sort $(foreach proof,$(FORMAL_PROOFS),$(FORMAL_ECO_DIR)/sby/$(dir $(proof))$(notdir $(patsubst %/,%,$(dir $(proof)))).sby))
+
+$(FORMAL_ECO_MUTANT): $(ECO_STAMP) $(FORMAL_MUTANT_PATCH)
+	@$(call derive_mutant,$(ECO_RTL)/slice/relink_engine.sv)
+
+# Point a proof's RTL and derived mutant at the ECO's copies, and its own files at tests/formal
+$(FORMAL_ECO_DIR)/sby/%.sby: tests/formal/%.sby $(ECO_STAMP)
+	@mkdir -p $(@D)
+	@awk -v rtl=$(CURDIR)/$(ECO_RTL)/ -v derived=$(CURDIR)/$(FORMAL_ECO_DIR)/ -v here=$(CURDIR)/$(dir $<) ' \
+	  /^\[/ { files = ($$0 == "[files]"); print; next } \
+	  files && NF { \
+	    if (sub(/^\.\.\/\.\.\/\.\.\/rtl\//, rtl)) count++; \
+	    else if (!sub(/^\.\.\/\.\.\/\.\.\/build\/formal\//, derived)) $$0 = here $$0 \
+	  } \
+	  { print } \
+	  END { exit count == 0 }' $< > $@.tmp \
+	  || { rm -f $@.tmp; echo "mutant-proofs-eco: FAIL $< names no RTL file"; exit 1; }
+	@mv $@.tmp $@
+
+$(FORMAL_ECO_DIR)/%.proved: FORCE
+	@$(call formal_run,$*,PASS,mutant-proofs-eco,$(FORMAL_ECO_DIR)/sby,$(FORMAL_ECO_DIR))
+
+# Every proof on the ECO's copy of the RTL
+mutant-proofs-eco: formal-tools
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(FORMAL_JOBS) formal-eco-runs FORMAL_ECO_RUNS="$(FORMAL_PROOFS:%=$(FORMAL_ECO_DIR)/%.proved)" \
+	  || { echo "mutant-proofs-eco: FAIL the runs stopped"; exit 1; }; \
+	$(call formal_summary,$(FORMAL_PROOFS),PASS,mutant-proofs-eco,$$start,$(FORMAL_ECO_DIR)) \
+	  || { echo "mutant-proofs-eco: FAIL"; exit 1; }; \
+	echo "mutant-proofs-eco: every proof passed on the ECO's RTL"
+
+formal-eco-runs: $(FORMAL_ECO_RUNS)
+
+$(FORMAL_ECO_RUNS): $(FORMAL_ECO_MUTANT) $(FORMAL_ECO_SBY)
