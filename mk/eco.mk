@@ -59,7 +59,11 @@ ECO_SLICE_RTL = $(ECO_RTL)/common/rpu_pkg.sv \
 
 .PHONY: synth-eco
 
-$(ECO_SLICE_NETLIST): $(ECO_STAMP) flow/orfs/rpu_slice.mk
+# The patched copy is written again whenever the frozen RTL's dates change, so the netlist follows its content
+$(ECO_SLICE_BUILD)/hash/synth: $(ECO_STAMP) flow/orfs/rpu_slice.mk FORCE
+	@$(call content_hash,$(ECO_SLICE_RTL) flow/orfs/rpu_slice.mk,$(ORFS_DONT_USE))
+
+$(ECO_SLICE_NETLIST): $(ECO_SLICE_BUILD)/hash/synth
 	$(call orfs_synth,rpu_slice,$(ECO_SLICE_BUILD)) VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_SLICE_RTL))" clean_synth
 	$(call orfs_synth,rpu_slice,$(ECO_SLICE_BUILD)) VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_SLICE_RTL))" synth
 	grep -E " cells$$|Chip area" $(ECO_SLICE_BUILD)/reports/asap7/rpu_slice/base/synth_stat.txt | tail -3
