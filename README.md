@@ -21,9 +21,11 @@ with one item open each, the LVS well item, which the sign-off command reports
 wrongly and `signoff/pending` lists with a `tool:` reason, so neither top is
 signed off. Flat timing of both levels passes in both modes for both
 designs, and the project's checks pass but for the ECO slice's utilization
-(54.06%, listed below). No release run has been made of this RTL. The figures below are of S11, T19, E6
-and TE2, from the sign-off runs recorded at commits 7a531fb (S11), 92ed645
-(E6), c20f4c5 (T19) and f01cd6c (TE2), unless a row names another source.**
+(54.06%, listed below). `make gds-top` in an empty folder gives T19 again
+file for file. No release run has been made of this RTL. The figures below
+are of S11, T19, E6 and TE2, from the sign-off runs recorded at commits
+7a531fb (S11), 92ed645 (E6), c20f4c5 (T19) and f01cd6c (TE2), unless a row
+names another source.**
 
 RTL freeze is declared at commit f5cd243: from there on, an RTL change needs
 a reason from a report, a review finding or a failing test. The changes since
