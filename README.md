@@ -314,7 +314,7 @@ with Yices.
 | `make bench-quick` | the testbench alone, built with Verilator into `build/bench/` |
 | `make model` | the two Murphi protocol models (not in CI) |
 | `make xcheck` | a four-state Icarus run of the whole RTL, in which no control output may be unknown after reset (in CI, with `make xcheck-bad`, which shows it failing on an unknown input) |
-| `make mutant-proofs` | SymbiYosys proofs (with Yices) that the nine mutants surviving sign-off's frozen draws change no port, apart from the steps that Testbench, section Mutants, gives as argued: eleven proofs from `tests/formal/`, four at a time, each stopped after 30 min. It passes only when every proof's status is PASS, and a failure, an unknown result, a time-out or a missing tool fails it. The four relink engine miters take 6 to 11 min each (not in CI) |
+| `make mutant-proofs` | SymbiYosys proofs (with Yices) that the nine mutants surviving sign-off's frozen draws change no port, apart from the steps that Testbench, section Mutants, gives as argued: eleven proofs from `tests/formal/`, four at a time, each stopped after 30 min. It passes only when every proof's status is PASS, and a failure, an unknown result, a time-out or a missing tool fails it. The four relink engine miters take 4 to 7 min each (not in CI) |
 | `make mutant-proofs-bad` | the proofs' eight negative controls, each of which must fail with a counterexample |
 | `make mutant-proofs-eco` | the same eleven proofs on the ECO's copy of the RTL, for the ECO draws' survivors |
 | `make idle-power` | idle standard-cell power against full load at the TT corner, from a gate-level run of the bench's `idle` and `workload` windows on the netlists and TT parasitics of both levels' sign-off runs (others given as `POWER_*` variables, see `scripts/idle_power.sh`). It fails on a missing or sparse parasitics file unless `POWER_ALLOW_ESTIMATE=1` marks the result as an estimate. The gate-level build takes about an hour and 17 GB. `make idle-power-bad` shows it failing on three bad inputs |
