@@ -64,3 +64,21 @@ signoff/rpu_slice.toml --record -j 3`` on the same layout ended in **SIGNOFF
 PASS rpu_slice: 28 passed**, with the figures above, coverage 100% of lines
 and branches, and mutants 28 of 30 and 18 of 20. It took 40 min beside the
 ECO slice's routing and the top's flow.
+
+S11 rebuilt by make
+-------------------
+
+``make gds-slice SLICE_BUILD=build/slice-repro`` built the slice from
+synthesis in an empty folder at the flow's thread counts in 122 minutes, 91 of
+them in detailed routing. Every stage summary equals S11's, and so do the
+final files:
+
+=====================  ==========================================================
+file                   against S11
+=====================  ==========================================================
+``1_2_yosys.v``        the same file
+``6_final.def``        the same file (MD5 ``d20a8d78895a10b8a0f8bb7b8589b669``)
+``6_final.v``          the same file
+``6_final.spef``       the same but for the ``*DATE`` line
+``6_final.gds``        no difference reported by ``strmcmp``
+=====================  ==========================================================

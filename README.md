@@ -21,8 +21,8 @@ with one item open each, the LVS well item, which the sign-off command reports
 wrongly and `signoff/pending` lists with a `tool:` reason, so neither top is
 signed off. Flat timing of both levels passes in both modes for both
 designs, and the project's checks pass but for the ECO slice's utilization
-(54.06%, listed below). `make gds-top` in an empty folder gives T19 again
-file for file. No release run has been made of this RTL. The figures below
+(54.06%, listed below). `make gds-slice` and `make gds-top` in empty
+folders give S11 and T19 again file for file. No release run has been made of this RTL. The figures below
 are of S11, T19, E6 and TE2, from the sign-off runs recorded at commits
 7a531fb (S11), 92ed645 (E6), c20f4c5 (T19) and f01cd6c (TE2), unless a row
 names another source.**
@@ -211,9 +211,10 @@ Closed:
 - The top on S11, through every check of sign-off but the LVS well item: run
   T19, SIGNOFF OPEN on the `tool:` row alone (`runs/rpu_top_t16.rst`).
 - `make gds-top` in an empty folder rebuilds T19 from synthesis, all three
-  repair passes included, in 168 min at 4 threads: the final DEF and netlist
-  are the same files and `strmcmp` finds no difference in the GDS
-  (`runs/rpu_top_t16.rst`).
+  repair passes included, in 168 min at 4 threads, and `make gds-slice`
+  rebuilds S11 in 122 min: for each, the final DEF and netlist are the same
+  files and `strmcmp` finds no difference in the GDS (`runs/rpu_top_t16.rst`,
+  `runs/rpu_slice_s11.rst`).
 - Idle power of both designs on the new layouts: `make idle-power` on T19 and
   S11 at 7.65%, `make idle-power-eco` on TE2 and E6 at 7.88%, each with every
   pin annotated, and `make release-figures` printing every figure of the four
