@@ -8,17 +8,12 @@ The next release is the RTL of commit 600278e and later, with three faults at
 the ports of ``rpu_top`` mended (the reject buffer, the TICK_SIZE guard and
 urgent scan work ahead of updates) and the transfers between ``clk`` and
 ``axi_aclk`` timed with 100 ps of pin skew. Every level has been laid out
-and signed off on it: the slice (run S11) and the ECO slice (run E6) in
+and run through sign-off on it: the slice (run S11) and the ECO slice (run E6) in
 SIGNOFF PASS, the top (run T19) and the ECO top (run TE2) in SIGNOFF OPEN on
 the LVS well item's ``tool:`` rows alone. The hand-off views of these four
 layouts are written by ``make handoff`` and described in the Maladra-RPU
 hand-off. No release run of this RTL has been made, so it is not yet a
 release, and the layouts of release 1.0 no longer match the RTL.
-
-The release run must rebuild T19 with the top's repair stage as committed,
-in three passes. T19's first two passes were run before their script took
-its names and hold margin from the make rule, and their databases were kept,
-so the release run is the first to run the three in one go.
 
 Release 1.0.1
 -------------

@@ -10,7 +10,7 @@ about 20:55, when the free memory had fallen to 7 GB during the slice's
 detailed routing.
 
 Every layout that the run built is the same file as the one that the recorded
-runs were signed off on. The final DEF of each level has the same checksum as
+runs were run through sign-off on. The final DEF of each level has the same checksum as
 the one in the working build folder of S10, T15, E5 and TE1:
 
 =============  ===============  ==================================

@@ -57,7 +57,7 @@ scan-shift         2        6    18       -         -        not started
 release-figures    1        1    1        -         -        not started
 =================  =======  ===  =======  ========  =======  ====================================
 
-Each final DEF has the signed-off layout's checksum:
+Each final DEF has the recorded layout's checksum:
 
 =====================  ================================  ======
 layout                 MD5 of ``6_final.def``            run

@@ -9,7 +9,7 @@ wires in place. One thing changes at the top: the frozen slice leaves
 Why the top changes
 -------------------
 
-The signed-off top (T15) drives each bit of ``cfg_tick_size`` from the
+The top of run T15 drives each bit of ``cfg_tick_size`` from the
 register block to the eight slices over one wire along the spine. The slices'
 timing views give their input pins no slew limit, so neither the flow nor
 sign-off held these wires to one, and with T15's extracted parasitics 69 of
@@ -62,7 +62,7 @@ The stage lines are from ``reports/5_4_tick_size.summary.txt`` and
 ``reports/6_final.summary.txt``:
 
 ==============================================  =================  =================
-figure                                          T15 (signed off)   TE1
+figure                                          T15 (recorded)     TE1
 ==============================================  =================  =================
 tick size pins over 320 ps, extracted           69 of 192          0 of 192
 worst slew at a tick size pin                   957.4 ps           149.7 ps
@@ -191,7 +191,7 @@ final database. The whole took 27 minutes (peak 12.4 GB). Since commit
 final stage does.
 
 ==============================================  =================  =================
-figure                                          T19 (signed off)   TE2
+figure                                          T19 (recorded)     TE2
 ==============================================  =================  =================
 tick size pins over 320 ps, extracted           11 of 192          0 of 192
 worst slew at a tick size pin                   583.5 ps           145.4 ps

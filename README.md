@@ -15,7 +15,7 @@ orders whenever the band or quote changes.
 **Status: the RTL carries the mends of three faults at the ports of
 `rpu_top` and times the transfers between `clk` and `axi_aclk` with 100 ps of
 pin skew (commit 600278e and later), and every level has been laid out and
-signed off again on it. The slice (run S11) and the ECO slice (run E6) are in
+run through sign-off again on it. The slice (run S11) and the ECO slice (run E6) are in
 SIGNOFF PASS. The top (run T19) and the ECO top (run TE2) are in SIGNOFF OPEN
 with one item open each, the LVS well item, which the sign-off command reports
 wrongly and `signoff/pending` lists with a `tool:` reason, so neither top is
@@ -114,7 +114,7 @@ recorded run on T19, at SS, TT and FF with extracted parasitics, 5% OCV and
 parasitics at WC and BC) or another run. S11 is built at commit 600278e and
 signed off with the configuration of commit ad16916. T19 is T18's layout
 (commit f32e9b5) taken on from its routed database by the repair stage of
-commit caf9406 and signed off there.
+commit caf9406 and run through sign-off there.
 
 | target | limit | measured | source |
 |---|---|---|---|
