@@ -144,7 +144,7 @@ step               GB   source of the reservation
 slice-gds          24   S11, detailed routing at 23.1 GB
 eco-slice          25   E5, detailed routing at 24.4 GB
 top-gds            12   T15, repair at 11.2 GB
-eco-top            11   TE1, detailed routing at 10.0 GB
+eco-top            13   TE2, peak of the whole step at 12.4 GB
 idle-power,        16   R1, Verilator stopped at 15.4 GB
 idle-power-eco
 top sign-off       18   not measured, see below
@@ -179,39 +179,42 @@ plan of the next release:
 =================  =======  ===  =======  =====  =====
 step               threads  GB   minutes  start  end
 =================  =======  ===  =======  =====  =====
-slice-gds          10       24   120      0:00   2:00
+slice-gds          10       24   122      0:00   2:02
 eco-synth          1        2    6        0:00   0:06
 xcheck             1        1    1        0:00   0:01
 gate-idle          2        2    4        0:00   0:04
-eco-slice          8        25   90       2:00   3:30
-slice-signoff      7        17   33       2:00   2:33
-top-gds            4        12   70       2:33   3:43
-eco-slice-signoff  4        17   40       3:30   4:10
-eco-top            4        11   30       3:43   4:13
-top-signoff        7        18   60       4:10   5:10
-slvt-share         1        2    1        4:10   4:11
-layout-figures     1        2    1        4:10   4:11
-well-taps          1        4    2        4:10   4:12
-top-eco-signoff    8        18   50       4:13   5:03
-idle-power-eco     3        16   62       5:03   6:05
-flat-timing-eco    2        8    28       5:03   5:31
-idle-power         3        16   62       5:10   6:12
-flat-timing        2        8    28       5:31   5:59
-handoff            2        4    8        5:59   6:07
-scan-shift         2        6    18       6:12   6:30
-release-figures    1        1    1        6:30   6:31
+top-gds            4        12   168      2:02   4:50
+eco-slice          8        25   90       2:02   3:32
+slice-signoff      7        17   33       3:32   4:05
+eco-slice-signoff  4        17   40       4:05   4:45
+eco-top            4        13   30       4:50   5:20
+top-signoff        7        18   60       4:50   5:50
+slvt-share         1        2    1        4:50   4:51
+layout-figures     1        2    1        4:50   4:51
+well-taps          1        4    2        4:50   4:52
+top-eco-signoff    8        18   60       5:20   6:20
+idle-power         3        16   80       5:50   7:10
+flat-timing        2        8    28       5:50   6:18
+idle-power-eco     3        16   96       6:20   7:56
+flat-timing-eco    2        8    28       6:20   6:48
+handoff            2        4    8        6:48   6:56
+scan-shift         2        6    18       7:10   7:28
+release-figures    1        1    1        7:56   7:57
 =================  =======  ===  =======  =====  =====
 
-The slice's layout is built at 10 threads from run S11 on, and its planned
-minutes are S11's measured 116, rounded up. The other planned minutes are R2's
-measured ones where R2 measured the step, and R1's elsewhere. The run is
-expected to take 6 h 31 min, so it needs a resume in a second session.
-Its longest chain is the slice, the ECO slice, the ECO top, the ECO top's
-sign-off and its idle power check. The frozen top's layout waits for the
-slice's sign-off, which runs beside the ECO slice and ends before the ECO top
-needs the top's layout. The slice and the ECO slice are each alone on the
-chain and keep the thread counts of their layouts (10 and 8), since another
-count gives another layout. The most memory reserved at once is 42 GB.
+The slice's layout is built at 10 threads and the top's at 4, as in runs S11
+and T19, and their planned minutes are those of their rebuilds from an empty
+folder, 122 and 168 (the top's with its three repair passes). The ECO top's,
+the tops' sign-off runs' and both idle power checks' planned minutes are those
+of TE2, T19 and their checks; the other planned minutes are R2's measured ones
+where R2 measured the step, and R1's elsewhere. The run is expected to take
+7 h 57 min, so it needs a resume in a second session. Its longest chain is the
+slice, the top's layout, the ECO top, the ECO top's sign-off and its idle
+power check, so the top's layout starts as soon as the slice's is done. The
+ECO slice runs beside it, and the slice's sign-off waits for the ECO slice's
+cores and memory. The slice, the top and the ECO slice keep the thread counts of their
+layouts (10, 4 and 8), since another count gives another layout. The most
+memory reserved at once is 42 GB.
 
 Resuming a run
 ~~~~~~~~~~~~~~

@@ -45,30 +45,30 @@ def signoff_step(name, design, threads, memory_gb, minutes, needs, source, after
     return Step(name, threads, memory_gb, minutes, command, needs, list(after), signoff=design, source=source)
 
 
-# Steps in order of priority: free cores and memory go to the first waiting step that fits. The ECO chain
-# (slice, ECO slice, ECO top, its sign-off, its idle power) is the longest, so it comes first, and the slice's
-# sign-off runs beside the ECO slice ahead of the top's layout, which the ECO top needs only as late.
+# Steps in order of priority: free cores and memory go to the first waiting step that fits. The longest chain
+# is the slice, the top's layout, the ECO top, its sign-off and its idle power, so the top's layout comes first
+# once the slice is done, and the ECO slice and the slice's sign-off take the cores beside it.
 PLAN = [
-    Step("slice-gds", 10, 24, 120, "make gds-slice SLICE_THREADS=10",
-         source="S11 116 min at 10 threads, detailed routing 23.1 GB"),
+    Step("slice-gds", 10, 24, 122, "make gds-slice SLICE_THREADS=10",
+         source="S11 rebuilt from synthesis in 122 min at 10 threads, detailed routing 23.1 GB in S11"),
     Step("eco-synth", 1, 2, 6, "make eco-rtl synth-eco", source="R2 6.3 min, peak 0.7 GB; R1 2.1 min"),
+    Step("top-gds", 4, 12, 168, "make gds-top TOP_THREADS=4", ["slice-gds"],
+         source="T19 rebuilt from synthesis in 168 min with its three repair passes, repair 11.2 GB in T15"),
     Step("eco-slice", 8, 25, 90, "make eco-slice ECO_THREADS=8", ["slice-gds", "eco-synth"],
-         source="R1 86.7 min, detailed routing 24.4 GB in E5"),
+         source="E6 73 min, R1 86.7 min, detailed routing 24.4 GB in E5"),
     signoff_step("slice-signoff", "rpu_slice", 7, 17, 33, ["slice-gds"], "R2 32.7 min, peak 16.5 GB"),
-    Step("top-gds", 4, 12, 70, "make gds-top TOP_THREADS=4", ["slice-gds"],
-         source="R1 65.2 min, repair 11.2 GB in T15"),
-    Step("eco-top", 4, 11, 30,
+    Step("eco-top", 4, 13, 30,
          "make eco-top-views eco-top-tick reassemble-top-eco gds-top-eco TOP_THREADS=4",
-         ["eco-slice", "top-gds"], source="R1 27.4 min, detailed routing 10.0 GB in TE1"),
+         ["eco-slice", "top-gds"], source="TE2 27 min, peak 12.4 GB"),
     signoff_step("eco-slice-signoff", "rpu_slice_eco", 4, 17, 40, ["eco-slice"],
                  "R1 20.2 min at 8 threads; the slice's peak in R2, 16.5 GB"),
-    signoff_step("top-eco-signoff", "rpu_top_eco", 8, 18, 50, ["eco-top", "eco-slice-signoff"],
-                 "R1 50.7 min at 8 threads"),
-    Step("idle-power-eco", 3, 16, 62, "POWER_THREADS=3 make idle-power-eco",
-         ["eco-slice-signoff", "top-eco-signoff"], source="R1 rerun alone, Verilator 15.4 GB"),
-    signoff_step("top-signoff", "rpu_top", 7, 18, 60, ["top-gds"], "R1 74.8 min at 5 threads, T15 45 min at 11"),
-    Step("idle-power", 3, 16, 62, "POWER_THREADS=3 make idle-power", ["slice-signoff", "top-signoff"],
-         source="R1 rerun alone 61 min, Verilator 15.4 GB"),
+    signoff_step("top-eco-signoff", "rpu_top_eco", 8, 18, 60, ["eco-top", "eco-slice-signoff"],
+                 "TE2 59 min at 7 threads beside the top's run, R1 50.7 min at 8 threads"),
+    Step("idle-power-eco", 3, 16, 96, "POWER_THREADS=3 make idle-power-eco",
+         ["eco-slice-signoff", "top-eco-signoff"], source="TE2 and E6 96 min, Verilator 15.4 GB in R1"),
+    signoff_step("top-signoff", "rpu_top", 7, 18, 60, ["top-gds"], "T19 57 min at 7 threads, R1 74.8 min at 5"),
+    Step("idle-power", 3, 16, 80, "POWER_THREADS=3 make idle-power", ["slice-signoff", "top-signoff"],
+         source="T19 and S11 80 min beside other checks, Verilator 15.4 GB in R1"),
     Step("flat-timing", 2, 8, 28, "make flat-timing FLAT_THREADS=2", ["slice-signoff", "top-signoff"],
          source="R1 27.7 min"),
     Step("flat-timing-eco", 2, 8, 28, "make flat-timing-eco FLAT_THREADS=2",

@@ -247,7 +247,7 @@ Closed:
 - The release run's script (`make signoff`): each step reserves its threads
   and measured peak memory while it runs, at most 15 threads and 42 GB of the
   47 GB machine, one `signoff run --release` a design against the committed
-  record, both idle power checks, a plan of 6 h 31 min that
+  record, both idle power checks, a plan of 7 h 57 min that
   `SIGNOFF_DRY_RUN=1` prints, and a resume at the same commit after a stop.
   Its figures table (`make release-figures`) shows both idle power figures.
   Both are described in `doc/release.rst`.
@@ -276,7 +276,7 @@ Open:
   that holds six or seven tap areas (`runs/rpu_top_t16.rst`), as on T15
   (`runs/rpu_top_t15.rst`).
 - No release run has been made of the mended RTL, so no release holds it.
-  The release plan takes 6 h 31 min.
+  The release plan takes 7 h 57 min.
 - The ECO slice E6's utilization is 54.06% after routing, where the
   requirement gives 53% and `make layout-figures` allows half a point. The ECO
   adds its cells into S11's outline, which the frozen check keeps, so the
@@ -337,7 +337,7 @@ with Yices.
 | `make release-figures` | one table of the four sign-off records and the checks, for comparison with this file (`release-figures-bad` shows it failing) |
 | `make handoff` | the hand-off views of each level into `build/handoff/LEVEL[_VARIANT]/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner, SDC for each mode with sign-off's effective SDCs, scan chain list and flop order, power and IR figures, `MANIFEST.tsv`), from the final databases and each level's sign-off run, starting no flow stage. It fails on a missing input or a sign-off record of another layout; `HANDOFF_VARIANTS=base` hands off the frozen design alone (`doc/handoff.rst`) |
 | `make ir-maps congestion-maps` | the static drop maps from sign-off's voltages and the congestion maps of the global-route databases, as pictures under `runs/` |
-| `make signoff` | the release run: both levels and the ECO variant to GDS, `signoff run --release` on each, the project's checks, both idle power checks and the hand-off, each step holding a reservation of threads and memory, planned at 6 h 31 min; it resumes at the same commit after a stop (`SIGNOFF_DRY_RUN=1` prints the plan; `doc/release.rst`) |
+| `make signoff` | the release run: both levels and the ECO variant to GDS, `signoff run --release` on each, the project's checks, both idle power checks and the hand-off, each step holding a reservation of threads and memory, planned at 7 h 57 min; it resumes at the same commit after a stop (`SIGNOFF_DRY_RUN=1` prints the plan; `doc/release.rst`) |
 
 `build/` holds every result and is rebuilt from the committed files. A stage
 reruns when the content of its inputs changes.
