@@ -288,9 +288,10 @@ passed.
 The LVS well item again
 -----------------------
 
-``signoff run signoff/rpu_top.toml --only lvs`` ran once more on T19's GDS
-with sign-off 1.6d (472 s). Six of its seven items passed again, and the
-wells item gave the same count:
+``signoff run signoff/rpu_top.toml --only lvs`` ran twice more on T19's GDS
+with sign-off 1.6d (472 s, then 511 s in the next session). Each time six of
+its seven items passed again, and the wells item gave the same count and the
+same first five points:
 
 .. code-block:: text
 

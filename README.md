@@ -270,7 +270,7 @@ Open:
   `rpu_top:lvs:wells` and `rpu_top_eco:lvs:wells`); the project's
   `make well-taps` stands in for it. On T19 and TE2 the item reports 5,456
   n-wells, and `make well-taps` finds 5,611 merged n-well pieces and none
-  without a tap on the GDS of each. The lvs group run alone once more on T19
+  without a tap on the GDS of each. The lvs group run alone on T19 twice more
   gave the same 5,456. The five points that it names lie in `u_slice_6` and
   `u_slice_7`, and `make well-points` finds each inside a merged n-well piece
   that holds six or seven tap areas (`runs/rpu_top_t16.rst`), as on T15
