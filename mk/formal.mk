@@ -4,9 +4,9 @@
 FORMAL_DIR := build/formal
 FORMAL_JOBS := 4
 FORMAL_TIME_LIMIT := 1800
-FORMAL_TOOLS := sby yosys yosys-smtbmc yices-smt2 timeout patch
+FORMAL_TOOLS := sby yosys yosys-smtbmc yices-smt2 tclsh timeout patch
 
-# Each proof or negative control is a folder of tests/formal and a task of the folder's .sby
+# Each proof or negative control is a folder of tests/formal and a task of the folder's .sby or .tcl
 FORMAL_PROOFS := \
   symbol_merge/proof \
   event_places/proof \
@@ -18,7 +18,8 @@ FORMAL_PROOFS := \
   restart_point/scan \
   relink_raw_gates/slice29 \
   relink_raw_gates/slice97 \
-  relink_raw_gates/slice100
+  relink_raw_gates/slice100 \
+  update_wiring/slice6
 
 FORMAL_BAD := \
   symbol_merge/bad \
@@ -28,7 +29,8 @@ FORMAL_BAD := \
   listing_bit/ingress_bad \
   relink_active/bad \
   restart_point/pick_bad \
-  relink_raw_gates/bad
+  relink_raw_gates/bad \
+  update_wiring/slice6_bad
 
 FORMAL_MUTANT := $(FORMAL_DIR)/relink_active/relink_engine_mutant.sv
 FORMAL_MUTANT_PATCH := tests/formal/relink_active/relink_engine_mutant.patch
@@ -41,6 +43,8 @@ formal-tools:
 	done
 	@yosys -q -p 'help read_slang' > /dev/null 2>&1 \
 	  || { echo "mutant-proofs: FAIL cannot run: yosys has no read_slang"; exit 1; }
+	@echo 'package require json' | tclsh > /dev/null 2>&1 \
+	  || { echo "mutant-proofs: FAIL cannot run: tclsh has no json package"; exit 1; }
 
 # Derive the top 92 mutant from a relink engine with no fuzz, so a stale patch stops the run: $(1) the engine
 derive_mutant = \
@@ -53,24 +57,30 @@ derive_mutant = \
 $(FORMAL_MUTANT): rtl/slice/relink_engine.sv $(FORMAL_MUTANT_PATCH)
 	@$(call derive_mutant,rtl/slice/relink_engine.sv)
 
-# Run one task of one .sby and write its verdict: $(1) folder/task, $(2) expected status, $(3) target name,
-# $(4) folder of the .sby folders, $(5) folder of the runs.
-# The verdict is the expected status only when SymbiYosys's status file, its exit code and its last line agree.
+# Run one task of one .sby, or one task of a structural check in a folder's .tcl, and write its verdict:
+# $(1) folder/task, $(2) expected status, $(3) target name, $(4) folder of the .sby folders, $(5) folder of the runs,
+# $(6) RTL folder that a structural check reads.
+# The verdict is the expected status only when the status file, the exit code and the run's last lines agree. A
+# structural check fails with exit code 2 and a mismatch line, as SymbiYosys fails with a counterexample.
 formal_run = \
   folder=$(patsubst %/,%,$(dir $(1))); task=$(notdir $(1)); work=$(CURDIR)/$(5)/$(1); \
   rm -rf $$work $$work.log $$work.verdict; mkdir -p $$(dirname $$work); \
   echo "$(3): $(1) started at $$(date +%H:%M:%S)"; \
   start=$$(date +%s); code=0; \
   if [ -f $(4)/$$folder/$$folder.sby ]; then \
+    passed="DONE (PASS, rc=0)"; failed="DONE (FAIL, rc=2)"; evidence="failed assertion"; \
     (cd $(4)/$$folder && timeout $(FORMAL_TIME_LIMIT) sby -f -j 1 -d $$work $$folder.sby $$task) > $$work.log 2>&1 || code=$$?; \
+  elif [ -f tests/formal/$$folder/$$folder.tcl ]; then \
+    passed="$$folder: $$task PASS"; failed="$$folder: $$task FAIL"; evidence="mismatch:"; \
+    timeout $(FORMAL_TIME_LIMIT) tclsh tests/formal/$$folder/$$folder.tcl $$task $(6) $$work > $$work.log 2>&1 || code=$$?; \
   else \
-    echo "no file $(4)/$$folder/$$folder.sby" > $$work.log; code=1; \
+    echo "no file $(4)/$$folder/$$folder.sby or tests/formal/$$folder/$$folder.tcl" > $$work.log; code=1; \
   fi; \
   seconds=$$(( $$(date +%s) - start )); \
   verdict=$$(awk 'NR == 1 { print $$1 }' $$work/status 2> /dev/null); \
   case "$$verdict:$$code" in \
-    PASS:0) grep -q "DONE (PASS, rc=0)" $$work.log || verdict=UNREAD ;; \
-    FAIL:2) grep -q "DONE (FAIL, rc=2)" $$work.log && grep -q "failed assertion" $$work.log || verdict=UNREAD ;; \
+    PASS:0) grep -q -F "$$passed" $$work.log || verdict=UNREAD ;; \
+    FAIL:2) grep -q -F "$$failed" $$work.log && grep -q -F "$$evidence" $$work.log || verdict=UNREAD ;; \
     UNKNOWN:*|ERROR:*) ;; \
     *) verdict=UNREAD ;; \
   esac; \
@@ -84,10 +94,10 @@ formal_run = \
   fi
 
 $(FORMAL_DIR)/%.proved: FORCE
-	@$(call formal_run,$*,PASS,mutant-proofs,tests/formal,$(FORMAL_DIR))
+	@$(call formal_run,$*,PASS,mutant-proofs,tests/formal,$(FORMAL_DIR),rtl)
 
 $(FORMAL_DIR)/%.refuted: FORCE
-	@$(call formal_run,$*,FAIL,mutant-proofs-bad,tests/formal,$(FORMAL_DIR))
+	@$(call formal_run,$*,FAIL,mutant-proofs-bad,tests/formal,$(FORMAL_DIR),rtl)
 
 # Print the verdicts of a list: $(1) folder/task list, $(2) expected status, $(3) target name, $(4) wall time start,
 # $(5) folder of the runs
@@ -127,7 +137,9 @@ $(FORMAL_RUNS): $(FORMAL_MUTANT)
 # ECO variant: the same proofs on the patched copy of the RTL
 FORMAL_ECO_DIR := build/formal-eco
 FORMAL_ECO_MUTANT := $(FORMAL_ECO_DIR)/relink_active/relink_engine_mutant.sv
-FORMAL_ECO_SBY := $(sort $(foreach proof,$(FORMAL_PROOFS),$(FORMAL_ECO_DIR)/sby/$(dir $(proof))$(notdir $(patsubst %/,%,$(dir $(proof)))).sby))
+# Structural checks read the ECO's RTL folder directly and need no copy
+FORMAL_ECO_SBY := $(sort $(patsubst tests/formal/%,$(FORMAL_ECO_DIR)/sby/%,$(wildcard $(foreach proof,$(FORMAL_PROOFS),\
+  tests/formal/$(dir $(proof))$(notdir $(patsubst %/,%,$(dir $(proof)))).sby))))
 
 $(FORMAL_ECO_MUTANT): $(ECO_STAMP) $(FORMAL_MUTANT_PATCH)
 	@$(call derive_mutant,$(ECO_RTL)/slice/relink_engine.sv)
@@ -147,7 +159,7 @@ $(FORMAL_ECO_DIR)/sby/%.sby: tests/formal/%.sby $(ECO_STAMP)
 	@mv $@.tmp $@
 
 $(FORMAL_ECO_DIR)/%.proved: FORCE
-	@$(call formal_run,$*,PASS,mutant-proofs-eco,$(FORMAL_ECO_DIR)/sby,$(FORMAL_ECO_DIR))
+	@$(call formal_run,$*,PASS,mutant-proofs-eco,$(FORMAL_ECO_DIR)/sby,$(FORMAL_ECO_DIR),$(ECO_RTL))
 
 # Every proof on the ECO's copy of the RTL
 mutant-proofs-eco: formal-tools
