@@ -29,6 +29,7 @@ FORMAL_BAD := \
   listing_bit/ingress_bad \
   relink_active/bad \
   restart_point/pick_bad \
+  restart_point/scan_bad \
   relink_raw_gates/bad \
   update_wiring/slice6_bad
 

@@ -1,145 +1,244 @@
 // Takes and clears of the pending pick in the relocation scan
 module scan (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
-  input  logic         s0_release,
-  input  logic         sa_release,
-  input  logic         s1_release,
-  input  logic         s1_valid,
-  input  logic [105:0] s1_data,
-  input  logic         s2_release,
-  input  logic         s2_valid,
-  input  logic [105:0] s2_data,
-  input  logic         s3_release_offered,
-  input  logic         s3_update_offered,
-  input  logic [105:0] s3_data_offered,
-  input  logic         scan_taken,
-  input  logic         sweep_read_grant,
-  input  logic [63:0]  s1_link1_word,
-  input  logic [63:0]  s1_link2_word,
-  input  logic [63:0]  s1_link3_word,
-  input  logic [511:0] free_map,
-  input  logic [23:0]  s3_fip_buy,
-  input  logic [23:0]  s3_fip_sell,
-  input  logic         s3_buy_toward,
-  input  logic         s3_sell_toward,
-  input  logic         s3_buy_level_change,
-  input  logic         s3_sell_level_change,
-  input  logic         s3_nonempty_buy,
-  input  logic         s3_nonempty_sell,
-  input  logic         s3_join_announce,
-  input  logic         s3_join_side
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              ord_valid,
+  input  logic [106:0]      ord_data,
+  input  logic              bq_valid,
+  input  logic [61:0]       bq_data,
+  input  logic              evt_credit,
+  input  logic [23:0]       cfg_tick_size,
+  input  logic [127:0]      symtab_rdata,
+  input  logic [3:0][63:0]  link_read_data,
+  input  logic [3:0][63:0]  queue_read_data,
+  input  logic [1:0][127:0] record_rdata
 );
 
   logic         judged;
-  logic         scan_offer_valid;
-  logic         scan_offer_sweep;
-  logic [7:0]   scan_offer_symbol;
-  logic         sweep_read_request;
-  logic         sweep_taken;
-  logic [4:0]   stage = '0;
-  logic [7:0]   stage_symbol [5];
-  logic         s3_sweep;
+  logic         s0_update;
+  logic         s0_new;
+  logic         s0_cancel;
+  logic         s0_release;
+  logic         s0_announce;
+  logic         s0_sweep;
+  logic [105:0] s0_data;
+  logic         sa_update;
+  logic         sa_new;
+  logic         sa_release;
+  logic         sa_announce;
+  logic         sa_sweep;
+  logic         s1_update;
+  logic         s1_new;
+  logic         s1_cancel;
+  logic         s1_release;
+  logic         s1_announce;
+  logic         s1_sweep;
+  logic [105:0] s1_data;
+  logic         s2_update;
+  logic         s2_new;
+  logic         s2_cancel;
+  logic         s2_release;
+  logic         s2_announce;
+  logic         s2_sweep;
+  logic [105:0] s2_data;
   logic         s3_update;
+  logic         s3_new;
+  logic         s3_cancel;
   logic         s3_release;
+  logic         s3_announce;
+  logic         s3_sweep;
   logic [105:0] s3_data;
+  logic         s1_valid;
+  logic         s2_valid;
+  logic         scan_offer_valid;
+  logic         scan_offer_release;
+  logic         scan_offer_announce;
+  logic         scan_offer_sweep;
+  logic [8:0]   scan_offer_slot;
+  logic [7:0]   scan_offer_symbol;
+  logic         scan_offer_side;
+  logic         scan_taken;
+  logic         scan_work;
+  logic         event_place_free;
+  logic         event_reserve;
+  logic [4:0]   sweep_stages;
 
   formal_environment u_environment (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .inputs  ({rst_n, s0_release, sa_release, s1_release, s1_valid, s1_data, s2_release, s2_valid, s2_data,
-               s3_release_offered, s3_update_offered, s3_data_offered, scan_taken, sweep_read_grant,
-               s1_link1_word, s1_link2_word, s1_link3_word, free_map, s3_fip_buy, s3_fip_sell,
-               s3_buy_toward, s3_sell_toward, s3_buy_level_change, s3_sell_level_change,
-               s3_nonempty_buy, s3_nonempty_sell, s3_join_announce, s3_join_side}),
+    .inputs  ({rst_n, ord_valid, ord_data, bq_valid, bq_data, evt_credit, cfg_tick_size, symtab_rdata,
+               link_read_data, queue_read_data, record_rdata}),
     .judged  (judged)
   );
 
-  // Model S0 to S3 for a SWEEP, which reaches S3 five edges after it is taken and holds S3 alone
-  assign sweep_taken = scan_taken & scan_offer_sweep;
+  // Slice as connected, with the macros' read data free
+  assign s1_valid = s1_update | s1_new | s1_cancel | s1_release | s1_announce | s1_sweep;
+  assign s2_valid = s2_update | s2_new | s2_cancel | s2_release | s2_announce | s2_sweep;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage <= '0;
-    end else begin
-      stage <= {stage[3:0], sweep_taken};
-    end
-    stage_symbol[0] <= scan_offer_symbol;
-    for (int index = 1; index < 5; index++) begin
-      stage_symbol[index] <= stage_symbol[index - 1];
-    end
-  end
-
-  assign s3_sweep = stage[4];
-  assign s3_update = s3_update_offered & ~s3_sweep;
-  assign s3_release = s3_release_offered & ~s3_sweep & ~s3_update_offered;
-  assign s3_data = s3_sweep ? {s3_data_offered[105:92], stage_symbol[4], s3_data_offered[83:0]} : s3_data_offered;
-
-  relocation_scan #(
-    .SCAN_LANES (rpu_pkg::SCAN_LANES)
-  ) u_scan (
-    .clk                  (clk),
-    .rst_n                (rst_n),
-    .scan_en              (scan_en),
-    .s0_release           (s0_release),
-    .sa_release           (sa_release),
-    .s1_release           (s1_release),
-    .s1_valid             (s1_valid),
-    .s1_data              (s1_data),
-    .s2_release           (s2_release),
-    .s2_valid             (s2_valid),
-    .s2_data              (s2_data),
-    .s3_release           (s3_release),
-    .s3_update            (s3_update),
-    .s3_sweep             (s3_sweep),
-    .s3_data              (s3_data),
-    .scan_offer_valid     (scan_offer_valid),
-    .scan_offer_release   (),
-    .scan_offer_announce  (),
-    .scan_offer_sweep     (scan_offer_sweep),
-    .scan_offer_slot      (),
-    .scan_offer_symbol    (scan_offer_symbol),
-    .scan_offer_side      (),
-    .scan_taken           (scan_taken),
-    .sweep_read_request   (sweep_read_request),
-    .sweep_read_word      (),
-    .sweep_read_upper     (),
-    .sweep_read_grant     (sweep_read_grant),
-    .s1_link1_word        (s1_link1_word),
-    .s1_link2_word        (s1_link2_word),
-    .s1_link3_word        (s1_link3_word),
-    .free_map             (free_map),
-    .s3_fip_buy           (s3_fip_buy),
-    .s3_fip_sell          (s3_fip_sell),
-    .s3_buy_toward        (s3_buy_toward),
-    .s3_sell_toward       (s3_sell_toward),
-    .s3_buy_level_change  (s3_buy_level_change),
-    .s3_sell_level_change (s3_sell_level_change),
-    .s3_nonempty_buy      (s3_nonempty_buy),
-    .s3_nonempty_sell     (s3_nonempty_sell),
-    .s3_join_announce     (s3_join_announce),
-    .s3_join_side         (s3_join_side),
-    .s2_symbol_waits      (),
-    .stat_busy            ()
+  slice_ingress #(
+    .ORDER_FIFO_DEPTH (rpu_pkg::ORDER_FIFO_DEPTH)
+  ) u_ingress (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .ord_valid           (ord_valid),
+    .ord_data            (ord_data),
+    .ord_credit          (),
+    .bq_valid            (bq_valid),
+    .bq_data             (bq_data),
+    .stat_update_drop    (),
+    .scan_offer_valid    (scan_offer_valid),
+    .scan_offer_release  (scan_offer_release),
+    .scan_offer_announce (scan_offer_announce),
+    .scan_offer_sweep    (scan_offer_sweep),
+    .scan_offer_slot     (scan_offer_slot),
+    .scan_offer_symbol   (scan_offer_symbol),
+    .scan_offer_side     (scan_offer_side),
+    .scan_taken          (scan_taken),
+    .scan_work           (scan_work),
+    .event_place_free    (event_place_free),
+    .event_reserve       (event_reserve),
+    .symtab_write_next   (s2_update),
+    .s0_update           (s0_update),
+    .s0_new              (s0_new),
+    .s0_cancel           (s0_cancel),
+    .s0_release          (s0_release),
+    .s0_announce         (s0_announce),
+    .s0_sweep            (s0_sweep),
+    .s0_data             (s0_data)
   );
 
-  // Take only what is offered, and grant the link ports only on request
-  always_comb begin
-    assume (!scan_taken || scan_offer_valid);
-    assume (!sweep_read_grant || sweep_read_request);
-  end
+  slice_op_pipeline u_pipeline (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .s0_update   (s0_update),
+    .s0_new      (s0_new),
+    .s0_cancel   (s0_cancel),
+    .s0_release  (s0_release),
+    .s0_announce (s0_announce),
+    .s0_sweep    (s0_sweep),
+    .s0_data     (s0_data),
+    .sa_update   (sa_update),
+    .sa_new      (sa_new),
+    .sa_release  (sa_release),
+    .sa_announce (sa_announce),
+    .sa_sweep    (sa_sweep),
+    .s1_update   (s1_update),
+    .s1_new      (s1_new),
+    .s1_cancel   (s1_cancel),
+    .s1_release  (s1_release),
+    .s1_announce (s1_announce),
+    .s1_sweep    (s1_sweep),
+    .s1_data     (s1_data),
+    .s2_update   (s2_update),
+    .s2_new      (s2_new),
+    .s2_cancel   (s2_cancel),
+    .s2_release  (s2_release),
+    .s2_announce (s2_announce),
+    .s2_sweep    (s2_sweep),
+    .s2_data     (s2_data),
+    .s3_update   (s3_update),
+    .s3_new      (s3_new),
+    .s3_cancel   (s3_cancel),
+    .s3_release  (s3_release),
+    .s3_announce (s3_announce),
+    .s3_sweep    (s3_sweep),
+    .s3_data     (s3_data)
+  );
 
-  // Keep one SWEEP at most on its way to S3, with the scan busy and no prices yet
+  slice_units u_units (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .s0_update           (s0_update),
+    .s0_new              (s0_new),
+    .s0_cancel           (s0_cancel),
+    .s0_release          (s0_release),
+    .s0_announce         (s0_announce),
+    .s0_sweep            (s0_sweep),
+    .s0_data             (s0_data),
+    .sa_update           (sa_update),
+    .sa_new              (sa_new),
+    .sa_release          (sa_release),
+    .sa_announce         (sa_announce),
+    .sa_sweep            (sa_sweep),
+    .s1_update           (s1_update),
+    .s1_valid            (s1_valid),
+    .s1_release          (s1_release),
+    .s1_data             (s1_data),
+    .s2_update           (s2_update),
+    .s2_new              (s2_new),
+    .s2_cancel           (s2_cancel),
+    .s2_release          (s2_release),
+    .s2_announce         (s2_announce),
+    .s2_sweep            (s2_sweep),
+    .s2_valid            (s2_valid),
+    .s2_data             (s2_data),
+    .s3_update           (s3_update),
+    .s3_new              (s3_new),
+    .s3_cancel           (s3_cancel),
+    .s3_release          (s3_release),
+    .s3_announce         (s3_announce),
+    .s3_sweep            (s3_sweep),
+    .s3_data             (s3_data),
+    .scan_taken          (scan_taken),
+    .event_reserve       (event_reserve),
+    .evt_credit          (evt_credit),
+    .cfg_tick_size       (cfg_tick_size),
+    .symtab_rdata        (symtab_rdata),
+    .link_read_data      (link_read_data),
+    .queue_read_data     (queue_read_data),
+    .record_rdata        (record_rdata),
+    .scan_offer_valid    (scan_offer_valid),
+    .scan_offer_release  (scan_offer_release),
+    .scan_offer_announce (scan_offer_announce),
+    .scan_offer_sweep    (scan_offer_sweep),
+    .scan_offer_slot     (scan_offer_slot),
+    .scan_offer_symbol   (scan_offer_symbol),
+    .scan_offer_side     (scan_offer_side),
+    .event_place_free    (event_place_free),
+    .stat_busy           (scan_work),
+    .stat_resting        (),
+    .evt_valid           (),
+    .evt_data            (),
+    .symtab_ce           (),
+    .symtab_we           (),
+    .symtab_addr         (),
+    .symtab_wdata        (),
+    .link_read_en        (),
+    .link_read_addr      (),
+    .link_write_en       (),
+    .link_write_addr     (),
+    .link_write_data     (),
+    .link_write_mask     (),
+    .queue_read_en       (),
+    .queue_read_addr     (),
+    .queue_write_en      (),
+    .queue_write_addr    (),
+    .queue_write_data    (),
+    .queue_write_mask    (),
+    .record_ce           (),
+    .record_we           (),
+    .record_addr         (),
+    .record_wdata        ()
+  );
+
+  // Keep one SWEEP at most between S0 and S3, with the scan busy and no prices yet
+  assign sweep_stages = {s3_sweep, s2_sweep, s1_sweep, sa_sweep, s0_sweep};
+
   always_comb begin
     if (judged && rst_n) begin
-      if (stage != '0) begin
-        assert (u_scan.sweep_busy && !u_scan.sweep_prices_ready && !u_scan.sweep_reading_done);
+      if (sweep_stages != '0) begin
+        assert (u_units.u_relocation.sweep_busy && !u_units.u_relocation.sweep_prices_ready
+                && !u_units.u_relocation.sweep_reading_done);
       end
-      assert ((3'(stage[0]) + 3'(stage[1]) + 3'(stage[2]) + 3'(stage[3]) + 3'(stage[4])) <= 3'd1);
-      assert (!(u_scan.u_pending_pick.taken && u_scan.u_pending_pick.clear_valid));
-      assert (!u_scan.u_pending_pick.taken || u_scan.u_pending_pick.pick_valid);
+      assert (u_units.u_relocation.turn != 2'd3);
+      assert ((3'(s0_sweep) + 3'(sa_sweep) + 3'(s1_sweep) + 3'(s2_sweep) + 3'(s3_sweep)) <= 3'd1);
+      assert (!(u_units.u_relocation.u_pending_pick.taken && u_units.u_relocation.u_pending_pick.clear_valid));
+      assert (!u_units.u_relocation.u_pending_pick.taken || u_units.u_relocation.u_pending_pick.pick_valid);
     end
   end
 
