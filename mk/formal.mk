@@ -31,6 +31,7 @@ FORMAL_BAD := \
   restart_point/pick_bad \
   restart_point/scan_bad \
   relink_raw_gates/bad \
+  relink_raw_gates/lanes_bad \
   update_wiring/slice6_bad
 
 FORMAL_MUTANT := $(FORMAL_DIR)/relink_active/relink_engine_mutant.sv

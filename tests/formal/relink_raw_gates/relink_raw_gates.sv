@@ -22,7 +22,14 @@ module relink_raw_gates #(
   input  logic                 sweep_read_upper,
   input  logic [3:0][63:0]     link_read_data,
   input  logic [3:0][63:0]     queue_read_data,
-  input  logic [1:0][127:0]    record_rdata
+  input  logic [1:0][127:0]    record_rdata,
+  input  logic                 scan_taken,
+  input  logic [23:0]          s3_fip_buy,
+  input  logic [23:0]          s3_fip_sell,
+  input  logic                 s3_buy_toward,
+  input  logic                 s3_sell_toward,
+  input  logic                 s3_buy_level_change,
+  input  logic                 s3_sell_level_change
 );
 
   logic         sa_update;
@@ -63,13 +70,29 @@ module relink_raw_gates #(
   logic         s2_record_needed;
   logic         s3_record_needed;
 
+  // Links between each engine and its relocation scan
+  logic         symbol_waits [2];
+  logic         sweep_request [2];
+  logic [6:0]   sweep_word [2];
+  logic         sweep_upper [2];
+  logic         sweep_grant [2];
+  logic [63:0]  link1_word [2];
+  logic [63:0]  link2_word [2];
+  logic [63:0]  link3_word [2];
+  logic [511:0] free_slots [2];
+  logic         nonempty_buy [2];
+  logic         nonempty_sell [2];
+  logic         join_announce [2];
+  logic         join_side [2];
+
   formal_environment u_environment (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .inputs  ({rst_n, s0_update, s0_new, s0_cancel, s0_release, s0_announce, s0_sweep, s0_data, s2_repriced,
                s2_release_legal, s2_level_buy, s2_level_sell, s2_symbol_waits, sweep_read_request,
-               sweep_read_word, sweep_read_upper, link_read_data, queue_read_data, record_rdata}),
+               sweep_read_word, sweep_read_upper, link_read_data, queue_read_data, record_rdata, scan_taken,
+               s3_fip_buy, s3_fip_sell, s3_buy_toward, s3_sell_toward, s3_buy_level_change, s3_sell_level_change}),
     .judged  ()
   );
 
@@ -149,20 +172,20 @@ module relink_raw_gates #(
     .s2_level_sell      (s2_level_sell),
     .s2_release_limit   (),
     .s2_release_side    (),
-    .s2_symbol_waits    (s2_symbol_waits),
-    .sweep_read_request (sweep_read_request),
-    .sweep_read_word    (sweep_read_word),
-    .sweep_read_upper   (sweep_read_upper),
-    .sweep_read_grant   (),
-    .s1_link1_word      (),
-    .s1_link2_word      (),
-    .s1_link3_word      (),
-    .free_map           (),
+    .s2_symbol_waits    (symbol_waits[0]),
+    .sweep_read_request (sweep_request[0]),
+    .sweep_read_word    (sweep_word[0]),
+    .sweep_read_upper   (sweep_upper[0]),
+    .sweep_read_grant   (sweep_grant[0]),
+    .s1_link1_word      (link1_word[0]),
+    .s1_link2_word      (link2_word[0]),
+    .s1_link3_word      (link3_word[0]),
+    .free_map           (free_slots[0]),
     .s3_slot            (),
-    .s3_join_side       (),
-    .s3_join_announce   (),
-    .s3_nonempty_buy    (),
-    .s3_nonempty_sell   (),
+    .s3_join_side       (join_side[0]),
+    .s3_join_announce   (join_announce[0]),
+    .s3_nonempty_buy    (nonempty_buy[0]),
+    .s3_nonempty_sell   (nonempty_sell[0]),
     .s3_event_valid     (),
     .s3_event_type      (),
     .s3_event_reason    (),
@@ -216,20 +239,20 @@ module relink_raw_gates #(
     .s2_level_sell      (s2_level_sell),
     .s2_release_limit   (),
     .s2_release_side    (),
-    .s2_symbol_waits    (s2_symbol_waits),
-    .sweep_read_request (sweep_read_request),
-    .sweep_read_word    (sweep_read_word),
-    .sweep_read_upper   (sweep_read_upper),
-    .sweep_read_grant   (),
-    .s1_link1_word      (),
-    .s1_link2_word      (),
-    .s1_link3_word      (),
-    .free_map           (),
+    .s2_symbol_waits    (symbol_waits[1]),
+    .sweep_read_request (sweep_request[1]),
+    .sweep_read_word    (sweep_word[1]),
+    .sweep_read_upper   (sweep_upper[1]),
+    .sweep_read_grant   (sweep_grant[1]),
+    .s1_link1_word      (link1_word[1]),
+    .s1_link2_word      (link2_word[1]),
+    .s1_link3_word      (link3_word[1]),
+    .free_map           (free_slots[1]),
     .s3_slot            (),
-    .s3_join_side       (),
-    .s3_join_announce   (),
-    .s3_nonempty_buy    (),
-    .s3_nonempty_sell   (),
+    .s3_join_side       (join_side[1]),
+    .s3_join_announce   (join_announce[1]),
+    .s3_nonempty_buy    (nonempty_buy[1]),
+    .s3_nonempty_sell   (nonempty_sell[1]),
     .s3_event_valid     (),
     .s3_event_type      (),
     .s3_event_reason    (),
@@ -255,6 +278,132 @@ module relink_raw_gates #(
     .record_wdata       (),
     .record_rdata       (record_rdata)
   );
+
+  // Relocation scans, which read s1_link2_word, behind the engines that read the link banks. With the
+  // record gates, the scan's requests stay free inputs.
+  if (RECORD_GATE) begin : g_free_scan
+    for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+      assign symbol_waits[copy] = s2_symbol_waits;
+      assign sweep_request[copy] = sweep_read_request;
+      assign sweep_word[copy] = sweep_read_word;
+      assign sweep_upper[copy] = sweep_read_upper;
+    end
+  end else begin : g_link2
+    for (genvar copy = 0; copy < 2; copy++) begin : g_scan
+      relocation_scan #(
+        .SCAN_LANES (rpu_pkg::SCAN_LANES)
+      ) u_relocation (
+        .clk                  (clk),
+        .rst_n                (rst_n),
+        .scan_en              (scan_en),
+        .s0_release           (s0_release),
+        .sa_release           (sa_release),
+        .s1_release           (s1_release),
+        .s1_valid             (s1_valid),
+        .s1_data              (s1_data),
+        .s2_release           (s2_release),
+        .s2_valid             (s2_valid),
+        .s2_data              (s2_data),
+        .s3_release           (s3_release),
+        .s3_update            (s3_update),
+        .s3_sweep             (s3_sweep),
+        .s3_data              (s3_data),
+        .scan_offer_valid     (),
+        .scan_offer_release   (),
+        .scan_offer_announce  (),
+        .scan_offer_sweep     (),
+        .scan_offer_slot      (),
+        .scan_offer_symbol    (),
+        .scan_offer_side      (),
+        .scan_taken           (scan_taken),
+        .sweep_read_request   (sweep_request[copy]),
+        .sweep_read_word      (sweep_word[copy]),
+        .sweep_read_upper     (sweep_upper[copy]),
+        .sweep_read_grant     (sweep_grant[copy]),
+        .s1_link1_word        (link1_word[copy]),
+        .s1_link2_word        (link2_word[copy]),
+        .s1_link3_word        (link3_word[copy]),
+        .free_map             (free_slots[copy]),
+        .s3_fip_buy           (s3_fip_buy),
+        .s3_fip_sell          (s3_fip_sell),
+        .s3_buy_toward        (s3_buy_toward),
+        .s3_sell_toward       (s3_sell_toward),
+        .s3_buy_level_change  (s3_buy_level_change),
+        .s3_sell_level_change (s3_sell_level_change),
+        .s3_nonempty_buy      (nonempty_buy[copy]),
+        .s3_nonempty_sell     (nonempty_sell[copy]),
+        .s3_join_announce     (join_announce[copy]),
+        .s3_join_side         (join_side[copy]),
+        .s2_symbol_waits      (symbol_waits[copy]),
+        .stat_busy            ()
+      );
+    end
+
+    // Take only what the scan offers
+    always_comb assume (!scan_taken || g_scan[0].u_relocation.scan_offer_valid);
+
+    // Read u_link_2's word only in the cycle after its read, and only during a sweep
+    always_comb begin
+      if (g_scan[0].u_relocation.sa_sweep || g_scan[0].u_relocation.s1_sweep) begin
+        assert (g_scan[0].u_relocation.sweep_busy);
+      end
+      if (g_scan[0].u_relocation.sa_sweep && !g_scan[0].u_relocation.sa_step[0]) begin
+        assert (u_reference.sa_link_banks[2]);
+      end
+      if (g_scan[0].u_relocation.s1_sweep && !g_scan[0].u_relocation.s1_step[0]) begin
+        assert (loaded_link2);
+      end
+    end
+
+    // Compare every register and output of the two scans
+    always_comb begin
+      assert (g_scan[0].u_relocation.pending_map == g_scan[1].u_relocation.pending_map);
+      assert (g_scan[0].u_relocation.candidate_map == g_scan[1].u_relocation.candidate_map);
+      assert (g_scan[0].u_relocation.announce_map == g_scan[1].u_relocation.announce_map);
+      assert (g_scan[0].u_relocation.s2_pending_reg == g_scan[1].u_relocation.s2_pending_reg);
+      assert (g_scan[0].u_relocation.turn == g_scan[1].u_relocation.turn);
+      assert (g_scan[0].u_relocation.announce_clear == g_scan[1].u_relocation.announce_clear);
+      assert (g_scan[0].u_relocation.announce_cleared == g_scan[1].u_relocation.announce_cleared);
+      assert (g_scan[0].u_relocation.u_release_pick.pick_valid == g_scan[1].u_relocation.u_release_pick.pick_valid);
+      assert (g_scan[0].u_relocation.u_release_pick.pick == g_scan[1].u_relocation.u_release_pick.pick);
+      assert (g_scan[0].u_relocation.u_release_pick.restart == g_scan[1].u_relocation.u_release_pick.restart);
+      assert (g_scan[0].u_relocation.u_release_pick.exhausted == g_scan[1].u_relocation.u_release_pick.exhausted);
+      assert (g_scan[0].u_relocation.u_announce_pick.pick_valid == g_scan[1].u_relocation.u_announce_pick.pick_valid);
+      assert (g_scan[0].u_relocation.u_announce_pick.pick == g_scan[1].u_relocation.u_announce_pick.pick);
+      assert (g_scan[0].u_relocation.u_announce_pick.restart == g_scan[1].u_relocation.u_announce_pick.restart);
+      assert (g_scan[0].u_relocation.u_announce_pick.exhausted == g_scan[1].u_relocation.u_announce_pick.exhausted);
+      assert (g_scan[0].u_relocation.u_pending_pick.pick_valid == g_scan[1].u_relocation.u_pending_pick.pick_valid);
+      assert (g_scan[0].u_relocation.u_pending_pick.pick == g_scan[1].u_relocation.u_pending_pick.pick);
+      assert (g_scan[0].u_relocation.u_pending_pick.restart == g_scan[1].u_relocation.u_pending_pick.restart);
+      assert (g_scan[0].u_relocation.u_pending_pick.exhausted == g_scan[1].u_relocation.u_pending_pick.exhausted);
+      assert (g_scan[0].u_relocation.sweep_busy == g_scan[1].u_relocation.sweep_busy);
+      assert (g_scan[0].u_relocation.sweep_prices_ready == g_scan[1].u_relocation.sweep_prices_ready);
+      assert (g_scan[0].u_relocation.sweep_reading_done == g_scan[1].u_relocation.sweep_reading_done);
+      assert (g_scan[0].u_relocation.sweep_step == g_scan[1].u_relocation.sweep_step);
+      assert (g_scan[0].u_relocation.sweep_starting == g_scan[1].u_relocation.sweep_starting);
+      assert (g_scan[0].u_relocation.sa_sweep == g_scan[1].u_relocation.sa_sweep);
+      assert (g_scan[0].u_relocation.s1_sweep == g_scan[1].u_relocation.s1_sweep);
+      assert (g_scan[0].u_relocation.sweep_set_recent == g_scan[1].u_relocation.sweep_set_recent);
+      assert (g_scan[0].u_relocation.sweep_symbol == g_scan[1].u_relocation.sweep_symbol);
+      assert (g_scan[0].u_relocation.u_sweep_prices.q == g_scan[1].u_relocation.u_sweep_prices.q);
+      assert (g_scan[0].u_relocation.sa_step == g_scan[1].u_relocation.sa_step);
+      assert (g_scan[0].u_relocation.s1_step == g_scan[1].u_relocation.s1_step);
+      assert (g_scan[0].u_relocation.map_written == g_scan[1].u_relocation.map_written);
+      assert (g_scan[0].u_relocation.stat_busy == g_scan[1].u_relocation.stat_busy);
+      assert (g_scan[0].u_relocation.scan_offer_valid == g_scan[1].u_relocation.scan_offer_valid);
+      assert (g_scan[0].u_relocation.scan_offer_release == g_scan[1].u_relocation.scan_offer_release);
+      assert (g_scan[0].u_relocation.scan_offer_announce == g_scan[1].u_relocation.scan_offer_announce);
+      assert (g_scan[0].u_relocation.scan_offer_sweep == g_scan[1].u_relocation.scan_offer_sweep);
+      assert (g_scan[0].u_relocation.scan_offer_slot == g_scan[1].u_relocation.scan_offer_slot);
+      assert (g_scan[0].u_relocation.scan_offer_symbol == g_scan[1].u_relocation.scan_offer_symbol);
+      assert (g_scan[0].u_relocation.scan_offer_side == g_scan[1].u_relocation.scan_offer_side);
+      assert (g_scan[0].u_relocation.lane_hits == g_scan[1].u_relocation.lane_hits);
+      assert (sweep_request[0] == sweep_request[1]);
+      assert (sweep_word[0] == sweep_word[1]);
+      assert (sweep_upper[0] == sweep_upper[1]);
+      assert (symbol_waits[0] == symbol_waits[1]);
+    end
+  end
 
   // Note the macro output registers loaded at the last edge
   always_ff @(posedge clk) begin
