@@ -9,6 +9,10 @@ FORMAL_TOOLS := sby yosys yosys-smtbmc yices-smt2 tclsh timeout patch
 # Each proof or negative control is a folder of tests/formal and a task of the folder's .sby or .tcl
 FORMAL_PROOFS := \
   symbol_merge/proof \
+  symbol_merge/results \
+  symbol_merge/relink \
+  symbol_merge/scan \
+  symbol_merge/events \
   event_places/proof \
   record_queue_gate/proof \
   listing_bit/broadcast \
@@ -23,6 +27,10 @@ FORMAL_PROOFS := \
 
 FORMAL_BAD := \
   symbol_merge/bad \
+  symbol_merge/results_bad \
+  symbol_merge/relink_bad \
+  symbol_merge/scan_bad \
+  symbol_merge/events_bad \
   event_places/bad \
   record_queue_gate/bad \
   listing_bit/broadcast_bad \
