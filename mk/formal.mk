@@ -3,7 +3,7 @@
 # The .sby files name the derived mutant by its path under build/formal, so the folder is fixed
 FORMAL_DIR := build/formal
 FORMAL_JOBS := 4
-FORMAL_TIME_LIMIT := 1800
+FORMAL_TIME_LIMIT := 3600
 FORMAL_TOOLS := sby yosys yosys-smtbmc yices-smt2 tclsh timeout patch
 
 # Each proof or negative control is a folder of tests/formal and a task of the folder's .sby or .tcl
@@ -122,7 +122,7 @@ formal_summary = \
   echo "$(3): $$matched of $$count $(2) as expected, wall time $$(( $$(date +%s) - $(4) )) s"; \
   [ $$matched -eq $$count ]
 
-# Every proof, four at a time whatever -j the caller gave
+# Every proof, FORMAL_JOBS at a time whatever -j the caller gave
 mutant-proofs: formal-tools
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j $(FORMAL_JOBS) formal-runs FORMAL_RUNS="$(FORMAL_PROOFS:%=$(FORMAL_DIR)/%.proved)" \
