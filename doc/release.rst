@@ -212,9 +212,9 @@ where R2 measured the step, and R1's elsewhere. The run is expected to take
 slice, the top's layout, the ECO top, the ECO top's sign-off and its idle
 power check, so the top's layout starts as soon as the slice's is done. The
 ECO slice runs beside it, and the slice's sign-off waits for the ECO slice's
-cores and memory. The slice, the top and the ECO slice keep the thread counts of their
-layouts (10, 4 and 8), since another count gives another layout. The most
-memory reserved at once is 42 GB.
+cores and memory. The slice, the top and the ECO slice keep the thread counts
+of their layouts (10, 4 and 8), since another count gives another layout. The
+most memory reserved at once is 42 GB.
 
 Resuming a run
 ~~~~~~~~~~~~~~
