@@ -1,81 +1,74 @@
-// Slice units behind the pipeline
+// Slice logic without its macros
 module slice_units (
-  input  logic                clk,
-  input  logic                rst_n,
-  input  logic                scan_en,
-  input  logic                s0_update,
-  input  logic                s0_new,
-  input  logic                s0_cancel,
-  input  logic                s0_release,
-  input  logic                s0_announce,
-  input  logic                s0_sweep,
-  input  logic [105:0]        s0_data,
-  input  logic                sa_update,
-  input  logic                sa_new,
-  input  logic                sa_release,
-  input  logic                sa_announce,
-  input  logic                sa_sweep,
-  input  logic                s1_update,
-  input  logic                s1_valid,
-  input  logic                s1_release,
-  input  logic [105:0]        s1_data,
-  input  logic                s2_update,
-  input  logic                s2_new,
-  input  logic                s2_cancel,
-  input  logic                s2_release,
-  input  logic                s2_announce,
-  input  logic                s2_sweep,
-  input  logic                s2_valid,
-  input  logic [105:0]        s2_data,
-  input  logic                s3_update,
-  input  logic                s3_new,
-  input  logic                s3_cancel,
-  input  logic                s3_release,
-  input  logic                s3_announce,
-  input  logic                s3_sweep,
-  input  logic [105:0]        s3_data,
-  input  logic                scan_taken,
-  input  logic                event_reserve,
-  input  logic                evt_credit,
-  input  logic [23:0]         cfg_tick_size,
-  input  logic [127:0]        symtab_rdata,
-  input  logic [3:0][63:0]    link_read_data,
-  input  logic [3:0][63:0]    queue_read_data,
-  input  logic [1:0][127:0]   record_rdata,
-  output logic                scan_offer_valid,
-  output logic                scan_offer_release,
-  output logic                scan_offer_announce,
-  output logic                scan_offer_sweep,
-  output logic [8:0]          scan_offer_slot,
-  output logic [7:0]          scan_offer_symbol,
-  output logic                scan_offer_side,
-  output logic                event_place_free,
-  output logic                stat_busy,
-  output logic [9:0]          stat_resting,
-  output logic                evt_valid,
-  output logic [110:0]        evt_data,
-  output logic                symtab_ce,
-  output logic                symtab_we,
-  output logic [7:0]          symtab_addr,
-  output logic [127:0]        symtab_wdata,
-  output logic [3:0]          link_read_en,
-  output logic [3:0][6:0]     link_read_addr,
-  output logic [3:0]          link_write_en,
-  output logic [3:0][6:0]     link_write_addr,
-  output logic [3:0][63:0]    link_write_data,
-  output logic [3:0][63:0]    link_write_mask,
-  output logic [3:0]          queue_read_en,
-  output logic [3:0][6:0]     queue_read_addr,
-  output logic [3:0]          queue_write_en,
-  output logic [3:0][6:0]     queue_write_addr,
-  output logic [3:0][63:0]    queue_write_data,
-  output logic [3:0][63:0]    queue_write_mask,
-  output logic [1:0]          record_ce,
-  output logic [1:0]          record_we,
-  output logic [1:0][7:0]     record_addr,
-  output logic [1:0][127:0]   record_wdata
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              ord_valid,
+  input  logic [106:0]      ord_data,
+  input  logic              bq_valid,
+  input  logic [61:0]       bq_data,
+  input  logic              evt_credit,
+  input  logic [23:0]       cfg_tick_size,
+  input  logic [127:0]      symtab_rdata,
+  input  logic [3:0][63:0]  link_read_data,
+  input  logic [3:0][63:0]  queue_read_data,
+  input  logic [1:0][127:0] record_rdata
 );
 
+  // Pipeline stages
+  logic         s0_update, s0_new, s0_cancel, s0_release, s0_announce, s0_sweep;
+  logic [105:0] s0_data;
+  logic         sa_update, sa_new, sa_release, sa_announce, sa_sweep;
+  logic         s1_update, s1_new, s1_cancel, s1_release, s1_announce, s1_sweep;
+  logic [105:0] s1_data;
+  logic         s1_valid;
+  logic         s2_update, s2_new, s2_cancel, s2_release, s2_announce, s2_sweep;
+  logic [105:0] s2_data;
+  logic         s2_valid;
+  logic         s3_update, s3_new, s3_cancel, s3_release, s3_announce, s3_sweep;
+  logic [105:0] s3_data;
+
+  // Scan offers and event places
+  logic         scan_offer_valid;
+  logic         scan_offer_release;
+  logic         scan_offer_announce;
+  logic         scan_offer_sweep;
+  logic [8:0]   scan_offer_slot;
+  logic [7:0]   scan_offer_symbol;
+  logic         scan_offer_side;
+  logic         scan_taken;
+  logic         event_place_free;
+  logic         event_reserve;
+
+  // Slice outputs and macro ports
+  logic               ord_credit;
+  logic               stat_update_drop;
+  logic               stat_busy;
+  logic [9:0]         stat_resting;
+  logic               evt_valid;
+  logic [110:0]       evt_data;
+  logic               symtab_ce;
+  logic               symtab_we;
+  logic [7:0]         symtab_addr;
+  logic [127:0]       symtab_wdata;
+  logic [3:0]         link_read_en;
+  logic [3:0][6:0]    link_read_addr;
+  logic [3:0]         link_write_en;
+  logic [3:0][6:0]    link_write_addr;
+  logic [3:0][63:0]   link_write_data;
+  logic [3:0][63:0]   link_write_mask;
+  logic [3:0]         queue_read_en;
+  logic [3:0][6:0]    queue_read_addr;
+  logic [3:0]         queue_write_en;
+  logic [3:0][6:0]    queue_write_addr;
+  logic [3:0][63:0]   queue_write_data;
+  logic [3:0][63:0]   queue_write_mask;
+  logic [1:0]         record_ce;
+  logic [1:0]         record_we;
+  logic [1:0][7:0]    record_addr;
+  logic [1:0][127:0]  record_wdata;
+
+  // Price check and relink results
   logic         s2_repriced;
   logic         s2_release_legal;
   logic [23:0]  s2_level_buy;
@@ -109,6 +102,66 @@ module slice_units (
   logic [1:0]   s3_event_reason;
   logic [93:0]  s3_record;
 
+  // Front end and pipeline
+  slice_front_end u_front_end (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .ord_valid           (ord_valid),
+    .ord_data            (ord_data),
+    .ord_credit          (ord_credit),
+    .bq_valid            (bq_valid),
+    .bq_data             (bq_data),
+    .stat_update_drop    (stat_update_drop),
+    .scan_offer_valid    (scan_offer_valid),
+    .scan_offer_release  (scan_offer_release),
+    .scan_offer_announce (scan_offer_announce),
+    .scan_offer_sweep    (scan_offer_sweep),
+    .scan_offer_slot     (scan_offer_slot),
+    .scan_offer_symbol   (scan_offer_symbol),
+    .scan_offer_side     (scan_offer_side),
+    .scan_taken          (scan_taken),
+    .scan_work           (stat_busy),
+    .event_place_free    (event_place_free),
+    .event_reserve       (event_reserve),
+    .s0_update           (s0_update),
+    .s0_new              (s0_new),
+    .s0_cancel           (s0_cancel),
+    .s0_release          (s0_release),
+    .s0_announce         (s0_announce),
+    .s0_sweep            (s0_sweep),
+    .s0_data             (s0_data),
+    .sa_update           (sa_update),
+    .sa_new              (sa_new),
+    .sa_release          (sa_release),
+    .sa_announce         (sa_announce),
+    .sa_sweep            (sa_sweep),
+    .s1_update           (s1_update),
+    .s1_new              (s1_new),
+    .s1_cancel           (s1_cancel),
+    .s1_release          (s1_release),
+    .s1_announce         (s1_announce),
+    .s1_sweep            (s1_sweep),
+    .s1_valid            (s1_valid),
+    .s1_data             (s1_data),
+    .s2_update           (s2_update),
+    .s2_new              (s2_new),
+    .s2_cancel           (s2_cancel),
+    .s2_release          (s2_release),
+    .s2_announce         (s2_announce),
+    .s2_sweep            (s2_sweep),
+    .s2_valid            (s2_valid),
+    .s2_data             (s2_data),
+    .s3_update           (s3_update),
+    .s3_new              (s3_new),
+    .s3_cancel           (s3_cancel),
+    .s3_release          (s3_release),
+    .s3_announce         (s3_announce),
+    .s3_sweep            (s3_sweep),
+    .s3_data             (s3_data)
+  );
+
+  // Units
   price_check u_price_check (
     .clk                  (clk),
     .rst_n                (rst_n),

@@ -16,52 +16,6 @@ module scan (
 );
 
   logic         judged;
-  logic         s0_update;
-  logic         s0_new;
-  logic         s0_cancel;
-  logic         s0_release;
-  logic         s0_announce;
-  logic         s0_sweep;
-  logic [105:0] s0_data;
-  logic         sa_update;
-  logic         sa_new;
-  logic         sa_release;
-  logic         sa_announce;
-  logic         sa_sweep;
-  logic         s1_update;
-  logic         s1_new;
-  logic         s1_cancel;
-  logic         s1_release;
-  logic         s1_announce;
-  logic         s1_sweep;
-  logic [105:0] s1_data;
-  logic         s2_update;
-  logic         s2_new;
-  logic         s2_cancel;
-  logic         s2_release;
-  logic         s2_announce;
-  logic         s2_sweep;
-  logic [105:0] s2_data;
-  logic         s3_update;
-  logic         s3_new;
-  logic         s3_cancel;
-  logic         s3_release;
-  logic         s3_announce;
-  logic         s3_sweep;
-  logic [105:0] s3_data;
-  logic         s1_valid;
-  logic         s2_valid;
-  logic         scan_offer_valid;
-  logic         scan_offer_release;
-  logic         scan_offer_announce;
-  logic         scan_offer_sweep;
-  logic [8:0]   scan_offer_slot;
-  logic [7:0]   scan_offer_symbol;
-  logic         scan_offer_side;
-  logic         scan_taken;
-  logic         scan_work;
-  logic         event_place_free;
-  logic         event_reserve;
   logic [4:0]   sweep_stages;
 
   formal_environment u_environment (
@@ -74,160 +28,10 @@ module scan (
   );
 
   // Slice as connected, with the macros' read data free
-  assign s1_valid = s1_update | s1_new | s1_cancel | s1_release | s1_announce | s1_sweep;
-  assign s2_valid = s2_update | s2_new | s2_cancel | s2_release | s2_announce | s2_sweep;
-
-  slice_ingress #(
-    .ORDER_FIFO_DEPTH (rpu_pkg::ORDER_FIFO_DEPTH)
-  ) u_ingress (
-    .clk                 (clk),
-    .rst_n               (rst_n),
-    .scan_en             (scan_en),
-    .ord_valid           (ord_valid),
-    .ord_data            (ord_data),
-    .ord_credit          (),
-    .bq_valid            (bq_valid),
-    .bq_data             (bq_data),
-    .stat_update_drop    (),
-    .scan_offer_valid    (scan_offer_valid),
-    .scan_offer_release  (scan_offer_release),
-    .scan_offer_announce (scan_offer_announce),
-    .scan_offer_sweep    (scan_offer_sweep),
-    .scan_offer_slot     (scan_offer_slot),
-    .scan_offer_symbol   (scan_offer_symbol),
-    .scan_offer_side     (scan_offer_side),
-    .scan_taken          (scan_taken),
-    .scan_work           (scan_work),
-    .event_place_free    (event_place_free),
-    .event_reserve       (event_reserve),
-    .symtab_write_next   (s2_update),
-    .s0_update           (s0_update),
-    .s0_new              (s0_new),
-    .s0_cancel           (s0_cancel),
-    .s0_release          (s0_release),
-    .s0_announce         (s0_announce),
-    .s0_sweep            (s0_sweep),
-    .s0_data             (s0_data)
-  );
-
-  slice_op_pipeline u_pipeline (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .s0_update   (s0_update),
-    .s0_new      (s0_new),
-    .s0_cancel   (s0_cancel),
-    .s0_release  (s0_release),
-    .s0_announce (s0_announce),
-    .s0_sweep    (s0_sweep),
-    .s0_data     (s0_data),
-    .sa_update   (sa_update),
-    .sa_new      (sa_new),
-    .sa_release  (sa_release),
-    .sa_announce (sa_announce),
-    .sa_sweep    (sa_sweep),
-    .s1_update   (s1_update),
-    .s1_new      (s1_new),
-    .s1_cancel   (s1_cancel),
-    .s1_release  (s1_release),
-    .s1_announce (s1_announce),
-    .s1_sweep    (s1_sweep),
-    .s1_data     (s1_data),
-    .s2_update   (s2_update),
-    .s2_new      (s2_new),
-    .s2_cancel   (s2_cancel),
-    .s2_release  (s2_release),
-    .s2_announce (s2_announce),
-    .s2_sweep    (s2_sweep),
-    .s2_data     (s2_data),
-    .s3_update   (s3_update),
-    .s3_new      (s3_new),
-    .s3_cancel   (s3_cancel),
-    .s3_release  (s3_release),
-    .s3_announce (s3_announce),
-    .s3_sweep    (s3_sweep),
-    .s3_data     (s3_data)
-  );
-
-  slice_units u_units (
-    .clk                 (clk),
-    .rst_n               (rst_n),
-    .scan_en             (scan_en),
-    .s0_update           (s0_update),
-    .s0_new              (s0_new),
-    .s0_cancel           (s0_cancel),
-    .s0_release          (s0_release),
-    .s0_announce         (s0_announce),
-    .s0_sweep            (s0_sweep),
-    .s0_data             (s0_data),
-    .sa_update           (sa_update),
-    .sa_new              (sa_new),
-    .sa_release          (sa_release),
-    .sa_announce         (sa_announce),
-    .sa_sweep            (sa_sweep),
-    .s1_update           (s1_update),
-    .s1_valid            (s1_valid),
-    .s1_release          (s1_release),
-    .s1_data             (s1_data),
-    .s2_update           (s2_update),
-    .s2_new              (s2_new),
-    .s2_cancel           (s2_cancel),
-    .s2_release          (s2_release),
-    .s2_announce         (s2_announce),
-    .s2_sweep            (s2_sweep),
-    .s2_valid            (s2_valid),
-    .s2_data             (s2_data),
-    .s3_update           (s3_update),
-    .s3_new              (s3_new),
-    .s3_cancel           (s3_cancel),
-    .s3_release          (s3_release),
-    .s3_announce         (s3_announce),
-    .s3_sweep            (s3_sweep),
-    .s3_data             (s3_data),
-    .scan_taken          (scan_taken),
-    .event_reserve       (event_reserve),
-    .evt_credit          (evt_credit),
-    .cfg_tick_size       (cfg_tick_size),
-    .symtab_rdata        (symtab_rdata),
-    .link_read_data      (link_read_data),
-    .queue_read_data     (queue_read_data),
-    .record_rdata        (record_rdata),
-    .scan_offer_valid    (scan_offer_valid),
-    .scan_offer_release  (scan_offer_release),
-    .scan_offer_announce (scan_offer_announce),
-    .scan_offer_sweep    (scan_offer_sweep),
-    .scan_offer_slot     (scan_offer_slot),
-    .scan_offer_symbol   (scan_offer_symbol),
-    .scan_offer_side     (scan_offer_side),
-    .event_place_free    (event_place_free),
-    .stat_busy           (scan_work),
-    .stat_resting        (),
-    .evt_valid           (),
-    .evt_data            (),
-    .symtab_ce           (),
-    .symtab_we           (),
-    .symtab_addr         (),
-    .symtab_wdata        (),
-    .link_read_en        (),
-    .link_read_addr      (),
-    .link_write_en       (),
-    .link_write_addr     (),
-    .link_write_data     (),
-    .link_write_mask     (),
-    .queue_read_en       (),
-    .queue_read_addr     (),
-    .queue_write_en      (),
-    .queue_write_addr    (),
-    .queue_write_data    (),
-    .queue_write_mask    (),
-    .record_ce           (),
-    .record_we           (),
-    .record_addr         (),
-    .record_wdata        ()
-  );
+  slice_units u_units (.*);
 
   // Keep one SWEEP at most between S0 and S3, with the scan busy and no prices yet
-  assign sweep_stages = {s3_sweep, s2_sweep, s1_sweep, sa_sweep, s0_sweep};
+  assign sweep_stages = {u_units.s3_sweep, u_units.s2_sweep, u_units.s1_sweep, u_units.sa_sweep, u_units.s0_sweep};
 
   always_comb begin
     if (judged && rst_n) begin
@@ -236,7 +40,8 @@ module scan (
                 && !u_units.u_relocation.sweep_reading_done);
       end
       assert (u_units.u_relocation.turn != 2'd3);
-      assert ((3'(s0_sweep) + 3'(sa_sweep) + 3'(s1_sweep) + 3'(s2_sweep) + 3'(s3_sweep)) <= 3'd1);
+      assert ((3'(sweep_stages[0]) + 3'(sweep_stages[1]) + 3'(sweep_stages[2]) + 3'(sweep_stages[3])
+               + 3'(sweep_stages[4])) <= 3'd1);
       assert (!(u_units.u_relocation.u_pending_pick.taken && u_units.u_relocation.u_pending_pick.clear_valid));
       assert (!u_units.u_relocation.u_pending_pick.taken || u_units.u_relocation.u_pending_pick.pick_valid);
     end

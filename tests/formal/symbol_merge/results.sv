@@ -19,57 +19,10 @@ module price_results #(
 );
 
   logic         judged;
-  logic         s0_update;
-  logic         s0_new;
-  logic         s0_cancel;
-  logic         s0_release;
-  logic         s0_announce;
-  logic         s0_sweep;
-  logic [105:0] s0_data;
-  logic         sa_update;
-  logic         sa_new;
-  logic         sa_release;
-  logic         sa_announce;
-  logic         sa_sweep;
-  logic         s1_update;
-  logic         s1_new;
-  logic         s1_cancel;
-  logic         s1_release;
-  logic         s1_announce;
-  logic         s1_sweep;
-  logic [105:0] s1_data;
-  logic         s2_update;
-  logic         s2_new;
-  logic         s2_cancel;
-  logic         s2_release;
-  logic         s2_announce;
-  logic         s2_sweep;
-  logic [105:0] s2_data;
-  logic         s3_update;
-  logic         s3_new;
-  logic         s3_cancel;
-  logic         s3_release;
-  logic         s3_announce;
-  logic         s3_sweep;
-  logic [105:0] s3_data;
-  logic         s1_valid;
-  logic         s2_valid;
   logic         s3_valid;
   logic         s1_reads;
-  logic         scan_taken;
-  logic         event_reserve;
   logic         merge_free;
   logic [108:0] merged_free;
-
-  logic         scan_offer_valid;
-  logic         scan_offer_release;
-  logic         scan_offer_announce;
-  logic         scan_offer_sweep;
-  logic [8:0]   scan_offer_slot;
-  logic [7:0]   scan_offer_symbol;
-  logic         scan_offer_side;
-  logic         event_place_free;
-  logic         stat_busy;
   logic         symtab_ce [2];
   logic         symtab_we [2];
   logic [7:0]   symtab_addr [2];
@@ -86,183 +39,38 @@ module price_results #(
   );
 
   // Slice as connected, with the macros' read data free
-  assign s1_valid = s1_update | s1_new | s1_cancel | s1_release | s1_announce | s1_sweep;
-  assign s2_valid = s2_update | s2_new | s2_cancel | s2_release | s2_announce | s2_sweep;
+  slice_units u_units (.*);
 
-  slice_ingress #(
-    .ORDER_FIFO_DEPTH (rpu_pkg::ORDER_FIFO_DEPTH)
-  ) u_ingress (
-    .clk                 (clk),
-    .rst_n               (rst_n),
-    .scan_en             (scan_en),
-    .ord_valid           (ord_valid),
-    .ord_data            (ord_data),
-    .ord_credit          (),
-    .bq_valid            (bq_valid),
-    .bq_data             (bq_data),
-    .stat_update_drop    (),
-    .scan_offer_valid    (scan_offer_valid),
-    .scan_offer_release  (scan_offer_release),
-    .scan_offer_announce (scan_offer_announce),
-    .scan_offer_sweep    (scan_offer_sweep),
-    .scan_offer_slot     (scan_offer_slot),
-    .scan_offer_symbol   (scan_offer_symbol),
-    .scan_offer_side     (scan_offer_side),
-    .scan_taken          (scan_taken),
-    .scan_work           (stat_busy),
-    .event_place_free    (event_place_free),
-    .event_reserve       (event_reserve),
-    .symtab_write_next   (s2_update),
-    .s0_update           (s0_update),
-    .s0_new              (s0_new),
-    .s0_cancel           (s0_cancel),
-    .s0_release          (s0_release),
-    .s0_announce         (s0_announce),
-    .s0_sweep            (s0_sweep),
-    .s0_data             (s0_data)
-  );
-
-  slice_op_pipeline u_pipeline (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .s0_update   (s0_update),
-    .s0_new      (s0_new),
-    .s0_cancel   (s0_cancel),
-    .s0_release  (s0_release),
-    .s0_announce (s0_announce),
-    .s0_sweep    (s0_sweep),
-    .s0_data     (s0_data),
-    .sa_update   (sa_update),
-    .sa_new      (sa_new),
-    .sa_release  (sa_release),
-    .sa_announce (sa_announce),
-    .sa_sweep    (sa_sweep),
-    .s1_update   (s1_update),
-    .s1_new      (s1_new),
-    .s1_cancel   (s1_cancel),
-    .s1_release  (s1_release),
-    .s1_announce (s1_announce),
-    .s1_sweep    (s1_sweep),
-    .s1_data     (s1_data),
-    .s2_update   (s2_update),
-    .s2_new      (s2_new),
-    .s2_cancel   (s2_cancel),
-    .s2_release  (s2_release),
-    .s2_announce (s2_announce),
-    .s2_sweep    (s2_sweep),
-    .s2_data     (s2_data),
-    .s3_update   (s3_update),
-    .s3_new      (s3_new),
-    .s3_cancel   (s3_cancel),
-    .s3_release  (s3_release),
-    .s3_announce (s3_announce),
-    .s3_sweep    (s3_sweep),
-    .s3_data     (s3_data)
-  );
-
-  slice_units u_units (
-    .clk                 (clk),
-    .rst_n               (rst_n),
-    .scan_en             (scan_en),
-    .s0_update           (s0_update),
-    .s0_new              (s0_new),
-    .s0_cancel           (s0_cancel),
-    .s0_release          (s0_release),
-    .s0_announce         (s0_announce),
-    .s0_sweep            (s0_sweep),
-    .s0_data             (s0_data),
-    .sa_update           (sa_update),
-    .sa_new              (sa_new),
-    .sa_release          (sa_release),
-    .sa_announce         (sa_announce),
-    .sa_sweep            (sa_sweep),
-    .s1_update           (s1_update),
-    .s1_valid            (s1_valid),
-    .s1_release          (s1_release),
-    .s1_data             (s1_data),
-    .s2_update           (s2_update),
-    .s2_new              (s2_new),
-    .s2_cancel           (s2_cancel),
-    .s2_release          (s2_release),
-    .s2_announce         (s2_announce),
-    .s2_sweep            (s2_sweep),
-    .s2_valid            (s2_valid),
-    .s2_data             (s2_data),
-    .s3_update           (s3_update),
-    .s3_new              (s3_new),
-    .s3_cancel           (s3_cancel),
-    .s3_release          (s3_release),
-    .s3_announce         (s3_announce),
-    .s3_sweep            (s3_sweep),
-    .s3_data             (s3_data),
-    .scan_taken          (scan_taken),
-    .event_reserve       (event_reserve),
-    .evt_credit          (evt_credit),
-    .cfg_tick_size       (cfg_tick_size),
-    .symtab_rdata        (symtab_rdata),
-    .link_read_data      (link_read_data),
-    .queue_read_data     (queue_read_data),
-    .record_rdata        (record_rdata),
-    .scan_offer_valid    (scan_offer_valid),
-    .scan_offer_release  (scan_offer_release),
-    .scan_offer_announce (scan_offer_announce),
-    .scan_offer_sweep    (scan_offer_sweep),
-    .scan_offer_slot     (scan_offer_slot),
-    .scan_offer_symbol   (scan_offer_symbol),
-    .scan_offer_side     (scan_offer_side),
-    .event_place_free    (event_place_free),
-    .stat_busy           (stat_busy),
-    .stat_resting        (),
-    .evt_valid           (),
-    .evt_data            (),
-    .symtab_ce           (symtab_ce[0]),
-    .symtab_we           (symtab_we[0]),
-    .symtab_addr         (symtab_addr[0]),
-    .symtab_wdata        (symtab_wdata[0]),
-    .link_read_en        (),
-    .link_read_addr      (),
-    .link_write_en       (),
-    .link_write_addr     (),
-    .link_write_data     (),
-    .link_write_mask     (),
-    .queue_read_en       (),
-    .queue_read_addr     (),
-    .queue_write_en      (),
-    .queue_write_addr    (),
-    .queue_write_data    (),
-    .queue_write_mask    (),
-    .record_ce           (),
-    .record_we           (),
-    .record_addr         (),
-    .record_wdata        ()
-  );
+  assign symtab_ce[0] = u_units.symtab_ce;
+  assign symtab_we[0] = u_units.symtab_we;
+  assign symtab_addr[0] = u_units.symtab_addr;
+  assign symtab_wdata[0] = u_units.symtab_wdata;
 
   // Second price check, whose merge the script drives from merged_free
   price_check u_free_price_check (
     .clk                  (clk),
     .rst_n                (rst_n),
     .scan_en              (scan_en),
-    .s0_update            (s0_update),
-    .s0_new               (s0_new),
-    .s0_release           (s0_release),
-    .s0_announce          (s0_announce),
-    .s0_sweep             (s0_sweep),
-    .s0_data              (s0_data),
-    .sa_update            (sa_update),
-    .sa_new               (sa_new),
-    .sa_release           (sa_release),
-    .sa_announce          (sa_announce),
-    .sa_sweep             (sa_sweep),
-    .s1_update            (s1_update),
-    .s1_valid             (s1_valid),
-    .s1_data              (s1_data),
-    .s2_update            (s2_update),
-    .s2_sweep             (s2_sweep),
-    .s2_valid             (s2_valid),
-    .s2_data              (s2_data),
-    .s3_update            (s3_update),
-    .s3_data              (s3_data),
+    .s0_update            (u_units.s0_update),
+    .s0_new               (u_units.s0_new),
+    .s0_release           (u_units.s0_release),
+    .s0_announce          (u_units.s0_announce),
+    .s0_sweep             (u_units.s0_sweep),
+    .s0_data              (u_units.s0_data),
+    .sa_update            (u_units.sa_update),
+    .sa_new               (u_units.sa_new),
+    .sa_release           (u_units.sa_release),
+    .sa_announce          (u_units.sa_announce),
+    .sa_sweep             (u_units.sa_sweep),
+    .s1_update            (u_units.s1_update),
+    .s1_valid             (u_units.s1_valid),
+    .s1_data              (u_units.s1_data),
+    .s2_update            (u_units.s2_update),
+    .s2_sweep             (u_units.s2_sweep),
+    .s2_valid             (u_units.s2_valid),
+    .s2_data              (u_units.s2_data),
+    .s3_update            (u_units.s3_update),
+    .s3_data              (u_units.s3_data),
     .cfg_tick_size        (cfg_tick_size),
     .symtab_ce            (symtab_ce[1]),
     .symtab_we            (symtab_we[1]),
@@ -291,7 +99,8 @@ module price_results #(
   assign merged_free = merge_free ? free_word : u_units.u_price_check.s1_merged;
 
   // Keep the write two cycles old away from every operation that read the table
-  assign s1_reads = s1_update | s1_new | s1_release | s1_announce | s1_sweep;
+  assign s1_reads = u_units.s1_update | u_units.s1_new | u_units.s1_release | u_units.s1_announce
+                  | u_units.s1_sweep;
 
   always_comb begin
     if (judged && rst_n && u_units.u_price_check.w2_valid) begin
@@ -312,30 +121,31 @@ module price_results #(
     end
     assert (u_units.u_price_check.band_valid == u_free_price_check.band_valid);
     assert (u_units.u_price_check.quote_valid == u_free_price_check.quote_valid);
-    if (s2_update) begin
+    if (u_units.s2_update) begin
       assert (u_units.u_price_check.s2_word == u_free_price_check.s2_word);
     end
-    if (s3_update) begin
+    if (u_units.s3_update) begin
       assert (u_units.u_price_check.s3_word == u_free_price_check.s3_word);
     end
   end
 
   // Keep the free merge's results to a CANCEL, to a stage that holds nothing, and to events that carry no level.
   // Reset opens every gate, so a stage register can also take such a result during a reset.
-  assign s3_valid = s3_update | s3_new | s3_cancel | s3_release | s3_announce | s3_sweep;
+  assign s3_valid = u_units.s3_update | u_units.s3_new | u_units.s3_cancel | u_units.s3_release
+                  | u_units.s3_announce | u_units.s3_sweep;
   assign s3_event_type = u_units.u_relink.s3_event_type;
 
   always_comb begin
-    if (s2_valid && !s2_cancel) begin
+    if (u_units.s2_valid && !u_units.s2_cancel) begin
       assert (u_units.u_price_check.u_s2_word.q == u_free_price_check.u_s2_word.q);
     end
-    if (s2_update) begin
+    if (u_units.s2_update) begin
       assert (u_units.u_price_check.s2_new_rule == u_free_price_check.s2_new_rule);
     end
-    if ((s3_valid && !s3_cancel) || (s3_event_type == rpu_pkg::EV_REPRICED) || (s3_event_type == rpu_pkg::EV_MOVED)) begin
+    if ((s3_valid && !u_units.s3_cancel) || (s3_event_type == rpu_pkg::EV_REPRICED) || (s3_event_type == rpu_pkg::EV_MOVED)) begin
       assert (u_units.u_price_check.u_s3_word.q == u_free_price_check.u_s3_word.q);
     end
-    if (s3_sweep) begin
+    if (u_units.s3_sweep) begin
       assert (u_units.u_price_check.u_s3_fip.q == u_free_price_check.u_s3_fip.q);
     end
     assert (u_units.u_price_check.s3_buy_toward == u_free_price_check.s3_buy_toward);
@@ -346,7 +156,7 @@ module price_results #(
 
   // Compare the results themselves where the units read them
   always_comb begin
-    if (s2_valid && !s2_cancel) begin
+    if (u_units.s2_valid && !u_units.s2_cancel) begin
       assert (u_units.u_price_check.s2_repriced == u_free_price_check.s2_repriced);
       assert (u_units.u_price_check.s2_release_legal == u_free_price_check.s2_release_legal);
       assert (u_units.u_price_check.s2_level_buy == u_free_price_check.s2_level_buy);
@@ -356,7 +166,7 @@ module price_results #(
       assert (u_units.u_price_check.s3_level == u_free_price_check.s3_level);
       assert (u_units.u_price_check.s3_listing == u_free_price_check.s3_listing);
     end
-    if (s3_sweep) begin
+    if (u_units.s3_sweep) begin
       assert (u_units.u_price_check.s3_fip_buy == u_free_price_check.s3_fip_buy);
       assert (u_units.u_price_check.s3_fip_sell == u_free_price_check.s3_fip_sell);
     end

@@ -23,41 +23,6 @@ module symbol_merge (
 );
 
   logic         judged;
-  logic         s0_update;
-  logic         s0_new;
-  logic         s0_cancel;
-  logic         s0_release;
-  logic         s0_announce;
-  logic         s0_sweep;
-  logic [105:0] s0_data;
-  logic         sa_update;
-  logic         sa_new;
-  logic         sa_release;
-  logic         sa_announce;
-  logic         sa_sweep;
-  logic         s1_update;
-  logic         s1_new;
-  logic         s1_cancel;
-  logic         s1_release;
-  logic         s1_announce;
-  logic         s1_sweep;
-  logic [105:0] s1_data;
-  logic         s2_update;
-  logic         s2_new;
-  logic         s2_cancel;
-  logic         s2_release;
-  logic         s2_announce;
-  logic         s2_sweep;
-  logic [105:0] s2_data;
-  logic         s3_update;
-  logic         s3_new;
-  logic         s3_cancel;
-  logic         s3_release;
-  logic         s3_announce;
-  logic         s3_sweep;
-  logic [105:0] s3_data;
-  logic         s1_valid;
-  logic         s2_valid;
   logic         s1_reads;
 
   formal_environment u_environment (
@@ -71,12 +36,7 @@ module symbol_merge (
   );
 
   // Slice front end, pipeline and price check as the slice connects them
-  assign s1_valid = s1_update | s1_new | s1_cancel | s1_release | s1_announce | s1_sweep;
-  assign s2_valid = s2_update | s2_new | s2_cancel | s2_release | s2_announce | s2_sweep;
-
-  slice_ingress #(
-    .ORDER_FIFO_DEPTH (rpu_pkg::ORDER_FIFO_DEPTH)
-  ) u_ingress (
+  slice_front_end u_front_end (
     .clk                 (clk),
     .rst_n               (rst_n),
     .scan_en             (scan_en),
@@ -96,80 +56,33 @@ module symbol_merge (
     .scan_taken          (),
     .scan_work           (scan_work),
     .event_place_free    (event_place_free),
-    .event_reserve       (),
-    .symtab_write_next   (s2_update),
-    .s0_update           (s0_update),
-    .s0_new              (s0_new),
-    .s0_cancel           (s0_cancel),
-    .s0_release          (s0_release),
-    .s0_announce         (s0_announce),
-    .s0_sweep            (s0_sweep),
-    .s0_data             (s0_data)
-  );
-
-  slice_op_pipeline u_pipeline (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .s0_update   (s0_update),
-    .s0_new      (s0_new),
-    .s0_cancel   (s0_cancel),
-    .s0_release  (s0_release),
-    .s0_announce (s0_announce),
-    .s0_sweep    (s0_sweep),
-    .s0_data     (s0_data),
-    .sa_update   (sa_update),
-    .sa_new      (sa_new),
-    .sa_release  (sa_release),
-    .sa_announce (sa_announce),
-    .sa_sweep    (sa_sweep),
-    .s1_update   (s1_update),
-    .s1_new      (s1_new),
-    .s1_cancel   (s1_cancel),
-    .s1_release  (s1_release),
-    .s1_announce (s1_announce),
-    .s1_sweep    (s1_sweep),
-    .s1_data     (s1_data),
-    .s2_update   (s2_update),
-    .s2_new      (s2_new),
-    .s2_cancel   (s2_cancel),
-    .s2_release  (s2_release),
-    .s2_announce (s2_announce),
-    .s2_sweep    (s2_sweep),
-    .s2_data     (s2_data),
-    .s3_update   (s3_update),
-    .s3_new      (s3_new),
-    .s3_cancel   (s3_cancel),
-    .s3_release  (s3_release),
-    .s3_announce (s3_announce),
-    .s3_sweep    (s3_sweep),
-    .s3_data     (s3_data)
+    .event_reserve       ()
   );
 
   price_check u_price_check (
     .clk                  (clk),
     .rst_n                (rst_n),
     .scan_en              (scan_en),
-    .s0_update            (s0_update),
-    .s0_new               (s0_new),
-    .s0_release           (s0_release),
-    .s0_announce          (s0_announce),
-    .s0_sweep             (s0_sweep),
-    .s0_data              (s0_data),
-    .sa_update            (sa_update),
-    .sa_new               (sa_new),
-    .sa_release           (sa_release),
-    .sa_announce          (sa_announce),
-    .sa_sweep             (sa_sweep),
-    .s1_update            (s1_update),
-    .s1_valid             (s1_valid),
-    .s1_data              (s1_data),
-    .s2_update            (s2_update),
-    .s2_sweep             (s2_sweep),
-    .s2_valid             (s2_valid),
-    .s2_data              (s2_data),
-    .s3_update            (s3_update),
-    .s3_data              (s3_data),
+    .s0_update            (u_front_end.s0_update),
+    .s0_new               (u_front_end.s0_new),
+    .s0_release           (u_front_end.s0_release),
+    .s0_announce          (u_front_end.s0_announce),
+    .s0_sweep             (u_front_end.s0_sweep),
+    .s0_data              (u_front_end.s0_data),
+    .sa_update            (u_front_end.sa_update),
+    .sa_new               (u_front_end.sa_new),
+    .sa_release           (u_front_end.sa_release),
+    .sa_announce          (u_front_end.sa_announce),
+    .sa_sweep             (u_front_end.sa_sweep),
+    .s1_update            (u_front_end.s1_update),
+    .s1_valid             (u_front_end.s1_valid),
+    .s1_data              (u_front_end.s1_data),
+    .s2_update            (u_front_end.s2_update),
+    .s2_sweep             (u_front_end.s2_sweep),
+    .s2_valid             (u_front_end.s2_valid),
+    .s2_data              (u_front_end.s2_data),
+    .s3_update            (u_front_end.s3_update),
+    .s3_data              (u_front_end.s3_data),
     .cfg_tick_size        (cfg_tick_size),
     .symtab_ce            (),
     .symtab_we            (),
@@ -193,7 +106,8 @@ module symbol_merge (
   );
 
   // Merge the write two cycles old only into an operation that did not read the table
-  assign s1_reads = s1_update | s1_new | s1_release | s1_announce | s1_sweep;
+  assign s1_reads = u_front_end.s1_update | u_front_end.s1_new | u_front_end.s1_release | u_front_end.s1_announce
+                  | u_front_end.s1_sweep;
 
   always_comb begin
     if (judged && rst_n && u_price_check.w2_valid) begin
