@@ -60,8 +60,6 @@ module relink_raw_gates #(
   logic [105:0] s3_data;
   logic         s1_valid;
   logic         s2_valid;
-  logic         w1_any;
-  logic         w2_any;
   logic         loaded_link2 = 1'b0;
   logic         loaded_record1 = 1'b0;
   logic         link2_needed;
@@ -71,19 +69,19 @@ module relink_raw_gates #(
   logic         s3_record_needed;
 
   // Links between each engine and its relocation scan
-  logic         symbol_waits [2];
-  logic         sweep_request [2];
-  logic [6:0]   sweep_word [2];
-  logic         sweep_upper [2];
-  logic         sweep_grant [2];
-  logic [63:0]  link1_word [2];
-  logic [63:0]  link2_word [2];
-  logic [63:0]  link3_word [2];
-  logic [511:0] free_slots [2];
-  logic         nonempty_buy [2];
-  logic         nonempty_sell [2];
-  logic         join_announce [2];
-  logic         join_side [2];
+  logic [1:0]        symbol_waits;
+  logic [1:0]        sweep_request;
+  logic [1:0][6:0]   sweep_word;
+  logic [1:0]        sweep_upper;
+  logic [1:0]        sweep_grant;
+  logic [1:0][63:0]  link1_word;
+  logic [1:0][63:0]  link2_word;
+  logic [1:0][63:0]  link3_word;
+  logic [1:0][511:0] free_slots;
+  logic [1:0]        nonempty_buy;
+  logic [1:0]        nonempty_sell;
+  logic [1:0]        join_announce;
+  logic [1:0]        join_side;
 
   formal_environment u_environment (
     .clk     (clk),
@@ -145,138 +143,53 @@ module relink_raw_gates #(
   );
 
   // Reference and mutant, which the script changes after elaboration
-  relink_engine #(
-    .SCAN_LANES (rpu_pkg::SCAN_LANES)
-  ) u_reference (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .scan_en            (scan_en),
-    .s0_new             (s0_new),
-    .s0_cancel          (s0_cancel),
-    .s0_release         (s0_release),
-    .s0_announce        (s0_announce),
-    .s0_data            (s0_data),
-    .s1_valid           (s1_valid),
-    .s1_data            (s1_data),
-    .s2_valid           (s2_valid),
-    .s2_update          (s2_update),
-    .s2_new             (s2_new),
-    .s2_cancel          (s2_cancel),
-    .s2_release         (s2_release),
-    .s2_announce        (s2_announce),
-    .s2_data            (s2_data),
-    .s3_data            (s3_data),
-    .s2_repriced        (s2_repriced),
-    .s2_release_legal   (s2_release_legal),
-    .s2_level_buy       (s2_level_buy),
-    .s2_level_sell      (s2_level_sell),
-    .s2_release_limit   (),
-    .s2_release_side    (),
-    .s2_symbol_waits    (symbol_waits[0]),
-    .sweep_read_request (sweep_request[0]),
-    .sweep_read_word    (sweep_word[0]),
-    .sweep_read_upper   (sweep_upper[0]),
-    .sweep_read_grant   (sweep_grant[0]),
-    .s1_link1_word      (link1_word[0]),
-    .s1_link2_word      (link2_word[0]),
-    .s1_link3_word      (link3_word[0]),
-    .free_map           (free_slots[0]),
-    .s3_slot            (),
-    .s3_join_side       (join_side[0]),
-    .s3_join_announce   (join_announce[0]),
-    .s3_nonempty_buy    (nonempty_buy[0]),
-    .s3_nonempty_sell   (nonempty_sell[0]),
-    .s3_event_valid     (),
-    .s3_event_type      (),
-    .s3_event_reason    (),
-    .s3_record          (),
-    .stat_resting       (),
-    .link_read_en       (),
-    .link_read_addr     (),
-    .link_read_data     (link_read_data),
-    .link_write_en      (),
-    .link_write_addr    (),
-    .link_write_data    (),
-    .link_write_mask    (),
-    .queue_read_en      (),
-    .queue_read_addr    (),
-    .queue_read_data    (queue_read_data),
-    .queue_write_en     (),
-    .queue_write_addr   (),
-    .queue_write_data   (),
-    .queue_write_mask   (),
-    .record_ce          (),
-    .record_we          (),
-    .record_addr        (),
-    .record_wdata       (),
-    .record_rdata       (record_rdata)
-  );
-
-  relink_engine #(
-    .SCAN_LANES (rpu_pkg::SCAN_LANES)
-  ) u_mutant (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .scan_en            (scan_en),
-    .s0_new             (s0_new),
-    .s0_cancel          (s0_cancel),
-    .s0_release         (s0_release),
-    .s0_announce        (s0_announce),
-    .s0_data            (s0_data),
-    .s1_valid           (s1_valid),
-    .s1_data            (s1_data),
-    .s2_valid           (s2_valid),
-    .s2_update          (s2_update),
-    .s2_new             (s2_new),
-    .s2_cancel          (s2_cancel),
-    .s2_release         (s2_release),
-    .s2_announce        (s2_announce),
-    .s2_data            (s2_data),
-    .s3_data            (s3_data),
-    .s2_repriced        (s2_repriced),
-    .s2_release_legal   (s2_release_legal),
-    .s2_level_buy       (s2_level_buy),
-    .s2_level_sell      (s2_level_sell),
-    .s2_release_limit   (),
-    .s2_release_side    (),
-    .s2_symbol_waits    (symbol_waits[1]),
-    .sweep_read_request (sweep_request[1]),
-    .sweep_read_word    (sweep_word[1]),
-    .sweep_read_upper   (sweep_upper[1]),
-    .sweep_read_grant   (sweep_grant[1]),
-    .s1_link1_word      (link1_word[1]),
-    .s1_link2_word      (link2_word[1]),
-    .s1_link3_word      (link3_word[1]),
-    .free_map           (free_slots[1]),
-    .s3_slot            (),
-    .s3_join_side       (join_side[1]),
-    .s3_join_announce   (join_announce[1]),
-    .s3_nonempty_buy    (nonempty_buy[1]),
-    .s3_nonempty_sell   (nonempty_sell[1]),
-    .s3_event_valid     (),
-    .s3_event_type      (),
-    .s3_event_reason    (),
-    .s3_record          (),
-    .stat_resting       (),
-    .link_read_en       (),
-    .link_read_addr     (),
-    .link_read_data     (link_read_data),
-    .link_write_en      (),
-    .link_write_addr    (),
-    .link_write_data    (),
-    .link_write_mask    (),
-    .queue_read_en      (),
-    .queue_read_addr    (),
-    .queue_read_data    (queue_read_data),
-    .queue_write_en     (),
-    .queue_write_addr   (),
-    .queue_write_data   (),
-    .queue_write_mask   (),
-    .record_ce          (),
-    .record_we          (),
-    .record_addr        (),
-    .record_wdata       (),
-    .record_rdata       (record_rdata)
+  relink_pair #(
+    .SECOND_MUTANT       (1'b0),
+    .HISTORY_WHILE_VALID (1'b1)
+  ) u_engines (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .scan_en              (scan_en),
+    .s0_new               (s0_new),
+    .s0_cancel            (s0_cancel),
+    .s0_release           (s0_release),
+    .s0_announce          (s0_announce),
+    .s0_data              (s0_data),
+    .s1_valid             (s1_valid),
+    .s1_data              (s1_data),
+    .s2_valid             (s2_valid),
+    .s2_update            (s2_update),
+    .s2_new               (s2_new),
+    .s2_cancel            (s2_cancel),
+    .s2_release           (s2_release),
+    .s2_announce          (s2_announce),
+    .s2_data              (s2_data),
+    .s3_data              (s3_data),
+    .repriced             ({2{s2_repriced}}),
+    .release_legal        ({2{s2_release_legal}}),
+    .level_buy            ({2{s2_level_buy}}),
+    .level_sell           ({2{s2_level_sell}}),
+    .symbol_waits         (symbol_waits),
+    .sweep_request        (sweep_request),
+    .sweep_word           (sweep_word),
+    .sweep_upper          (sweep_upper),
+    .link_read_data       (link_read_data),
+    .queue_read_data      (queue_read_data),
+    .record_rdata         (record_rdata),
+    .release_limit_needed (release_limit_needed),
+    .link2_needed         (link2_needed),
+    .record1_needed       (record1_needed),
+    .s2_record_needed     (s2_record_needed),
+    .s3_record_needed     (s3_record_needed),
+    .sweep_grant          (sweep_grant),
+    .link1_word           (link1_word),
+    .link2_word           (link2_word),
+    .link3_word           (link3_word),
+    .free_slots           (free_slots),
+    .join_side            (join_side),
+    .join_announce        (join_announce),
+    .nonempty_buy         (nonempty_buy),
+    .nonempty_sell        (nonempty_sell)
   );
 
   // Relocation scans, which read s1_link2_word, behind the engines that read the link banks. With the
@@ -348,7 +261,7 @@ module relink_raw_gates #(
         assert (g_scan[0].u_relocation.sweep_busy);
       end
       if (g_scan[0].u_relocation.sa_sweep && !g_scan[0].u_relocation.sa_step[0]) begin
-        assert (u_reference.sa_link_banks[2]);
+        assert (u_engines.u_reference.sa_link_banks[2]);
       end
       if (g_scan[0].u_relocation.s1_sweep && !g_scan[0].u_relocation.s1_step[0]) begin
         assert (loaded_link2);
@@ -407,8 +320,8 @@ module relink_raw_gates #(
 
   // Note the macro output registers loaded at the last edge
   always_ff @(posedge clk) begin
-    loaded_link2 <= u_reference.sa_link_banks[2];
-    loaded_record1 <= u_reference.sa_record_reads[1];
+    loaded_link2 <= u_engines.u_reference.sa_link_banks[2];
+    loaded_record1 <= u_engines.u_reference.sa_record_reads[1];
   end
 
   // Compare the data that an open gate changes only where it is used
@@ -417,118 +330,5 @@ module relink_raw_gates #(
   assign release_limit_needed = RECORD_GATE | s2_release;
   assign s2_record_needed = ~RECORD_GATE | s2_cancel | s2_release;
   assign s3_record_needed = ~RECORD_GATE | s3_cancel | s3_release;
-
-  // Compare every output, and every register, each write history stage only while it is valid
-  assign w1_any = u_reference.w1_desc_valid | u_reference.w1_next_valid | u_reference.w1_prev_valid
-                | u_reference.w1_entry_valid;
-  assign w2_any = u_reference.w2_desc_valid | u_reference.w2_next_valid | u_reference.w2_prev_valid
-                | u_reference.w2_entry_valid;
-
-  for (genvar group = 0; group < 8; group++) begin : g_group
-    always_comb begin
-      assert (u_reference.u_queue_empty.g_group[group].group_bits == u_mutant.u_queue_empty.g_group[group].group_bits);
-      assert (u_reference.u_free_map.g_group[group].group_bits == u_mutant.u_free_map.g_group[group].group_bits);
-    end
-  end
-
-  always_comb begin
-    if (release_limit_needed) begin
-      assert (u_reference.s2_release_limit == u_mutant.s2_release_limit);
-    end
-    assert (u_reference.s2_release_side == u_mutant.s2_release_side);
-    assert (u_reference.sweep_read_grant == u_mutant.sweep_read_grant);
-    assert (u_reference.s1_link1_word == u_mutant.s1_link1_word);
-    if (link2_needed) begin
-      assert (u_reference.s1_link2_word == u_mutant.s1_link2_word);
-    end
-    assert (u_reference.s1_link3_word == u_mutant.s1_link3_word);
-    assert (u_reference.free_map == u_mutant.free_map);
-    assert (u_reference.s3_slot == u_mutant.s3_slot);
-    assert (u_reference.s3_join_side == u_mutant.s3_join_side);
-    assert (u_reference.s3_event_type == u_mutant.s3_event_type);
-    assert (u_reference.s3_event_reason == u_mutant.s3_event_reason);
-    if (s3_record_needed) begin
-      assert (u_reference.s3_record == u_mutant.s3_record);
-    end
-    assert (u_reference.link_read_en == u_mutant.link_read_en);
-    assert (u_reference.link_read_addr == u_mutant.link_read_addr);
-    assert (u_reference.link_write_en == u_mutant.link_write_en);
-    assert (u_reference.link_write_addr == u_mutant.link_write_addr);
-    assert (u_reference.link_write_data == u_mutant.link_write_data);
-    assert (u_reference.link_write_mask == u_mutant.link_write_mask);
-    assert (u_reference.queue_read_en == u_mutant.queue_read_en);
-    assert (u_reference.queue_read_addr == u_mutant.queue_read_addr);
-    assert (u_reference.queue_write_en == u_mutant.queue_write_en);
-    assert (u_reference.queue_write_addr == u_mutant.queue_write_addr);
-    assert (u_reference.queue_write_data == u_mutant.queue_write_data);
-    assert (u_reference.queue_write_mask == u_mutant.queue_write_mask);
-    assert (u_reference.record_ce == u_mutant.record_ce);
-    assert (u_reference.record_we == u_mutant.record_we);
-    assert (u_reference.record_addr == u_mutant.record_addr);
-    assert (u_reference.record_wdata == u_mutant.record_wdata);
-
-    assert (u_reference.u_w1_record.q == u_mutant.u_w1_record.q);
-    assert (u_reference.u_record_queue.g_entry[0].u_entry.q == u_mutant.u_record_queue.g_entry[0].u_entry.q);
-    assert (u_reference.u_record_queue.g_entry[1].u_entry.q == u_mutant.u_record_queue.g_entry[1].u_entry.q);
-    assert (u_reference.u_record_queue.g_entry[2].u_entry.q == u_mutant.u_record_queue.g_entry[2].u_entry.q);
-    assert (u_reference.u_record_queue.g_entry[3].u_entry.q == u_mutant.u_record_queue.g_entry[3].u_entry.q);
-    assert (u_reference.u_record_queue.entry_valid == u_mutant.u_record_queue.entry_valid);
-    if (w2_any) begin
-      assert (u_reference.u_w2.q == u_mutant.u_w2.q);
-    end
-    if (w1_any) begin
-      assert (u_reference.u_w1.q == u_mutant.u_w1.q);
-    end
-    assert (u_reference.u_s3.q[231:95] == u_mutant.u_s3.q[231:95]);
-    if (s3_record_needed) begin
-      assert (u_reference.u_s3.q[94:1] == u_mutant.u_s3.q[94:1]);
-    end
-    assert (u_reference.u_s3.q[0] == u_mutant.u_s3.q[0]);
-    assert (u_reference.u_s2.q[233:129] == u_mutant.u_s2.q[233:129]);
-    if (release_limit_needed) begin
-      assert (u_reference.u_s2.q[128:97] == u_mutant.u_s2.q[128:97]);
-    end
-    if (s2_record_needed) begin
-      assert (u_reference.u_s2.q[96:3] == u_mutant.u_s2.q[96:3]);
-    end
-    assert (u_reference.u_s2.q[2:0] == u_mutant.u_s2.q[2:0]);
-    assert (u_reference.g_record_raw[0].u_raw.q == u_mutant.g_record_raw[0].u_raw.q);
-    if (record1_needed) begin
-      assert (u_reference.g_record_raw[1].u_raw.q == u_mutant.g_record_raw[1].u_raw.q);
-    end
-    assert (u_reference.u_link0_raw.q == u_mutant.u_link0_raw.q);
-    assert (u_reference.u_link1_raw.q == u_mutant.u_link1_raw.q);
-    if (link2_needed) begin
-      assert (u_reference.u_link2_raw.q == u_mutant.u_link2_raw.q);
-    end
-    assert (u_reference.u_link3_raw.q == u_mutant.u_link3_raw.q);
-    assert (u_reference.g_queue_raw[0].u_raw.q == u_mutant.g_queue_raw[0].u_raw.q);
-    assert (u_reference.g_queue_raw[1].u_raw.q == u_mutant.g_queue_raw[1].u_raw.q);
-    assert (u_reference.g_queue_raw[2].u_raw.q == u_mutant.g_queue_raw[2].u_raw.q);
-    assert (u_reference.g_queue_raw[3].u_raw.q == u_mutant.g_queue_raw[3].u_raw.q);
-    assert (u_reference.s3_empty_write == u_mutant.s3_empty_write);
-    assert (u_reference.s3_unlink == u_mutant.s3_unlink);
-    assert (u_reference.s3_append == u_mutant.s3_append);
-    assert (u_reference.w1_record_valid == u_mutant.w1_record_valid);
-    assert (u_reference.w2_entry_valid == u_mutant.w2_entry_valid);
-    assert (u_reference.w1_entry_valid == u_mutant.w1_entry_valid);
-    assert (u_reference.w2_prev_valid == u_mutant.w2_prev_valid);
-    assert (u_reference.w1_prev_valid == u_mutant.w1_prev_valid);
-    assert (u_reference.s3_prev_valid == u_mutant.s3_prev_valid);
-    assert (u_reference.w2_next_valid == u_mutant.w2_next_valid);
-    assert (u_reference.w1_next_valid == u_mutant.w1_next_valid);
-    assert (u_reference.s3_next_valid == u_mutant.s3_next_valid);
-    assert (u_reference.w2_desc_valid == u_mutant.w2_desc_valid);
-    assert (u_reference.w1_desc_valid == u_mutant.w1_desc_valid);
-    assert (u_reference.s3_desc_valid == u_mutant.s3_desc_valid);
-    assert (u_reference.sa_record_reads == u_mutant.sa_record_reads);
-    assert (u_reference.sa_link_banks == u_mutant.sa_link_banks);
-    assert (u_reference.sa_queue_banks == u_mutant.sa_queue_banks);
-    assert (u_reference.stat_resting == u_mutant.stat_resting);
-    assert (u_reference.s3_event_valid == u_mutant.s3_event_valid);
-    assert (u_reference.s3_nonempty_sell == u_mutant.s3_nonempty_sell);
-    assert (u_reference.s3_nonempty_buy == u_mutant.s3_nonempty_buy);
-    assert (u_reference.s3_join_announce == u_mutant.s3_join_announce);
-  end
 
 endmodule
