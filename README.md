@@ -257,10 +257,10 @@ Closed:
 - The nine mutants that survive sign-off's frozen draws (top 7, 11, 16, 25
   and 92, slice 4, 29, 97 and 100) are proved to change no port by
   `make mutant-proofs`, fifteen SymbiYosys proofs and one structural check
-  that pass in 1,971 s at two jobs, and each of the fifteen negative controls
-  of `make mutant-proofs-bad` fails as it must (150 s; Testbench, section
+  that pass in 1,679 s at two jobs, and each of the fifteen negative controls
+  of `make mutant-proofs-bad` fails as it must (193 s; Testbench, section
   Mutants). `make mutant-proofs-eco` passes the same proofs on the ECO's copy
-  of the RTL in 2,009 s, which covers the ECO draws' survivors. Top 7's
+  of the RTL in 1,654 s, which covers the ECO draws' survivors. Top 7's
   proof is split by unit, and the join of its parts is reasoned in Testbench,
   section Mutants, not proved.
 - RTL freeze, at commit f5cd243.
@@ -318,7 +318,7 @@ with Yices.
 | `make bench-quick` | the testbench alone, built with Verilator into `build/bench/` |
 | `make model` | the two Murphi protocol models (not in CI) |
 | `make xcheck` | a four-state Icarus run of the whole RTL, in which no control output may be unknown after reset (in CI, with `make xcheck-bad`, which shows it failing on an unknown input) |
-| `make mutant-proofs` | SymbiYosys proofs (with Yices) that the nine mutants surviving sign-off's frozen draws change no port, with the assumptions that Testbench, section Mutants, gives: fifteen proofs and a structural check from `tests/formal/`, four at a time (`FORMAL_JOBS`), each stopped after 60 min. It passes only when every proof's status is PASS, and a failure, an unknown result, a time-out or a missing tool fails it. The longest, a relink engine miter with its relocation scans, takes about 23 min (not in CI) |
+| `make mutant-proofs` | SymbiYosys proofs (with Yices) that the nine mutants surviving sign-off's frozen draws change no port, with the assumptions that Testbench, section Mutants, gives: fifteen proofs and a structural check from `tests/formal/`, four at a time (`FORMAL_JOBS`), each stopped after 60 min. It passes only when every proof's status is PASS, and a failure, an unknown result, a time-out or a missing tool fails it. The longest, a relink engine miter with its relocation scans, takes about 18 min on a loaded machine (not in CI) |
 | `make mutant-proofs-bad` | the proofs' fifteen negative controls, each of which must fail with a counterexample or, for the structural check, a mismatch |
 | `make mutant-proofs-eco` | the same proofs on the ECO's copy of the RTL, for the ECO draws' survivors |
 | `make idle-power` | idle standard-cell power against full load at the TT corner, from a gate-level run of the bench's `idle` and `workload` windows on the netlists and TT parasitics of both levels' sign-off runs (others given as `POWER_*` variables, see `scripts/idle_power.sh`). It fails on a missing or sparse parasitics file unless `POWER_ALLOW_ESTIMATE=1` marks the result as an estimate. The gate-level build takes about an hour and 17 GB. `make idle-power-bad` shows it failing on three bad inputs |
