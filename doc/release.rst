@@ -12,8 +12,9 @@ and run through sign-off on it: the slice (run S11) and the ECO slice (run E6) i
 SIGNOFF PASS, the top (run T19) and the ECO top (run TE2) in SIGNOFF OPEN on
 the LVS well item's ``tool:`` rows alone. The hand-off views of these four
 layouts are written by ``make handoff`` and described in the Maladra-RPU
-hand-off. No release run of this RTL has been made, so it is not yet a
-release, and the layouts of release 1.0 no longer match the RTL.
+hand-off. Release run R4 of commit bc88266 has begun and must resume in a
+later session, so this RTL is not yet a release, and the layouts of release
+1.0 no longer match the RTL.
 
 Release 1.0.1
 -------------

@@ -495,6 +495,10 @@ could resume. Release run R3 of commit 903fb6c rebuilt the same four layouts
 and was stopped after 5 h 45 min, and its build folder was lost too (record
 ``release_1_0_1.rst``). Neither adds a row.
 
+Release run R4 of commit bc88266 began the release of the mended RTL and was
+stopped after its first session, with the slice and the ECO slice rebuilt to
+S11's and E6's final DEFs (record ``release_r4.rst``). It adds no row.
+
 Runs S11, E6 and T16 onwards build the RTL with the mends at the ports (commit
 600278e on). S11 is the slice with the mended ingress, at 10 threads (record
 ``rpu_slice_s11.rst``), and E6 the one-tick-inside ECO of S11's final

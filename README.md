@@ -22,7 +22,7 @@ wrongly and `signoff/pending` lists with a `tool:` reason, so neither top is
 signed off. Flat timing of both levels passes in both modes for both
 designs, and the project's checks pass but for the ECO slice's utilization
 (54.06%, listed below). `make gds-slice` and `make gds-top` in empty
-folders give S11 and T19 again file for file. No release run has been made of this RTL. The figures below
+folders give S11 and T19 again file for file. No release run of this RTL has finished. The figures below
 are of S11, T19, E6 and TE2, from the sign-off runs recorded at commits
 7a531fb (S11), 92ed645 (E6), c20f4c5 (T19) and f01cd6c (TE2), unless a row
 names another source.**
@@ -277,8 +277,12 @@ Open:
   `u_slice_7`, and `make well-points` finds each inside a merged n-well piece
   that holds six or seven tap areas (`runs/rpu_top_t16.rst`), as on T15
   (`runs/rpu_top_t15.rst`).
-- No release run has been made of the mended RTL, so no release holds it.
-  The release plan takes 7 h 57 min.
+- No release run of the mended RTL has finished, so no release holds it.
+  Release run R4 of commit bc88266 was stopped after its first session
+  (5 h 27 min) with the slice and the ECO slice rebuilt to S11's and E6's
+  final DEFs, the slice's release sign-off run in SIGNOFF PASS, and the top's
+  layout and the ECO slice's sign-off cut by the stop. It resumes at the same
+  commit (`runs/release_r4.rst`). The release plan takes 7 h 57 min.
 - The ECO slice E6's utilization is 54.06% after routing, where the
   requirement gives 53% and `make layout-figures` allows half a point. The ECO
   adds its cells into S11's outline, which the frozen check keeps, so the
